@@ -1,0 +1,621 @@
+#!/usr/bin/env python3
+"""Generate the Turkana-PNT test cases and run the model's self-checks."""
+
+import argparse
+import math
+import os
+import random
+import sys
+
+import numpy
+
+import pnt_model as model
+from pnt_stimulus import StreamBuilder, slope_units
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+# Runs
+
+def run_workload():
+    builder = StreamBuilder(101, noise=60.0, phase=lambda n: 20.0 + 2.0 * n)
+    first = model.Config(396, 6, 12, 32, 0x3FFF, 0xFF, 0x2A5F01, kp=224, ki=48)
+    second = model.Config(396, 2, 8, 48, 0x0155, 0xFF, 0x13579BD, kp=192, ki=32)
+    third = model.Config(396, 4, 16, 24, 0x0249, 0xFF, 0x7FEDCBA, kp=240, ki=64)
+    builder.packet(first)
+    builder.lead_in()
+    builder.slot(396, 10)
+    builder.packet(second)
+    builder.slot(396, 10)
+    builder.slot(396, 10, packets={2: [(third, {})]})
+    builder.slot(396, 10)
+    return [builder]
+
+
+def run_long_short():
+    builder = StreamBuilder(202, phase=lambda n: -30.0 + 1.5 * n)
+    long_slot = model.Config(1584, 5, 12, 132, 0x3FFF, 0xFF, 0x0BADF00, kp=224, ki=48)
+    short_slot = model.Config(24, 2, 4, 5, 0x3FFF, 0xFF, 0x1234567, kp=224, ki=48)
+    medium_slot = model.Config(40, 1, 6, 6, 0x3FFF, 0xFF, 0x2345678, kp=224, ki=48)
+    tiny_slot = model.Config(12, 1, 4, 3, 0x3FFF, 0xFF, 0x3456789, kp=224, ki=48)
+    builder.packet(long_slot)
+    builder.lead_in()
+    builder.slot(1584, 2, packets={1: [(short_slot, {})]})
+    builder.slot(24, 8, packets={4: [(medium_slot, {})]})
+    builder.slot(40, 6, packets={3: [(tiny_slot, {})]})
+    builder.slot(12, 8)
+    return [builder]
+
+
+def run_bank_switch():
+    builder = StreamBuilder(303, phase=lambda n: 45.0 - 1.0 * n)
+    first = model.Config(132, 2, 8, 16, 0x3FFF, 0x7F, 0x0F0F0F0, kp=224, ki=48)
+    second = model.Config(132, 5, 12, 10, 0x1555, 0xFF, 0x5A5A5A5, kp=160, ki=16)
+    third = model.Config(132, 0, 4, 32, 0x3FFF, 0xBF, 0x3C3C3C3, kp=255, ki=80)
+    fourth = model.Config(132, 3, 6, 20, 0x2AAA, 0xFF, 0x6969696, kp=200, ki=40)
+    builder.packet(first)
+    builder.lead_in()
+    builder.slot(132, 8, packets={4: [(second, {})]})
+    builder.slot(132, 8, packets={4: [(third, {})]})
+    builder.packet(fourth)
+    builder.slot(132, 8)
+    builder.slot(132, 8)
+    return [builder]
+
+
+def wrap180_phase(n):
+    return 160.0 + 2.0 * n if n < 21 else 202.0 - 2.0 * (n - 21)
+
+
+def run_wrap180():
+    builder = StreamBuilder(404, noise=400.0, phase=wrap180_phase)
+    config = model.Config(132, 4, 8, 16, 0x3FFF, 0xFF, 0x1A2B3C4, kp=224, ki=48)
+    builder.packet(config)
+    builder.lead_in()
+    for _ in range(3):
+        builder.slot(132, 14)
+    return [builder]
+
+
+def run_dense():
+    builder = StreamBuilder(505, phase=lambda n: 10.0 + 3.0 * n)
+    wide = model.Config(1024, 2, 4, 256, 0x3FFF, 0xFF, 0x4D2C1B0, kp=224, ki=48)
+    full = model.Config(1584, 0, 7, 227, 0x3FFF, 0xFF, 0x0C0FFEE, kp=224, ki=48)
+    builder.packet(wide)
+    builder.lead_in()
+    builder.slot(1024, 3, packets={1: [(full, {})]})
+    rejected = [
+        (full.replace(spacing=3), {"label": "s = 3"}),
+        (full.replace(spacing=6, count=257), {"label": "N = 257"}),
+        (full.replace(first=10), {"label": "last pilot at tone 1592"}),
+    ]
+    builder.slot(1584, 2, packets={1: rejected})
+    builder.slot(1584, 1)
+    return [builder]
+
+
+def run_stall():
+    builder = StreamBuilder(606, phase=lambda n: 5.0 + 0.7 * n)
+    config = model.Config(12, 1, 4, 3, 0x2B6C, 0xFF, 0x1F2E3D4, kp=224, ki=48)
+    builder.packet(config)
+    builder.lead_in()
+    for _ in range(16):
+        builder.slot(12, 14)
+    return [builder]
+
+
+def run_reset():
+    first = StreamBuilder(707, phase=lambda n: -60.0 + 2.5 * n)
+    config = model.Config(132, 3, 8, 16, 0x3FFF, 0xFF, 0x2468ACE, kp=224, ki=48)
+    first.packet(config)
+    first.lead_in()
+    first.slot(132, 7)
+    first.slot(132, 7)
+    first.split_here()
+    first.slot(132, 7)
+
+    second = StreamBuilder(708, phase=lambda n: 40.0 - 2.0 * n)
+    restart = model.Config(132, 1, 10, 12, 0x1FFF, 0xEF, 0x7531ECA, kp=208, ki=40)
+    second.packet(restart)
+    second.slot(132, 7)
+    second.slot(132, 7)
+    second.slot(132, 7)
+    return [first, second]
+
+
+def run_cfg_errors():
+    builder = StreamBuilder(808, phase=lambda n: 100.0 - 1.0 * n)
+    first = model.Config(264, 3, 8, 32, 0x3FFF, 0xFF, 0x0ACE123, kp=224, ki=48)
+    second = model.Config(264, 1, 12, 20, 0x1111, 0xF0, 0x0BEE456, kp=192, ki=24)
+    third = model.Config(264, 0, 4, 64, 0x3FFF, 0x0F, 0x0DEF789, kp=240, ki=64)
+    refused = model.Config(264, 7, 9, 20, 0x3FFF, 0xFF, 0x0FACADE, kp=128, ki=16)
+
+    builder.note("three words other than the sync word while the parser is idle, dropped")
+    for word in (0x12345678, 0xC0F10001, 0x0000FFFF):
+        builder.config_beat(0, word)
+    builder.packet(first, unused_bits=True, label="with every unused bit set")
+    for layer in range(1, model.LAYERS):
+        builder.stray(layer, 0xC0F10000 + layer)
+    builder.note("one configuration beat on each of layers 1 to 7, dropped")
+    builder.lead_in()
+
+    bad_check = model.packet_words(second)
+    bad_check[6] ^= 0x00010000
+    errors = [
+        (None, {"words": bad_check, "label": "bad check word"}),
+        (second.replace(tones=11), {"label": "T = 11"}),
+        (second.replace(tones=1585), {"label": "T = 1585"}),
+        (second.replace(count=0), {"label": "N = 0"}),
+        (second.replace(spacing=2), {"label": "s = 2"}),
+        (second.replace(active=0), {"label": "active mask 0"}),
+        (None, {"words": model.packet_words(second)[1:]}),
+    ]
+    builder.slot(264, 6, packets={2: errors, 4: [(second, {})]})
+    builder.slot(264, 6, packets={2: [(third, {})], 3: [(refused, {"label": "while a bank is pending"})]})
+    builder.slot(264, 6)
+    builder.stray(7, 0xC0F10000)
+    builder.note("a configuration beat on layer 7 after the last tone")
+
+    strays = random.Random(808)
+    for layer in range(1, model.LAYERS):
+        for _ in range(3):
+            position = strays.randrange(len(builder.streams[layer]))
+            builder.streams[layer].insert(position, (0x1111 * layer, -layer, model.CONFIG_TONE, 0, 0))
+    builder.notes.append("three more configuration beats at random places in each of layers 1 to 7, dropped")
+    return [builder]
+
+
+def run_rotate(rotation=25.7, track_reference=True):
+    builder = StreamBuilder(909, phase=lambda n: rotation * n)
+    config = model.Config(264, 4, 8, 32, 0x3FFF, 0xFF, 0x5EED5EE, kp=240, ki=96)
+    builder.packet(config)
+    builder.lead_in()
+    builder.slot(264, 14)
+    builder.slot(264, 14)
+    return [builder]
+
+
+RUNS = {
+    "workload": (run_workload,
+                 "Sustained load: all eight layers back to back over four slots of ten 396-tone symbols, "
+                 "with a configuration packet between slots 1 and 2 and another inside slot 3. The common "
+                 "phase ramps by 2 degrees a symbol. The decoder is always ready. The bench prints "
+                 "FIGURE loop_latency_cycles and FIGURE tones_per_cycle from this run."),
+    "long_short": (run_long_short,
+                   "Symbol-length changes at slot boundaries: two 1,584-tone symbols then eight of 24 tones "
+                   "(the long-then-short latency case), then six of 40 tones and eight of 12. Each new "
+                   "configuration is sent inside the slot before it. Every symbol's latency is checked against 64."),
+    "bank_switch": (run_bank_switch,
+                    "Configuration banks: pattern, gains and active mask change at three slot boundaries under full "
+                    "load. Layer 7 is idle from reset until slot 2 activates it, layer 6 is inactive in slot 3 "
+                    "only. The fourth packet arrives right after the slot 2 boundary, so the idle bank still "
+                    "has symbols in flight and the parser must wait for the pool to close them. The bench should "
+                    "stall one layer's decoder across the slot 2 to slot 3 boundary."),
+    "wrap180": (run_wrap180,
+                "Common phase ramping from 160 to 202 degrees and back to 160 at 2 degrees a symbol, with "
+                "about 2.7 degrees of noise on every pilot. No derotated symbol may come out negated."),
+    "dense": (run_dense,
+              "Densest pilot patterns: s = 4 and N = 256 over 1,024 tones, then T = 1,584, k0 = 0, s = 7 and "
+              "N = 227 with pilots in adjacent symbols. Three packets with s = 3, N = 257 and a pilot past "
+              "the tone count are rejected, and the configuration stays unchanged through slot 3."),
+    "stall": (run_stall,
+              "Shortest symbols: 16 slots of fourteen 12-tone symbols, with symbols 0, 1, 4, 7, 10 and 12 of each "
+              "slot carrying no pilots. The bench holds one layer's dec_ready low for 2,000 cycles and applies "
+              "random backpressure on every decoder."),
+    "reset": (run_reset,
+              "Reset in traffic. Segment 1 runs to completion. The bench then feeds the mid segment and asserts "
+              "reset part way through it, in the middle of a slot. Segment 2 starts from the reset state "
+              "with a packet and a whole slot that must be dropped."),
+    "cfg_errors": (run_cfg_errors,
+                   "Configuration errors: words other than the sync word while idle, a packet with every unused "
+                   "bit set (accepted), configuration beats on layers 1 to 7, a bad check word, fields out of range, "
+                   "a packet without its sync word, and a valid packet refused because a bank is pending."),
+    "rotate": (run_rotate,
+               "Every symbol of two 14-symbol slots carries pilots and the common phase turns 25.7 degrees a "
+               "symbol. The slope estimate must be unaffected by the rotation."),
+}
+
+
+# Case files
+
+def beat_word(beat):
+    re, im, tone, sym_last, slot_last = beat
+    return (im & 0xFFFF) | (re & 0xFFFF) << 16 | tone << 32 | sym_last << 48 | slot_last << 49
+
+
+def write_lines(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write("%0*x\n" % (digits, value))
+
+
+def write_segment(folder, prefix, counts_name, inputs, outputs):
+    for layer in range(model.LAYERS):
+        write_lines(os.path.join(folder, "%s_l%d.hex" % (prefix[0], layer)), map(beat_word, inputs[layer]), 16)
+        write_lines(os.path.join(folder, "%s_l%d.hex" % (prefix[1], layer)), map(beat_word, outputs[layer]), 16)
+    counts = [len(beats) for beats in inputs] + [len(beats) for beats in outputs]
+    write_lines(os.path.join(folder, counts_name), counts, 8)
+
+
+def simulate(builder, width, **options):
+    """Run the model on a builder's streams and hold its outputs against what the builder sent."""
+    top = model.TopModel(width, **options).run(builder.streams)
+    compare(builder, top)
+    return top
+
+
+def compare(builder, top):
+    for layer in range(model.LAYERS):
+        if len(top.outputs[layer]) != len(builder.sent[layer]):
+            raise AssertionError("layer %d: model forwards %d beats, stimulus expects %d"
+                                 % (layer, len(top.outputs[layer]), len(builder.sent[layer])))
+    if len(top.symbols) != len(builder.symbols):
+        raise AssertionError("model closes %d symbols, stimulus expects %d" % (len(top.symbols), len(builder.symbols)))
+    for closed, sent in zip(top.symbols, builder.symbols):
+        if closed["config"].describe() != sent["config"].describe() or closed["symbol_index"] != sent["symbol_index"]:
+            raise AssertionError("bank or symbol index differs at set %d" % closed["set"])
+
+
+def describe_top(top, builder):
+    lines = []
+    for event in top.events:
+        if event[0] == "accepted":
+            lines.append("  set %6d: packet accepted into bank %d (%s)" % (event[1], event[2], event[3].describe()))
+        elif event[0] == "rejected":
+            lines.append("  set %6d: packet rejected (%s)" % (event[1], event[2]))
+        else:
+            lines.append("  set %6d: bank %d takes force" % (event[1], event[2]))
+    lines.append("  tone sets dropped %d, forwarded %d, symbols closed by the pool %d"
+                 % (top.sets_dropped, top.sets_forwarded, len(top.symbols)))
+    lines.append("  symbols with pilots %d, without pilots %d"
+                 % (sum(1 for s in builder.symbols if s["pilots"]), sum(1 for s in builder.symbols if not s["pilots"])))
+    lines.append("  words dropped by the idle parser %d, configuration beats dropped on layers 1 to 7: %s"
+                 % (top.idle_words, " ".join(str(count) for count in top.stray_beats[1:])))
+    return lines
+
+
+def segment_text(title, builder, top, parts):
+    lines = [title]
+    lines += ["  " + note for note in builder.notes]
+    lines.append("Model decisions:")
+    lines += describe_top(top, builder)
+    for label, inputs, outputs in parts:
+        lines.append("Beats per layer%s (input / expected output):" % label)
+        lines.append("  " + "  ".join("l%d %d/%d" % (layer, len(inputs[layer]), len(outputs[layer]))
+                                      for layer in range(model.LAYERS)))
+    return lines
+
+
+def generate(name, width, root):
+    function, purpose = RUNS[name]
+    segments = function()
+    folder = os.path.join(root, name)
+    os.makedirs(folder, exist_ok=True)
+    text = ["Run %s (ROT_WIDTH %d)" % (name, width), "", purpose, ""]
+
+    if name == "reset":
+        first, second = segments
+        top = simulate(first, width)
+        beats, split_set = first.split
+        inputs = [stream[:count] for stream, count in zip(first.streams, beats)]
+        inputs_mid = [stream[count:] for stream, count in zip(first.streams, beats)]
+        outputs = model.TopModel(width).run(inputs).outputs
+        outputs_mid = [full[len(head):] for full, head in zip(top.outputs, outputs)]
+        write_segment(folder, ("in", "out"), "counts.hex", inputs, outputs)
+        write_segment(folder, ("in_mid", "out_mid"), "counts_mid.hex", inputs_mid, outputs_mid)
+        text += segment_text("Segment 1 (in_l*, out_l*, counts.hex) and mid segment (in_mid_l*, out_mid_l*, "
+                             "counts_mid.hex), one stream cut before set %d:" % split_set,
+                             first, top, [(" in segment 1", inputs, outputs), (" in the mid segment", inputs_mid, outputs_mid)])
+        text += ["", "The mid segment continues the same stream with one more slot under the same bank. Outputs "
+                 "seen before the reset must be a prefix of out_mid_l*."]
+        restarted = simulate(second, width)
+        write_segment(folder, ("in2", "out2"), "counts2.hex", second.streams, restarted.outputs)
+        text += [""] + segment_text("Segment 2 (in2_l*, out2_l*, counts2.hex), from the reset state:",
+                                    second, restarted, [("", second.streams, restarted.outputs)])
+        tops = [top, restarted]
+    else:
+        builder = segments[0]
+        top = simulate(builder, width)
+        write_segment(folder, ("in", "out"), "counts.hex", builder.streams, top.outputs)
+        text += segment_text("Stream:", builder, top, [("", builder.streams, top.outputs)])
+        tops = [top]
+
+    text += ["", "Sets are counted over the whole segment from 0, dropped ones included. Layer 0 beat "
+             "positions count configuration beats."]
+    with open(os.path.join(folder, "about.txt"), "w") as handle:
+        handle.write("\n".join(text) + "\n")
+    return segments, tops
+
+
+# Self-checks
+
+class Checks:
+    def __init__(self):
+        self.failures = 0
+
+    def report(self, name, passed, figures, expect_pass=True):
+        if expect_pass:
+            verdict = "PASS" if passed else "FAIL"
+        else:
+            verdict = "FAIL (expected, deliberately wrong input)" if not passed else "PASS (a wrong input went undetected)"
+        if passed != expect_pass:
+            self.failures += 1
+        print("%-54s %s  %s" % (name, verdict, figures))
+        return passed
+
+
+def check_atan(listed):
+    computed = model.atan_table()
+    differing = [i for i in range(20) if computed[i] != listed[i]]
+    return not differing, "computed table %s listed values%s" % (
+        "equals" if not differing else "differs from", "" if not differing else " at i = %s" % differing)
+
+
+def check_vector(atan):
+    rng = random.Random(1)
+    worst = 0
+    for trial in range(40000):
+        magnitude = rng.uniform(8000, 92000)
+        angle = rng.uniform(-math.pi, math.pi)
+        re = max(-65536, min(65535, int(round(magnitude * math.cos(angle)))))
+        im = max(-65536, min(65535, int(round(magnitude * math.sin(angle)))))
+        exact = math.atan2(im, re) * 32768 / math.pi
+        error = abs(model.wrap16(model.cordic_vector(re, im, atan) - int(round(exact))))
+        worst = max(worst, error)
+    return worst <= 7, "worst angle error %d LSB over 40000 residues of magnitude 8000 to 92000 (limit 7)" % worst
+
+
+def check_rotator(atan, width):
+    scale = 2 ** (width - 2)
+    limit = 12 + 2 ** (width - 14)
+    worst = 0.0
+    for angle in range(-32768, 32768, 3):
+        cos, sin = model.rotator(angle, width, atan)
+        radians = angle * math.pi / 32768
+        worst = max(worst, abs(cos - scale * math.cos(radians)), abs(sin - scale * math.sin(radians)))
+    return worst <= limit, "W=%d worst cos/sin error %.1f LSB at scale 2^%d (limit %d)" % (width, worst, width - 2, limit)
+
+
+def check_cmul(width, declared_width):
+    rng = random.Random(2)
+    worst = 0.0
+    scale = 2 ** (width - 2)
+    for trial in range(20000):
+        re = rng.randint(-32768, 32767)
+        im = rng.randint(-32768, 32767)
+        cos, sin = model.rotator(rng.randint(-32768, 32767), width)
+        exact = complex(re, im) * complex(cos, sin) / scale
+        if abs(exact.real) < 32767 and abs(exact.imag) < 32767:
+            worst = max(worst, abs(complex(*model.cmul(re, im, cos, sin, declared_width)) - exact))
+    return worst <= 0.75, "worst |error| %.3f LSB over 20000 products against the exact product (limit 0.75)" % worst
+
+
+def derotation_stats(builder, top, skip=4):
+    """EVM of the derotated output against the sent values after the first skip symbols, and the worst
+    rotation of a whole symbol."""
+    errors = []
+    power = []
+    worst_symbol = 0.0
+    for layer in range(model.LAYERS):
+        out = numpy.array([complex(beat[0], beat[1]) for beat in top.outputs[layer]])
+        sent = numpy.array(builder.sent[layer])
+        ends = [i + 1 for i, beat in enumerate(top.outputs[layer]) if beat[3]]
+        starts = [0] + ends[:-1]
+        for start, end in list(zip(starts, ends))[skip:]:
+            errors.append(out[start:end] - sent[start:end])
+            power.append(sent[start:end])
+            rotation = numpy.angle(numpy.sum(out[start:end] * numpy.conj(sent[start:end])), deg=True)
+            worst_symbol = max(worst_symbol, abs(rotation))
+    errors = numpy.concatenate(errors)
+    power = numpy.concatenate(power)
+    evm = 10 * math.log10(numpy.mean(abs(errors) ** 2) / numpy.mean(abs(power) ** 2))
+    floor = 10 * math.log10(2 * builder.noise ** 2 / numpy.mean(abs(power) ** 2))
+    return evm, floor, numpy.sqrt(numpy.mean(abs(errors) ** 2)), abs(errors).max(), worst_symbol
+
+
+def check_clean(builder, top):
+    evm, floor, rms, worst, symbol = derotation_stats(builder, top)
+    passed = evm <= floor + 3.0 and symbol <= 1.0
+    return passed, "after the first 4 symbols: EVM %.1f dB (noise alone %.1f dB, limit +3 dB), rms error %.0f LSB, " \
+                   "worst error %.0f LSB, worst symbol rotation %.2f deg (limit 1)" % (evm, floor, rms, worst, symbol)
+
+
+def slope_errors(builder, top):
+    errors = []
+    for closed, sent in zip(top.symbols, builder.symbols):
+        if not sent["pilots"]:
+            continue
+        for layer, slope in zip(closed["layers"], closed["slopes"]):
+            errors.append((slope - slope_units(builder.slopes[layer])) / 65536.0)
+    return numpy.array(errors)
+
+
+def check_slope(builder, top):
+    errors = slope_errors(builder, top)
+    worst = abs(errors).max()
+    largest = max(abs(slope_units(s)) for s in builder.slopes) / 65536.0
+    return worst <= 0.5, "worst slope error %.3f LSB/tone (rms %.3f) over %d layer-symbols, injected up to %.2f " \
+                         "LSB/tone (limit 0.5)" % (worst, numpy.sqrt(numpy.mean(errors ** 2)), len(errors), largest)
+
+
+def check_rotate(width, track_reference=True):
+    rotated = run_rotate()[0]
+    still = run_rotate(rotation=0.0)[0]
+    top_rotated = simulate(rotated, width, track_reference=track_reference)
+    top_still = simulate(still, width, track_reference=track_reference)
+    errors = slope_errors(rotated, top_rotated)
+    difference = max(abs(a - b) for x, y in zip(top_rotated.symbols, top_still.symbols)
+                     for a, b in zip(x["slopes"], y["slopes"])) / 65536.0
+    worst = abs(errors).max()
+    return worst <= 0.5 and difference <= 0.1, \
+        "worst slope error %.3f LSB/tone (limit 0.5), largest change against the same stimulus without " \
+        "rotation %.4f LSB/tone (limit 0.1)" % (worst, difference)
+
+
+def check_wrap180(width, track_reference=True):
+    builder = run_wrap180()[0]
+    top = simulate(builder, width, track_reference=track_reference)
+    evm, floor, rms, worst, settled = derotation_stats(builder, top)
+    everything = derotation_stats(builder, top, skip=0)[4]
+    flips = 0
+    for layer in range(model.LAYERS):
+        out = numpy.array([complex(beat[0], beat[1]) for beat in top.outputs[layer]])
+        sent = numpy.array(builder.sent[layer])
+        ends = [i + 1 for i, beat in enumerate(top.outputs[layer]) if beat[3]]
+        for start, end in zip([0] + ends[:-1], ends):
+            if abs(numpy.angle(numpy.sum(out[start:end] * numpy.conj(sent[start:end])), deg=True)) > 90:
+                flips += 1
+    return flips == 0 and settled <= 10, "%d negated layer-symbols, worst symbol rotation %.1f deg after the first " \
+        "4 symbols (limit 10) and %.1f deg in all, EVM %.1f dB" % (flips, settled, everything, evm)
+
+
+def zero_gain_constants(count, spacing):
+    """Constants with Gs = 0, so that every slope estimate is 0."""
+    q, shift, gain = model.slope_constants(count, spacing)
+    return q, shift, 0
+
+
+def read_beats(path):
+    beats = []
+    with open(path) as handle:
+        for line in handle:
+            value = int(line, 16)
+            if value >> 50 or (value >> 43) & 0x1F:
+                raise ValueError("%s: bits outside the beat layout are set" % path)
+            beats.append((model.wrap16(value >> 16), model.wrap16(value), (value >> 32) & 0x7FF,
+                          (value >> 48) & 1, (value >> 49) & 1))
+    return beats
+
+
+def read_segment(folder, prefix, counts_name):
+    inputs = [read_beats(os.path.join(folder, "%s_l%d.hex" % (prefix[0], layer))) for layer in range(model.LAYERS)]
+    outputs = [read_beats(os.path.join(folder, "%s_l%d.hex" % (prefix[1], layer))) for layer in range(model.LAYERS)]
+    with open(os.path.join(folder, counts_name)) as handle:
+        counts = [int(line, 16) for line in handle]
+    if counts != [len(beats) for beats in inputs] + [len(beats) for beats in outputs]:
+        raise ValueError("%s/%s does not match the beat files" % (folder, counts_name))
+    return inputs, outputs
+
+
+def check_case_folder(folder, width, corrupt=False):
+    """Rerun the model from the hex inputs of one case folder and compare with its expected outputs."""
+    name = os.path.basename(folder)
+    segments = [(("in", "out"), "counts.hex")]
+    if name == "reset":
+        segments = [(("in", "out"), "counts.hex"), (("in_mid", "out_mid"), "counts_mid.hex"),
+                    (("in2", "out2"), "counts2.hex")]
+    loaded = [read_segment(folder, prefix, counts) for prefix, counts in segments]
+    if corrupt:
+        re, im, tone, sym_last, slot_last = loaded[0][1][3][5]
+        loaded[0][1][3][5] = (re, im ^ 1, tone, sym_last, slot_last)
+    runs = [loaded]
+    if name == "reset":
+        joined = [[a + b for a, b in zip(loaded[0][0], loaded[1][0])], [a + b for a, b in zip(loaded[0][1], loaded[1][1])]]
+        runs = [[joined], [loaded[2]]]
+    beats = 0
+    for run in runs:
+        inputs, outputs = run[0]
+        top = model.TopModel(width).run(inputs)
+        if top.outputs != outputs:
+            layer = next(l for l in range(model.LAYERS) if top.outputs[l] != outputs[l])
+            return False, "layer %d differs from the model rerun from the hex inputs" % layer
+        beats += sum(len(stream) for stream in outputs)
+    return True, "%d expected output beats reproduced from the hex inputs" % beats
+
+
+def literal_note_constants(count, spacing):
+    """Constants with 2^27 <= Q*2^e < 2^28 and Gs cut to the 26 bits of cfg_slope_gain."""
+    q, shift, gain = model.slope_constants(count, spacing, low_bit=27)
+    return q, shift, gain & ((1 << 26) - 1)
+
+
+def self_checks(width, root):
+    checks = Checks()
+    bad_atan = list(model.ATAN)
+    bad_atan[3] += 40
+
+    print("Unit checks")
+    corrupted_list = list(model.ATAN_LISTED)
+    corrupted_list[7] = 80
+    checks.report("ATAN table from its formula", *check_atan(model.ATAN_LISTED))
+    checks.report("ATAN table against a corrupted list", *check_atan(corrupted_list), expect_pass=False)
+    checks.report("vectoring CORDIC against atan2", *check_vector(model.ATAN))
+    checks.report("vectoring CORDIC, corrupted ATAN[3]", *check_vector(bad_atan), expect_pass=False)
+    for rotation_width in range(14, 19):
+        checks.report("rotation CORDIC against cos/sin", *check_rotator(model.ATAN, rotation_width))
+    checks.report("rotation CORDIC, corrupted ATAN[3]", *check_rotator(bad_atan, width), expect_pass=False)
+    for multiply_width in range(14, 19):
+        checks.report("complex multiply W=%d against the exact product" % multiply_width,
+                      *check_cmul(multiply_width, multiply_width))
+    checks.report("complex multiply fed a W=%d phasor as W=%d" % (width, width - 2), *check_cmul(width, width - 2),
+                  expect_pass=False)
+
+    print("Stream checks")
+    builder = run_workload()[0]
+    top = simulate(builder, width)
+    checks.report("workload derotated against sent data", *check_clean(builder, top))
+    checks.report("workload slope against injected slope", *check_slope(builder, top))
+    checks.report("workload derotated, slope gain Gs = 0",
+                  *check_clean(builder, simulate(builder, width, constants=zero_gain_constants)), expect_pass=False)
+    checks.report("workload slope, constants normalised at 2^27, Gs in 26 bits",
+                  *check_slope(builder, simulate(builder, width, constants=literal_note_constants)), expect_pass=False)
+    checks.report("rotate run slope unaffected by 25.7 deg a symbol", *check_rotate(width))
+    checks.report("rotate run, reference held at 0", *check_rotate(width, track_reference=False), expect_pass=False)
+    checks.report("wrap180 run without sign flips", *check_wrap180(width))
+    checks.report("wrap180 run, reference held at 0", *check_wrap180(width, track_reference=False), expect_pass=False)
+
+    print("Case files in %s" % root)
+    for name in RUNS:
+        folder = os.path.join(root, name)
+        if not os.path.isdir(folder):
+            checks.report("case folder %s" % name, False, "missing")
+            continue
+        checks.report("case folder %s" % name, *check_case_folder(folder, width))
+    if os.path.isdir(os.path.join(root, "stall")):
+        checks.report("case folder stall with one output bit flipped",
+                      *check_case_folder(os.path.join(root, "stall"), width, corrupt=True), expect_pass=False)
+
+    print("Figures of the other runs (not checked)")
+    for name in ("long_short", "bank_switch", "dense", "stall", "cfg_errors", "reset"):
+        for number, segment in enumerate(RUNS[name][0]()):
+            evm, floor, rms, worst, symbol = derotation_stats(segment, simulate(segment, width))
+            print("%-54s EVM %.1f dB (noise alone %.1f dB), worst symbol rotation %.2f deg"
+                  % ("%s segment %d after the first 4 symbols" % (name, number + 1), evm, floor, symbol))
+
+    print("%d check(s) failed" % checks.failures if checks.failures else "all checks behaved as expected")
+    return checks.failures == 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--rot-width", type=int, default=model.ROT_WIDTH, choices=range(14, 19))
+    parser.add_argument("--out", help="case folder root (default tests/cases for ROT_WIDTH 16, "
+                                      "else build/model/cases_w<W>)")
+    parser.add_argument("--runs", nargs="*", default=list(RUNS), choices=list(RUNS))
+    parser.add_argument("--check", action="store_true", help="run the self-checks instead of writing cases")
+    options = parser.parse_args()
+
+    # The committed cases are for the default width, so other widths go to the build area.
+    if options.out is None:
+        options.out = os.path.join(REPOSITORY, "tests", "cases")
+        if options.rot_width != model.ROT_WIDTH:
+            options.out = os.path.join(REPOSITORY, "build", "model", "cases_w%d" % options.rot_width)
+
+    if options.check:
+        return 0 if self_checks(options.rot_width, options.out) else 1
+
+    total = 0
+    for name in options.runs:
+        segments, tops = generate(name, options.rot_width, options.out)
+        folder = os.path.join(options.out, name)
+        size = sum(os.path.getsize(os.path.join(folder, f)) for f in os.listdir(folder))
+        total += size
+        sets = sum(segment.sets for segment in segments)
+        print("%-12s %6d tone sets, %5d symbols closed, %7.2f MB" % (
+            name, sets, sum(len(top.symbols) for top in tops), size / 1e6))
+    print("total %.2f MB" % (total / 1e6))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,565 @@
+"""Bit-exact transaction model of the Turkana-PNT phase-noise tracker."""
+
+import math
+
+LAYERS = 8
+CONFIG_TONE = 2047
+SYNC_WORD = 0xC0F10000
+MAX_TONES = 1584
+MIN_TONES = 12
+ROT_WIDTH = 16
+GOLD_MASK = (1 << 31) - 1
+
+
+# Integer helpers
+
+def wrap(value, bits):
+    """Reduce value to a signed two's complement number of the given width."""
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def wrap16(value):
+    """Reduce value to a signed 16-bit binary angle."""
+    return wrap(value, 16)
+
+
+def saturate(value, bits):
+    """Clamp value to the signed range of the given width."""
+    high = (1 << (bits - 1)) - 1
+    return max(-high - 1, min(high, value))
+
+
+def ceil_div(numerator, denominator):
+    """Ceiling of a positive quotient."""
+    return -(-numerator // denominator)
+
+
+# CORDIC angle table
+
+def atan_table(count=20):
+    """ATAN[i] = round(atan(2^-i) * 65536 / (2 pi)), half up, in 16-bit binary-angle units."""
+    return [math.floor(math.atan(2.0 ** -i) * 65536 / (2 * math.pi) + 0.5) for i in range(count)]
+
+
+ATAN_LISTED = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0, 0, 0, 0, 0]
+ATAN = atan_table()
+
+
+# Gold sequence
+
+def gold_start(seed, symbol_index):
+    """Gold state (x1, x2) at the first tone of symbol j of the slot."""
+    return 1, (seed & GOLD_MASK) ^ (symbol_index & 15)
+
+
+def gold_bits(state):
+    """Pilot bits (c0, c1) of a Gold state."""
+    x1, x2 = state
+    return (x1 ^ x2) & 1, ((x1 ^ x2) >> 1) & 1
+
+
+def gold_step(state):
+    """One LFSR step of both windows."""
+    x1, x2 = state
+    feedback1 = (x1 ^ (x1 >> 3)) & 1
+    feedback2 = (x2 ^ (x2 >> 1) ^ (x2 >> 2) ^ (x2 >> 3)) & 1
+    return (x1 >> 1) | (feedback1 << 30), (x2 >> 1) | (feedback2 << 30)
+
+
+def gold_advance(state):
+    """State after one pilot (two LFSR steps)."""
+    return gold_step(gold_step(state))
+
+
+def pilot_bits(seed, symbol_index, count):
+    """List of (c0, c1) for pilots 0..count-1 of symbol j of the slot."""
+    state = gold_start(seed, symbol_index)
+    bits = []
+    for _ in range(count):
+        bits.append(gold_bits(state))
+        state = gold_advance(state)
+    return bits
+
+
+# Pilot residue
+
+def qpsk_strip(re, im, c0, c1):
+    """Pilot tone times the conjugate of its QPSK symbol, each part wrapped to 17 bits."""
+    q_re = -1 if c0 else 1
+    q_im = -1 if c1 else 1
+    return wrap(q_re * re + q_im * im, 17), wrap(q_re * im - q_im * re, 17)
+
+
+def cordic_vector(re, im, atan=ATAN):
+    """Angle of the 17-bit complex residue (re, im) as a signed 16-bit binary angle."""
+    x = wrap(re, 20)
+    y = wrap(im, 20)
+    z = 0
+    if x < 0:
+        x = -x
+        y = -y
+        z = -0x8000
+    for i in range(16):
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + atan[i]
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z - atan[i]
+        x = wrap(x, 20)
+        y = wrap(y, 20)
+        z = wrap16(z)
+    return z
+
+
+# Derotation
+
+def rotator_gain(width=ROT_WIDTH):
+    """Start value K = round(0.6072529350088813 * 2^(width-2)) of the rotation CORDIC."""
+    return math.floor(0.6072529350088813 * 2 ** (width - 2) + 0.5)
+
+
+def rotator(angle, width=ROT_WIDTH, atan=ATAN):
+    """Unit phasor (cos, sin) of a 16-bit binary angle, scaled by 2^(width-2), width bits each."""
+    inner = width + 2
+    z = wrap16(angle)
+    x = rotator_gain(width)
+    y = 0
+    if z >= 0x4000 or z < -0x4000:
+        x = -x
+        z = wrap16(z - 0x8000)
+    for i in range(width):
+        if z >= 0:
+            x, y, z = x - (y >> i), y + (x >> i), z - atan[i]
+        else:
+            x, y, z = x + (y >> i), y - (x >> i), z + atan[i]
+        x = wrap(x, inner)
+        y = wrap(y, inner)
+        z = wrap16(z)
+    return saturate(x, width), saturate(y, width)
+
+
+def cmul(re, im, cos, sin, width=ROT_WIDTH):
+    """Tone times phasor, rounded half up at bit width-2 and saturated to 16+16 bits."""
+    shift = width - 2
+    half = 1 << (width - 3)
+    out_re = (re * cos - im * sin + half) >> shift
+    out_im = (re * sin + im * cos + half) >> shift
+    return saturate(out_re, 16), saturate(out_im, 16)
+
+
+def derotation_angle(phase, slope, tone, center):
+    """Rotator input for tone k: wrap16(-(phase + ((slope * (2k - center)) >>> 17)))."""
+    delta = wrap(2 * tone - center, 13)
+    return wrap16(-(phase + ((slope * delta) >> 17)))
+
+
+def derotate(re, im, phase, slope, tone, center, width=ROT_WIDTH, atan=ATAN):
+    """Derotated 16+16-bit tone: rotator then complex multiply."""
+    cos, sin = rotator(derotation_angle(phase, slope, tone, center), width, atan)
+    return cmul(re, im, cos, sin, width)
+
+
+# Regression
+
+def residue_update(old, d, first_symbol):
+    """New 20-bit residue sum A_new = (M == 1 ? 0 : A_old) + d."""
+    return wrap((0 if first_symbol else old) + d, 20)
+
+
+def intercept(ref, v, recip_count):
+    """Layer mean phase m = wrap16(ref + ((V * RN) >>> 24))."""
+    return wrap16(ref + ((v * recip_count) >> 24))
+
+
+def slope_step(u, symbol_count, slope_gain, slope_shift):
+    """Slope in 2^-16 angle units a tone from U, M, Gs and e: sat24(((sat32(U*Gs >>> (35-e))) * ceil(65536/M)) >>> 16)."""
+    product = wrap(u * slope_gain, 62)
+    scaled = saturate(product >> (35 - slope_shift), 32)
+    return saturate((scaled * ceil_div(65536, symbol_count)) >> 16, 24)
+
+
+class Regress:
+    """Reference, per-symbol sums, intercept and slope of one layer (state of pnt_regress)."""
+
+    # With track_reference False the reference stays at 0, which the self-checks use to show the
+    # failure at 180 degrees that the reference exists to prevent.
+    def __init__(self, track_reference=True):
+        self.track_reference = track_reference
+        self.ref = 0
+        self.slope = 0
+        self.clear()
+
+    def clear(self):
+        """Clear the per-symbol accumulators."""
+        self.seen = 0
+        self.v = 0
+        self.u = 0
+        self.m = None
+
+    def difference(self, angle):
+        """d = wrap16(angle - ref)."""
+        return wrap16(angle - self.ref)
+
+    def accumulate(self, d, residue, index, count, recip_count):
+        """Add pilot i (d, A_new); after pilot N-1 with every pilot seen, ref becomes the intercept."""
+        self.seen += 1
+        self.v = wrap(self.v + d, 24)
+        self.u = wrap(self.u + (2 * index - (count - 1)) * residue, 36)
+        if index == count - 1 and self.seen == count:
+            self.m = intercept(self.ref, self.v, recip_count)
+            if self.track_reference:
+                self.ref = self.m
+
+    def end_symbol(self, symbol_count, slope_gain, slope_shift):
+        """Close the symbol: returns (sum_count, sum_phase) and updates the slope when pilots were seen."""
+        if self.seen > 0:
+            self.slope = slope_step(self.u, symbol_count, slope_gain, slope_shift)
+        message = (self.seen, self.ref if self.m is None else self.m)
+        self.clear()
+        return message
+
+
+# Pool
+
+class Pool:
+    """Second-order loop over the pooled layer phases (state of pnt_pool)."""
+
+    def __init__(self):
+        self.phase = 0
+        self.freq = 0
+        self.pred = 0
+
+    def step(self, messages, count, kp, ki):
+        """One symbol: messages = [(sum_count, sum_phase)] of the active layers in layer order; returns bc_phase."""
+        valid = [phase for seen, phase in messages if seen == count]
+        error = 0
+        if valid:
+            base = valid[0]
+            total = wrap(sum(wrap16(phase - base) for phase in valid), 19)
+            measured = wrap16(base + ((total * ceil_div(65536, len(valid))) >> 16))
+            error = wrap16(measured - self.pred)
+        self.phase = wrap16(self.pred + ((error * kp) >> 8))
+        self.freq = wrap16(self.freq + ((error * ki) >> 8))
+        self.pred = wrap16(self.phase + self.freq)
+        return self.phase
+
+
+# Configuration packet
+
+class Config:
+    """Fields of one configuration packet."""
+
+    FIELDS = ("tones", "first", "spacing", "count", "time_mask", "active", "seed", "kp", "ki")
+
+    def __init__(self, tones, first, spacing, count, time_mask=0x3FFF, active=0xFF, seed=1, kp=192, ki=32):
+        self.tones = tones
+        self.first = first
+        self.spacing = spacing
+        self.count = count
+        self.time_mask = time_mask
+        self.active = active
+        self.seed = seed
+        self.kp = kp
+        self.ki = ki
+
+    def replace(self, **changes):
+        """Copy with some fields changed."""
+        values = {name: getattr(self, name) for name in self.FIELDS}
+        values.update(changes)
+        return Config(**values)
+
+    def center(self):
+        """2*k0 + (N-1)*s."""
+        return 2 * self.first + (self.count - 1) * self.spacing
+
+    def pilot_tones(self):
+        """Tone index of every pilot."""
+        return [self.first + i * self.spacing for i in range(self.count)]
+
+    def carries_pilots(self, symbol_index):
+        """True when symbol j of the slot carries pilots."""
+        return symbol_index <= 13 and (self.time_mask >> symbol_index) & 1 == 1
+
+    def layers(self):
+        """Active layers in order."""
+        return [layer for layer in range(LAYERS) if (self.active >> layer) & 1]
+
+    def describe(self):
+        """One-line summary."""
+        return ("T=%d k0=%d s=%d N=%d time_mask=0x%04X active=0x%02X seed=0x%08X Kp=%d Ki=%d"
+                % (self.tones, self.first, self.spacing, self.count, self.time_mask, self.active,
+                   self.seed, self.kp, self.ki))
+
+
+def check_word(words):
+    """w6 = ~(w0 ^ w1 ^ w2 ^ w3 ^ w4 ^ w5)."""
+    value = 0
+    for word in words[:6]:
+        value ^= word
+    return ~value & 0xFFFFFFFF
+
+
+def packet_words(config, unused_bits=False):
+    """Seven 32-bit words of a packet; unused_bits sets every bit that the parser ignores."""
+    words = [
+        SYNC_WORD,
+        (config.tones & 0x7FF) | (config.first & 0x7FF) << 16,
+        (config.spacing & 0x7FF) | (config.count & 0x1FF) << 16,
+        (config.time_mask & 0x3FFF) | (config.active & 0xFF) << 16,
+        config.seed & GOLD_MASK,
+        (config.kp & 0xFF) | (config.ki & 0xFF) << 8,
+    ]
+    if unused_bits:
+        fills = [0, 0xF800F800, 0xFE00F800, 0xFF00C000, 0x80000000, 0xFFFF0000]
+        words = [word | fill for word, fill in zip(words, fills)]
+    words.append(check_word(words))
+    return words
+
+
+def parse_packet(words):
+    """Decode seven words: returns (Config, None) when accepted or (None, reason) when rejected."""
+    if words[0] != SYNC_WORD:
+        return None, "sync"
+    if words[6] != check_word(words):
+        return None, "check word"
+    config = Config(
+        tones=words[1] & 0x7FF,
+        first=(words[1] >> 16) & 0x7FF,
+        spacing=words[2] & 0x7FF,
+        count=(words[2] >> 16) & 0x1FF,
+        time_mask=words[3] & 0x3FFF,
+        active=(words[3] >> 16) & 0xFF,
+        seed=words[4] & GOLD_MASK,
+        kp=words[5] & 0xFF,
+        ki=(words[5] >> 8) & 0xFF,
+    )
+    if config.tones < MIN_TONES or config.tones > MAX_TONES:
+        return None, "tone count"
+    if config.count < 1 or config.count > 256:
+        return None, "pilot count"
+    if config.spacing < 4:
+        return None, "spacing"
+    if config.first + (config.count - 1) * config.spacing >= config.tones:
+        return None, "pilot past tone count"
+    if config.active == 0:
+        return None, "active mask"
+    return config, None
+
+
+def slope_constants(count, spacing, low_bit=28):
+    """(Q, e, Gs): Q = s*(N-1)*N*(N+1), 2^low_bit <= Q*2^e < 2^(low_bit+1), Gs = floor(6*2^51 / (Q*2^e))."""
+    q = spacing * (count - 1) * count * (count + 1)
+    if q == 0:
+        return 0, 0, 0
+    shift = low_bit - (q.bit_length() - 1)
+    return q, shift, (6 << 51) // (q << shift)
+
+
+class Bank:
+    """One configuration bank with the constants that the parser computes."""
+
+    def __init__(self, config, constants=slope_constants):
+        self.config = config
+        self.center = config.center()
+        self.recip_count = ceil_div(1 << 24, config.count)
+        self.q, self.slope_shift, self.slope_gain = constants(config.count, config.spacing)
+
+
+# Partition
+
+class Symbol:
+    """A symbol held in a partition until its phase arrives."""
+
+    def __init__(self, bank_id, bank, symbol_index):
+        self.bank_id = bank_id
+        self.bank = bank
+        self.symbol_index = symbol_index
+        self.tones = []
+        self.slope = 0
+        self.message = None
+
+
+class Partition:
+    """One pnt_layer: pilot selection, strip, residues, regression, buffer and derotation."""
+
+    def __init__(self, width=ROT_WIDTH, track_reference=True):
+        self.width = width
+        self.regress = Regress(track_reference)
+        self.residues = [None] * 256
+        self.symbol_index = 0
+        self.pilot_symbols = 0
+        self.current = None
+        self.waiting = []
+
+    def beat(self, re, im, tone, sym_last, slot_last, bank_id, bank):
+        """Take one forwarded beat; returns the finished Symbol on sym_last, else None."""
+        if self.current is None:
+            self.start_symbol(bank_id, bank)
+        symbol = self.current
+        symbol.tones.append((re, im, tone, sym_last, slot_last))
+        if self.gold is not None and self.pilot < bank.config.count:
+            if tone == bank.config.first + self.pilot * bank.config.spacing:
+                self.take_pilot(re, im, bank)
+        if not sym_last:
+            return None
+
+        symbol.message = self.regress.end_symbol(self.pilot_symbols, bank.slope_gain, bank.slope_shift)
+        symbol.slope = self.regress.slope
+        self.symbol_index = min(self.symbol_index + 1, 15)
+        if slot_last:
+            self.symbol_index = 0
+            self.pilot_symbols = 0
+        self.current = None
+        self.waiting.append(symbol)
+        return symbol
+
+    def start_symbol(self, bank_id, bank):
+        self.current = Symbol(bank_id, bank, self.symbol_index)
+        self.pilot = 0
+        self.gold = None
+        if bank.config.carries_pilots(self.symbol_index):
+            self.pilot_symbols += 1
+            self.gold = gold_start(bank.config.seed, self.symbol_index)
+
+    def take_pilot(self, re, im, bank):
+        c0, c1 = gold_bits(self.gold)
+        self.gold = gold_advance(self.gold)
+        residue_re, residue_im = qpsk_strip(re, im, c0, c1)
+        theta = cordic_vector(residue_re, residue_im)
+        d = self.regress.difference(theta)
+        first = self.pilot_symbols == 1
+        old = self.residues[self.pilot]
+        if not first and old is None:
+            raise ValueError("residue %d read before written" % self.pilot)
+        self.residues[self.pilot] = residue_update(old or 0, d, first)
+        self.regress.accumulate(d, self.residues[self.pilot], self.pilot, bank.config.count, bank.recip_count)
+        self.pilot += 1
+
+    def broadcast(self, phase):
+        """Apply bc_phase to the oldest waiting symbol; returns its derotated beats."""
+        symbol = self.waiting.pop(0)
+        beats = []
+        for re, im, tone, sym_last, slot_last in symbol.tones:
+            out_re, out_im = derotate(re, im, phase, symbol.slope, tone, symbol.bank.center, self.width)
+            beats.append((out_re, out_im, tone, sym_last, slot_last))
+        return beats
+
+
+# Top: join, parser, pool
+
+class TopModel:
+    """pnt_top as a transaction model: beats in, derotated beats out, independent of timing."""
+
+    def __init__(self, width=ROT_WIDTH, track_reference=True, constants=slope_constants):
+        self.width = width
+        self.constants = constants
+        self.partitions = [Partition(width, track_reference) for _ in range(LAYERS)]
+        self.pool = Pool()
+        self.banks = [None, None]
+        self.in_force = None
+        self.pending = None
+        self.collecting = None
+        self.outputs = [[] for _ in range(LAYERS)]
+        self.symbols = []
+        self.events = []
+        self.sets_forwarded = 0
+        self.sets_dropped = 0
+        self.idle_words = 0
+        self.stray_beats = [0] * LAYERS
+
+    def run(self, streams):
+        """Process eight lists of input beats (re, im, tone, sym_last, slot_last); returns self."""
+        others = []
+        for layer in range(1, LAYERS):
+            beats = [beat for beat in streams[layer] if beat[2] != CONFIG_TONE]
+            self.stray_beats[layer] = len(streams[layer]) - len(beats)
+            others.append(beats)
+        position = 0
+        for beat in streams[0]:
+            if beat[2] == CONFIG_TONE:
+                self.config_word(((beat[0] & 0xFFFF) << 16) | (beat[1] & 0xFFFF))
+                continue
+            if any(position >= len(beats) for beats in others):
+                raise ValueError("layer streams are not in step at set %d" % position)
+            self.join([beat] + [beats[position] for beats in others])
+            position += 1
+        if any(len(beats) != position for beats in others):
+            raise ValueError("layer streams have different tone counts")
+        return self
+
+    def config_word(self, word):
+        if self.collecting is None:
+            if word == SYNC_WORD:
+                self.collecting = [word]
+            else:
+                self.idle_words += 1
+            return
+        self.collecting.append(word)
+        if len(self.collecting) < 7:
+            return
+        words = self.collecting
+        self.collecting = None
+        config, reason = parse_packet(words)
+        if reason is None and self.pending is not None:
+            reason = "bank pending"
+        if reason is not None:
+            self.events.append(("rejected", self.sets_total(), reason))
+            return
+        target = 0 if self.in_force is None else 1 - self.in_force
+        self.banks[target] = Bank(config, self.constants)
+        self.pending = target
+        self.events.append(("accepted", self.sets_total(), target, config))
+
+    def sets_total(self):
+        return self.sets_forwarded + self.sets_dropped
+
+    def join(self, beats):
+        reference = beats[0]
+        for beat in beats[1:]:
+            if beat[2:] != reference[2:]:
+                raise ValueError("layers differ in tone index or flags at set %d" % self.sets_total())
+        sym_last, slot_last = reference[3], reference[4]
+
+        if self.in_force is None:
+            self.sets_dropped += 1
+        else:
+            self.sets_forwarded += 1
+            bank_id = self.in_force
+            bank = self.banks[bank_id]
+            layers = bank.config.layers()
+            finished = {}
+            for layer in layers:
+                symbol = self.partitions[layer].beat(*beats[layer], bank_id, bank)
+                if symbol is not None:
+                    finished[layer] = symbol
+            if sym_last:
+                self.close_symbol(bank_id, bank, layers, finished)
+
+        if slot_last and self.pending is not None:
+            self.in_force = self.pending
+            self.pending = None
+            self.events.append(("switch", self.sets_total(), self.in_force))
+
+    def close_symbol(self, bank_id, bank, layers, finished):
+        messages = []
+        for layer in layers:
+            symbol = finished[layer]
+            if symbol.bank_id != bank_id:
+                raise AssertionError("layer %d sum_ bank differs from the pool's" % layer)
+            messages.append(symbol.message)
+        config = bank.config
+        phase = self.pool.step(messages, config.count, config.kp, config.ki)
+        for layer in layers:
+            self.outputs[layer].extend(self.partitions[layer].broadcast(phase))
+        self.symbols.append({
+            "bank": bank_id,
+            "config": config,
+            "symbol_index": finished[layers[0]].symbol_index,
+            "layers": layers,
+            "messages": messages,
+            "slopes": [finished[layer].slope for layer in layers],
+            "phase": phase,
+            "set": self.sets_total(),
+        })

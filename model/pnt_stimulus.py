@@ -1,0 +1,155 @@
+"""Detector-side stimulus for the Turkana-PNT cases."""
+
+import numpy
+
+import pnt_model as model
+
+PILOT_LEVEL = 6000
+QPSK_LEVEL = 6000
+QAM16_LEVEL = 2200
+
+
+def slope_units(degrees_per_tone):
+    """Slope in the model's units (2^-16 binary-angle LSB a tone)."""
+    return degrees_per_tone / 360.0 * 2.0 ** 32
+
+
+class StreamBuilder:
+    """Builds the eight detector streams and remembers what was sent on every forwarded beat.
+
+    The builder follows the bank rules itself so that it can place pilots for the configuration
+    in force. The model then decides independently, and the generator compares the two.
+    """
+
+    def __init__(self, seed, phase, noise=60.0):
+        self.rng = numpy.random.default_rng(seed)
+        self.noise = noise
+        self.phase = phase
+        self.slopes = list(self.rng.uniform(-0.05, 0.05, model.LAYERS))
+        self.streams = [[] for _ in range(model.LAYERS)]
+        self.sent = [[] for _ in range(model.LAYERS)]
+        self.symbols = []
+        self.notes = []
+        self.in_force = None
+        self.pending = None
+        self.symbol_index = 0
+        self.symbol_count = 0
+        self.slot_count = 0
+        self.sets = 0
+        self.split = None
+
+    # Configuration beats
+
+    def note(self, text, beat=None):
+        """Record a line for the case summary, tagged with the current set and a layer 0 beat."""
+        if beat is None:
+            beat = len(self.streams[0])
+        self.notes.append("set %6d, layer 0 beat %6d: %s" % (self.sets, beat, text))
+
+    def config_beat(self, layer, word):
+        """One beat with tone index 2047 carrying a 32-bit word."""
+        self.streams[layer].append((model.wrap16(word >> 16), model.wrap16(word), model.CONFIG_TONE, 0, 0))
+
+    def packet(self, config=None, words=None, unused_bits=False, label=""):
+        """Append a packet on layer 0 and note the outcome that the builder expects."""
+        if words is None:
+            words = model.packet_words(config, unused_bits)
+        beat = len(self.streams[0])
+        for word in words:
+            self.config_beat(0, word)
+        parsed, reason = model.parse_packet(words)
+        if words[0] != model.SYNC_WORD:
+            self.note("packet without its sync word, every word dropped by the idle parser", beat)
+            return
+        if reason is None and self.pending is not None:
+            reason = "bank pending"
+        if reason is None:
+            self.pending = parsed
+            outcome = "accepted"
+        else:
+            outcome = "rejected (%s)" % reason
+        described = parsed.describe() if parsed is not None else "words " + " ".join("%08X" % w for w in words)
+        self.note("packet%s %s: %s" % (" (" + label + ")" if label else "", outcome, described), beat)
+
+    def stray(self, layer, word):
+        """Configuration beat on a layer other than 0 (consumed and dropped)."""
+        self.config_beat(layer, word)
+
+    # Tones
+
+    def modulation(self, count):
+        """Random QPSK or 16QAM values for count tones."""
+        if self.rng.random() < 0.5:
+            levels = numpy.array([-QPSK_LEVEL, QPSK_LEVEL])
+        else:
+            levels = numpy.array([-3, -1, 1, 3]) * QAM16_LEVEL
+        return self.rng.choice(levels, count) + 1j * self.rng.choice(levels, count)
+
+    def symbol(self, tones, slot_last=False):
+        """Append one symbol of tones 0 to tones-1 on every layer."""
+        config = self.in_force
+        indices = numpy.arange(tones)
+        pilots = {}
+        if config is not None and config.carries_pilots(self.symbol_index):
+            bits = model.pilot_bits(config.seed, self.symbol_index, config.count)
+            for i, tone in enumerate(config.pilot_tones()):
+                pilots[tone] = bits[i]
+        pivot = config.center() / 2.0 if config is not None else tones / 2.0
+        phase = self.phase(self.symbol_count)
+        active = config.layers() if config is not None else []
+
+        for layer in range(model.LAYERS):
+            values = self.modulation(tones)
+            for position, tone in enumerate(indices):
+                if tone in pilots:
+                    c0, c1 = pilots[tone]
+                    values[position] = PILOT_LEVEL * ((-1 if c0 else 1) + 1j * (-1 if c1 else 1))
+            noise = self.rng.normal(0.0, self.noise, tones) + 1j * self.rng.normal(0.0, self.noise, tones)
+            angle = numpy.radians(phase + self.slopes[layer] * (indices - pivot))
+            # Noise goes in before the rotation so that runs differing only in phase see the same noise.
+            received = (values + noise) * numpy.exp(1j * angle)
+            re = numpy.clip(numpy.rint(received.real), -32768, 32767).astype(int)
+            im = numpy.clip(numpy.rint(received.imag), -32768, 32767).astype(int)
+            for position, tone in enumerate(indices):
+                last = position == tones - 1
+                self.streams[layer].append((int(re[position]), int(im[position]), int(tone),
+                                            int(last), int(last and slot_last)))
+            if layer in active:
+                self.sent[layer].extend(values.tolist())
+
+        if config is not None:
+            self.symbols.append({
+                "config": config,
+                "symbol_index": self.symbol_index,
+                "phase": phase,
+                "pilots": bool(pilots),
+            })
+        self.symbol_count += 1
+        self.sets += tones
+        self.symbol_index = min(self.symbol_index + 1, 15)
+        if slot_last:
+            self.symbol_index = 0
+            self.slot_count += 1
+            if self.pending is not None:
+                self.in_force = self.pending
+                self.pending = None
+
+    def slot(self, tones, symbols, packets=None):
+        """Append a slot; packets maps a symbol number to a list of (config, options) sent before it."""
+        config = self.in_force
+        state = config.describe() if config is not None else "none, every beat dropped"
+        self.notes.append("sets %6d to %6d: slot %d, %d symbol%s of %d tones, bank in force: %s"
+                          % (self.sets, self.sets + symbols * tones - 1, self.slot_count, symbols,
+                             "" if symbols == 1 else "s", tones, state))
+        for number in range(symbols):
+            for packet_config, options in (packets or {}).get(number, []):
+                self.packet(packet_config, **options)
+            self.symbol(tones, slot_last=number == symbols - 1)
+
+    def split_here(self):
+        """Remember the current place of every stream, where the reset run cuts segment 1 from the mid segment."""
+        self.split = [len(stream) for stream in self.streams], self.sets
+
+    def lead_in(self, tones=12):
+        """One-symbol slot that the join drops while the first packet waits for a slot boundary."""
+        self.slot(tones, 1)
