@@ -1,0 +1,315 @@
+#!/usr/bin/env python3
+"""Write unit test vectors for the datapath units from the reference model."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+
+import pnt_model as model  # noqa: E402
+
+
+def field(value, bits):
+    """Two's complement bit pattern of value in the given width."""
+    return value & ((1 << bits) - 1)
+
+
+def write_hex(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write("%0*x\n" % (digits, value))
+
+
+def write_folder(folder, inputs, input_digits, expected, expected_digits):
+    os.makedirs(folder, exist_ok=True)
+    write_hex(os.path.join(folder, "count.hex"), [len(inputs)], 8)
+    write_hex(os.path.join(folder, "input.hex"), inputs, input_digits)
+    write_hex(os.path.join(folder, "expected.hex"), expected, expected_digits)
+
+
+def corrupt(expected, rng, valid_bit=None, data_bit=0):
+    """Flip one bit of one expected value, to show that a bench catches it."""
+    candidates = range(len(expected))
+    if valid_bit is not None:
+        candidates = [index for index in candidates if expected[index] >> valid_bit & 1]
+    index = rng.choice(candidates)
+    expected[index] ^= 1 << data_bit
+    return index
+
+
+# rotator: every angle, for one width
+
+def rotator_vectors(width, rng):
+    angles = list(range(65536))
+    expected = []
+    for angle in angles:
+        cos, sin = model.rotator(model.wrap16(angle), width)
+        expected.append(field(cos, 32) << 32 | field(sin, 32))
+    return angles, expected
+
+
+# vectoring CORDIC: corners, small vectors, every magnitude
+
+def cordic_vectors(count, rng):
+    full = [-65536, -65535, -32768, -1, 0, 1, 32767, 65535]
+    pairs = [(re, im) for re in full for im in full]
+    pairs += [(re, im) for re in range(-4, 5) for im in range(-4, 5)]
+    pairs += [(re, 1) for re in full] + [(re, -1) for re in full]
+    while len(pairs) < count:
+        magnitude = 1 << rng.randrange(18)
+        re = rng.randrange(-magnitude, magnitude)
+        im = rng.randrange(-magnitude, magnitude)
+        pairs.append((max(-65536, min(65535, re)), max(-65536, min(65535, im))))
+    inputs = [field(re, 18) << 32 | field(im, 18) for re, im in pairs]
+    expected = [field(model.cordic_vector(re, im), 16) for re, im in pairs]
+    return inputs, expected
+
+
+# complex multiplier: corners, phasors from the rotator, random operands
+
+def cmul_vectors(width, count, rng):
+    top = (1 << (width - 1)) - 1
+    tone_corners = [-32768, -32767, -1, 0, 1, 32767]
+    phasor_corners = [-top - 1, -top, -1, 0, 1, top, model.rotator_gain(width)]
+    cases = [(re, im, cos, sin) for re in tone_corners for im in tone_corners
+             for cos in phasor_corners for sin in phasor_corners]
+    while len(cases) < count:
+        re = rng.randrange(-32768, 32768)
+        im = rng.randrange(-32768, 32768)
+        if rng.random() < 0.5:
+            cos, sin = model.rotator(rng.randrange(-32768, 32768), width)
+        else:
+            cos = rng.randrange(-top - 1, top + 1)
+            sin = rng.randrange(-top - 1, top + 1)
+        cases.append((re, im, cos, sin))
+    inputs = [field(re, 16) << 64 | field(im, 16) << 48 | field(cos, 24) << 24 | field(sin, 24)
+              for re, im, cos, sin in cases]
+    expected = []
+    for re, im, cos, sin in cases:
+        out_re, out_im = model.cmul(re, im, cos, sin, width)
+        expected.append(field(out_re, 16) << 16 | field(out_im, 16))
+    return inputs, expected
+
+
+# QPSK strip: every sign pattern with corner tones, then random tones
+
+def strip_vectors(count, rng):
+    corners = [-32768, -32767, -1, 0, 1, 32767]
+    cases = [(re, im, bits) for re in corners for im in corners for bits in range(4)]
+    while len(cases) < count:
+        cases.append((rng.randrange(-32768, 32768), rng.randrange(-32768, 32768), rng.randrange(4)))
+    inputs = [bits << 32 | field(re, 16) << 16 | field(im, 16) for re, im, bits in cases]
+    expected = []
+    for re, im, bits in cases:
+        out_re, out_im = model.qpsk_strip(re, im, bits & 1, bits >> 1)
+        expected.append(field(out_re, 18) << 32 | field(out_im, 18))
+    return inputs, expected
+
+
+# Gold sequence: loads at symbol starts, pilots advancing, some long runs, resets
+
+def pilot_gen_vectors(count, rng):
+    stimulus = []
+    expected = []
+    state = (1, 0)
+    while len(stimulus) < count:
+        seed = rng.choice([0, model.GOLD_MASK, rng.randrange(1 << 31)])
+        symbol_index = rng.randrange(16)
+        run = rng.choice([4, 16, 64, 600])
+        for step in range(run):
+            reset = int(rng.random() < 0.002)
+            load = int(step == 0 or rng.random() < 0.01)
+            advance = int(rng.random() < (0.9 if run == 600 else 0.3))
+            now = model.gold_start(seed, symbol_index) if load else state
+            c0, c1 = model.gold_bits(now)
+            expected.append(c1 << 1 | c0)
+            stimulus.append(seed << 8 | symbol_index << 3 | advance << 2 | load << 1 | reset)
+            state = model.gold_advance(now) if advance else now
+            if reset:
+                state = (1, 0)
+    return stimulus, expected
+
+
+# regression: a cycle-by-cycle stimulus and the outputs expected in every cycle
+
+REGRESS_INPUTS = [("reset", 1), ("angle_valid", 1), ("angle", 16), ("acc_valid", 1), ("acc_d", 16),
+                  ("acc_residue", 20), ("acc_index", 8), ("acc_last_pilot", 1), ("sym_end", 1),
+                  ("sym_m", 4), ("count_n", 9), ("recip_count", 25), ("slope_gain", 26), ("slope_shift", 5)]
+REGRESS_OUTPUTS = [("d_valid", 1), ("d", 16), ("sum_valid", 1), ("sum_count", 9), ("sum_phase", 16),
+                   ("slope_valid", 1), ("slope", 24)]
+REF_LATENCY = 2
+SUM_LATENCY = 2
+SLOPE_LATENCY = 12
+SYMBOL_SPACING = 8
+
+
+def pack(fields, values):
+    word = 0
+    offset = 0
+    for name, bits in fields:
+        word |= field(values.get(name, 0), bits) << offset
+        offset += bits
+    return word
+
+
+def idle_cycle(rng):
+    """A cycle without accumulation; the symbol constants carry noise."""
+    return {
+        "acc_d": rng.randrange(65536), "acc_residue": rng.randrange(1 << 20), "acc_index": rng.randrange(256),
+        "acc_last_pilot": rng.randrange(2), "sym_m": rng.randrange(16), "count_n": rng.randrange(512),
+        "recip_count": rng.randrange(1 << 25), "slope_gain": rng.randrange(1 << 26),
+        "slope_shift": rng.randrange(32),
+    }
+
+
+def regress_symbol(rng, stats):
+    """Cycles of one symbol at the accumulation stage."""
+    roll = rng.random()
+    if roll < 0.4:
+        count = rng.randrange(1, 9)
+    elif roll < 0.85:
+        count = rng.randrange(9, 65)
+    else:
+        count = rng.randrange(65, 257)
+    recip = model.ceil_div(1 << 24, count) if rng.random() < 0.85 else rng.randrange(1 << 25)
+    if rng.random() < 0.6:
+        _, shift, gain = model.slope_constants(count, rng.randrange(4, 24))
+    else:
+        shift, gain = rng.randrange(32), rng.randrange(1 << 26)
+    constants = {"sym_m": rng.randrange(1, 15), "count_n": count, "recip_count": recip,
+                 "slope_gain": gain, "slope_shift": shift}
+    indices = list(range(count))
+    roll = rng.random()
+    if roll < 0.05:
+        indices = []
+        stats["no_pilots"] += 1
+    elif roll < 0.15:
+        indices = sorted(rng.sample(indices, rng.randrange(len(indices) + 1)))
+        stats["partial"] += 1
+    elif roll < 0.2:
+        indices = indices[rng.randrange(len(indices) + 1):]
+        stats["late_start"] += 1
+    residue_bits = rng.choice([8, 12, 16, 19, 20])
+    cycles = []
+    for index in indices:
+        for _ in range(rng.choice([0, 0, 0, 1, 2, 3])):
+            cycles.append(dict(idle_cycle(rng), **constants))
+        cycles.append(dict(constants, acc_valid=1, acc_d=rng.randrange(65536),
+                           acc_residue=rng.randrange(-(1 << (residue_bits - 1)), 1 << (residue_bits - 1)),
+                           acc_index=index, acc_last_pilot=int(index == count - 1)))
+    if cycles and rng.random() < 0.3:
+        cycles[-1]["sym_end"] = 1
+    else:
+        for _ in range(rng.randrange(0, 8)):
+            cycles.append(dict(idle_cycle(rng), **constants))
+        cycles.append(dict(idle_cycle(rng), sym_end=1, **constants))
+    return cycles
+
+
+def regress_vectors(count, rng):
+    stats = {"symbols": 0, "no_pilots": 0, "partial": 0, "late_start": 0, "reference_moves": 0,
+             "slope_saturated": 0, "scaled_saturated": 0, "resets": 0}
+    stimulus = [idle_cycle(rng) for _ in range(3)]
+    last_end = -SYMBOL_SPACING
+    while stats["symbols"] < count:
+        cycles = regress_symbol(rng, stats)
+        while len(stimulus) + len(cycles) - 1 - last_end < SYMBOL_SPACING:
+            cycles.insert(0, idle_cycle(rng))
+        stimulus += cycles
+        last_end = len(stimulus) - 1
+        stats["symbols"] += 1
+        for _ in range(rng.choice([0, 0, 1, 2, 5])):
+            stimulus.append(idle_cycle(rng))
+        if rng.random() < 0.002:
+            for _ in range(rng.randrange(1, 4)):
+                stimulus.append(dict(idle_cycle(rng), reset=1))
+    # a reset in the middle of a symbol, and one in the cycle after a last pilot
+    for cycle in (len(stimulus) // 3, next(c for c in range(len(stimulus) // 2, len(stimulus))
+                                          if stimulus[c].get("acc_last_pilot") and stimulus[c].get("acc_valid")) + 1):
+        stimulus[cycle] = dict(stimulus[cycle], reset=1)
+    stimulus += [idle_cycle(rng) for _ in range(SLOPE_LATENCY + 2)]
+    for cycle in stimulus:
+        cycle["angle_valid"] = int(rng.random() < 0.5)
+        cycle["angle"] = rng.randrange(65536)
+
+    regress = model.Regress()
+    reference = 0
+    reference_moves = {}
+    events = {}
+    expected = []
+    for cycle, inputs in enumerate(stimulus):
+        if cycle in reference_moves:
+            reference = reference_moves.pop(cycle)
+        outputs = events.pop(cycle, {})
+        expected.append(pack(REGRESS_OUTPUTS, outputs))
+        if inputs.get("reset"):
+            stats["resets"] += 1
+            regress = model.Regress()
+            events = {}
+            reference_moves = {cycle + 1: 0}
+            continue
+        if inputs["angle_valid"]:
+            events.setdefault(cycle + 1, {}).update(d_valid=1, d=model.wrap16(inputs["angle"] - reference))
+        if inputs.get("acc_valid"):
+            regress.accumulate(model.wrap16(inputs["acc_d"]), inputs["acc_residue"], inputs["acc_index"],
+                               inputs["count_n"], inputs["recip_count"])
+            if inputs["acc_index"] == inputs["count_n"] - 1 and regress.seen == inputs["count_n"]:
+                reference_moves[cycle + REF_LATENCY] = regress.ref
+                stats["reference_moves"] += 1
+        if inputs.get("sym_end"):
+            if regress.seen > 0:
+                product = model.wrap(regress.u * inputs["slope_gain"], 62)
+                scaled = product >> (35 - inputs["slope_shift"])
+                stats["scaled_saturated"] += int(scaled != model.saturate(scaled, 32))
+            seen, phase = regress.end_symbol(inputs["sym_m"], inputs["slope_gain"], inputs["slope_shift"])
+            stats["slope_saturated"] += int(seen > 0 and abs(regress.slope) >= (1 << 23) - 1)
+            events.setdefault(cycle + SUM_LATENCY, {}).update(sum_valid=1, sum_count=seen, sum_phase=phase)
+            events.setdefault(cycle + SLOPE_LATENCY, {}).update(slope_valid=1, slope=regress.slope)
+    inputs = [pack(REGRESS_INPUTS, cycle) for cycle in stimulus]
+    print("regress: " + ", ".join("%s %d" % item for item in stats.items()))
+    return inputs, expected
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("unit", choices=["rotator", "cmul", "cordic", "strip", "pilot_gen", "regress"])
+    parser.add_argument("folder")
+    parser.add_argument("--width", type=int, default=model.ROT_WIDTH)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--count", type=int, default=20000)
+    parser.add_argument("--corrupt", action="store_true", help="flip one expected bit")
+    args = parser.parse_args()
+    rng = random.Random(args.seed)
+
+    if args.unit == "rotator":
+        inputs, expected = rotator_vectors(args.width, rng)
+        digits = (4, 16)
+    if args.unit == "cordic":
+        inputs, expected = cordic_vectors(args.count, rng)
+        digits = (16, 4)
+    if args.unit == "cmul":
+        inputs, expected = cmul_vectors(args.width, args.count, rng)
+        digits = (20, 8)
+    if args.unit == "strip":
+        inputs, expected = strip_vectors(args.count, rng)
+        digits = (9, 16)
+    if args.unit == "pilot_gen":
+        inputs, expected = pilot_gen_vectors(args.count, rng)
+        digits = (10, 1)
+    if args.unit == "regress":
+        inputs, expected = regress_vectors(args.count, rng)
+        digits = (34, 18)
+    if args.corrupt:
+        if args.unit == "regress":
+            index = corrupt(expected, rng, valid_bit=17, data_bit=27)
+        else:
+            index = corrupt(expected, rng)
+        print("corrupted expected value %d" % index)
+    write_folder(args.folder, inputs, digits[0], expected, digits[1])
+    print("%s: %d vectors in %s" % (args.unit, len(inputs), args.folder))
+
+
+if __name__ == "__main__":
+    main()

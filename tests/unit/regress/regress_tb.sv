@@ -1,0 +1,171 @@
+// Unit testbench for pnt_regress: cycle-by-cycle stimulus and expected outputs from the model
+
+module regress_tb;
+
+  localparam int MAX_CYCLES = 1 << 19;
+
+  logic        clk;
+  logic        rst_n;
+  logic        angle_valid;
+  logic [15:0] angle;
+  logic        d_valid;
+  logic [15:0] d;
+  logic        acc_valid;
+  logic [15:0] acc_d;
+  logic [19:0] acc_residue;
+  logic [7:0]  acc_index;
+  logic        acc_last_pilot;
+  logic        sym_end;
+  logic [3:0]  sym_m;
+  logic [8:0]  count_n;
+  logic [24:0] recip_count;
+  logic [25:0] slope_gain;
+  logic [4:0]  slope_shift;
+  logic        sum_valid;
+  logic [8:0]  sum_count;
+  logic [15:0] sum_phase;
+  logic        slope_valid;
+  logic [23:0] slope;
+
+  pnt_regress dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_mode      (1'b0),
+    .angle_valid    (angle_valid),
+    .angle          (angle),
+    .d_valid        (d_valid),
+    .d              (d),
+    .acc_valid      (acc_valid),
+    .acc_d          (acc_d),
+    .acc_residue    (acc_residue),
+    .acc_index      (acc_index),
+    .acc_last_pilot (acc_last_pilot),
+    .sym_end        (sym_end),
+    .sym_m          (sym_m),
+    .count_n        (count_n),
+    .recip_count    (recip_count),
+    .slope_gain     (slope_gain),
+    .slope_shift    (slope_shift),
+    .sum_valid      (sum_valid),
+    .sum_count      (sum_count),
+    .sum_phase      (sum_phase),
+    .slope_valid    (slope_valid),
+    .slope          (slope)
+  );
+
+  // stimulus fields from bit 0: reset, angle_valid, angle, acc_valid, acc_d, acc_residue,
+  // acc_index, acc_last_pilot, sym_end, sym_m, count_n, recip_count, slope_gain, slope_shift
+  // expected fields from bit 0: d_valid, d, sum_valid, sum_count, sum_phase, slope_valid, slope
+  logic [31:0]  count_file [1];
+  logic [135:0] stimulus [MAX_CYCLES];
+  logic [71:0]  expected [MAX_CYCLES];
+  int           count;
+  string        folder;
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", folder)) begin
+      $fatal(1, "no +vectors folder");
+    end
+    $readmemh({folder, "/count.hex"}, count_file);
+    count = int'(count_file[0]);
+    $readmemh({folder, "/input.hex"}, stimulus, 0, count - 1);
+    $readmemh({folder, "/expected.hex"}, expected, 0, count - 1);
+  end
+
+  initial begin
+    clk = 1'b0;
+    forever begin
+      #5 clk = ~clk;
+    end
+  end
+
+  task automatic apply(input logic [135:0] word);
+    rst_n <= !word[0];
+    angle_valid <= word[1];
+    angle <= word[17:2];
+    acc_valid <= word[18];
+    acc_d <= word[34:19];
+    acc_residue <= word[54:35];
+    acc_index <= word[62:55];
+    acc_last_pilot <= word[63];
+    sym_end <= word[64];
+    sym_m <= word[68:65];
+    count_n <= word[77:69];
+    recip_count <= word[102:78];
+    slope_gain <= word[128:103];
+    slope_shift <= word[133:129];
+  endtask
+
+  int cycle;
+  int errors;
+  int checked_d;
+  int checked_sum;
+  int checked_slope;
+  logic started;
+
+  initial begin
+    started = 1'b0;
+    cycle = 0;
+    errors = 0;
+    checked_d = 0;
+    checked_sum = 0;
+    checked_slope = 0;
+    apply(136'd1);
+    repeat (4) @(posedge clk);
+    apply(stimulus[0]);
+    started = 1'b1;
+  end
+
+  task automatic mismatch(input string what, input int got, input int want);
+    if (errors < 20) begin
+      $display("ERROR cycle %0d %s: got %0d (%h), expected %0d (%h)", cycle, what, got, got, want, want);
+    end
+    errors++;
+  endtask
+
+  // compare the cycle that is ending, then apply the next one
+  always @(posedge clk) begin
+    if (started) begin
+      if (d_valid !== expected[cycle][0]) begin
+        mismatch("d_valid", int'(d_valid), int'(expected[cycle][0]));
+      end else if (d_valid) begin
+        checked_d++;
+        if (d !== expected[cycle][16:1]) begin
+          mismatch("d", int'(d), int'(expected[cycle][16:1]));
+        end
+      end
+      if (sum_valid !== expected[cycle][17]) begin
+        mismatch("sum_valid", int'(sum_valid), int'(expected[cycle][17]));
+      end else if (sum_valid) begin
+        checked_sum++;
+        if (sum_count !== expected[cycle][26:18]) begin
+          mismatch("sum_count", int'(sum_count), int'(expected[cycle][26:18]));
+        end
+        if (sum_phase !== expected[cycle][42:27]) begin
+          mismatch("sum_phase", int'(sum_phase), int'(expected[cycle][42:27]));
+        end
+      end
+      if (slope_valid !== expected[cycle][43]) begin
+        mismatch("slope_valid", int'(slope_valid), int'(expected[cycle][43]));
+      end else if (slope_valid) begin
+        checked_slope++;
+        if (slope !== expected[cycle][67:44]) begin
+          mismatch("slope", int'(signed'(slope)), int'(signed'(expected[cycle][67:44])));
+        end
+      end
+      cycle++;
+      if (cycle == count) begin
+        $display("regress: %0d cycles, %0d d, %0d sum_ and %0d slope outputs checked, %0d mismatches",
+                 count, checked_d, checked_sum, checked_slope, errors);
+        if (errors == 0) begin
+          $display("PASS");
+        end else begin
+          $display("FAIL");
+        end
+        $finish;
+      end
+      apply(stimulus[cycle]);
+    end
+  end
+
+endmodule
