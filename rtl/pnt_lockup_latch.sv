@@ -1,0 +1,15 @@
+// Lockup latch from the kit, transparent while clk is low
+
+module pnt_lockup_latch (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  DLLx1_ASAP7_75t_R u_latch (
+    .CLK (clk),
+    .D   (d),
+    .Q   (q)
+  );
+
+endmodule
