@@ -589,7 +589,7 @@ def self_checks(width, root):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rot-width", type=int, default=model.ROT_WIDTH, choices=range(14, 19))
-    parser.add_argument("--out", help="case folder root (default tests/cases for ROT_WIDTH 16, "
+    parser.add_argument("--out", help="case folder root (default tests/cases for ROT_WIDTH 14, "
                                       "else build/model/cases_w<W>)")
     parser.add_argument("--runs", nargs="*", default=list(RUNS), choices=list(RUNS))
     parser.add_argument("--check", action="store_true", help="run the self-checks instead of writing cases")

@@ -6,7 +6,7 @@
 // The whole pipeline holds while enable is low.
 
 module pnt_cmul #(
-  parameter int ROT_WIDTH = 16,
+  parameter int ROT_WIDTH = 14,
   parameter int TAG_WIDTH = 1
 ) (
   input  logic                        clk,

@@ -7,7 +7,7 @@
 // enable is low.
 
 module pnt_rotator #(
-  parameter int ROT_WIDTH = 16,
+  parameter int ROT_WIDTH = 14,
   parameter int TAG_WIDTH = 1
 ) (
   input  logic                        clk,
