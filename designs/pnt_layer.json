@@ -45,6 +45,8 @@
       "rtl/pnt_pool.sv",
       "rtl/pnt_port_out.sv",
       "rtl/pnt_top.sv",
+      "rtl/pnt_lockup_latch.sv",
+      "rtl/pnt_scan_retime.sv",
       "tb/pnt_top_tb.sv"
     ],
     "inc": [],

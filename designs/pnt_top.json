@@ -27,6 +27,8 @@
     "rtl/pnt_cmul.sv",
     "rtl/pnt_out_stage.sv",
     "rtl/pnt_layer.sv",
+    "rtl/pnt_lockup_latch.sv",
+    "rtl/pnt_scan_retime.sv",
     "rtl/pnt_top.sv"
   ],
   "inc": [],

@@ -18,14 +18,14 @@ module pnt_top_tb;
   localparam int ERROR_STOP_LIMIT = 200;
 
   // Reset window, counted in edges that sample rst_n low, or high again after a reset.
-  // The synchronizer output changes at the second edge and one reset register follows,
-  // so the top's registers are in reset from the fourth edge and the partitions' from
-  // the fifth. det_ready is 0 after the third, so no beat moves from the fourth, and
-  // dec_valid is 0 from the fifth. After release the partitions run from the fifth edge
-  // and both ports stay closed four cycles more, so no beat moves before the tenth.
-  localparam int DET_CLOSED_FROM = 4;
-  localparam int DEC_CLOSED_FROM = 5;
-  localparam int CLOSED_UNTIL = 9;
+  // The synchronizer output changes at the second edge and two reset registers follow,
+  // so the top's registers are in reset from the fifth edge and the partitions' from the
+  // sixth. det_ready is 0 after the fourth, so no beat moves from the fifth, and dec_valid
+  // is 0 after the fifth. After release the partitions run from the sixth edge and both
+  // ports stay closed four cycles more, so no beat moves before the eleventh.
+  localparam int DET_CLOSED_FROM = 5;
+  localparam int DEC_CLOSED_FROM = 6;
+  localparam int CLOSED_UNTIL = 10;
 
   // Beat layout of the case files
   localparam logic [63:0] BEAT_FIELDS = 64'h0003_07FF_FFFF_FFFF;
