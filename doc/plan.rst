@@ -470,9 +470,10 @@ The countdown is kept at the head of the input FIFO, two cycles after
        ``out_valid`` of its first tone. It must never be less than the real
        latency, which is 44 cycles by the stages above.
    * - ``LATENCY_LIMIT``
-     - 56
-     - Limit at the partition, from ``in_valid`` to ``out_valid``. The top's
-       port pipelines take 5 of the 64 cycles, and 3 are kept in hand.
+     - 60
+     - Limit at the partition, from ``in_valid`` to ``out_valid``. It is set
+       so that the rule never binds while the decoders are ready, because
+       the guard at the join below acts first, four cycles earlier.
 
 D falls by one every cycle and stops at 0, except that a cycle in which the
 output held a tone that ``out_ready`` refused does not count. The refusal is
@@ -491,11 +492,9 @@ or more tones never wait for it. While the rule holds a last tone, the FIFO
 fills and the join stops every layer, so the other layers wait in step.
 
 In steady traffic of 12-tone symbols every last tone finds D' = 41, within
-the limit of 53, so no symbol is held and the input runs at the full rate.
-After a 40-tone symbol, whose last tone sets D to 81, a 12-tone symbol that
-follows at once finds D' = 69 and waits 16 cycles at the FIFO head, until D'
-is down to 53, so its first tone still leaves within the limit. Other
-tones leave the FIFO while the symbol buffer has room.
+the limit of 57, so no symbol is held and the input runs at the full rate.
+The rule stays in the partition as a backstop for decoder stalls, where the
+loop limit does not apply.
 
 Guard at the join
 ~~~~~~~~~~~~~~~~~
@@ -522,6 +521,13 @@ by as much, so the last tone finds B_l <= 61 and its first tone leaves
 within the limit. A hold therefore falls on the early tones of a symbol,
 before its last tone has left the detector. The set right after a bank
 switch waits one cycle, so that the test is made under the new bank.
+
+A symbol longer than T would never pass this test once k exceeds T - 1 + 61,
+so the join compares against max(T - 1, k) instead of T - 1, and the set
+after such a symbol's last tone waits one cycle. Symbols of other lengths
+than T are derotated correctly, but the 64-cycle limit is kept only for
+symbols of exactly T tones. In the long_short run the worst symbol takes 62
+cycles at ``ROT_WIDTH`` 14, and 64 with a copy at 18.
 
 Reset
 -----

@@ -22,6 +22,7 @@ module pnt_cfg_parser (
   output logic        pending_set,
   output logic        pending_id,
 
+  output logic [21:0] bank_tones,
   output logic [21:0] bank_k0,
   output logic [21:0] bank_spacing,
   output logic [17:0] bank_count,
@@ -350,6 +351,7 @@ module pnt_cfg_parser (
   // bank registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      bank_tones <= '0;
       bank_k0 <= '0;
       bank_spacing <= '0;
       bank_count <= '0;
@@ -363,6 +365,7 @@ module pnt_cfg_parser (
       bank_kp <= '0;
       bank_ki <= '0;
     end else if (state == WRITE) begin
+      bank_tones[11*target +: 11] <= tone_count;
       bank_k0[11*target +: 11] <= first_tone;
       bank_spacing[11*target +: 11] <= spacing;
       bank_count[9*target +: 9] <= pilot_count;

@@ -3,7 +3,9 @@
 // that the bank in force marks active (all are dropped while no bank is in force). A pending
 // bank takes force right after a set that carries slot_last. Partitions take beats on credit
 // through two plain pipeline registers, and every forwarded symbol is counted against its
-// bank and queued for the pool until the pool closes it.
+// bank and queued for the pool until the pool closes it. The join also keeps each layer's
+// output backlog and holds a symbol's first tone, before its last tone has left the detector,
+// until that last tone can meet the loop latency limit.
 
 module pnt_in_join (
   input  logic         clk,
@@ -17,6 +19,7 @@ module pnt_in_join (
   input  logic         pending_set,
   input  logic         pending_id,
   input  logic [15:0]  bank_mask,
+  input  logic [21:0]  bank_tones,
   output logic         force_valid,
   output logic         force_bank,
   output logic         pending_valid,
@@ -26,6 +29,8 @@ module pnt_in_join (
   output logic [7:0]   layer_in_valid,
   output logic [359:0] layer_in_beat,
   output logic [7:0]   layer_cfg_bank,
+  input  logic [7:0]   layer_out_valid,
+  input  logic [7:0]   layer_out_ready,
 
   output logic         symbol_valid,
   output logic         symbol_bank,
@@ -61,13 +66,47 @@ module pnt_in_join (
   logic [4:0]   in_flight [2];
   logic [4:0]   in_flight_next [2];
 
+  // Cycles from forwarding a last tone to the partition's out_valid of that symbol's first
+  // tone, with nothing ahead of it. This is the partition's loop latency plus the two
+  // pipeline registers, 46 at ROT_WIDTH 14 and 48 at 18, and we take the largest so that
+  // any width in that range is covered.
+  localparam int LOOP_LATENCY = 48;
+
+  // The limit of 64 less one cycle from the det_ handshake to the forwarding edge and two
+  // from the partition's out_valid to dec_valid.
+  localparam int LATENCY_LIMIT = 61;
+
+  localparam logic [10:0] POSITION_MAX = 11'd2047;
+
+  logic        latency_ok;
+  logic [10:0] position;
+  logic        position_full;
+  logic        step;
+  logic        switch_ready;
+  logic [10:0] tones_after;
+  logic [11:0] remaining;
+  logic        tail;
+  logic        longer;
+  logic [11:0] threshold;
+  logic [11:0] threshold_above;
+  logic [11:0] loop_reach;
+  logic [7:0]  refused;
+  logic [12:0] reach [8];
+  logic [7:0]  hold_fits;
+  logic [7:0]  step_fits;
+  logic [7:0]  last_fits;
+  logic        hold_ok;
+  logic        step_ok;
+  logic        last_ok;
+  logic        fire_ok;
+
   // set decision
   // Every layer carries the same flags, so layer 0's flags stand for the set. A set that
   // ends a slot waits while the parser holds an accepted packet that is not pending yet, so
   // that the packet takes force at the first slot boundary after it in stream order.
   assign set_sym_last = head_beat[43];
   assign set_slot_last = head_beat[44];
-  assign fire = (&head_valid) & credit & ~(set_slot_last & parser_hold);
+  assign fire = (&head_valid) & credit & latency_ok & ~(set_slot_last & parser_hold);
   assign head_take = fire;
 
   assign switch_bank = fire & set_slot_last & pending_valid;
@@ -106,6 +145,111 @@ module pnt_in_join (
       credit <= 1'b0;
     end else begin
       credit <= (queue_count <= 5'd14) & (&(layer_in_ready | ~force_mask_next));
+    end
+  end
+
+  // output backlog
+  // Partition l's backlog is the number of cycles until it has sent every tone forwarded to
+  // it, with its decoder ready from now on. It drops by one each cycle unless the partition's
+  // out_valid was refused, and forwarding a last tone at position k restarts it at
+  // max(LOOP_LATENCY, backlog) + k. For an active layer, reach[l] holds backlog + k, which
+  // stays put while a symbol streams at one tone a cycle, and an inactive layer holds the
+  // bare backlog, the same value at a symbol boundary. Reach keeps falling once the backlog
+  // is empty, down to -1025, because the test below and the restart give the same result
+  // either way. The refusal comes through a register, one cycle late, which only matters
+  // while a decoder stalls.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refused <= '0;
+    end else begin
+      refused <= layer_out_valid & ~layer_out_ready;
+    end
+  end
+
+  // symbol position
+  // remaining is T - 1 - k for the tone count T of the bank in force, and threshold is
+  // LATENCY_LIMIT + max(T - 1, k). A symbol longer than T raises the threshold with k, so
+  // that its tones still go once the backlog has drained.
+  assign position_full = position == POSITION_MAX;
+  assign step = fire & ~set_sym_last & ~position_full;
+  assign switch_ready = set_slot_last & pending_valid;
+  assign tones_after = (switch_ready ? pending_bank : force_bank) ? bank_tones[21:11] : bank_tones[10:0];
+  assign tail = remaining[11] | (remaining == 12'd0);
+  assign longer = remaining[11] & force_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      position <= '0;
+      remaining <= '0;
+      threshold <= 12'(LATENCY_LIMIT);
+    end else if (fire & set_sym_last) begin
+      position <= '0;
+      remaining <= {1'b0, tones_after} - 12'd1;
+      threshold <= {1'b0, tones_after} + 12'(LATENCY_LIMIT - 1);
+    end else if (step) begin
+      position <= position + 11'd1;
+      remaining <= remaining - 12'd1;
+      if (tail) begin
+        threshold <= threshold + 12'd1;
+      end
+    end
+  end
+
+  assign threshold_above = threshold + 12'd1;
+  assign loop_reach = 12'(LOOP_LATENCY) + {1'b0, position};
+
+  for (genvar l = 0; l < 8; l++) begin : g_reach
+    logic        drain;
+    logic [12:0] moved;
+    logic [12:0] restart;
+    logic        under;
+    logic        level;
+    logic        over_one;
+
+    assign drain = ~refused[l] & ~(reach[l][12] & ~(reach[l][11] & reach[l][10]));
+    assign moved = drain ? reach[l] - 13'd1 : reach[l] + 13'd1;
+    assign restart = ($signed(reach[l]) > $signed({1'b0, loop_reach})) ? reach[l] : {1'b0, loop_reach};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reach[l] <= '0;
+      end else if (fire & set_sym_last & force_mask[l]) begin
+        reach[l] <= restart;
+      end else if ((step & force_mask[l]) ^ drain) begin
+        reach[l] <= moved;
+      end
+    end
+
+    // Test for the next cycle, against the threshold of this cycle. A set that stays leaves
+    // reach - drain under the same threshold. A set that moves on leaves reach + 1 - drain,
+    // under the same threshold before the symbol's last expected tone and one higher from
+    // there on. A last tone leaves max(loop_reach, reach), which is within the threshold
+    // whenever reach is.
+    assign under = $signed(reach[l]) < $signed({1'b0, threshold});
+    assign level = reach[l] == {1'b0, threshold};
+    assign over_one = reach[l] == {1'b0, threshold_above};
+    assign hold_fits[l] = under | level | (drain & over_one);
+    assign step_fits[l] = tail ? hold_fits[l] : under | (drain & level);
+    assign last_fits[l] = under | level;
+  end
+
+  // latency rule
+  // A set at position k may go only if reach <= threshold on every active layer, that is if
+  // backlog - (T - 1 - k) <= LATENCY_LIMIT, since the symbol's last tone can come no sooner
+  // than T - 1 - k cycles later. The test is made one cycle ahead for both outcomes of this
+  // cycle's set, so that fire only selects a registered result. The set after a bank switch,
+  // or after the last tone of a symbol longer than T, waits one cycle for a test under the
+  // new threshold.
+  assign hold_ok = &(hold_fits | ~force_mask);
+  assign step_ok = &(step_fits | ~force_mask);
+  assign last_ok = &(last_fits | ~force_mask) & ~longer;
+  assign fire_ok = ~switch_ready & (set_sym_last ? last_ok : step_ok);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      latency_ok <= 1'b1;
+    end else begin
+      latency_ok <= fire ? fire_ok : hold_ok;
     end
   end
 

@@ -8,7 +8,7 @@
 
 module pnt_layer #(
   parameter int ROT_WIDTH = 14,
-  parameter int LATENCY_LIMIT = 56
+  parameter int LATENCY_LIMIT = 60
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -57,6 +57,7 @@ module pnt_top (
   logic             force_valid;
   logic             force_bank;
   logic [1:0]       bank_free;
+  logic [21:0]      bank_tones;
   logic [21:0]      bank_k0;
   logic [21:0]      bank_spacing;
   logic [17:0]      bank_count;
@@ -152,6 +153,7 @@ module pnt_top (
     .pending_set       (pending_set),
     .pending_id        (pending_id),
     .bank_mask         (bank_mask),
+    .bank_tones        (bank_tones),
     .force_valid       (force_valid),
     .force_bank        (force_bank),
     .pending_valid     (pending_valid),
@@ -160,6 +162,8 @@ module pnt_top (
     .layer_in_valid    (in_valid),
     .layer_in_beat     (in_beat),
     .layer_cfg_bank    (in_bank),
+    .layer_out_valid   (out_valid),
+    .layer_out_ready   (out_ready),
     .symbol_valid      (symbol_valid),
     .symbol_bank       (symbol_bank),
     .symbol_take       (symbol_take),
@@ -180,6 +184,7 @@ module pnt_top (
     .hold             (parser_hold),
     .pending_set      (pending_set),
     .pending_id       (pending_id),
+    .bank_tones       (bank_tones),
     .bank_k0          (bank_k0),
     .bank_spacing     (bank_spacing),
     .bank_count       (bank_count),
