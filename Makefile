@@ -1,0 +1,102 @@
+# Turkana-PNT
+
+.PHONY: all
+all: flow
+
+# ============================================================================
+# Physical flow: synthesis, floorplan, power grid and global placement per level,
+# the partition's abstract for the top, the early sign-off runs and the floorplan check.
+# ============================================================================
+
+FLOW_THREADS ?= 8
+export FLOW_THREADS
+
+OPENROAD ?= openroad
+YOSYS ?= yosys
+SIGNOFF ?= signoff
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+FLOW_COMMON := flow/common/kit.tcl flow/common/load.tcl flow/common/plan.tcl
+
+# $(call stage,LEVEL,NAME,COMMAND): runs one stage into build/LEVEL/NAME.log and records its time
+define stage
+	@mkdir -p build/$(1)
+	@echo "[$(1)] $(2)"
+	@start=$$(date +%s); \
+	if LEVEL=$(1) $(3) > build/$(1)/$(2).log 2>&1; then \
+	  echo "$(2) $$(( $$(date +%s) - start )) s" >> build/$(1)/stage_times.txt; \
+	else \
+	  tail -n 30 build/$(1)/$(2).log; echo "[$(1)] $(2) failed, see build/$(1)/$(2).log"; exit 1; \
+	fi
+endef
+
+OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
+
+# --- pnt_layer --------------------------------------------------------------
+
+LAYER_SDC := constraints/pnt_common.tcl constraints/pnt_layer_func.sdc
+LAYER_SETTINGS := flow/pnt_layer/settings.tcl $(FLOW_COMMON)
+
+build/pnt_layer/synth.v: $(call design_files,pnt_layer) designs/pnt_layer.json flow/common/synth.tcl flow/common/abc.script flow/common/kit.tcl flow/pnt_layer/settings.tcl
+	@rm -f build/pnt_layer/stage_times.txt
+	$(call stage,pnt_layer,synth,$(YOSYS) -c flow/common/synth.tcl)
+
+build/pnt_layer/floorplan.odb: build/pnt_layer/synth.v flow/pnt_layer/floorplan.tcl flow/common/scan_swap.tcl $(LAYER_SETTINGS) $(LAYER_SDC)
+	$(call stage,pnt_layer,floorplan,$(OPENROAD_RUN) flow/pnt_layer/floorplan.tcl)
+
+build/pnt_layer/pdn.odb: build/pnt_layer/floorplan.odb flow/pnt_layer/pdn.tcl flow/common/supply_check.tcl $(LAYER_SETTINGS)
+	$(call stage,pnt_layer,pdn,$(OPENROAD_RUN) flow/pnt_layer/pdn.tcl)
+
+build/pnt_layer/place.odb: build/pnt_layer/pdn.odb flow/common/place.tcl flow/common/stage_checks.tcl flow/common/timing_report.tcl $(LAYER_SETTINGS) $(LAYER_SDC)
+	$(call stage,pnt_layer,place,$(OPENROAD_RUN) flow/common/place.tcl)
+
+# one corner per session, so that each view keeps its own corner's clock-to-output
+LAYER_VIEWS := build/pnt_layer/pnt_layer.lef $(foreach corner,SS TT FF,build/pnt_layer/pnt_layer_$(corner).lib)
+
+build/pnt_layer/pnt_layer_%.lib: build/pnt_layer/place.odb flow/pnt_layer/abstract.tcl constraints/pnt_layer_view.sdc $(LAYER_SETTINGS)
+	$(call stage,pnt_layer,abstract_$*,env CORNER=$* $(OPENROAD_RUN) flow/pnt_layer/abstract.tcl)
+
+build/pnt_layer/pnt_layer.lef: build/pnt_layer/pnt_layer_SS.lib
+
+.PHONY: flow-pnt_layer views-pnt_layer
+flow-pnt_layer: build/pnt_layer/place.odb
+views-pnt_layer: $(LAYER_VIEWS)
+
+# --- pnt_top ----------------------------------------------------------------
+
+TOP_SDC := constraints/pnt_common.tcl constraints/pnt_top_func.sdc
+TOP_SETTINGS := flow/pnt_top/settings.tcl $(FLOW_COMMON)
+
+build/pnt_top/synth.v: $(call design_files,pnt_top) designs/pnt_top.json build/pnt_layer/pnt_layer_SS.lib flow/common/synth.tcl flow/common/abc.script flow/common/kit.tcl flow/pnt_top/settings.tcl
+	@rm -f build/pnt_top/stage_times.txt
+	$(call stage,pnt_top,synth,$(YOSYS) -c flow/common/synth.tcl)
+
+build/pnt_top/floorplan.odb: build/pnt_top/synth.v $(LAYER_VIEWS) flow/pnt_top/floorplan.tcl flow/common/scan_swap.tcl $(TOP_SETTINGS) $(TOP_SDC)
+	$(call stage,pnt_top,floorplan,$(OPENROAD_RUN) flow/pnt_top/floorplan.tcl)
+
+build/pnt_top/pdn.odb: build/pnt_top/floorplan.odb flow/pnt_top/pdn.tcl flow/common/supply_check.tcl $(TOP_SETTINGS)
+	$(call stage,pnt_top,pdn,$(OPENROAD_RUN) flow/pnt_top/pdn.tcl)
+
+build/pnt_top/place.odb: build/pnt_top/pdn.odb flow/common/place.tcl flow/common/stage_checks.tcl flow/common/timing_report.tcl $(TOP_SETTINGS) $(TOP_SDC)
+	$(call stage,pnt_top,place,$(OPENROAD_RUN) flow/common/place.tcl)
+
+.PHONY: flow-pnt_top flow
+flow-pnt_top: build/pnt_top/place.odb
+flow: flow-pnt_layer flow-pnt_top
+
+# --- checks -----------------------------------------------------------------
+
+.PHONY: check-floorplan early-pnt_layer early-pnt_top ci-flow
+
+# The top is held to its plan at the power grid, which CI builds; its placement takes longer.
+check-floorplan: build/pnt_layer/place.odb build/pnt_top/pdn.odb
+	$(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+early-pnt_layer: build/pnt_layer/place.odb
+	$(SIGNOFF) run signoff/pnt_layer.toml --early build/pnt_layer/place.odb
+
+early-pnt_top: build/pnt_top/synth.v $(LAYER_VIEWS)
+	$(SIGNOFF) run signoff/pnt_top.toml --early build/pnt_top/synth.v
+
+ci-flow: flow-pnt_layer early-pnt_layer early-pnt_top check-floorplan
+	@for level in pnt_layer pnt_top; do echo "[$$level] stage times"; cat build/$$level/stage_times.txt; done

@@ -1,0 +1,113 @@
+# Shared by the stages after placement: SS and FF in one session, routing RC and reports
+
+source flow/common/load.tcl
+
+# The kit's FF views of a few RVT cells lack arcs that their SS views have, and the SRAM's one
+# typical view is read once for each corner. OpenSTA notes every such arc and library.
+suppress_message STA 1111
+suppress_message STA 1140
+
+# SS for setup, FF for hold
+set backend_corners {SS FF}
+
+# The top reads hold from this block's views, and flat timing across the hierarchy reads hold
+# inside a block 4 to 6 ps worse, so every hold repair keeps 8 ps in hand.
+set backend_hold_margin 8
+
+proc read_corner_libs {} {
+  global backend_corners design_macros
+  define_corners {*}$backend_corners
+  foreach corner $backend_corners {
+    foreach lib [kit_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+    foreach macro $design_macros {
+      read_liberty -corner $corner [kit_macro_lib $macro]
+    }
+  }
+}
+
+# Clock wires go on M5 and up, where the wire has 19 ohm/um, not the platform's 51.
+proc set_backend_rc {} {
+  global kit_dir route_bottom_layer route_top_layer
+  source $kit_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock M4-$route_top_layer
+}
+
+# The flow leaves scan_en free, so that the scan input of every flop is timed on clk and gets
+# its hold repair here. Sign-off holds scan_en by case analysis in each mode.
+proc read_backend_constraints {} {
+  global design_sdc
+  read_constraints $design_sdc
+  unset_case_analysis [get_ports scan_en]
+}
+
+proc load_backend_stage {stage} {
+  global out place_dont_use
+  read_corner_libs
+  read_db $out/$stage.odb
+  set_dont_use $place_dont_use
+  set_backend_rc
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  read_backend_constraints
+}
+
+proc to_ps {seconds} {
+  return [format "%.1f" [sta::time_sta_ui $seconds]]
+}
+
+# Slack at each corner, the worst paths, skew, cell counts and utilization
+proc report_backend_timing {stage} {
+  global out backend_corners place_slvt_cap
+  set report $out/${stage}_timing.rpt
+  report_checks -path_delay max -scenes SS -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
+  report_checks -path_delay min -scenes FF -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay min -format end -group_path_count 20 >> $report
+  report_clock_skew -setup -digits 1 >> $report
+  report_clock_skew -hold -digits 1 >> $report
+
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set counts [dict create L 0 R 0 SL 0 other 0]
+  set cells 0
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^FILLER} [$master getName]]} {
+      continue
+    }
+    set used [expr {$used + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    if {[$master isBlock] || [regexp {^(TAPCELL|DECAP)} [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+      dict incr counts $flavour
+    } else {
+      dict incr counts other
+    }
+  }
+  set summary [open $out/${stage}_summary.txt w]
+  puts $summary [format "%s: cells %d (taps, fill and macros aside)" $stage $cells]
+  dict for {flavour count} $counts {
+    puts $summary [format "  %-5s %6d  %5.1f%%" $flavour $count [expr {100.0 * $count / max($cells, 1)}]]
+  }
+  foreach corner $backend_corners {
+    set scene [sta::find_scene $corner]
+    puts $summary [format "%s: setup WNS %s ps, TNS %s ps, hold WNS %s ps, hold TNS %s ps" $corner \
+      [to_ps [sta::worst_slack_scene $scene max]] [to_ps [sta::total_negative_slack_scene_cmd $scene max]] \
+      [to_ps [sta::worst_slack_scene $scene min]] [to_ps [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+  puts $summary [format "utilization %.1f%% (cells, taps and macros %.0f um2 over a core of %.0f um2)" \
+    [expr {100 * $used / $core_area}] $used $core_area]
+  close $summary
+  puts [exec cat $out/${stage}_summary.txt]
+  set slvt [expr {double([dict get $counts SL]) / max($cells, 1)}]
+  if {$slvt > $place_slvt_cap} {
+    error [format "SLVT share %.1f%% is over the cap" [expr {100 * $slvt}]]
+  }
+}

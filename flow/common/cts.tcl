@@ -1,0 +1,48 @@
+# Scan chains, clock tree and repair after the tree
+
+source flow/common/backend_load.tcl
+read_corner_libs
+read_db $out/place.odb
+set_dont_use $place_dont_use
+
+# scan chains
+# The place stage leaves each SI on its own QN, so the chains are stitched here, on the placed
+# registers, ahead of the tree.
+log_step scan_stitch
+source flow/common/scan_stitch.tcl
+detailed_placement
+global_connect
+
+read_backend_constraints
+set_backend_rc
+estimate_parasitics -placement
+
+# clock tree
+# BUFx12 throughout, with clock wires on M5, keeps insertion near 300 ps at this size.
+set cts_buffer BUFx12f_ASAP7_75t_L
+log_step clock_tree_synthesis
+clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Port budgets count from the registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_backend_constraints
+estimate_parasitics -placement
+report_backend_timing cts_before_repair
+
+# repair
+log_step repair_timing
+repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -hold -hold_margin $backend_hold_margin
+
+global_connect
+log_step detailed_placement
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+log_step checks
+source flow/common/supply_check.tcl
+report_backend_timing cts
+log_step write
+write_stage cts

@@ -1,0 +1,43 @@
+# Global route, repair on its parasitics, antenna check
+
+source flow/common/backend_load.tcl
+load_backend_stage cts
+
+# Lower layers carry the pin access, so M2 and M3 keep more of their tracks free.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-$route_top_layer 0.2
+
+log_step global_route
+global_route -congestion_iterations 100 -congestion_report_file $out/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_backend_timing grt_before_repair
+
+# repair, only where the routed estimate shows a miss
+set setup_slack [sta::time_sta_ui [sta::worst_slack -max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack -min]]
+if {$setup_slack < 0 || $hold_slack < $backend_hold_margin} {
+  log_step repair_timing
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -skip_last_gasp -repair_tns 100
+  repair_timing -hold -hold_margin $backend_hold_margin
+  detailed_placement
+  global_connect
+  global_route -end_incremental -congestion_report_file $out/grt_congestion_repair.rpt
+  estimate_parasitics -global_routing
+}
+
+# ASAP7's technology LEF has no antenna rules, so this is expected to find nothing.
+log_step check_antennas
+set antenna_nets [check_antennas -report_file $out/grt_antenna.rpt]
+if {$antenna_nets > 0} {
+  error "$antenna_nets nets break the antenna rules after global route"
+}
+
+log_step checks
+check_placement -verbose
+source flow/common/supply_check.tcl
+report_backend_timing grt
+log_step write
+write_stage grt

@@ -1,0 +1,40 @@
+# Global placement, port buffers, electrical repair and the placed timing report at SS
+
+source flow/common/load.tcl
+load_stage pdn
+
+source $kit_dir/setRC.tcl
+# Clock nets go on M5 and up, where the wire has 19 ohm/um, not the platform's 51.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock M4-$route_top_layer
+
+set_dont_use $place_dont_use
+if {[llength $place_dont_touch]} {
+  set_dont_touch [get_cells $place_dont_touch]
+}
+buffer_ports
+
+set placement_args [list -timing_driven -density $place_density -pad_left 1 -pad_right 1]
+if {$place_routability_driven} {
+  lappend placement_args -routability_driven
+}
+log_step global_placement
+global_placement {*}$placement_args
+log_step repair_design
+estimate_parasitics -placement
+repair_design
+log_step repair_timing
+repair_timing -setup -skip_last_gasp -repair_tns $place_repair_tns
+
+# new buffers need their supplies
+global_connect
+log_step detailed_placement
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+log_step checks
+source flow/common/stage_checks.tcl
+source flow/common/timing_report.tcl
+log_step write
+write_stage place

@@ -1,0 +1,67 @@
+# pnt_top settings, by stage
+
+# design
+set design_top pnt_top
+set design_macros {}
+set design_blocks {pnt_layer}
+set design_sdc constraints/pnt_top_func.sdc
+
+# synthesis: the partitions come in as placed blocks
+set synth_blackboxes {pnt_layer}
+set synth_keep_modules {}
+set synth_abc_target_ps 700
+set synth_flavours {L}
+
+# routing layers
+set route_bottom_layer M2
+set route_top_layer M7
+set supply_pin_layer M9
+
+# floorplan
+set floorplan_site asap7sc7p5t
+set floorplan_core_margin 0.54
+set floorplan_block_halo 1.0
+set floorplan_tap_cell TAPCELL_ASAP7_75t_L
+set floorplan_tap_distance 25
+# rows narrower than this, such as the slivers beside the keep-out, are dropped
+set floorplan_row_min_width 4.0
+set floorplan_keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+
+# pins: detector on the west edge and decoder on the east, both spread over the spine and a
+# quarter partition either side of it; clock and test pins on the north edge over the centre bay
+set floorplan_pins_west {det_*}
+set floorplan_pins_east {dec_*}
+set floorplan_pins_north {clk scan_clk rst_n test_mode scan_en scan_in* scan_out*}
+set floorplan_pin_layers_horizontal {M4 M6}
+set floorplan_pin_layers_vertical {M5 M7}
+
+# power grid: rails on M1 and M2, straps on M5 and M6 over the top's own regions, M7 over
+# everything but the keep-out, and the M8 and M9 mesh under the bumps
+set pdn_rail_pitch 0.54
+set pdn_m5_width 0.12
+set pdn_m5_spacing 0.072
+set pdn_m5_pitch 2.16
+set pdn_m6_width 0.288
+set pdn_m6_spacing 0.096
+set pdn_m6_pitch 4.32
+set pdn_m7_width 0.544
+set pdn_m7_spacing 0.192
+set pdn_m7_pitch 10.8
+set pdn_mesh_width 1.6
+set pdn_mesh_spacing 2.4
+# Bumps stand on a 50 um checkerboard, VDD and VSS alternating. Each M8 and M9 strap pair is
+# centred under a row or column of bumps, and a second pair runs halfway between.
+set pdn_bump_pitch 50.0
+set pdn_mesh_pitch [expr {$pdn_bump_pitch / 2}]
+
+# placement
+# The clock muxes and the stagger chain's delay cells keep their size, since the stagger relies on them.
+set place_dont_touch {u_clock_ctrl.u_root_mux.* u_clock_ctrl.u_group_mux*.* u_clock_ctrl.u_chain_gate.* u_clock_ctrl.u_stagger_select.* u_clock_ctrl.u_step*}
+# Over the partitions only M7 is free, which the placer's congestion estimate reads as
+# overflow everywhere, and its routability passes then cost six minutes for nothing.
+set place_routability_driven 0
+# share of the violating endpoints that repair_timing works on, for its run time
+set place_repair_tns 25
+set place_density 0.55
+set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set place_slvt_cap 0.28

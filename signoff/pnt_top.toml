@@ -1,0 +1,77 @@
+include = "signoff/pnt_top.limits.toml"
+design = "designs/pnt_top.json"
+
+[files]
+synth = "build/pnt_top/synth.v"
+odb = "build/pnt_top/final.odb"
+gds = "build/pnt_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pnt_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pnt_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/pnt_top_capture.sdc"]
+
+# Stream ports keep their figures in the test modes, timed on the test clock.
+[[timing.port]]
+name = "det_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.355]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.355]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# In functional mode the scan ports carry nothing and take the stream ports' figures.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.355]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# clocks, reset and test controls
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# The eight layers are one hardened partition, placed from its own run's views.
+[[macro]]
+name = "pnt_layer"
+lef = "build/pnt_layer/pnt_layer.lef"
+gds = "build/pnt_layer/final.gds"
+lib = { slow = "build/pnt_layer/pnt_layer_SS.lib", typical = "build/pnt_layer/pnt_layer_TT.lib", fast = "build/pnt_layer/pnt_layer_FF.lib" }
+
+# SRAM inside each partition: the kit's LEF and typical-only Liberty, with our own overwrite model
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["sim/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after floorplan, and the chains are stitched after placement"
