@@ -102,6 +102,10 @@ module pnt_cfg_parser (
   logic [11:0] recip_trial3;
   logic [23:0] recip;
   logic        target;
+  logic [11:0] center;
+  logic [24:0] recip_count;
+  logic [25:0] slope_gain;
+  logic [4:0]  slope_shift;
 
   assign word_take = word_valid & word_ready;
 
@@ -349,6 +353,14 @@ module pnt_cfg_parser (
   assign pending_id = target;
 
   // bank registers
+  assign center = {first_tone, 1'b0} + span[11:0];
+  assign recip_count = {1'b0, recip} + 25'd1;
+  assign slope_gain = zero_gain ? 26'd0 : gain;
+  assign slope_shift = zero_gain ? 5'd0 : shift;
+
+  // Each bank is written through fixed part-selects. A variable offset on the left comes
+  // out of Yosys as a read of the data at a negative base, which Verilator returns as zero
+  // when it simulates that netlist, so bank 1 was never written there.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_tones <= '0;
@@ -364,20 +376,34 @@ module pnt_cfg_parser (
       bank_mask <= '0;
       bank_kp <= '0;
       bank_ki <= '0;
+    end else if (state == WRITE && target) begin
+      bank_tones[21:11] <= tone_count;
+      bank_k0[21:11] <= first_tone;
+      bank_spacing[21:11] <= spacing;
+      bank_count[17:9] <= pilot_count;
+      bank_time_mask[27:14] <= time_mask;
+      bank_seed[61:31] <= seed;
+      bank_center[23:12] <= center;
+      bank_recip_count[49:25] <= recip_count;
+      bank_slope_gain[51:26] <= slope_gain;
+      bank_slope_shift[9:5] <= slope_shift;
+      bank_mask[15:8] <= active;
+      bank_kp[15:8] <= kp;
+      bank_ki[15:8] <= ki;
     end else if (state == WRITE) begin
-      bank_tones[11*target +: 11] <= tone_count;
-      bank_k0[11*target +: 11] <= first_tone;
-      bank_spacing[11*target +: 11] <= spacing;
-      bank_count[9*target +: 9] <= pilot_count;
-      bank_time_mask[14*target +: 14] <= time_mask;
-      bank_seed[31*target +: 31] <= seed;
-      bank_center[12*target +: 12] <= {first_tone, 1'b0} + span[11:0];
-      bank_recip_count[25*target +: 25] <= {1'b0, recip} + 25'd1;
-      bank_slope_gain[26*target +: 26] <= zero_gain ? 26'd0 : gain;
-      bank_slope_shift[5*target +: 5] <= zero_gain ? 5'd0 : shift;
-      bank_mask[8*target +: 8] <= active;
-      bank_kp[8*target +: 8] <= kp;
-      bank_ki[8*target +: 8] <= ki;
+      bank_tones[10:0] <= tone_count;
+      bank_k0[10:0] <= first_tone;
+      bank_spacing[10:0] <= spacing;
+      bank_count[8:0] <= pilot_count;
+      bank_time_mask[13:0] <= time_mask;
+      bank_seed[30:0] <= seed;
+      bank_center[11:0] <= center;
+      bank_recip_count[24:0] <= recip_count;
+      bank_slope_gain[25:0] <= slope_gain;
+      bank_slope_shift[4:0] <= slope_shift;
+      bank_mask[7:0] <= active;
+      bank_kp[7:0] <= kp;
+      bank_ki[7:0] <= ki;
     end
   end
 
