@@ -3,6 +3,9 @@
 .PHONY: all
 all: flow
 
+# Sources take the date of their last content change, so a kept build/ is reused after a fresh checkout.
+KEEP_DATES := $(shell scripts/keep_dates.sh)
+
 # ============================================================================
 # Physical flow: synthesis, floorplan, power grid and global placement per level,
 # the partition's abstract for the top, the early sign-off runs and the floorplan check.
@@ -100,3 +103,13 @@ early-pnt_top: build/pnt_top/synth.v $(LAYER_VIEWS)
 
 ci-flow: flow-pnt_layer early-pnt_layer early-pnt_top check-floorplan
 	@for level in pnt_layer pnt_top; do echo "[$$level] stage times"; cat build/$$level/stage_times.txt; done
+
+# ============================================================================
+# Back end of the partition and the checks that CI runs on every landing
+# ============================================================================
+
+-include flow/backend.mk
+
+.PHONY: ci
+ci:
+	scripts/ci.sh

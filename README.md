@@ -1,0 +1,82 @@
+# Turkana-PNT
+
+Turkana-PNT tracks the common phase error that a base station's shared oscillator puts on
+every uplink layer of one 200 MHz carrier. It is one ASAP7 hard macro clocked at 1.125 GHz.
+Eight copies of one hardened partition, `pnt_layer`, take the equalized tones of one MIMO
+layer each, strip the QPSK modulation of the pilot tones, measure their phase with a
+vectoring CORDIC and regress it against tone index. The top, `pnt_top`, pools the eight
+layers' pilot phases in a second-order loop and broadcasts the estimate back. Each partition
+holds the symbol in four SRAMs until the estimate arrives, then derotates every tone with a
+rotator and a complex multiplier and passes it to the decoder. The specification is
+`doc/plan.rst`, and the ports and protocols are in `doc/interface.rst`.
+
+![pnt_layer after global routing](runs/pnt_layer_grt.png)
+![pnt_top floorplan](runs/pnt_top_floorplan.png)
+
+The partition after global routing (left: SRAMs along its outer edge with their pin
+channels, logic towards the spine edge at the top, repair buffers in orange) and the block
+floorplan (right: two rows of four partitions, the spine and centre bays, and the monitor
+keep-out in red at the south edge).
+
+## Status
+
+**Not signed off.** No level has yet had a whole `signoff run` on a routed database.
+The RTL, testbench, model, constraints and the flow through global placement of both levels
+are in place; the partition has been taken through clock tree synthesis and global routing.
+RTL freeze is not declared. Figures below come from commit `HEAD` of this file's landing
+unless a run record names another.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer: +0.1 ps setup WNS at SS, +8.0 ps hold WNS at FF after global route (propagated clocks, estimated parasitics) | `runs/index.rst`, run L3 |
+| | | pnt_top: +31 ps after placement with the partition's placed views (ideal clocks) | run T1 |
+| throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, commit 6f73e35 |
+| pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
+| bench | self-checking, 11 runs | 11 of 11 pass, about 6 s of simulation | `signoff --only bench` |
+| mutants | 26 of 30, 14 of 20 | pnt_layer passes both bars; pnt_top 22 of 30 and 16 of 20 | `runs/yosys_bank_write.rst` |
+| cells | about 25,000 a partition, 15,000 top | 46,370 a partition at `ROT_WIDTH` 14 (the smallest), 29,841 top | flow synthesis |
+| SLVT share | at most 28% | 1.2% of the partition after global route | run L3 |
+| partition utilization | 54% on the routed partition | 51.0% after global route | run L3 |
+| block outline | 2:1 rectangle | 652.32 x 325.44 um (2.004:1) | `scripts/check_floorplan.tcl` |
+| plain channels | at most 12 um | pass | `scripts/check_floorplan.tcl` |
+| keep-out | 60 x 40 um, nothing on M1 to M7 | pass at the floorplan | `scripts/check_floorplan.tcl` |
+| shift stagger | each group at least 0.5 ns after the previous | 556 ps a step at FF by Liberty (13 HB4 cells), not yet measured on a tree | `rtl/pnt_delay_line.sv` |
+| scan chains | 8 a partition, 4 top, within 10% of the group mean | stitched by `flow/common/scan_stitch.tcl`; see `runs/index.rst` | open |
+| IR drop | 2.1% top, 0.3% partition at 1.0 times the load | not run | open |
+| DRC, LVS, antennas | the kit's rules | not run | open |
+
+Open items with their figures stand in `signoff/pending`. The cell counts are about twice the
+specification's estimates with the sizing parameter at the end of its range that gives the
+fewest cells; the design is neither padded nor cut to approach them. The locked limits give
+`cells = 50000` for the partition and `30000` for the top, twice the specification's
+estimates; this is listed in `signoff/pending` under a project key.
+
+## Building and testing
+
+The project needs the machine's EDA tools: `signoff` (the sign-off command, which judges
+every level), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
+KLayout, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`. `build/` may be a link to a cache folder.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model self-checks, datapath unit benches, `signoff --only lock,design,bench,mutants` at both levels, the four-state reset run, and the flow through global placement of the partition with the early sign-off runs and the floorplan check |
+| `make flow` | synthesis, floorplan, power grid and global placement of both levels |
+| `make route-pnt_layer` | clock tree, routing, fill and GDS of the partition |
+| `python3 model/gen_cases.py` | regenerates `tests/cases/` from the bit-exact model |
+| `tests/unit/run_units.sh` | the datapath unit benches against the model |
+
+## Layout
+
+| folder | content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `sim/` | simulation models of the SRAM macro and the kit cells that the RTL instantiates |
+| `model/` | bit-exact reference model and the case generator |
+| `tb/`, `tests/` | top-level testbench, generated cases, unit, scan and four-state benches |
+| `constraints/` | SDC by level and mode |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `scripts/` | the project's own checks and CI |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `doc/` | specification, interface, design review and integration notes |
+| `runs/` | run table, run records and layout pictures |
