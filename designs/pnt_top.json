@@ -40,7 +40,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],

@@ -99,7 +99,11 @@ def run_stall():
     config = model.Config(12, 1, 4, 3, 0x2B6C, 0xFF, 0x1F2E3D4, kp=224, ki=48)
     builder.packet(config)
     builder.lead_in()
-    for _ in range(16):
+
+    # Long enough for the random backpressure to stack three symbols behind a refused
+    # output many times on every layer, so that each phase queue entry and slope record
+    # is found holding a value while a newer one arrives.
+    for _ in range(48):
         builder.slot(12, 14)
     return [builder]
 
@@ -129,6 +133,7 @@ def run_cfg_errors():
     second = model.Config(264, 1, 12, 20, 0x1111, 0xF0, 0x0BEE456, kp=192, ki=24)
     third = model.Config(264, 0, 4, 64, 0x3FFF, 0x0F, 0x0DEF789, kp=240, ki=64)
     refused = model.Config(264, 7, 9, 20, 0x3FFF, 0xFF, 0x0FACADE, kp=128, ki=16)
+    three_layers = model.Config(264, 3, 8, 32, 0x3FFF, 0x07, 0x0C0DE42, kp=255, ki=64)
 
     builder.note("three words other than the sync word while the parser is idle, dropped")
     for word in (0x12345678, 0xC0F10001, 0x0000FFFF):
@@ -152,7 +157,12 @@ def run_cfg_errors():
     ]
     builder.slot(264, 6, packets={2: errors, 4: [(second, {})]})
     builder.slot(264, 6, packets={2: [(third, {})], 3: [(refused, {"label": "while a bank is pending"})]})
-    builder.slot(264, 6)
+    builder.slot(264, 6, packets={3: [(three_layers, {})]})
+
+    # Three layers pool with RL = 21846, so a total of -3k (k = 1 to 4) puts the scaled
+    # total within 8 of a carry out of the low product half. Small differences between the
+    # layers' phases make such totals common.
+    builder.slot(264, 14)
     builder.stray(7, 0xC0F10000)
     builder.note("a configuration beat on layer 7 after the last tone")
 
@@ -199,7 +209,7 @@ RUNS = {
               "N = 227 with pilots in adjacent symbols. Three packets with s = 3, N = 257 and a pilot past "
               "the tone count are rejected, and the configuration stays unchanged through slot 3."),
     "stall": (run_stall,
-              "Shortest symbols: 16 slots of fourteen 12-tone symbols, with symbols 0, 1, 4, 7, 10 and 12 of each "
+              "Shortest symbols: 48 slots of fourteen 12-tone symbols, with symbols 0, 1, 4, 7, 10 and 12 of each "
               "slot carrying no pilots. The bench holds one layer's dec_ready low for 2,000 cycles and applies "
               "random backpressure on every decoder."),
     "reset": (run_reset,
@@ -209,7 +219,9 @@ RUNS = {
     "cfg_errors": (run_cfg_errors,
                    "Configuration errors: words other than the sync word while idle, a packet with every unused "
                    "bit set (accepted), configuration beats on layers 1 to 7, a bad check word, fields out of range, "
-                   "a packet without its sync word, and a valid packet refused because a bank is pending."),
+                   "a packet without its sync word, and a valid packet refused because a bank is pending. "
+                   "A last slot of fourteen pilot symbols pools three layers only, so that the scaled total "
+                   "often comes within 8 of a carry out of its low half."),
     "rotate": (run_rotate,
                "Every symbol of two 14-symbol slots carries pilots and the common phase turns 25.7 degrees a "
                "symbol. The slope estimate must be unaffected by the rotation."),
@@ -269,9 +281,23 @@ def describe_top(top, builder):
                  % (top.sets_dropped, top.sets_forwarded, len(top.symbols)))
     lines.append("  symbols with pilots %d, without pilots %d"
                  % (sum(1 for s in builder.symbols if s["pilots"]), sum(1 for s in builder.symbols if not s["pilots"])))
+    lines.append("  pooled symbols within 8 of a carry out of the scale product's low half %d" % pool_carry_corners(top))
     lines.append("  words dropped by the idle parser %d, configuration beats dropped on layers 1 to 7: %s"
                  % (top.idle_words, " ".join(str(count) for count in top.stray_beats[1:])))
     return lines
+
+
+def pool_carry_corners(top):
+    """Pooled symbols whose total * RL has low half 65528 or more, so an error of up to 8 in the
+    scale product's low bits changes the pooled phase."""
+    corners = 0
+    for symbol in top.symbols:
+        valid = [phase for seen, phase in symbol["messages"] if seen == symbol["config"].count]
+        if len(valid) > 1:
+            total = model.wrap(sum(model.wrap16(phase - valid[0]) for phase in valid), 19)
+            if (total * model.ceil_div(65536, len(valid))) & 0xFFFF >= 65528:
+                corners += 1
+    return corners
 
 
 def segment_text(title, builder, top, parts):
@@ -319,6 +345,8 @@ def generate(name, width, root):
         write_segment(folder, ("in", "out"), "counts.hex", builder.streams, top.outputs)
         text += segment_text("Stream:", builder, top, [("", builder.streams, top.outputs)])
         tops = [top]
+        if name == "cfg_errors" and pool_carry_corners(top) == 0:
+            raise AssertionError("cfg_errors: no pooled symbol comes within 8 of the scale product's carry")
 
     text += ["", "Sets are counted over the whole segment from 0, dropped ones included. Layer 0 beat "
              "positions count configuration beats."]

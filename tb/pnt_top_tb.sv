@@ -17,6 +17,14 @@ module pnt_top_tb;
   localparam int ERROR_PRINT_LIMIT = 20;
   localparam int ERROR_STOP_LIMIT = 200;
 
+  // Scan shift after the run. The flush is three times the longest chain that the flow
+  // builds (about 1,350 flops in the top, 230 in a partition), so that the check holds on
+  // a stitched netlist as well as on the RTL.
+  localparam int SCAN_HALF_PS = 2500;
+  localparam int SCAN_QUIET_NS = 20;
+  localparam int SCAN_FLUSH_CYCLES = 4096;
+  localparam int SCAN_CHECK_CYCLES = 256;
+
   // Reset window, counted in edges that sample rst_n low, or high again after a reset.
   // The synchronizer output changes at the second edge and two reset registers follow,
   // so the top's registers are in reset from the fifth edge and the partitions' from the
@@ -35,7 +43,8 @@ module pnt_top_tb;
     PHASE_RANDOM,
     PHASE_RESET,
     PHASE_RUN,
-    PHASE_DRAIN
+    PHASE_DRAIN,
+    PHASE_SCAN
   } phase_t;
 
   typedef enum int {
@@ -95,8 +104,10 @@ module pnt_top_tb;
   );
 
   // Clock
+  // clk stops low for the scan phase, because test_mode selects one clock at a time.
   real period_ns = 0.8888;
   int period_ps = 889;
+  bit clock_stopped = 1'b0;
 
   initial begin : clock_generator
     int high_ps;
@@ -107,7 +118,7 @@ module pnt_top_tb;
     high_ps = period_ps / 2;
     forever begin
       #((period_ps - high_ps) * 1ps);
-      clk = 1'b1;
+      clk = !clock_stopped;
       #(high_ps * 1ps);
       clk = 1'b0;
     end
@@ -1012,7 +1023,7 @@ module pnt_top_tb;
       PHASE_DRAIN: begin
         drain_edges = drain_edges + 1;
         if (drain_edges >= DRAIN_CYCLES) begin
-          close_run();
+          phase = PHASE_SCAN;
         end
       end
       default: begin
@@ -1070,6 +1081,49 @@ module pnt_top_tb;
       abort_run("too many errors");
     end
   endtask
+
+  // Scan shift
+  // With scan_in at 0, every chain reads 0 at scan_out once it has been flushed: the RTL
+  // has only the retiming flops between the pins and the partitions, whose own scan_out is
+  // tied 0. test_mode and scan_en change only after scan_clk has been low for 20 ns.
+  task automatic run_scan_shift();
+    int mismatches;
+    mismatches = 0;
+    @(negedge clk);
+    clock_stopped = 1'b1;
+    scan_in = '0;
+    $display("cycle %0d: scan shift for %0d cycles with scan_in at 0", cycle, SCAN_FLUSH_CYCLES + SCAN_CHECK_CYCLES);
+    #(SCAN_QUIET_NS * 1ns);
+    test_mode = 1'b1;
+    #(SCAN_QUIET_NS * 1ns);
+    scan_en = 1'b1;
+    #(SCAN_QUIET_NS * 1ns);
+    for (int i = 0; i < SCAN_FLUSH_CYCLES + SCAN_CHECK_CYCLES; i++) begin
+      scan_clk = 1'b1;
+      #(SCAN_HALF_PS * 1ps);
+      scan_clk = 1'b0;
+      #(SCAN_HALF_PS * 1ps);
+      if (i >= SCAN_FLUSH_CYCLES && scan_out !== '0) begin
+        mismatches = mismatches + 1;
+        if (mismatches <= 4) begin
+          report_error($sformatf("scan_out %h after %0d shift cycles with scan_in at 0", scan_out, i + 1));
+        end
+      end
+    end
+    #(SCAN_QUIET_NS * 1ns);
+    scan_en = 1'b0;
+    #(SCAN_QUIET_NS * 1ns);
+    test_mode = 1'b0;
+    if (mismatches > 0) begin
+      report_error($sformatf("scan_out not 0 in %0d of the last %0d shift cycles", mismatches, SCAN_CHECK_CYCLES));
+    end
+  endtask
+
+  initial begin : scan_phase
+    wait (phase == PHASE_SCAN);
+    run_scan_shift();
+    close_run();
+  end
 
   // Run set-up
   initial begin : run
