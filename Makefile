@@ -50,7 +50,7 @@ build/pnt_layer/floorplan.odb: build/pnt_layer/synth.v flow/pnt_layer/floorplan.
 build/pnt_layer/pdn.odb: build/pnt_layer/floorplan.odb flow/pnt_layer/pdn.tcl flow/common/supply_check.tcl $(LAYER_SETTINGS)
 	$(call stage,pnt_layer,pdn,$(OPENROAD_RUN) flow/pnt_layer/pdn.tcl)
 
-build/pnt_layer/place.odb: build/pnt_layer/pdn.odb flow/common/place.tcl flow/common/stage_checks.tcl flow/common/timing_report.tcl $(LAYER_SETTINGS) $(LAYER_SDC)
+build/pnt_layer/place.odb: build/pnt_layer/pdn.odb flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/stage_checks.tcl flow/common/timing_report.tcl $(LAYER_SETTINGS) $(LAYER_SDC)
 	$(call stage,pnt_layer,place,$(OPENROAD_RUN) flow/common/place.tcl)
 
 # one corner per session, so that each view keeps its own corner's clock-to-output
@@ -80,7 +80,7 @@ build/pnt_top/floorplan.odb: build/pnt_top/synth.v $(LAYER_VIEWS) flow/pnt_top/f
 build/pnt_top/pdn.odb: build/pnt_top/floorplan.odb flow/pnt_top/pdn.tcl flow/common/supply_check.tcl $(TOP_SETTINGS)
 	$(call stage,pnt_top,pdn,$(OPENROAD_RUN) flow/pnt_top/pdn.tcl)
 
-build/pnt_top/place.odb: build/pnt_top/pdn.odb flow/common/place.tcl flow/common/stage_checks.tcl flow/common/timing_report.tcl $(TOP_SETTINGS) $(TOP_SDC)
+build/pnt_top/place.odb: build/pnt_top/pdn.odb flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/stage_checks.tcl flow/common/timing_report.tcl $(TOP_SETTINGS) $(TOP_SDC)
 	$(call stage,pnt_top,place,$(OPENROAD_RUN) flow/common/place.tcl)
 
 .PHONY: flow-pnt_top flow

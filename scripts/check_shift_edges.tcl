@@ -29,11 +29,15 @@ proc stop {message} {
   exit 1
 }
 
-# rise arrival at a pin, min or max, in ps
+# rise arrival at a pin, min or max, in ps; empty where no clock edge arrives
 proc arrival {pin min_max} {
   sta::find_timing_cmd 0
   set vertex [lindex [$pin vertices] 0]
-  return [sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf $vertex rise $min_max] arrival]]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise $min_max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [sta::time_sta_ui [$path arrival]]
 }
 
 # pins of the clock path that gives that arrival, from the clock source on
@@ -56,7 +60,8 @@ proc full_clock_path {pin min_max} {
     if {[llength [get_property $input clocks]] == 0} {
       continue
     }
-    if {$best eq "" || [arrival $input max] > [arrival $best max]} {
+    set late [arrival $input max]
+    if {$late ne "" && ($best eq "" || $late > [arrival $best max])} {
       set best $input
     }
   }
@@ -120,6 +125,20 @@ if {[info exists ::env(EDGE_DB)]} {
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# Clock gates with SE held at 1 (test_mode) pass no rising edge in OpenSTA, which would leave
+# their registers without an arrival. Their SE pins leave test_mode in this session only.
+set gates 0
+foreach gated [get_pins -quiet -hierarchical */GCLK] {
+  set enable [get_pins -quiet -of_objects [get_cells -of_objects $gated] -filter "name == SE"]
+  if {[llength $enable] == 1} {
+    set net [get_nets -quiet -of_objects $enable]
+    if {[llength $net] == 1} {
+      disconnect_pin $net $enable
+      incr gates
+    }
+  }
+}
+
 # Group of each clock
 set group_of [dict create scan_clk top]
 foreach group {0 1 2 3} {
@@ -154,7 +173,8 @@ if {$roots} {
     set group_source [get_property [get_clocks scan_clk_g$group] sources]
     set tap ""
     foreach input [get_pins -of_objects [get_cells -of_objects $group_source] -filter "direction == input"] {
-      if {[llength [get_property $input clocks]] > 0 && ($tap eq "" || [arrival $input max] > [arrival $tap max])} {
+      set late [arrival $input max]
+      if {[llength [get_property $input clocks]] > 0 && $late ne "" && ($tap eq "" || $late > [arrival $tap max])} {
         set tap $input
       }
     }
@@ -223,9 +243,16 @@ if {$roots} {
 
 set findings {}
 set edges {}
+# SRAMs are disabled through shift and shift no data, so their clock pins are not judged.
+set memories 0
 foreach pin $pins {
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
   set name [get_full_name $pin]
+  set cell [get_cells -quiet -of_objects $pin]
+  if {[llength $cell] == 1 && [get_property [get_lib_cells -of_objects $cell] is_memory]} {
+    incr memories
+    continue
+  }
   if {[llength $clocks] != 1} {
     lappend findings "$name has clocks {$clocks}"
     continue
@@ -241,6 +268,10 @@ foreach pin $pins {
   set group [dict get $group_of $clock]
   set early [arrival $pin min]
   set late [arrival $pin max]
+  if {$early eq "" || $late eq ""} {
+    lappend findings "$name has no rising edge of $clock"
+    continue
+  }
   if {![dict exists $edges $group]} {
     dict set edges $group [list $early $name $late $name 0]
   }
@@ -264,7 +295,7 @@ lappend lines "shift clock edges at $corner, wires $wires, from $source"
 if {$roots} {
   lappend lines "measured at the top's clock root and the group muxes' clock inputs, with ideal trees below ($released sinks released)"
 } else {
-  lappend lines "partitions: [expr {$flat ? {flat netlists, every register} : {abstracts, clock pins only}}]"
+  lappend lines "partitions: [expr {$flat ? {flat netlists, every register} : {abstracts, clock pins only}}], $gates clock gates opened, $memories SRAM clock pins left out"
 }
 lappend lines ""
 lappend lines [format "%-8s %6s %9s %9s %8s %9s  %s" group pins "first ns" "last ns" "gap ns" "credited" "first / last pin"]
@@ -294,7 +325,7 @@ foreach group $order {
       set common $a
     }
     set credit 0.0
-    if {$common ne "" && [llength [get_pins -quiet $common]] == 1} {
+    if {$common ne "" && [llength [get_pins -quiet $common]] == 1 && [arrival [get_pins $common] min] ne ""} {
       set credit [expr {[arrival [get_pins $common] max] - [arrival [get_pins $common] min]}]
     }
     set credited [format "%.3f" [expr {$gap + $credit / 1000.0}]]

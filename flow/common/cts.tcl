@@ -1,21 +1,20 @@
-# Scan chains, clock tree and repair after the tree
+# Clock tree and repair after the tree
 
 source flow/common/backend_load.tcl
 read_corner_libs
 read_db $out/place.odb
 set_dont_use $place_dont_use
 
-# scan chains
-# The place stage leaves each SI on its own QN, so the chains are stitched here, on the placed
-# registers, ahead of the tree.
-log_step scan_stitch
-source flow/common/scan_stitch.tcl
-detailed_placement
 global_connect
 
 read_backend_constraints
 set_backend_rc
 estimate_parasitics -placement
+
+# The place stage held scan_en at 0, so its net of over 4,000 pins went unbuffered. Free of
+# its case analysis, it gets its buffer tree here.
+log_step repair_design
+repair_design
 
 # clock tree
 # BUFx12 throughout, with clock wires on M5, keeps insertion near 300 ps at this size.

@@ -20,6 +20,11 @@ if {$place_routability_driven} {
 }
 log_step global_placement
 global_placement {*}$placement_args
+
+# Chains are stitched by location on the placed registers, so that the level's views carry
+# the scan arcs that the top's shift timing needs.
+log_step scan_stitch
+source flow/common/scan_stitch.tcl
 log_step repair_design
 estimate_parasitics -placement
 repair_design

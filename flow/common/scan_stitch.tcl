@@ -196,7 +196,7 @@ proc scan_tie_off {inst} {
   set cell [odb::dbInst_create $block $tie "${name}_scan_tie"]
   $cell setLocation {*}[$inst getLocation]
   $cell setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "${name}_scan_tie"]
+  set net [odb::dbNet_create $block "${name}_scan_off"]
   [$cell findITerm [lindex [scan_signal_terms $tie OUTPUT] 0]] connect $net
   foreach pin {SE SI} {
     [$inst findITerm $pin] disconnect
