@@ -19,9 +19,9 @@ module pnt_scan_retime (
 
   logic [CHAINS-1:0] root_stage;
   logic [CHAINS-1:0] root_hold;
-  logic [CHAINS-1:0] group_stage [3];
-  logic [CHAINS-1:0] group_hold [3];
-  logic [CHAINS-1:0] return_stage [3];
+  logic [2:0][CHAINS-1:0] group_stage;
+  logic [2:0][CHAINS-1:0] group_hold;
+  logic [2:0][CHAINS-1:0] return_stage;
   logic [CHAINS-1:0] return_path;
 
   // entry on the undelayed edge

@@ -1,0 +1,71 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Slack is at SS 0.63 V 100 C with
+5% OCV and 27 ps setup uncertainty; hold is at FF with 10 ps. Placement figures use ideal
+clocks and estimated parasitics, global-route figures propagated clocks and parasitics
+from the global routes. Area is standard cells, taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level and stage
+     - Commit
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - L1
+     - pnt_layer, global placement
+     - RTL before e3048c0
+     - -134.2
+     - -10,908
+     - 15.2 (SS, ideal)
+     - n/a
+     - n/a
+     - 54,840 cells
+     - ``layer_placement.rst``
+   * - L2
+     - pnt_layer, global placement
+     - a4717df
+     - +27.1
+     - 0
+     - 8.8 (SS, ideal)
+     - n/a
+     - n/a
+     - 46,525 cells
+     - ``layer_placement.rst``
+   * - L3
+     - pnt_layer, global route
+     - a4717df with the back-end scripts of a later commit
+     - +0.1
+     - 0
+     - +8.0
+     - 0
+     - not run
+     - 9,971 (51.0% of 19,547)
+     - ``layer_placement.rst``
+   * - T0
+     - pnt_top, global placement
+     - 6f73e35
+     - -207.6
+     - -16,693
+     - 39.3 (SS, ideal)
+     - n/a
+     - n/a
+     - 33,194 cells
+     - ``top_placement.rst``
+   * - T1
+     - pnt_top, global placement (unconstrained-endpoint check bypassed in a scratch copy)
+     - a4717df
+     - +31.3 (next to 0.0 at the lockup latches)
+     - 0
+     - not reported
+     - n/a
+     - n/a
+     - 32,593 cells
+     - ``top_placement.rst``

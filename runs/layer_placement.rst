@@ -1,0 +1,46 @@
+Partition placement and global route
+====================================
+
+The first placement of ``pnt_layer`` at full size (run L1) missed the period by
+134 ps at SS:
+
+.. code-block:: text
+
+   Startpoint: acc_bank$_SDFFE_PN0P_
+   Endpoint: u_regress.mean_middle[23]$_DFF_P_
+   ...
+   -134.2   slack (VIOLATED)
+   worst setup slack -134.2 ps, total negative slack -10908.4 ps
+
+The path ran from the symbol's bank register through the bank multiplexer of the
+regression constants, then through the V x RN multiplier of ``pnt_regress``. The
+multiplexer was moved a cycle earlier, so the constants reach the multiplier from
+registers, and the mean is now accumulated as the sum of d x RN over the pilots, so
+no multiply is left at the symbol's end. The same run showed that ABC's default
+scripts turn the CORDIC and rotator adders into ripple chains; synthesis now maps
+Kogge-Stone adders before ABC.
+
+Run L2, on the changed RTL, met the period after placement (+27.1 ps, no negative
+slack, 46,525 cells, 99.8% LVT). Its worst paths are the vectoring CORDIC's
+two-iterations-a-cycle stages (``u_cordic.g_stage[5].first_turn`` to ``u_cordic.x_q``)
+and ``out_ready`` into the output enables (+30.7 ps).
+
+Run L3 took the same database through scan stitching, clock tree synthesis with hold
+repair at FF, and global routing:
+
+.. code-block:: text
+
+   SS: setup WNS 0.1 ps, TNS 0.0 ps, hold WNS 20.4 ps, hold TNS 0.0 ps
+   FF: setup WNS 127.9 ps, TNS 0.0 ps, hold WNS 8.0 ps, hold TNS 0.0 ps
+   utilization 51.0% (cells, taps and macros 9971 um2 over a core of 19547 um2)
+   Total                 1962400        368250           18.77%             0 /  0 /  0
+
+No layer overflows (M2 39%, M3 37%, M4 10% of tracks used). Timing repair moved 1.2%
+of the cells to SLVT, well under the 28% cap. Utilization after global route is
+51.0% against the 54% target for the routed partition; the core was sized from the
+synthesized area with 15% for repair and tree, and the tree and repair added less.
+Detailed routing was started from this database; its result is not recorded here.
+
+The core is 136.08 x 143.64 um rather than the plan's 107 x 116 um, because
+synthesis gives 46,370 cells where the plan estimated 25,000. The floorplan
+arithmetic is in ``flow/pnt_layer/floorplan.tcl``.

@@ -33,7 +33,7 @@ unless a run record names another.
 | throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, commit 6f73e35 |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
 | bench | self-checking, 11 runs | 11 of 11 pass, about 6 s of simulation | `signoff --only bench` |
-| mutants | 26 of 30, 14 of 20 | pnt_layer passes both bars; pnt_top 22 of 30 and 16 of 20 | `runs/yosys_bank_write.rst` |
+| mutants | 26 of 30, 14 of 20 | pnt_layer 27 of 30 and 20 of 20; pnt_top 26 of 30 (2 more proved equivalent) and 17 of 20 | `runs/mutants.rst` |
 | cells | about 25,000 a partition, 15,000 top | 46,370 a partition at `ROT_WIDTH` 14 (the smallest), 29,841 top | flow synthesis |
 | SLVT share | at most 28% | 1.2% of the partition after global route | run L3 |
 | partition utilization | 54% on the routed partition | 51.0% after global route | run L3 |
@@ -41,9 +41,20 @@ unless a run record names another.
 | plain channels | at most 12 um | pass | `scripts/check_floorplan.tcl` |
 | keep-out | 60 x 40 um, nothing on M1 to M7 | pass at the floorplan | `scripts/check_floorplan.tcl` |
 | shift stagger | each group at least 0.5 ns after the previous | 556 ps a step at FF by Liberty (13 HB4 cells), not yet measured on a tree | `rtl/pnt_delay_line.sv` |
-| scan chains | 8 a partition, 4 top, within 10% of the group mean | stitched by `flow/common/scan_stitch.tcl`; see `runs/index.rst` | open |
+| scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 554 or 555 flops after placement; top chains and the shift simulation of the final netlists not yet run | `build/pnt_layer/scan_chains.rpt`, open |
 | IR drop | 2.1% top, 0.3% partition at 1.0 times the load | not run | open |
 | DRC, LVS, antennas | the kit's rules | not run | open |
+
+Known weaknesses of the verification, each found by the mutant runs and read against the
+RTL (`runs/mutants.rst`): seven mutants survive at the top. Three stop a shift group's clock,
+which the RTL shows at the ports only as traffic stopping in shift; such a check would fail
+gate simulation of the stitched netlist, so the project's scan shift simulation is meant to
+cover them, and it has not yet run on final netlists. One moves the partition's input credit
+threshold by one entry, which no run reaches because the FIFO never holds more than seven
+of its eight entries. Three (the join's backlog update, the pool's prediction register and
+the residue store's modify event) change no output in any run and were not proved
+equivalent. At the partition, a redundant read interlock in the symbol buffer and the SRAM's
+hold-off in shift survive for the same kinds of reason.
 
 Open items with their figures stand in `signoff/pending`. The cell counts are about twice the
 specification's estimates with the sizing parameter at the end of its range that gives the
