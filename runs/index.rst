@@ -49,6 +49,16 @@ from the global routes. Area is standard cells, taps and macros.
      - not run
      - 9,971 (51.0% of 19,547)
      - ``layer_placement.rst``
+   * - L4
+     - pnt_layer, detailed route
+     - as L3
+     - +22.0
+     - 0
+     - +0.5
+     - 0
+     - 0 (router)
+     - 9,971 (51.0% of 19,547)
+     - ``layer_placement.rst``
    * - T0
      - pnt_top, global placement
      - 6f73e35

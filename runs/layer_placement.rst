@@ -39,7 +39,20 @@ No layer overflows (M2 39%, M3 37%, M4 10% of tracks used). Timing repair moved 
 of the cells to SLVT, well under the 28% cap. Utilization after global route is
 51.0% against the 54% target for the routed partition; the core was sized from the
 synthesized area with 15% for repair and tree, and the tree and repair added less.
-Detailed routing was started from this database; its result is not recorded here.
+Run L4 routed the same database in 44 minutes on 8 threads, within M1 to M6, and the
+router ends clean; timing is read with the router's own parasitics, before sign-off
+extraction:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   SS: setup WNS 22.0 ps, TNS 0.0 ps, hold WNS 19.8 ps, hold TNS 0.0 ps
+   FF: setup WNS 137.3 ps, TNS 0.0 ps, hold WNS 0.5 ps, hold TNS 0.0 ps
+
+The FF hold margin of 0.5 ps is below the 4 to 6 ps by which flat timing of the block
+reads hold inside a partition worse than the partition alone, so the hold margin of the
+repair is to be raised before the views are final.
 
 The core is 136.08 x 143.64 um rather than the plan's 107 x 116 um, because
 synthesis gives 46,370 cells where the plan estimated 25,000. The floorplan

@@ -22,28 +22,29 @@ keep-out in red at the south edge).
 
 **Not signed off.** No level has yet had a whole `signoff run` on a routed database.
 The RTL, testbench, model, constraints and the flow through global placement of both levels
-are in place; the partition has been taken through clock tree synthesis and global routing.
+are in place. The partition has been taken through clock tree synthesis, global and detailed
+routing with no router violation; its GDS and sign-off run are the next steps.
 RTL freeze is not declared. Figures below come from commit `HEAD` of this file's landing
 unless a run record names another.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer: +0.1 ps setup WNS at SS, +8.0 ps hold WNS at FF after global route (propagated clocks, estimated parasitics) | `runs/index.rst`, run L3 |
+| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer: +22.0 ps setup WNS at SS, +0.5 ps hold WNS at FF after detailed route (router parasitics, not sign-off extraction) | `runs/index.rst`, run L4 |
 | | | pnt_top: +31 ps after placement with the partition's placed views (ideal clocks) | run T1 |
 | throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, commit 6f73e35 |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
 | bench | self-checking, 11 runs | 11 of 11 pass, about 6 s of simulation | `signoff --only bench` |
 | mutants | 26 of 30, 14 of 20 | pnt_layer 27 of 30 and 20 of 20; pnt_top 26 of 30 (2 more proved equivalent) and 17 of 20 | `runs/mutants.rst` |
 | cells | about 25,000 a partition, 15,000 top | 46,370 a partition at `ROT_WIDTH` 14 (the smallest), 29,841 top | flow synthesis |
-| SLVT share | at most 28% | 1.2% of the partition after global route | run L3 |
-| partition utilization | 54% on the routed partition | 51.0% after global route | run L3 |
+| SLVT share | at most 28% | 1.2% of the partition after routing | run L4 |
+| partition utilization | 54% on the routed partition | 51.0% after detailed route | run L4 |
 | block outline | 2:1 rectangle | 652.32 x 325.44 um (2.004:1) | `scripts/check_floorplan.tcl` |
 | plain channels | at most 12 um | pass | `scripts/check_floorplan.tcl` |
 | keep-out | 60 x 40 um, nothing on M1 to M7 | pass at the floorplan | `scripts/check_floorplan.tcl` |
 | shift stagger | each group at least 0.5 ns after the previous | 556 ps a step at FF by Liberty (13 HB4 cells), not yet measured on a tree | `rtl/pnt_delay_line.sv` |
 | scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 554 or 555 flops after placement; top chains and the shift simulation of the final netlists not yet run | `build/pnt_layer/scan_chains.rpt`, open |
 | IR drop | 2.1% top, 0.3% partition at 1.0 times the load | not run | open |
-| DRC, LVS, antennas | the kit's rules | not run | open |
+| DRC, LVS, antennas | the kit's rules | partition router: 0 violations, 0 antenna violations; sign-off decks not run | run L4, open |
 
 Known weaknesses of the verification, each found by the mutant runs and read against the
 RTL (`runs/mutants.rst`): seven mutants survive at the top. Three stop a shift group's clock,
