@@ -13,20 +13,22 @@ global_route -congestion_iterations 100 -congestion_report_file $out/grt_congest
 estimate_parasitics -global_routing
 report_backend_timing grt_before_repair
 
-# repair, only where the routed estimate shows a miss
+# repair on routed parasitics
+# The resizer reroutes what it changes, and the placer's moves are rerouted incrementally.
+log_step repair_design
+repair_design
 set setup_slack [sta::time_sta_ui [sta::worst_slack -max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack -min]]
 if {$setup_slack < 0 || $hold_slack < $backend_hold_margin} {
   log_step repair_timing
-  global_route -start_incremental
-  repair_design
   repair_timing -setup -skip_last_gasp -repair_tns 100
   repair_timing -hold -hold_margin $backend_hold_margin
-  detailed_placement
-  global_connect
-  global_route -end_incremental -congestion_report_file $out/grt_congestion_repair.rpt
-  estimate_parasitics -global_routing
 }
+global_connect
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/grt_congestion_repair.rpt
+estimate_parasitics -global_routing
 
 # ASAP7's technology LEF has no antenna rules, so this is expected to find nothing.
 log_step check_antennas
