@@ -79,3 +79,13 @@ from the global routes. Area is standard cells, taps and macros.
      - n/a
      - 32,593 cells
      - ``top_placement.rst``
+   * - T2
+     - pnt_top, global placement, with the partition's placed views carrying scan arcs
+     - b3682cd
+     - -4.3
+     - -4.3
+     - 10.1 (SS, ideal)
+     - n/a
+     - n/a
+     - 33,111 cells
+     - ``top_placement.rst``

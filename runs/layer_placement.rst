@@ -39,7 +39,9 @@ No layer overflows (M2 39%, M3 37%, M4 10% of tracks used). Timing repair moved 
 of the cells to SLVT, well under the 28% cap. Utilization after global route is
 51.0% against the 54% target for the routed partition; the core was sized from the
 synthesized area with 15% for repair and tree, and the tree and repair added less.
-Run L4 routed the same database in 44 minutes on 8 threads, within M1 to M6, and the
+Runs L3 and L4 stitched the scan chains ahead of the clock tree, as the flow then did;
+the committed flow now stitches them at placement, so a rebuild differs in placement
+detail. Run L4 routed the same database in 44 minutes on 8 threads, within M1 to M6, and the
 router ends clean; timing is read with the router's own parasitics, before sign-off
 extraction:
 

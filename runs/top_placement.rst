@@ -14,7 +14,16 @@ stitched only ahead of the clock tree, so the 64 scan-return registers of
 bypassed the top placed with no negative slack (32,593 cells); the 0.0 ps worst
 slack is time borrowed at the scan lockup latches, and the next path has
 +31.3 ps. The chains are now stitched at placement, so the partition's placed
-views carry the scan arcs; the rerun is part of CI.
+views carry the scan arcs.
+
+Run T2 placed the top from a clean checkout of commit b3682cd with the
+committed flow, and the place stage completes with every endpoint
+constrained: 33,111 cells, 97.7% LVT, one failing endpoint of -4.3 ps.
+That endpoint is the reset synchronizer's first stage, reached from the
+``rst_n`` pin under its one-period ``set_max_delay``; the synchronizer sits
+in the north bay but the pin-to-flop wire and port buffer take the whole
+period, so the synchronizer is to be placed at the pin. The top's logic
+lies in the spine and the centre bays as planned (``pnt_top_place.png``).
 
 The block outline is 652.32 x 325.44 um (2.004:1) instead of the plan's
 537 x 269 um, because the partition is larger. ``scripts/check_floorplan.tcl``

@@ -11,12 +11,12 @@ rotator and a complex multiplier and passes it to the decoder. The specification
 `doc/plan.rst`, and the ports and protocols are in `doc/interface.rst`.
 
 ![pnt_layer after global routing](runs/pnt_layer_grt.png)
-![pnt_top floorplan](runs/pnt_top_floorplan.png)
+![pnt_top after placement](runs/pnt_top_place.png)
 
 The partition after global routing (left: SRAMs along its outer edge with their pin
 channels, logic towards the spine edge at the top, repair buffers in orange) and the block
-floorplan (right: two rows of four partitions, the spine and centre bays, and the monitor
-keep-out in red at the south edge).
+after placement (right: two rows of four partitions, the top's logic in the spine and the
+centre bays, and the monitor keep-out in red at the south edge).
 
 ## Status
 
@@ -30,7 +30,7 @@ unless a run record names another.
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer: +22.0 ps setup WNS at SS, +0.5 ps hold WNS at FF after detailed route (router parasitics, not sign-off extraction) | `runs/index.rst`, run L4 |
-| | | pnt_top: +31 ps after placement with the partition's placed views (ideal clocks) | run T1 |
+| | | pnt_top: -4.3 ps after placement (one endpoint, the reset synchronizer's input), with the partition's placed views (ideal clocks) | run T2 |
 | throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, commit 6f73e35 |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
 | bench | self-checking, 11 runs | 11 of 11 pass, about 6 s of simulation | `signoff --only bench` |
