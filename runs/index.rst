@@ -59,6 +59,16 @@ from the global routes. Area is standard cells, taps and macros.
      - 0 (router)
      - 9,971 (51.0% of 19,547)
      - ``layer_placement.rst``
+   * - L5
+     - pnt_layer, whole sign-off run on L4
+     - 181ec3b (bench), L4 (layout)
+     - pass (setup, every mode and corner)
+     - 0
+     - -43 (capture, SS)
+     - 0
+     - drc and lvs pass
+     - 9,971 (51.0%)
+     - ``layer_signoff_first.rst``
    * - T0
      - pnt_top, global placement
      - 6f73e35

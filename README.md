@@ -20,16 +20,18 @@ centre bays, and the monitor keep-out in red at the south edge).
 
 ## Status
 
-**Not signed off.** No level has yet had a whole `signoff run` on a routed database.
-The RTL, testbench, model, constraints and the flow through global placement of both levels
-are in place. The partition has been taken through clock tree synthesis, global and detailed
-routing with no router violation; its GDS and sign-off run are the next steps.
+**Not signed off.** The RTL, testbench, model, constraints and the flow through global
+placement of both levels are in place, and CI passes. The partition has been routed and has
+had one whole `signoff run` (`runs/layer_signoff_first.rst`): setup in every mode and
+corner, equivalence, structure, crossings, placement, routing, DRC and LVS pass; gate
+simulation, capture-mode hold, slew, power and IR do not, and each miss stands in
+`signoff/pending` with its figure. The top has not been routed.
 RTL freeze is not declared. Figures below come from commit `HEAD` of this file's landing
 unless a run record names another.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer: +22.0 ps setup WNS at SS, +0.5 ps hold WNS at FF after detailed route (router parasitics, not sign-off extraction) | `runs/index.rst`, run L4 |
+| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer: sign-off setup passes in func, shift and capture at every corner; hold fails in capture by 43 ps (18 endpoints, scan_en to SE) | runs L4, L5 |
 | | | pnt_top: -4.3 ps after placement (one endpoint, the reset synchronizer's input), with the partition's placed views (ideal clocks) | run T2 |
 | throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, commit 6f73e35 |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
@@ -43,8 +45,8 @@ unless a run record names another.
 | keep-out | 60 x 40 um, nothing on M1 to M7 | pass at the floorplan | `scripts/check_floorplan.tcl` |
 | shift stagger | each group at least 0.5 ns after the previous | 556 ps a step at FF by Liberty (13 HB4 cells), not yet measured on a tree | `rtl/pnt_delay_line.sv` |
 | scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 554 or 555 flops after placement; top chains and the shift simulation of the final netlists not yet run | `build/pnt_layer/scan_chains.rpt`, open |
-| IR drop | 2.1% top, 0.3% partition at 1.0 times the load | not run | open |
-| DRC, LVS, antennas | the kit's rules | partition router: 0 violations, 0 antenna violations; sign-off decks not run | run L4, open |
+| IR drop | 2.1% top, 0.3% partition at 1.0 times the load | not measured: the workload fails in its shift phase on the final netlist | run L5, open |
+| DRC, LVS, antennas | the kit's rules | pnt_layer: drc and lvs pass, router 0 violations; top not routed | runs L4, L5 |
 
 Known weaknesses of the verification, each found by the mutant runs and read against the
 RTL (`runs/mutants.rst`): seven mutants survive at the top. Three stop a shift group's clock,
