@@ -2,7 +2,7 @@
 
 BACKEND_COMMON := flow/common/backend_load.tcl $(LAYER_SETTINGS) $(LAYER_SDC)
 
-build/pnt_layer/cts.odb: build/pnt_layer/place.odb flow/common/cts.tcl flow/common/scan_stitch.tcl flow/common/supply_check.tcl $(BACKEND_COMMON)
+build/pnt_layer/cts.odb: build/pnt_layer/place.odb flow/common/cts.tcl flow/common/supply_check.tcl $(BACKEND_COMMON)
 	$(call stage,pnt_layer,cts,$(OPENROAD_RUN) flow/common/cts.tcl)
 
 build/pnt_layer/grt.odb: build/pnt_layer/cts.odb flow/common/global_route.tcl $(BACKEND_COMMON)

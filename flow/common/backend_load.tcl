@@ -36,11 +36,17 @@ proc set_backend_rc {} {
 }
 
 # The flow leaves scan_en free, so that the scan input of every flop is timed on clk and gets
-# its hold repair here. Sign-off holds scan_en by case analysis in each mode.
+# its hold repair here. Sign-off holds scan_en by case analysis in shift and func, and capture
+# times it as a port from the registers' mean arrival, so its hold to every SE pin is repaired
+# against that arrival too.
 proc read_backend_constraints {} {
   global design_sdc
   read_constraints $design_sdc
   unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+  # Setup from scan_en is a capture-mode path at the 5 ns test clock, which sign-off times. On
+  # clk it would only load the resizer with false misses.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 proc load_backend_stage {stage} {

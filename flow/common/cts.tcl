@@ -1,9 +1,11 @@
-# Clock tree and repair after the tree
+# Test nets, clock tree and repair after the tree
 
 source flow/common/backend_load.tcl
 read_corner_libs
 read_db $out/place.odb
 set_dont_use $place_dont_use
+set test_port_buffer BUFx4_ASAP7_75t_L
+set tie_cells {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H}
 
 global_connect
 
@@ -11,10 +13,36 @@ read_backend_constraints
 set_backend_rc
 estimate_parasitics -placement
 
-# The place stage held scan_en at 0, so its net of over 4,000 pins went unbuffered. Free of
-# its case analysis, it gets its buffer tree here.
+# Test control nets
+# buffer_ports skips inputs under case analysis, and repair_design leaves their nets alone, so
+# scan_en (over 4,000 SE pins) and test_mode (every clock gate's SE) reached placement with no
+# port buffer and no tree. Each gets a port buffer here, and repair_design builds its tree with
+# the case analysis lifted.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach port {scan_en test_mode} {
+  set bterm [$block findBTerm $port]
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] placed x y
+  insert_buffer -buffer_cell $test_port_buffer -net [get_nets [[$bterm getNet] getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 1.0}]] -buffer_name ${port}_port_buffer
+}
+unset_case_analysis [get_ports test_mode]
+
+# One tie cell can drive loads across the block, so each load gets a tie cell beside it.
+dict for {cell port} $tie_cells {
+  set tie [lindex [get_lib_cells -quiet */$cell] 0]
+  if {$tie ne ""} {
+    repair_tie_fanout -separation 1.0 [get_name [get_property $tie library]]/$cell/$port
+  }
+}
+
 log_step repair_design
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # clock tree
 # BUFx12 throughout, with clock wires on M5, keeps insertion near 300 ps at this size.

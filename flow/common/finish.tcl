@@ -18,7 +18,7 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $out/final_grid_$net.rpt
 }
 
-# The sites of the core must be covered by cells, macros, their halos and fill.
+# Every site of every row must now hold a cell, a tap or a filler.
 set block [ord::get_db_block]
 set site_area 0
 foreach row [$block getRows] {
