@@ -10,6 +10,9 @@
 module pnt_in_join (
   input  logic         clk,
   input  logic         rst_n,
+  // Enables the design checks only: the block's reset pin, which is low from power-up, so
+  // that no check reads registers that a reset has not yet cleared.
+  input  logic         checks_on,
 
   input  logic [7:0]   head_valid,
   input  logic [359:0] head_beat,
@@ -330,7 +333,7 @@ module pnt_in_join (
 
   // design checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(push && queue_count == 5'd16 && !symbol_take)) else $error("bank queue overflow");
       assert (!(symbol_take && queue_count == 5'd0)) else $error("bank queue underflow");
       assert (!(switch_bank && pending_set)) else $error("pending set during a bank switch");

@@ -10,6 +10,9 @@
 module pnt_pool (
   input  logic         clk,
   input  logic         rst_n,
+  // Enables the design checks only: the block's reset pin, which is low from power-up, so
+  // that no check reads registers that a reset has not yet cleared.
+  input  logic         checks_on,
 
   input  logic [7:0]   sum_valid,
   input  logic [7:0]   sum_bank,
@@ -189,7 +192,7 @@ module pnt_pool (
     end
 
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert (!(capture_valid[l] && queue_count[l] == 3'd4 && !pop)) else $error("sum queue overflow on layer %0d", l);
         assert (!(pop && queue_head[l][17] != a_bank)) else $error("sum bank differs from the pool's on layer %0d", l);
       end

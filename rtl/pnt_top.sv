@@ -146,6 +146,7 @@ module pnt_top (
   pnt_in_join u_in_join (
     .clk               (root_clk),
     .rst_n             (top_rst_n[0]),
+    .checks_on         (rst_n),
     .head_valid        (head_valid),
     .head_beat         (head_beat),
     .head_take         (head_take),
@@ -202,6 +203,7 @@ module pnt_top (
   pnt_pool u_pool (
     .clk               (root_clk),
     .rst_n             (top_rst_n[2]),
+    .checks_on         (rst_n),
     .sum_valid         (sum_valid),
     .sum_bank          (sum_bank),
     .sum_count         (sum_count),

@@ -17,13 +17,13 @@ module pnt_top_tb;
   localparam int ERROR_PRINT_LIMIT = 20;
   localparam int ERROR_STOP_LIMIT = 200;
 
-  // Scan shift after the run. The flush is three times the longest chain that the flow
-  // builds (about 1,350 flops in the top, 230 in a partition), so that the check holds on
-  // a stitched netlist as well as on the RTL.
+  // Scan shift after the run. The flush is longer than the longest chain that the flow
+  // builds (about 1,350 flops in the top, 555 in a partition), and short enough that reset,
+  // held through it, stays low for under half of the workload run.
   localparam int SCAN_HALF_PS = 2500;
   localparam int SCAN_QUIET_NS = 20;
-  localparam int SCAN_FLUSH_CYCLES = 4096;
-  localparam int SCAN_CHECK_CYCLES = 256;
+  localparam int SCAN_FLUSH_CYCLES = 1536;
+  localparam int SCAN_CHECK_CYCLES = 128;
 
   // Reset window, counted in edges that sample rst_n low, or high again after a reset.
   // The synchronizer output changes at the second edge and two reset registers follow,
@@ -1083,39 +1083,51 @@ module pnt_top_tb;
   endtask
 
   // Scan shift
-  // With scan_in at 0, every chain reads 0 at scan_out once it has been flushed: the RTL
-  // has only the retiming flops between the pins and the partitions, whose own scan_out is
-  // tied 0. test_mode and scan_en change only after scan_clk has been low for 20 ns.
+  // The block is held in reset, so that no design check judges the state that shifting
+  // leaves behind, and scan_in carries random bits. In the RTL every partition's scan_out
+  // is tied 0, so those pins read 0 once flushed, while a stitched chain carries the random
+  // bits through, inverted or not. Each scan_out bit must therefore either read 0 over the
+  // whole check window or change within it; a bit stuck at 1 or unknown fails either way.
+  // test_mode and scan_en change only after scan_clk has been low for 20 ns.
   task automatic run_scan_shift();
-    int mismatches;
-    mismatches = 0;
-    @(negedge clk);
+    logic [67:0] first_seen;
+    logic [67:0] changed;
+    logic [67:0] stuck;
+    logic [95:0] pattern;
+    rst_n = 1'b0;
+    repeat (12) @(negedge clk);
     clock_stopped = 1'b1;
-    scan_in = '0;
-    $display("cycle %0d: scan shift for %0d cycles with scan_in at 0", cycle, SCAN_FLUSH_CYCLES + SCAN_CHECK_CYCLES);
+    $display("cycle %0d: scan shift for %0d cycles in reset with random scan_in", cycle, SCAN_FLUSH_CYCLES + SCAN_CHECK_CYCLES);
     #(SCAN_QUIET_NS * 1ns);
     test_mode = 1'b1;
     #(SCAN_QUIET_NS * 1ns);
     scan_en = 1'b1;
     #(SCAN_QUIET_NS * 1ns);
+    first_seen = '0;
+    changed = '0;
     for (int i = 0; i < SCAN_FLUSH_CYCLES + SCAN_CHECK_CYCLES; i++) begin
+      pattern = {next_random(), next_random(), next_random()};
+      scan_in = pattern[67:0];
       scan_clk = 1'b1;
       #(SCAN_HALF_PS * 1ps);
       scan_clk = 1'b0;
       #(SCAN_HALF_PS * 1ps);
-      if (i >= SCAN_FLUSH_CYCLES && scan_out !== '0) begin
-        mismatches = mismatches + 1;
-        if (mismatches <= 4) begin
-          report_error($sformatf("scan_out %h after %0d shift cycles with scan_in at 0", scan_out, i + 1));
-        end
+      if (^scan_out === 1'bx) begin
+        report_error($sformatf("unknown scan_out %h after %0d shift cycles", scan_out, i + 1));
+      end
+      if (i == SCAN_FLUSH_CYCLES) begin
+        first_seen = scan_out;
+      end else if (i > SCAN_FLUSH_CYCLES) begin
+        changed = changed | (scan_out ^ first_seen);
       end
     end
     #(SCAN_QUIET_NS * 1ns);
     scan_en = 1'b0;
     #(SCAN_QUIET_NS * 1ns);
     test_mode = 1'b0;
-    if (mismatches > 0) begin
-      report_error($sformatf("scan_out not 0 in %0d of the last %0d shift cycles", mismatches, SCAN_CHECK_CYCLES));
+    stuck = first_seen & ~changed;
+    if (stuck !== '0) begin
+      report_error($sformatf("scan_out bits %h held 1 through the last %0d shift cycles", stuck, SCAN_CHECK_CYCLES));
     end
   endtask
 
