@@ -121,6 +121,7 @@ module scan_shifter #(
       shift('0);
     end
     idle = sampled;
+    $display("flushed with %0d cycles at %0t ps", flush, $time);
     for (int c = 0; c < CHAINS; c++) begin
       if (idle[c] !== 1'b0 && idle[c] !== 1'b1) begin
         fail($sformatf("chain %0d gives %b after %0d zeros", FIRST + c, idle[c], flush));
@@ -152,6 +153,8 @@ module scan_shifter #(
           idle[c] ? "inverted" : "not inverted", expected_inverted[c] ? "inverted" : "not inverted"));
       end
     end
+    $display("lengths measured at %0t ps", $time);
+
     // drain the marker
     repeat (flush) begin
       shift('0);

@@ -25,9 +25,13 @@ placement of both levels are in place, and CI passes. The partition has been rou
 had one whole `signoff run` (`runs/layer_signoff_first.rst`): setup in every mode and
 corner, equivalence, structure, crossings, placement, routing, DRC and LVS pass; gate
 simulation, capture-mode hold, slew, power and IR do not, and each miss stands in
-`signoff/pending` with its figure. The top has not been routed.
-RTL freeze is not declared. Figures below come from commit `HEAD` of this file's landing
-unless a run record names another.
+`signoff/pending` with its figure. Since that run the design checks and the bench's scan
+phase were corrected, and gate simulation of the same routed partition passes 18 of 22
+items (the reset runs, which start from random state without reset, still fail); the
+flow fixes for slew and capture hold are checked only through global route. The top has
+not been routed. The scan shift simulation, the shift-edge script, flat timing, coverage
+and IR have not been run.
+RTL freeze is not declared. Figures below come from the runs that `runs/index.rst` lists, on the commits named there.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -35,7 +39,7 @@ unless a run record names another.
 | | | pnt_top: -4.3 ps after placement (one endpoint, the reset synchronizer's input), with the partition's placed views (ideal clocks) | run T2 |
 | throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, commit 6f73e35 |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
-| bench | self-checking, 11 runs | 11 of 11 pass, about 6 s of simulation | `signoff --only bench` |
+| bench | self-checking, 11 runs | 11 of 11 pass on the RTL, about 11 s of simulation; gate simulation of the routed partition 18 of 22 | `signoff --only bench,gatesim` |
 | mutants | 26 of 30, 14 of 20 | pnt_layer 27 of 30 and 20 of 20; pnt_top 26 of 30 (2 more proved equivalent) and 17 of 20 | `runs/mutants.rst` |
 | cells | about 25,000 a partition, 15,000 top | 46,370 a partition at `ROT_WIDTH` 14 (the smallest), 29,841 top | flow synthesis |
 | SLVT share | at most 28% | 1.2% of the partition after routing | run L4 |
