@@ -29,8 +29,8 @@ simulation, capture-mode hold, slew, power and IR do not, and each miss stands i
 phase were corrected, and gate simulation of the same routed partition passes 18 of 22
 items (the reset runs, which start from random state without reset, still fail); the
 flow fixes for slew and capture hold are checked only through global route. The top has
-not been routed. The scan shift simulation, the shift-edge script, flat timing, coverage
-and IR have not been run.
+not been routed. The scan shift simulation passed on the stitched partition and a stitched, unplaced top;
+flat timing, coverage and IR have not been run.
 RTL freeze is not declared. Figures below come from the runs that `runs/index.rst` lists, on the commits named there.
 
 | target | specification | measured | source |
@@ -47,7 +47,7 @@ RTL freeze is not declared. Figures below come from the runs that `runs/index.rs
 | block outline | 2:1 rectangle | 652.32 x 325.44 um (2.004:1) | `scripts/check_floorplan.tcl` |
 | plain channels | at most 12 um | pass | `scripts/check_floorplan.tcl` |
 | keep-out | 60 x 40 um, nothing on M1 to M7 | pass at the floorplan | `scripts/check_floorplan.tcl` |
-| shift stagger | each group at least 0.5 ns after the previous | 556 ps a step at FF by Liberty (13 HB4 cells), not yet measured on a tree | `rtl/pnt_delay_line.sv` |
+| shift stagger | each group at least 0.5 ns after the previous | missed on the placed top: gaps down to 0.193 ns at FF with derates on both edges (0.500 ns with the shared chain credited); the steps need more cells | `signoff/pending` row shift-edges |
 | scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 554 or 555 flops after placement; top chains and the shift simulation of the final netlists not yet run | `build/pnt_layer/scan_chains.rpt`, open |
 | IR drop | 2.1% top, 0.3% partition at 1.0 times the load | not measured: the workload fails in its shift phase on the final netlist | run L5, open |
 | DRC, LVS, antennas | the kit's rules | pnt_layer: drc and lvs pass, router 0 violations; top not routed | runs L4, L5 |
