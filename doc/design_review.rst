@@ -124,8 +124,11 @@ testbench run or script that covers it.
        and at t = 1.2p the top's chains are 15% over.
      - high
      - The top's registers shift on their own undelayed edge, and group g
-       takes g+1 delay steps. Four steps of at least 0.5 ns at FF come to
-       4.0 to 4.6 ns at SS, inside the 5 ns period.
+       takes g+1 delay steps of at least 0.5 ns at FF after the trees
+       (sixteen delay cells a step, about 0.68 ns at FF and 1.4 ns at SS).
+       Chains only hop between neighbouring groups through lockup latches,
+       so the 5.6 ns of four steps at SS against the 5 ns period is not
+       timed anywhere.
      - Chain-length script: open. Shift-timing script at every corner:
        open.
    * - B4

@@ -617,11 +617,18 @@ layers g and g+4. Each group's edge follows the previous one by at least
      - root, through the group's bypass mux
 
 The delay chain is fed with the root clock ANDed with ``scan_en``, so it
-only runs in shift, and its four steps are in series. Each step is thirteen
-PDK delay cells, at least 0.5 ns at FF (556 ps, 528 ps with the early
-derate). The SS to FF delay ratio of these cells is about 2, so a step is
-about 1.0 to 1.15 ns at SS and group 3 is 4.0 to 4.6 ns behind the root,
-inside the 5 ns period. A mux per group selects the delayed
+only runs in shift, and its four steps are in series. Each step is sixteen
+PDK delay cells, about 0.68 ns at FF (0.65 ns with the early derate), so
+that a step keeps 0.5 ns once the trees below the group muxes and their
+derates are counted; thirteen cells (0.556 ns) left group 3 exactly 0.500 ns
+after group 2 on the placed top (``runs/shift_edges.rst``). The SS to FF
+delay ratio of these cells is about 2, so a step is about 1.4 ns at SS and
+group 3 is about 5.6 ns behind the root, more than the 5 ns period. That
+costs nothing: chains only pass between neighbouring groups (or between the
+top and group 0), through a lockup latch on the earlier group's clock that
+holds for the 2.5 ns high phase, and a step stays well inside it at every
+corner; the falling edge is slower, which widens the delayed high phase. A
+mux per group selects the delayed
 tap when ``test_mode`` and ``scan_en`` are both 1, and the root otherwise, so
 capture is not staggered.
 

@@ -1,10 +1,14 @@
 // One stagger step of kit delay cells in series
-// Thirteen HB4xp67 cells give 556 ps at FF (528 ps after a 5% early derate) and 1146 ps at
-// SS for the rising edge, so a step stays above 0.5 ns at every corner. The falling edge is
-// slower, which widens the high phase of a delayed shift clock by about 0.3 ns a step at SS.
+// Sixteen HB4xp67 cells give about 684 ps at FF (650 ps after a 5% early derate) and 1410 ps
+// at SS for the rising edge. Thirteen (556 ps at FF) left group 3 only 0.500 ns after group 2
+// on the placed top once the shared chain's derate was credited (runs/shift_edges.rst), with
+// no room for the trees below the group muxes. A step stays well inside the 2.5 ns high phase
+// of scan_clk at SS, which the lockup latches between neighbouring groups need. The falling
+// edge is slower, which widens the high phase of a delayed shift clock by about 0.3 ns a step
+// at SS.
 
 module pnt_delay_line #(
-  parameter int CELLS = 13
+  parameter int CELLS = 16
 ) (
   input  logic clk_in,
   output logic clk_out

@@ -10,7 +10,7 @@ module name (output GCLK, input CLK, input ENA, input SE); \
   assign GCLK = CLK & enable; \
 endmodule
 
-// Stagger delay line cell. The default is its FF delay (556 ps for a step of 13 cells), where
+// Stagger delay line cell. The default is its FF delay (about 684 ps for a step of 16 cells), where
 // the group edges are closest.
 `ifndef SCAN_DELAY_CELL_PS
 `define SCAN_DELAY_CELL_PS 43
