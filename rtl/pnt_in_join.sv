@@ -10,8 +10,9 @@
 module pnt_in_join (
   input  logic         clk,
   input  logic         rst_n,
-  // Enables the design checks only: the block's reset pin, which is low from power-up, so
-  // that no check reads registers that a reset has not yet cleared.
+  // Enables the design checks only: the block's reset pin. The checks also wait for its
+  // first low level (checks_armed), so that no check reads registers that no reset has
+  // cleared, as after a start from random state with the pin high.
   input  logic         checks_on,
 
   input  logic [7:0]   head_valid,
@@ -332,8 +333,18 @@ module pnt_in_join (
   end
 
   // design checks
+  // checks_armed feeds nothing but the checks, so synthesis drops it; its initial value is
+  // what keeps the checks off until the reset pin has been low once.
+  bit checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && checks_on) begin
+    if (!checks_on) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_on && checks_armed) begin
       assert (!(push && queue_count == 5'd16 && !symbol_take)) else $error("bank queue overflow");
       assert (!(symbol_take && queue_count == 5'd0)) else $error("bank queue underflow");
       assert (!(switch_bank && pending_set)) else $error("pending set during a bank switch");

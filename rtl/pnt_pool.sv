@@ -10,8 +10,9 @@
 module pnt_pool (
   input  logic         clk,
   input  logic         rst_n,
-  // Enables the design checks only: the block's reset pin, which is low from power-up, so
-  // that no check reads registers that a reset has not yet cleared.
+  // Enables the design checks only: the block's reset pin. The checks also wait for its
+  // first low level (checks_armed), so that no check reads registers that no reset has
+  // cleared, as after a start from random state with the pin high.
   input  logic         checks_on,
 
   input  logic [7:0]   sum_valid,
@@ -159,6 +160,17 @@ module pnt_pool (
     assign capture_full[l] = capture_count[l] == (capture_bank[l] ? bank_count[17:9] : bank_count[8:0]);
   end
 
+  // design checks
+  // checks_armed feeds nothing but the checks, so synthesis drops it; its initial value is
+  // what keeps the checks off until the reset pin has been low once.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!checks_on) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // queues
   // A queue is popped one cycle after its symbol is taken, so that stage B still reads
   // the taken message at the head.
@@ -192,7 +204,7 @@ module pnt_pool (
     end
 
     always @(posedge clk) begin
-      if (rst_n && checks_on) begin
+      if (rst_n && checks_on && checks_armed) begin
         assert (!(capture_valid[l] && queue_count[l] == 3'd4 && !pop)) else $error("sum queue overflow on layer %0d", l);
         assert (!(pop && queue_head[l][17] != a_bank)) else $error("sum bank differs from the pool's on layer %0d", l);
       end
