@@ -99,7 +99,7 @@ early-pnt_layer: build/pnt_layer/place.odb
 	$(SIGNOFF) run signoff/pnt_layer.toml --early build/pnt_layer/place.odb
 
 early-pnt_top: build/pnt_top/synth.v $(LAYER_VIEWS)
-	$(SIGNOFF) run signoff/pnt_top.toml --early build/pnt_top/synth.v
+	$(SIGNOFF) run signoff/pnt_top.toml --early build/pnt_top/synth.v -D layer_views=build/pnt_layer
 
 ci-flow: flow-pnt_layer early-pnt_layer early-pnt_top check-floorplan
 	@for level in pnt_layer pnt_top; do echo "[$$level] stage times"; cat build/$$level/stage_times.txt; done

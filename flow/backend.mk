@@ -1,31 +1,40 @@
-# pnt_layer from placement to the routed database, GDS and the routed views for the top
+# Back end of each level: clock tree, routing, fill and GDS from the placed database, and the
+# partition's routed views for the top
 
-BACKEND_COMMON := flow/common/backend_load.tcl $(LAYER_SETTINGS) $(LAYER_SDC)
+# $(call backend,LEVEL,SETTINGS AND SDC,VIEWS THE LEVEL READS)
+define backend
+BACKEND_$(1) := flow/common/backend_load.tcl $(2) $(3)
 
-build/pnt_layer/cts.odb: build/pnt_layer/place.odb flow/common/cts.tcl flow/common/supply_check.tcl $(BACKEND_COMMON)
-	$(call stage,pnt_layer,cts,$(OPENROAD_RUN) flow/common/cts.tcl)
+build/$(1)/cts.odb: build/$(1)/place.odb flow/common/cts.tcl flow/common/supply_check.tcl $$(BACKEND_$(1))
+	$$(call stage,$(1),cts,$$(OPENROAD_RUN) flow/common/cts.tcl)
 
-build/pnt_layer/grt.odb: build/pnt_layer/cts.odb flow/common/global_route.tcl $(BACKEND_COMMON)
-	$(call stage,pnt_layer,grt,$(OPENROAD_RUN) flow/common/global_route.tcl)
+build/$(1)/grt.odb: build/$(1)/cts.odb flow/common/global_route.tcl $$(BACKEND_$(1))
+	$$(call stage,$(1),grt,$$(OPENROAD_RUN) flow/common/global_route.tcl)
 
-build/pnt_layer/route.odb: build/pnt_layer/grt.odb flow/common/route.tcl $(BACKEND_COMMON)
-	$(call stage,pnt_layer,route,$(OPENROAD_RUN) flow/common/route.tcl)
+build/$(1)/route.odb: build/$(1)/grt.odb flow/common/route.tcl $$(BACKEND_$(1))
+	$$(call stage,$(1),route,$$(OPENROAD_RUN) flow/common/route.tcl)
 
-build/pnt_layer/final.odb: build/pnt_layer/route.odb flow/common/finish.tcl $(BACKEND_COMMON)
-	$(call stage,pnt_layer,finish,$(OPENROAD_RUN) flow/common/finish.tcl)
+build/$(1)/final.odb: build/$(1)/route.odb flow/common/finish.tcl $$(BACKEND_$(1))
+	$$(call stage,$(1),finish,$$(OPENROAD_RUN) flow/common/finish.tcl)
 
-build/pnt_layer/final.gds build/pnt_layer/final.v build/pnt_layer/final.def: build/pnt_layer/final.odb
+build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.def build/$(1)/route.spef: build/$(1)/final.odb
+
+.PHONY: route-$(1)
+route-$(1): build/$(1)/final.odb
+endef
 
 # one corner per session, so that each view keeps its own corner's clock-to-output
-LAYER_FINAL_VIEWS := build/pnt_layer/final.lef $(foreach corner,SS TT FF,build/pnt_layer/final_$(corner).lib)
+LAYER_FINAL_VIEWS := build/pnt_layer/final/pnt_layer.lef $(foreach corner,SS TT FF,build/pnt_layer/final/pnt_layer_$(corner).lib)
 
-build/pnt_layer/final_%.lib: build/pnt_layer/final.odb flow/common/final_views.tcl constraints/pnt_layer_view.sdc $(LAYER_SETTINGS)
+$(eval $(call backend,pnt_layer,$(LAYER_SETTINGS) $(LAYER_SDC),))
+$(eval $(call backend,pnt_top,$(TOP_SETTINGS) $(TOP_SDC),$(LAYER_VIEWS) $(LAYER_FINAL_VIEWS) build/pnt_layer/final.gds))
+
+build/pnt_layer/final/pnt_layer_%.lib: build/pnt_layer/final.odb flow/common/final_views.tcl constraints/pnt_layer_view.sdc $(LAYER_SETTINGS)
 	$(call stage,pnt_layer,final_views_$*,env CORNER=$* $(OPENROAD_RUN) flow/common/final_views.tcl)
 
-build/pnt_layer/final.lef: build/pnt_layer/final_SS.lib
+build/pnt_layer/final/pnt_layer.lef: build/pnt_layer/final/pnt_layer_SS.lib
 
-.PHONY: route-pnt_layer final-views-pnt_layer signoff-pnt_layer
-route-pnt_layer: build/pnt_layer/final.odb
+.PHONY: final-views-pnt_layer signoff-pnt_layer
 final-views-pnt_layer: $(LAYER_FINAL_VIEWS)
 
 signoff-pnt_layer: build/pnt_layer/final.odb

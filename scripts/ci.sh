@@ -27,11 +27,11 @@ check() {
   fi
 }
 
-# function: model, datapath units, bench and mutants at both levels
+# function: model, datapath units, bench, coverage and mutants at both levels
 check model python3 model/gen_cases.py --check
 check units tests/unit/run_units.sh
-check signoff-pnt_layer signoff run signoff/pnt_layer.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_pnt_layer
-check signoff-pnt_top signoff run signoff/pnt_top.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_pnt_top
+check signoff-pnt_layer signoff run signoff/pnt_layer.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_pnt_layer
+check signoff-pnt_top signoff run signoff/pnt_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_pnt_top
 check xprop tests/xprop/run.sh
 
 # flow through global placement of the partition, early sign-off and floorplan targets

@@ -1,6 +1,9 @@
 include = "signoff/pnt_top.limits.toml"
 design = "designs/pnt_top.json"
 
+[vars]
+layer_views = "build/pnt_layer/final"
+
 [files]
 synth = "build/pnt_top/synth.v"
 odb = "build/pnt_top/final.odb"
@@ -56,12 +59,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# The eight layers are one hardened partition, placed from its own run's views.
+# The eight layers are one hardened partition, timed from its routed run's views. The early
+# run, before the partition is routed, takes the placed run's views with -D layer_views=build/pnt_layer.
 [[macro]]
 name = "pnt_layer"
-lef = "build/pnt_layer/pnt_layer.lef"
+lef = "$layer_views/pnt_layer.lef"
 gds = "build/pnt_layer/final.gds"
-lib = { slow = "build/pnt_layer/pnt_layer_SS.lib", typical = "build/pnt_layer/pnt_layer_TT.lib", fast = "build/pnt_layer/pnt_layer_FF.lib" }
+lib = { slow = "$layer_views/pnt_layer_SS.lib", typical = "$layer_views/pnt_layer_TT.lib", fast = "$layer_views/pnt_layer_FF.lib" }
 
 # SRAM inside each partition: the kit's LEF and typical-only Liberty, with our own overwrite model
 [[macro]]

@@ -11,18 +11,44 @@ suppress_message STA 1140
 set backend_corners {SS FF}
 
 # The top reads hold from this block's views, and flat timing across the hierarchy reads hold
-# inside a block 4 to 6 ps worse, so every hold repair keeps 8 ps in hand.
-set backend_hold_margin 8
+# inside a block 4 to 6 ps worse. Detailed routing took FF hold from +8.0 ps at global route
+# to +0.5 ps in run L4. Every hold repair therefore keeps 20 ps in hand.
+set backend_hold_margin 20
+
+# A hardened block is placed from the views of its placed run and timed from those of its
+# routed run. Both LEFs come from write_abstract_lef with every occupied layer blocked, so
+# their pins must agree, or the top's routes would miss the routed block's pins.
+proc check_block_views {block} {
+  set pins {}
+  foreach lef [list build/$block/$block.lef build/$block/final/$block.lef] {
+    if {![file exists $lef]} {
+      error "$lef is missing"
+    }
+    set file [open $lef]
+    set text [read $file]
+    close $file
+    lappend pins [regexp -all -inline {\n  PIN [^\n]*\n.*?\n  END [^\n]*} $text]
+  }
+  if {[lindex $pins 0] ne [lindex $pins 1]} {
+    error "the pins of build/$block/$block.lef and build/$block/final/$block.lef differ"
+  }
+}
 
 proc read_corner_libs {} {
-  global backend_corners design_macros
+  global backend_corners design_macros design_blocks
   define_corners {*}$backend_corners
+  foreach block $design_blocks {
+    check_block_views $block
+  }
   foreach corner $backend_corners {
     foreach lib [kit_libs $corner] {
       read_liberty -corner $corner $lib
     }
     foreach macro $design_macros {
       read_liberty -corner $corner [kit_macro_lib $macro]
+    }
+    foreach block $design_blocks {
+      read_liberty -corner $corner build/$block/final/${block}_$corner.lib
     }
   }
 }

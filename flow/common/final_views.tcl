@@ -11,7 +11,8 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 
-write_timing_model -library_name ${design_top}_$corner $out/final_$corner.lib
+file mkdir $out/final
+write_timing_model -library_name ${design_top}_$corner $out/final/${design_top}_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/final.lef
+  write_abstract_lef -bloat_occupied_layers $out/final/$design_top.lef
 }

@@ -49,11 +49,15 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $out/final.v
 # place of their LEF abstracts, so the cells stay instances. The SRAM has no layout and stays
 # an empty abstract.
 log_step stream
-set lef_files [concat [list $kit_tech_lef] [kit_cell_lefs] [lmap macro $design_macros {kit_macro_lef $macro}]]
+set lef_files [concat [list $kit_tech_lef] [kit_cell_lefs] [lmap macro $design_macros {kit_macro_lef $macro}] \
+  [lmap block $design_blocks {expr {"build/$block/final/$block.lef"}}]]
 exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
   --template $kit_dir/KLayout/asap7.lyt --output $out/final.lyt \
   --lef-files {*}$lef_files --reference-dir $out >@ stdout 2>@ stderr
 set gds_files [lmap flavour $kit_flavours {expr {"$kit_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds"}}]
+foreach block $design_blocks {
+  lappend gds_files build/$block/final.gds
+}
 set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
 exec klayout -zz -rd design_name=$design_top -rd in_def=$out/final.def -rd in_files=[join $gds_files] \
   -rd seal_file= -rd out_file=$out/final.gds -rd tech_file=$out/final.lyt -rd layer_map= \
