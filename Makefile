@@ -1,7 +1,7 @@
 # Turkana-PNT
 
 .PHONY: all
-all: flow
+all: handoff
 
 # Sources take the date of their last content change, so a kept build/ is reused after a fresh checkout.
 KEEP_DATES := $(shell scripts/keep_dates.sh)
@@ -109,6 +109,74 @@ ci-flow: flow-pnt_layer early-pnt_layer early-pnt_top check-floorplan
 # ============================================================================
 
 -include flow/backend.mk
+
+# ============================================================================
+# Hand-off views of the block: GDS, LEF, Liberty, netlists, SPEF and SDC
+# ============================================================================
+
+HANDOFF_MODES := func shift capture
+HANDOFF := $(addprefix build/handoff/,pnt_top.gds pnt_top.lef $(foreach corner,SS TT FF,pnt_top_$(corner).lib) \
+  pnt_top.v pnt_top.spef pnt_layer.spef $(foreach mode,$(HANDOFF_MODES),pnt_top_$(mode).sdc))
+
+HANDOFF_COPIES := build/handoff/pnt_top.gds:build/pnt_top/final.gds build/handoff/pnt_top.lef:build/pnt_top/final/pnt_top.lef \
+  $(foreach corner,SS TT FF,build/handoff/pnt_top_$(corner).lib:build/pnt_top/final/pnt_top_$(corner).lib) \
+  build/handoff/pnt_top.spef:build/pnt_top/route.spef build/handoff/pnt_layer.spef:build/pnt_layer/route.spef
+
+define handoff_copy
+$(1): $(2)
+	@mkdir -p build/handoff
+	cp $$< $$@
+endef
+$(foreach pair,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+
+# the top's netlist with the partition's below it
+build/handoff/pnt_top.v: build/pnt_top/final.v build/pnt_layer/final.v
+	@mkdir -p build/handoff
+	cat $^ > $@
+
+build/handoff/pnt_top_%.sdc: build/pnt_top/final.odb constraints/pnt_top_%.sdc constraints/pnt_common.tcl flow/common/handoff_sdc.tcl $(LAYER_FINAL_VIEWS)
+	$(call stage,pnt_top,handoff_sdc_$*,env MODE=$* $(OPENROAD_RUN) flow/common/handoff_sdc.tcl)
+
+.PHONY: handoff
+handoff: $(HANDOFF)
+
+# ============================================================================
+# Sign-off: both levels to GDS, the sign-off runs and the project's own checks
+# (make -k signoff runs every check even where an earlier one fails)
+# ============================================================================
+
+FINAL_NETLISTS := build/pnt_top/final.v build/pnt_top/route.spef build/pnt_layer/final.v build/pnt_layer/route.spef
+
+.PHONY: signoff signoff-pnt_layer signoff-pnt_top check-layout check-shift-edges scan-shift
+
+signoff-pnt_layer: build/pnt_layer/final.odb
+	$(SIGNOFF) run signoff/pnt_layer.toml -j $(FLOW_THREADS) --out build/signoff/pnt_layer
+
+signoff-pnt_top: build/pnt_top/final.odb $(LAYER_FINAL_VIEWS)
+	$(SIGNOFF) run signoff/pnt_top.toml -j $(FLOW_THREADS) --out build/signoff/pnt_top
+
+check-layout: build/pnt_layer/final.odb build/pnt_top/final.odb
+	$(OPENROAD) -exit -no_init -threads 4 scripts/check_layout.tcl
+
+# shift edges of the top and the four groups on the final layouts, flat, at each corner
+check-shift-edges: $(FINAL_NETLISTS)
+	@mkdir -p build/dft
+	@for corner in SS TT FF; do \
+	  CORNER=$$corner EDGE_NETLIST=build/pnt_top/final.v EDGE_SPEF=build/pnt_top/route.spef \
+	  EDGE_LAYER_NETLIST=build/pnt_layer/final.v EDGE_LAYER_SPEF=build/pnt_layer/route.spef \
+	  EDGE_REPORT=build/dft/shift_edges_$$corner.rpt sta -no_init -exit scripts/check_shift_edges.tcl \
+	  > build/dft/shift_edges_$$corner.log 2>&1 || { tail -n 12 build/dft/shift_edges_$$corner.log; exit 1; }; \
+	  tail -n 1 build/dft/shift_edges_$$corner.log; \
+	done
+
+# every chain of the final netlists, with the stagger cells at their FF and SS delays
+scan-shift: build/pnt_top/final.v build/pnt_layer/final.v
+	scripts/scan_shift.sh build/pnt_layer/final.v
+	scripts/scan_shift.sh build/pnt_top/final.v build/pnt_layer/final.v
+	scripts/scan_shift.sh build/pnt_top/final.v build/pnt_layer/final.v --ss
+
+signoff: handoff signoff-pnt_layer signoff-pnt_top check-floorplan check-layout check-shift-edges scan-shift
+	tests/xprop/run.sh
 
 .PHONY: ci
 ci:

@@ -46,3 +46,10 @@ set_input_delay {*}$outside 0 [get_ports rst_n]
 set_max_delay 888.8 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous at the pin: no hold relation to any clock.
 set_false_path -hold -from [get_ports rst_n]
+
+# partition scan inputs
+# With scan_en at 0 every partition's scan flops take D, so scan_in reaches no register. The
+# sign-off equivalence check of pnt_layer proves it: with scan_en held at 0 the final netlist
+# equals the RTL, which reads no scan_in. The paths end at a half-cycle lockup latch in the
+# north bay, up to 300 um away, and only shift and capture time them.
+set_false_path -to [get_pins u_layer*/scan_in[*]]

@@ -19,23 +19,19 @@ build/$(1)/final.odb: build/$(1)/route.odb flow/common/finish.tcl $$(BACKEND_$(1
 
 build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.def build/$(1)/route.spef: build/$(1)/final.odb
 
-.PHONY: route-$(1)
+# one corner per session, so that each view keeps its own corner's clock-to-output
+FINAL_VIEWS_$(1) := build/$(1)/final/$(1).lef $$(foreach corner,SS TT FF,build/$(1)/final/$(1)_$$(corner).lib)
+
+build/$(1)/final/$(1)_%.lib: build/$(1)/final.odb flow/common/final_views.tcl constraints/$(1)_view.sdc $(2) $(3)
+	$$(call stage,$(1),final_views_$$*,env CORNER=$$* $$(OPENROAD_RUN) flow/common/final_views.tcl)
+
+build/$(1)/final/$(1).lef: build/$(1)/final/$(1)_SS.lib
+
+.PHONY: route-$(1) final-views-$(1)
 route-$(1): build/$(1)/final.odb
+final-views-$(1): $$(FINAL_VIEWS_$(1))
 endef
 
-# one corner per session, so that each view keeps its own corner's clock-to-output
-LAYER_FINAL_VIEWS := build/pnt_layer/final/pnt_layer.lef $(foreach corner,SS TT FF,build/pnt_layer/final/pnt_layer_$(corner).lib)
-
 $(eval $(call backend,pnt_layer,$(LAYER_SETTINGS) $(LAYER_SDC),))
+LAYER_FINAL_VIEWS := $(FINAL_VIEWS_pnt_layer)
 $(eval $(call backend,pnt_top,$(TOP_SETTINGS) $(TOP_SDC),$(LAYER_VIEWS) $(LAYER_FINAL_VIEWS) build/pnt_layer/final.gds))
-
-build/pnt_layer/final/pnt_layer_%.lib: build/pnt_layer/final.odb flow/common/final_views.tcl constraints/pnt_layer_view.sdc $(LAYER_SETTINGS)
-	$(call stage,pnt_layer,final_views_$*,env CORNER=$* $(OPENROAD_RUN) flow/common/final_views.tcl)
-
-build/pnt_layer/final/pnt_layer.lef: build/pnt_layer/final/pnt_layer_SS.lib
-
-.PHONY: final-views-pnt_layer signoff-pnt_layer
-final-views-pnt_layer: $(LAYER_FINAL_VIEWS)
-
-signoff-pnt_layer: build/pnt_layer/final.odb
-	$(SIGNOFF) run signoff/pnt_layer.toml -j $(FLOW_THREADS) --out build/signoff/pnt_layer

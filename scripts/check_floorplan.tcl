@@ -5,54 +5,7 @@ source flow/common/plan.tcl
 namespace eval layer { source flow/pnt_layer/settings.tcl }
 namespace eval top { source flow/pnt_top/settings.tcl }
 
-set failures 0
-proc result {name ok detail} {
-  global failures
-  if {$ok} {
-    puts "PASS $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr failures
-  }
-}
-
-proc open_block {path} {
-  if {![file exists $path]} {
-    error "$path is missing"
-  }
-  set db [odb::dbDatabase_create]
-  odb::read_db $db $path
-  return [[$db getChip] getBlock]
-}
-
-proc um {block value} {
-  return [expr {$value / double([$block getDbUnitsPerMicron])}]
-}
-
-proc limit {level key} {
-  set file [open signoff/$level.limits.toml]
-  set text [read $file]
-  close $file
-  if {![regexp "\\n$key = \"(\[^\"\]*)\"" $text -> value]} {
-    error "signoff/$level.limits.toml has no $key"
-  }
-  return $value
-}
-
-proc overlaps {box x1 y1 x2 y2} {
-  return [expr {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]}]
-}
-
-# utilization: cells, taps and macros over the core
-proc utilization {block} {
-  set area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-  }
-  set core [$block getCoreArea]
-  return [expr {$area / (double([$core dx]) * [$core dy])}]
-}
+source scripts/layout_queries.tcl
 
 # Every register is a scan flop, and the level has its chains' ports.
 proc check_scan {level block chains} {
@@ -72,22 +25,6 @@ proc check_scan {level block chains} {
     set count [llength [lmap bterm [$block getBTerms] {expr {[string match $direction\\\[* [$bterm getName]] ? 1 : [continue]}}]]
     result "$level $direction" [expr {$count == $chains}] "$count ports for $chains chains"
   }
-}
-
-# the edge that each signal pin touches
-proc pin_edge {block bterm} {
-  set die [$block getDieArea]
-  set box [$bterm getBBox]
-  if {[$box yMax] == [$die yMax]} { return north }
-  if {[$box yMin] == [$die yMin]} { return south }
-  if {[$box xMin] == [$die xMin]} { return west }
-  if {[$box xMax] == [$die xMax]} { return east }
-  return inside
-}
-
-proc layer_number {name} {
-  regexp {^M([0-9]+)$} $name -> number
-  return $number
 }
 
 # highest layer of any signal pin, and of any supply pin
@@ -150,12 +87,7 @@ proc check_layer {path} {
   }
 
   # signal pins on the north edge (the spine side), supply pins on M6
-  set off {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND} && [pin_edge $block $bterm] ne "north"} {
-      lappend off [$bterm getName]
-    }
-  }
+  set off [pins_off_edge $block {* north}]
   result "pnt_layer pin side" [expr {[llength $off] == 0}] "[llength $off] signal pins off the north edge [lrange $off 0 3]"
 
   check_routing_layers pnt_layer $block $layer::route_top_layer $layer::supply_pin_layer
@@ -172,13 +104,11 @@ proc check_top {path} {
   result "pnt_top aspect" [expr {abs($ratio - $plan_aspect) <= 0.01 * $plan_aspect}] [format "%.3f:1" $ratio]
 
   # partitions: south row R0 layers 0 to 3 west to east, north row MX layers 4 to 7
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^u_layer([0-9]+)$} [$inst getName] -> layer] && [[$inst getMaster] isBlock]} {
-      dict set boxes $layer [$inst getBBox]
-      set expected [expr {$layer < 4 ? "R0" : "MX"}]
-      result "pnt_top u_layer$layer orientation" [expr {[$inst getOrient] eq $expected}] "[$inst getOrient], $expected wanted"
-    }
+  set boxes [partition_boxes $block]
+  foreach layer [lsort -integer [dict keys $boxes]] {
+    set orient [[$block findInst u_layer$layer] getOrient]
+    set expected [expr {$layer < 4 ? "R0" : "MX"}]
+    result "pnt_top u_layer$layer orientation" [expr {$orient eq $expected}] "$orient, $expected wanted"
   }
   result "pnt_top partitions" [expr {[dict size $boxes] == 8}] "[dict size $boxes] found"
   if {[dict size $boxes] != 8} {
@@ -195,16 +125,7 @@ proc check_top {path} {
   set spine [um $block [expr {[[dict get $boxes 4] yMin] - [[dict get $boxes 0] yMax]}]]
   result "pnt_top spine" [expr {abs($spine - $plan_spine) < 0.01}] [format "%.3f um" $spine]
 
-  # Plain channels: between columns 0 and 1 and 2 and 3, and the edge strips. The centre bay
-  # and the spine are the top's logic regions.
-  set gaps [list \
-    "west edge strip" [um $block [expr {[[dict get $boxes 0] xMin] - [$die xMin]}]] \
-    "channel 0-1" [um $block [expr {[[dict get $boxes 1] xMin] - [[dict get $boxes 0] xMax]}]] \
-    "channel 2-3" [um $block [expr {[[dict get $boxes 3] xMin] - [[dict get $boxes 2] xMax]}]] \
-    "east edge strip" [um $block [expr {[$die xMax] - [[dict get $boxes 3] xMax]}]] \
-    "south edge strip" [um $block [expr {[[dict get $boxes 0] yMin] - [$die yMin]}]] \
-    "north edge strip" [um $block [expr {[$die yMax] - [[dict get $boxes 4] yMax]}]]]
-  foreach {name width} $gaps {
+  foreach {name width} [plain_channels $block $boxes] {
     result "pnt_top $name" [expr {$width <= $plan_channel}] [format "%.3f um, at most %.1f" $width $plan_channel]
   }
   set bay [um $block [expr {[[dict get $boxes 2] xMin] - [[dict get $boxes 1] xMax]}]]
@@ -213,11 +134,7 @@ proc check_top {path} {
 
   # keep-out at the centre of the south edge: a hard blockage, obstructions on M1 to M7, and
   # no cell, row or supply wire on those layers inside
-  set dbu [$block getDbUnitsPerMicron]
-  set x1 [expr {round(([$die xMin] + [$die xMax]) / 2.0 - $plan_keepout_width * $dbu / 2)}]
-  set x2 [expr {$x1 + round($plan_keepout_width * $dbu)}]
-  set y1 [$die yMin]
-  set y2 [expr {$y1 + round($plan_keepout_height * $dbu)}]
+  lassign [keepout_box $block] x1 y1 x2 y2
   set covered 0
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
@@ -235,46 +152,19 @@ proc check_top {path} {
   }
   set missing [lmap layer $top::floorplan_keepout_layers {expr {$layer in $layers ? [continue] : $layer}}]
   result "pnt_top keep-out routing" [expr {[llength $missing] == 0}] "obstructions on [lsort -dictionary $layers]"
-  set inside {}
-  foreach inst [$block getInsts] {
-    if {[overlaps [$inst getBBox] $x1 $y1 $x2 $y2]} {
-      lappend inside [$inst getName]
-    }
-  }
+  set found [shapes_inside $block $x1 $y1 $x2 $y2 7]
+  set inside [dict get $found cells]
   foreach row [$block getRows] {
     if {[overlaps [$row getBBox] $x1 $y1 $x2 $y2]} {
       lappend inside [$row getName]
     }
   }
   result "pnt_top keep-out contents" [expr {[llength $inside] == 0}] "[llength $inside] cells or rows inside [lrange $inside 0 3]"
-  set wires 0
-  foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || ![overlaps $box $x1 $y1 $x2 $y2]} {
-          continue
-        }
-        if {[layer_number [[$box getTechLayer] getName]] <= 7} {
-          incr wires
-        }
-      }
-    }
-  }
-  result "pnt_top keep-out power" [expr {$wires == 0}] "$wires supply shapes on M1 to M7 inside"
+  set supply [concat [dict get $found supply_wires] [dict get $found supply_vias]]
+  result "pnt_top keep-out power" [expr {[llength $supply] == 0}] "[llength $supply] supply shapes on M1 to M7 inside [lrange $supply 0 3]"
 
   # pin sides: detector west, decoder east, clock and test north
-  set wrong {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set edge [pin_edge $block $bterm]
-    set wanted [expr {[string match det_* $name] ? "west" : [string match dec_* $name] ? "east" : "north"}]
-    if {$edge ne $wanted} {
-      lappend wrong "$name ($edge)"
-    }
-  }
+  set wrong [pins_off_edge $block {det_* west dec_* east * north}]
   result "pnt_top pin sides" [expr {[llength $wrong] == 0}] "[llength $wrong] pins off their edge [lrange $wrong 0 3]"
 
   # routing layers, and the bump mesh on M8 and M9

@@ -86,6 +86,26 @@ proc load_backend_stage {stage} {
   read_backend_constraints
 }
 
+# repair_design and the tree builder stop at a net with an untouchable load rather than skip
+# it, and the test nets and the clock reach the clock muxes, which placement keeps untouched.
+# Such cells are released for the command and given their own masters back afterwards.
+proc keeping_sizes {command} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend kept $inst [$inst getMaster]
+      $inst setDoNotTouch 0
+    }
+  }
+  uplevel 1 $command
+  foreach {inst master} $kept {
+    if {[$inst getMaster] ne $master} {
+      $inst swapMaster $master
+    }
+    $inst setDoNotTouch 1
+  }
+}
+
 proc to_ps {seconds} {
   return [format "%.1f" [sta::time_sta_ui $seconds]]
 }

@@ -26,9 +26,17 @@ foreach port {scan_en test_mode} {
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     continue
   }
+  # Loads that placement keeps untouched (the clock muxes) are released for the insertion only.
+  set kept [lmap load $loads {expr {[[$load getInst] isDoNotTouch] ? [$load getInst] : [continue]}}]
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
   lassign [$bterm getFirstPinLocation] placed x y
   insert_buffer -buffer_cell $test_port_buffer -net [get_nets [[$bterm getNet] getName]] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 1.0}]] -buffer_name ${port}_port_buffer
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
 }
 unset_case_analysis [get_ports test_mode]
 
@@ -41,15 +49,27 @@ dict for {cell port} $tie_cells {
 }
 
 log_step repair_design
-repair_design
+keeping_sizes repair_design
 set_case_analysis 0 [get_ports test_mode]
 
 # clock tree
 # BUFx12 throughout, with clock wires on M5, keeps insertion near 300 ps at this size.
 set cts_buffer BUFx12f_ASAP7_75t_L
 log_step clock_tree_synthesis
-clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer -sink_clustering_enable -repair_clock_nets
+keeping_sizes {clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer -sink_clustering_enable -repair_clock_nets}
 set_propagated_clock [all_clocks]
+
+# Hardened blocks
+# The tree builder sees a block's clock pin behind its group mux as an ordinary sink, so a
+# block's registers came out about 50 ps ahead of the top's at SS. Each block's clock pin
+# gets buffers until its registers, at the mean insertion delay of its view, meet the mean
+# arrival of the top's registers.
+if {[llength $design_blocks] > 0} {
+  estimate_parasitics -placement
+  log_step block_latency
+  source flow/common/block_latency.tcl
+  balance_block_latency BUFx4f_ASAP7_75t_L
+}
 
 # Port budgets count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1

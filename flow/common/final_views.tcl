@@ -1,12 +1,20 @@
-# Routed pnt_layer views for the top: abstract LEF and one Liberty timing model per session's corner
+# Routed views of a level: abstract LEF and one Liberty timing model per session's corner
 
 source flow/common/load.tcl
 set corner $::env(CORNER)
-read_libs $corner
+foreach lib [kit_libs $corner] {
+  read_liberty $lib
+}
+foreach macro $design_macros {
+  read_liberty [kit_macro_lib $macro]
+}
+foreach block $design_blocks {
+  read_liberty build/$block/final/${block}_$corner.lib
+}
 read_db $out/final.odb
-read_constraints constraints/pnt_layer_view.sdc
+read_constraints constraints/${design_top}_view.sdc
 
-# The routed tree's latency goes into every arc, so that the top balances against it.
+# The routed tree's latency goes into every arc, so that the level above balances against it.
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules

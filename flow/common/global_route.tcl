@@ -16,7 +16,7 @@ report_backend_timing grt_before_repair
 # repair on routed parasitics
 # The resizer reroutes what it changes, and the placer's moves are rerouted incrementally.
 log_step repair_design
-repair_design
+keeping_sizes repair_design
 set setup_slack [sta::time_sta_ui [sta::worst_slack -max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack -min]]
 if {$setup_slack < 0 || $hold_slack < $backend_hold_margin} {
