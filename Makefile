@@ -149,10 +149,10 @@ FINAL_NETLISTS := build/pnt_top/final.v build/pnt_top/route.spef build/pnt_layer
 
 .PHONY: signoff signoff-pnt_layer signoff-pnt_top check-layout check-shift-edges scan-shift
 
-signoff-pnt_layer: build/pnt_layer/final.odb
+signoff-pnt_layer: build/pnt_layer/final.odb signoff/sources/pnt_layer.toml
 	$(SIGNOFF) run signoff/pnt_layer.toml -j $(FLOW_THREADS) --out build/signoff/pnt_layer
 
-signoff-pnt_top: build/pnt_top/final.odb $(LAYER_FINAL_VIEWS)
+signoff-pnt_top: build/pnt_top/final.odb $(LAYER_FINAL_VIEWS) signoff/sources/pnt_top.toml
 	$(SIGNOFF) run signoff/pnt_top.toml -j $(FLOW_THREADS) --out build/signoff/pnt_top
 
 check-layout: build/pnt_layer/final.odb build/pnt_top/final.odb
@@ -175,7 +175,17 @@ scan-shift: build/pnt_top/final.v build/pnt_layer/final.v
 	scripts/scan_shift.sh build/pnt_top/final.v build/pnt_layer/final.v
 	scripts/scan_shift.sh build/pnt_top/final.v build/pnt_layer/final.v --ss
 
-signoff: handoff signoff-pnt_layer signoff-pnt_top check-floorplan check-layout check-shift-edges scan-shift
+# Feed points of the IR analyses, from the top's power grid. The files are committed, so that a
+# sign-off run reads the same points as the grid that was built; a change shows in git.
+signoff/sources/pnt_top.toml signoff/sources/pnt_layer.toml &: build/pnt_top/pdn.odb scripts/bump_sources.tcl flow/pnt_top/settings.tcl
+	$(OPENROAD_RUN) scripts/bump_sources.tcl
+
+# static drop at scan shift power, both levels, against the same shares as the sign-off's
+.PHONY: ir-shift
+ir-shift: build/pnt_layer/final.odb build/pnt_top/final.odb $(LAYER_FINAL_VIEWS) signoff/sources/pnt_top.toml signoff/sources/pnt_layer.toml
+	scripts/ir_shift.sh
+
+signoff: handoff signoff-pnt_layer signoff-pnt_top check-floorplan check-layout check-shift-edges scan-shift ir-shift
 	tests/xprop/run.sh
 
 .PHONY: ci

@@ -1,4 +1,4 @@
-include = "signoff/pnt_layer.limits.toml"
+include = ["signoff/pnt_layer.limits.toml", "signoff/sources/pnt_layer.toml"]
 design = "designs/pnt_layer.json"
 
 [files]
@@ -32,6 +32,12 @@ name = "fakeram_256x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
 model = ["sim/fakeram_256x64.v"]
+
+# The kit's SRAM view charges its internal power on every clock edge, whatever the enables.
+# The specification's basis is 2 mW for an SRAM accessed every cycle, which is added to that
+# figure for every instance, so that the SRAMs are never undercounted.
+[power]
+macro_mw.fakeram_256x64 = 2.0
 
 [[inserted]]
 hold = { scan_en = 0 }

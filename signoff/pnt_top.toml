@@ -1,4 +1,4 @@
-include = "signoff/pnt_top.limits.toml"
+include = ["signoff/pnt_top.limits.toml", "signoff/sources/pnt_top.toml"]
 design = "designs/pnt_top.json"
 
 [vars]

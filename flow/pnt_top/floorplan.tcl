@@ -130,5 +130,56 @@ place_pins -hor_layers $floorplan_pin_layers_horizontal -ver_layers $floorplan_p
 tapcell -distance $floorplan_tap_distance -tapcell_master $floorplan_tap_cell -endcap_master $floorplan_tap_cell \
   -halo_width_x $floorplan_block_halo -halo_width_y $floorplan_block_halo -row_min_width $floorplan_row_min_width
 
+# Group clock muxes
+# Each group's mux stands in the spine between its two partitions' clock pins, so that the
+# tree builder sees one sink a column on the root's tree and each partition hangs a few um
+# below its mux. Placed freely they gathered near the delay chain, up to 400 um from their
+# partitions. They are fixed before global placement, on the first free sites from the
+# column's centre.
+set spine_y [expr {($spine_low + $spine_high) / 2}]
+foreach group {0 1 2 3} {
+  set inst [$block findInst [format $floorplan_group_mux $group]]
+  if {$inst eq "NULL"} {
+    error "no instance [format $floorplan_group_mux $group]"
+  }
+  set target_x [expr {round(([lindex $column_x $group] + $width / 2) * $dbu)}]
+  set target_y [expr {round($spine_y * $dbu)}]
+  set placed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$target_y < [$box yMin] || $target_y >= [$box yMax] || $target_x < [$box xMin] || $target_x >= [$box xMax]} {
+      continue
+    }
+    set site_width [[$row getSite] getWidth]
+    set x [expr {[$box xMin] + (($target_x - [$box xMin]) / $site_width) * $site_width}]
+    set cell_width [[$inst getMaster] getWidth]
+    while {$x + $cell_width <= [$box xMax]} {
+      set taken 0
+      foreach other [$block getInsts] {
+        if {[$other isPlaced] && $other ne $inst} {
+          set other_box [$other getBBox]
+          if {[$other_box xMin] < $x + $cell_width && $x < [$other_box xMax] && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+            set taken 1
+            break
+          }
+        }
+      }
+      if {!$taken} {
+        break
+      }
+      incr x $site_width
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIRM
+    puts $report [format "%s at %.3f %.3f" [$inst getName] [expr {$x / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    set placed 1
+    break
+  }
+  if {!$placed} {
+    error "no spine row under column $group for [$inst getName]"
+  }
+}
+
 close $report
 write_stage floorplan

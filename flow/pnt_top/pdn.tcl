@@ -46,9 +46,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# M7 lands on each partition's M6 pins.
+# M7 lands on each partition's M6 pins. The macro grid's halo cuts the core grid's straps, so
+# it is half the rows' halo: at the full 1 um the M5 straps stopped short of the spine's
+# outermost rails, whose VSS then reached M5 only through the rail, and the top's VSS drop at
+# shift power read 3.8% against its 2.1% share.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $design_blocks \
-  -halo [lrepeat 4 $floorplan_block_halo]
+  -halo [lrepeat 4 [expr {$floorplan_block_halo / 2}]]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 log_step pdngen

@@ -26,6 +26,8 @@ set floorplan_tap_distance 25
 # rows narrower than this, such as the slivers beside the keep-out, are dropped
 set floorplan_row_min_width 4.0
 set floorplan_keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+# group g's clock mux, fixed in the spine under column g
+set floorplan_group_mux u_clock_ctrl.u_group_mux%d.u_mux
 
 # pins: detector on the west edge and decoder on the east, both spread over the spine and a
 # quarter partition either side of it; clock and test pins on the north edge over the centre bay
