@@ -1,5 +1,5 @@
-# Back end of each level: clock tree, routing, fill and GDS from the placed database, and the
-# partition's routed views for the top
+# Back end of each level: clock tree, routing, the post-route ECO, fill and GDS from the placed
+# database, and the routed views for the level above
 
 # $(call backend,LEVEL,SETTINGS AND SDC,VIEWS THE LEVEL READS)
 define backend
@@ -14,7 +14,10 @@ build/$(1)/grt.odb: build/$(1)/cts.odb flow/common/global_route.tcl $$(BACKEND_$
 build/$(1)/route.odb: build/$(1)/grt.odb flow/common/route.tcl $$(BACKEND_$(1))
 	$$(call stage,$(1),route,$$(OPENROAD_RUN) flow/common/route.tcl)
 
-build/$(1)/final.odb: build/$(1)/route.odb flow/common/finish.tcl $$(BACKEND_$(1))
+build/$(1)/eco.odb: build/$(1)/route.odb flow/common/eco.tcl $$(BACKEND_$(1))
+	$$(call stage,$(1),eco,$$(OPENROAD_RUN) flow/common/eco.tcl)
+
+build/$(1)/final.odb: build/$(1)/eco.odb flow/common/finish.tcl $$(BACKEND_$(1))
 	$$(call stage,$(1),finish,$$(OPENROAD_RUN) flow/common/finish.tcl)
 
 build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.def build/$(1)/route.spef: build/$(1)/final.odb

@@ -1,7 +1,7 @@
 # Fill, final checks, database, DEF, netlist and GDS
 
 source flow/common/backend_load.tcl
-load_backend_stage route
+load_backend_stage eco
 
 # fill
 # Every gap in every row is filled, and the one-site filler closes the narrowest. Only plain
@@ -63,7 +63,7 @@ exec klayout -zz -rd design_name=$design_top -rd in_def=$out/final.def -rd in_fi
   -rd seal_file= -rd out_file=$out/final.gds -rd tech_file=$out/final.lyt -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
-# Fill changes no net, so the routed parasitics still hold.
+# Fill and the ECO's flavour swaps change no wire, so the routed parasitics still hold.
 foreach corner $backend_corners {
   read_spef -corner $corner $out/route.spef
 }

@@ -1,0 +1,83 @@
+Top clock tree trials
+=====================
+
+The top's tree was first built in a scratch copy, from the placed top of commit 8e4e79c with
+the partition views of run L4, stopping after clock_tree_synthesis. Latencies are SS with
+wires estimated from placement; "late" is with the 5% late derate, and port figures are the
+mean of early and late less the mean of all the top's registers.
+
+The first attempt stopped in the tree step itself:
+
+.. code-block:: text
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_clock_ctrl.u_root_mux.u_select_inv/A' is dont_touch.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net12567
+   [ERROR ODB-0370] Attempt to disconnect term A1 of dont_touch instance u_clock_ctrl.u_group_mux3.u_mux
+
+Placement keeps the clock muxes and the stagger cells untouched, and both repair_design (on
+the test_mode net) and the tree builder (at the group muxes' clock inputs) stop at such a load
+rather than skip it. The two commands now run with those cells released, and the cells get
+their own masters back afterwards (``keeping_sizes`` in the back-end scripts).
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tree options and placement
+     - Top registers, late (ps)
+     - Partition registers
+     - Port registers against the mean (ps)
+   * - stock
+     - insertion delay from the views, group muxes placed freely
+     - 763 to 890, mean 811
+     - about 50 ps early
+     - det_* up to +71, dec_* -34 to +27
+   * - a
+     - as stock, with -balance_levels
+     - identical to stock
+     -
+     -
+   * - b
+     - clusters of 20 sinks and 40 um
+     - 763 to 898, mean 805
+     -
+     - det_* up to +82
+   * - c
+     - -no_insertion_delay
+     - 432 to 819, mean 481
+     - 230 to 520 ps late
+     - det_* up to +55, dec_* down to -45
+   * - m
+     - stock, group muxes fixed in the spine under their columns
+     - 763 to 896, mean 803
+     - 0 to 2 buffers a partition to meet the mean
+     - det_* up to +83, dec_* -35 to +34
+   * - mc
+     - m with -no_insertion_delay
+     - 540 to 932, mean 590
+     - 290 to 530 ps late
+     - det_* up to +94
+
+With the views' insertion delay, the tree builder pads the register tree with delay buffers
+(57 to 64) to meet the partitions, which sit behind the group muxes. Each partition's
+registers are then 0 to 50 ps ahead of the top's mean, and the partition clock pins take 0
+to 4 buffers (``flow/common/block_latency.tcl``) to close that. Without the insertion delay
+the top's registers are 300 ps earlier, but the partitions fall up to half a period behind
+them, which no buffer on their side can mend.
+
+Placed freely, the four group muxes had gathered at x = 493 to 500 um beside the delay chain,
+up to 400 um from group 0's partitions. They are now fixed in the spine under their columns
+(trial m and the run that follows), which shortens each group's branch, though the total
+insertion stays near 800 ps.
+
+Open
+----
+
+The detector-side port registers stand up to 83 ps after the mean of the top's registers, and
+sign-off allows them 5% of the period (44 ps) in ASAP7. A trial run at full repair also showed
+a skew of 200 ps between two registers of the join in the spine (a setup miss of 123 ps before
+repair). Both point at the register tree's padding, which lands on some branches and not
+others; neither is mended yet.
