@@ -185,7 +185,12 @@ signoff/sources/pnt_top.toml signoff/sources/pnt_layer.toml &: build/pnt_top/pdn
 ir-shift: build/pnt_layer/final.odb build/pnt_top/final.odb $(LAYER_FINAL_VIEWS) signoff/sources/pnt_top.toml signoff/sources/pnt_layer.toml
 	scripts/ir_shift.sh
 
-signoff: handoff signoff-pnt_layer signoff-pnt_top check-floorplan check-layout check-shift-edges scan-shift ir-shift
+# flat timing across both levels, every mode at SS and FF, after the partition alone
+.PHONY: flat-timing
+flat-timing: $(FINAL_NETLISTS)
+	scripts/flat_timing.sh
+
+signoff: handoff signoff-pnt_layer signoff-pnt_top check-floorplan check-layout check-shift-edges scan-shift ir-shift flat-timing
 	tests/xprop/run.sh
 
 .PHONY: ci

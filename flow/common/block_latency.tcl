@@ -1,4 +1,4 @@
-# Clock latency of hardened blocks against the level's own registers, at SS with late derates
+# Clock latency of the top's register leaves and of hardened blocks, at SS with late derates
 
 proc late_arrival {pin} {
   sta::find_timing_cmd 0
@@ -66,4 +66,88 @@ proc balance_block_latency {buffer} {
     }
     puts [format "%s: registers at %.1f ps after %d buffers" $name $arrival $added]
   }
+}
+
+# Register leaves
+# The tree builder left the top's registers in the west 80 to 90 ps after those in the middle
+# and the east, where its branches detour around the partitions, and the port registers on the
+# detector side stood up to 83 ps after the mean. Each leaf driver whose registers come early
+# gets buffers ahead of it, until its registers meet the 95th percentile of all of them.
+proc balance_register_leaves {buffer} {
+  global design_blocks
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # registers by the cell that drives their clock pin
+  set leaves {}
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_name [get_lib_cells -of_objects $cell]] in $design_blocks} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set arrival [late_arrival $pin]
+    lappend arrivals $arrival
+    dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $arrival
+  }
+  set arrivals [lsort -real $arrivals]
+  set target [lindex $arrivals [expr {int(0.95 * ([llength $arrivals] - 1))}]]
+  puts [format "top registers: %d, late arrival at SS %.1f to %.1f ps, target %.1f ps" \
+    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $target]
+
+  # one buffer's delay, from a trial on the earliest leaf that is a buffer
+  set step 0.0
+  set inserted 0
+  set plan {}
+  dict for {leaf values} $leaves {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set master [get_name [get_lib_cells -of_objects [get_cells $leaf]]]
+    if {![string match BUF* $master]} {
+      continue
+    }
+    if {$target - $mean > 20.0} {
+      lappend plan [list $leaf [expr {$target - $mean}]]
+    }
+  }
+  set plan [lsort -real -decreasing -index 1 $plan]
+  foreach entry $plan {
+    lassign $entry leaf deficit
+    set input [get_pins $leaf/A]
+    set db_inst [sta::sta_to_db_inst [get_cells $leaf]]
+    lassign [$db_inst getLocation] x y
+    if {$step == 0.0} {
+      set before [late_arrival $input]
+      insert_buffer -buffer_cell $buffer -load_pins [list $input] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${leaf}_skew0 -net_name ${leaf}_skew0
+      estimate_parasitics -placement
+      set step [expr {[late_arrival $input] - $before}]
+      puts [format "one %s adds %.1f ps at SS" $buffer $step]
+      set count [expr {max(0, int(round($deficit / $step)) - 1)}]
+      set first 1
+      incr inserted
+    } else {
+      set count [expr {int(round($deficit / $step))}]
+      set first 0
+    }
+    for {set i $first} {$i < $first + $count} {incr i} {
+      insert_buffer -buffer_cell $buffer -load_pins [list [get_pins $leaf/A]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${leaf}_skew$i -net_name ${leaf}_skew$i
+      incr inserted
+    }
+  }
+  estimate_parasitics -placement
+  set arrivals {}
+  dict for {leaf values} $leaves {
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $leaf/Y]] -filter "direction == input"] {
+      lappend arrivals [late_arrival $pin]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  puts [format "%d buffers ahead of %d leaves; registers now %.1f to %.1f ps" $inserted [llength $plan] \
+    [lindex $arrivals 0] [lindex $arrivals end]]
 }

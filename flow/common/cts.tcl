@@ -59,15 +59,16 @@ log_step clock_tree_synthesis
 keeping_sizes {clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer -sink_clustering_enable -repair_clock_nets}
 set_propagated_clock [all_clocks]
 
-# Hardened blocks
-# The tree builder sees a block's clock pin behind its group mux as an ordinary sink, so a
-# block's registers came out about 50 ps ahead of the top's at SS. Each block's clock pin
-# gets buffers until its registers, at the mean insertion delay of its view, meet the mean
-# arrival of the top's registers.
+# Register leaves and hardened blocks
+# At the top the tree builder left the registers 133 ps apart and the partitions' registers up
+# to 50 ps ahead of them (runs/top_clock_tree.rst). Early leaves, then the blocks' clock pins,
+# get buffers until they meet the late registers.
 if {[llength $design_blocks] > 0} {
   estimate_parasitics -placement
-  log_step block_latency
   source flow/common/block_latency.tcl
+  log_step register_leaves
+  balance_register_leaves BUFx4f_ASAP7_75t_L
+  log_step block_latency
   balance_block_latency BUFx4f_ASAP7_75t_L
 }
 
@@ -80,7 +81,7 @@ report_backend_timing cts_before_repair
 # repair
 log_step repair_timing
 repair_timing -setup -skip_last_gasp -repair_tns 100
-repair_timing -hold -hold_margin $backend_hold_margin
+repair_timing -hold -hold_margin $backend_hold_margin -max_buffer_percent 40
 
 global_connect
 log_step detailed_placement

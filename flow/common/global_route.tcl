@@ -22,7 +22,7 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack -min]]
 if {$setup_slack < 0 || $hold_slack < $backend_hold_margin} {
   log_step repair_timing
   repair_timing -setup -skip_last_gasp -repair_tns 100
-  repair_timing -hold -hold_margin $backend_hold_margin
+  repair_timing -hold -hold_margin $backend_hold_margin -max_buffer_percent 40
 }
 global_connect
 global_route -start_incremental
