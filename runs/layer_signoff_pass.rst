@@ -1,0 +1,89 @@
+Partition back end and sign-off pass
+====================================
+
+Run L6 rebuilt ``pnt_layer`` from placement to GDS with the flow of commit 0c13dac: test-net
+port buffers and a tie cell for each tie load before the tree, scan_en hold repaired against
+the registers' mean arrival, and hold repair with 20 ps in hand (8 ps before). Run L7 is the
+whole ``signoff run signoff/pnt_layer.toml --record`` on that layout after the post-route ECO
+stage. Verdict:
+
+.. code-block:: text
+
+   SIGNOFF PASS pnt_layer: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - SS setup WNS (ps)
+     - FF hold WNS (ps)
+     - Cells
+     - Note
+   * - clock tree
+     - +1.6
+     - +12.8
+     - 55,036
+     - 7,585 hold buffers, mostly on scan paths between neighbouring flops
+   * - global route
+     - +0.1
+     - +20.0
+     - 55,155
+     - no overflow
+   * - detailed route
+     - +10.7
+     - +11.1
+     - 55,155
+     - 0 router violations after the 6th stubborn-tiles iteration, 41 minutes
+   * - ECO
+     - +10.7
+     - +11.1
+     - 55,155
+     - one BUFx24 of the scan_en tree swapped from RVT to SLVT
+
+Hold again fell by 9 ps in detailed routing, so the 20 ps margin leaves 11 ps at sign-off;
+flat timing of the whole block reads hold inside a partition a few ps worse than alone.
+
+The first sign-off run on L6, before the ECO, failed only in electrical:
+
+.. code-block:: text
+
+   fail slew/func/FF: 7 pins over; worst u_regress.chunks[25]$_DFF_P_/SE 0.3214 ns (at most 0.32)
+
+All seven SE pins hang on one RVT BUFx24 of the scan_en tree. The ECO stage
+(``flow/common/eco.tcl``) swaps such a driver to the SLVT flavour of the same cell, which keeps
+footprint and routing, and the run after it passed electrical.
+
+Sign-off figures (L7)
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, worst (capture, SS)
+     - +3.6 ps
+   * - setup slack, func SS / TT / FF
+     - +11.2 / +92.4 / +134.2 ps
+   * - hold slack, worst (every mode, FF)
+     - +11.1 ps
+   * - clock latency, skew, port skew, clock slew
+     - 245 ps, 47 ps, 28 ps, 27 ps
+   * - cells placed, area, utilization
+     - 55,155, 6,645 um2 of cells and 3,511 um2 of SRAMs, 52.5%
+   * - wire, vias, router violations, DRC
+     - 217 mm, 450,828, 0, 0
+   * - power (workload at SS), IR drop
+     - 23.3 mW (13.7 mW in the SRAMs, with 2 mW added to each), 1.02 mV (0.16%)
+   * - lines, branches, mutants
+     - 99.3%, 98.8%, 27 of 30 and 20 of 20
+
+The scan shift simulation (``scripts/scan_shift.sh build/pnt_layer/final.v``) passed through
+all eight chains of the final netlist (554 or 555 flops). The static drop at shift power from
+``scripts/ir_shift.sh`` is 0.20% on VSS against the 0.3% share.
+
+Still open at this level: utilization is 52.5% against the specification's 54%
+(``scripts/check_layout.tcl``), with the core sized for a growth that the run did not use.
