@@ -69,6 +69,26 @@ from the global routes. Area is standard cells, taps and macros.
      - drc and lvs pass
      - 9,971 (51.0%)
      - ``layer_signoff_first.rst``
+   * - L6
+     - pnt_layer, clock tree to GDS with the post-route ECO
+     - 0c13dac
+     - +10.7
+     - 0
+     - +11.1
+     - 0
+     - 0 (router)
+     - 10,252 (52.5% of 19,547), 55,155 cells
+     - ``layer_signoff_pass.rst``
+   * - L7
+     - pnt_layer, whole sign-off run on L6: SIGNOFF PASS
+     - 0c13dac (layout), ea3562a (record)
+     - +3.6 (capture, SS)
+     - 0
+     - +11.1 (FF)
+     - 0
+     - drc and lvs pass
+     - 10,252 (52.5%)
+     - ``layer_signoff_pass.rst``
    * - T0
      - pnt_top, global placement
      - 6f73e35

@@ -10,10 +10,12 @@ suppress_message STA 1140
 # SS for setup, FF for hold
 set backend_corners {SS FF}
 
-# The top reads hold from this block's views, and flat timing across the hierarchy reads hold
-# inside a block 4 to 6 ps worse. Detailed routing took FF hold from +8.0 ps at global route
-# to +0.5 ps in run L4. Every hold repair therefore keeps 20 ps in hand.
-set backend_hold_margin 20
+# The top reads hold from a partition's views, and flat timing across the hierarchy reads hold
+# inside a partition 4 to 6 ps worse. Detailed routing took FF hold from +8.0 ps at global
+# route to +0.5 ps in run L4. A partition's hold repair therefore keeps 20 ps in hand. The
+# top's own paths read the same flat as alone, and there 20 ps cost 11,000 hold buffers, which
+# crowded the spine and took the setup budget of the detector ports; it keeps 10 ps.
+set backend_hold_margin [expr {[llength $design_blocks] > 0 ? 10 : 20}]
 
 # A hardened block is placed from the views of its placed run and timed from those of its
 # routed run. Both LEFs come from write_abstract_lef with every occupied layer blocked, so
