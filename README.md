@@ -10,47 +10,44 @@ holds the symbol in four SRAMs until the estimate arrives, then derotates every 
 rotator and a complex multiplier and passes it to the decoder. The specification is
 `doc/plan.rst`, and the ports and protocols are in `doc/interface.rst`.
 
-![pnt_layer after global routing](runs/pnt_layer_grt.png)
+![pnt_layer, routed and signed off](runs/pnt_layer_final.png)
 ![pnt_top after placement](runs/pnt_top_place.png)
 
-The partition after global routing (left: SRAMs along its outer edge with their pin
-channels, logic towards the spine edge at the top, repair buffers in orange) and the block
-after placement (right: two rows of four partitions, the top's logic in the spine and the
-centre bays, and the monitor keep-out in red at the south edge).
+The routed partition (left: five SRAMs along its outer edge with their pin channels, logic
+towards the spine edge at the top, flops dark blue and repair and hold buffers orange) and
+the block after placement (right: two rows of four partitions, the top's logic in the spine
+and the centre bays, and the monitor keep-out in red at the south edge).
 
 ## Status
 
-**Not signed off.** The RTL, testbench, model, constraints and the flow through global
-placement of both levels are in place, and CI passes. The partition has been routed and has
-had one whole `signoff run` (`runs/layer_signoff_first.rst`): setup in every mode and
-corner, equivalence, structure, crossings, placement, routing, DRC and LVS pass; gate
-simulation, capture-mode hold, slew, power and IR do not, and each miss stands in
-`signoff/pending` with its figure. Since that run the design checks and the bench's scan
-phase were corrected, and gate simulation of the same routed partition passes 18 of 22
-items (the reset runs, which start from random state without reset, still fail); the
-flow fixes for slew and capture hold are checked only through global route. The top has
-not been routed. The scan shift simulation passed on the stitched partition and a stitched, unplaced top;
-flat timing, coverage and IR have not been run.
-RTL freeze is not declared. Figures below come from the runs that `runs/index.rst` lists, on the commits named there.
+**pnt_layer is signed off; pnt_top is not.** `signoff run signoff/pnt_layer.toml` on the
+routed partition gives `SIGNOFF PASS` (run L7, layout of commit 0c13dac, record
+`runs/layer_signoff_pass.rst`, figures in `runs/signoff.csv`). The top has been through
+placement and trial clock trees; its first routed run and whole sign-off are in progress and
+not yet recorded, so every top figure below is from placement. The open items with their
+figures stand in `signoff/pending` and below. RTL freeze is not declared.
+
+Figures come from the runs that `runs/index.rst` lists, on the commits named there.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer: sign-off setup passes in func, shift and capture at every corner; hold fails in capture by 43 ps (18 endpoints, scan_en to SE) | runs L4, L5 |
-| | | pnt_top: -4.3 ps after placement (one endpoint, the reset synchronizer's input), with the partition's placed views (ideal clocks) | run T2 |
-| throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, commit 6f73e35 |
+| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer: sign-off setup +3.6 ps (capture, SS), +11.2 ps in func; hold +11.1 ps at FF, every mode | run L7 |
+| | | pnt_top: -14.2 ps after placement (scan_out[64] in func, ideal clocks); not routed | placement of commit 1bb4c1e |
+| throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L7 |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
-| bench | self-checking, 11 runs | 11 of 11 pass on the RTL, about 11 s of simulation; gate simulation of the routed partition 18 of 22 | `signoff --only bench,gatesim` |
-| mutants | 26 of 30, 14 of 20 | pnt_layer 27 of 30 and 20 of 20; pnt_top 26 of 30 (2 more proved equivalent) and 17 of 20 | `runs/mutants.rst` |
-| cells | about 25,000 a partition, 15,000 top | 46,370 a partition at `ROT_WIDTH` 14 (the smallest), 29,841 top | flow synthesis |
-| SLVT share | at most 28% | 1.2% of the partition after routing | run L4 |
-| partition utilization | 54% on the routed partition | 51.0% after detailed route | run L4 |
+| bench | self-checking, 11 runs | 11 of 11 on the RTL; gate simulation of the synthesized and routed partition 22 of 22 | run L7 |
+| coverage | 90% of lines and branches | pnt_layer 99.3% and 98.8%, pnt_top 99.4% and 99.1% | `signoff --only coverage`, in CI |
+| mutants | 26 of 30, 14 of 20 | pnt_layer 27 of 30 and 20 of 20 (run L7); pnt_top 26 of 30 (2 more proved equivalent) and 17 of 20 before the last RTL changes | `runs/mutants.rst` |
+| cells | about 25,000 a partition, 15,000 top | 46,370 a partition at `ROT_WIDTH` 14 (the smallest), 55,155 placed after repair; 29,841 top | flow synthesis, run L7 |
+| SLVT share | at most 28% | 0.9% of the partition | run L7 |
+| partition utilization | 54% on the routed partition | 52.5%, missed | run L7, `scripts/check_layout.tcl` |
 | block outline | 2:1 rectangle | 652.32 x 325.44 um (2.004:1) | `scripts/check_floorplan.tcl` |
-| plain channels | at most 12 um | pass | `scripts/check_floorplan.tcl` |
-| keep-out | 60 x 40 um, nothing on M1 to M7 | pass at the floorplan | `scripts/check_floorplan.tcl` |
-| shift stagger | each group at least 0.5 ns after the previous | missed on the placed top: gaps down to 0.193 ns at FF with derates on both edges (0.500 ns with the shared chain credited); the steps need more cells | `signoff/pending` row shift-edges |
-| scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 554 or 555 flops after placement; top chains and the shift simulation of the final netlists not yet run | `build/pnt_layer/scan_chains.rpt`, open |
-| IR drop | 2.1% top, 0.3% partition at 1.0 times the load | not measured: the workload fails in its shift phase on the final netlist | run L5, open |
-| DRC, LVS, antennas | the kit's rules | pnt_layer: drc and lvs pass, router 0 violations; top not routed | runs L4, L5 |
+| plain channels | at most 12 um | 12.000 um between columns, edge strips 10.0 and 6.0 um | `scripts/check_floorplan.tcl` |
+| keep-out | 60 x 40 um, nothing on M1 to M7 | pass on the placed top; wires not yet checked on a routed top | `scripts/check_layout.tcl` |
+| shift stagger | each group at least 0.5 ns after the previous | steps lengthened to sixteen delay cells; not yet measured on a top with its tree | `runs/shift_edges.rst`, pending row shift-edges |
+| scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 554 or 555; top: 4 chains of 1,340; shift simulation passes on the routed partition, not yet run on a routed top | `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
+| IR drop | 2.1% top, 0.3% partition at 1.0 times the load | pnt_layer 0.16% (workload, sign-off), 0.20% at shift power; pnt_top 1.49% at shift power on the placed top with the grid fix | run L7, `scripts/ir_shift.sh` |
+| DRC, LVS, antennas | the kit's rules | pnt_layer: 0 router and DRC violations, LVS passes; top not routed | run L7 |
 
 Known weaknesses of the verification, each found by the mutant runs and read against the
 RTL (`runs/mutants.rst`): seven mutants survive at the top. Three stop a shift group's clock,
@@ -62,6 +59,20 @@ of its eight entries. Three (the join's backlog update, the pool's prediction re
 the residue store's modify event) change no output in any run and were not proved
 equivalent. At the partition, a redundant read interlock in the symbol buffer and the SRAM's
 hold-off in shift survive for the same kinds of reason.
+
+Other open points and weaknesses:
+
+- The top's clock tree. The tree builder pads the top's register tree by about 300 ps to meet
+  the partitions behind their group muxes, so the top's registers sit about 800 ps after the
+  clock pin at SS. With 5% OCV on both sides that costs the detector and decoder port paths
+  about 80 ps. The project's own leaf balancing brings the port registers within 30 ps of the
+  mean at SS, but the west side stays up to 50 ps late at FF (`runs/top_clock_tree.rst`).
+- In shift the kit's scan flop keeps an unconditional D check with `scan_en` at 1, so OpenSTA
+  times functional D pins there. On the placed top the 256 such paths between shift groups all
+  end on the top's own scan-transport flops (`scan_en` 0), which are meant to be timed; none end
+  on a scan flop in shift. They are judged again on the routed top.
+- The SDC sets no clock-path slew limit, so no script of the project's reads clock slew; the
+  sign-off's own clock check holds clock-pin slew to 60 ps at typical.
 
 Open items with their figures stand in `signoff/pending`. The cell counts are about twice the
 specification's estimates with the sizing parameter at the end of its range that gives the
@@ -78,9 +89,11 @@ KLayout, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, datapath unit benches, `signoff --only lock,design,bench,mutants` at both levels, the four-state reset run, and the flow through global placement of the partition with the early sign-off runs and the floorplan check |
+| `make ci` | the test command: model self-checks, datapath unit benches, `signoff --only lock,design,bench,coverage,mutants` at both levels, the four-state reset run, and the flow through global placement of the partition with the early sign-off runs and the floorplan check |
+| `make` | both levels to GDS and the block's hand-off views in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, the netlists, SPEF of both levels and stand-alone SDC of each mode |
+| `make -k signoff` | everything above from a clean checkout, both whole sign-off runs, and the project's own checks: floorplan and layout targets, shift edges at every corner, scan shift simulation of the final netlists, static IR at shift power, flat timing across the hierarchy and the four-state reset run |
 | `make flow` | synthesis, floorplan, power grid and global placement of both levels |
-| `make route-pnt_layer` | clock tree, routing, fill and GDS of the partition |
+| `make route-pnt_layer`, `make route-pnt_top` | clock tree, routing, post-route ECO, fill and GDS of one level |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the bit-exact model |
 | `tests/unit/run_units.sh` | the datapath unit benches against the model |
 
