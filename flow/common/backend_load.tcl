@@ -7,6 +7,11 @@ source flow/common/load.tcl
 suppress_message STA 1111
 suppress_message STA 1140
 
+# global routing capacity kept free on each layer, unless the level's settings give their own
+if {![info exists route_layer_adjustments]} {
+  set route_layer_adjustments {M2 0.45 M3 0.3 M4-TOP 0.2}
+}
+
 # SS for setup, FF for hold
 set backend_corners {SS FF}
 

@@ -3,10 +3,10 @@
 source flow/common/backend_load.tcl
 load_backend_stage cts
 
-# Lower layers carry the pin access, so M2 and M3 keep more of their tracks free.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-$route_top_layer 0.2
+# Lower layers carry the pin access, so M2 and M3 keep more of their tracks free, by level.
+dict for {layers adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment [string map [list TOP $route_top_layer] $layers] $adjustment
+}
 
 log_step global_route
 global_route -congestion_iterations 100 -congestion_report_file $out/grt_congestion.rpt -verbose

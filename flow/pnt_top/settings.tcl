@@ -16,6 +16,11 @@ set synth_flavours {L}
 set route_bottom_layer M2
 set route_top_layer M7
 set supply_pin_layer M9
+# Horizontal wires reach across the block only in the spine and the edge strips, since the
+# partitions block M1 to M6: over 1,000 nets cross the centre. With the partition's
+# adjustments (0.45, 0.3, 0.2) global routing still overflowed after 12 extra iterations;
+# with these it converged in 20.
+set route_layer_adjustments {M2 0.2 M3 0.15 M4-TOP 0.1}
 
 # floorplan
 set floorplan_site asap7sc7p5t
