@@ -1,7 +1,10 @@
 Turkana-PNT block specification
 ===============================
 
-RTL freeze: not declared yet.
+RTL freeze: declared at commit 18917b8, the last change to ``rtl/``. The routed
+partition signs off on it, and coverage (99% of lines and branches at both
+levels) runs in CI. From here an RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit.
 
 Turkana-PNT tracks the common phase error that the base station's shared
 oscillator puts on every uplink layer of one 200 MHz carrier. It sits between

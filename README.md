@@ -25,7 +25,9 @@ routed partition gives `SIGNOFF PASS` (run L7, layout of commit 0c13dac, record
 `runs/layer_signoff_pass.rst`, figures in `runs/signoff.csv`). The top has been through
 placement and trial clock trees; its first routed run and whole sign-off are in progress and
 not yet recorded, so every top figure below is from placement. The open items with their
-figures stand in `signoff/pending` and below. RTL freeze is not declared.
+figures stand in `signoff/pending` and below. RTL freeze is declared at commit 18917b8
+(`doc/plan.rst`): an RTL change now needs a reason from a report, a review finding or a
+failing test.
 
 Figures come from the runs that `runs/index.rst` lists, on the commits named there.
 
