@@ -119,3 +119,33 @@ from the global routes. Area is standard cells, taps and macros.
      - n/a
      - 33,111 cells
      - ``top_placement.rst``
+   * - T3
+     - pnt_top, clock tree, 20 ps hold margin
+     - 0a7760f
+     - -100.1
+     - -9,205
+     - -27.5
+     - n/a
+     - n/a
+     - 46,558 cells
+     - ``top_backend_first.rst``
+   * - T4
+     - pnt_top, clock tree, 10 ps hold margin
+     - bec7ae5
+     - -67.9
+     - -7,426
+     - -15.6
+     - n/a
+     - n/a
+     - 42,238 cells
+     - ``top_backend_first.rst``
+   * - T5
+     - pnt_top, global route and repair on T4
+     - ca196d9
+     - -251.0 (after setup repair)
+     - -5,098
+     - -103.6 (before hold repair)
+     - 0
+     - not run
+     - 163,360 um2 (77.2% of the core, partitions included)
+     - ``top_backend_first.rst``
