@@ -23,9 +23,10 @@ and the centre bays, and the monitor keep-out in red at the south edge).
 **pnt_layer is signed off; pnt_top is not.** `signoff run signoff/pnt_layer.toml` on the
 routed partition gives `SIGNOFF PASS` (run L7, layout of commit 0c13dac, record
 `runs/layer_signoff_pass.rst`, figures in `runs/signoff.csv`). The top has been through
-placement and trial clock trees; its first routed run and whole sign-off are in progress and
-not yet recorded, so every top figure below is from placement. The open items with their
-figures stand in `signoff/pending` and below. RTL freeze is declared at commit 18917b8
+placement, its clock tree and global routing with no overflow (runs T3 to T5,
+`runs/top_backend_first.rst`), but its timing is far from met: -251 ps of setup at SS after
+repair on the global routes. It has no GDS and no whole sign-off run yet. The open items with
+their figures stand in `signoff/pending` and below. RTL freeze is declared at commit 18917b8
 (`doc/plan.rst`): an RTL change now needs a reason from a report, a review finding or a
 failing test.
 
@@ -34,7 +35,7 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer: sign-off setup +3.6 ps (capture, SS), +11.2 ps in func; hold +11.1 ps at FF, every mode | run L7 |
-| | | pnt_top: -14.2 ps after placement (scan_out[64] in func, ideal clocks); not routed | placement of commit 1bb4c1e |
+| | | pnt_top: -251 ps at SS after repair on the global routes (86 detector port registers); hold -104 ps at FF before its repair | run T5 |
 | throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L7 |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
 | bench | self-checking, 11 runs | 11 of 11 on the RTL; gate simulation of the synthesized and routed partition 22 of 22 | run L7 |
@@ -49,7 +50,8 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | shift stagger | each group at least 0.5 ns after the previous | steps lengthened to sixteen delay cells; not yet measured on a top with its tree | `runs/shift_edges.rst`, pending row shift-edges |
 | scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 554 or 555; top: 4 chains of 1,340; shift simulation passes on the routed partition, not yet run on a routed top | `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
 | IR drop | 2.1% top, 0.3% partition at 1.0 times the load | pnt_layer 0.16% (workload, sign-off), 0.20% at shift power; pnt_top 1.49% at shift power on the placed top with the grid fix | run L7, `scripts/ir_shift.sh` |
-| DRC, LVS, antennas | the kit's rules | pnt_layer: 0 router and DRC violations, LVS passes; top not routed | run L7 |
+| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 217 mm on M2 to M6, 0 router violations; pnt_top: global route with no overflow (M2 20.5%, M4 22.9%, M6 20.1% used), not yet routed in detail | runs L7, T5 |
+| DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes; top not yet routed in detail | run L7 |
 
 Known weaknesses of the verification, each found by the mutant runs and read against the
 RTL (`runs/mutants.rst`): seven mutants survive at the top. Three stop a shift group's clock,
@@ -64,7 +66,7 @@ hold-off in shift survive for the same kinds of reason.
 
 Other open points and weaknesses:
 
-- The top's clock tree. The tree builder pads the top's register tree by about 300 ps to meet
+- The top's clock tree, the first thing to mend. The tree builder pads the top's register tree by about 300 ps to meet
   the partitions behind their group muxes, so the top's registers sit about 800 ps after the
   clock pin at SS. With 5% OCV on both sides that costs the detector and decoder port paths
   about 80 ps. The project's own leaf balancing brings the port registers within 30 ps of the
