@@ -10,9 +10,10 @@ way.
 Views
 -----
 
-Every view is built by make from the block's own checkout and written from
-the routed database, one corner per session, so that each view keeps its
-own corner's clock-to-output.
+Every view is built by ``make`` (the ``handoff`` target) from the block's own
+checkout and gathered in ``build/handoff/``. The timing views are written from
+the routed database, one corner per session, so that each view keeps its own
+corner's clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -33,10 +34,12 @@ own corner's clock-to-output.
      - Verilog netlist of ``pnt_top`` and ``pnt_layer`` after routing, with
        the scan chains as stitched.
    * - SPEF
-     - Extracted parasitics per corner, one file for the top and one for
-       ``pnt_layer``, which is annotated on each of the eight instances.
+     - Extracted parasitics, one file for the top and one for ``pnt_layer``,
+       which is annotated on each of the eight instances. The PDK has one set
+       of extraction rules, which serves every corner.
    * - SDC
-     - One file per mode: ``func``, ``shift`` and ``capture``.
+     - One file per mode (``func``, ``shift`` and ``capture``), written out by
+       the timer from the project's constraints so that it stands alone.
 
 Pins and edges
 --------------
