@@ -25,7 +25,7 @@ routed partition gives `SIGNOFF PASS` (run L7, layout of commit 0c13dac, record
 `runs/layer_signoff_pass.rst`, figures in `runs/signoff.csv`). The top has been through
 placement, its clock tree and global routing with no overflow (runs T3 to T5,
 `runs/top_backend_first.rst`), but its timing is far from met: -251 ps of setup at SS after
-repair on the global routes. It has no GDS and no whole sign-off run yet. The open items with
+repair on the global routes. It has no GDS and no whole sign-off run yet, so `make handoff` cannot complete. The open items with
 their figures stand in `signoff/pending` and below. RTL freeze is declared at commit 18917b8
 (`doc/plan.rst`): an RTL change now needs a reason from a report, a review finding or a
 failing test.
@@ -40,7 +40,7 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
 | bench | self-checking, 11 runs | 11 of 11 on the RTL; gate simulation of the synthesized and routed partition 22 of 22 | run L7 |
 | coverage | 90% of lines and branches | pnt_layer 99.3% and 98.8%, pnt_top 99.4% and 99.1% | `signoff --only coverage`, in CI |
-| mutants | 26 of 30, 14 of 20 | pnt_layer 27 of 30 and 20 of 20 (run L7); pnt_top 26 of 30 (2 more proved equivalent) and 17 of 20 before the last RTL changes | `runs/mutants.rst` |
+| mutants | 26 of 30, 14 of 20 | pnt_layer 27 of 30 and 20 of 20 (run L7); pnt_top 26 of 30 (2 more proved equivalent) and 17 of 20 on the frozen RTL | `runs/mutants.rst`, `signoff --only mutants` |
 | cells | about 25,000 a partition, 15,000 top | 46,370 a partition at `ROT_WIDTH` 14 (the smallest), 55,155 placed after repair; 29,841 top | flow synthesis, run L7 |
 | SLVT share | at most 28% | 0.9% of the partition | run L7 |
 | partition utilization | 54% on the routed partition | 52.5%, missed | run L7, `scripts/check_layout.tcl` |
@@ -57,7 +57,7 @@ Known weaknesses of the verification, each found by the mutant runs and read aga
 RTL (`runs/mutants.rst`): seven mutants survive at the top. Three stop a shift group's clock,
 which the RTL shows at the ports only as traffic stopping in shift; such a check would fail
 gate simulation of the stitched netlist, so the project's scan shift simulation is meant to
-cover them, and it has not yet run on final netlists. One moves the partition's input credit
+cover them; it has run on the routed partition, not yet on a routed top. One moves the partition's input credit
 threshold by one entry, which no run reaches because the FIFO never holds more than seven
 of its eight entries. Three (the join's backlog update, the pool's prediction register and
 the residue store's modify event) change no output in any run and were not proved
