@@ -48,3 +48,8 @@ At ``pnt_layer`` (27 of 30, 20 of 20) the survivors are the same credit threshol
 symbol buffer's ``read_issued`` interlock, which is redundant because a symbol's first word
 is always read about 31 cycles before its phase arrives, and the SRAM's enable hold-off in
 shift, which no functional run can see.
+
+On the frozen RTL (commit 18917b8, which lengthened the stagger steps and armed the top's
+design checks after the first reset) ``signoff --only mutants`` drew the same mutants at both
+levels and gave the same verdicts: pnt_top 26 of 30 with two proved equivalent and 17 of 20,
+pnt_layer 27 of 30 and 20 of 20 in the partition's whole sign-off run L7.
