@@ -1,0 +1,50 @@
+The project's own checks and their failures on bad inputs
+=========================================================
+
+Each script below was run once on an input made bad on purpose, in a scratch copy, and failed
+there. The inputs are not kept: they were copies of the build databases with one thing
+changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - What it checks
+     - Bad inputs it failed on
+   * - ``scripts/check_layout.tcl``
+     - SLVT share, partition utilization, plain channels, the keep-out on M1 to M7, pin edges
+       and chain balance on the final databases
+     - 30.8% and 29.9% SLVT; 56.0% utilization; ``in_valid`` moved to the west edge; chains
+       spliced to 471 to 639 flops (15.2% off) and, at the top, 1,139 to 1,541; a cell, an
+       M3 wire, an M7 to M8 via, an M5 strap and via, M2 fill and a pin shape in the
+       keep-out; a channel widened to 14 um; ``det_re[0]`` moved to the north edge;
+       ``u_layer5`` turned to R0; a truncated database and the wrong level ("could not run")
+   * - ``scripts/check_floorplan.tcl``
+     - the same targets on the placed partition and the top's grid, in CI
+     - as before its procs moved to ``scripts/layout_queries.tcl``; the same bad inputs still
+       fail it
+   * - ``scripts/ir_shift.sh`` and ``ir_shift.tcl``
+     - static drop at shift power against the 0.3% and 2.1% shares
+     - the partition fed at one point a net (70% drop, FAIL); a top feed point moved onto a
+       strap of the other net ("lies on no VDD wire")
+   * - ``scripts/bump_sources.tcl``
+     - the feed points lie on wires of their own net
+     - pointed at the partition's database ("lies on no VDD M9 wire")
+   * - ``scripts/flat_timing.sh`` and ``flat_timing.tcl``
+     - flat setup and hold of the whole block, every mode, SS and FF
+     - a missing SPEF; a top netlist with ``u_layer5`` removed ("instantiates pnt_layer 7
+       times"); an SDC with an unmatched pin (warning 363)
+   * - ``scripts/check_shift_edges.tcl``
+     - each shift group's edge at least 0.5 ns after the previous group's
+     - the placed top with thirteen delay cells a step, judged on the plain gap before the
+       judgement moved to the credited gap (``runs/shift_edges.rst``)
+   * - ``scripts/scan_shift.sh``
+     - a shift through every chain of a final netlist
+     - chains spliced in a copy of the stitched partition (``build/dft/bad``), at the time the
+       script was written
+   * - ``scripts/ir_map.py``
+     - none: it draws the sign-off's voltage file
+     - a missing file stops it
+
+The flat timing, shift-edge, IR and layout scripts have not yet run on a routed top, which
+does not exist yet; each stops with "does not exist" on the missing database or netlist.
