@@ -40,8 +40,9 @@ changed.
        judgement moved to the credited gap (``runs/shift_edges.rst``)
    * - ``scripts/scan_shift.sh``
      - a shift through every chain of a final netlist
-     - chains spliced in a copy of the stitched partition (``build/dft/bad``), at the time the
-       script was written
+     - the routed partition's netlist with one SI pin (of 4,438) tied to 0: its structure
+       step stopped it ("chain 3: length 220 is -57.1% from the mean", SCAN SHIFT FAIL); the
+       simulation step itself has not been shown a bad netlist that the structure step passes
    * - ``scripts/ir_map.py``
      - none: it draws the sign-off's voltage file
      - a missing file stops it
