@@ -60,6 +60,11 @@ Trials
      - 540 to 932, mean 590
      - 290 to 530 ps late
      - det_* up to +94
+   * - nb
+     - -no_insertion_delay, group muxes fixed in the north bay beside the root, leaf balancing
+     - 614 to 1039, p10 630, p90 648, mean 649
+     - 430 to 560 ps late
+     - -26 to +4 at SS, -17 to +35 at FF
 
 With the views' insertion delay, the tree builder pads the register tree with delay buffers
 (57 to 64) to meet the partitions, which sit behind the group muxes. Each partition's
@@ -72,6 +77,21 @@ Placed freely, the four group muxes had gathered at x = 493 to 500 um beside the
 up to 400 um from group 0's partitions. They are now fixed in the spine under their columns
 (trial m and the run that follows), which shortens each group's branch, though the total
 insertion stays near 800 ps.
+
+Trial nb (commit 2f72516 with the two changes in a scratch copy) shows how the tree builder
+treats the group muxes. With the muxes a few um from the root, their clock inputs still
+arrive 350 to 430 ps after the root mux, at the register tree's own latency: the builder
+balances the mux inputs as sinks of the root against the registers, and the partitions then
+add the mux, a trunk of up to 300 um and their own 165 ps on top. With the views' insertion
+delay (the stock trials) it pads the register tree instead. Either way one branch waits for the
+other. The register leaves themselves balance well without the padding (p10 to p90 within
+18 ps, port registers within 35 ps of the mean at both corners).
+
+The next step is to keep the tree builder from balancing across the muxes: a buffer of our own
+at the root for the top's registers, trees built only below it and below each group mux
+(``-clk_nets``), and the balancing of ``flow/common/block_latency.tcl`` extended to delay the
+register root when the partitions are the later branch. By the trial's figures that puts both
+near 700 ps at SS, against 850 ps now.
 
 Open
 ----
