@@ -87,6 +87,15 @@ delay (the stock trials) it pads the register tree instead. Either way one branc
 other. The register leaves themselves balance well without the padding (p10 to p90 within
 18 ps, port registers within 35 ps of the mean at both corners).
 
+A last trial (split) on the same placement did this in part: the root net's 5,553 register
+clock pins were moved behind a BUFx16f of their own, and the tree builder was given only that
+net and the four group mux outputs (``-clk_nets``, no insertion delay). The top's registers
+then came to 198 to 568 ps, 440 to 647 ps after the leaf balancing, mean 533 ps, and the
+partitions to 567 to 796 ps, so group 3 sat level with the registers and groups 0 to 2 up to
+260 ps behind. Balancing both to the latest would leave the insertion near 780 ps, so the
+split alone gains little: the partitions' branches, from the north bay down to the spine and
+out to the far columns, are the long part and need a trunk of their own.
+
 The next step is to keep the tree builder from balancing across the muxes: a buffer of our own
 at the root for the top's registers, trees built only below it and below each group mux
 (``-clk_nets``), and the balancing of ``flow/common/block_latency.tcl`` extended to delay the
