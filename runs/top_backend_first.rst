@@ -89,4 +89,7 @@ would cut the insertion to about 500 ps and let the leaves be balanced on routed
 
 No congestion picture was made: the router's heat map could not be dumped from a stand-alone
 session (GUI-0072, "Routing Congestion" is not populated), so the layer table above stands for
-it. The stage continues to detailed routing for the first full pass, with timing as above.
+it. The hold repair that follows on the global routes had printed no progress past its first
+line (WNS -103.6 ps, TNS -21.2 ns) after 45 minutes, and the run was stopped there, so the top
+has no detailed route yet. Hold repair on global-route parasitics reroutes each change
+incrementally; with thousands of endpoints it needs the clock fixed first.
