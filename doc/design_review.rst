@@ -78,8 +78,9 @@ testbench run or script that covers it.
        and ``test_mode`` change only after ``scan_clk`` has been low for
        10 ns. The capture constraints hold the mux selects at bypass by case
        analysis, with that protocol as the written reason.
-     - Shift and capture timing at SS and FF: open. Scan shift simulation:
-       open.
+     - Shift and capture timing at SS and FF: pass on the partition (run
+       L7), open at the top. Scan shift simulation: pass on the routed
+       partition, open on a routed top.
    * - L3
      - The PDK's SRAM model ORs each write into the old word and drives
        unknowns in every cycle without enable. A residue word rewritten
@@ -89,7 +90,7 @@ testbench run or script that covers it.
      - The project uses its own overwrite model of the macro, and the
        wrapper registers read data in the cycle after each read and holds it
        until the next.
-     - dense, stall. Four-state Icarus run: open.
+     - dense, stall. Four-state Icarus run: pass, in CI.
    * - L4
      - There is no phase queue and no symbol limit. With 132-tone symbols and
        one decoder stalled for 2,000 cycles, that layer accepts 15 symbols
@@ -117,7 +118,8 @@ testbench run or script that covers it.
        forces a gap of at least 60 um in the south row. The spine and the
        bays are named as the top's logic regions with stated contents, and
        every plain channel stays at 12 um or less.
-     - Floorplan check: open. Global route of the top: open.
+     - Floorplan check: pass, in CI. Global route of the top: no overflow
+       (run T5) once its layer adjustments were lowered.
    * - B2
      - Group 0 cannot be balanced while it holds the top's four chains. Its
        mean mixes partition chains of length p with top chains of length t,
@@ -129,8 +131,9 @@ testbench run or script that covers it.
        Chains only hop between neighbouring groups through lockup latches,
        so the 5.6 ns of four steps at SS against the 5 ns period is not
        timed anywhere.
-     - Chain-length script: open. Shift-timing script at every corner:
-       open.
+     - Chain-length script: pass (8 chains of 554 or 555 a partition, 4 of
+       1,340 at the top). Shift-timing script at every corner: open on a
+       routed top.
    * - B4
      - The top's IR drop share fails at this power density. The PDK's SRAM
        view charges about 3 mW for each macro whatever its enable, and with
@@ -140,7 +143,8 @@ testbench run or script that covers it.
      - The shares are 2.1% for the top and 0.3% for the partition. Bumps
        alternate in a checkerboard and are modelled as feed points under
        each pad. SRAM clocks are gated when idle.
-     - IR runs at both levels: open. Shift-mode IR script: open.
+     - IR runs: partition 0.16% in sign-off (run L7), top open. Shift-mode
+       IR script: partition 0.20%, top 1.49% on the placed top.
    * - S1
      - A layer idle since reset and activated by a later packet hangs the
        pool. The layer has received no tones, so it is still discarding up
@@ -174,7 +178,8 @@ testbench run or script that covers it.
        hold closed between successive groups, which are at least 0.5 ns
        apart. Each chain returns the same way down, one group at a time, to
        a flop on the undelayed clock that drives ``scan_out``.
-     - Shift-timing script: open. Scan shift simulation: open.
+     - Shift-timing script: open on a routed top. Scan shift simulation:
+       pass on the routed partition, open on a routed top.
    * - S4
      - Summing complex residues cancels them when the common phase turns.
        At 25.7 degrees a symbol, the residues of 14 pilot symbols in a slot
