@@ -96,7 +96,33 @@ partitions to 567 to 796 ps, so group 3 sat level with the registers and groups 
 split alone gains little: the partitions' branches, from the north bay down to the spine and
 out to the far columns, are the long part and need a trunk of their own.
 
-The next step is to keep the tree builder from balancing across the muxes: a buffer of our own
+Two more trials on the placement of commit 1bb4c1e (group muxes in the spine) finished that
+step. In the first, the group muxes still drove their group's scan-transport registers in the
+north bay as well as their two partitions, and the builder balanced each mux's partitions
+against those registers: the partitions came to 610 to 903 ps against 618 ps for the top's
+registers. In the second (split3), each group's registers also moved behind a root buffer of
+their own, so that each mux drives only its two partitions a few um away:
+
+.. code-block:: text
+
+   top registers: 5681, late arrival at SS 497.7 to 703.6 ps, target 644.0 ps
+   1214 buffers ahead of 247 leaves; registers now 605.4 to 703.6 ps
+   top registers: 5681, mean late arrival at SS 629.9 ps
+   u_layer0: registers at 632.2 ps after 1 buffers
+   u_layer3: registers at 627.6 ps after 2 buffers
+   u_layer6: registers at 620.0 ps after 2 buffers
+
+The top's registers then lie within 19 ps from p10 to p90 (619 to 638 ps), the partitions
+within 12 ps of their mean, and the port registers at FF within -15 and +42 ps of the mean
+(44 ps allowed). The insertion falls from about 850 to 630 ps at SS, which gives the port and
+boundary paths about 20 ps back on each side of the 5% OCV. It was judged at the tree
+stage in a scratch copy only, on the placed database without the tree stage's test-net
+buffers and repair. Moved into the tree stage after those steps, the first attempt stopped at
+the leaf balancing (``no clock arrives at u_scan_retime.return_stage[152]$_DFF_P_/CLK``), so
+the committed tree stage is still the stock one with the balancing above, and this is the
+first change for the next run of the top.
+
+The remaining open step was to keep the tree builder from balancing across the muxes: a buffer of our own
 at the root for the top's registers, trees built only below it and below each group mux
 (``-clk_nets``), and the balancing of ``flow/common/block_latency.tcl`` extended to delay the
 register root when the partitions are the later branch. By the trial's figures that puts both
