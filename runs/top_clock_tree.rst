@@ -117,10 +117,13 @@ within 12 ps of their mean, and the port registers at FF within -15 and +42 ps o
 (44 ps allowed). The insertion falls from about 850 to 630 ps at SS, which gives the port and
 boundary paths about 20 ps back on each side of the 5% OCV. It was judged at the tree
 stage in a scratch copy only, on the placed database without the tree stage's test-net
-buffers and repair. Moved into the tree stage after those steps, the first attempt stopped at
-the leaf balancing (``no clock arrives at u_scan_retime.return_stage[152]$_DFF_P_/CLK``), so
-the committed tree stage is still the stock one with the balancing above, and this is the
-first change for the next run of the top.
+buffers and repair. Moved into the tree stage after those steps, it stopped at the leaf
+balancing (``no clock arrives at u_scan_retime.return_stage[152]$_DFF_P_/CLK``) in three
+attempts. The tree builder takes the BUFx16f root of group 2's registers for a clock gate and
+clones it (``clone_1_..._registers``) to split its 48 sinks, and in the tree stage the clone's
+input is left unconnected; in the scratch trial the same clone was connected. The committed
+tree stage is therefore still the stock one with the balancing above, and this is the first
+change for the next run of the top.
 
 The remaining open step was to keep the tree builder from balancing across the muxes: a buffer of our own
 at the root for the top's registers, trees built only below it and below each group mux
