@@ -121,9 +121,24 @@ buffers and repair. Moved into the tree stage after those steps, it stopped at t
 balancing (``no clock arrives at u_scan_retime.return_stage[152]$_DFF_P_/CLK``) in three
 attempts. The tree builder takes the BUFx16f root of group 2's registers for a clock gate and
 clones it (``clone_1_..._registers``) to split its 48 sinks, and in the tree stage the clone's
-input is left unconnected; in the scratch trial the same clone was connected. The committed
-tree stage is therefore still the stock one with the balancing above, and this is the first
-change for the next run of the top.
+input is left unconnected; in the scratch trial the same clone was connected. The tree stage
+now gives each such clone the input net of the cell it was cloned from
+(``connect_root_clones``), and with that it ran through the balancing in a scratch copy of the
+placed top of commit 1bb4c1e:
+
+.. code-block:: text
+
+   1 clone inputs connected
+   top registers: 5681, late arrival at SS 497.0 to 739.3 ps, target 622.9 ps
+   1054 buffers ahead of 246 leaves; registers now 584.3 to 739.3 ps
+   top registers: 5681, mean late arrival at SS 601.4 ps
+   u_layer0: registers at 643.1 ps after 0 buffers
+   u_layer2: registers at 590.1 ps after 2 buffers
+   u_layer5: registers at 604.1 ps after 3 buffers
+
+The port registers at FF come within -16 and +45 ps of the mean, the detector side still
+1 ps over the 44 ps allowed. This is the top's tree stage in the commit that follows 953297b; it
+has been run only up to the balancing, not through repair, global routing or sign-off.
 
 The remaining open step was to keep the tree builder from balancing across the muxes: a buffer of our own
 at the root for the top's registers, trees built only below it and below each group mux

@@ -151,3 +151,67 @@ proc balance_register_leaves {buffer} {
   puts [format "%d buffers ahead of %d leaves; registers now %.1f to %.1f ps" $inserted [llength $plan] \
     [lindex $arrivals 0] [lindex $arrivals end]]
 }
+
+# Clock roots of a level with hardened blocks
+# Left to itself the tree builder balances the group muxes' inputs against the registers and
+# then pads one branch by 300 ps to meet the other (runs/top_clock_tree.rst). The top's
+# registers on the root clock, and each group's own registers behind its mux, therefore move
+# behind a root buffer of their own, so that each mux drives only its two partitions. The
+# builder then builds separate trees below those roots and below the muxes, and the two
+# procedures above balance them. BUFx16f is not among the tree's buffers, which the builder
+# would take for a finished tree.
+proc split_clock_roots {buffer root_mux group_muxes} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set register_nets {}
+  set mux_nets {}
+  foreach driver [concat [list $root_mux] $group_muxes] {
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $driver/Y]] -filter "direction == input"] {
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {![regexp {^(u_layer|u_clock_ctrl\.u_(root_mux|group_mux|chain_gate))} $cell]} {
+        lappend loads $pin
+      }
+    }
+    set mux [sta::sta_to_db_inst [get_cells $driver]]
+    if {$driver ne $root_mux} {
+      lappend mux_nets [[[$mux findITerm Y] getNet] getName]
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    lassign [$mux getLocation] x y
+    set name [string map {. _} $driver]_registers
+    keeping_sizes {insert_buffer -buffer_cell $buffer -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${name}_root -net_name $name}
+    set root [sta::sta_to_db_inst [lindex [get_cells ${name}_root*] 0]]
+    lappend register_nets [[[$root findITerm Y] getNet] getName]
+    puts "[llength $loads] registers of $driver behind their own root"
+  }
+  return [concat $register_nets $mux_nets]
+}
+
+# The tree builder takes a root buffer outside its buffer list for a clock gate, may clone it to
+# split its sinks, and can leave the clone's input unconnected. Each such clone gets the input
+# net of the cell it was cloned from.
+proc connect_root_clones {} {
+  set block [ord::get_db_block]
+  set mended 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original_name]} {
+      continue
+    }
+    set original [$block findInst $original_name]
+    if {$original eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+        set source [$original findITerm [[$iterm getMTerm] getName]]
+        $iterm connect [$source getNet]
+        incr mended
+      }
+    }
+  }
+  puts "$mended clone inputs connected"
+}

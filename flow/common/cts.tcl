@@ -56,16 +56,23 @@ set_case_analysis 0 [get_ports test_mode]
 # BUFx12 throughout, with clock wires on M5, keeps insertion near 300 ps at this size.
 set cts_buffer BUFx12f_ASAP7_75t_L
 log_step clock_tree_synthesis
-keeping_sizes {clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer -sink_clustering_enable -repair_clock_nets}
+if {[llength $design_blocks] > 0} {
+  source flow/common/block_latency.tcl
+  set tree_nets [split_clock_roots BUFx16f_ASAP7_75t_L u_clock_ctrl.u_root_mux.u_mux \
+    [lmap group {0 1 2 3} {expr {"u_clock_ctrl.u_group_mux$group.u_mux"}}]]
+  keeping_sizes {clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer -sink_clustering_enable \
+    -repair_clock_nets -no_insertion_delay -clk_nets $tree_nets}
+  connect_root_clones
+} else {
+  keeping_sizes {clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer -sink_clustering_enable -repair_clock_nets}
+}
 set_propagated_clock [all_clocks]
 
 # Register leaves and hardened blocks
-# At the top the tree builder left the registers 133 ps apart and the partitions' registers up
-# to 50 ps ahead of them (runs/top_clock_tree.rst). Early leaves, then the blocks' clock pins,
-# get buffers until they meet the late registers.
+# Early leaves of the top's registers, then the blocks' clock pins, get buffers until they
+# meet the late registers (runs/top_clock_tree.rst).
 if {[llength $design_blocks] > 0} {
   estimate_parasitics -placement
-  source flow/common/block_latency.tcl
   log_step register_leaves
   balance_register_leaves BUFx4f_ASAP7_75t_L
   log_step block_latency

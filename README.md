@@ -72,8 +72,10 @@ Other open points and weaknesses:
   about 80 ps. The project's own leaf balancing brings the port registers within 30 ps of the
   mean at SS, but the west side stays up to 50 ps late at FF. A trial with separate roots for
   the top's registers and for each group's own registers, so that each group mux drives only
-  its two partitions, balanced everything within 20 ps at about 630 ps and kept the port
-  registers within 44 ps at FF; it is not yet in the flow (`runs/top_clock_tree.rst`).
+  its two partitions, balanced everything within 20 ps at about 600 to 630 ps, with the port
+  registers within 45 ps at FF (44 ps allowed). It is now the top's tree stage, run so far only
+  up to its balancing in a scratch copy, not through repair, routing or sign-off
+  (`runs/top_clock_tree.rst`).
 - In shift the kit's scan flop keeps an unconditional D check with `scan_en` at 1, so OpenSTA
   times functional D pins there. On the placed top the 256 such paths between shift groups all
   end on the top's own scan-transport flops (`scan_en` 0), which are meant to be timed; none end
