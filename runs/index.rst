@@ -149,3 +149,13 @@ from the global routes. Area is standard cells, taps and macros.
      - not run
      - 163,360 um2 (77.2% of the core, partitions included)
      - ``top_backend_first.rst``
+   * - T6
+     - pnt_top, clock tree with separate roots (stage of 6b9acc9)
+     - 6b9acc9
+     - -33.9
+     - -272
+     - -90.2 (hold repair stopped at -97 on the scan return flops)
+     - n/a
+     - n/a
+     - 41,295 cells, 290 hold buffers
+     - ``top_clock_tree.rst``

@@ -137,8 +137,29 @@ placed top of commit 1bb4c1e:
    u_layer5: registers at 604.1 ps after 3 buffers
 
 The port registers at FF come within -16 and +45 ps of the mean, the detector side still
-1 ps over the 44 ps allowed. This is the top's tree stage in the commit that follows 953297b; it
-has been run only up to the balancing, not through repair, global routing or sign-off.
+1 ps over the 44 ps allowed. This is the top's tree stage from commit 6b9acc9. Its first full run of the stage (run T6,
+with repair) against the stock tree of run T4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - SS setup WNS / TNS (ps)
+     - FF hold WNS / TNS (ps)
+     - hold buffers
+   * - T4, stock tree
+     - -67.9 / -7,426
+     - -15.6 / -90
+     - 6,920
+   * - T6, separate roots
+     - -33.9 / -272
+     - -90.2 / -1,164
+     - 290
+
+Setup is now led by the detector ports (``det_tone[46]`` into ``g_port_in[4]``). Hold repair
+stopped at -97 ps on ``u_scan_retime.return_path[40]``, a scan-transport flop on the root clock
+fed from a group's registers, which now hang on a root of their own (RSZ-0064); that path is
+the next to read. Global routing and sign-off with this tree have not run yet.
 
 The remaining open step was to keep the tree builder from balancing across the muxes: a buffer of our own
 at the root for the top's registers, trees built only below it and below each group mux
