@@ -35,7 +35,7 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer: sign-off setup +3.6 ps (capture, SS), +11.2 ps in func; hold +11.1 ps at FF, every mode | run L7 |
-| | | pnt_top: -251 ps at SS after repair on the global routes (86 detector port registers); hold -104 ps at FF before its repair | run T5 |
+| | | pnt_top: with the stock tree, -251 ps at SS after repair on the global routes (run T5); with the separate-root tree, -33.9 ps at SS and -90 ps of hold at FF after the tree stage (run T6), not yet globally routed | runs T5, T6 |
 | throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L7 |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
 | bench | self-checking, 11 runs | 11 of 11 on the RTL; gate simulation of the synthesized and routed partition 22 of 22 | run L7 |
@@ -73,9 +73,10 @@ Other open points and weaknesses:
   mean at SS, but the west side stays up to 50 ps late at FF. A trial with separate roots for
   the top's registers and for each group's own registers, so that each group mux drives only
   its two partitions, balanced everything within 20 ps at about 600 to 630 ps, with the port
-  registers within 45 ps at FF (44 ps allowed). It is now the top's tree stage, run so far only
-  up to its balancing in a scratch copy, not through repair, routing or sign-off
-  (`runs/top_clock_tree.rst`).
+  registers within 45 ps at FF (44 ps allowed). It is now the top's tree stage: after its repair the top
+  reads -33.9 ps of setup at SS with 290 hold buffers (6,920 with the stock tree), and hold at
+  FF stops at -90 ps on the scan return flops (run T6, `runs/top_clock_tree.rst`); routing and
+  sign-off with it have not run.
 - In shift the kit's scan flop keeps an unconditional D check with `scan_en` at 1, so OpenSTA
   times functional D pins there. On the placed top the 256 such paths between shift groups all
   end on the top's own scan-transport flops (`scan_en` 0), which are meant to be timed; none end
