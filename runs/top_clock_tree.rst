@@ -159,7 +159,16 @@ with repair) against the stock tree of run T4:
 Setup is now led by the detector ports (``det_tone[46]`` into ``g_port_in[4]``). Hold repair
 stopped at -97 ps on ``u_scan_retime.return_path[40]``, a scan-transport flop on the root clock
 fed from a group's registers, which now hang on a root of their own (RSZ-0064); that path is
-the next to read. Global routing and sign-off with this tree have not run yet.
+the next to read.
+
+On the global routes of that run, before repair, setup read -187.0 ps at SS (TNS -65.8 ns)
+and hold -142.2 ps at FF. The worst paths are long wires, not the clock: a BUFx6f of a
+repeater chain to ``scan_out[66]`` takes 343 ps into 50 fF, and the detector port logic of
+``g_port_in[2]`` reaches ``g_port_in[5]``. With the lower layer adjustments of commit ca196d9
+the global router carries long nets on M2 and M3, whose resistance is several times that of
+M4 to M7; layer assignment for long nets, the chains' order at their ``scan_out`` pins and the
+functional-mode budget of the scan ports are the next items. The run's repair on the global
+routes was still going at the time of this record.
 
 The remaining open step was to keep the tree builder from balancing across the muxes: a buffer of our own
 at the root for the top's registers, trees built only below it and below each group mux
