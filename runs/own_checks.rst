@@ -46,6 +46,11 @@ changed.
    * - ``scripts/ir_map.py``
      - none: it draws the sign-off's voltage file
      - a missing file stops it
+   * - ``scripts/congestion_map.sh``, ``congestion_map.tcl`` and ``congestion_png.py``
+     - none: they draw OpenROAD's routing heat map of a global-routed database
+     - a map with an unparsed line (``cannot parse``) and one with no tiles stop the drawing;
+       a missing ``grt.odb`` stops the script, and the first try, with a heat map name that
+       OpenROAD does not know (``Routing Congestion``, GUI-0028), wrote no map
 
 The flat timing, shift-edge, IR and layout scripts have not yet run on a routed top, which
 does not exist yet; each stops with "does not exist" on the missing database or netlist.

@@ -113,8 +113,41 @@ proc keeping_sizes {command} {
   }
 }
 
+# repair_timing -hold can stop with RSZ-0064 while every miss left is still mendable: on the
+# top's tree stage (run T6) it stopped at -97 ps after 290 buffers, and a second call on the
+# same database met the margin with 269 more in 20 s. Further rounds run while the worst hold
+# slack is under the margin and the last round improved it; a level whose first round meets
+# the margin gets exactly one call, as before.
+proc repair_hold_rounds {margin {rounds 4}} {
+  set last [worst_slack_ps min]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 40
+    set worst [worst_slack_ps min]
+    puts [format "hold round %d: worst hold slack %.1f ps" $round $worst]
+    if {$worst >= $margin || $worst <= $last} {
+      break
+    }
+    set last $worst
+  }
+}
+
 proc to_ps {seconds} {
   return [format "%.1f" [sta::time_sta_ui $seconds]]
+}
+
+# Worst slack over the session's corners in ps. sta::worst_slack already answers in the
+# session's unit, so sta::time_sta_ui on it scaled the figure by 1e12 (sign kept): a positive
+# hold slack under the margin read as met.
+proc worst_slack_ps {min_max} {
+  global backend_corners
+  set worst {}
+  foreach corner $backend_corners {
+    set slack [to_ps [sta::worst_slack_scene [sta::find_scene $corner] $min_max]]
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
 }
 
 # Slack at each corner, the worst paths, skew, cell counts and utilization

@@ -88,7 +88,7 @@ report_backend_timing cts_before_repair
 # repair
 log_step repair_timing
 repair_timing -setup -skip_last_gasp -repair_tns 100
-repair_timing -hold -hold_margin $backend_hold_margin -max_buffer_percent 40
+repair_hold_rounds $backend_hold_margin
 
 global_connect
 log_step detailed_placement

@@ -3,13 +3,19 @@
 source flow/common/backend_load.tcl
 load_backend_stage cts
 
+# the level's own global_route options, if any
+if {![info exists route_grt_options]} {
+  set route_grt_options {}
+}
+
 # Lower layers carry the pin access, so M2 and M3 keep more of their tracks free, by level.
 dict for {layers adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment [string map [list TOP $route_top_layer] $layers] $adjustment
 }
 
 log_step global_route
-global_route -congestion_iterations 100 -congestion_report_file $out/grt_congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $out/grt_congestion.rpt -verbose \
+  {*}$route_grt_options
 estimate_parasitics -global_routing
 report_backend_timing grt_before_repair
 
@@ -17,12 +23,12 @@ report_backend_timing grt_before_repair
 # The resizer reroutes what it changes, and the placer's moves are rerouted incrementally.
 log_step repair_design
 keeping_sizes repair_design
-set setup_slack [sta::time_sta_ui [sta::worst_slack -max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack -min]]
+set setup_slack [worst_slack_ps max]
+set hold_slack [worst_slack_ps min]
 if {$setup_slack < 0 || $hold_slack < $backend_hold_margin} {
   log_step repair_timing
   repair_timing -setup -skip_last_gasp -repair_tns 100
-  repair_timing -hold -hold_margin $backend_hold_margin -max_buffer_percent 40
+  repair_hold_rounds $backend_hold_margin
 }
 global_connect
 global_route -start_incremental

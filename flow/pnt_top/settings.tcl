@@ -21,6 +21,11 @@ set supply_pin_layer M9
 # adjustments (0.45, 0.3, 0.2) global routing still overflowed after 12 extra iterations;
 # with these it converged in 20.
 set route_layer_adjustments {M2 0.2 M3 0.15 M4-TOP 0.1}
+# With those adjustments the router put long nets on M2 and M3 (46 and 36 ohm/um against 12 to
+# 20 on M4 to M7): on the tree of run T6 setup read -187 ps at SS before repair, led by a
+# 343 ps wire to scan_out[66]. Resistance-aware layer assignment, with the worst tenth of the
+# nets routed first, read -58.4 ps on the same database with no overflow (runs/top_global_route.rst).
+set route_grt_options {-resistance_aware -critical_nets_percentage 10}
 
 # floorplan
 set floorplan_site asap7sc7p5t

@@ -1,0 +1,56 @@
+Top global route: layer assignment and hold repair
+==================================================
+
+Long wires on M2 and M3
+-----------------------
+
+On the tree of run T6 (commit 6b9acc9), the global route with the top's lowered layer
+adjustments (M2 0.2, M3 0.15, M4 to M7 0.1, ``flow/pnt_top/settings.tcl``) read before any
+repair:
+
+.. code-block:: text
+
+   SS: setup WNS -187.0 ps, TNS -65823.2 ps, hold WNS -78.1 ps, hold TNS -515.7 ps
+   FF: setup WNS -14.3 ps, TNS -14.3 ps, hold WNS -142.2 ps, hold TNS -10194.9 ps
+
+The worst path was a repeater chain to ``scan_out[66]`` whose third buffer (BUFx6f) took
+343 ps into 50.5 fF: a net of some 250 um carried on M2, which the kit's RC table gives
+46 ohm/um against 20 on M4 and 12 on M6. The placer's estimate uses one mean layer
+(32 ohm/um), so repair before routing had sized the chain for a faster wire.
+
+The same database, routed again in a scratch session with ``global_route
+-resistance_aware -critical_nets_percentage 10`` and nothing else changed (same adjustments,
+100 congestion iterations, 4 threads), read:
+
+.. code-block:: text
+
+   SS: setup WNS -58.4 ps, TNS -1925.7 ps, hold WNS -7.0 ps, hold TNS -7.3 ps
+   FF: setup WNS 39.4 ps, TNS 0.0 ps, hold WNS -22.3 ps, hold TNS -66.7 ps
+
+with no overflow on any layer and 714,806 um of wire (717,096 um before). M7 carries 1.1% of
+its capacity against 0.2%, M2 to M6 within half a point of before. The worst paths are now the
+detector input ports into ``g_port_in[*]`` (``det_tone[69]`` to ``g_port_in[4].skid_beat[45]``,
+-58.4 ps), which repair on the global routes closed to -30 ps in run T6. The global route took
+14 minutes (12 before). These options are now the top's (``route_grt_options``); the partition
+keeps the plain call.
+
+Hold repair that stops early
+----------------------------
+
+In run T6 the tree stage's hold repair stopped at -97 ps after 290 buffers with RSZ-0064,
+and the miss was left to the global route, whose own hold repair in run T5 had not ended after
+45 minutes. The stopping path, ``u_layer5/scan_out[0]`` into ``u_scan_retime.return_path[40]``,
+had 739 ps of setup slack, so nothing barred more delay on it. A second ``repair_timing -hold``
+on the same database (scratch, 4 threads) met the margin for every endpoint in 20 s with 269
+more buffers (worst hold at FF then +8.7 ps; 10 ps asked). The stages now call hold repair in
+rounds (``repair_hold_rounds`` in ``flow/common/backend_load.tcl``) while the worst hold slack
+is under the margin and the last round improved it.
+
+Writing that loop showed a unit error in the global-route stage: ``sta::worst_slack``
+answers in the session's unit (ps), and the stage passed it through ``sta::time_sta_ui`` once
+more, which multiplied it by 1e12. The test "hold slack under the margin" was therefore false
+for any positive slack, and a stage with setup met would have skipped hold repair between 0
+and the margin. Both stages now read the worst slack per corner from
+``sta::worst_slack_scene`` (``worst_slack_ps``). In the partition's last run (L7) the global
+route's repair ran, and its hold repair met the margin in one call at both stages (no RSZ-0064
+in either log), so the partition's results do not change.
