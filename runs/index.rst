@@ -159,3 +159,14 @@ from the global routes. Area is standard cells, taps and macros.
      - n/a
      - 41,295 cells, 290 hold buffers
      - ``top_clock_tree.rst``
+   * - T7
+     - pnt_top, tree stage with hold rounds, resistance-aware global route, setup repair
+       on it (hold left to the post-route ECO)
+     - this row's commit
+     - -1.0 (global route, after repair)
+     - -2.3
+     - -6.0 (at SS; +2.5 at FF), after the tree stage's hold repair
+     - 0
+     - not yet routed
+     - 41,451 cells, 163,288 um2 (77.2% of the core, partitions included)
+     - ``top_global_route.rst``

@@ -54,3 +54,42 @@ and the margin. Both stages now read the worst slack per corner from
 ``sta::worst_slack_scene`` (``worst_slack_ps``). In the partition's last run (L7) the global
 route's repair ran, and its hold repair met the margin in one call at both stages (no RSZ-0064
 in either log), so the partition's results do not change.
+
+Run T7: the stages with both changes
+------------------------------------
+
+The tree stage ran again with hold repair in rounds: the first round stopped at -97.3 ps as
+before, the second reached +7.7 ps with 230 more buffers, the third made no progress and the
+loop ended. After legalisation the stage reads (``build/pnt_top/cts_summary.txt``):
+
+.. code-block:: text
+
+   SS: setup WNS -40.6 ps, TNS -257.6 ps, hold WNS 8.6 ps, hold TNS 0.0 ps
+   FF: setup WNS 21.8 ps, TNS 0.0 ps, hold WNS 3.6 ps, hold TNS 0.0 ps
+
+The global route with the resistance-aware options converged with no overflow in 16 extra
+iterations (about 18 minutes at 8 threads) with 720,764 um of wire, and read -64.9 ps at SS
+before repair. Setup repair on the global routes closed it in 4 minutes (89 buffers removed,
+170 cells resized, 165 of them to a faster flavour, 3 buffers added):
+
+.. code-block:: text
+
+   SS: setup WNS -1.0 ps, TNS -2.3 ps, hold WNS -6.0 ps, hold TNS -6.0 ps
+   FF: setup WNS 39.0 ps, TNS 0.0 ps, hold WNS 2.5 ps, hold TNS 0.0 ps
+
+Hold repair on the global routes was tried first (run T7a) and stopped by hand: with 122
+endpoints under the 10 ps margin (one below zero, -6.0 ps on a scan input of
+``g_port_in[1].head_beat[5]``) it had not printed its tenth buffer after 11 minutes. A stack
+sample showed it in the global router's search for congested nets
+(``FastRouteCore::getCongestionNets``), which the resizer calls after every buffer to route
+the new nets on the spot. The top now leaves hold at this stage (``route_grt_hold_repair 0``)
+to the post-route ECO, which repairs it on the extracted parasitics with the resizer's own
+estimate for the new nets and one incremental global route at the end
+(``flow/common/eco.tcl``). The partition keeps its hold repair here.
+
+The ECO's timing round was tried on a scratch copy of the partition's routed database, with
+the margin raised to 25 ps so that it had work: its first form stopped with EST-0104
+(inconsistent parasitics state) at the incremental global route, because the stage loader
+estimates parasitics from the placement before the SPEF is read. Loaded without that estimate,
+the round placed 1,665 hold buffers in under three minutes and handed 3,318 nets to the
+router; that detailed route was stopped unfinished, to free the cores for the top's route.

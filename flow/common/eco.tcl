@@ -1,11 +1,22 @@
 # Post-route ECO on the routed database: slew repair by flavour swaps that keep the routing
 
 source flow/common/backend_load.tcl
-load_backend_stage route
-set_propagated_clock [all_clocks]
+# As load_backend_stage, but with the extracted parasitics in place of the placement estimate:
+# after estimate_parasitics the incremental global route of the timing repair stops with
+# EST-0104 (inconsistent parasitics state). The constraints come after the SPEF, so that the
+# port budgets start from the mean register arrival on extracted wires, as sign-off's do; on
+# the partition of run L7 that reads setup +11.5 ps at SS where the placement estimate read
+# +10.7 ps, hold the same.
+read_corner_libs
+read_db $out/route.odb
+set_dont_use $place_dont_use
+set_backend_rc
+set ::clock_tree_built 1
 foreach corner $backend_corners {
   read_spef -corner $corner $out/route.spef
 }
+read_backend_constraints
+set_propagated_clock [all_clocks]
 
 proc slew_violators {} {
   sta::redirect_string_begin
@@ -62,6 +73,95 @@ close $file
 puts "[llength $swapped] drivers swapped to SLVT, see $out/eco_changes.txt"
 report_check_types -max_slew -violators
 
+# Timing
+# A routed database that still misses setup or hold gets one round of repair on its extracted
+# parasitics: repair_timing, the new and resized cells legalised with every other cell locked,
+# the wires of each net on a new, resized or moved cell destroyed, an incremental global route
+# and a detailed route for those nets. A database that meets both skips it and keeps its
+# wires, as the partition's run L7 did.
+set setup_slack [worst_slack_ps max]
+set hold_slack [worst_slack_ps min]
+puts "routed timing after the swaps: setup $setup_slack ps, hold $hold_slack ps"
+set rerouted 0
+if {$setup_slack < 0 || $hold_slack < 0} {
+  log_step timing_repair
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  dict for {layers adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment [string map [list TOP $route_top_layer] $layers] $adjustment
+  }
+  global_route -start_incremental
+  if {$setup_slack < 0} {
+    repair_timing -setup -skip_last_gasp -repair_tns 100
+  }
+  repair_hold_rounds $backend_hold_margin
+  # only new and resized cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set changed_nets [dict create]
+  set changed_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "timing repair: $changed_cells new or changed cells, [dict size $changed_nets] nets to route again"
+  global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+  log_step detailed_route
+  detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+  set markers [llength [regexp -all -inline {violation type} [exec cat $out/eco_drc.rpt]]]
+  puts "router markers after the timing repair: $markers"
+  if {$markers > 0} {
+    error "$markers router markers remain, see $out/eco_drc.rpt"
+  }
+  set antenna_nets [check_antennas -report_file $out/eco_antenna.rpt]
+  if {$antenna_nets > 0} {
+    error "$antenna_nets nets break the antenna rules after the timing repair"
+  }
+  global_connect
+  set rerouted 1
+}
+
 log_step write
 write_stage eco
+# The rerouted database gets its own extraction, which replaces the route stage's SPEF for
+# every later step (finish, views, hand-off, flat timing).
+if {$rerouted} {
+  log_step extract
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $out/route.spef
+  foreach corner $backend_corners {
+    read_spef -corner $corner $out/route.spef
+  }
+}
 report_backend_timing eco

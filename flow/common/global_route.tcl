@@ -25,10 +25,16 @@ log_step repair_design
 keeping_sizes repair_design
 set setup_slack [worst_slack_ps max]
 set hold_slack [worst_slack_ps min]
-if {$setup_slack < 0 || $hold_slack < $backend_hold_margin} {
+# A level may leave hold to the post-route ECO (route_grt_hold_repair 0 in its settings).
+if {![info exists route_grt_hold_repair]} {
+  set route_grt_hold_repair 1
+}
+if {$setup_slack < 0 || ($route_grt_hold_repair && $hold_slack < $backend_hold_margin)} {
   log_step repair_timing
   repair_timing -setup -skip_last_gasp -repair_tns 100
-  repair_hold_rounds $backend_hold_margin
+  if {$route_grt_hold_repair} {
+    repair_hold_rounds $backend_hold_margin
+  }
 }
 global_connect
 global_route -start_incremental

@@ -26,6 +26,12 @@ set route_layer_adjustments {M2 0.2 M3 0.15 M4-TOP 0.1}
 # 343 ps wire to scan_out[66]. Resistance-aware layer assignment, with the worst tenth of the
 # nets routed first, read -58.4 ps on the same database with no overflow (runs/top_global_route.rst).
 set route_grt_options {-resistance_aware -critical_nets_percentage 10}
+# Hold repair on global-route parasitics routes each new buffer again at once, and in the
+# top's crowded spine the router's search for congested nets after each one took over a minute:
+# in run T7a it had not placed ten buffers in 11 minutes, for 122 endpoints (worst -6 ps, the
+# rest under the 10 ps margin). The tree stage repairs hold with the margin, and what routing
+# leaves is repaired by the post-route ECO on extracted parasitics (flow/common/eco.tcl).
+set route_grt_hold_repair 0
 
 # floorplan
 set floorplan_site asap7sc7p5t
