@@ -162,7 +162,7 @@ from the global routes. Area is standard cells, taps and macros.
    * - T7
      - pnt_top, tree stage with hold rounds, resistance-aware global route, setup repair
        on it (hold left to the post-route ECO)
-     - this row's commit
+     - 87ef65d
      - -1.0 (global route, after repair)
      - -2.3
      - -6.0 (at SS; +2.5 at FF), after the tree stage's hold repair

@@ -93,3 +93,25 @@ the margin raised to 25 ps so that it had work: its first form stopped with EST-
 estimates parasitics from the placement before the SPEF is read. Loaded without that estimate,
 the round placed 1,665 hold buffers in under three minutes and handed 3,318 nets to the
 router; that detailed route was stopped unfinished, to free the cores for the top's route.
+
+Congestion maps
+---------------
+
+``scripts/congestion_map.sh`` routes a global-routed database again with the level's own
+adjustments and options and draws OpenROAD's "Routing" heat map: each tile shows the usage of
+its most used layer, white at 0%, yellow at 50%, red at 100%, each pixel the mean of the tiles
+under it.
+
+.. image:: pnt_top_congestion.png
+
+The top after run T7's global route (652,080 tiles, none over 100%): the partitions read full,
+since their abstracts block M1 to M6 and the map shows the most used layer, so only the spine,
+the centre bays and the plain channels carry information. The spine runs at 60 to 90% on its
+most used layer across its whole length, most in the west half where the detector ports
+enter; the centre bays are light.
+
+.. image:: pnt_layer_congestion.png
+
+The partition after run L7's global route (60,214 tiles, none over 100%): the SRAMs along the
+south edge read full, the logic area runs at about 50 to 70% with its hot spots at the north
+edge, where the ports are, and in the channels between SRAMs.

@@ -104,6 +104,7 @@ KLayout, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make -k signoff` | everything above from a clean checkout, both whole sign-off runs, and the project's own checks: floorplan and layout targets, shift edges at every corner, scan shift simulation of the final netlists, static IR at shift power, flat timing across the hierarchy and the four-state reset run |
 | `make flow` | synthesis, floorplan, power grid and global placement of both levels |
 | `make route-pnt_layer`, `make route-pnt_top` | clock tree, routing, post-route ECO, fill and GDS of one level |
+| `scripts/congestion_map.sh LEVEL OUT.png` | global route of `build/LEVEL/grt.odb` again and a picture of OpenROAD's routing heat map (OpenROAD's GUI on Qt's offscreen platform, no display; about 3 minutes for the partition and 20 for the top) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the bit-exact model |
 | `tests/unit/run_units.sh` | the datapath unit benches against the model |
 
