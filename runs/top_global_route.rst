@@ -106,9 +106,10 @@ under it.
 
 The top after run T7's global route (652,080 tiles, none over 100%): the partitions read full,
 since their abstracts block M1 to M6 and the map shows the most used layer, so only the spine,
-the centre bays and the plain channels carry information. The spine runs at 60 to 90% on its
-most used layer across its whole length, most in the west half where the detector ports
-enter; the centre bays are light.
+the centre bays and the plain channels carry information. Read from the map's tiles (spine
+band y = 152 to 172 um, in 60 um steps from the west edge), the spine's most used layer runs
+at a mean of 65 to 71% at its ends, 89 to 90% from x = 120 to 300 um (90th percentile 97%),
+and 78 to 86% east of the centre bay; the centre bays' free tiles average 35%.
 
 .. image:: pnt_layer_congestion.png
 
