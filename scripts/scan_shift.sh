@@ -36,7 +36,8 @@ if grep -q '^module pnt_top\b' "${netlists[0]}"; then
 else
   top=pnt_layer
 fi
-work=build/dft/scan_shift/$top
+# each delay setting has its own folder, so that the FF and SS runs can go side by side
+work=build/dft/scan_shift/${top}_${delay_cell_ps}ps
 mkdir -p "$work"
 
 # cell models
