@@ -170,3 +170,13 @@ from the global routes. Area is standard cells, taps and macros.
      - not yet routed
      - 41,451 cells, 163,288 um2 (77.2% of the core, partitions included)
      - ``top_global_route.rst``
+   * - T8
+     - pnt_top, first detailed route of T7's global routes
+     - 87ef65d
+     - not yet extracted
+     - n/a
+     - n/a
+     - n/a
+     - 84 router violations after nine iterations, still running
+     - 649 mm of wire
+     - ``top_route_first.rst``

@@ -23,19 +23,22 @@ and the centre bays, and the monitor keep-out in red at the south edge).
 **pnt_layer is signed off; pnt_top is not.** `signoff run signoff/pnt_layer.toml` on the
 routed partition gives `SIGNOFF PASS` (run L7, layout of commit 0c13dac, record
 `runs/layer_signoff_pass.rst`, figures in `runs/signoff.csv`). The top has been through
-placement, its clock tree and global routing with no overflow (runs T3 to T5,
-`runs/top_backend_first.rst`), but its timing is far from met: -251 ps of setup at SS after
-repair on the global routes. It has no GDS and no whole sign-off run yet, so `make handoff` cannot complete. The open items with
-their figures stand in `signoff/pending` and below. RTL freeze is declared at commit 18917b8
-(`doc/plan.rst`): an RTL change now needs a reason from a report, a review finding or a
-failing test.
+placement, its clock tree (separate roots for the top's registers and each group's, run T6)
+and global routing with no overflow. With resistance-aware layer assignment and setup repair
+on the global routes it reads -1.0 ps of setup at SS (TNS -2.3 ps) and -6.0 ps of hold, with
+hold left to the post-route ECO (run T7 on commit 87ef65d, `runs/top_global_route.rst`). Its
+first detailed route had come down from 29,948 router violations to 84 after nine iterations
+at the time of this status, and is not finished; the top has no GDS and no whole sign-off run
+yet, so `make handoff` cannot complete. The open items with their figures stand in
+`signoff/pending` and below. RTL freeze is declared at commit 18917b8 (`doc/plan.rst`): an RTL
+change now needs a reason from a report, a review finding or a failing test.
 
 Figures come from the runs that `runs/index.rst` lists, on the commits named there.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer: sign-off setup +3.6 ps (capture, SS), +11.2 ps in func; hold +11.1 ps at FF, every mode | run L7 |
-| | | pnt_top: with the stock tree, -251 ps at SS after repair on the global routes (run T5); with the separate-root tree, -33.9 ps at SS and -90 ps of hold at FF after the tree stage (run T6), not yet globally routed | runs T5, T6 |
+| | | pnt_top: -1.0 ps at SS after setup repair on the global routes, hold -6.0 ps at SS and +2.5 ps at FF before the post-route ECO (run T7); with the stock tree it was -251 ps (run T5); not yet judged on a routed top | runs T5, T7 |
 | throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L7 |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
 | bench | self-checking, 11 runs | 11 of 11 on the RTL; gate simulation of the synthesized and routed partition 22 of 22 | run L7 |
@@ -50,7 +53,7 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | shift stagger | each group at least 0.5 ns after the previous | steps lengthened to sixteen delay cells; not yet measured on a top with its tree | `runs/shift_edges.rst`, pending row shift-edges |
 | scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 554 or 555; top: 4 chains of 1,340; shift simulation passes on the routed partition, not yet run on a routed top | `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
 | IR drop | 2.1% top, 0.3% partition at 1.0 times the load | pnt_layer 0.16% (workload, sign-off), 0.20% at shift power; pnt_top 1.49% at shift power on the placed top with the grid fix | run L7, `scripts/ir_shift.sh` |
-| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 217 mm on M2 to M6, 0 router violations; pnt_top: global route with no overflow (M2 20.5%, M4 22.9%, M6 20.1% used), not yet routed in detail | runs L7, T5 |
+| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 217 mm on M2 to M6, 0 router violations; pnt_top: global route with no overflow (M2 20.2%, M4 22.5%, M6 20.6% used, `runs/pnt_top_congestion.png`), first detailed route not finished (84 violations after nine iterations) | runs L7, T7, T8 |
 | DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes; top not yet routed in detail | run L7 |
 
 Known weaknesses of the verification, each found by the mutant runs and read against the
@@ -66,7 +69,11 @@ hold-off in shift survive for the same kinds of reason.
 
 Other open points and weaknesses:
 
-- The top's clock tree, the first thing to mend. The tree builder pads the top's register tree by about 300 ps to meet
+- The top's first detailed route (run T8) took 40 minutes for its first pass and about two
+  hours to come down to 84 violations, most of them spacing and shorts on M6 and end-of-line
+  keep-outs on M4 and M5; the spine carries its most used layer at 89 to 90% over its western
+  half (`runs/top_global_route.rst`).
+- The top's clock tree. The tree builder pads the top's register tree by about 300 ps to meet
   the partitions behind their group muxes, so the top's registers sit about 800 ps after the
   clock pin at SS. With 5% OCV on both sides that costs the detector and decoder port paths
   about 80 ps. The project's own leaf balancing brings the port registers within 30 ps of the
@@ -75,8 +82,9 @@ Other open points and weaknesses:
   its two partitions, balanced everything within 20 ps at about 600 to 630 ps, with the port
   registers within 45 ps at FF (44 ps allowed). It is now the top's tree stage: after its repair the top
   reads -33.9 ps of setup at SS with 290 hold buffers (6,920 with the stock tree), and hold at
-  FF stops at -90 ps on the scan return flops (run T6, `runs/top_clock_tree.rst`); routing and
-  sign-off with it have not run.
+  FF stopped at -90 ps on the scan return flops (run T6, `runs/top_clock_tree.rst`). With hold
+  repair in rounds the stage reaches +3.6 ps of hold at FF with 520 buffers (run T7). Whether the
+  port registers stay within 44 ps of the mean on the routed top is not yet known.
 - In shift the kit's scan flop keeps an unconditional D check with `scan_en` at 1, so OpenSTA
   times functional D pins there. On the placed top the 256 such paths between shift groups all
   end on the top's own scan-transport flops (`scan_en` 0), which are meant to be timed; none end
