@@ -3,8 +3,13 @@
 source flow/common/backend_load.tcl
 load_backend_stage grt
 
+# the level's own detailed_route options, if any
+if {![info exists route_drt_options]} {
+  set route_drt_options {}
+}
+
 log_step detailed_route
-detailed_route -output_drc $out/route_drc.rpt -verbose 1
+detailed_route -output_drc $out/route_drc.rpt -verbose 1 {*}$route_drt_options
 
 log_step check_antennas
 set antenna_nets [check_antennas -report_file $out/route_antenna.rpt]

@@ -32,6 +32,12 @@ set route_grt_options {-resistance_aware -critical_nets_percentage 10}
 # rest under the 10 ps margin). The tree stage repairs hold with the margin, and what routing
 # leaves is repaired by the post-route ECO on extracted parasitics (flow/common/eco.tcl).
 set route_grt_hold_repair 0
+# The first detailed route (run T8) reached 85 violations after its 6th iteration, then stood
+# at 59 to 63 through ten more guide and stubborn-tile iterations of 6 to 8 minutes each, and
+# was stopped with nothing written. The router now stops after its 8th iteration, so that the
+# stage writes the database and the markers' places (route_drc.rpt) for the repair that
+# follows, and writes the markers after every iteration (route_drc.rpt-N) to be read while it runs.
+set route_drt_options {-droute_end_iter 8 -drc_report_iter_step 1}
 
 # floorplan
 set floorplan_site asap7sc7p5t
