@@ -94,6 +94,7 @@ flow: flow-pnt_layer flow-pnt_top
 # The top is held to its plan at the power grid, which CI builds; its placement takes longer.
 check-floorplan: build/pnt_layer/place.odb build/pnt_top/pdn.odb
 	$(OPENROAD_RUN) scripts/check_floorplan.tcl
+	$(OPENROAD_RUN) scripts/check_pin_straps.tcl
 
 early-pnt_layer: build/pnt_layer/place.odb
 	$(SIGNOFF) run signoff/pnt_layer.toml --early build/pnt_layer/place.odb

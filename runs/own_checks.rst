@@ -19,6 +19,11 @@ changed.
        M3 wire, an M7 to M8 via, an M5 strap and via, M2 fill and a pin shape in the
        keep-out; a channel widened to 14 um; ``det_re[0]`` moved to the north edge;
        ``u_layer5`` turned to R0; a truncated database and the wrong level ("could not run")
+   * - ``scripts/check_pin_straps.tcl``
+     - the top's signal pins stand at least 0.15 um from every power strap of their layer, on
+       the power grid's database, in CI with the floorplan check
+     - the grid of run T7, built before the pins kept off the straps: 78 of 893 pin shapes
+       within 0.15 um of an M6 strap, many on it (FAIL); a missing database ("does not exist")
    * - ``scripts/check_floorplan.tcl``
      - the same targets on the placed partition and the top's grid, in CI
      - as before its procs moved to ``scripts/layout_queries.tcl``; the same bad inputs still

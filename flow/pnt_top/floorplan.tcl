@@ -124,7 +124,51 @@ set_io_pin_constraint -pin_names [pins_matching $floorplan_pins_west] -region le
 set_io_pin_constraint -pin_names [pins_matching $floorplan_pins_east] -region right:$side_low-$side_high
 set_io_pin_constraint -pin_names [pins_matching $floorplan_pins_north] -region top:$bay_low-$bay_high
 puts $report "pins: west and east $side_low to $side_high um, north $bay_low to $bay_high um"
-place_pins -hor_layers $floorplan_pin_layers_horizontal -ver_layers $floorplan_pin_layers_vertical
+
+# Pins keep clear of the power straps that pdn.tcl lays on their layers later: M6 across the
+# spine and the edge strips under the west and east pins, M5 and M7 up the centre bay under the
+# north pins. In run T8, 652 M6 pin shapes lay on an M6 strap or within 0.2 um of one, and the
+# router ended with 53 spacing and short markers on M6 that it could not clear. Each strap
+# pair's span, as pdn.tcl places it (first strap centred at the core's origin plus the offset,
+# its partner a width and a spacing above, the pair repeated at the pitch), with a margin on
+# each side, is kept free of pins on its edge. The exclusion holds for every pin layer of
+# that edge.
+proc strap_pair_spans {origin offset width spacing pitch low high margin} {
+  set spans {}
+  set k [expr {int(floor(($low - $origin - $offset) / $pitch)) - 1}]
+  while 1 {
+    set centre [expr {$origin + $offset + $k * $pitch}]
+    set from [expr {$centre - $width / 2 - $margin}]
+    set to [expr {$centre + $width / 2 + $spacing + $width + $margin}]
+    if {$from > $high} {
+      break
+    }
+    if {$to >= $low} {
+      lappend spans [list $from $to]
+    }
+    incr k
+  }
+  return $spans
+}
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set pin_excludes {}
+foreach span [strap_pair_spans $core_y0 [expr {$pdn_m6_pitch / 2}] $pdn_m6_width $pdn_m6_spacing $pdn_m6_pitch \
+    $side_low $side_high $floorplan_pin_strap_margin] {
+  foreach edge {left right} {
+    lappend pin_excludes -exclude [format "%s:%.3f-%.3f" $edge {*}$span]
+  }
+}
+foreach layer {m5 m7} {
+  set pitch [set pdn_${layer}_pitch]
+  foreach span [strap_pair_spans $core_x0 [expr {$pitch / 2}] [set pdn_${layer}_width] [set pdn_${layer}_spacing] $pitch \
+      $bay_low $bay_high $floorplan_pin_strap_margin] {
+    lappend pin_excludes -exclude [format "top:%.3f-%.3f" {*}$span]
+  }
+}
+puts $report "pins kept off [expr {[llength $pin_excludes] / 2}] strap spans"
+place_pins -hor_layers $floorplan_pin_layers_horizontal -ver_layers $floorplan_pin_layers_vertical {*}$pin_excludes
 
 # taps, with rows cut around the partitions and the keep-out
 tapcell -distance $floorplan_tap_distance -tapcell_master $floorplan_tap_cell -endcap_master $floorplan_tap_cell \

@@ -58,6 +58,9 @@ set floorplan_pins_east {dec_*}
 set floorplan_pins_north {clk scan_clk rst_n test_mode scan_en scan_in* scan_out*}
 set floorplan_pin_layers_horizontal {M4 M6}
 set floorplan_pin_layers_vertical {M5 M7}
+# clearance from a pin slot (the pin's centre) to the power strap pairs on its edge, which
+# leaves a wire from the pin at least 0.18 um from a 0.288 um strap (flow/pnt_top/floorplan.tcl)
+set floorplan_pin_strap_margin 0.2
 
 # power grid: rails on M1 and M2, straps on M5 and M6 over the top's own regions, M7 over
 # everything but the keep-out, and the M8 and M9 mesh under the bumps
