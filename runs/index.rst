@@ -177,6 +177,26 @@ from the global routes. Area is standard cells, taps and macros.
      - n/a
      - n/a
      - n/a
-     - 84 router violations after nine iterations, still running
+     - 59 router violations after 16 iterations, stopped, nothing written
      - 649 mm of wire
+     - ``top_route_first.rst``
+   * - T9
+     - pnt_top, detailed route of T7's global routes, router stopped after 8 iterations
+     - b002051
+     - running at this landing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``top_route_first.rst``
+   * - T10
+     - pnt_top from the floorplan, pins kept off the straps
+     - 5080320
+     - running at this landing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - ``top_route_first.rst``

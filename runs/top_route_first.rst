@@ -29,8 +29,11 @@ iteration (``build/pnt_top/route.log``):
    * - 7th and 8th guides tiles
      - 84, 84
      - 8 min each
-   * - 9th stubborn tiles
-     - running at this record
+   * - 9th to 15th, guides and stubborn tiles in turn
+     - 63, 63, 60, 60, 59, 59, 59
+     - 6 to 8 min each
+   * - 16th stubborn tiles
+     - stopped by hand at 22:49
      -
 
 After the 6th iteration the 85 violations were, by layer:
@@ -44,10 +47,49 @@ After the 6th iteration the 85 violations were, by layer:
    Short                2      0      2      0      2     26
    eolKeepOut           0      0      6      0     12      0
 
+After the 15th iteration the 59 were all on M5 and M6:
+
+.. code-block:: text
+
+   Viol/Layer          M5     M6
+   Metal Spacing        0     27
+   Short                3     26
+   eolKeepOut           3      0
+
 Wire after the 6th iteration: 649,251 um (M2 165 mm, M3 104 mm, M4 201 mm, M5 41 mm, M6
 131 mm, M7 7.8 mm), 560,978 vias. The first three iterations, with thousands of violations
 each, are where the time goes: the spine carries its most used layer at about 90% over its
 western half (``runs/top_global_route.rst``), and the router works there with few free
-tracks. Most of what is left is on M6, the layer of the spine's power straps, and at
-end-of-line keep-outs on M4 and M5, where the partitions' pins are; the router writes where
-each marker lies only at its end, so their places are not yet read.
+tracks. The run was stopped at its 16th iteration, since ten iterations had taken it only from
+84 to 59; the router writes its database and its markers only at its end, so nothing of it was
+kept.
+
+Cause of the markers that stayed
+--------------------------------
+
+The router writes where each marker lies only at its end, so the places were read from the
+design instead. The top's west and east pins are on M4 and M6, placed at the floorplan, before
+the power grid. The grid's M6 strap pairs (0.288 um wide, 0.096 um apart, every 4.32 um) cross
+the spine and the edge strips and run to the die edge, since the core spans the die's full
+width. On the grid of run T7, 78 of the 893 signal pin shapes lay within 0.15 um of an M6 strap,
+many of them on it (for example ``dec_re[52]`` on the VDD strap at y = 162.78 um), which gives
+exactly the spacing and short markers on M6 that the router could not clear: neither the pin
+nor the strap is its to move.
+
+The floorplan now keeps every pin slot 0.2 um clear of each strap pair on its edge's pin layers
+(M6 on the west and east edges, M5 and M7 on the north edge), computed from the grid's own
+pitch, offset, width and spacing (``flow/pnt_top/floorplan.tcl``, commit 5080320). On a scratch
+floorplan and grid of that commit no pin lies within 0.15 um of a strap on its layer, the pin
+placer has 34,141 slots (35,522 before) and the I/O nets' length is 275,198 um (273,987 before).
+``scripts/check_pin_straps.tcl`` now judges this on every top grid, in CI with the floorplan
+check, and fails on the grid of run T7.
+
+Run T9
+------
+
+To have a routed database of this floorplan at all, the route stage ran again on the global
+routes of run T7 with the router stopped after its 8th iteration and its markers written after
+each (``route_drt_options`` in ``flow/pnt_top/settings.tcl``, commit b002051), started at 22:49.
+It is expected to end with the pins' markers in place; its database is for a first whole
+sign-off run, however dirty, of the top. Run T10 builds the top again from the floorplan of
+commit 5080320, in a separate checkout and build folder, at the same 8 threads.

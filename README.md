@@ -27,9 +27,11 @@ placement, its clock tree (separate roots for the top's registers and each group
 and global routing with no overflow. With resistance-aware layer assignment and setup repair
 on the global routes it reads -1.0 ps of setup at SS (TNS -2.3 ps) and -6.0 ps of hold, with
 hold left to the post-route ECO (run T7 on commit 87ef65d, `runs/top_global_route.rst`). Its
-first detailed route had come down from 29,948 router violations to 84 after nine iterations
-at the time of this status, and is not finished; the top has no GDS and no whole sign-off run
-yet, so `make handoff` cannot complete. The open items with their figures stand in
+first detailed route (run T8) came down from 29,948 router violations to 59 in 16 iterations
+and stopped converging there; the markers that stayed were the west and east pins lying on or
+next to the M6 power straps, which the floorplan now keeps them clear of (commit 5080320,
+`runs/top_route_first.rst`). The top has no GDS and no whole sign-off run yet, so
+`make handoff` cannot complete. The open items with their figures stand in
 `signoff/pending` and below. RTL freeze is declared at commit 18917b8 (`doc/plan.rst`): an RTL
 change now needs a reason from a report, a review finding or a failing test.
 
@@ -53,7 +55,7 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | shift stagger | each group at least 0.5 ns after the previous | steps lengthened to sixteen delay cells; not yet measured on a top with its tree | `runs/shift_edges.rst`, pending row shift-edges |
 | scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 554 or 555; top: 4 chains of 1,340; shift simulation passes on the routed partition, not yet run on a routed top | `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
 | IR drop | 2.1% top, 0.3% partition at 1.0 times the load | pnt_layer 0.16% (workload, sign-off), 0.20% at shift power; pnt_top 1.49% at shift power on the placed top with the grid fix | run L7, `scripts/ir_shift.sh` |
-| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 217 mm on M2 to M6, 0 router violations; pnt_top: global route with no overflow (M2 20.2%, M4 22.5%, M6 20.6% used, `runs/pnt_top_congestion.png`), first detailed route not finished (84 violations after nine iterations) | runs L7, T7, T8 |
+| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 217 mm on M2 to M6, 0 router violations; pnt_top: global route with no overflow (M2 20.2%, M4 22.5%, M6 20.6% used, `runs/pnt_top_congestion.png`), first detailed route stopped at 59 violations, from pins on the M6 straps | runs L7, T7, T8 |
 | DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes; top not yet routed in detail | run L7 |
 
 Known weaknesses of the verification, each found by the mutant runs and read against the
@@ -69,10 +71,12 @@ hold-off in shift survive for the same kinds of reason.
 
 Other open points and weaknesses:
 
-- The top's first detailed route (run T8) took 40 minutes for its first pass and about two
-  hours to come down to 84 violations, most of them spacing and shorts on M6 and end-of-line
-  keep-outs on M4 and M5; the spine carries its most used layer at 89 to 90% over its western
-  half (`runs/top_global_route.rst`).
+- The top's first detailed route (run T8) took 40 minutes for its first pass and two hours to
+  come down to 85 violations; the spine carries its most used layer at 89 to 90% over its
+  western half (`runs/top_global_route.rst`). The 59 markers that stayed were spacing and
+  shorts between pins and M6 straps; the fix (pins kept off the straps) has not yet been
+  through a route. A route of the old floorplan stopped after eight iterations (run T9) and the
+  top built again from the new floorplan (run T10) were running at this status.
 - The top's clock tree. The tree builder pads the top's register tree by about 300 ps to meet
   the partitions behind their group muxes, so the top's registers sit about 800 ps after the
   clock pin at SS. With 5% OCV on both sides that costs the detector and decoder port paths
