@@ -83,6 +83,10 @@ set setup_slack [worst_slack_ps max]
 set hold_slack [worst_slack_ps min]
 puts "routed timing after the swaps: setup $setup_slack ps, hold $hold_slack ps"
 set rerouted 0
+set eco_markers 0
+if {![info exists route_drt_options]} {
+  set route_drt_options {}
+}
 if {$setup_slack < 0 || $hold_slack < 0} {
   log_step timing_repair
   set block [ord::get_db_block]
@@ -137,12 +141,9 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   puts "timing repair: $changed_cells new or changed cells, [dict size $changed_nets] nets to route again"
   global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
   log_step detailed_route
-  detailed_route -output_drc $out/eco_drc.rpt -verbose 1
-  set markers [llength [regexp -all -inline {violation type} [exec cat $out/eco_drc.rpt]]]
-  puts "router markers after the timing repair: $markers"
-  if {$markers > 0} {
-    error "$markers router markers remain, see $out/eco_drc.rpt"
-  }
+  detailed_route -output_drc $out/eco_drc.rpt -verbose 1 {*}$route_drt_options
+  set eco_markers [llength [regexp -all -inline {violation type} [exec cat $out/eco_drc.rpt]]]
+  puts "router markers after the timing repair: $eco_markers"
   set antenna_nets [check_antennas -report_file $out/eco_antenna.rpt]
   if {$antenna_nets > 0} {
     error "$antenna_nets nets break the antenna rules after the timing repair"
@@ -165,3 +166,8 @@ if {$rerouted} {
   }
 }
 report_backend_timing eco
+# As in the route stage, the database is written before a marker stops the stage, so that a
+# dirty layout can still be finished and judged.
+if {$eco_markers > 0} {
+  error "$eco_markers router markers remain after the timing repair, see $out/eco_drc.rpt"
+}
