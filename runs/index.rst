@@ -191,12 +191,12 @@ from the global routes. Area is standard cells, taps and macros.
      - n/a
      - ``top_route_first.rst``
    * - T10
-     - pnt_top from the floorplan, pins kept off the straps
+     - pnt_top from the floorplan, pins kept off the straps, to global route and repair
      - 5080320
-     - running at this landing
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
+     - +0.5 (global route, after repair)
+     - 0.0
+     - +2.5 (FF; +3.7 at SS), before the post-route ECO
+     - 0
+     - not yet routed
+     - 40,895 cells, 163,238 um2 (77.2% of the core, partitions included)
      - ``top_route_first.rst``

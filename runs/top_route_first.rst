@@ -93,3 +93,41 @@ each (``route_drt_options`` in ``flow/pnt_top/settings.tcl``, commit b002051), s
 It is expected to end with the pins' markers in place; its database is for a first whole
 sign-off run, however dirty, of the top. Run T10 builds the top again from the floorplan of
 commit 5080320, in a separate checkout and build folder, at the same 8 threads.
+
+Run T10: the top again from the new floorplan, to global route
+--------------------------------------------------------------
+
+Commit 5080320, a separate checkout and build folder with the partition's routed results
+copied in, ``make build/pnt_top/grt.odb`` at 8 threads and a lower priority than run T9, which
+shared the machine with it. Figures from the stage summaries of that build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - SS setup WNS / TNS (ps)
+     - hold WNS (ps)
+     - Notes
+   * - place (611 s)
+     - -14.2 / -14.2 (ideal clocks)
+     - 9.9 (ideal clocks)
+     - 33,149 cells
+   * - tree (395 s)
+     - -23.1 / -109.5
+     - 8.8 at FF, 11.6 at SS
+     - one hold round met the 10 ps margin at 4,518 buffers (run T7: 520 in two rounds)
+   * - global route, before repair
+     - -35.0 / -387.3
+     - 2.5 at FF, 3.7 at SS
+     - no overflow after 52 extra iterations (16 in run T7), 737,682 um
+   * - global route, after repair (4,076 s in all)
+     - +0.5 / 0.0
+     - 2.5 at FF, 3.7 at SS
+     - 45 buffers removed, 18 cells resized (17 to a faster flavour), 1 buffer added; 40,895 cells
+
+So the top meets setup and hold at the global route on this floorplan, with no overflow; hold
+is under the 10 ps margin by up to 7.5 ps, which the post-route ECO is to judge on extracted
+parasitics. The global route needed three times the congestion iterations of run T7 (52
+against 16) and took 68 minutes on a shared machine. The pins now fill three quarters of each
+side's span, since a quarter lies under the strap pairs, so they stand closer together; that
+is the likely cause, not yet read from the congestion map. Its detailed route has not run.
