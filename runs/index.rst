@@ -183,12 +183,12 @@ from the global routes. Area is standard cells, taps and macros.
    * - T9
      - pnt_top, detailed route of T7's global routes, router stopped after 8 iterations
      - b002051
-     - running at this landing
+     - -78.9 (extracted, before the ECO)
+     - -2,561
+     - -12.0
      - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
+     - 84 router markers, 76 of them at the pins' die edges
+     - 649 mm of wire
      - ``top_route_first.rst``
    * - T10
      - pnt_top from the floorplan, pins kept off the straps, to global route and repair

@@ -131,3 +131,40 @@ parasitics. The global route needed three times the congestion iterations of run
 against 16) and took 68 minutes on a shared machine. The pins now fill three quarters of each
 side's span, since a quarter lies under the strap pairs, so they stand closer together; that
 is the likely cause, not yet read from the congestion map. Its detailed route has not run.
+
+Run T9: result
+--------------
+
+The router ended after its 8th iteration with 84 markers, as run T8 had at the same point
+(29,948, 8,516, 6,672, 595, 137, 106, 85, 84, 84), and the stage wrote the database and the
+extraction before stopping on the markers (2 h 32 min in all). Its markers, read from
+``route_drc.rpt`` by place and kind:
+
+.. code-block:: text
+
+   28  Metal Spacing        M6   at the die edge, against VDD or VSS
+   26  Short                M6   at the die edge, against VDD or VSS
+   12  Lef58EolKeepOut      M5   at the die edge
+    3  Lef58EolKeepOut      M4   at the die edge
+    3  Lef58SpacingEndOfLine M5  at the die edge
+    2  Short                M5   at the die edge
+    1  Lef58SpacingEndOfLine M4  at the die edge
+    1  Lef58CutSpacingTable V4   at the die edge
+    8  others (M2, M3, M4) inside the core
+
+76 of the 84 lie within 1 um of the west or east die edge, where the pins are; the 54 on M6
+are pins against the power straps, which confirms the cause above. Timing on the extraction,
+from the stage's own report (constraints read before routing):
+
+.. code-block:: text
+
+   SS: setup WNS -78.9 ps, TNS -2561.2 ps, hold WNS -2.6 ps, hold TNS -4.3 ps
+   FF: setup WNS 50.9 ps, TNS 0.0 ps, hold WNS -12.0 ps, hold TNS -49.8 ps
+
+against -1.0 ps and -6.0 ps at the global route. The worst setup path runs from
+``bank_count[13]`` (its QN drives 18.7 fF with a 243 ps slew) to ``u_pool.queue_entry[34]``
+and launches 88 ps later than it captures; the post-route ECO, which has not run on it, is
+where such paths are to be repaired. This database (old floorplan, commit b002051) is kept
+outside the project's build folder for a first dirty whole sign-off; the build folder now
+holds run T10's stages up to the global route, so that the next step there is the detailed
+route of the new floorplan.

@@ -78,7 +78,8 @@ Other open points and weaknesses:
   shorts between pins and M6 straps; the fix (pins kept off the straps) has not yet been
   through a detailed route. On the new floorplan the global route needed 52 congestion
   iterations against 16 (run T10). A route of the old floorplan stopped after eight
-  iterations (run T9) was running at this status.
+  iterations (run T9) ended with 84 markers, 76 of them at the pins' die edges, and read
+  -78.9 ps of setup at SS and -12.0 ps of hold at FF on its extraction before any ECO.
 - The top's clock tree. The tree builder pads the top's register tree by about 300 ps to meet
   the partitions behind their group muxes, so the top's registers sit about 800 ps after the
   clock pin at SS. With 5% OCV on both sides that costs the detector and decoder port paths
