@@ -1,6 +1,9 @@
 include = ["signoff/pnt_top.limits.toml", "signoff/sources/pnt_top.toml"]
 design = "designs/pnt_top.json"
 
+# The top reads eight partitions flat, so every tool gets four times its usual time-out.
+patience = 4
+
 [vars]
 layer_views = "build/pnt_layer/final"
 
@@ -79,3 +82,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after floorplan, and the chains are stitched after placement"
+
+# Each scan hop between clock groups is held by a DLLx1 lockup latch, transparent while its
+# launching clock is low, so that the next group's later edge cannot capture the new bit.
+[[allow]]
+what = "latch"
+names = ["u_scan_retime.g_chain[*].u_root_lockup.u_latch", "u_scan_retime.g_chain[*].g_hop[*].u_group_lockup.u_latch"]
+reason = "scan lockup latches between clock groups (pnt_lockup_latch)"
+
+# rst_n comes from outside without a clock and enters only the reset synchronizer on the root
+# clock, in every mode.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_ctrl.u_reset_sync.meta"]
+reason = "asynchronous reset pin into the two-flop synchronizer of pnt_clock_ctrl"
