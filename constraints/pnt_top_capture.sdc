@@ -13,6 +13,11 @@ set_case_analysis 1 [get_ports test_mode]
 # Capture: scan_en is timed, but it and test_mode change only after scan_clk has been low for
 # 10 ns, when the stagger chain is empty, so the group muxes stay at bypass through a capture.
 set_case_analysis 0 [get_pins u_clock_ctrl.u_stagger_select.u_and/Y]
+# The stagger chain's gate (root clock and scan_en) would get an inferred clock-gating check,
+# which scan_en cannot meet with its port budget while scan_clk is high. In capture the chain's
+# taps reach only the unselected inputs of those muxes, so no register takes its clock through
+# the gate. The scan bench checks the 10 ns rule (tests/scan/scan_shifter.sv).
+set_disable_inferred_clock_gating [get_cells u_clock_ctrl.u_chain_gate.u_and]
 
 pnt_set_port_electricals
 pnt_set_derates

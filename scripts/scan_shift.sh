@@ -2,7 +2,9 @@
 # Scan shift simulation of a final netlist in Icarus
 #   scripts/scan_shift.sh NETLIST                      partition (pnt_layer)
 #   scripts/scan_shift.sh TOP_NETLIST LAYER_NETLIST    block top (pnt_top) with its partition
-# Options: --ss (stagger cells at their SS delay instead of FF), --seed N.
+# Options: --ss (stagger cells at their SS delay instead of FF), --seed N, --quiet PS (the
+# tester's wait before a test control changes, shorter than the 10 ns rule only to see the
+# protocol check fail).
 # SCAN_LAYER_LEF names the partition's LEF for the top's structure check
 # (default build/pnt_layer/pnt_layer.lef).
 set -euo pipefail
@@ -12,11 +14,13 @@ cd "$root"
 
 delay_cell_ps=43
 seed=1
+extra=()
 netlists=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --ss) delay_cell_ps=88 ;;
     --seed) seed=$2; shift ;;
+    --quiet) extra+=("+quiet=$2"); shift ;;
     -*) echo "unknown option $1" >&2; exit 2 ;;
     *) netlists+=("$(realpath "$1")") ;;
   esac
@@ -113,5 +117,5 @@ iverilog -g2012 -o "$work/sim.vvp" -s ${top}_scan_tb -DSCAN_DELAY_CELL_PS=$delay
   echo "SCAN SHIFT FAIL: the simulation does not build"
   exit 1
 }
-vvp -n "$work/sim.vvp" +expected="$expected" +seed="$seed" | tee "$work/sim.log"
+vvp -n "$work/sim.vvp" +expected="$expected" +seed="$seed" ${extra[@]+"${extra[@]}"} | tee "$work/sim.log"
 grep -q '^SCAN SHIFT PASS$' "$work/sim.log" && ! grep -q 'SCAN SHIFT FAIL' "$work/sim.log"

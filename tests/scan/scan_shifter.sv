@@ -31,11 +31,16 @@ module scan_shifter #(
 
   logic [CHAINS-1:0] pattern [$];
 
+  // the tester's own wait, shortened by +quiet=PS only to see the protocol check fail
+  time quiet = QUIET;
+  time clock_fell = 0;
+
   initial begin
     scan_clk = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
+    void'($value$plusargs("quiet=%d", quiet));
   end
 
   // One shift cycle: scan_in changes while the clock is low, the rising edge is at mid-period,
@@ -57,6 +62,19 @@ module scan_shifter #(
       $display("SCAN SHIFT ERROR %0t ps: %s", $time, message);
     end
   endtask
+
+  // Test control protocol
+  // The capture constraints hold the group muxes at bypass and leave out the stagger gate's
+  // clock-gating check because of this rule.
+  always @(negedge scan_clk) begin
+    clock_fell = $time;
+  end
+
+  always @(scan_en or test_mode) begin
+    if ($time > 0 && (scan_clk !== 1'b0 || $time - clock_fell < QUIET)) begin
+      fail($sformatf("scan_en or test_mode changed %0d ps after scan_clk fell", $time - clock_fell));
+    end
+  end
 
   initial begin
     int seed;
@@ -110,11 +128,11 @@ module scan_shifter #(
 
     // Enter shift
     // The clock has been low since time 0, so test_mode and then scan_en may rise.
-    #(QUIET);
+    #(quiet);
     test_mode = 1'b1;
-    #(QUIET);
+    #(quiet);
     scan_en = 1'b1;
-    #(QUIET);
+    #(quiet);
 
     // Flush with zeros. Every chain must then give a constant, which tells its polarity.
     repeat (flush) begin
@@ -188,9 +206,9 @@ module scan_shifter #(
     end
 
     // Leave shift with the clock low
-    #(QUIET);
+    #(quiet);
     scan_en = 1'b0;
-    #(QUIET);
+    #(quiet);
     test_mode = 1'b0;
 
     for (int c = 0; c < CHAINS; c++) begin
