@@ -168,3 +168,29 @@ where such paths are to be repaired. This database (old floorplan, commit b00205
 outside the project's build folder for a first dirty whole sign-off; the build folder now
 holds run T10's stages up to the global route, so that the next step there is the detailed
 route of the new floorplan.
+
+Run T10: detailed route of the new floorplan
+--------------------------------------------
+
+The route stage of commit 3057725 on T10's global routes took 2 h 52 min at 8 threads (the
+machine shared with a sign-off run) and stopped, as set, after its 8th iteration:
+
+.. code-block:: text
+
+   iteration      0       1      2     3    4   5   6   7   8
+   violations  28,975  8,099  6,571  669  151  53  45  45   7
+
+None of the seven markers is at a die edge, so keeping the pins off the straps removed the
+cause found in T8 and T9. Four are one end-of-line conflict on M2 between two nets at
+(293.5, 164.5) um, and the rest are single spacing, end-of-line and short markers on M3 and M4
+within 70 um of it, in the middle of the spine, where the global route read its highest use.
+Timing on the extraction, before any ECO:
+
+.. code-block:: text
+
+   SS: setup WNS -83.4 ps, TNS -5686.4 ps, hold WNS -2.0 ps, hold TNS -5.7 ps
+   FF: setup WNS 134.1 ps, TNS 0.0 ps, hold WNS -2.7 ps, hold TNS -6.8 ps
+
+Setup lost 84 ps from the global route's +0.5 ps, as it did from T7 to T9. The post-route ECO
+is to repair it, rebuild the scan_en tree and route the seven markers again
+(``runs/top_signoff_first.rst``).
