@@ -200,3 +200,33 @@ from the global routes. Area is standard cells, taps and macros.
      - not yet routed
      - 40,895 cells, 163,238 um2 (77.2% of the core, partitions included)
      - ``top_route_first.rst``
+   * - T9s
+     - pnt_top, sign-off without the DRC deck on T9's routed layout (no ECO)
+     - 3057725
+     - -78.9 (func SS); capture -877.7 from scan_en
+     - -2,564
+     - -12.0
+     - n/a
+     - routing and lvs failed on T9's markers; DRC deck not run
+     - 77.2% of the core
+     - ``top_signoff_first.rst``
+   * - T10 route
+     - pnt_top, detailed route of T10's global routes, 8 iterations
+     - 3057725
+     - -83.4 (extracted, before the ECO)
+     - -5,686
+     - -2.7 (FF; -2.0 at SS)
+     - n/a
+     - 7 router markers, none at the die edge
+     - 660 mm of wire, 560,461 vias
+     - ``top_route_first.rst``
+   * - T10e
+     - pnt_top, post-route ECO: scan_en tree, stagger repeaters, repair
+     - 29b8eda with repair_design in the round
+     - +0.8 (repair estimate, new nets unextracted)
+     - 0.0
+     - +10.1 (repair estimate)
+     - n/a
+     - router stopped in pass 3 with DRT-1231, nothing written
+     - 581 new or changed cells
+     - ``top_eco.rst``

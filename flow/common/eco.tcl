@@ -176,6 +176,10 @@ if {$test_nets || $setup_slack < 0 || $hold_slack < 0} {
     }
     lassign [scan_enable_tree scan_en] root repeaters loads depth
     puts "scan_en tree after: [llength $repeaters] repeaters, [llength $loads] loads, deepest load $depth repeaters down"
+    # The route left slew misses on other long nets too (195 pins after the swaps in run T10).
+    # repair_design reads their extracted parasitics, and the new tree's clusters are small
+    # enough that their bare pins break no limit.
+    keeping_sizes repair_design
     # The new tree's nets have no parasitics until they are routed, and the resizer reads them
     # as bare pins, so its hold repair would pad every SE pin. The tree itself delays scan_en by
     # over 0.5 ns (+529 ps of hold at FF on placement estimates of run T9's rebuilt tree), so
@@ -220,6 +224,55 @@ if {$test_nets || $setup_slack < 0 || $hold_slack < 0} {
       }
     }
   }
+  # Neighbours' nets too: in run T10e the router stopped in its third pass with DRT-1231 (no
+  # access point) on in_beat[110]/D, an untouched flop beside a new cell whose net kept its
+  # wires. Every cell within a micron of a new, moved or resized cell loses its nets' wires.
+  set dbu [$block getDbUnitsPerMicron]
+  set bin [expr {5 * $dbu}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend bins [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] $inst
+  }
+  set reach_x $dbu
+  set reach_y [expr {$dbu * 3 / 10}]
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock] || ([dict exists $before $name] && [dict get $before $name] eq
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]])} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach_x}]
+    set y0 [expr {[$box yMin] - $reach_y}]
+    set x1 [expr {[$box xMax] + $reach_x}]
+    set y1 [expr {[$box yMax] + $reach_y}]
+    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $bins [list $bx $by]]} {
+          continue
+        }
+        foreach other [dict get $bins [list $bx $by]] {
+          set near [$other getBBox]
+          if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} {
+            continue
+          }
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed_nets [$net getName]]} {
+              dict set changed_nets [$net getName] $net
+              incr neighbours
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "repair: $neighbours more nets on the neighbours of changed cells"
   dict for {name net} $changed_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -20,28 +20,34 @@ and the centre bays, and the monitor keep-out in red at the south edge).
 
 ## Status
 
-**pnt_layer is signed off; pnt_top is not.** `signoff run signoff/pnt_layer.toml` on the
-routed partition gives `SIGNOFF PASS` (run L7, layout of commit 0c13dac, record
-`runs/layer_signoff_pass.rst`, figures in `runs/signoff.csv`). The top has been through
-placement, its clock tree (separate roots for the top's registers and each group's) and
-global routing with resistance-aware layer assignment. Built from the floorplan of commit
-5080320 (run T10), it meets timing at the global route after setup repair: +0.5 ps of setup at
-SS, hold +2.5 ps at FF and +3.7 ps at SS, no overflow (`runs/top_route_first.rst`). Its first
-detailed route, on the floorplan before that commit (run T8), came down from 29,948 router
-violations to 59 in 16 iterations and stopped converging there; the markers that stayed were the
-west and east pins lying on or next to the M6 power straps, which the floorplan of commit
-5080320 keeps them clear of. That floorplan has not yet been routed in detail. The top has no
-GDS and no whole sign-off run yet, so `make handoff` cannot complete. The open items with their
-figures stand in `signoff/pending` and below. RTL freeze is declared at commit 18917b8
-(`doc/plan.rst`): an RTL change now needs a reason from a report, a review finding or a failing
-test.
+**pnt_layer is signed off; pnt_top is not.** `signoff run signoff/pnt_layer.toml` on the routed
+partition gives `SIGNOFF PASS` (run L7, layout of commit 0c13dac, record
+`runs/layer_signoff_pass.rst`, figures in `runs/signoff.csv`). The top, built from the
+floorplan of commit 5080320 (run T10), is routed in detail: the router stopped as set after
+eight iterations with 7 markers, none of them at the die edges where the earlier floorplan's
+pins met the M6 straps, and the extraction read -83.4 ps of setup at SS and -2.7 ps of hold at
+FF before the post-route ECO (`runs/top_route_first.rst`). The first post-route ECO (run T10e,
+`runs/top_eco.rst`) rebuilt the scan_en tree, repaired setup to +0.8 ps on the extraction and
+stopped in its third routing pass on a pin without access point next to a new cell; it is
+repeated with the neighbours' nets routed again too (run T10f). The top has no whole sign-off
+run yet and no GDS in the build folder, so `make handoff` cannot complete.
+
+A first sign-off run of the top without the DRC deck, on the older routed layout of run T9
+(`runs/top_signoff_first.rst`), passed bench, coverage, mutants, gate simulation, equivalence,
+the RTL proof, placement, power, IR, grid, parasitics, corners, sdc and constrained. What it
+found led to the configuration's lockup-latch and reset-crossing entries, the ECO stage's
+rebuilt scan_en tree and stagger-chain repeaters, the capture SDC's disabled gating check on
+the stagger chain's gate, and the routed partition abstract's obstructions in the top's
+database. The open items with their figures stand in `signoff/pending` and below. RTL freeze
+is declared at commit 18917b8 (`doc/plan.rst`): an RTL change now needs a reason from a
+report, a review finding or a failing test.
 
 Figures come from the runs that `runs/index.rst` lists, on the commits named there.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer: sign-off setup +3.6 ps (capture, SS), +11.2 ps in func; hold +11.1 ps at FF, every mode | run L7 |
-| | | pnt_top: +0.5 ps at SS after setup repair on the global routes, hold +2.5 ps at FF and +3.7 ps at SS before the post-route ECO (run T10; -1.0 ps in run T7, -251 ps with the stock tree in run T5); not yet judged on a routed top | runs T5, T7, T10 |
+| | | pnt_top: -83.4 ps at SS and -2.7 ps of hold at FF on the routed top's extraction before the post-route ECO (run T10); +0.5 ps at the global route after repair; the ECO's repair (+0.8 ps on its estimate) has not yet been through a completed route (run T10e) | runs T10, T10e |
 | throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L7 |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
 | bench | self-checking, 11 runs | 11 of 11 on the RTL; gate simulation of the synthesized and routed partition 22 of 22 | run L7 |
@@ -56,8 +62,8 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | shift stagger | each group at least 0.5 ns after the previous | steps lengthened to sixteen delay cells; not yet measured on a top with its tree | `runs/shift_edges.rst`, pending row shift-edges |
 | scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 554 or 555; top: 4 chains of 1,340; shift simulation passes on the routed partition, not yet run on a routed top | `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
 | IR drop | 2.1% top, 0.3% partition at 1.0 times the load | pnt_layer 0.16% (workload, sign-off), 0.20% at shift power; pnt_top 1.49% at shift power on the placed top with the grid fix | run L7, `scripts/ir_shift.sh` |
-| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 217 mm on M2 to M6, 0 router violations; pnt_top: global route with no overflow (run T10: M2 20.5%, M4 22.5%, M6 20.3% used; map of run T7 in `runs/pnt_top_congestion.png`), first detailed route (run T8, old floorplan) stopped at 59 violations from pins on the M6 straps | runs L7, T7, T8, T10 |
-| DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes; top not yet routed in detail | run L7 |
+| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 217 mm on M2 to M6, 0 router violations; pnt_top: 660 mm, 7 router markers after the detailed route's 8 iterations (run T10), none at the die edges; the ECO's route of them is not yet complete | runs L7, T10 |
+| DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes; pnt_top: the DRC deck not yet run; sign-off's LVS trace on the older layout of run T9 found 5 shorts at its router markers | runs L7, T9s |
 
 Known weaknesses of the verification, each found by the mutant runs and read against the
 RTL (`runs/mutants.rst`): seven mutants survive at the top. Three stop a shift group's clock,
@@ -72,14 +78,20 @@ hold-off in shift survive for the same kinds of reason.
 
 Other open points and weaknesses:
 
-- The top's first detailed route (run T8) took 40 minutes for its first pass and two hours to
-  come down to 85 violations; the spine carries its most used layer at 89 to 90% over its
-  western half (`runs/top_global_route.rst`). The 59 markers that stayed were spacing and
-  shorts between pins and M6 straps; the fix (pins kept off the straps) has not yet been
-  through a detailed route. On the new floorplan the global route needed 52 congestion
-  iterations against 16 (run T10). A route of the old floorplan stopped after eight
-  iterations (run T9) ended with 84 markers, 76 of them at the pins' die edges, and read
-  -78.9 ps of setup at SS and -12.0 ps of hold at FF on its extraction before any ECO.
+- Routing time. The top's detailed route takes close to three hours at 8 threads (run T10:
+  28,975 violations after the first pass, 7 after the eighth), and the spine carries its most
+  used layer at 89 to 90% over its western half (`runs/top_global_route.rst`). The post-route
+  ECO's detailed route of about 800 changed nets starts again from the whole block and took
+  most of an hour a pass in run T10e, so each ECO round costs about as much as a route.
+- The top is floorplanned on the partition's abstract from its placed database, so that the
+  flow can reach the top's floorplan check in CI without routing the partition. The routed
+  partition's abstract obstructs 0.144 um more of its outer edge on M1 to M6 and adds the SLVT
+  implant layers, and sign-off's macros check reports the difference (run T9s). The ECO stage
+  adds the routed abstract's boxes to the top's master before its route, so only the ECO's
+  router sees them; odb cannot remove the earlier boxes, which lie inside the new ones.
+- The ECO's hold repair leaves out paths from scan_en, because the rebuilt tree's nets have no
+  parasitics until they are routed. The tree delays scan_en by over 0.5 ns (+529 ps of hold at
+  FF on placement estimates of run T9's rebuilt tree), and sign-off times the hold in capture.
 - The top's clock tree. The tree builder pads the top's register tree by about 300 ps to meet
   the partitions behind their group muxes, so the top's registers sit about 800 ps after the
   clock pin at SS. With 5% OCV on both sides that costs the detector and decoder port paths
