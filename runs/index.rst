@@ -230,3 +230,23 @@ from the global routes. Area is standard cells, taps and macros.
      - router stopped in pass 3 with DRT-1231, nothing written
      - 581 new or changed cells
      - ``top_eco.rst``
+   * - T10f
+     - pnt_top, ECO as T10e with the neighbours' nets routed again (10,779 nets)
+     - edce923
+     - as T10e
+     - as T10e
+     - as T10e
+     - n/a
+     - 35,773 violations after the first pass; stopped in the second, nothing written
+     - as T10e
+     - ``top_eco.rst``
+   * - T10s
+     - pnt_top, sign-off timing, macros, structure, crossings on T10's route (no ECO)
+     - 043746c
+     - -83.4 (func SS); capture -908.9 from scan_en
+     - -5,656
+     - -4.3 (TT)
+     - n/a
+     - not judged
+     - n/a
+     - ``top_eco.rst``

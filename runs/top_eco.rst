@@ -30,3 +30,34 @@ to 1,214 after the second (22 min), and stopped in the third:
 its wires. Nothing was written. The stage now also destroys the wires of every net on a cell
 within a micron (0.3 um across rows) of a new, moved or resized cell, 9,950 more nets on T10,
 and run T10f repeats the ECO with that.
+
+Run T10f: the neighbours' nets routed again too
+-----------------------------------------------
+
+With every net on a cell near a changed cell routed again (10,779 nets, of the top's 41,743),
+the ECO's first routing pass took 35 min and ended with 35,773 violations, more than the full
+route's first pass (28,975). Its second pass stood at 27,230 violations at 30%. At that rate
+the ECO would have taken as long as the full route, about three hours, and could not end in
+the time left, so it was stopped with nothing written.
+
+Each ECO round that reroutes the spine therefore costs about a full detailed route at the top.
+The next build is to reach the detailed route with margin instead: the scan_en tree built by
+location in the tree stage, before any routing, and setup repaired at the global route with
+enough margin for the 84 ps that T7 to T9 and T10 lost between global and detailed routing, so
+that the post-route ECO has little to change.
+
+Sign-off timing of T10 before the ECO
+-------------------------------------
+
+Run T10s is ``signoff run signoff/pnt_top.toml --only timing,macros,structure,crossings`` on
+T10's routed database with fill and GDS (commit 043746c, separate checkout, no ECO). Structure,
+crossings, parasitics and corners passed. The capture SDC's disabled gating check left no
+gating item in slack. Still failing, as expected without the ECO:
+
+.. code-block:: text
+
+   FAIL  macros       lef/pnt_layer: 12 differences from the LEF that the layout was made with
+   FAIL  electrical   slew/func/SS: 177 pins over; worst wire13074/A 0.7897 ns (at most 0.32)
+   OPEN  slack        setup/func/SS: -0.083448 ns; 358 of 14033 endpoints miss
+                      setup/capture/SS: -0.90886 ns, scan_en to SE pins; 1236 endpoints miss
+                      hold/func/TT: -0.004307 ns; 6 endpoints miss

@@ -27,10 +27,13 @@ floorplan of commit 5080320 (run T10), is routed in detail: the router stopped a
 eight iterations with 7 markers, none of them at the die edges where the earlier floorplan's
 pins met the M6 straps, and the extraction read -83.4 ps of setup at SS and -2.7 ps of hold at
 FF before the post-route ECO (`runs/top_route_first.rst`). The first post-route ECO (run T10e,
-`runs/top_eco.rst`) rebuilt the scan_en tree, repaired setup to +0.8 ps on the extraction and
-stopped in its third routing pass on a pin without access point next to a new cell; it is
-repeated with the neighbours' nets routed again too (run T10f). The top has no whole sign-off
-run yet and no GDS in the build folder, so `make handoff` cannot complete.
+`runs/top_eco.rst`) rebuilt the scan_en tree and repaired setup to +0.8 ps on its estimate,
+then stopped in its third routing pass on a pin without access point next to a new cell.
+Repeated with the neighbours' nets routed again too (run T10f), its route grew to a full
+reroute of about three hours and was stopped. The next build reaches the detailed route with
+margin instead (scan_en tree built in the tree stage, setup margin at the global route). The
+top has no whole sign-off run yet and no GDS in the build folder, so `make handoff` cannot
+complete.
 
 A first sign-off run of the top without the DRC deck, on the older routed layout of run T9
 (`runs/top_signoff_first.rst`), passed bench, coverage, mutants, gate simulation, equivalence,
