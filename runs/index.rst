@@ -250,3 +250,14 @@ from the global routes. Area is standard cells, taps and macros.
      - not judged
      - n/a
      - ``top_eco.rst``
+   * - T11
+     - pnt_top from the tree stage: scan_en tree by location and stagger repeaters in the tree
+       stage, routed abstract's obstructions, setup repaired to 80 ps at the global route
+     - this commit's flow on T10's placement
+     - running
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``top_eco.rst``

@@ -80,6 +80,13 @@ proc read_backend_constraints {} {
   # Setup from scan_en is a capture-mode path at the 5 ns test clock, which sign-off times. On
   # clk it would only load the resizer with false misses.
   set_false_path -setup -from [get_ports scan_en]
+  # The free scan_en also gives a gate that it shares with a clock (the stagger chain's, at the
+  # top) an inferred clock-gating check that no sign-off mode has: func and shift hold scan_en
+  # constant, and capture leaves the check out.
+  global backend_no_gating_check
+  if {[info exists backend_no_gating_check]} {
+    set_disable_inferred_clock_gating [get_cells $backend_no_gating_check]
+  }
 }
 
 proc load_backend_stage {stage} {

@@ -4,6 +4,8 @@ source flow/common/backend_load.tcl
 read_corner_libs
 read_db $out/place.odb
 set_dont_use $place_dont_use
+source flow/common/block_abstracts.tcl
+add_routed_obstructions
 set test_port_buffer BUFx4_ASAP7_75t_L
 set tie_cells {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H}
 
@@ -77,6 +79,26 @@ if {[llength $design_blocks] > 0} {
   balance_register_leaves BUFx4f_ASAP7_75t_L
   log_step block_latency
   balance_block_latency BUFx4f_ASAP7_75t_L
+}
+
+# Test nets
+# A level that sets test_scan_enable_levels gets the scan enable tree that repair_design built
+# above taken out and built again by location, and repeaters on the long hops of its stagger
+# chain (flow/common/test_nets.tcl). The stagger chain's gates take scan_en too, and
+# insert_buffer stops at an untouchable load.
+if {[info exists test_scan_enable_levels]} {
+  log_step test_nets
+  source flow/common/test_nets.tcl
+  remove_scan_enable_repeaters scan_en
+  keeping_sizes {
+    build_scan_enable_tree scan_en $test_scan_enable_levels
+    lassign $test_scan_enable_hop limit cell
+    repeat_long_loads [scan_enable_drivers scan_en] $limit $cell scan_en_hop
+    lassign $test_delay_line_hop limit cell
+    repeat_long_loads [instances_matching $test_delay_line_cells] $limit $cell stagger_hop
+  }
+  lassign [scan_enable_tree scan_en] root repeaters loads depth
+  puts "scan_en tree: [llength $repeaters] repeaters, [llength $loads] loads, deepest load $depth repeaters down"
 }
 
 # Port budgets count from the registers' mean clock arrival, which exists only now.

@@ -17,65 +17,10 @@ foreach corner $backend_corners {
 }
 read_backend_constraints
 set_propagated_clock [all_clocks]
-# The flow leaves scan_en free, which gives the stagger chain's gate a clock-gating check that
-# no sign-off mode has: func and shift hold scan_en constant, and capture leaves the check out.
-if {[info exists eco_no_gating_check]} {
-  set_disable_inferred_clock_gating [get_cells $eco_no_gating_check]
-}
 
-# Hardened blocks' abstracts
-# The level was placed and routed on each block's abstract from the block's placed database,
-# which leaves 0.144 um more of the block's south edge open on M1 to M6 than the routed block's
-# abstract does, and lacks the SLVT implant layers. The routed abstract's obstructions are added
-# to the master here, so that each round's router works against them. odb cannot remove a
-# master's box, so the earlier boxes stay, each inside a new one.
-proc lef_obstructions {file macro} {
-  set boxes {}
-  set in_macro 0
-  set in_obs 0
-  set layer ""
-  set channel [open $file]
-  foreach line [split [read $channel] \n] {
-    set words [regexp -all -inline {\S+} $line]
-    if {[lindex $words 0] eq "MACRO"} {
-      set in_macro [expr {[lindex $words 1] eq $macro}]
-    } elseif {$in_macro && [lindex $words 0] eq "OBS"} {
-      set in_obs 1
-    } elseif {$in_obs && [lindex $words 0] eq "END"} {
-      set in_obs 0
-    } elseif {$in_obs && [lindex $words 0] eq "LAYER"} {
-      set layer [lindex $words 1]
-    } elseif {$in_obs && [lindex $words 0] eq "RECT"} {
-      lappend boxes [list $layer {*}[lrange $words 1 4]]
-    }
-  }
-  close $channel
-  return $boxes
-}
-
-set tech [[ord::get_db] getTech]
-set tech_dbu [$tech getDbUnitsPerMicron]
-foreach block $design_blocks {
-  set master [[ord::get_db] findMaster $block]
-  set present {}
-  foreach box [$master getObstructions] {
-    lappend present [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set boxes [lef_obstructions build/$block/final/$block.lef $block]
-  if {[llength $boxes] == 0} {
-    error "build/$block/final/$block.lef has no obstructions for $block"
-  }
-  set added 0
-  foreach box $boxes {
-    lassign $box layer x1 y1 x2 y2
-    set rect [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $tech_dbu)}}]
-    if {[lsearch -exact $present [list $layer {*}$rect]] < 0} {
-      odb::dbBox_create $master [$tech findLayer $layer] {*}$rect
-      incr added
-    }
-  }
-  puts "$block: $added obstructions added from its routed abstract"
-}
+# Hardened blocks' abstracts, as in the tree stage
+source flow/common/block_abstracts.tcl
+add_routed_obstructions
 
 proc slew_violators {} {
   sta::redirect_string_begin
@@ -110,7 +55,7 @@ for {set round 1} {$round <= 3} {incr round} {
       continue
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    # The stagger chain's cells keep their masters. Their long hops get repeaters below.
+    # The stagger chain's cells keep their masters. Their long hops get repeaters in the tree stage.
     if {[$inst isDoNotTouch]} {
       continue
     }
@@ -138,61 +83,31 @@ if {![info exists route_drt_options]} {
 }
 set eco_markers 0
 set rerouted 0
-set removed_repeaters {}
-set added_repeaters {}
 
-# Test nets and timing
-# A level that sets eco_scan_enable_levels gets its scan enable tree built again by location,
-# and the long hops of its stagger chain repeaters (flow/common/eco_test_nets.tcl). A routed
-# database that still misses setup or hold gets repair_timing on its extracted parasitics.
-# Both go into one round, since each round's detailed route takes most of an hour at the top.
-set test_nets [info exists eco_scan_enable_levels]
+# Timing
+# A routed database that still misses setup or hold gets one round of repair on its extracted
+# parasitics. At the top such a round's detailed route takes about as long as the route itself
+# (runs T10e and T10f), so the top reaches routing with margin instead.
 set setup_slack [worst_slack_ps max]
 set hold_slack [worst_slack_ps min]
 puts "routed timing before the repair: setup $setup_slack ps, hold $hold_slack ps"
-if {$test_nets || $setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack < 0 || $hold_slack < 0} {
   log_step repair
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
-  if {$test_nets} {
-    source flow/common/eco_test_nets.tcl
-    set removed_repeaters [remove_scan_enable_repeaters scan_en]
-  }
   dict for {layers adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment [string map [list TOP $route_top_layer] $layers] $adjustment
   }
   global_route -start_incremental
-  if {$test_nets} {
-    # The stagger chain's gates take scan_en too, and insert_buffer stops at an untouchable load.
-    keeping_sizes {
-      build_scan_enable_tree scan_en $eco_scan_enable_levels
-      lassign $eco_scan_enable_hop limit cell
-      lappend added_repeaters {*}[repeat_long_loads [scan_enable_drivers scan_en] $limit $cell scan_en_hop]
-      lassign $eco_delay_line_hop limit cell
-      lappend added_repeaters {*}[repeat_long_loads [instances_matching $eco_delay_line_cells] $limit $cell stagger_hop]
-    }
-    lassign [scan_enable_tree scan_en] root repeaters loads depth
-    puts "scan_en tree after: [llength $repeaters] repeaters, [llength $loads] loads, deepest load $depth repeaters down"
-    # The route left slew misses on other long nets too (195 pins after the swaps in run T10).
-    # repair_design reads their extracted parasitics, and the new tree's clusters are small
-    # enough that their bare pins break no limit.
-    keeping_sizes repair_design
-    # The new tree's nets have no parasitics until they are routed, and the resizer reads them
-    # as bare pins, so its hold repair would pad every SE pin. The tree itself delays scan_en by
-    # over 0.5 ns (+529 ps of hold at FF on placement estimates of run T9's rebuilt tree), so
-    # hold from scan_en is left out of this repair. Sign-off times it in capture.
-    set_false_path -hold -from [get_ports scan_en]
-  }
+  # slew misses that the swaps left, on extracted parasitics
+  keeping_sizes repair_design
   if {$setup_slack < 0} {
     repair_timing -setup -skip_last_gasp -repair_tns 100
   }
   repair_hold_rounds $backend_hold_margin
-  if {$test_nets} {
-    unset_path_exceptions -hold -from [get_ports scan_en]
-  }
 
   # only new and resized cells move
   set locked {}
@@ -295,14 +210,8 @@ if {$test_nets || $setup_slack < 0 || $hold_slack < 0} {
 
 set file [open $out/eco_changes.txt w]
 puts $file [join $swapped \n]
-foreach name $removed_repeaters {
-  puts $file "$name removed"
-}
-foreach name $added_repeaters {
-  puts $file "$name added"
-}
 close $file
-puts "[llength $swapped] drivers swapped, [llength $removed_repeaters] repeaters removed and [llength $added_repeaters] added, see $out/eco_changes.txt"
+puts "[llength $swapped] drivers swapped, see $out/eco_changes.txt"
 
 log_step write
 write_stage eco

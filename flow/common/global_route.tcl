@@ -29,9 +29,13 @@ set hold_slack [worst_slack_ps min]
 if {![info exists route_grt_hold_repair]} {
   set route_grt_hold_repair 1
 }
-if {$setup_slack < 0 || ($route_grt_hold_repair && $hold_slack < $backend_hold_margin)} {
+# A level may keep setup margin here for what detailed routing takes away (route_grt_setup_margin).
+if {![info exists route_grt_setup_margin]} {
+  set route_grt_setup_margin 0
+}
+if {$setup_slack < $route_grt_setup_margin || ($route_grt_hold_repair && $hold_slack < $backend_hold_margin)} {
   log_step repair_timing
-  repair_timing -setup -skip_last_gasp -repair_tns 100
+  repair_timing -setup -setup_margin $route_grt_setup_margin -skip_last_gasp -repair_tns 100
   if {$route_grt_hold_repair} {
     repair_hold_rounds $backend_hold_margin
   }

@@ -38,16 +38,20 @@ set route_grt_hold_repair 0
 # stage writes the database and the markers' places (route_drc.rpt) for the repair that
 # follows, and writes the markers after every iteration (route_drc.rpt-N) to be read while it runs.
 set route_drt_options {-droute_end_iter 8 -drc_report_iter_step 1}
+# Setup fell by 78 ps (run T7 to T9) and 84 ps (run T10) from the global route to the routed
+# extraction, and an ECO round after routing costs as much as the route, so setup is repaired
+# here to 80 ps.
+set route_grt_setup_margin 80
 
-# ECO
+# test nets, in the tree stage
 # scan_en's tree is built again by location: leaves over at most 24 SE pins within 20 um,
-# branches over 8 leaves within 80 um, then over 8 branches within 200 um
-set eco_scan_enable_levels {{20 24 BUFx6f_ASAP7_75t_L} {80 8 BUFx12f_ASAP7_75t_L} {200 8 BUFx16f_ASAP7_75t_L}}
-# loads further than this from a driver of the tree or of the stagger chain get repeaters
-set eco_scan_enable_hop {80 BUFx12f_ASAP7_75t_L}
-set eco_delay_line_cells {u_clock_ctrl.u_chain_gate.* u_clock_ctrl.u_step*}
-set eco_delay_line_hop {40 BUFx4f_ASAP7_75t_R}
-set eco_no_gating_check {u_clock_ctrl.u_chain_gate.u_and}
+# branches over 8 leaves within 80 um, then over 8 branches within 200 um. Loads further than
+# the hop length from a driver of that tree or of the stagger chain get repeaters.
+set test_scan_enable_levels {{20 24 BUFx6f_ASAP7_75t_L} {80 8 BUFx12f_ASAP7_75t_L} {200 8 BUFx16f_ASAP7_75t_L}}
+set test_scan_enable_hop {80 BUFx12f_ASAP7_75t_L}
+set test_delay_line_cells {u_clock_ctrl.u_chain_gate.* u_clock_ctrl.u_step*}
+set test_delay_line_hop {40 BUFx4f_ASAP7_75t_R}
+set backend_no_gating_check {u_clock_ctrl.u_chain_gate.u_and}
 
 # floorplan
 set floorplan_site asap7sc7p5t

@@ -30,10 +30,11 @@ FF before the post-route ECO (`runs/top_route_first.rst`). The first post-route 
 `runs/top_eco.rst`) rebuilt the scan_en tree and repaired setup to +0.8 ps on its estimate,
 then stopped in its third routing pass on a pin without access point next to a new cell.
 Repeated with the neighbours' nets routed again too (run T10f), its route grew to a full
-reroute of about three hours and was stopped. The next build reaches the detailed route with
-margin instead (scan_en tree built in the tree stage, setup margin at the global route). The
-top has no whole sign-off run yet and no GDS in the build folder, so `make handoff` cannot
-complete.
+reroute of about three hours and was stopped. The flow now reaches the detailed route with
+margin instead: the tree stage builds the scan_en tree by location and repeats the stagger
+chain's long hops, and the global route repairs setup to 80 ps. Run T11 rebuilds the top from
+the tree stage with it. The top has no whole sign-off run yet and no GDS in the build folder,
+so `make handoff` cannot complete.
 
 A first sign-off run of the top without the DRC deck, on the older routed layout of run T9
 (`runs/top_signoff_first.rst`), passed bench, coverage, mutants, gate simulation, equivalence,
@@ -85,16 +86,15 @@ Other open points and weaknesses:
   28,975 violations after the first pass, 7 after the eighth), and the spine carries its most
   used layer at 89 to 90% over its western half (`runs/top_global_route.rst`). The post-route
   ECO's detailed route of about 800 changed nets starts again from the whole block and took
-  most of an hour a pass in run T10e, so each ECO round costs about as much as a route.
+  most of an hour a pass in run T10e, so each ECO round costs about as much as a route, and
+  the flow now keeps 80 ps of setup margin at the global route to need none.
 - The top is floorplanned on the partition's abstract from its placed database, so that the
   flow can reach the top's floorplan check in CI without routing the partition. The routed
   partition's abstract obstructs 0.144 um more of its outer edge on M1 to M6 and adds the SLVT
-  implant layers, and sign-off's macros check reports the difference (run T9s). The ECO stage
-  adds the routed abstract's boxes to the top's master before its route, so only the ECO's
-  router sees them; odb cannot remove the earlier boxes, which lie inside the new ones.
-- The ECO's hold repair leaves out paths from scan_en, because the rebuilt tree's nets have no
-  parasitics until they are routed. The tree delays scan_en by over 0.5 ns (+529 ps of hold at
-  FF on placement estimates of run T9's rebuilt tree), and sign-off times the hold in capture.
+  implant layers, and sign-off's macros check reports the difference (runs T9s and T10s). The
+  tree stage and the ECO add the routed abstract's boxes to the top's master, so that the
+  routers see them; odb cannot remove the earlier boxes, which lie inside the new ones, and
+  whether sign-off's comparison accepts the master so is not yet known.
 - The top's clock tree. The tree builder pads the top's register tree by about 300 ps to meet
   the partitions behind their group muxes, so the top's registers sit about 800 ps after the
   clock pin at SS. With 5% OCV on both sides that costs the detector and decoder port paths
