@@ -3,8 +3,8 @@
 # repair_design buffers a net with thousands of loads along its Steiner tree, so at the top the
 # deepest SE pin sat 23 repeaters behind the port (run T9) and capture missed setup from
 # scan_en by 0.88 ns at SS. These procs take those repeaters out and build a tree of clusters
-# instead: leaf buffers over nearby loads, branch buffers over nearby leaves, and repair_design
-# for the few long wires left from the port buffer.
+# instead: leaf buffers over nearby loads, branch buffers over nearby leaves, and repeaters on
+# the long wires left from the port buffer.
 
 # Repeaters behind the port buffer, the loads that they reach and the deepest load's depth
 proc scan_enable_tree {port} {
@@ -113,9 +113,8 @@ proc cluster_loads {iterms bin size cell prefix} {
   return $inputs
 }
 
-# The repeaters come out before the incremental global route starts, and the joined net loses
-# its wires and guides: with either left, that route stops with GRT-0703 on the joined net.
-# Returns the names of the repeaters removed.
+# The joined net loses its wires and guides, if any: with them in place an incremental global
+# route stops with GRT-0703 on it. Returns the names of the repeaters removed.
 proc remove_scan_enable_repeaters {port} {
   lassign [scan_enable_tree $port] root repeaters loads depth
   puts "$port tree before: [llength $repeaters] repeaters, [llength $loads] loads, deepest load $depth repeaters down"
