@@ -51,8 +51,10 @@ Sign-off timing of T10 before the ECO
 
 Run T10s is ``signoff run signoff/pnt_top.toml --only timing,macros,structure,crossings`` on
 T10's routed database with fill and GDS (commit 043746c, separate checkout, no ECO). Structure,
-crossings, parasitics and corners passed. The capture SDC's disabled gating check left no
-gating item in slack. Still failing, as expected without the ECO:
+crossings, parasitics, corners, clocks (15 of 15), constrained, sdc and exceptions (3 of 3)
+passed, so the exceptions failure of run T9s came from the SDC edited during that run, and the
+capture SDC's disabled gating check stands; no gating item is left in slack. Still failing, as
+expected without the ECO:
 
 .. code-block:: text
 
