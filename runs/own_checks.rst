@@ -48,6 +48,12 @@ changed.
      - the routed partition's netlist with one SI pin (of 4,438) tied to 0: its structure
        step stopped it ("chain 3: length 220 is -57.1% from the mean", SCAN SHIFT FAIL); the
        simulation step itself has not been shown a bad netlist that the structure step passes
+   * - ``tests/scan/scan_shifter.sv``, test control protocol
+     - ``scan_en`` and ``test_mode`` change only after ``scan_clk`` has been low for 10 ns,
+       the rule behind the capture SDC's case analysis and disabled gating check
+     - ``scripts/scan_shift.sh build/pnt_layer/final.v --ss --quiet 2000`` (the tester waits
+       2 ns): three "changed 2000 ps after scan_clk fell" errors and SCAN SHIFT FAIL; the same
+       netlist at the default wait passes
    * - ``scripts/ir_map.py``
      - none: it draws the sign-off's voltage file
      - a missing file stops it
