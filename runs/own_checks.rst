@@ -52,7 +52,7 @@ changed.
      - ``scan_en`` and ``test_mode`` change only after ``scan_clk`` has been low for 10 ns,
        the rule behind the capture SDC's case analysis and disabled gating check
      - ``scripts/scan_shift.sh build/pnt_layer/final.v --ss --quiet 2000`` (the tester waits
-       2 ns): three "changed 2000 ps after scan_clk fell" errors and SCAN SHIFT FAIL; the same
+       2 ns): three errors (changes 2.0 to 4.5 ns after scan_clk fell) and SCAN SHIFT FAIL; the same
        netlist at the default wait passes
    * - ``scripts/ir_map.py``
      - none: it draws the sign-off's voltage file
