@@ -253,11 +253,11 @@ from the global routes. Area is standard cells, taps and macros.
    * - T11
      - pnt_top from the tree stage: scan_en tree by location and stagger repeaters in the tree
        stage, routed abstract's obstructions, setup repaired to 80 ps at the global route
-     - this commit's flow on T10's placement
-     - running
-     - 
-     - 
-     - 
-     - 
-     - 
+     - 62e9747 on T10's placement
+     - -23.2 (tree stage, after repair; global route still running at this record)
+     - -106.9
+     - +8.8 (FF; +11.6 at SS)
+     - not yet
+     - not yet routed
+     - 41,150 cells, 163,258 um2 (77.2% of the core)
      - ``top_eco.rst``

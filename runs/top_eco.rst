@@ -63,3 +63,20 @@ expected without the ECO:
    OPEN  slack        setup/func/SS: -0.083448 ns; 358 of 14033 endpoints miss
                       setup/capture/SS: -0.90886 ns, scan_en to SE pins; 1236 endpoints miss
                       hold/func/TT: -0.004307 ns; 6 endpoints miss
+
+Run T11: the top again from the tree stage
+------------------------------------------
+
+Run T11 rebuilds the top from T10's placement with the flow of commit 62e9747. The tree stage
+took the 91 repeaters of repair_design's scan_en chain out and built 262 leaves, 41 branches
+and 6 top buffers, with 22 repeaters on the long wires from the port buffer and 4 on three
+stagger hops (43 to 99 um); the deepest SE pin is 9 repeaters from the port. After its repair
+the stage read:
+
+.. code-block:: text
+
+   SS: setup WNS -23.2 ps, TNS -106.9 ps, hold WNS 11.6 ps, hold TNS 0.0 ps
+   FF: setup WNS 111.0 ps, TNS 0.0 ps, hold WNS 8.8 ps, hold TNS 0.0 ps
+
+Its global route, with setup to be repaired to 80 ps, was still in its congestion iterations
+(52 and more, as T10 needed) when this record was written.
