@@ -254,7 +254,7 @@ from the global routes. Area is standard cells, taps and macros.
      - pnt_top from the tree stage: scan_en tree by location and stagger repeaters in the tree
        stage, routed abstract's obstructions, setup repaired to 80 ps at the global route
      - 62e9747 on T10's placement
-     - -23.2 (tree stage, after repair; global route still running at this record)
+     - -23.2 (tree stage, after repair; global route unfinished after 93 minutes)
      - -106.9
      - +8.8 (FF; +11.6 at SS)
      - not yet

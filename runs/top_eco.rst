@@ -78,5 +78,11 @@ the stage read:
    SS: setup WNS -23.2 ps, TNS -106.9 ps, hold WNS 11.6 ps, hold TNS 0.0 ps
    FF: setup WNS 111.0 ps, TNS 0.0 ps, hold WNS 8.8 ps, hold TNS 0.0 ps
 
-Its global route, with setup to be repaired to 80 ps, was still in its congestion iterations
-(52 and more, as T10 needed) when this record was written.
+Its global route converged less well than T10's, which ended its congestion iterations after
+52. After 70 extra iterations, in 45 minutes, the router took the non-default rule off one
+clock net (GRT-0273, ``clknet_1_0_2_u_clock_ctrl_u_root_mux_u_mux_registers13166``) and
+started its extra iterations again; it was at the 15th of those after 93 minutes, with the
+setup repair to 80 ps still ahead, when the time left ran out. The rebuilt tree's 300 more
+nets, spread over the spine, are the likeliest cause, and its congestion map is the next thing
+to read (``scripts/congestion_map.sh``). Whether 80 ps of margin can be repaired at the global
+route has not been seen.

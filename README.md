@@ -32,9 +32,11 @@ then stopped in its third routing pass on a pin without access point next to a n
 Repeated with the neighbours' nets routed again too (run T10f), its route grew to a full
 reroute of about three hours and was stopped. The flow now reaches the detailed route with
 margin instead: the tree stage builds the scan_en tree by location and repeats the stagger
-chain's long hops, and the global route repairs setup to 80 ps. Run T11 rebuilds the top from
-the tree stage with it. The top has no whole sign-off run yet and no GDS in the build folder,
-so `make handoff` cannot complete.
+chain's long hops, and the global route repairs setup to 80 ps. Run T11 rebuilt the top's tree
+stage so (setup -23.2 ps at SS, hold +8.8 ps at FF), but its global route had not converged
+after 93 minutes, against 68 for T10 (`runs/top_eco.rst`). The build folder now holds T11's
+stages, and T10's routed database is kept outside it. The top has no whole sign-off run yet and
+no GDS in the build folder, so `make handoff` cannot complete.
 
 A first sign-off run of the top without the DRC deck, on the older routed layout of run T9
 (`runs/top_signoff_first.rst`), passed bench, coverage, mutants, gate simulation, equivalence,
