@@ -17,7 +17,7 @@ build/$(1)/route.odb: build/$(1)/grt.odb flow/common/route.tcl $$(BACKEND_$(1))
 build/$(1)/eco.odb: build/$(1)/route.odb flow/common/eco.tcl flow/common/block_abstracts.tcl $$(BACKEND_$(1))
 	$$(call stage,$(1),eco,$$(OPENROAD_RUN) flow/common/eco.tcl)
 
-build/$(1)/final.odb: build/$(1)/eco.odb flow/common/finish.tcl $$(BACKEND_$(1))
+build/$(1)/final.odb: build/$(1)/eco.odb flow/common/finish.tcl flow/common/block_masters.tcl $$(BACKEND_$(1))
 	$$(call stage,$(1),finish,$$(OPENROAD_RUN) flow/common/finish.tcl)
 
 build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.def build/$(1)/route.spef: build/$(1)/final.odb

@@ -44,6 +44,17 @@ write_def $out/final.def
 # Fill and taps carry no logic, so the hand-off netlist leaves them out.
 write_verilog -remove_cells {FILLER* TAPCELL*} $out/final.v
 
+# With hardened blocks, the final database is read again from the DEF, so that each block's
+# master is exactly its routed abstract (flow/common/block_masters.tcl).
+if {[llength $design_blocks] > 0} {
+  log_step block_masters
+  set block [ord::get_db_block]
+  exec env FINAL_DEF=$out/final.def FINAL_ODB=$out/final.odb \
+    FINAL_INSTANCES=[llength [$block getInsts]] FINAL_NETS=[llength [$block getNets]] \
+    openroad -exit -no_init -threads $::env(FLOW_THREADS) flow/common/block_masters.tcl \
+    >@ stdout 2>@ stderr
+}
+
 # GDS
 # KLayout reads the DEF with the platform's layer map and puts the kit's cell layouts in
 # place of their LEF abstracts, so the cells stay instances. The SRAM has no layout and stays
