@@ -86,3 +86,32 @@ setup repair to 80 ps still ahead, when the time left ran out. The rebuilt tree'
 nets, spread over the spine, are the likeliest cause, and its congestion map is the next thing
 to read (``scripts/congestion_map.sh``). Whether 80 ps of margin can be repaired at the global
 route has not been seen.
+
+T11 and T10 after 15 congestion iterations
+------------------------------------------
+
+To see whether the rebuilt scan_en tree causes the slow convergence,
+``STAGE=cts ITERATIONS=15 scripts/congestion_map.sh pnt_top`` (commit after ad2254c) ran the
+global route of each tree stage with the level's adjustments and options for 15 congestion
+iterations, keeping what overflow was left, T10's ``cts.odb`` in a separate checkout and T11's
+in the build folder. Both took the non-default rule off the same clock net at the end of the
+15 iterations, so that step is not T11's alone. The overflow left:
+
+.. code-block:: text
+
+   layer   T10 (total / max H)   T11 (total / max H)
+   M2        2 / 1                 6 / 1
+   M4       14 / 1                 6 / 1
+   M6       98 / 3                58 / 4
+   M7        0 / 0                 1 / 0
+   total   114                    71
+   tiles   652,080; worst 102.9%, 9 over 100% (T10) and 13 (T11)
+
+T11 is not worse than T10 at that point: the overflow is on the spine's horizontal layers in
+both, M6 most (its power straps take about a sixth of its tracks there), and the map
+(``pnt_top_t11_congestion15.png``) shows the spine orange from edge to edge and the bays and
+channels light. The rebuilt tree is therefore not taken as the cause, and T11's global route
+is run again unchanged (8 threads). The router's own message after the 15 iterations was
+``GRT-0704 Try reduce the layer adjustment from 10% to 4%`` on M4 to M7; a global route of the
+same tree stage with ``M4-TOP 0.05`` runs beside it in a separate checkout (4 threads), to be
+judged on its convergence time, overflow and timing against the unchanged one.
