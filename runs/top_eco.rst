@@ -91,7 +91,7 @@ T11 and T10 after 15 congestion iterations
 ------------------------------------------
 
 To see whether the rebuilt scan_en tree causes the slow convergence,
-``STAGE=cts ITERATIONS=15 scripts/congestion_map.sh pnt_top`` (commit after ad2254c) ran the
+``STAGE=cts ITERATIONS=15 scripts/congestion_map.sh pnt_top`` (commit 4b812ce) ran the
 global route of each tree stage with the level's adjustments and options for 15 congestion
 iterations, keeping what overflow was left, T10's ``cts.odb`` in a separate checkout and T11's
 in the build folder. Both took the non-default rule off the same clock net at the end of the
