@@ -25,7 +25,8 @@ log_step repair_design
 keeping_sizes repair_design
 set setup_slack [worst_slack_ps max]
 set hold_slack [worst_slack_ps min]
-# A level may leave hold to the post-route ECO (route_grt_hold_repair 0 in its settings).
+# Hold is repaired here on the global routes' parasitics (route_grt_hold_repair 1, the default),
+# on the placement estimate after the setup repair (placement), or left to the post-route ECO (0).
 if {![info exists route_grt_hold_repair]} {
   set route_grt_hold_repair 1
 }
@@ -33,12 +34,22 @@ if {![info exists route_grt_hold_repair]} {
 if {![info exists route_grt_setup_margin]} {
   set route_grt_setup_margin 0
 }
-if {$setup_slack < $route_grt_setup_margin || ($route_grt_hold_repair && $hold_slack < $backend_hold_margin)} {
+if {$setup_slack < $route_grt_setup_margin || ($route_grt_hold_repair == 1 && $hold_slack < $backend_hold_margin)} {
   log_step repair_timing
   repair_timing -setup -setup_margin $route_grt_setup_margin -skip_last_gasp -repair_tns 100
-  if {$route_grt_hold_repair} {
+  if {$route_grt_hold_repair == 1} {
     repair_hold_rounds $backend_hold_margin
   }
+}
+# On the global routes' parasitics each hold buffer is routed again at once, which at the top
+# took over a minute a buffer (run T7a). On the placement estimate the buffers go in together
+# and the incremental route below takes them all; the setup repair's flavour swaps had taken
+# FF hold from +2.4 to -24.5 ps (run T12a).
+if {$route_grt_hold_repair eq "placement"} {
+  log_step repair_hold_placement
+  estimate_parasitics -placement
+  puts "hold on the placement estimate: [worst_slack_ps min] ps, setup [worst_slack_ps max] ps"
+  repair_hold_rounds $backend_hold_margin
 }
 global_connect
 global_route -start_incremental

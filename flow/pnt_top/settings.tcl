@@ -19,8 +19,11 @@ set supply_pin_layer M9
 # Horizontal wires reach across the block only in the spine and the edge strips, since the
 # partitions block M1 to M6: over 1,000 nets cross the centre. With the partition's
 # adjustments (0.45, 0.3, 0.2) global routing still overflowed after 12 extra iterations;
-# with these it converged in 20.
-set route_layer_adjustments {M2 0.2 M3 0.15 M4-TOP 0.1}
+# with these it converged in 20. On the tree stage of run T11, with M4 to M7 at 0.1, it had not
+# converged after 93 minutes; after 15 iterations 58 of its 71 overflowing edges were on M6 in the
+# spine, and the router asked for less adjustment there (GRT-0704). With M4 to M7 at 0.05 the
+# same tree stage converged in 43 iterations and 36 minutes (run T12a, runs/top_eco.rst).
+set route_layer_adjustments {M2 0.2 M3 0.15 M4-TOP 0.05}
 # With those adjustments the router put long nets on M2 and M3 (46 and 36 ohm/um against 12 to
 # 20 on M4 to M7): on the tree of run T6 setup read -187 ps at SS before repair, led by a
 # 343 ps wire to scan_out[66]. Resistance-aware layer assignment, with the worst tenth of the
@@ -29,9 +32,11 @@ set route_grt_options {-resistance_aware -critical_nets_percentage 10}
 # Hold repair on global-route parasitics routes each new buffer again at once, and in the
 # top's crowded spine the router's search for congested nets after each one took over a minute:
 # in run T7a it had not placed ten buffers in 11 minutes, for 122 endpoints (worst -6 ps, the
-# rest under the 10 ps margin). The tree stage repairs hold with the margin, and what routing
-# leaves is repaired by the post-route ECO on extracted parasitics (flow/common/eco.tcl).
-set route_grt_hold_repair 0
+# rest under the 10 ps margin). Left to the post-route ECO, hold fell from +2.4 to -24.5 ps at FF
+# under the setup repair's 1,747 flavour swaps (run T12a), which would cost an ECO route of the
+# spine. So hold is repaired after the setup repair on the placement estimate, and the one
+# incremental route that follows takes all the buffers.
+set route_grt_hold_repair placement
 # The first detailed route (run T8) reached 85 violations after its 6th iteration, then stood
 # at 59 to 63 through ten more guide and stubborn-tile iterations of 6 to 8 minutes each, and
 # was stopped with nothing written. The router now stops after its 8th iteration, so that the
