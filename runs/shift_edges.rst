@@ -37,3 +37,27 @@ whose spread and derates come off the gap once they are built. The steps were th
 lengthened to sixteen cells (about 0.68 ns at FF, 0.65 ns with the early derate), and the
 script now judges the credited gap and prints the plain one beside it. The figures on the
 routed top are in ``runs/index.rst`` once that run exists.
+
+Shift edges on the routed top of run T10
+----------------------------------------
+
+The script ran on T10's routed and finished top (no ECO; the stagger chain without the tree
+stage's repeaters, which came in run T11), flat with both levels' final netlists and extracted
+wires, in a separate checkout at commit ad2254c (``make check-shift-edges``'s commands). It
+passed at every corner. At FF, the tightest:
+
+.. code-block:: text
+
+   shift clock edges at FF, wires extracted, from build/pnt_top/final.v
+   group      pins  first ns   last ns   gap ns  credited
+   top        5489     0.254     0.345
+   group 0    8972     0.911     1.121    0.566     0.573
+   group 1    8940     1.758     2.106    0.637     0.767
+   group 2    8908     2.573     3.058    0.467     0.725
+   group 3    8876     3.293     3.865    0.235     0.621
+   SHIFT EDGES PASS
+
+At SS the smallest credited gap is 1.206 ns (group 0), at TT 0.801 ns (group 0). Group 3's
+plain gap at FF (0.235 ns) is below 0.5 ns, and the pass rests on the credit for the delay steps
+that groups 2 and 3 share. The layout to be signed off has repeaters on three stagger hops
+(tree stage since run T11), so the check is repeated on it.

@@ -115,3 +115,35 @@ is run again unchanged (8 threads). The router's own message after the 15 iterat
 ``GRT-0704 Try reduce the layer adjustment from 10% to 4%`` on M4 to M7; a global route of the
 same tree stage with ``M4-TOP 0.05`` runs beside it in a separate checkout (4 threads), to be
 judged on its convergence time, overflow and timing against the unchanged one.
+
+Run T12a: T11's tree stage, global route with M4 to M7 at 0.05
+--------------------------------------------------------------
+
+T11's global route was run again unchanged in the build folder (8 threads) and, beside it in a
+separate checkout, with ``route_layer_adjustments {M2 0.2 M3 0.15 M4-TOP 0.05}`` (run T12a,
+4 threads, commit ad2254c with that one setting changed). T12a converged after 43 congestion
+iterations in 36 minutes with no overflow (M6 20.4%, M4 21.3%, M2 20.2% used); the unchanged
+one was at its 60th iteration after 70 minutes, still converging, and was stopped.
+
+T12a's repair then read:
+
+.. code-block:: text
+
+   before repair     SS setup -41.3 ps (TNS -413.4), FF hold +2.4 ps
+   repair_design     23 slew misses, 26 buffers, 2 resized
+   repair_timing     948 endpoints under the 80 ps margin; WNS +38.5 ps on its estimate,
+                     334 endpoints still under 80 ps; 2,078 cells resized, 1,747 of them to
+                     SLVT (0.6% to 4.7% of the cells), 45 buffers
+   after the incremental route
+                     SS setup -213.2 ps (TNS -249.7): scan_in[67] to bank_slope_gain[17]/SI,
+                     a 734 ps slew at the flop after a new BUFx16f (wire20396) at the north edge
+                     FF setup -91.7 ps on the same path; FF hold -24.5 ps, TNS -1,276 ps
+
+The flavour swaps took hold at FF from +2.4 to -24.5 ps, and the top repairs hold only in the
+post-route ECO, whose route costs as much as a full route. On T12a's database, a hold repair on
+the placement estimate (``repair_hold_rounds`` with the 10 ps margin, separate session) found
+382 endpoints (worst -13.3 ps on that estimate), put in 416 buffers in 21 seconds and reached
++10.0 ps, with setup unchanged. The global route stage now does that after its setup repair
+(``route_grt_hold_repair placement``), before the one incremental route, and the top's
+adjustment on M4 to M7 is 0.05. Run T12 is that stage on T11's tree stage in the build folder,
+at 8 threads. The scan_in[67] net is left to the post-route ECO's repair_design.
