@@ -261,3 +261,14 @@ from the global routes. Area is standard cells, taps and macros.
      - not yet routed
      - 41,150 cells, 163,258 um2 (77.2% of the core)
      - ``top_eco.rst``
+   * - T12a
+     - pnt_top, global route of T11's tree stage with M4 to M7 adjusted by 0.05
+     - ad2254c with that setting, separate checkout, 4 threads
+     - -41.3 before repair; +38.5 on the repair's estimate; -213.2 after the incremental route
+       (one scan_in net)
+     - -249.7
+     - -24.5 (FF, after the setup repair's 1,747 SLVT swaps)
+     - 0, in 43 iterations (36 min)
+     - n/a
+     - 41,222 cells, 163,278 um2 (77.2%)
+     - ``top_eco.rst``
