@@ -41,20 +41,24 @@ if {$setup_slack < $route_grt_setup_margin || ($route_grt_hold_repair == 1 && $h
     repair_hold_rounds $backend_hold_margin
   }
 }
+global_connect
+global_route -start_incremental
 # On the global routes' parasitics each hold buffer is routed again at once, which at the top
 # took over a minute a buffer (run T7a). On the placement estimate the buffers go in together
 # and the incremental route below takes them all; the setup repair's flavour swaps had taken
-# FF hold from +2.4 to -24.5 ps (run T12a).
+# FF hold from +2.4 to -24.5 ps (run T12a). The buffers go in inside the incremental route, so
+# that the router knows their nets: put in before it, the placer's moves crashed the router's
+# bookkeeping (signal 11 in GlobalRouter::addDirtyNet, run T12).
 if {$route_grt_hold_repair eq "placement"} {
   log_step repair_hold_placement
   estimate_parasitics -placement
   puts "hold on the placement estimate: [worst_slack_ps min] ps, setup [worst_slack_ps max] ps"
   repair_hold_rounds $backend_hold_margin
 }
-global_connect
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/grt_congestion_repair.rpt
+# the hold buffers' supply pins
+global_connect
 estimate_parasitics -global_routing
 
 # ASAP7's technology LEF has no antenna rules, so this is expected to find nothing.
