@@ -272,3 +272,14 @@ from the global routes. Area is standard cells, taps and macros.
      - n/a
      - 41,222 cells, 163,278 um2 (77.2%)
      - ``top_eco.rst``
+   * - T10w
+     - pnt_top, whole sign-off run on T10's route (no ECO), final database read again with the
+       routed partition abstract
+     - layout as T10s, configuration and block_masters.tcl of ad2254c
+     - -83.4 (func SS); capture -908.9 from scan_en
+     - -5,656
+     - -2.7 (FF); -4.3 (TT)
+     - n/a
+     - M4.AUX.3, 3 markers; LVS 2 shorts; routing 13 markers
+     - 41,745 nets, 659,950 um of wire
+     - ``top_signoff_whole.rst``
