@@ -283,3 +283,14 @@ from the global routes. Area is standard cells, taps and macros.
      - M4.AUX.3, 3 markers; LVS 2 shorts; routing 13 markers
      - 41,745 nets, 659,950 um of wire
      - ``top_signoff_whole.rst``
+   * - T12
+     - pnt_top, global route of T11's tree stage with M4 to M7 at 0.05, setup repaired to 80 ps,
+       hold on the placement estimate
+     - 8e74176
+     - -210.9 (one scan_in net; +38.5 on the repair's estimate)
+     - -283.9
+     - -13.5 (FF, TNS -400.9)
+     - 0, in 43 iterations
+     - detailed route running at this commit
+     - 41,633 cells, 163,308 um2 (77.2%)
+     - ``top_eco.rst``

@@ -63,5 +63,23 @@ changed.
        a missing ``grt.odb`` stops the script, and the first try, with a heat map name that
        OpenROAD does not know (``Routing Congestion``, GUI-0028), wrote no map
 
-The flat timing, shift-edge, IR and layout scripts have not yet run on a routed top, which
-does not exist yet; each stops with "does not exist" on the missing database or netlist.
+On the routed top
+-----------------
+
+The shift-edge, layout and scan shift scripts ran on the routed and finished top of run T10
+(no ECO), in a separate checkout at commit ad2254c, with the same commands as ``make
+check-shift-edges``, ``make check-layout`` and ``make scan-shift``:
+
+.. code-block:: text
+
+   check_shift_edges.tcl   SHIFT EDGES PASS at SS, TT and FF (runs/shift_edges.rst)
+   check_layout.tcl        every pnt_top item passes: SLVT 0.6%, channels 12.000 um, edge
+                           strips 10.032, 9.984 and 6.000 um, keep-out cells, fill, signal
+                           wires and vias (41,743 nets routed), supply wires and vias and pin
+                           shapes 0 inside, pin edges, 4 chains of 1,340; only the partition's
+                           utilization (52.5%) fails, as before
+   scan_shift.sh (FF)      68 chains, flushed with 1,356 cycles, every pattern bit compared,
+                           SCAN SHIFT PASS, in about 80 minutes of Icarus
+
+The scan shift at the SS delays was still running at this commit. Flat timing and the IR drop
+at shift power have not yet run on a routed top.

@@ -147,3 +147,33 @@ the placement estimate (``repair_hold_rounds`` with the 10 ps margin, separate s
 (``route_grt_hold_repair placement``), before the one incremental route, and the top's
 adjustment on M4 to M7 is 0.05. Run T12 is that stage on T11's tree stage in the build folder,
 at 8 threads. The scan_in[67] net is left to the post-route ECO's repair_design.
+
+Run T12: the global route stage with hold repair, in the build folder
+---------------------------------------------------------------------
+
+The first try of run T12 (commit 9be1b30, hold buffers put in before the incremental route)
+crashed after 45 minutes, when the detailed placer moved the new buffers:
+
+.. code-block:: text
+
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+    6# dpl::Opendp::updateDbInstLocations()
+
+The router had not seen the buffers' nets. With the buffers put in inside the incremental
+route (commit 8e74176), the stage ran through at 8 threads in 40 minutes. Its global route gave
+the same congestion figures as T12a's at 4 threads, demand for demand. Then:
+
+.. code-block:: text
+
+   repair_timing     as T12a: WNS +38.5 ps on its estimate, 2,078 resized (1,747 to SLVT)
+   hold, placement   -12.8 ps on the placement estimate, 382 endpoints, 411 buffers,
+                     +10.0 ps after one round; max displacement 6.2 um
+   grt               SS: setup WNS -210.9 ps, TNS -283.9 ps, hold WNS 3.7 ps
+                     FF: setup WNS -89.4 ps, hold WNS -13.5 ps, TNS -400.9 ps
+                     41,633 cells, 4.7% SLVT, utilization 77.2%, no overflow
+
+The placement estimate read hold better than the global routes do, so a third of T12a's hold
+misses remain (TNS -1,276 to -401 ps). The setup miss is the same scan_in[67] net as in T12a.
+Both are left to the post-route ECO, and the detailed route was started on this database.

@@ -22,38 +22,43 @@ and the centre bays, and the monitor keep-out in red at the south edge).
 
 **pnt_layer is signed off; pnt_top is not.** `signoff run signoff/pnt_layer.toml` on the routed
 partition gives `SIGNOFF PASS` (run L7, layout of commit 0c13dac, record
-`runs/layer_signoff_pass.rst`, figures in `runs/signoff.csv`). The top, built from the
-floorplan of commit 5080320 (run T10), is routed in detail: the router stopped as set after
-eight iterations with 7 markers, none of them at the die edges where the earlier floorplan's
-pins met the M6 straps, and the extraction read -83.4 ps of setup at SS and -2.7 ps of hold at
-FF before the post-route ECO (`runs/top_route_first.rst`). The first post-route ECO (run T10e,
-`runs/top_eco.rst`) rebuilt the scan_en tree and repaired setup to +0.8 ps on its estimate,
-then stopped in its third routing pass on a pin without access point next to a new cell.
-Repeated with the neighbours' nets routed again too (run T10f), its route grew to a full
-reroute of about three hours and was stopped. The flow now reaches the detailed route with
-margin instead: the tree stage builds the scan_en tree by location and repeats the stagger
-chain's long hops, and the global route repairs setup to 80 ps. Run T11 rebuilt the top's tree
-stage so (setup -23.2 ps at SS, hold +8.8 ps at FF), but its global route had not converged
-after 93 minutes, against 68 for T10 (`runs/top_eco.rst`). The build folder now holds T11's
-stages, and T10's routed database is kept outside it. The top has no whole sign-off run yet and
-no GDS in the build folder, so `make handoff` cannot complete.
+`runs/layer_signoff_pass.rst`, figures in `runs/signoff.csv`).
 
-A first sign-off run of the top without the DRC deck, on the older routed layout of run T9
-(`runs/top_signoff_first.rst`), passed bench, coverage, mutants, gate simulation, equivalence,
-the RTL proof, placement, power, IR, grid, parasitics, corners, sdc and constrained. What it
-found led to the configuration's lockup-latch and reset-crossing entries, the ECO stage's
-rebuilt scan_en tree and stagger-chain repeaters, the capture SDC's disabled gating check on
-the stagger chain's gate, and the routed partition abstract's obstructions in the top's
-database. The open items with their figures stand in `signoff/pending` and below. RTL freeze
-is declared at commit 18917b8 (`doc/plan.rst`): an RTL change now needs a reason from a
-report, a review finding or a failing test.
+The top has had one whole sign-off run, on the routed layout of run T10 without a post-route
+ECO (run T10w, `runs/top_signoff_whole.rst`): `SIGNOFF FAIL`, with 24 checks passing, among
+them bench, coverage, mutants, gate simulation, equivalence, the RTL proof, crossings,
+structure, macros, placement, grid, power, IR (1.74% against 2.1%), clocks, sdc, constrained
+and exceptions. Routing, DRC (rule M4.AUX.3, 3 markers) and LVS (2 shorts) fail at T10's
+router markers in the spine and along the partitions' outer edge at the north die edge, in a
+0.144 um band that the partition's placed abstract leaves open and the routed partition
+fills; electrical fails at the scan_en chain (0.79 ns slew) and a stagger hop; slack stays open
+(func setup -83.4 ps at SS, capture setup -909 ps from scan_en, hold -2.7 ps at FF). Each miss
+stands in `signoff/pending` with its figure. T10's GDS stands in a separate checkout, not in the
+build folder, so `make handoff` cannot yet complete from it.
+
+The flow has since moved each of those causes ahead of the detailed route: the tree stage
+builds the scan_en tree by location and repeats the stagger chain's long hops, and adds the
+routed partition abstract's obstructions to the master (run T11); the finish stage reads the
+final database again from its DEF with the routed abstract as master, which made the macros
+check pass; the global route adjusts M4 to M7 by 0.05, which converged in 36 minutes where 0.1
+had not in 93, repairs setup to 80 ps and then hold on the placement estimate (runs T12a and
+T12, `runs/top_eco.rst`). Run T12's global route ended with no overflow, setup -210.9 ps at SS
+on one scan-in net that a new buffer lengthened, and hold -13.5 ps at FF; its detailed route
+was running at this commit. What it leaves goes to the post-route ECO.
+
+The project's own checks have run on T10's routed top, in the same separate checkout: the shift
+edges pass at SS, TT and FF, the layout check passes every top item (keep-out wires and vias
+included), and the scan shift simulation passes through all 68 chains with the stagger cells at
+their FF delays (`runs/own_checks.rst`). RTL freeze is declared at commit 18917b8
+(`doc/plan.rst`): an RTL change now needs a reason from a report, a review finding or a
+failing test.
 
 Figures come from the runs that `runs/index.rst` lists, on the commits named there.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer: sign-off setup +3.6 ps (capture, SS), +11.2 ps in func; hold +11.1 ps at FF, every mode | run L7 |
-| | | pnt_top: -83.4 ps at SS and -2.7 ps of hold at FF on the routed top's extraction before the post-route ECO (run T10); +0.5 ps at the global route after repair; the ECO's repair (+0.8 ps on its estimate) has not yet been through a completed route (run T10e) | runs T10, T10e |
+| | | pnt_top: sign-off -83.4 ps of setup at SS (func) and -908.9 ps in capture from the scan_en chain, hold -2.7 ps at FF, on T10's route without ECO (run T10w); run T12's global route -210.9 ps on one scan-in net, hold -13.5 ps at FF | runs T10w, T12 |
 | throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L7 |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
 | bench | self-checking, 11 runs | 11 of 11 on the RTL; gate simulation of the synthesized and routed partition 22 of 22 | run L7 |
@@ -64,18 +69,19 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | partition utilization | 54% on the routed partition | 52.5%, missed | run L7, `scripts/check_layout.tcl` |
 | block outline | 2:1 rectangle | 652.32 x 325.44 um (2.004:1) | `scripts/check_floorplan.tcl` |
 | plain channels | at most 12 um | 12.000 um between columns, edge strips 10.0 and 6.0 um | `scripts/check_floorplan.tcl` |
-| keep-out | 60 x 40 um, nothing on M1 to M7 | pass on the placed top; wires not yet checked on a routed top | `scripts/check_layout.tcl` |
-| shift stagger | each group at least 0.5 ns after the previous | steps lengthened to sixteen delay cells; not yet measured on a top with its tree | `runs/shift_edges.rst`, pending row shift-edges |
-| scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 554 or 555; top: 4 chains of 1,340; shift simulation passes on the routed partition, not yet run on a routed top | `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
-| IR drop | 2.1% top, 0.3% partition at 1.0 times the load | pnt_layer 0.16% (workload, sign-off), 0.20% at shift power; pnt_top 1.49% at shift power on the placed top with the grid fix | run L7, `scripts/ir_shift.sh` |
-| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 217 mm on M2 to M6, 0 router violations; pnt_top: 660 mm, 7 router markers after the detailed route's 8 iterations (run T10), none at the die edges; the ECO's route of them is not yet complete | runs L7, T10 |
-| DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes; pnt_top: the DRC deck not yet run; sign-off's LVS trace on the older layout of run T9 found 5 shorts at its router markers | runs L7, T9s |
+| keep-out | 60 x 40 um, nothing on M1 to M7 | pass on the routed top of run T10: no cell, wire, via, fill, strap or pin shape inside | `scripts/check_layout.tcl`, run T10 |
+| shift stagger | each group at least 0.5 ns after the previous | pass at SS, TT and FF on T10's routed top, smallest credited gap 0.573 ns at FF; not yet run on T12, which adds repeaters on the stagger hops | `runs/shift_edges.rst`, pending row shift-edges |
+| scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 554 or 555; top: 4 chains of 1,340; shift simulation passes on the routed partition and, at FF delays, on T10's routed top | `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
+| IR drop | 2.1% top, 0.3% partition at 1.0 times the load | pnt_layer 0.16% (workload, sign-off), 0.20% at shift power; pnt_top 1.74% (VSS) and 1.64% (VDD) in the whole sign-off run on T10's route | runs L7, T10w |
+| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 217 mm on M2 to M6, 0 router violations; pnt_top: 660 mm on M2 to M7, and sign-off's routing check finds 13 markers on T10's route (its router markers and the partitions' outer-edge band) | runs L7, T10w |
+| DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes; pnt_top on T10's route: M4.AUX.3, 3 markers (358,098 more in rules that stock blocks break, not judged), LVS 2 shorts; the kit has no antenna rules | runs L7, T10w |
 
 Known weaknesses of the verification, each found by the mutant runs and read against the
 RTL (`runs/mutants.rst`): seven mutants survive at the top. Three stop a shift group's clock,
 which the RTL shows at the ports only as traffic stopping in shift; such a check would fail
 gate simulation of the stitched netlist, so the project's scan shift simulation is meant to
-cover them; it has run on the routed partition, not yet on a routed top. One moves the partition's input credit
+cover them; it has passed on the routed partition and on T10's routed top, but has not been run
+on a netlist with one of those mutants in it. One moves the partition's input credit
 threshold by one entry, which no run reaches because the FIFO never holds more than seven
 of its eight entries. Three (the join's backlog update, the pool's prediction register and
 the residue store's modify event) change no output in any run and were not proved
@@ -89,14 +95,14 @@ Other open points and weaknesses:
   used layer at 89 to 90% over its western half (`runs/top_global_route.rst`). The post-route
   ECO's detailed route of about 800 changed nets starts again from the whole block and took
   most of an hour a pass in run T10e, so each ECO round costs about as much as a route, and
-  the flow now keeps 80 ps of setup margin at the global route to need none.
+  the flow keeps 80 ps of setup margin and repairs hold at the global route to need little.
+  The whole sign-off run of the top takes close to three hours, most of it the DRC deck.
 - The top is floorplanned on the partition's abstract from its placed database, so that the
   flow can reach the top's floorplan check in CI without routing the partition. The routed
   partition's abstract obstructs 0.144 um more of its outer edge on M1 to M6 and adds the SLVT
-  implant layers, and sign-off's macros check reports the difference (runs T9s and T10s). The
-  tree stage and the ECO add the routed abstract's boxes to the top's master, so that the
-  routers see them; odb cannot remove the earlier boxes, which lie inside the new ones, and
-  whether sign-off's comparison accepts the master so is not yet known.
+  implant layers. The tree stage and the ECO add the routed abstract's boxes to the master, so
+  that the routers see them, and the finish stage reads the final database again from its DEF
+  with the routed abstract as master (macros passes on run T10w).
 - The top's clock tree. The tree builder pads the top's register tree by about 300 ps to meet
   the partitions behind their group muxes, so the top's registers sit about 800 ps after the
   clock pin at SS. With 5% OCV on both sides that costs the detector and decoder port paths
@@ -107,8 +113,9 @@ Other open points and weaknesses:
   registers within 45 ps at FF (44 ps allowed). It is now the top's tree stage: after its repair the top
   reads -33.9 ps of setup at SS with 290 hold buffers (6,920 with the stock tree), and hold at
   FF stopped at -90 ps on the scan return flops (run T6, `runs/top_clock_tree.rst`). With hold
-  repair in rounds the stage reaches +3.6 ps of hold at FF with 520 buffers (run T7). Whether the
-  port registers stay within 44 ps of the mean on the routed top is not yet known.
+  repair in rounds the stage reaches +3.6 ps of hold at FF with 520 buffers (run T7). On T10's
+  routed top sign-off's port skew is 30.6 ps at SS and 25.1 ps at FF (at most 44.4), and the
+  clock-pin slew 47.4 ps at TT (at most 60) (run T10w).
 - In shift the kit's scan flop keeps an unconditional D check with `scan_en` at 1, so OpenSTA
   times functional D pins there. On the placed top the 256 such paths between shift groups all
   end on the top's own scan-transport flops (`scan_en` 0), which are meant to be timed; none end
