@@ -177,3 +177,18 @@ the same congestion figures as T12a's at 4 threads, demand for demand. Then:
 The placement estimate read hold better than the global routes do, so a third of T12a's hold
 misses remain (TNS -1,276 to -401 ps). The setup miss is the same scan_in[67] net as in T12a.
 Both are left to the post-route ECO, and the detailed route was started on this database.
+
+Probe: flavour swaps alone as the post-route repair
+---------------------------------------------------
+
+The kit's flavours share footprint and pins, so a swap needs no detailed route. A scratch
+script (not kept in the flow) stepped one cell a path to the next faster flavour, where the
+cell's hold slack stayed at 10 ps or more, on T10's routed database with its extraction: in six
+rounds 637 cells were swapped and the worst setup path went from -83.4 to -78.5 ps, since the
+paths that miss are made of long wires behind small buffers (``bank_count[14]`` to
+``u_pool.queue_entry[34]``: three place buffers with 110 to 200 ps slews). Slower flavours on
+the hold paths took hold from -2.7 to -1.7 ps with 19 swaps. Flavour swaps alone therefore do
+not replace the repair with new cells at the top. After ``swapMaster`` through odb,
+``sta::worst_slack_scene`` read -1,253.7 ps at SS and -888.4 ps at FF where
+``find_timing_paths`` found -78.5 ps as the worst path; the ECO stage's figures after its own
+slew swaps use the first, so they are read against a path report.
