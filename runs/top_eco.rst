@@ -190,5 +190,7 @@ paths that miss are made of long wires behind small buffers (``bank_count[14]`` 
 the hold paths took hold from -2.7 to -1.7 ps with 19 swaps. Flavour swaps alone therefore do
 not replace the repair with new cells at the top. After ``swapMaster`` through odb,
 ``sta::worst_slack_scene`` read -1,253.7 ps at SS and -888.4 ps at FF where
-``find_timing_paths`` found -78.5 ps as the worst path; the ECO stage's figures after its own
-slew swaps use the first, so they are read against a path report.
+``find_timing_paths`` found -78.5 ps as the worst path, before and after a second look, and
+the first already agreed with the path search before any swap (-83.4 ps). The ECO stage reads
+``worst_slack_scene`` after its own slew swaps to decide on a repair round, so that decision
+is open to the same error until it reads the path search instead.
