@@ -81,5 +81,45 @@ check-shift-edges``, ``make check-layout`` and ``make scan-shift``:
    scan_shift.sh (FF)      68 chains, flushed with 1,356 cycles, every pattern bit compared,
                            SCAN SHIFT PASS, in about 80 minutes of Icarus
 
-The scan shift at the SS delays was still running at this commit. Flat timing and the IR drop
-at shift power have not yet run on a routed top.
+The scan shift at the SS delays was still running at this commit.
+
+``scripts/ir_shift.sh`` on the same layout: the top at shift power (191.6 mW, eight partitions
+at their shift power) drops 1.511% on VDD and 1.483% on VSS against its 2.1% share, and the
+two levels together 1.695% and 1.685% of the 2.4% left: IR SHIFT PASS.
+
+``scripts/flat_timing.sh`` (``make flat-timing``'s command, two sessions at a time) on the same
+layout fails in every mode of the top, while the partition alone passes in every mode:
+
+.. code-block:: text
+
+   pnt_top func    SS setup WNS -203.8 TNS -44788.9, hold WNS -22.7 TNS -881.9 ps, FAIL
+   pnt_top func    FF setup WNS   68.4,               hold WNS -31.6 TNS -2235.6 ps, FAIL
+   pnt_top shift   SS setup WNS 2012.3,               hold WNS  -2.0 TNS -5.7 ps, FAIL
+   pnt_top shift   FF setup WNS 1724.0,               hold WNS  -2.7 TNS -6.8 ps, FAIL
+   pnt_top capture SS setup WNS -1499.9 (scan_en),    hold WNS -22.1 TNS -845.8 ps, FAIL
+   pnt_top capture FF setup WNS -393.7 (scan_en),     hold WNS -31.8 TNS -2329.2 ps, FAIL
+
+   func FF, by boundary
+   top_to_partition   hold   -31.6 ps  125 failing  in_beat[36]/QN -> u_layer0/beat_tone[4]/D
+   inside_top         hold   -22.7 ps (SS)          scan_out[20] flop -> scan_out[20] port
+   func SS
+   top_to_partition   setup -203.8 ps  193 failing  in_beat[129]/QN -> u_layer2/beat_tone[7]/D
+   partition_to_top   setup -132.0 ps    5 failing  u_layer7/in_ready -> u_in_join.credit
+   inside_top         setup -111.1 ps  876 failing  dec_ready[5] -> dec_im[94]
+
+Inside each partition the flat figures equal the partition's own within 0.1 ps. The sign-off
+run on the same layout (T10w), which times the partitions by their Liberty views, read hold
+-2.7 ps at FF and setup -83.4 ps at SS. At the boundary into the partitions flat timing reads
+up to about 30 ps less hold. On the worst path the partition's clock reaches ``beat_tone[4]``
+173 ps after its ``clk`` pin, with 63 ps of hold buffers inside on the data side. Flat timing
+derates both by 5%, while the constraints derate cell and net delays only (no
+``-cell_check``), so the view's hold arc goes underated: by reasoning that accounts for about
+12 ps; the rest has not been traced (the view-based slack of this path was not read). The
+worst setup path into ``u_layer2`` runs through a
+117.5 fF top net driven by a BUFx4 (666 ps to the first cell inside), one of the slew misses
+that sign-off's electrical check lists on T10. The port paths' figures rest on the script's
+port budgets, taken from the mean clock arrival of every register of the flat block (the
+registers inside the partitions among them), where sign-off takes the top's own registers;
+that difference has not been worked out. The top's flow repairs hold against the views, so
+the layout to be signed off needs the boundary's extra 30 ps in its hold repair, or views that
+carry it.
