@@ -103,6 +103,14 @@ Other open points and weaknesses:
   implant layers. The tree stage and the ECO add the routed abstract's boxes to the master, so
   that the routers see them, and the finish stage reads the final database again from its DEF
   with the routed abstract as master (macros passes on run T10w).
+- Flat timing (`scripts/flat_timing.sh`) fails on T10's routed top in every mode, while the
+  view-based sign-off run on the same layout reads far less: hold at FF -31.6 ps flat on 125
+  paths from the top's registers into the partitions, against -2.7 ps, and setup at SS
+  -203.8 ps flat on a top net of 117.5 fF into `u_layer2` (`runs/own_checks.rst`). Part of the
+  hold gap, about 12 ps by reasoning, is the 5% derate on the partition's internal clock
+  latency and hold buffers, which the views' check arcs do not get (the constraints derate
+  cell and net delays only); the rest is not traced. The top's flow repairs hold against the
+  views, so the layout to be signed off needs that gap in its hold repair or in its views.
 - The top's clock tree. The tree builder pads the top's register tree by about 300 ps to meet
   the partitions behind their group muxes, so the top's registers sit about 800 ps after the
   clock pin at SS. With 5% OCV on both sides that costs the detector and decoder port paths
