@@ -18,6 +18,17 @@ foreach corner $backend_corners {
 read_backend_constraints
 set_propagated_clock [all_clocks]
 
+# A level may give its hardened blocks' clock pins more hold uncertainty for the repair
+# (eco_block_hold_uncertainty, ps, in place of the SDC's), where flat timing reads hold into the
+# blocks worse than their views do.
+if {[info exists eco_block_hold_uncertainty]} {
+  foreach block $design_blocks {
+    foreach cell [get_cells -filter "ref_name == $block"] {
+      set_clock_uncertainty -hold $eco_block_hold_uncertainty [get_pins [get_full_name $cell]/clk]
+    }
+  }
+}
+
 # Hardened blocks' abstracts, as in the tree stage
 source flow/common/block_abstracts.tcl
 add_routed_obstructions
