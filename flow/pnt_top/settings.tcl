@@ -47,12 +47,12 @@ set route_drt_options {-droute_end_iter 8 -drc_report_iter_step 1}
 # extraction, and an ECO round after routing costs as much as the route, so setup is repaired
 # here to 80 ps.
 set route_grt_setup_margin 80
-# Flat timing of the routed top of run T10 read hold from the top's registers into the
-# partitions up to 31.6 ps worse at FF than the partitions' views do (125 paths; the view-based
-# sign-off read -2.7 ps; runs/own_checks.rst). Until the views carry that, the post-route ECO
-# repairs hold into the partitions with 45 ps of uncertainty at their clock pins, the SDC's
-# 10 ps and 35 ps for the gap; sign-off's constraints keep 10.
-set eco_block_hold_uncertainty 45
+# On the routed top of run T10 flat timing read hold into u_layer0 at -31.6 ps at FF, where the
+# views read the worst hold into u_layer0 at +12.8 ps: a gap of up to 44 ps (125 flat paths
+# miss; runs/own_checks.rst). Until the views carry that, the post-route ECO repairs hold into
+# the partitions with 60 ps of uncertainty at their clock pins, the SDC's 10 ps and 50 for the
+# gap; sign-off's constraints keep 10.
+set eco_block_hold_uncertainty 60
 
 # test nets, in the tree stage
 # scan_en's tree is built again by location: leaves over at most 24 SE pins within 20 um,
