@@ -114,7 +114,8 @@ up to about 30 ps less hold. On the worst path the partition's clock reaches ``b
 173 ps after its ``clk`` pin, with 63 ps of hold buffers inside on the data side. Flat timing
 derates both by 5%, while the constraints derate cell and net delays only (no
 ``-cell_check``), so the view's hold arc goes underated: by reasoning that accounts for about
-12 ps; the rest has not been traced (the view-based slack of this path was not read). The
+12 ps. On the same database with the views, the worst hold into ``u_layer0`` reads +12.8 ps
+(``in_tone[8]``), so the gap there is up to 44 ps, and the rest of it has not been traced. The
 worst setup path into ``u_layer2`` runs through a
 117.5 fF top net driven by a BUFx4 (666 ps to the first cell inside), one of the slew misses
 that sign-off's electrical check lists on T10. The port paths' figures rest on the script's

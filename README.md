@@ -109,8 +109,10 @@ Other open points and weaknesses:
   -203.8 ps flat on a top net of 117.5 fF into `u_layer2` (`runs/own_checks.rst`). Part of the
   hold gap, about 12 ps by reasoning, is the 5% derate on the partition's internal clock
   latency and hold buffers, which the views' check arcs do not get (the constraints derate
-  cell and net delays only); the rest is not traced. The top's flow repairs hold against the
-  views, so the layout to be signed off needs that gap in its hold repair or in its views.
+  cell and net delays only); with the views the worst hold into `u_layer0` reads +12.8 ps, so
+  the gap is up to 44 ps and the rest of it is not traced. The top's flow repairs hold against
+  the views; its post-route ECO now repairs hold into the partitions with 60 ps of uncertainty
+  at their clock pins (the SDC has 10), which has not yet run.
 - The top's clock tree. The tree builder pads the top's register tree by about 300 ps to meet
   the partitions behind their group muxes, so the top's registers sit about 800 ps after the
   clock pin at SS. With 5% OCV on both sides that costs the detector and decoder port paths
