@@ -194,3 +194,13 @@ not replace the repair with new cells at the top. After ``swapMaster`` through o
 the first already agreed with the path search before any swap (-83.4 ps). The ECO stage reads
 ``worst_slack_scene`` after its own slew swaps to decide on a repair round, so that decision
 is open to the same error until it reads the path search instead.
+
+Probe: hold repair into the partitions with 60 ps of uncertainty
+----------------------------------------------------------------
+
+On T10's routed database with its extraction, 60 ps of hold uncertainty at the eight
+partitions' clock pins (``eco_block_hold_uncertainty``, since commit 4e8dc37) put 472 endpoints
+under the 10 ps margin, worst -37.2 ps at FF. ``repair_timing -hold -hold_margin 10`` (scratch
+session, no routing) closed them with 62 buffers to +5.5 ps, setup unchanged at -83.4 ps, since
+a buffer at a partition's input pin serves every register behind it. The ECO's share of new
+cells for the flat hold gap is therefore small.
