@@ -201,6 +201,6 @@ Probe: hold repair into the partitions with 60 ps of uncertainty
 On T10's routed database with its extraction, 60 ps of hold uncertainty at the eight
 partitions' clock pins (``eco_block_hold_uncertainty``, since commit 4e8dc37) put 472 endpoints
 under the 10 ps margin, worst -37.2 ps at FF. ``repair_timing -hold -hold_margin 10`` (scratch
-session, no routing) closed them with 62 buffers to +5.5 ps, setup unchanged at -83.4 ps, since
+session, no routing) closed them with 62 buffers to +5.5 ps, setup unchanged at -83.4 ps, likely since
 a buffer at a partition's input pin serves every register behind it. The ECO's share of new
 cells for the flat hold gap is therefore small.
