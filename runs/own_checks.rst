@@ -81,7 +81,8 @@ check-shift-edges``, ``make check-layout`` and ``make scan-shift``:
    scan_shift.sh (FF)      68 chains, flushed with 1,356 cycles, every pattern bit compared,
                            SCAN SHIFT PASS, in about 80 minutes of Icarus
 
-The scan shift at the SS delays was still running at this commit.
+   scan_shift.sh --ss      the same 68 chains with the stagger cells at their SS delays,
+                           SCAN SHIFT PASS
 
 ``scripts/ir_shift.sh`` on the same layout: the top at shift power (191.6 mW, eight partitions
 at their shift power) drops 1.511% on VDD and 1.483% on VSS against its 2.1% share, and the

@@ -48,8 +48,9 @@ was running at this commit. What it leaves goes to the post-route ECO.
 
 The project's own checks have run on T10's routed top, in the same separate checkout: the shift
 edges pass at SS, TT and FF, the layout check passes every top item (keep-out wires and vias
-included), and the scan shift simulation passes through all 68 chains with the stagger cells at
-their FF delays (`runs/own_checks.rst`). RTL freeze is declared at commit 18917b8
+included), the scan shift simulation passes through all 68 chains with the stagger cells at
+their FF and at their SS delays, and the IR drop at shift power passes (1.51% of the top's
+2.1%); flat timing fails in every mode (see below) (`runs/own_checks.rst`). RTL freeze is declared at commit 18917b8
 (`doc/plan.rst`): an RTL change now needs a reason from a report, a review finding or a
 failing test.
 
@@ -71,7 +72,7 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | plain channels | at most 12 um | 12.000 um between columns, edge strips 10.0 and 6.0 um | `scripts/check_floorplan.tcl` |
 | keep-out | 60 x 40 um, nothing on M1 to M7 | pass on the routed top of run T10: no cell, wire, via, fill, strap or pin shape inside | `scripts/check_layout.tcl`, run T10 |
 | shift stagger | each group at least 0.5 ns after the previous | pass at SS, TT and FF on T10's routed top, smallest credited gap 0.573 ns at FF; not yet run on T12, which adds repeaters on the stagger hops | `runs/shift_edges.rst`, pending row shift-edges |
-| scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 554 or 555; top: 4 chains of 1,340; shift simulation passes on the routed partition and, at FF delays, on T10's routed top | `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
+| scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 554 or 555; top: 4 chains of 1,340; shift simulation passes on the routed partition and, at FF and SS delays, on T10's routed top | `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
 | IR drop | 2.1% top, 0.3% partition at 1.0 times the load | pnt_layer 0.16% (workload, sign-off), 0.20% at shift power; pnt_top 1.74% (VSS) and 1.64% (VDD) in the whole sign-off run on T10's route | runs L7, T10w |
 | routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 217 mm on M2 to M6, 0 router violations; pnt_top: 660 mm on M2 to M7, and sign-off's routing check finds 13 markers on T10's route (its router markers and the partitions' outer-edge band) | runs L7, T10w |
 | DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes; pnt_top on T10's route: M4.AUX.3, 3 markers (358,098 more in rules that stock blocks break, not judged), LVS 2 shorts; the kit has no antenna rules | runs L7, T10w |
