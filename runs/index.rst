@@ -294,3 +294,13 @@ from the global routes. Area is standard cells, taps and macros.
      - detailed route running at this commit
      - 41,633 cells, 163,308 um2 (77.2%)
      - ``top_eco.rst``
+   * - T12 route
+     - pnt_top, detailed route of T12, 8 iterations (2 h 23 min)
+     - 8e74176
+     - -117.7 (scan_in[67] net); -71.8 and -51.8 next
+     - -591.3
+     - -21.5 (FF, TNS -955.3)
+     - 0 (global route)
+     - 93 router markers, 73 of them near (292, 165)
+     - 41,633 cells, 163,308 um2 (77.2%)
+     - ``top_eco.rst``

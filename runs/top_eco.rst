@@ -204,3 +204,32 @@ under the 10 ps margin, worst -37.2 ps at FF. ``repair_timing -hold -hold_margin
 session, no routing) closed them with 62 buffers to +5.5 ps, setup unchanged at -83.4 ps, likely since
 a buffer at a partition's input pin serves every register behind it. The ECO's share of new
 cells for the flat hold gap is therefore small.
+
+Run T12: detailed route
+-----------------------
+
+The route stage of commit 8e74176 on T12's global route, at 8 threads, took 2 h 23 min
+(T10: about 3 h). Its eight iterations went from 29,327 violations to 8,919, 6,708, 193, 150,
+123, 108 and 93; T10 had ended at 7. The stage wrote the database and its extraction, then
+stopped on the markers as set:
+
+.. code-block:: text
+
+   route: cells 41633 (taps, fill and macros aside), 4.7% SLVT
+   SS: setup WNS -117.7 ps, TNS -591.3 ps, hold WNS -1.1 ps
+   FF: setup WNS -6.0 ps, hold WNS -21.5 ps, TNS -955.3 ps
+   router markers: 93 (Short M2 24, Metal M3 13, EOL keep-out M3 12 and M4 10, Short M4 9)
+
+The worst setup paths are ``scan_in[67]`` to ``bank_slope_gain[17]/SI`` (-117.7 ps, the net
+that a new buffer at the north edge lengthened at the global route), ``in_beat[305]`` into
+``u_layer6`` (-71.8 ps) and ``u_layer7`` to ``u_in_join.credit`` (-51.8 ps). 73 of the 93
+markers lie within 50 um of (275, 175), and most near (292.6, 160 to 170), the same place as
+T10's markers: the spine just west of the centre bay, where an arithmetic cluster (515 cells
+in 10 x 14 um, XOR2, XNOR2 and MAJ among them, 52% of the area) sits under the M8 and M9
+mesh. 17 more lie within 50 um of (125, 175). The layout picture is
+``pnt_top_route_t12.png`` (instance boxes: partitions grey, flops dark blue, buffers orange).
+
+What is left goes to the post-route ECO (repair_design for the scan-in net, setup repair, hold
+with 60 ps at the partitions' clock pins) and its detailed route, which also takes up the 93
+markers. The repeated hotspot suggests spreading that cluster (cell padding or a partial
+placement blockage) before the next full placement.
