@@ -223,10 +223,10 @@ stopped on the markers as set:
 The worst setup paths are ``scan_in[67]`` to ``bank_slope_gain[17]/SI`` (-117.7 ps, the net
 that a new buffer at the north edge lengthened at the global route), ``in_beat[305]`` into
 ``u_layer6`` (-71.8 ps) and ``u_layer7`` to ``u_in_join.credit`` (-51.8 ps). 73 of the 93
-markers lie within 50 um of (275, 175), and most near (292.6, 160 to 170), the same place as
+markers lie in the 50 um square from (250, 150) to (300, 200), most near (292.6, 160 to 170), the same place as
 T10's markers: the spine just west of the centre bay, where an arithmetic cluster (515 cells
 in 10 x 14 um, XOR2, XNOR2 and MAJ among them, 52% of the area) sits under the M8 and M9
-mesh. 17 more lie within 50 um of (125, 175). The layout picture is
+mesh. 17 more lie in the square from (100, 150) to (150, 200). The layout picture is
 ``pnt_top_route_t12.png`` (instance boxes: partitions grey, flops dark blue, buffers orange).
 
 What is left goes to the post-route ECO (repair_design for the scan-in net, setup repair, hold

@@ -11,12 +11,13 @@ rotator and a complex multiplier and passes it to the decoder. The specification
 `doc/plan.rst`, and the ports and protocols are in `doc/interface.rst`.
 
 ![pnt_layer, routed and signed off](runs/pnt_layer_final.png)
-![pnt_top after placement](runs/pnt_top_place.png)
+![pnt_top, detailed route of run T12](runs/pnt_top_route_t12.png)
 
 The routed partition (left: five SRAMs along its outer edge with their pin channels, logic
 towards the spine edge at the top, flops dark blue and repair and hold buffers orange) and
-the block after placement (right: two rows of four partitions, the top's logic in the spine
-and the centre bays, and the monitor keep-out in red at the south edge).
+the block after the detailed route of run T12, before the post-route ECO (right: two rows of
+four partitions, the top's logic in the spine and the centre bay, and the monitor keep-out in
+red at the south edge).
 
 ## Status
 
@@ -42,9 +43,13 @@ routed partition abstract's obstructions to the master (run T11); the finish sta
 final database again from its DEF with the routed abstract as master, which made the macros
 check pass; the global route adjusts M4 to M7 by 0.05, which converged in 36 minutes where 0.1
 had not in 93, repairs setup to 80 ps and then hold on the placement estimate (runs T12a and
-T12, `runs/top_eco.rst`). Run T12's global route ended with no overflow, setup -210.9 ps at SS
-on one scan-in net that a new buffer lengthened, and hold -13.5 ps at FF; its detailed route
-was running at this commit. What it leaves goes to the post-route ECO.
+T12, `runs/top_eco.rst`). Run T12's global route ended with no overflow, and its detailed
+route (2 h 23 min) with 93 router markers, 73 of them in one spine hotspot where T10's markers
+were too; its extraction reads -117.7 ps of setup at SS (a scan-in net that a new buffer
+lengthened, then -71.8 ps into `u_layer6`) and -21.5 ps of hold at FF. The build folder holds
+T12's stages through the route. The post-route ECO, which has not yet run on it, is to repair
+those, with 60 ps of hold uncertainty at the partitions' clock pins for the gap that flat
+timing shows (below), and route the markers again; then finish, views and the whole sign-off.
 
 The project's own checks have run on T10's routed top, in the same separate checkout: the shift
 edges pass at SS, TT and FF, the layout check passes every top item (keep-out wires and vias
@@ -59,7 +64,7 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer: sign-off setup +3.6 ps (capture, SS), +11.2 ps in func; hold +11.1 ps at FF, every mode | run L7 |
-| | | pnt_top: sign-off -83.4 ps of setup at SS (func) and -908.9 ps in capture from the scan_en chain, hold -2.7 ps at FF, on T10's route without ECO (run T10w); run T12's global route -210.9 ps on one scan-in net, hold -13.5 ps at FF | runs T10w, T12 |
+| | | pnt_top: sign-off -83.4 ps of setup at SS (func) and -908.9 ps in capture from the scan_en chain, hold -2.7 ps at FF, on T10's route without ECO (run T10w); run T12's detailed route -117.7 ps at SS on one scan-in net and -21.5 ps of hold at FF on its extraction, before the post-route ECO | runs T10w, T12 |
 | throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L7 |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
 | bench | self-checking, 11 runs | 11 of 11 on the RTL; gate simulation of the synthesized and routed partition 22 of 22 | run L7 |
