@@ -304,3 +304,13 @@ from the global routes. Area is standard cells, taps and macros.
      - 93 router markers, 73 of them near (292, 165)
      - 41,633 cells, 163,308 um2 (77.2%)
      - ``top_eco.rst``
+   * - T12e
+     - pnt_top, post-route ECO on T12 with 60 ps of hold uncertainty at the partitions
+     - 7443d1b
+     - -89.8 before repair; +0.9 on the repair's estimate
+     - n/a
+     - -71.5 with the 60 ps (820 endpoints); 2,090 buffers to +10.0
+     - n/a
+     - stopped before its detailed route (11,621 nets), nothing written
+     - 2,157 new or changed cells
+     - ``top_eco.rst``

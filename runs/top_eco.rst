@@ -233,3 +233,28 @@ What is left goes to the post-route ECO (repair_design for the scan-in net, setu
 with 60 ps at the partitions' clock pins) and its detailed route, which also takes up the 93
 markers. The repeated hotspot suggests spreading that cluster (cell padding or a partial
 placement blockage) before the next full placement.
+
+Run T12e: the post-route ECO on T12, stopped before its route
+-------------------------------------------------------------
+
+The ECO stage of commit 7443d1b on T12's routed database, at 8 threads, read after its slew
+swaps (97 pins over the limit, 50 after one round, 77 drivers to SLVT):
+
+.. code-block:: text
+
+   routed timing before the repair: setup -89.8 ps, hold -71.5 ps
+                                    (hold with 60 ps at the partitions' clock pins)
+   repair_design     48 slew misses, 33 buffers, 1 resized
+   repair_timing     14 setup endpoints, -45.4 ps to +0.9 ps on its estimate, 39 resized
+   hold              820 endpoints, worst -71.5 ps at u_layer0/in_tone[5], TNS -13,673 ps;
+                     2,090 buffers to +10.0 ps
+   routed again      2,157 new or changed cells, 11,621 nets with their neighbours'
+
+On T10 the same uncertainty had needed 62 buffers; T12's route reads hold into the partitions
+about 20 ps worse than T10's (FF -21.5 ps with the SDC's 10 ps against -2.7 ps), after the
+setup repair's flavour swaps and a hold repair on the placement estimate that read better than
+the routes. 11,621 nets to route again is more than run T10f's 10,779, whose ECO route was on
+course for about three hours, which the session had no longer, so the stage was stopped here
+with nothing written. The hold into the partitions is the next thing to settle, ahead of the
+ECO: where the 44 ps between views and flat timing comes from, and whether the views, the
+top's clock to its sending registers or the global route's hold repair should carry it.

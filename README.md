@@ -47,9 +47,11 @@ T12, `runs/top_eco.rst`). Run T12's global route ended with no overflow, and its
 route (2 h 23 min) with 93 router markers, 73 of them in one spine hotspot where T10's markers
 were too; its extraction reads -117.7 ps of setup at SS (a scan-in net that a new buffer
 lengthened, then -71.8 ps into `u_layer6`) and -21.5 ps of hold at FF. The build folder holds
-T12's stages through the route. The post-route ECO, which has not yet run on it, is to repair
-those, with 60 ps of hold uncertainty at the partitions' clock pins for the gap that flat
-timing shows (below), and route the markers again; then finish, views and the whole sign-off.
+T12's stages through the route. Its post-route ECO, with 60 ps of hold uncertainty at the
+partitions' clock pins for the gap that flat timing shows (below), repaired setup to +0.9 ps
+on its estimate but needed 2,090 hold buffers into the partitions and 11,621 nets routed
+again, about three hours, and was stopped before its route (run T12e). The hold into the
+partitions is to be settled before the next ECO; then finish, views and the whole sign-off.
 
 The project's own checks have run on T10's routed top, in the same separate checkout: the shift
 edges pass at SS, TT and FF, the layout check passes every top item (keep-out wires and vias
@@ -118,7 +120,7 @@ Other open points and weaknesses:
   cell and net delays only); with the views the worst hold into `u_layer0` reads +12.8 ps, so
   the gap is up to 44 ps and the rest of it is not traced. The top's flow repairs hold against
   the views; its post-route ECO now repairs hold into the partitions with 60 ps of uncertainty
-  at their clock pins (the SDC has 10), which has not yet run.
+  at their clock pins (the SDC has 10); on T12's route that asked for 2,090 buffers (run T12e).
 - The top's clock tree. The tree builder pads the top's register tree by about 300 ps to meet
   the partitions behind their group muxes, so the top's registers sit about 800 ps after the
   clock pin at SS. With 5% OCV on both sides that costs the detector and decoder port paths
