@@ -125,3 +125,18 @@ registers inside the partitions among them), where sign-off takes the top's own 
 that difference has not been worked out. The top's flow repairs hold against the views, so
 the layout to be signed off needs the boundary's extra 30 ps in its hold repair, or views that
 carry it.
+
+Where the hold gap comes from: the partition's views
+----------------------------------------------------
+
+The FF view (``build/pnt_layer/final/pnt_layer_FF.lib``, written by ``write_timing_model`` from
+the routed partition in a session of its own) gives ``in_tone[4]`` and ``in_tone[5]`` a hold
+constraint of 50.1 ps (rise) and 57.0 ps (fall) to ``clk``. The routed partition alone at FF,
+with its extraction, the view's SDC and an input delay of 0 on ``in_tone[4]`` (scratch
+session), times the same input to ``beat_tone[4]``: clock latency 144.5 ps (five delay buffers
+and five tree levels), hold time 5.5 ps, data 61.3 ps through five buffers, so the constraint
+is 88.7 ps. The view is 32 to 39 ps short of the partition's own timing on that pin, before
+any derate, which is most of the 44 ps between the views and flat timing at the top. Sign-off
+times the top from these views, so a hold miss into the partitions can pass there while flat
+timing fails. The views' input constraints are therefore to be checked against the
+partition's own timing pin by pin, and corrected, before the top's hold is repaired again.

@@ -118,7 +118,8 @@ Other open points and weaknesses:
   hold gap, about 12 ps by reasoning, is the 5% derate on the partition's internal clock
   latency and hold buffers, which the views' check arcs do not get (the constraints derate
   cell and net delays only); with the views the worst hold into `u_layer0` reads +12.8 ps, so
-  the gap is up to 44 ps and the rest of it is not traced. The top's flow repairs hold against
+  the gap is up to 44 ps. Most of it is in the views: the FF view gives `in_tone[4]` a hold
+  constraint of 50.1 to 57.0 ps, where the routed partition's own timing gives 88.7 ps. The top's flow repairs hold against
   the views; its post-route ECO now repairs hold into the partitions with 60 ps of uncertainty
   at their clock pins (the SDC has 10); on T12's route that asked for 2,090 buffers (run T12e).
 - The top's clock tree. The tree builder pads the top's register tree by about 300 ps to meet
