@@ -138,5 +138,10 @@ and five tree levels), hold time 5.5 ps, data 61.3 ps through five buffers, so t
 is 88.7 ps. The view is 32 to 39 ps short of the partition's own timing on that pin, before
 any derate, which is most of the 44 ps between the views and flat timing at the top. Sign-off
 times the top from these views, so a hold miss into the partitions can pass there while flat
-timing fails. The views' input constraints are therefore to be checked against the
-partition's own timing pin by pin, and corrected, before the top's hold is repaired again.
+timing fails. At SS the same scratch session reads the setup constraint of ``in_tone[4]`` as
+-64.7 ps (data 133.7 ps, setup 17.6 ps, clock latency 216.0 ps), where the SS view gives -40.4
+and -29.2 ps: there the view is 24 to 35 ps pessimistic. Both read as if the views carried
+about 30 to 40 ps less clock latency inside the partition than its own timing does, which would
+also make the clock-to-output arcs short (not checked). The views are therefore to be checked
+against the partition's own timing pin by pin, and corrected, before the top's hold is
+repaired again.
