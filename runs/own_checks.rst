@@ -145,3 +145,42 @@ about 30 to 40 ps less clock latency inside the partition than its own timing do
 also make the clock-to-output arcs short (not checked). The views are therefore to be checked
 against the partition's own timing pin by pin, and corrected, before the top's hold is
 repaired again.
+
+The cause, and the correction
+-----------------------------
+
+``flow/common/final_views.tcl`` extracted the routed partition in its own session and called
+``write_timing_model`` on that in-session extraction. Two scratch sessions at FF on the same
+``final.odb``, the view's SDC and an input delay of 0 on ``in_tone[4]`` read:
+
+.. code-block:: text
+
+   parasitics                          clk -> beat_tone[4]/CLK   data    hold constraint (fall)
+   in-session extract_parasitics       107.6 ps                  55.4    57.0 ps (= the old view)
+   the same extraction, written and    144.5 ps                  61.3    88.6 ps
+     read back (route.spef)
+   sign-off's FF.spef (cut resistances 144.5 ps                  61.3    88.6 ps
+     of its own)
+
+So the timer reads the session's own extraction with less delay than the same extraction read
+back from SPEF, as every other stage of the flow and sign-off read it; the difference grows with
+wire length. The views stage now writes the extraction to
+``build/pnt_layer/views_CORNER.spef`` and reads it back before ``write_timing_model``. The new
+FF view gives ``in_tone[4]`` 81.1 ps (rise) and 88.6 ps (fall), equal to the partition's own
+timing. Change over all 364 inputs and the clock arcs (new minus old view, ps):
+
+.. code-block:: text
+
+   corner  hold constraints     setup constraints      min / max clock tree path   clk->out (first entry)
+   SS      mean +29.0           mean -24.5             134.4 -> 185.2 / 192.6 -> 247.3
+   TT      mean +28.6           mean -23.8              98.8 -> 141.0 / 140.8 -> 189.4
+   FF      mean +28.4           mean -23.9              75.7 -> 116.1 / 111.8 -> 159.7   +60 to +97
+   scan_en setup: SS 899.2 -> 1633.5, FF 478.3 -> 1166.7 (its buffer tree's long wires)
+
+The old views were optimistic on hold into the partitions by about 30 ps, and on the
+partitions' clock-to-output by 60 to 97 ps at FF, which is the gap to flat timing above. The
+top's tree stage balances the partitions' clock pins against the views' clock tree paths, so the
+top is rebuilt (run T13, from synthesis, since the top's settings file has changed since its
+last synthesis), and the ECO's extra hold uncertainty at the
+partitions' clock pins is dropped. The partition's own sign-off (run L7) does not read its views,
+and stands.

@@ -19,7 +19,13 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 
+# The timer reads the session's own extraction with less delay than the same extraction written
+# out and read back, as every other stage and sign-off do: at FF the partition's clock reached
+# beat_tone[4] at 107.6 ps against 144.5 ps, and in_tone[4]'s hold constraint came out 57.0 ps
+# against 88.6 ps, optimistic at the top (runs/own_checks.rst, "Partition views").
 file mkdir $out/final
+write_spef $out/views_$corner.spef
+read_spef $out/views_$corner.spef
 write_timing_model -library_name ${design_top}_$corner $out/final/${design_top}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/final/$design_top.lef

@@ -47,12 +47,9 @@ set route_drt_options {-droute_end_iter 8 -drc_report_iter_step 1}
 # extraction, and an ECO round after routing costs as much as the route, so setup is repaired
 # here to 80 ps.
 set route_grt_setup_margin 80
-# On the routed top of run T10 flat timing read hold into u_layer0 at -31.6 ps at FF, where the
-# views read the worst hold into u_layer0 at +12.8 ps: a gap of up to 44 ps (125 flat paths
-# miss; runs/own_checks.rst). Until the views carry that, the post-route ECO repairs hold into
-# the partitions with 60 ps of uncertainty at their clock pins, the SDC's 10 ps and 50 for the
-# gap; sign-off's constraints keep 10.
-set eco_block_hold_uncertainty 60
+# The partition's views carry its routed clock latency since they are timed on the written
+# extraction (flow/common/final_views.tcl), so the post-route ECO repairs hold into the partitions
+# with the SDC's uncertainty (eco_block_hold_uncertainty unset; runs/own_checks.rst).
 
 # test nets, in the tree stage
 # scan_en's tree is built again by location: leaves over at most 24 SE pins within 20 um,
