@@ -38,3 +38,5 @@ endef
 $(eval $(call backend,pnt_layer,$(LAYER_SETTINGS) $(LAYER_SDC),))
 LAYER_FINAL_VIEWS := $(FINAL_VIEWS_pnt_layer)
 $(eval $(call backend,pnt_top,$(TOP_SETTINGS) $(TOP_SDC),$(LAYER_VIEWS) $(LAYER_FINAL_VIEWS) build/pnt_layer/final.gds))
+# the top's tree stage balances its registers against the partitions (cts.tcl sources it)
+build/pnt_top/cts.odb: flow/common/block_latency.tcl
