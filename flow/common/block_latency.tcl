@@ -25,12 +25,7 @@ proc view_insertion {lib_file} {
   return [expr {1.05 * ([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
-# Each hardened block's registers: its clock pin's late arrival plus its view's insertion
-proc block_arrival {name view} {
-  return [expr {[late_arrival [get_pins $name/clk]] + [view_insertion build/$view/final/${view}_SS.lib]}]
-}
-
-proc top_register_mean {} {
+proc balance_block_latency {buffer} {
   global design_blocks
   set sum 0.0
   set count 0
@@ -42,81 +37,29 @@ proc top_register_mean {} {
     set sum [expr {$sum + [late_arrival $pin]}]
     incr count
   }
-  return [list $count [expr {$sum / $count}]]
-}
-
-# Where the blocks' registers come later than the top's, every root of the top's registers
-# (split_clock_roots, and the tree builder's clones of them) gets the same buffers ahead of
-# its input, until the top's mean is within a buffer of the latest block.
-proc delay_register_roots {buffer delay} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set roots {}
-  foreach inst [$block getInsts] {
-    if {[regexp {_registers_root} [$inst getName]]} {
-      dict lappend roots [[[$inst findITerm A] getNet] getName] [$inst getName]
-    }
-  }
-  set added 0
-  dict for {net names} $roots {
-    set pins [lmap name $names {get_pins $name/A}]
-    lassign [[$block findInst [lindex $names 0]] getLocation] x y
-    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    set before [late_arrival [lindex $pins 0]]
-    set index 0
-    while {[late_arrival [lindex $pins 0]] - $before < $delay - 6.0 && $index < 16} {
-      set name [string map {. _} [lindex $names 0]]_delay$index
-      insert_buffer -buffer_cell $buffer -load_pins $pins -location $location \
-        -buffer_name $name -net_name $name
-      estimate_parasitics -placement
-      incr index
-      incr added
-    }
-    puts [format "%s: %d buffers ahead, %.1f ps later" [join $names ", "] $index \
-      [expr {[late_arrival [lindex $pins 0]] - $before}]]
-  }
-  return $added
-}
-
-proc balance_block_latency {buffer} {
-  global design_blocks
-  lassign [top_register_mean] count target
+  set target [expr {$sum / $count}]
   puts [format "top registers: %d, mean late arrival at SS %.1f ps" $count $target]
 
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set blocks {}
   foreach inst [$block getInsts] {
     set view [[$inst getMaster] getName]
-    if {$view in $design_blocks} {
-      dict set blocks [$inst getName] $view
+    if {$view ni $design_blocks} {
+      continue
     }
-  }
-
-  # The blocks' views carry their own insertion (about 230 ps at SS for pnt_layer), and their
-  # group muxes' trunks differ in length, so the blocks may come later than the top's registers.
-  set latest 0.0
-  dict for {name view} $blocks {
-    set latest [expr {max($latest, [block_arrival $name $view])}]
-  }
-  puts [format "latest block registers at %.1f ps" $latest]
-  if {$latest - $target > 12.0} {
-    set added [delay_register_roots $buffer [expr {$latest - $target}]]
-    lassign [top_register_mean] count target
-    puts [format "%d buffers ahead of the register roots; mean late arrival at SS %.1f ps" $added $target]
-  }
-
-  dict for {name view} $blocks {
+    set name [$inst getName]
+    set insertion [view_insertion build/$view/final/${view}_SS.lib]
     set added 0
     while {1} {
-      set arrival [block_arrival $name $view]
-      if {$arrival > $target - 12.0 || $added >= 12} {
+      set clock_pin [get_pins $name/clk]
+      set arrival [expr {[late_arrival $clock_pin] + $insertion}]
+      if {$arrival > $target - 12.0 || $added >= 8} {
         break
       }
       set box [[$block findITerm $name/clk] getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      insert_buffer -buffer_cell $buffer -load_pins [list [get_pins $name/clk]] -location [list $x $y] \
+      insert_buffer -buffer_cell $buffer -load_pins [list $clock_pin] -location [list $x $y] \
         -buffer_name ${name}_clock_delay$added -net_name ${name}_clock_delay$added
       estimate_parasitics -placement
       incr added
