@@ -314,3 +314,23 @@ from the global routes. Area is standard cells, taps and macros.
      - stopped before its detailed route (11,621 nets), nothing written
      - 2,157 new or changed cells
      - ``top_eco.rst``
+   * - T13a
+     - pnt_top from synthesis (same netlist as T12) with the corrected partition views, tree stage
+     - 9aa9e1b
+     - -64.3 before repair; -21.0 after (SS)
+     - -476.8
+     - +8.7 (FF) after 5,938 hold buffers; -88.6 before
+     - n/a
+     - n/a
+     - partitions' registers 25 to 110 ps after the top's mean; stopped in the global route
+     - ``top_eco.rst``
+   * - T13b
+     - pnt_top tree stage as T13a, the top's register roots delayed to the latest partition
+     - 9dfd3f6
+     - -119.8 before repair; -33.3 after (SS)
+     - -1,464.4
+     - +8.5 (FF) after 6,034 hold buffers; -110.7 before
+     - n/a
+     - n/a
+     - partitions within 15 ps of the top's mean (677.4 ps); withdrawn
+     - ``top_eco.rst``

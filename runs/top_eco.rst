@@ -258,3 +258,42 @@ course for about three hours, which the session had no longer, so the stage was 
 with nothing written. The hold into the partitions is the next thing to settle, ahead of the
 ECO: where the 44 ps between views and flat timing comes from, and whether the views, the
 top's clock to its sending registers or the global route's hold repair should carry it.
+
+Runs T13a and T13b: the top's tree against the corrected partition views
+------------------------------------------------------------------------
+
+The partition's views now carry its routed clock latency (``runs/own_checks.rst``, "The cause,
+and the correction"): at SS the view's clock tree paths went from 134.4 / 192.6 ps to 185.2 /
+247.3 ps, so the tree stage's balancing adds 55 ps to each partition's insertion. Run T13a
+(commit 9aa9e1b; make took the top from synthesis, which gave the same netlist as T12's) read
+after the leaf balancing:
+
+.. code-block:: text
+
+   top registers: 5681, mean late arrival at SS 572.9 ps
+   u_layer0: registers at 682.6 ps after 0 buffers      u_layer4: 667.6 ps
+   u_layer1: registers at 606.1 ps after 0 buffers      u_layer5: 597.8 ps
+   u_layer2: registers at 601.8 ps after 0 buffers      u_layer6: 608.1 ps
+   u_layer3: registers at 674.3 ps after 0 buffers      u_layer7: 674.2 ps
+   before repair  SS: setup -64.3 ps, TNS -5,851.5   FF: hold -88.6 ps, TNS -46,164
+   after repair   SS: setup -21.0 ps, TNS -476.8     FF: hold +8.7 ps (5,938 hold buffers)
+
+Every partition now comes later than the top's registers: groups 0 and 3 (the outer columns,
+whose trunks from the root mux are longest) by about 100 ps, groups 1 and 2 by about 30 ps.
+The balancing only pads early partitions. Run T13b (commit 9dfd3f6) also delayed every root of
+the top's registers by the same buffers (24 BUFx4f, 113 to 118 ps) to the latest partition:
+
+.. code-block:: text
+
+   24 buffers ahead of the register roots; mean late arrival at SS 677.4 ps
+   partitions at 666.0 to 681.0 ps after 0 to 4 buffers each
+   before repair  SS: setup -119.8 ps, TNS -9,596.2  FF: hold -110.7 ps, TNS -51,346
+   after repair   SS: setup -33.3 ps, TNS -1,464.4   FF: hold +8.5 ps (6,034 hold buffers)
+
+Balanced, the long paths from the spine's registers into the partitions (``bank_count`` into
+``u_layer4``, -119.8 ps before repair) lose what the late partitions had given them, and the
+repair ends 12 ps and 1 ns of TNS worse, for about as many hold buffers: most of those are on the
+top's own paths (worst ``u_scan_retime.return_stage`` to ``return_path``, 167 ps of skew at
+FF between two leaves of the top's tree), not into the partitions. Delaying the top's registers
+would also bring the top's shift edge 60 to 70 ps nearer group 0's at FF, where T10 left 73 ps
+over the 0.5 ns. T13b was withdrawn after its tree stage, and run T13 keeps T13a's tree.
