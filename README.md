@@ -46,12 +46,21 @@ had not in 93, repairs setup to 80 ps and then hold on the placement estimate (r
 T12, `runs/top_eco.rst`). Run T12's global route ended with no overflow, and its detailed
 route (2 h 23 min) with 93 router markers, 73 of them in one spine hotspot where T10's markers
 were too; its extraction reads -117.7 ps of setup at SS (a scan-in net that a new buffer
-lengthened, then -71.8 ps into `u_layer6`) and -21.5 ps of hold at FF. The build folder holds
-T12's stages through the route. Its post-route ECO, with 60 ps of hold uncertainty at the
-partitions' clock pins for the gap that flat timing shows (below), repaired setup to +0.9 ps
-on its estimate but needed 2,090 hold buffers into the partitions and 11,621 nets routed
-again, about three hours, and was stopped before its route (run T12e). The hold into the
-partitions is to be settled before the next ECO; then finish, views and the whole sign-off.
+lengthened, then -71.8 ps into `u_layer6`) and -21.5 ps of hold at FF.
+T12's post-route ECO, with 60 ps of hold uncertainty at the partitions' clock pins for the
+gap that flat timing showed, needed 2,090 hold buffers and 11,621 nets routed again, and was
+stopped before its route (run T12e).
+
+That gap came from the partition's views: `write_timing_model` ran on the session's own
+extraction, which the timer reads with less delay than the same extraction written to SPEF
+and read back, as every other stage and sign-off read it. The views carried 37 ps too little
+clock latency at FF (in_tone[4]'s hold constraint 57.0 ps against the partition's own
+88.6 ps) and 60 to 97 ps too little clock-to-output. The views stage now reads its extraction
+back from SPEF, and the new views equal the partition's own timing on the pins compared
+(`runs/own_checks.rst`); the ECO's extra hold uncertainty is gone. The top is being rebuilt on
+them (run T13: the same netlist, the partitions now 25 to 110 ps after the top's registers,
+which the tree stage leaves, since delaying the top's registers to meet them cost setup, run
+T13b; `runs/top_eco.rst`). The build folder holds T13's stages as far as they have run.
 
 The project's own checks have run on T10's routed top, in the same separate checkout: the shift
 edges pass at SS, TT and FF, the layout check passes every top item (keep-out wires and vias
@@ -118,10 +127,11 @@ Other open points and weaknesses:
   hold gap, about 12 ps by reasoning, is the 5% derate on the partition's internal clock
   latency and hold buffers, which the views' check arcs do not get (the constraints derate
   cell and net delays only); with the views the worst hold into `u_layer0` reads +12.8 ps, so
-  the gap is up to 44 ps. Most of it is in the views: the FF view gives `in_tone[4]` a hold
-  constraint of 50.1 to 57.0 ps, where the routed partition's own timing gives 88.7 ps. The top's flow repairs hold against
-  the views; its post-route ECO now repairs hold into the partitions with 60 ps of uncertainty
-  at their clock pins (the SDC has 10); on T12's route that asked for 2,090 buffers (run T12e).
+  the gap is up to 44 ps. Most of it was in the views, written from an in-session extraction
+  that the timer reads short: the FF view gave `in_tone[4]` a hold constraint of 50.1 to
+  57.0 ps, where the routed partition's own timing gives 88.6 ps. The views are now written
+  from the extraction read back from SPEF and give 81.1 to 88.6 ps; flat timing is still to be
+  run on a top built on them (run T13).
 - The top's clock tree. The tree builder pads the top's register tree by about 300 ps to meet
   the partitions behind their group muxes, so the top's registers sit about 800 ps after the
   clock pin at SS. With 5% OCV on both sides that costs the detector and decoder port paths
