@@ -334,3 +334,14 @@ from the global routes. Area is standard cells, taps and macros.
      - n/a
      - partitions within 15 ps of the top's mean (677.4 ps); withdrawn
      - ``top_eco.rst``
+   * - T13
+     - pnt_top on the corrected partition views: tree stage as T13a, global route, setup repaired
+       to 80 ps, hold on the placement estimate
+     - 999f507 (flow of 9aa9e1b with the tree stage's make rule)
+     - -36.4 before repair; -5.3 after the incremental route (SS)
+     - -6.2
+     - +2.8 (FF); 254 hold buffers on the placement estimate
+     - 0, in 45 extra iterations (34 min)
+     - detailed route running at this commit
+     - 41,615 cells, 163,305 um2 (77.2%), 5.1% SLVT
+     - ``top_eco.rst``

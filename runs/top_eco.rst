@@ -297,3 +297,22 @@ top's own paths (worst ``u_scan_retime.return_stage`` to ``return_path``, 167 ps
 FF between two leaves of the top's tree), not into the partitions. Delaying the top's registers
 would also bring the top's shift edge 60 to 70 ps nearer group 0's at FF, where T10 left 73 ps
 over the 0.5 ns. T13b was withdrawn after its tree stage, and run T13 keeps T13a's tree.
+
+Run T13: global route
+---------------------
+
+T13's tree stage is T13a's (the same figures; the stage is deterministic at 8 threads). Its
+global route converged with no overflow after 45 extra iterations (34 min), 734,836 um of
+wire. On the global routes, before repair, SS setup read -36.4 ps (TNS -890.6 ps) and FF hold
++2.8 ps. The setup repair to 80 ps resized 2,157 cells (1,872 of them to a faster flavour) and
+put in 33 buffers; hold on the placement estimate then read -17.1 ps on 214 endpoints, which
+254 buffers took to +10 ps. After the incremental route:
+
+.. code-block:: text
+
+   grt: cells 41615 (taps, fill and macros aside), LVT 80.3%, RVT 14.6%, SLVT 5.1%
+   SS: setup WNS -5.3 ps, TNS -6.2 ps, hold WNS 4.0 ps
+   FF: setup WNS 184.3 ps, hold WNS 2.8 ps
+   utilization 77.2% (cells, taps and macros 163305 um2 over a core of 211528 um2)
+
+T12 had read -210.9 ps of setup here on one scan-in net and -13.5 ps of hold at FF.
