@@ -337,7 +337,7 @@ from the global routes. Area is standard cells, taps and macros.
    * - T13
      - pnt_top on the corrected partition views: tree stage as T13a, global route, setup repaired
        to 80 ps, hold on the placement estimate
-     - 999f507 (flow of 9aa9e1b with the tree stage's make rule)
+     - fc876d0
      - -36.4 before repair; -5.3 after the incremental route (SS)
      - -6.2
      - +2.8 (FF); 254 hold buffers on the placement estimate
