@@ -33,6 +33,12 @@ if {[info exists eco_block_hold_uncertainty]} {
 source flow/common/block_abstracts.tcl
 add_routed_obstructions
 
+# a master's name without its threshold flavour: cells that differ only there share footprint and pins
+proc flavourless {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -digits 2
@@ -92,8 +98,11 @@ report_check_types -max_slew -violators
 if {![info exists route_drt_options]} {
   set route_drt_options {}
 }
-set eco_markers 0
+# The route stage's markers stay in the database until a detailed route takes them up.
+set route_markers [llength [regexp -all -inline {violation type} [exec cat $out/route_drc.rpt]]]
+set eco_markers $route_markers
 set rerouted 0
+set changed_nets [dict create]
 
 # Timing
 # A routed database that still misses setup or hold gets one round of repair on its extracted
@@ -106,8 +115,10 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   log_step repair
   set block [ord::get_db_block]
   set before [dict create]
+  set masters [dict create]
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set before [$inst getName] [list [flavourless [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   dict for {layers adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment [string map [list TOP $route_top_layer] $layers] $adjustment
@@ -124,7 +135,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [flavourless [[$inst getMaster] getName]]
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -134,12 +145,18 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  # A flavour swap keeps the cell's footprint and pins, so its wires stay; any other change
+  # (a new cell, a move, another size) routes the cell's nets again.
   set changed_nets [dict create]
   set changed_cells 0
+  set flavour_swaps 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set now [list [flavourless [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      if {[[$inst getMaster] getName] ne [dict get $masters $name]} {
+        incr flavour_swaps
+      }
       continue
     }
     incr changed_cells
@@ -169,7 +186,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] isBlock] || ([dict exists $before $name] && [dict get $before $name] eq
-        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]])} {
+        [list [flavourless [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]])} {
       continue
     }
     set box [$inst getBBox]
@@ -205,8 +222,16 @@ if {$setup_slack < 0 || $hold_slack < 0} {
       odb::dbWire_destroy $wire
     }
   }
+  puts "repair: $flavour_swaps flavour swaps keep their wires"
   puts "repair: $changed_cells new or changed cells, [dict size $changed_nets] nets to route again"
   global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+}
+
+# The detailed router works through every tile on its first pass however little changed (on
+# T12's routed top with no wire removed, 10% of that pass took 3 minutes at 4 threads), so it
+# runs only for nets to route again or for the route stage's markers.
+if {[dict size $changed_nets] > 0 || $route_markers > 0} {
+  puts "detailed route: [dict size $changed_nets] nets to route again, $route_markers markers from the route stage"
   log_step detailed_route
   detailed_route -output_drc $out/eco_drc.rpt -verbose 1 {*}$route_drt_options
   set eco_markers [llength [regexp -all -inline {violation type} [exec cat $out/eco_drc.rpt]]]
