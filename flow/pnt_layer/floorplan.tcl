@@ -39,10 +39,13 @@ set tap_area [expr {[$tap getWidth] * [$tap getHeight] / double($dbu * $dbu)}]
 set row_height [expr {[$tap getHeight] / double($dbu)}]
 set slope [expr {[plan_partition_width 1.0] - [plan_partition_width 0.0]}]
 set offset [plan_partition_width 0.0]
+# The width follows the die height, the core's height and both margins, so in terms of the
+# core's height H the offset is the width at a height of both margins alone.
+set core_offset [plan_partition_width [expr {2 * $floorplan_core_margin}]]
 set tap_total 0.0
 for {set pass 0} {$pass < 2} {incr pass} {
   set core_area [expr {($cell_area * (1 + $floorplan_growth) + $macro_area + $tap_total) / $floorplan_utilization}]
-  set height [expr {(-$offset + sqrt($offset * $offset + 4 * $slope * $core_area)) / (2 * $slope)}]
+  set height [expr {(-$core_offset + sqrt($core_offset * $core_offset + 4 * $slope * $core_area)) / (2 * $slope)}]
   set height [expr {ceil($height / $floorplan_step_y) * $floorplan_step_y}]
   set die_height [expr {$height + 2 * $floorplan_core_margin}]
   set width [expr {ceil([plan_partition_width $die_height] / $floorplan_step_x) * $floorplan_step_x}]

@@ -24,7 +24,7 @@ set supply_pin_layer M6
 # The core is sized from the synthesized area. Repair and the clock tree add about 15% to the
 # cells, and the routed partition should then stand at 54% (cells, taps and macros over core).
 set floorplan_utilization 0.54
-set floorplan_growth 0.15
+set floorplan_growth 0.13
 set floorplan_site asap7sc7p5t
 # Two rows between core and die on the north and south edges: the north one keeps the supply
 # straps clear of the pins, and the south one leaves room for the vias of the lowest rail.
