@@ -89,6 +89,17 @@ from the global routes. Area is standard cells, taps and macros.
      - drc and lvs pass
      - 10,252 (52.5%)
      - ``layer_signoff_pass.rst``
+   * - L8
+     - pnt_layer at 54%: floorplan growth 0.13 (measured) and the core's own offset, to final
+       views; sign-off run
+     - 5617446
+     - +28.7 (route extraction, SS); +28.2 (sign-off, SS)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 router markers; sign-off: every check passes but the record's figures, which moved
+     - 10,243 (53.7% of a 19,081 um2 core)
+     - ``layer_signoff_pass.rst``
    * - T0
      - pnt_top, global placement
      - 6f73e35

@@ -87,3 +87,44 @@ all eight chains of the final netlist (554 or 555 flops). The static drop at shi
 
 Still open at this level: utilization is 52.5% against the specification's 54%
 (``scripts/check_layout.tcl``), with the core sized for a growth that the run did not use.
+
+Run L8: the partition at 54%
+----------------------------
+
+L7's core was sized for 15% growth from synthesis, and its cells grew 13.0% (5,856 to 6,618
+um2). The floorplan also solved the core's height with the width's offset taken at the die's
+height, where the width follows the die (core and both margins): the core came out 0.9% larger
+than it asked for (19,215 against 19,037.8 um2 in a first try at a growth of 0.135, which
+routed at 53.3% after global route). With the growth at 0.13 and the offset at the margins
+(commit 5617446), the flow of that commit, at 8 threads in a separate checkout, gave:
+
+.. code-block:: text
+
+   core 18982.7 um2 = (cells x 1.13 + macros + taps) / 0.54
+   die 134.352 x 143.100 um, core 134.352 x 142.020 um (526 rows)
+   stages: synth 86 s, place 323 s, cts 378 s, grt 311 s, route 3546 s, eco 94 s, finish 213 s
+   grt    SS: setup WNS -7.2 ps   FF: hold WNS 20.0 ps    utilization 53.7%
+   route  SS: setup WNS 28.7 ps   FF: hold WNS 10.0 ps    0 router markers
+   eco    no repair (setup 28.4 ps, hold 10.0 ps), no swap
+
+``scripts/check_layout.tcl`` on it (partition items; the top's items fail without a final top):
+
+.. code-block:: text
+
+   PASS pnt_layer SLVT share: 0.8% (458 of 55061 cells), at most 28%
+   PASS pnt_layer utilization: 53.7% routed, 54% +/- 1 wanted
+   PASS pnt_layer pin edge: 0 of 447 signal pins off the north (spine) edge
+   PASS pnt_layer scan chain balance: lengths 554 to 555, mean 554.75, worst 0.1% from it, at most 10%
+
+Its first sign-off run (``-j 6``, the same checkout, with the IR feed points of the earlier top
+grid) passed every check but ``record``, whose figures the change moves:
+
+.. code-block:: text
+
+   fail core_area_um2: 19081, recorded as 19546 (within 391)
+   fail die_area_um2: 19226, recorded as 19694 (within 394)
+   fail setup_slack_ns: 0.028163, recorded as 0.003571 (within 0.0178)
+   SIGNOFF FAIL pnt_layer (not signed off): 26 passed; failed: record
+
+The top's grid on the smaller partitions moves the feed points (``signoff/sources``, regenerated
+from run T14's power grid), and the run that records L8's figures is made on those.
