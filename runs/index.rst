@@ -356,3 +356,24 @@ from the global routes. Area is standard cells, taps and macros.
      - detailed route running at this commit
      - 41,615 cells, 163,305 um2 (77.2%), 5.1% SLVT
      - ``top_eco.rst``
+   * - T13 route
+     - pnt_top, detailed route of T13's global routes
+     - fc876d0
+     - not extracted (stopped in the router)
+     - n/a
+     - n/a
+     - 0 (global route)
+     - 65 violations after the 8th pass, the 9th held 27 min on one tile at 64; stopped when
+       the partition changed (run L8), nothing written
+     - 41,615 cells
+     - ``top_eco.rst``
+   * - T14
+     - pnt_top from synthesis on the 54% partition (run L8), flow as T13
+     - 839a54f
+     - running at this commit
+     - 
+     - 
+     - 
+     - 
+     - block 645.408 x 322.200 um
+     - ``top_eco.rst``

@@ -316,3 +316,16 @@ put in 33 buffers; hold on the placement estimate then read -17.1 ps on 214 endp
    utilization 77.2% (cells, taps and macros 163305 um2 over a core of 211528 um2)
 
 T12 had read -210.9 ps of setup here on one scan-in net and -13.5 ps of hold at FF.
+
+Run T13: detailed route, stopped
+--------------------------------
+
+The route stage on T13's global routes (8 threads, with the router's passes capped as for T12)
+went from 28,056 violations after its first pass (28 min) to 8,303, 6,355, 910, 250, 123, 70
+and 65 after the eighth (a guide-tiles pass), about 2 h 15 min, against T12's 93 at its end.
+The last 70 sat in the same spine squares as T12's markers: 31 from (250, 150) to (300, 200),
+25 from (100, 150) to (150, 200) and 14 from (350, 150) to (400, 200), mostly shorts on M2 and
+M4 and end-of-line keep-outs, 12 of them against VDD or VSS. The ninth pass then ran on one
+thread at 64 violations for 27 minutes. By then the partition had been resized to 54% (run
+L8), which changes the top's floorplan, so the stage was stopped with nothing written and the
+top was started again on the new partition (run T14).
