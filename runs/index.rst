@@ -93,11 +93,12 @@ from the global routes. Area is standard cells, taps and macros.
      - pnt_layer at 54%: floorplan growth 0.13 (measured) and the core's own offset, to final
        views; sign-off run
      - 5617446
-     - +28.7 (route extraction, SS); +28.2 (sign-off, SS)
+     - +28.7 (route extraction, SS); +28.2 (sign-off, func SS)
      - 0
      - +10.0 (FF)
      - 0
-     - 0 router markers; sign-off: every check passes but the record's figures, which moved
+     - 0 router markers; SIGNOFF PASS with ``--record`` on T14's feed points (first run failed
+       only the record's moved figures)
      - 10,243 (53.7% of a 19,081 um2 core)
      - ``layer_signoff_pass.rst``
    * - T0

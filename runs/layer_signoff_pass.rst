@@ -128,3 +128,22 @@ grid) passed every check but ``record``, whose figures the change moves:
 
 The top's grid on the smaller partitions moves the feed points (``signoff/sources``, regenerated
 from run T14's power grid), and the run that records L8's figures is made on those.
+
+With the feed points of T14's grid, the run with ``--record`` (``-j 6``, commit 4dd0799 with the
+L8 partition in ``build/pnt_layer``, 2,011 s):
+
+.. code-block:: text
+
+   SIGNOFF PASS pnt_layer: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   setup/func/SS     +28.2 ps  out_ready to u_out_stage.skid[37]/D
+   setup/capture/SS  +131.1 ps scan_en to u_buffer.g_bank[0].u_sram.u_macro_gate.u_icg/ENA
+   hold (every mode, FF) +9.96 ps  difference[11] to acc_difference[11]
+   IR drop           VDD 0.154%, VSS 0.162% (at most 0.3%)
+   power             23.23 mW (workload, func, SS)
+   coverage          lines 99.3%, branches 98.8%; mutants 27 of 30 and 20 of 20
+   clock slew 40.5 ps (TT), port skew 17.9 ps (func SS)
+
+The figures stand in ``runs/signoff.csv``. The partition's scan shift simulation
+(``scripts/scan_shift.sh build/pnt_layer/final.v``) passed through all eight chains of L8's
+final netlist. The IR drop at shift power (``scripts/ir_shift.sh``) needs the final top and was
+not run on L8.
