@@ -21,9 +21,10 @@ red at the south edge).
 
 ## Status
 
-**pnt_layer is signed off; pnt_top is not.** `signoff run signoff/pnt_layer.toml` on the routed
-partition gives `SIGNOFF PASS` (run L7, layout of commit 0c13dac, record
-`runs/layer_signoff_pass.rst`, figures in `runs/signoff.csv`).
+**pnt_layer is signed off; pnt_top is not.** `signoff run signoff/pnt_layer.toml --record` on
+the routed partition gives `SIGNOFF PASS` (run L8, partition flow of commit 5617446 at 53.7%
+utilization, feed points of commit 839a54f, record `runs/layer_signoff_pass.rst`, figures in
+`runs/signoff.csv`). Run L7 before it passed too, at 52.5% utilization.
 
 The top has had one whole sign-off run, on the routed layout of run T10 without a post-route
 ECO (run T10w, `runs/top_signoff_whole.rst`): `SIGNOFF FAIL`, with 24 checks passing, among
@@ -60,7 +61,16 @@ back from SPEF, and the new views equal the partition's own timing on the pins c
 (`runs/own_checks.rst`); the ECO's extra hold uncertainty is gone. The top is being rebuilt on
 them (run T13: the same netlist, the partitions now 25 to 110 ps after the top's registers,
 which the tree stage leaves, since delaying the top's registers to meet them cost setup, run
-T13b; `runs/top_eco.rst`). The build folder holds T13's stages as far as they have run.
+T13b; `runs/top_eco.rst`). T13's global route ended with no overflow, -5.3 ps of setup at SS
+and +2.8 ps of hold at FF; its detailed route reached 65 violations after eight passes, in the
+same spine squares as T12's markers, and was stopped when the partition was resized to 54%
+(run L8), which moves the top's floorplan.
+
+Run T14 builds the top from synthesis on the L8 partition (block 645.408 x 322.200 um). Its
+tree stage reads -10.7 ps of setup at SS and +8.3 ps of hold at FF after repair (5,403 hold
+buffers); the build folder holds its stages as far as they have run, and the detailed route,
+the post-route ECO (which now keeps the wires of flavour swaps and routes only for changed
+nets or the route's markers), finish, views and the whole sign-off follow.
 
 The project's own checks have run on T10's routed top, in the same separate checkout: the shift
 edges pass at SS, TT and FF, the layout check passes every top item (keep-out wires and vias
@@ -74,24 +84,24 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer: sign-off setup +3.6 ps (capture, SS), +11.2 ps in func; hold +11.1 ps at FF, every mode | run L7 |
+| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer: sign-off setup +28.2 ps (func, SS), +131.1 ps in capture; hold +9.96 ps at FF, every mode | run L8 |
 | | | pnt_top: sign-off -83.4 ps of setup at SS (func) and -908.9 ps in capture from the scan_en chain, hold -2.7 ps at FF, on T10's route without ECO (run T10w); run T12's detailed route -117.7 ps at SS on one scan-in net and -21.5 ps of hold at FF on its extraction, before the post-route ECO | runs T10w, T12 |
-| throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L7 |
+| throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L8 |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
-| bench | self-checking, 11 runs | 11 of 11 on the RTL; gate simulation of the synthesized and routed partition 22 of 22 | run L7 |
+| bench | self-checking, 11 runs | 11 of 11 on the RTL; gate simulation of the synthesized and routed partition 22 of 22 | run L8 |
 | coverage | 90% of lines and branches | pnt_layer 99.3% and 98.8%, pnt_top 99.4% and 99.1% | `signoff --only coverage`, in CI |
-| mutants | 26 of 30, 14 of 20 | pnt_layer 27 of 30 and 20 of 20 (run L7); pnt_top 26 of 30 (2 more proved equivalent) and 17 of 20 on the frozen RTL | `runs/mutants.rst`, `signoff --only mutants` |
-| cells | about 25,000 a partition, 15,000 top | 46,370 a partition at `ROT_WIDTH` 14 (the smallest), 55,155 placed after repair; 29,841 top | flow synthesis, run L7 |
-| SLVT share | at most 28% | 0.9% of the partition | run L7 |
-| partition utilization | 54% on the routed partition | 52.5%, missed | run L7, `scripts/check_layout.tcl` |
-| block outline | 2:1 rectangle | 652.32 x 325.44 um (2.004:1) | `scripts/check_floorplan.tcl` |
+| mutants | 26 of 30, 14 of 20 | pnt_layer 27 of 30 and 20 of 20 (run L8); pnt_top 26 of 30 (2 more proved equivalent) and 17 of 20 on the frozen RTL | `runs/mutants.rst`, `signoff --only mutants` |
+| cells | about 25,000 a partition, 15,000 top | 46,370 a partition at `ROT_WIDTH` 14 (the smallest), 55,061 placed after repair; 29,841 top | flow synthesis, run L8 |
+| SLVT share | at most 28% | 0.8% of the partition | run L8, `scripts/check_layout.tcl` |
+| partition utilization | 54% on the routed partition | 53.7% (52.5% in run L7) | run L8, `scripts/check_layout.tcl` |
+| block outline | 2:1 rectangle | 645.408 x 322.200 um (2.003:1) on the 54% partition (run T14's floorplan) | floorplan report; `scripts/check_floorplan.tcl` not yet run on it |
 | plain channels | at most 12 um | 12.000 um between columns, edge strips 10.0 and 6.0 um | `scripts/check_floorplan.tcl` |
 | keep-out | 60 x 40 um, nothing on M1 to M7 | pass on the routed top of run T10: no cell, wire, via, fill, strap or pin shape inside | `scripts/check_layout.tcl`, run T10 |
 | shift stagger | each group at least 0.5 ns after the previous | pass at SS, TT and FF on T10's routed top, smallest credited gap 0.573 ns at FF; not yet run on T12, which adds repeaters on the stagger hops | `runs/shift_edges.rst`, pending row shift-edges |
 | scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 554 or 555; top: 4 chains of 1,340; shift simulation passes on the routed partition and, at FF and SS delays, on T10's routed top | `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
-| IR drop | 2.1% top, 0.3% partition at 1.0 times the load | pnt_layer 0.16% (workload, sign-off), 0.20% at shift power; pnt_top 1.74% (VSS) and 1.64% (VDD) in the whole sign-off run on T10's route | runs L7, T10w |
-| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 217 mm on M2 to M6, 0 router violations; pnt_top: 660 mm on M2 to M7, and sign-off's routing check finds 13 markers on T10's route (its router markers and the partitions' outer-edge band) | runs L7, T10w |
-| DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes; pnt_top on T10's route: M4.AUX.3, 3 markers (358,098 more in rules that stock blocks break, not judged), LVS 2 shorts; the kit has no antenna rules | runs L7, T10w |
+| IR drop | 2.1% top, 0.3% partition at 1.0 times the load | pnt_layer 0.16% (workload, sign-off, run L8), 0.20% at shift power (run L7); pnt_top 1.74% (VSS) and 1.64% (VDD) in the whole sign-off run on T10's route | runs L8, T10w |
+| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 215 mm on M2 to M6, 0 router violations (run L8); pnt_top: 660 mm on M2 to M7, and sign-off's routing check finds 13 markers on T10's route (its router markers and the partitions' outer-edge band) | runs L8, T10w |
+| DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes (run L8); pnt_top on T10's route: M4.AUX.3, 3 markers (358,098 more in rules that stock blocks break, not judged), LVS 2 shorts; the kit has no antenna rules | runs L8, T10w |
 
 Known weaknesses of the verification, each found by the mutant runs and read against the
 RTL (`runs/mutants.rst`): seven mutants survive at the top. Three stop a shift group's clock,
