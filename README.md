@@ -94,7 +94,7 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | cells | about 25,000 a partition, 15,000 top | 46,370 a partition at `ROT_WIDTH` 14 (the smallest), 55,061 placed after repair; 29,841 top | flow synthesis, run L8 |
 | SLVT share | at most 28% | 0.8% of the partition | run L8, `scripts/check_layout.tcl` |
 | partition utilization | 54% on the routed partition | 53.7% (52.5% in run L7) | run L8, `scripts/check_layout.tcl` |
-| block outline | 2:1 rectangle | 645.408 x 322.200 um (2.003:1) on the 54% partition (run T14's floorplan) | floorplan report; `scripts/check_floorplan.tcl` not yet run on it |
+| block outline | 2:1 rectangle | 645.408 x 322.200 um (2.003:1) on the 54% partition | run T14's power grid, `scripts/check_floorplan.tcl` (all passed, pin straps pass) |
 | plain channels | at most 12 um | 12.000 um between columns, edge strips 10.0 and 6.0 um | `scripts/check_floorplan.tcl` |
 | keep-out | 60 x 40 um, nothing on M1 to M7 | pass on the routed top of run T10: no cell, wire, via, fill, strap or pin shape inside | `scripts/check_layout.tcl`, run T10 |
 | shift stagger | each group at least 0.5 ns after the previous | pass at SS, TT and FF on T10's routed top, smallest credited gap 0.573 ns at FF; not yet run on T12, which adds repeaters on the stagger hops | `runs/shift_edges.rst`, pending row shift-edges |
