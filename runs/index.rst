@@ -369,12 +369,12 @@ from the global routes. Area is standard cells, taps and macros.
      - 41,615 cells
      - ``top_eco.rst``
    * - T14
-     - pnt_top from synthesis on the 54% partition (run L8), flow as T13
+     - pnt_top from synthesis on the 54% partition (run L8), flow as T13; tree stage
      - 839a54f
-     - running at this commit
-     - 
-     - 
-     - 
-     - 
+     - -53.1 before repair; -10.7 after (SS)
+     - -333.2
+     - +8.3 (FF) after 5,403 hold buffers
+     - global route running at this commit
+     - n/a
      - block 645.408 x 322.200 um
      - ``top_eco.rst``

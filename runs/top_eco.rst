@@ -329,3 +329,23 @@ M4 and end-of-line keep-outs, 12 of them against VDD or VSS. The ninth pass then
 thread at 64 violations for 27 minutes. By then the partition had been resized to 54% (run
 L8), which changes the top's floorplan, so the stage was stopped with nothing written and the
 top was started again on the new partition (run T14).
+
+Run T14: the top on the 54% partition
+-------------------------------------
+
+Run T14 is the flow of commit 839a54f from synthesis, on the partition of run L8 (134.352 x
+143.100 um). The floorplan gives a block of 645.408 x 322.200 um (2.003:1); the floorplan check
+and the pin-strap check pass on its power grid (channels 12.000 um, spine 24.000 um, keep-out
+clear). The tree stage:
+
+.. code-block:: text
+
+   top registers: 5681, late arrival at SS 468.3 to 696.0 ps, target 582.9 ps
+   910 buffers ahead of 251 leaves; registers now 533.8 to 696.0 ps
+   top registers: 5681, mean late arrival at SS 561.3 ps
+   partitions at 591.0 (u_layer1) to 672.1 ps (u_layer0), after 0 buffers each
+   before repair  SS: setup -53.1 ps, TNS -5,568.2   FF: hold -88.8 ps, TNS -36,942.7
+   after repair   SS: setup -10.7 ps, TNS -333.2     FF: hold +8.3 ps (5,403 hold buffers)
+
+Against T13a on the larger partition the stage ends 10 ps and 140 ps of TNS better, with 535
+fewer hold buffers.
