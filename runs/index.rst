@@ -369,12 +369,12 @@ from the global routes. Area is standard cells, taps and macros.
      - 41,615 cells
      - ``top_eco.rst``
    * - T14
-     - pnt_top from synthesis on the 54% partition (run L8), flow as T13; tree stage
+     - pnt_top from synthesis on the 54% partition (run L8), flow as T13, to global route
      - 839a54f
-     - -53.1 before repair; -10.7 after (SS)
-     - -333.2
-     - +8.3 (FF) after 5,403 hold buffers
-     - global route running at this commit
-     - n/a
-     - block 645.408 x 322.200 um
+     - -10.7 after the tree stage's repair; +24.5 after the global route's (SS)
+     - 0.0
+     - -1.5 (FF, TNS -2.6); 5,403 hold buffers in the tree stage, 155 at the global route
+     - 0, in 20 min
+     - not yet routed
+     - 41,073 cells, 159,510 um2 (77.0%), 3.1% SLVT; block 645.408 x 322.200 um
      - ``top_eco.rst``

@@ -349,3 +349,21 @@ clear). The tree stage:
 
 Against T13a on the larger partition the stage ends 10 ps and 140 ps of TNS better, with 535
 fewer hold buffers.
+
+T14's global route converged with no overflow in 20 minutes (722,066 um of wire). On the
+global routes before repair, SS setup read -15.5 ps (TNS -58.1 ps) and FF hold -0.7 ps. The
+setup repair to 80 ps (577 endpoints) resized 1,258 cells (1,046 to a faster flavour) and put
+in 79 buffers; hold on the placement estimate then read -14.5 ps on 147 endpoints, which 155
+buffers took to +10 ps. After the incremental route:
+
+.. code-block:: text
+
+   grt: cells 41073 (taps, fill and macros aside), LVT 82.6%, RVT 14.4%, SLVT 3.1%
+   SS: setup WNS 24.5 ps, TNS 0.0 ps, hold WNS 5.6 ps
+   FF: setup WNS 175.2 ps, hold WNS -1.5 ps, TNS -2.6 ps
+   utilization 77.0% (cells, taps and macros 159510 um2 over a core of 207195 um2)
+
+This is the first top global route with setup met at SS; hold at FF is 1.5 ps short on the
+estimate from the global routes, left to the post-route ECO. The detailed route (about two and
+a half hours at 8 threads) is the next stage; it was not started in the session, which had
+less time left than it takes.

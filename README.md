@@ -68,8 +68,9 @@ same spine squares as T12's markers, and was stopped when the partition was resi
 
 Run T14 builds the top from synthesis on the L8 partition (block 645.408 x 322.200 um). Its
 tree stage reads -10.7 ps of setup at SS and +8.3 ps of hold at FF after repair (5,403 hold
-buffers); the build folder holds its stages as far as they have run, and the detailed route,
-the post-route ECO (which now keeps the wires of flavour swaps and routes only for changed
+buffers), and its global route ends with no overflow, +24.5 ps of setup at SS and -1.5 ps of
+hold at FF (TNS -2.6 ps), the first top global route with setup met. The build folder holds
+T14 through the global route; the detailed route, the post-route ECO (which now keeps the wires of flavour swaps and routes only for changed
 nets or the route's markers), finish, views and the whole sign-off follow.
 
 The project's own checks have run on T10's routed top, in the same separate checkout: the shift
@@ -85,7 +86,7 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer: sign-off setup +28.2 ps (func, SS), +131.1 ps in capture; hold +9.96 ps at FF, every mode | run L8 |
-| | | pnt_top: sign-off -83.4 ps of setup at SS (func) and -908.9 ps in capture from the scan_en chain, hold -2.7 ps at FF, on T10's route without ECO (run T10w); run T12's detailed route -117.7 ps at SS on one scan-in net and -21.5 ps of hold at FF on its extraction, before the post-route ECO | runs T10w, T12 |
+| | | pnt_top: sign-off -83.4 ps of setup at SS (func) and -908.9 ps in capture from the scan_en chain, hold -2.7 ps at FF, on T10's route without ECO (run T10w); run T14's global route +24.5 ps at SS and -1.5 ps of hold at FF on the global routes, not yet routed | runs T10w, T14 |
 | throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L8 |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
 | bench | self-checking, 11 runs | 11 of 11 on the RTL; gate simulation of the synthesized and routed partition 22 of 22 | run L8 |
