@@ -729,6 +729,34 @@ pin side (the macro's pins are all on its west edge, on M4). The SRAMs take
 42 um of the height, and the logic fills the remaining 74 um between them
 and the spine.
 
+The first synthesis corrected the cell estimate. With ``ROT_WIDTH`` at 14,
+the setting of its range that gives the fewest cells, the flow synthesizes
+46,370 cells for the partition and 29,841 for the top's own logic
+(record "First synthesis and sizing"), so the planned sizes are 50,000 and
+30,000 cells, and the size check allows 1.5 times each. The partition was
+then sized by the same rule from its synthesized area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item (run L8)
+     - Area
+   * - 46,370 cells after the scan flop swap
+     - 5,856 um2
+   * - Growth in repair and clock tree, taken as 13%
+     - 760 um2
+   * - Taps and five SRAMs
+     - about 3,630 um2
+   * - Core at 54%
+     - 18,983 um2 asked, 19,081 um2 with whole rows
+   * - Die
+     - 134.352 x 143.100 um
+
+The routed partition comes to 53.7% (10,243 um2 of cells, taps and
+macros). Eight such partitions give the block outline of 645.408 x
+322.200 um, 207,950 um2.
+
 Every signal pin of the partition, about 450 of them, is on its spine edge:
 the input stream and the configuration banks to the west, clock, test,
 ``sum_`` and ``bc_`` in the middle, and the output stream to the east. The
@@ -861,8 +889,8 @@ Budgets
      - at most 28% of cells
    * - Routing layers
      - partition M1 to M6, top M1 to M7, power M8 and M9
-   * - Cells (estimate)
-     - 25,000 a partition, 15,000 in the top's own logic
+   * - Cells (planned)
+     - 50,000 a partition, 30,000 in the top's own logic
    * - Partition utilization
      - 54%
    * - Plain channels

@@ -27,3 +27,8 @@ top_supply_layer = "M6"
 
 [power]
 corner = "SS"
+
+# outline at RTL freeze: the partition at 54% utilization (134.4 x 143.1 um, 19,226 um2), with 2%
+[[goal]]
+figure = "die_area_um2"
+max = 19600

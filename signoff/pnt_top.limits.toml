@@ -35,7 +35,7 @@ output_ns = [0.0, 0.355]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# scan ports: 2.0 ns outside, each against its own group's clock
+# scan ports: 2.0 ns outside, against scan_clk at the pins
 # scan_en is held at 1 by case analysis in shift and timed in capture
 [[timing.port]]
 name = "scan_in*"
@@ -76,3 +76,9 @@ min = 7.95
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 64
+
+# outline at RTL freeze: partitions at 54% utilization in two rows of four, 12 um channels,
+# the spine and the centre bays (645.4 x 322.2 um, 207,950 um2), with 2% for the spine in closure
+[[goal]]
+figure = "die_area_um2"
+max = 212000
