@@ -115,12 +115,48 @@ ci-flow: flow-pnt_layer early-pnt_layer early-pnt_top check-floorplan
 # Hand-off views of the block: GDS, LEF, Liberty, netlists, SPEF and SDC
 # ============================================================================
 
-HANDOFF_MODES := func shift capture
-HANDOFF := $(addprefix build/handoff/,pnt_top.gds pnt_top.lef $(foreach corner,SS TT FF,pnt_top_$(corner).lib) \
-  pnt_top.v pnt_top.spef pnt_layer.spef $(foreach mode,$(HANDOFF_MODES),pnt_top_$(mode).sdc))
+PYTHON_EXE ?= python3
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_SDC_MODES := func shift capture
+HANDOFF_LIB_MODES := func shift
+HANDOFF_LIB_VIEWS := $(foreach mode,$(HANDOFF_LIB_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 
-HANDOFF_COPIES := build/handoff/pnt_top.gds:build/pnt_top/final.gds build/handoff/pnt_top.lef:build/pnt_top/final/pnt_top.lef \
-  $(foreach corner,SS TT FF,build/handoff/pnt_top_$(corner).lib:build/pnt_top/final/pnt_top_$(corner).lib) \
+HANDOFF := $(addprefix build/handoff/,pnt_top.gds pnt_top_gds.rpt pnt_top.lef pnt_top_pins.rpt \
+  $(foreach view,$(HANDOFF_LIB_VIEWS),pnt_top_$(view).lib check/lib/$(view).rpt) \
+  pnt_top.v pnt_layer.v pnt_top.spef pnt_layer.spef \
+  $(foreach mode,$(HANDOFF_SDC_MODES),pnt_top_$(mode).sdc check/sdc/$(mode)_sdc.rpt))
+
+# $(call handoff_step,NAME,COMMAND): one step into build/handoff/logs/NAME.log; a failed step leaves no target
+define handoff_step
+	@mkdir -p build/handoff/logs
+	@echo "[handoff] $(1)"
+	@if ! $(2) > build/handoff/logs/$(1).log 2>&1; then \
+	  rm -f $@; tail -n 30 build/handoff/logs/$(1).log; echo "[handoff] $(1) failed, see build/handoff/logs/$(1).log"; exit 1; \
+	fi
+endef
+
+# GDS: the final stream with the partitions merged, and the SRAM's empty cell marked as a black box
+build/handoff/pnt_top.gds: build/pnt_top/final.gds scripts/handoff_gds.py
+	$(call handoff_step,gds,$(PYTHON_EXE) scripts/handoff_gds.py build/pnt_top/final.gds $@)
+
+build/handoff/pnt_top_gds.rpt: build/handoff/pnt_top.gds scripts/handoff_gds_report.py
+	$(call handoff_step,gds_report,$(PYTHON_EXE) scripts/handoff_gds_report.py $< $@ --top pnt_top --expect pnt_layer=8)
+
+# LEF with the supply mesh and the bump landings as pins, and the keep-out left open
+build/handoff/pnt_top.lef build/handoff/pnt_top_pins.rpt &: build/pnt_top/final.odb flow/common/handoff_lef.tcl $(TOP_SETTINGS)
+	$(call handoff_step,lef,env LEVEL=pnt_top $(OPENROAD_RUN) flow/common/handoff_lef.tcl)
+
+# Liberty: one mode and corner a session, since with several corners loaded the fast view takes
+# the slow delays; each view is then held to the block's own timing on its port paths.
+build/handoff/pnt_top_%.lib: build/pnt_top/final.odb build/pnt_top/route.spef $(LAYER_FINAL_VIEWS) flow/common/handoff_lib.tcl constraints/pnt_top_view.sdc $(TOP_SETTINGS)
+	$(call handoff_step,lib_$*,env LEVEL=pnt_top MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD_RUN) flow/common/handoff_lib.tcl)
+
+build/handoff/check/lib/%.rpt: build/handoff/pnt_top_%.lib build/pnt_top/final.v build/pnt_top/route.spef $(LAYER_FINAL_VIEWS) scripts/handoff_lib_check.sh scripts/handoff_lib_check.tcl
+	$(call handoff_step,lib_check_$*,scripts/handoff_lib_check.sh $(word 1,$(subst _, ,$*)) $(word 2,$(subst _, ,$*)) $< build/handoff/check/lib)
+
+# Netlists and SPEF of both levels. One SPEF serves every corner, since the kit has one set of
+# extraction rules.
+HANDOFF_COPIES := build/handoff/pnt_top.v:build/pnt_top/final.v build/handoff/pnt_layer.v:build/pnt_layer/final.v \
   build/handoff/pnt_top.spef:build/pnt_top/route.spef build/handoff/pnt_layer.spef:build/pnt_layer/route.spef
 
 define handoff_copy
@@ -130,13 +166,13 @@ $(1): $(2)
 endef
 $(foreach pair,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
-# the top's netlist with the partition's below it
-build/handoff/pnt_top.v: build/pnt_top/final.v build/pnt_layer/final.v
-	@mkdir -p build/handoff
-	cat $^ > $@
+# SDC of each mode, written out by the timer so that it stands alone, then timed alone on the
+# netlist against the project's constraints on the database
+build/handoff/pnt_top_%.sdc: build/pnt_top/final.odb build/pnt_top/route.spef constraints/pnt_top_%.sdc constraints/pnt_common.tcl flow/common/handoff_sdc.tcl $(LAYER_FINAL_VIEWS)
+	$(call handoff_step,sdc_$*,env LEVEL=pnt_top MODE=$* $(OPENROAD_RUN) flow/common/handoff_sdc.tcl)
 
-build/handoff/pnt_top_%.sdc: build/pnt_top/final.odb constraints/pnt_top_%.sdc constraints/pnt_common.tcl flow/common/handoff_sdc.tcl $(LAYER_FINAL_VIEWS)
-	$(call stage,pnt_top,handoff_sdc_$*,env MODE=$* $(OPENROAD_RUN) flow/common/handoff_sdc.tcl)
+build/handoff/check/sdc/%_sdc.rpt: build/handoff/pnt_top_%.sdc build/pnt_top/final.odb build/pnt_top/final.v build/pnt_top/route.spef $(LAYER_FINAL_VIEWS) scripts/handoff_sdc_check.sh scripts/handoff_sdc_check.tcl
+	$(call handoff_step,sdc_check_$*,scripts/handoff_sdc_check.sh $* $< build/handoff/check/sdc)
 
 .PHONY: handoff
 handoff: $(HANDOFF)
