@@ -378,3 +378,24 @@ from the global routes. Area is standard cells, taps and macros.
      - not yet routed
      - 41,073 cells, 159,510 um2 (77.0%), 3.1% SLVT; block 645.408 x 322.200 um
      - ``top_eco.rst``
+   * - T15c1
+     - pnt_top, tree stage on T14's placement: input-port registers behind a root of their own,
+       balanced 20 ps ahead of the mean (trial branch)
+     - 6085501 + trial
+     - -54.3 before repair; -9.9 after (SS)
+     - -8,321 before repair
+     - -34.8 (FF) after 8,748 hold buffers; -99.9 before
+     - n/a
+     - n/a
+     - 43,915 cells; worse than T14, not kept
+     - ``top_clock_tree.rst``
+   * - T15c2
+     - as T15c1, with a root at each cluster's centroid fed by repeater trunks
+     - 6085501 + trial
+     - -137.4 before repair (SS)
+     - -24,716 before repair
+     - -130.6 (FF) before repair
+     - n/a
+     - n/a
+     - stopped before repair; not kept
+     - ``top_clock_tree.rst``

@@ -184,3 +184,94 @@ sign-off allows them 5% of the period (44 ps) in ASAP7. A trial run at full repa
 a skew of 200 ps between two registers of the join in the spine (a setup miss of 123 ps before
 repair). Both point at the register tree's padding, which lands on some branches and not
 others; neither is mended yet.
+
+Input-port registers on roots of their own (T15c1, T15c2)
+---------------------------------------------------------
+
+Run T14's tree stage put in 5,403 hold buffers. Traced forward from each buffer to the first
+register or partition pin it serves (on T14's ``cts.odb``), they divide as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Hold buffers
+   * - detector port registers, ``g_port_in[*]``
+     - 2,257
+   * - decoder port registers, ``g_port_out[*]``
+     - 607
+   * - scan transport, ``u_scan_retime``
+     - 559
+   * - pool, ``u_pool``
+     - 502
+   * - partition input pins
+     - 395
+   * - input join and ``in_beat``
+     - 622
+   * - the rest
+     - 461
+
+The port registers' clock is not out of line: read one corner at a time, as sign-off reads it,
+they stand 30.6 ps before to 29.9 ps after the mean at FF on T14's global route, inside the
+window of 5% of the period. The cost comes from the budget. An input's hold check starts at the
+early (derated) latency of the mean arrival's reference register and ends at the late latency
+of the capturing register, and the timer credits no common path between them (CRPR 0.0 on
+``det_re[74]`` to ``g_port_in[4].u_port_in.skid_beat[26]``). With 5% each way on about 340 ps
+of tree at FF, a port register at the mean starts about 34 ps behind, plus 10 ps of
+uncertainty and 7 ps of library hold, against an input path of about 22 ps: two to three
+buffers on every input bit.
+
+We tried to clock the input-port registers 20 ps (SS, late) ahead of the mean, on a tree of
+their own (``flow/common/block_latency.tcl`` on a trial branch, not on main), both from T14's
+placed database at 3 threads:
+
+- T15c1: the 1,212 registers that capture from ``det_*``, ``dec_ready*`` and ``scan_in*`` moved
+  behind one root buffer at the root mux. The tree builder spread them from 513.9 to 563.6 ps
+  at SS (23 of 60 leaves later than the target), the main tree's leaves widened to 507 to
+  702 ps, and the decoder-side registers came 110 ps after the reference at FF.
+- T15c2: one root at the centroid of each cluster (west, east and under the north pins), each
+  fed from the mux by BUFx12f repeaters every 60 um. The port leaves came 258.6 to 489.2 ps
+  before padding, far ahead of the main tree, and padding by a fixed step left them at 390.9
+  to 512.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage, before repair
+     - T14
+     - T15c1
+     - T15c2
+   * - SS setup WNS / TNS (ps)
+     - -53.1 / -5,568
+     - -54.3 / -8,321
+     - -137.4 / -24,716
+   * - SS hold WNS (ps)
+     - -72.9
+     - -85.8
+     - -144.9
+   * - FF hold WNS / TNS (ps)
+     - -88.8 / -36,943
+     - -99.9 / -62,752
+     - -130.6 / -73,458
+   * - hold endpoints at FF
+     - 3,210
+     - 3,890
+     - not run
+   * - hold buffers
+     - 5,403
+     - 8,748
+     - not run
+   * - after repair: SS setup, FF hold (ps)
+     - -10.7, +8.3
+     - -9.9, -34.8
+     - not run
+
+Both are worse, and T15c2 was stopped before its repair. The reason is in the paths: an early
+input-port register gains on its input but gives the same amount away on its own outputs,
+which are short too (T15c2's worst hold is ``u_scan_retime.g_chain[55].u_root_lockup.d`` at
+204 ps into its lockup latch at 361 ps at FF), and an early capture costs the input's setup
+(``dec_ready[1]`` into ``dec_tone[18]``, -137.4 ps). Moving port registers along the tree only
+moves the hold buffers. What would reduce them is less insertion delay, since the derate's
+share grows with it: the top's tree takes 10 buffer levels and about 340 ps at FF (560 ps at
+SS) from the pin, with up to 128 ps on a single leaf wire on the detector side. That is left
+open, and T14's tree stands.
