@@ -21,6 +21,13 @@ set_propagated_clock [all_clocks]
 # A level may give its hardened blocks' clock pins more hold uncertainty for the repair
 # (eco_block_hold_uncertainty, ps, in place of the SDC's), where flat timing reads hold into the
 # blocks worse than their views do.
+# The views' hold checks carry no derate on the block's own clock and data paths, which flat
+# timing derates by 5%. On run T10 flat timing read hold into u_layer0 44 ps worse than the
+# views did, and correcting the views took 28.4 ps of that (runs/own_checks.rst), so a level with
+# blocks repairs hold into them with 16 ps over the SDC's 10 ps unless its settings say otherwise.
+if {![info exists eco_block_hold_uncertainty] && [llength $design_blocks] > 0} {
+  set eco_block_hold_uncertainty 26.0
+}
 if {[info exists eco_block_hold_uncertainty]} {
   foreach block $design_blocks {
     foreach cell [get_cells -filter "ref_name == $block"] {
