@@ -172,6 +172,28 @@ proc check_top_final {path} {
   }
   result "pnt_top partition pins" [expr {[llength $wrong] == 0}] "[llength $wrong] partition pins off the spine side [lrange $wrong 0 3]"
 
+  # Top wires on M1 to M6 stay out of the partitions, the strip of 1 um at their pins aside. On
+  # run T10 they ran in the 0.144 um band along the outer edge, where the routed partition has metal.
+  set strip [expr {[$block getDbUnitsPerMicron]}]
+  set inside {}
+  dict for {layer box} $boxes {
+    set y1 [$box yMin]
+    set y2 [$box yMax]
+    if {$layer < 4} {
+      set y2 [expr {$y2 - $strip}]
+    } else {
+      set y1 [expr {$y1 + $strip}]
+    }
+    set found [shapes_inside $block [$box xMin] $y1 [$box xMax] $y2 6]
+    foreach kind {signal_wires signal_vias supply_wires} {
+      foreach shape [dict get $found $kind] {
+        lappend inside "u_layer$layer: $shape"
+      }
+    }
+  }
+  result "pnt_top wires over partitions" [expr {[llength $inside] == 0}] \
+    "[llength $inside] top wires or vias on M1 to M6 inside a partition [lrange $inside 0 2]"
+
   check_chains pnt_top $path 4
   return $counts
 }
