@@ -44,7 +44,7 @@ Open, beyond `signoff/pending`:
   FF; moving the port registers on the tree only moved the buffers (runs T15c1 and T15c2,
   `runs/top_clock_tree.rst`).
 - `make signoff` has not yet been run from a clean checkout, and no release has been made.
-- Seven mutants survive at the top and two at the partition (`runs/mutants.rst`).
+- Surviving mutants at both levels, each read against the RTL, are listed in `runs/mutants.rst`.
 - The top's own timing views (`build/pnt_top/final/`) are written from the final database,
   which is read again from its DEF and carries no layer or via resistance, so they read 10 to
   25 ps optimistic on port paths (run T10); the hand-off's views are written from `route.spef`
