@@ -399,3 +399,14 @@ from the global routes. Area is standard cells, taps and macros.
      - n/a
      - stopped before repair; not kept
      - ``top_clock_tree.rst``
+   * - T15p
+     - pnt_top on T14's power grid, the top's units placed in regions along the data flow, to
+       the tree stage; global route stopped unconverged
+     - 2222b92
+     - +12.7 at placement; -1.7 after the tree stage's repair (SS)
+     - -1.7
+     - -10.6 (FF, TNS -30.9); 3,540 hold buffers in the tree stage
+     - not converged after 36 extra iterations (82 min, 3 threads), stopped
+     - not routed
+     - 38,798 cells after the tree stage, 76.9%
+     - ``top_placement_t15p.rst``
