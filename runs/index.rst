@@ -410,3 +410,14 @@ from the global routes. Area is standard cells, taps and macros.
      - not routed
      - 38,798 cells after the tree stage, 76.9%
      - ``top_placement_t15p.rst``
+   * - T14 route
+     - pnt_top, detailed route of T14's global routes (8 passes)
+     - 839a54f
+     - -53.1 (SS), the worst from ``bank_count[10]`` into ``u_pool.queue_entry[106]``
+     - -400.1
+     - -5.8 (FF, TNS -51.5)
+     - 0 (global route)
+     - 44 router markers after the 8th pass (2 h 35 min), 42 of them in the spine from x 100
+       to 200 um
+     - 41,073 cells, 77.0%
+     - ``top_eco.rst``

@@ -367,3 +367,62 @@ This is the first top global route with setup met at SS; hold at FF is 1.5 ps sh
 estimate from the global routes, left to the post-route ECO. The detailed route (about two and
 a half hours at 8 threads) is the next stage; it was not started in the session, which had
 less time left than it takes.
+
+Run T14: detailed route
+-----------------------
+
+The route stage on T14's global routes (8 threads, passes capped at eight as for T12 and T13)
+took 2 h 35 min. Violations after each pass, with its time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Violations
+     - 31,930
+     - 10,084
+     - 7,316
+     - 1,156
+     - 464
+     - 109
+     - 49
+     - 44
+   * - Minutes
+     - 33
+     - 35
+     - 26
+     - 18
+     - 8
+     - 4
+     - 3
+     - 13
+
+The 44 markers that remain lie in two spine squares, 27 from (150, 150) to (200, 200) um and
+15 from (100, 150) to (150, 200), one each at (250, 150) and (350, 150). Twelve are M2
+end-of-line keep-outs, nine M2 shorts, seven M3 spacing, four V3 cut spacing and the rest on M4;
+seven are against VDD or VSS. This is the west half of the spine, where the configuration parser
+and its bank registers were placed (run T15p's reading of T14's placement), and where the
+markers of T10, T12 and T13 stood too. The stage stopped on them as it should
+(``Error: route.tcl, 39 44 router markers remain``) after writing the database.
+
+On the routed extraction:
+
+.. code-block:: text
+
+   route: cells 41073 (taps, fill and macros aside)
+   SS: setup WNS -53.1 ps, TNS -400.1 ps, hold WNS 0.6 ps
+   FF: setup WNS 146.6 ps, hold WNS -5.8 ps, TNS -51.5 ps
+
+Setup fell by 77.6 ps from the global route (+24.5 ps), as in T7 to T10. The global route's
+setup repair had set 80 ps as its goal and reached only +24.5 ps, so the route lands short. The
+worst path runs from ``bank_count[10]`` (an SDFHx1 whose QN drives 23.4 fF in 186.6 ps, its clock
+at 501.8 ps) to ``u_pool.queue_entry[106]`` (clock at 414.6 ps): 87 ps of skew against it. Hold
+at FF misses on ``in_beat`` into ``u_layer4``.
