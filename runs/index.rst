@@ -421,3 +421,14 @@ from the global routes. Area is standard cells, taps and macros.
        to 200 um
      - 41,073 cells, 77.0%
      - ``top_eco.rst``
+   * - T14e
+     - pnt_top, post-route ECO on T14's route: 604 hold buffers with 26 ps of hold uncertainty at
+       the partitions, 7,861 nets routed again
+     - c2a122d
+     - -2,891.4 (SS) on the ECO's extraction: a rerouted net of 178.9 fF
+     - -224,464.5
+     - -25.0 (FF)
+     - n/a
+     - 174 router markers after nine passes (2 h 15 min), 170 in the junction square
+     - 41,696 cells; not used
+     - ``top_eco.rst``

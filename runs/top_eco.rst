@@ -426,3 +426,48 @@ setup repair had set 80 ps as its goal and reached only +24.5 ps, so the route l
 worst path runs from ``bank_count[10]`` (an SDFHx1 whose QN drives 23.4 fF in 186.6 ps, its clock
 at 501.8 ps) to ``u_pool.queue_entry[106]`` (clock at 414.6 ps): 87 ps of skew against it. Hold
 at FF misses on ``in_beat`` into ``u_layer4``.
+
+Run T14e: post-route ECO, a broken route
+----------------------------------------
+
+The ECO stage on T14's routed database (commit c2a122d, 8 threads) took 2 h 15 min. Its
+repairs, from the stage's own lines:
+
+.. code-block:: text
+
+   round 1: 121 pins over their slew limit        (u_layer4's output pins among them)
+   77 drivers swapped to SLVT, then 19 buffers on 42 nets (repair_design)
+   setup: 13 endpoints, -53.1 ps to +2.1 ps by 19 resizes (15 of them flavour swaps)
+   hold: 481 endpoints, worst -21.8 ps at u_layer4/in_re[6] with 26 ps of hold uncertainty at
+         the partitions' clock pins; 604 hold buffers, +10.0 ps
+   repair: 627 new or changed cells, 7861 nets to route again
+           (6635 of them on the neighbours of changed cells; 14 flavour swaps keep their wires)
+
+The detailed route then went 39,831, 4,055, 2,405, 785, 492, 390, 282, 230 and 174 violations
+over its nine passes. The 174 markers lie almost all (170) in the junction square from (250,
+150) to (300, 200) um: 78 shorts on M2 to M4, 39 end-of-line keep-outs, 24 spacing, 25 of them
+against VDD. The hold buffers for the partitions' inputs went into the junction, where layers 1
+and 5 and the pool meet, and the route stage had left it nearly clean (one marker).
+
+On the stage's own extraction the layout is broken:
+
+.. code-block:: text
+
+   SS: setup WNS -2891.4 ps, TNS -224464.5 ps, hold WNS 12.5 ps
+   FF: setup WNS -2455.6 ps, TNS -173895.2 ps, hold WNS -25.0 ps, TNS -6542.5 ps
+
+The worst path runs from ``bank_spacing[10]`` through ``_27075_`` (an INVx6 that drives 178.9
+fF) and 3,185 ps of wire to ``place11770``, whose loads lie 76 um apart: the router's new wire
+for that net is far longer than its span, and the same shows at every partition's
+``cfg_spacing`` input. The ECO's database is not used. Its causes, to be mended before the next
+ECO:
+
+- The hold repair into the partitions with 16 ps over the SDC's uncertainty found 481
+  endpoints on the routed extraction, where the global route's estimate had found 5 partition
+  inputs under the margin, so the margin's cost had not been judged on routed parasitics.
+- Every net on a cell within 1 um of a changed cell is routed again (the cure for T10e's
+  DRT-1231), which made 604 buffers cost 7,861 nets, and the router treated the junction as a
+  fresh route, with more first-pass violations (39,831) than the whole route's (31,930).
+
+The sign-off of T14 goes on from the route stage's database without the ECO (run T14w), as T10w
+did for T10.
