@@ -432,3 +432,25 @@ from the global routes. Area is standard cells, taps and macros.
      - 174 router markers after nine passes (2 h 15 min), 170 in the junction square
      - 41,696 cells; not used
      - ``top_eco.rst``
+   * - T15p2
+     - pnt_top as T15p with the port registers alone in the detector region, the join free and
+       stage 0 in quarter-height strips, to the global route
+     - 7b51706
+     - -17.8 at placement; -11.3 after the tree stage's repair (SS)
+     - -42.5
+     - +6.1 (FF); 4,384 hold buffers in the tree stage
+     - not converged after 59 extra iterations (83 min, 3 threads), stopped
+     - not routed
+     - 41,011 cells after the tree stage, 77.0%
+     - ``top_placement_t15p.rst``
+   * - T15p2b
+     - pnt_top as T15p2 with the join's control in the north bay and column 1's stage 0 west
+       of its pins, to the global route
+     - ea90367
+     - -10.8 at placement; -0.6 after the tree stage's repair (SS)
+     - -0.6
+     - -15.9 (FF, TNS -22.6); 3,470 hold buffers in the tree stage
+     - not converged after 50 extra iterations (47 min, 3 threads), stopped
+     - not routed
+     - 38,206 cells after the tree stage, 76.9%
+     - ``top_placement_t15p.rst``
