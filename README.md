@@ -28,17 +28,27 @@ utilization, record `runs/layer_signoff_pass.rst`, figures in `runs/signoff.csv`
 The top's last whole sign-off run is on the route of run T10 without a post-route ECO (run
 T10w, `runs/top_signoff_whole.rst`): 24 checks pass, routing, DRC, LVS and electrical fail, and
 slack stays open. The layout to be signed off is run T14's, the top rebuilt on the L8 partition
-(block 645.408 x 322.200 um): its global route ends with no overflow, +24.5 ps of setup at SS
-and -1.5 ps of hold at FF (`runs/top_eco.rst`), and its detailed route, post-route ECO and
-sign-off follow. Every open item stands in `signoff/pending` with its figure. The history of the
-runs up to T14, with the weaknesses found on the way, is in `runs/history.rst`, and
-`runs/index.rst` lists every run with its commit.
+(block 645.408 x 322.200 um, `runs/top_eco.rst`). Its global route ends with no overflow and
++24.5 ps of setup at SS; its detailed route (2 h 35 min) leaves 44 router markers in the west
+half of the spine, with -53.1 ps of setup at SS and -5.8 ps of hold at FF on the routed
+extraction. The post-route ECO on it (run T14e: 604 hold buffers, 7,861 nets routed again)
+left 174 markers in the junction and one rerouted net of 178.9 fF (setup -2.9 ns), so its
+database is not used; T14's route stage goes to sign-off without an ECO (run T14w), as T10's
+did. Every open item stands in `signoff/pending` with its figure. The history of the runs up
+to T14, with the weaknesses found on the way, is in `runs/history.rst`, and `runs/index.rst`
+lists every run with its commit.
 
 Open, beyond `signoff/pending`:
 
 - The top's project checks (shift edges, scan shift, IR at shift power, flat timing, layout)
   last ran on T10's route in a separate checkout (`runs/own_checks.rst`); flat timing failed
   there in every mode. They are to be run on T14's final layout.
+- The spine's router hotspots have no cure yet. Three placements by data flow (runs T15p,
+  T15p2 and T15p2b, code on the branch `t15-place`, `runs/top_placement_t15p.rst`) took the
+  parser and pool off the spine and cut the tree stage's hold buffers to 3,470, but none of
+  their global routes converged.
+- The post-route ECO routes again every net on a cell within 1 um of a changed cell, so a few
+  hundred buffers cost a route of the whole spine (run T14e).
 - The top's clock tree needs 5,403 hold buffers at the tree stage, most of them on the
   detector inputs, whose hold budget pays the 5% derate on about 340 ps of insertion delay at
   FF; moving the port registers on the tree only moved the buffers (runs T15c1 and T15c2,
