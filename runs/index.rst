@@ -454,3 +454,14 @@ from the global routes. Area is standard cells, taps and macros.
      - not routed
      - 38,206 cells after the tree stage, 76.9%
      - ``top_placement_t15p.rst``
+   * - T14w
+     - sign-off of T14's route stage without an ECO, in two parts (DRC alone), with the
+       project's checks
+     - 3354bb3
+     - -53.1 (SS, route's extraction)
+     - -400.1
+     - -5.8 (FF)
+     - 0 (global route)
+     - 44 router markers; DRC and LVS running
+     - 41,073 cells, 77.0%
+     - ``top_signoff_t14w.rst``
