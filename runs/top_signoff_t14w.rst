@@ -27,7 +27,7 @@ Results so far
    N/A   lock (no lock in that checkout), frozen, rebuilt, antenna (the kit has none)
 
 ``scripts/check_shift_edges.tcl`` passes at SS and TT on T14's route, with the stagger hops'
-repeaters of the tree stage (first the FF corner was still running):
+repeaters of the tree stage (the FF corner was still running):
 
 .. code-block:: text
 
