@@ -18,13 +18,50 @@ showed -2.9 ns and is void). On the route's own extraction:
 The sign-off command runs as two parts side by side: DRC alone (``--only drc -j 6``) and every
 other check (``-j 4``), with the project's own checks on the remaining cores.
 
-Results so far
---------------
+Results
+-------
+
+The tool's verdicts of the part without DRC, with its lines shortened:
 
 .. code-block:: text
 
-   PASS  size, design, structure, equiv, coverage, bench, placement, grid, gatesim
+   PASS  size, design, structure, equiv, coverage, bench, placement, grid, gatesim, mutants,
+         rtl, crossings, macros, power, parasitics, corners, ir, exceptions, constrained, sdc
    N/A   lock (no lock in that checkout), frozen, rebuilt, antenna (the kit has none)
+   OPEN  slack       setup/func/SS: -0.05306 ns, bank_count[10]/QN to u_pool.queue_entry[106]/D;
+                     16 of 14033 endpoints miss
+                     hold/func/FF: -0.005636 ns, in_beat[202]/QN to u_layer4/in_re[6]; 23 miss
+                     hold/shift/FF: -0.004773 ns, u_pool.queue_entry[94] to [130]/SI; 13 miss
+                     hold/capture/FF: -0.005772 ns, the same as func; 23 miss
+   OPEN  electrical  slew/*/SS: 121 pins over; worst place11180/A 0.4308 ns (at most 0.32)
+                     slew/*/TT and FF: 49 pins over; worst _47927_/B 0.4385 ns at FF
+   FAIL  clocks      slew/*/TT: 104.03 ps (at most 60) at u_scan_retime.g_chain[61].g_hop[2].
+                     u_group_lockup.u_latch/CLK; 8 of 5841 pins over, in every mode
+   OPEN  lvs         shorts: 11 shorts: VSS to bank_recip_count[6], _00221_ to _20915_,
+                     _20843_ to bank_center[17], _20928_ to bank_seed[56] and 7 more
+
+Against T10w, capture setup now passes (it read -908.9 ps from the scan_en chain), the scan_en
+and stagger hops are gone from the slew misses and no pin is over its capacitance: the tree
+stage's scan_en tree and stagger repeaters (since T11) did what they were for. Setup and hold
+are the route's own figures, which the post-route ECO was to repair. Clock-pin slew is a new
+miss: eight scan-transport lockup latches on a group clock, which passed on T10's tree. The LVS
+shorts are bank-register and supply nets of the configuration parser, where the route's markers
+stand in the west spine. The routing check, DRC and the remaining checks were still running at
+this record.
+
+``scripts/check_layout.tcl`` fails one item of the top (every other item passes, the block's
+SLVT share is 1.0%):
+
+.. code-block:: text
+
+   FAIL pnt_top wires over partitions: 7 top wires or vias on M1 to M6 inside a partition
+        {u_layer5: net12178 M2} {u_layer5: net12181 M2} {u_layer5: net12185 M2}
+
+``u_layer5``'s outline ends at y = 316.200 um, and those nets run on M2 along the north edge
+strip from x = 150.5 to 291.7 um at y = 315.81 to 316.03 um, inside the partition's outer-edge
+band. So the routed abstract's obstructions do not keep the top's M2 out of that band on T14,
+as they were meant to since run T11; the cause is still to be traced in the abstract's M2
+obstruction at that edge.
 
 ``scripts/check_shift_edges.tcl`` passes at SS, TT and FF on T14's route, with the stagger
 hops' repeaters of the tree stage (``SHIFT EDGES PASS`` at each corner):
@@ -56,6 +93,6 @@ and 0.148% on VSS against its 0.3% share, the first run of it on L8. The top at 
 2.1% share, and the two levels together 1.685% and 1.628% of the 2.4% left at 1.0 times the
 load. At 1.25 times that is 2.11% and 2.04%, against 3% for each rail.
 
-The remaining checks of the sign-off command (slack, electrical, clocks, routing, LVS, DRC, IR,
-power and the rest), flat timing, the layout check and the scan shift simulation were still
-running at this record and are added when they end.
+Not finished at this record: the routing check, DRC, levels, goals and faults of the sign-off
+command, flat timing (queued behind the sign-off part) and the scan shift simulation of the
+top at FF and SS delays.
