@@ -33,8 +33,12 @@ slack stays open. The layout to be signed off is run T14's, the top rebuilt on t
 half of the spine, with -53.1 ps of setup at SS and -5.8 ps of hold at FF on the routed
 extraction. The post-route ECO on it (run T14e: 604 hold buffers, 7,861 nets routed again)
 left 174 markers in the junction and one rerouted net of 178.9 fF (setup -2.9 ns), so its
-database is not used; T14's route stage goes to sign-off without an ECO (run T14w), as T10's
-did. Every open item stands in `signoff/pending` with its figure. The history of the runs up
+database is not used. T14's route stage went to sign-off without an ECO (run T14w,
+`runs/top_signoff_t14w.rst`): 20 checks pass, capture setup among them; slack (setup -53.1 ps,
+hold -5.8 ps), electrical (121 slew pins) and LVS (11 shorts at the route's markers) stay open,
+clocks fails on eight lockup latches' clock slew (104 ps at TT), and the shift edges and the IR
+at shift power pass on both levels. The layout check finds the top's M2 inside `u_layer5`'s
+outer-edge band. DRC and the routing check had not finished at the last landing. Every open item stands in `signoff/pending` with its figure. The history of the runs up
 to T14, with the weaknesses found on the way, is in `runs/history.rst`, and `runs/index.rst`
 lists every run with its commit.
 
@@ -66,7 +70,7 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer: sign-off setup +28.2 ps (func, SS), +131.1 ps in capture; hold +9.96 ps at FF, every mode | run L8 |
-| | | pnt_top: sign-off -83.4 ps of setup at SS (func) and -908.9 ps in capture from the scan_en chain, hold -2.7 ps at FF, on T10's route without ECO (run T10w); run T14's global route +24.5 ps at SS and -1.5 ps of hold at FF on the global routes, not yet routed | runs T10w, T14 |
+| | | pnt_top: sign-off -53.1 ps of setup at SS (func, 16 endpoints) and -5.8 ps of hold at FF on T14's route without ECO; capture setup passes (run T14w) | run T14w |
 | throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L8 |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
 | bench | self-checking, 11 runs | 11 of 11 on the RTL; gate simulation of the synthesized and routed partition 22 of 22 | run L8 |
@@ -77,10 +81,10 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | partition utilization | 54% on the routed partition | 53.7% (52.5% in run L7) | run L8, `scripts/check_layout.tcl` |
 | block outline | 2:1 rectangle | 645.408 x 322.200 um (2.003:1) on the 54% partition | run T14's power grid, `scripts/check_floorplan.tcl` (all passed, pin straps pass) |
 | plain channels | at most 12 um | 12.000 um between columns, edge strips 10.0 and 6.0 um | `scripts/check_floorplan.tcl` |
-| keep-out | 60 x 40 um, nothing on M1 to M7 | pass on the routed top of run T10: no cell, wire, via, fill, strap or pin shape inside | `scripts/check_layout.tcl`, run T10 |
-| shift stagger | each group at least 0.5 ns after the previous | pass at SS, TT and FF on T10's routed top, smallest credited gap 0.573 ns at FF; not yet run on T12, which adds repeaters on the stagger hops | `runs/shift_edges.rst`, pending row shift-edges |
+| keep-out | 60 x 40 um, nothing on M1 to M7 | pass on T14's route: no cell, wire, via, fill, strap or pin shape inside | `scripts/check_layout.tcl`, run T14w |
+| shift stagger | each group at least 0.5 ns after the previous | pass at SS, TT and FF on T14's route, smallest credited gap 0.587 ns at FF | `runs/top_signoff_t14w.rst`, run T14w |
 | scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 554 or 555; top: 4 chains of 1,340; shift simulation passes on the routed partition and, at FF and SS delays, on T10's routed top | `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
-| IR drop | 2.1% top, 0.3% partition at 1.0 times the load | pnt_layer 0.16% (workload, sign-off, run L8), 0.20% at shift power (run L7); pnt_top 1.74% (VSS) and 1.64% (VDD) in the whole sign-off run on T10's route | runs L8, T10w |
+| IR drop | 2.1% top, 0.3% partition at 1.0 times the load; 3% in all at 1.25 times | functional: pnt_layer 0.16% (run L8), pnt_top passes (run T14w); shift power: pnt_layer 0.159%, pnt_top 1.526% (VDD), 2.11% in all at 1.25 times | runs L8, T14w, `scripts/ir_shift.sh` |
 | routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 215 mm on M2 to M6, 0 router violations (run L8); pnt_top: 660 mm on M2 to M7, and sign-off's routing check finds 13 markers on T10's route (its router markers and the partitions' outer-edge band) | runs L8, T10w |
 | DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes (run L8); pnt_top on T10's route: M4.AUX.3, 3 markers (358,098 more in rules that stock blocks break, not judged), LVS 2 shorts; the kit has no antenna rules | runs L8, T10w |
 
