@@ -93,6 +93,9 @@ and 0.148% on VSS against its 0.3% share, the first run of it on L8. The top at 
 2.1% share, and the two levels together 1.685% and 1.628% of the 2.4% left at 1.0 times the
 load. At 1.25 times that is 2.11% and 2.04%, against 3% for each rail.
 
+``scripts/scan_shift.sh`` on T14's netlists, with the stagger cells at their FF delay, shifts
+every one of the 68 chains and compares the patterns (``SCAN SHIFT PASS``, 80 min on one core).
+
 Not finished at this record: the routing check, DRC, levels, goals and faults of the sign-off
-command, flat timing (queued behind the sign-off part) and the scan shift simulation of the
-top at FF and SS delays.
+command, flat timing (queued behind the sign-off part) and the scan shift simulation at the stagger
+cells' SS delay.
