@@ -40,14 +40,20 @@ The tool's verdicts of the part without DRC, with its lines shortened:
    OPEN  lvs         shorts: 11 shorts: VSS to bank_recip_count[6], _00221_ to _20915_,
                      _20843_ to bank_center[17], _20928_ to bank_seed[56] and 7 more
 
+The part ended ``SIGNOFF FAIL pnt_top (not signed off): 21 passed; failed: clocks, levels; open:
+routing, lvs, slack, electrical; not run: drc, record`` after 1 h 55 min (goals pass with the
+die at 207,950 um2). The routing check finds exactly the route stage's 44 markers, 27 from (150,
+150) to (200, 200) um and 15 from (100, 150) to (150, 200), and none along the partitions' outer
+edge. Levels fails only because the separate checkout holds no sign-off run of ``pnt_layer``
+(``pnt_layer: no run of its own has judged this GDS``); in the main checkout run L8 is that run.
+
 Against T10w, capture setup now passes (it read -908.9 ps from the scan_en chain), the scan_en
 and stagger hops are gone from the slew misses and no pin is over its capacitance: the tree
 stage's scan_en tree and stagger repeaters (since T11) did what they were for. Setup and hold
 are the route's own figures, which the post-route ECO was to repair. Clock-pin slew is a new
 miss: eight scan-transport lockup latches on a group clock, which passed on T10's tree. The LVS
 shorts are bank-register and supply nets of the configuration parser, where the route's markers
-stand in the west spine. The routing check, DRC and the remaining checks were still running at
-this record.
+stand in the west spine. 
 
 ``scripts/check_layout.tcl`` fails one item of the top (every other item passes, the block's
 SLVT share is 1.0%):
@@ -96,6 +102,7 @@ load. At 1.25 times that is 2.11% and 2.04%, against 3% for each rail.
 ``scripts/scan_shift.sh`` on T14's netlists, with the stagger cells at their FF delay, shifts
 every one of the 68 chains and compares the patterns (``SCAN SHIFT PASS``, 80 min on one core).
 
-Not finished at this record: the routing check, DRC, levels, goals and faults of the sign-off
-command, flat timing (queued behind the sign-off part) and the scan shift simulation at the stagger
-cells' SS delay.
+At the stagger cells' SS delay the scan shift simulation passes too (``SCAN SHIFT PASS``).
+
+Not finished in the session: the DRC part of the sign-off command, and flat timing, which was
+queued behind the other part and did not start.
