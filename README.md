@@ -34,11 +34,12 @@ half of the spine, with -53.1 ps of setup at SS and -5.8 ps of hold at FF on the
 extraction. The post-route ECO on it (run T14e: 604 hold buffers, 7,861 nets routed again)
 left 174 markers in the junction and one rerouted net of 178.9 fF (setup -2.9 ns), so its
 database is not used. T14's route stage went to sign-off without an ECO (run T14w,
-`runs/top_signoff_t14w.rst`): 20 checks pass, capture setup among them; slack (setup -53.1 ps,
+`runs/top_signoff_t14w.rst`): 21 checks pass, capture setup and goals among them; slack (setup -53.1 ps,
 hold -5.8 ps), electrical (121 slew pins) and LVS (11 shorts at the route's markers) stay open,
 clocks fails on eight lockup latches' clock slew (104 ps at TT), and the shift edges and the IR
 at shift power pass on both levels. The layout check finds the top's M2 inside `u_layer5`'s
-outer-edge band. DRC and the routing check had not finished at the last landing. Every open item stands in `signoff/pending` with its figure. The history of the runs up
+outer-edge band. The routing check finds exactly the route's 44 markers. DRC did not finish in
+its session. Every open item stands in `signoff/pending` with its figure. The history of the runs up
 to T14, with the weaknesses found on the way, is in `runs/history.rst`, and `runs/index.rst`
 lists every run with its commit.
 
