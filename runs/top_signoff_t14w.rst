@@ -104,5 +104,27 @@ every one of the 68 chains and compares the patterns (``SCAN SHIFT PASS``, 80 mi
 
 At the stagger cells' SS delay the scan shift simulation passes too (``SCAN SHIFT PASS``).
 
-Not finished in the session: the DRC part of the sign-off command, and flat timing, which was
-queued behind the other part and did not start.
+``scripts/flat_timing.sh`` (two sessions at a time, after the sign-off part) passes the L8
+partition alone in every mode at SS and FF. Of the top, func had finished by the end of the
+session, and fails at both corners:
+
+.. code-block:: text
+
+   pnt_top func SS  setup WNS -130.3 TNS -15805.4, hold WNS -21.2 TNS -478.7 ps, FAIL
+   pnt_top func FF  setup WNS  103.3,              hold WNS -23.6 TNS  -934.1 ps, FAIL
+
+   by boundary (ps)        SS setup   SS hold   FF setup   FF hold
+   top to partition         -130.3      +7.6     +133.1     -13.6
+   partition to top          +29.9     +57.6     +345.4      +3.8
+   inside the top            -70.8     -21.2     +103.3     -23.6
+   inside each partition     +28.7     +40.8     +381.6      +8.8 to +10.8
+
+Into the partitions flat hold reads -13.6 ps at FF, where the views read -5.6 ps: a gap of
+about 8 ps on this layout, half the 16 ps that the ECO of T14e added at the partitions' clock
+pins. Inside the partitions flat hold is 1.2 ps worse than alone (+8.8 against +10.0 ps). The
+flat port budgets take the mean arrival of every register of the flat block, the partitions'
+among them, where sign-off takes the top's own, which is why inside-the-top setup and hold read
+worse flat; that difference has not been worked out. Shift and capture had not run.
+
+Not finished in the session: the DRC part of the sign-off command, and flat timing of the top
+in shift and capture.
