@@ -22,11 +22,13 @@ set_propagated_clock [all_clocks]
 # (eco_block_hold_uncertainty, ps, in place of the SDC's), where flat timing reads hold into the
 # blocks worse than their views do.
 # The views' hold checks carry no derate on the block's own clock and data paths, which flat
-# timing derates by 5%. On run T10 flat timing read hold into u_layer0 44 ps worse than the
-# views did, and correcting the views took 28.4 ps of that (runs/own_checks.rst), so a level with
-# blocks repairs hold into them with 16 ps over the SDC's 10 ps unless its settings say otherwise.
-if {![info exists eco_block_hold_uncertainty] && [llength $design_blocks] > 0} {
-  set eco_block_hold_uncertainty 26.0
+# timing derates by 5%. On T14's route (run T14w) flat timing read hold into the partitions at
+# FF 8.0 ps worse than the views (-13.6 against -5.6 ps, runs/top_signoff_t14w.rst), so a level
+# with blocks repairs hold into them with 8 ps over the SDC's 10 ps unless its settings say
+# otherwise. T14e's 16 ps (from T10's larger gap) put 481 endpoints under the margin.
+set with_blocks [expr {[llength $design_blocks] > 0}]
+if {![info exists eco_block_hold_uncertainty] && $with_blocks} {
+  set eco_block_hold_uncertainty 18.0
 }
 if {[info exists eco_block_hold_uncertainty]} {
   foreach block $design_blocks {
@@ -35,10 +37,133 @@ if {[info exists eco_block_hold_uncertainty]} {
     }
   }
 }
+# Margins of the post-route repair. A level without blocks keeps the flow's hold margin. At a
+# level with blocks the repair reads the routed extraction, and only the nets of new and changed
+# cells are routed again after it; on T14's route 101 endpoints lie under 5 ps and 334 under
+# 10 ps (with the blocks' uncertainty above), and each new cell in the spine costs routing.
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin [expr {$with_blocks ? 5 : $backend_hold_margin}]
+}
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin [expr {$with_blocks ? 5 : 0}]
+}
 
 # Hardened blocks' abstracts, as in the tree stage
 source flow/common/block_abstracts.tcl
 add_routed_obstructions
+
+# The routed abstract leaves a band of 0.421 um open along each block's outer edge (the side
+# without pins) on every layer, and T14's route ran three top nets on M2 in u_layer5's band.
+# A level with blocks closes the band on M1 to M6 with one more obstruction for the ECO, and the
+# nets that run there are routed again (scripts/check_layout.tcl, "wires over partitions").
+proc add_outer_band_obstructions {} {
+  global design_blocks
+  set tech [[ord::get_db] getTech]
+  set bands {}
+  foreach name $design_blocks {
+    set master [[ord::get_db] findMaster $name]
+    set lowest [dict create]
+    foreach box [$master getObstructions] {
+      set layer [$box getTechLayer]
+      if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 6} {
+        continue
+      }
+      set level [$layer getRoutingLevel]
+      if {![dict exists $lowest $level] || [$box yMin] < [dict get $lowest $level]} {
+        dict set lowest $level [$box yMin]
+      }
+    }
+    # no pin of the block may lie in the band
+    set pin_low [$master getHeight]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set pin_low [expr {min($pin_low, [$box yMin])}]
+        }
+      }
+    }
+    set added 0
+    dict for {level y} $lowest {
+      if {$y > 0 && $y <= $pin_low} {
+        odb::dbBox_create $master [$tech findRoutingLayer $level] 0 0 [$master getWidth] $y
+        incr added
+        dict set bands $name $y
+      }
+    }
+    puts "$name: outer-edge band closed on $added layers"
+  }
+  return $bands
+}
+
+proc box_overlaps {box x1 y1 x2 y2} {
+  return [expr {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]}]
+}
+
+# Signal nets with a wire or via on M1 to M6 inside a block instance, its pin strip of 1 um aside.
+proc nets_inside_blocks {} {
+  global design_blocks
+  set block [ord::get_db_block]
+  set strip [$block getDbUnitsPerMicron]
+  set windows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $design_blocks} {
+      continue
+    }
+    set box [$inst getBBox]
+    # the pin edge is the master's top edge, at the instance's top unless it is mirrored in y
+    if {[$inst getOrient] in {MX R180}} {
+      lappend windows [list [$box xMin] [expr {[$box yMin] + $strip}] [$box xMax] [$box yMax]]
+    } else {
+      lappend windows [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - $strip}]]
+    }
+  }
+  set found {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set hit 0
+    $paths begin $wire
+    while {!$hit && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+          set level [[$via getBottomLayer] getRoutingLevel]
+        } else {
+          set level [[$shape getTechLayer] getRoutingLevel]
+        }
+        if {$level > 6} {
+          continue
+        }
+        foreach window $windows {
+          if {[box_overlaps $shape {*}$window]} {
+            set hit 1
+            break
+          }
+        }
+        if {$hit} {
+          break
+        }
+      }
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+set band_nets {}
+if {$with_blocks} {
+  add_outer_band_obstructions
+  set band_nets [nets_inside_blocks]
+  puts "[llength $band_nets] nets with wires inside the blocks: [lrange [lmap net $band_nets {$net getName}] 0 9]"
+}
 
 # a master's name without its threshold flavour: cells that differ only there share footprint and pins
 proc flavourless {master} {
@@ -111,14 +236,125 @@ set eco_markers $route_markers
 set rerouted 0
 set changed_nets [dict create]
 
+# Nets named in the route stage's markers. At a level with blocks they are routed again from
+# their global routes rather than patched where the route stage's passes left them.
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach {- name} [regexp -all -inline {net:(\S+)} [exec cat $report]] {
+    if {$name in {VDD VSS}} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "marker net $name is not in the database"
+    }
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+set marker_nets [dict create]
+if {$with_blocks && $route_markers > 0} {
+  set marker_nets [marker_nets $out/route_drc.rpt]
+  puts "[dict size $marker_nets] nets in the route stage's $route_markers markers"
+}
+
+# Clock-pin slew
+# Sign-off limits the slew at register clock pins to 60 ps at TT. On T14's route one leaf of
+# the group 2 tree (a BUFx12f) reached registers up to 114 um away, 104 ps at TT and 111 ps at
+# SS; the next worst clock pin read 52.5 ps at SS. At a level with blocks, the registers of a
+# leaf whose clock pin reads over eco_clock_slew_ps at SS, and lie more than 20 um from the
+# leaf's driver, get buffers of the driver's master at the centre of each group within 20 um.
+if {![info exists eco_clock_slew_ps]} {
+  set eco_clock_slew_ps 55.0
+}
+proc slow_clock_leaves {limit} {
+  global design_blocks
+  set nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    # a block's clock pin is no register of this level, and sign-off leaves it out
+    if {[get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]] in $design_blocks} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $limit} {
+      set net [get_nets -of_objects $pin]
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  return [dict values $nets]
+}
+proc split_clock_leaf {net} {
+  global design_blocks
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set net_name [get_full_name $net]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "clock leaf $net_name has [llength $driver] drivers"
+  }
+  set sinks {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    lassign [$iterm getAvgXY] ok x y
+    lappend sinks [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set iterm [$driver_inst findITerm [get_property $driver lib_pin_name]]
+  lassign [$iterm getAvgXY] ok dx dy
+  set dx [expr {double($dx) / $dbu}]
+  set dy [expr {double($dy) / $dbu}]
+  set master [[$driver_inst getMaster] getName]
+  set far [lsort -real -index 1 [lmap sink $sinks {
+    expr {abs([lindex $sink 1] - $dx) + abs([lindex $sink 2] - $dy) > 20.0 ? $sink : [continue]}
+  }]]
+  set groups {}
+  foreach sink $far {
+    if {[llength $groups] && abs([lindex $sink 1] - [lindex [lindex $groups end 0] 1]) <= 20.0} {
+      lset groups end [concat [lindex $groups end] [list $sink]]
+    } else {
+      lappend groups [list $sink]
+    }
+  }
+  set index 0
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+    set name eco_clkbuf_${index}_[regsub -all {[^A-Za-z0-9_]} $net_name _]
+    insert_buffer -buffer_cell $master -load_pins [lmap sink $group {lindex $sink 0}] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    puts [format "clock leaf %s: %d registers from x %.1f to %.1f um on a %s at (%.1f, %.1f), driver at (%.1f, %.1f)" \
+      $net_name [llength $group] [lindex $group 0 1] [lindex $group end 1] $master $x $y $dx $dy]
+    incr index
+  }
+  return $index
+}
+
 # Timing
 # A routed database that still misses setup or hold gets one round of repair on its extracted
 # parasitics. At the top such a round's detailed route takes about as long as the route itself
-# (runs T10e and T10f), so the top reaches routing with margin instead.
+# (runs T10e and T10f), so the top reaches routing with margin instead; there the round also
+# runs for hold under its margin, for slew misses that the swaps left, for a slow clock leaf and
+# for nets to route again.
 set setup_slack [worst_slack_ps max]
 set hold_slack [worst_slack_ps min]
-puts "routed timing before the repair: setup $setup_slack ps, hold $hold_slack ps"
-if {$setup_slack < 0 || $hold_slack < 0} {
+set slew_left [llength [slew_violators]]
+set clock_leaves {}
+if {$with_blocks} {
+  set clock_leaves [slow_clock_leaves $eco_clock_slew_ps]
+}
+puts "routed timing before the repair: setup $setup_slack ps, hold $hold_slack ps, $slew_left slew pins, [llength $clock_leaves] slow clock leaves [lmap net $clock_leaves {get_full_name $net}]"
+if {$setup_slack < 0 || $hold_slack < 0 || ($with_blocks && ($setup_slack < $eco_setup_margin ||
+    $hold_slack < $eco_hold_margin || $slew_left > 0 || [llength $clock_leaves] > 0 ||
+    [llength $band_nets] > 0 || [dict size $marker_nets] > 0))} {
   log_step repair
   set block [ord::get_db_block]
   set before [dict create]
@@ -131,12 +367,35 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     set_global_routing_layer_adjustment [string map [list TOP $route_top_layer] $layers] $adjustment
   }
   global_route -start_incremental
+  # Nets to route again with no cell change: the global router takes up a net whose pins
+  # change, so each such net has one pin taken off and put back.
+  set reroute_only [dict create]
+  foreach net $band_nets {
+    dict set reroute_only [$net getName] $net
+  }
+  dict for {name net} $marker_nets {
+    dict set reroute_only $name $net
+  }
+  dict for {name net} $reroute_only {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  set clock_buffers 0
+  foreach leaf $clock_leaves {
+    incr clock_buffers [split_clock_leaf $leaf]
+  }
+  if {$with_blocks} {
+    puts "repair: $clock_buffers clock buffers on [llength $clock_leaves] leaves"
+  }
   # slew misses that the swaps left, on extracted parasitics
   keeping_sizes repair_design
-  if {$setup_slack < 0} {
-    repair_timing -setup -skip_last_gasp -repair_tns 100
+  if {$setup_slack < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -repair_tns 100
   }
-  repair_hold_rounds $backend_hold_margin
+  repair_hold_rounds $eco_hold_margin
 
   # only new and resized cells move
   set locked {}
@@ -154,7 +413,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   }
   # A flavour swap keeps the cell's footprint and pins, so its wires stay; any other change
   # (a new cell, a move, another size) routes the cell's nets again.
-  set changed_nets [dict create]
+  set changed_nets $reroute_only
   set changed_cells 0
   set flavour_swaps 0
   foreach inst [$block getInsts] {
@@ -176,7 +435,11 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   }
   # Neighbours' nets too: in run T10e the router stopped in its third pass with DRT-1231 (no
   # access point) on in_beat[110]/D, an untouched flop beside a new cell whose net kept its
-  # wires. Every cell within a micron of a new, moved or resized cell loses its nets' wires.
+  # wires. A level without blocks routes again every net on a cell within a micron (0.3 um
+  # across rows) of a new, moved or resized cell. At a level with blocks that reached 6,635
+  # nets for 627 changed cells in run T14e and broke the junction's routing, so there only the
+  # cells that abut a changed one in its row lose their nets' wires, and the detailed route
+  # below takes up any other pin that the router then finds without access.
   set dbu [$block getDbUnitsPerMicron]
   set bin [expr {5 * $dbu}]
   set bins [dict create]
@@ -187,8 +450,13 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     set box [$inst getBBox]
     dict lappend bins [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] $inst
   }
-  set reach_x $dbu
-  set reach_y [expr {$dbu * 3 / 10}]
+  if {$with_blocks} {
+    set reach_x 0
+    set reach_y -1
+  } else {
+    set reach_x $dbu
+    set reach_y [expr {$dbu * 3 / 10}]
+  }
   set neighbours 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -230,17 +498,55 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     }
   }
   puts "repair: $flavour_swaps flavour swaps keep their wires"
-  puts "repair: $changed_cells new or changed cells, [dict size $changed_nets] nets to route again"
+  puts "repair: $changed_cells new or changed cells, [dict size $changed_nets] nets to route again ([dict size $reroute_only] of them with no cell change)"
   global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 }
 
 # The detailed router works through every tile on its first pass however little changed (on
 # T12's routed top with no wire removed, 10% of that pass took 3 minutes at 4 threads), so it
 # runs only for nets to route again or for the route stage's markers.
+# An ECO's detailed route can stop with DRT-1231 (a pin without access point) on a net that
+# was not touched, beside a new cell. The pins named are taken up: every net on their cells
+# loses its wires, and the route runs again, up to three times.
+proc access_failures {text} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $pin, whose cell is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
 if {[dict size $changed_nets] > 0 || $route_markers > 0} {
   puts "detailed route: [dict size $changed_nets] nets to route again, $route_markers markers from the route stage"
-  log_step detailed_route
-  detailed_route -output_drc $out/eco_drc.rpt -verbose 1 {*}$route_drt_options
+  for {set attempt 1} {1} {incr attempt} {
+    log_step detailed_route
+    set failed [catch {tee -variable router_log {detailed_route -output_drc $out/eco_drc.rpt -verbose 1 {*}$route_drt_options}} message]
+    if {!$failed} {
+      break
+    }
+    set stranded [access_failures $router_log]
+    if {$message ne "DRT-1231" || [dict size $stranded] == 0 || $attempt >= 3} {
+      error "detailed route failed: $message"
+    }
+    puts "detailed route, attempt $attempt: DRT-1231 on [dict size $stranded] nets, [lrange [dict keys $stranded] 0 9]; their wires go"
+    dict for {name net} $stranded {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      dict set changed_nets $name $net
+    }
+  }
+  unset router_log
   set eco_markers [llength [regexp -all -inline {violation type} [exec cat $out/eco_drc.rpt]]]
   puts "router markers after the repair: $eco_markers"
   set antenna_nets [check_antennas -report_file $out/eco_antenna.rpt]
@@ -270,6 +576,11 @@ if {$rerouted} {
   }
 }
 report_backend_timing eco
+if {$with_blocks} {
+  set leaves [slow_clock_leaves $eco_clock_slew_ps]
+  puts "slow clock leaves after the ECO: [llength $leaves] [lmap net $leaves {get_full_name $net}]"
+  puts "slew pins after the ECO: [llength [slew_violators]]"
+}
 # As in the route stage, the database is written before a marker stops the stage, so that a
 # dirty layout can still be finished and judged.
 if {$eco_markers > 0} {
