@@ -529,7 +529,8 @@ if {[dict size $changed_nets] > 0 || $route_markers > 0} {
   puts "detailed route: [dict size $changed_nets] nets to route again, $route_markers markers from the route stage"
   for {set attempt 1} {1} {incr attempt} {
     log_step detailed_route
-    set failed [catch {tee -variable router_log {detailed_route -output_drc $out/eco_drc.rpt -verbose 1 {*}$route_drt_options}} message]
+    set command [list detailed_route -output_drc $out/eco_drc.rpt -verbose 1 {*}$route_drt_options]
+    set failed [catch {tee -variable router_log $command} message]
     if {!$failed} {
       break
     }
