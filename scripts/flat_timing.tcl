@@ -313,8 +313,28 @@ foreach command $exception_commands {
   rename ::$command ::flat_plain_$command
   proc ::$command {args} "translate_exception $command \$args"
 }
+# Port budgets: the SDC's at_mean_arrival takes the register nearest the mean clock arrival
+# over every register that it finds. Sign-off times the top with each partition as one hard
+# block, so its mean is over the top's own registers. The budgets are the block's contract at
+# its ports, the same in both readings, so while the SDC is read the flat session lists only
+# the top's registers to it. Without this the reference fell on a partition register
+# (u_layer5/rotate_re[2] on run T14w), later than the top's mean, and the top's port paths
+# read hold up to 23.6 ps worse than sign-off's.
+if {$flat} {
+  rename ::sta::all_registers ::sta::flat_plain_all_registers
+  proc ::sta::all_registers {args} {
+    set found [::sta::flat_plain_all_registers {*}$args]
+    return [lmap object $found {
+      expr {[lsearch -exact $::copies [lindex [split [get_full_name $object] /] 0]] >= 0 ? [continue] : $object}
+    }]
+  }
+}
 checked constraints {
   read_sdc $::sdc
+}
+if {$flat} {
+  rename ::sta::all_registers {}
+  rename ::sta::flat_plain_all_registers ::sta::all_registers
 }
 foreach command $exception_commands {
   rename ::$command {}
