@@ -438,8 +438,10 @@ if {$setup_slack < 0 || $hold_slack < 0 || ($with_blocks && ($setup_slack < $eco
   # wires. A level without blocks routes again every net on a cell within a micron (0.3 um
   # across rows) of a new, moved or resized cell. At a level with blocks that reached 6,635
   # nets for 627 changed cells in run T14e and broke the junction's routing, so there only the
-  # cells that abut a changed one in its row lose their nets' wires, and the detailed route
-  # below takes up any other pin that the router then finds without access.
+  # cells that touch a changed one (in its row, or above or below it) lose their nets' wires,
+  # and the detailed route below takes up any other pin that the router then finds without
+  # access. With the row alone, the first try of run T14f stopped in the router's third pass
+  # on g_port_in[5].u_port_in.head_beat[39]/SI.
   set dbu [$block getDbUnitsPerMicron]
   set bin [expr {5 * $dbu}]
   set bins [dict create]
@@ -452,7 +454,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || ($with_blocks && ($setup_slack < $eco
   }
   if {$with_blocks} {
     set reach_x 0
-    set reach_y -1
+    set reach_y 0
   } else {
     set reach_x $dbu
     set reach_y [expr {$dbu * 3 / 10}]
@@ -507,7 +509,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || ($with_blocks && ($setup_slack < $eco
 # runs only for nets to route again or for the route stage's markers.
 # An ECO's detailed route can stop with DRT-1231 (a pin without access point) on a net that
 # was not touched, beside a new cell. The pins named are taken up: every net on their cells
-# loses its wires, and the route runs again, up to three times.
+# loses its wires, and the route runs again, up to five times.
 proc access_failures {text} {
   set block [ord::get_db_block]
   set nets [dict create]
@@ -535,7 +537,7 @@ if {[dict size $changed_nets] > 0 || $route_markers > 0} {
       break
     }
     set stranded [access_failures $router_log]
-    if {$message ne "DRT-1231" || [dict size $stranded] == 0 || $attempt >= 3} {
+    if {$message ne "DRT-1231" || [dict size $stranded] == 0 || $attempt >= 5} {
       error "detailed route failed: $message"
     }
     puts "detailed route, attempt $attempt: DRT-1231 on [dict size $stranded] nets, [lrange [dict keys $stranded] 0 9]; their wires go"
