@@ -111,6 +111,13 @@ ci-flow: flow-pnt_layer early-pnt_layer early-pnt_top check-floorplan
 
 -include flow/backend.mk
 
+# The top's ECO leaves a few router markers in the spine after its eight passes; further passes
+# run as a stage of their own, and the top finishes from it.
+build/pnt_top/eco_route.odb: build/pnt_top/eco.odb flow/common/eco_route.tcl $(BACKEND_pnt_top)
+	$(call stage,pnt_top,eco_route,$(OPENROAD_RUN) flow/common/eco_route.tcl)
+build/pnt_top/final.odb: build/pnt_top/eco_route.odb
+build/pnt_top/final.odb: export FINISH_FROM := eco_route
+
 # ============================================================================
 # Hand-off views of the block: GDS, LEF, Liberty, netlists, SPEF and SDC
 # ============================================================================

@@ -1,7 +1,9 @@
 # Fill, final checks, database, DEF, netlist and GDS
 
 source flow/common/backend_load.tcl
-load_backend_stage eco
+# A level whose ECO left router markers finishes from the stage of further passes (FINISH_FROM,
+# set by the Makefile for the top).
+load_backend_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "eco"}]
 
 # fill
 # Every gap in every row is filled, and the one-site filler closes the narrowest. Only plain
