@@ -111,12 +111,14 @@ ci-flow: flow-pnt_layer early-pnt_layer early-pnt_top check-floorplan
 
 -include flow/backend.mk
 
-# The top's ECO leaves a few router markers in the spine after its eight passes; further passes
-# run as a stage of their own, and the top finishes from it.
-build/pnt_top/eco_route.odb: build/pnt_top/eco.odb flow/common/eco_route.tcl $(BACKEND_pnt_top)
-	$(call stage,pnt_top,eco_route,$(OPENROAD_RUN) flow/common/eco_route.tcl)
-build/pnt_top/final.odb: build/pnt_top/eco_route.odb
-build/pnt_top/final.odb: export FINISH_FROM := eco_route
+# The top's post-route ECO runs in two rounds. On run T14f the first round's detailed route
+# took the route stage's 44 markers to 2, but its new routes of the parser's nets lost 73 ps of
+# setup at SS; the second round repairs on the first round's extraction and routes only what
+# it changes. The top finishes from the second round.
+build/pnt_top/eco2.odb: build/pnt_top/eco.odb flow/common/eco.tcl flow/common/block_abstracts.tcl $(BACKEND_pnt_top)
+	$(call stage,pnt_top,eco2,env ECO_FROM=eco ECO_TO=eco2 $(OPENROAD_RUN) flow/common/eco.tcl)
+build/pnt_top/final.odb: build/pnt_top/eco2.odb
+build/pnt_top/final.odb: export FINISH_FROM := eco2
 
 # ============================================================================
 # Hand-off views of the block: GDS, LEF, Liberty, netlists, SPEF and SDC

@@ -7,8 +7,12 @@ source flow/common/backend_load.tcl
 # port budgets start from the mean register arrival on extracted wires, as sign-off's do; on
 # the partition of run L7 that reads setup +11.5 ps at SS where the placement estimate read
 # +10.7 ps, hold the same.
+# A second round reads the first round's database: ECO_FROM names the stage read, ECO_TO the
+# stage written (route and eco unless the Makefile says otherwise).
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
 read_corner_libs
-read_db $out/route.odb
+read_db $out/$eco_from.odb
 set_dont_use $place_dont_use
 set_backend_rc
 set ::clock_tree_built 1
@@ -231,7 +235,7 @@ if {![info exists route_drt_options]} {
   set route_drt_options {}
 }
 # The route stage's markers stay in the database until a detailed route takes them up.
-set route_markers [llength [regexp -all -inline {violation type} [exec cat $out/route_drc.rpt]]]
+set route_markers [llength [regexp -all -inline {violation type} [exec cat $out/${eco_from}_drc.rpt]]]
 set eco_markers $route_markers
 set rerouted 0
 set changed_nets [dict create]
@@ -260,7 +264,7 @@ proc marker_nets {report} {
 }
 set marker_nets [dict create]
 if {$with_blocks && $route_markers > 0} {
-  set marker_nets [marker_nets $out/route_drc.rpt]
+  set marker_nets [marker_nets $out/${eco_from}_drc.rpt]
   puts "[dict size $marker_nets] nets in the route stage's $route_markers markers"
 }
 
@@ -501,7 +505,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || ($with_blocks && ($setup_slack < $eco
   }
   puts "repair: $flavour_swaps flavour swaps keep their wires"
   puts "repair: $changed_cells new or changed cells, [dict size $changed_nets] nets to route again ([dict size $reroute_only] of them with no cell change)"
-  global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+  global_route -end_incremental -congestion_report_file $out/${eco_to}_congestion.rpt
 }
 
 # The detailed router works through every tile on its first pass however little changed (on
@@ -531,7 +535,7 @@ if {[dict size $changed_nets] > 0 || $route_markers > 0} {
   puts "detailed route: [dict size $changed_nets] nets to route again, $route_markers markers from the route stage"
   for {set attempt 1} {1} {incr attempt} {
     log_step detailed_route
-    set command [list detailed_route -output_drc $out/eco_drc.rpt -verbose 1 {*}$route_drt_options]
+    set command [list detailed_route -output_drc $out/${eco_to}_drc.rpt -verbose 1 {*}$route_drt_options]
     set failed [catch {tee -variable router_log $command} message]
     if {!$failed} {
       break
@@ -550,9 +554,9 @@ if {[dict size $changed_nets] > 0 || $route_markers > 0} {
     }
   }
   unset router_log
-  set eco_markers [llength [regexp -all -inline {violation type} [exec cat $out/eco_drc.rpt]]]
+  set eco_markers [llength [regexp -all -inline {violation type} [exec cat $out/${eco_to}_drc.rpt]]]
   puts "router markers after the repair: $eco_markers"
-  set antenna_nets [check_antennas -report_file $out/eco_antenna.rpt]
+  set antenna_nets [check_antennas -report_file $out/${eco_to}_antenna.rpt]
   if {$antenna_nets > 0} {
     error "$antenna_nets nets break the antenna rules after the repair"
   }
@@ -560,13 +564,13 @@ if {[dict size $changed_nets] > 0 || $route_markers > 0} {
   set rerouted 1
 }
 
-set file [open $out/eco_changes.txt w]
+set file [open $out/${eco_to}_changes.txt w]
 puts $file [join $swapped \n]
 close $file
-puts "[llength $swapped] drivers swapped, see $out/eco_changes.txt"
+puts "[llength $swapped] drivers swapped, see $out/${eco_to}_changes.txt"
 
 log_step write
-write_stage eco
+write_stage $eco_to
 # The rerouted database gets its own extraction, which replaces the route stage's SPEF for
 # every later step (finish, views, hand-off, flat timing).
 if {$rerouted} {
@@ -578,7 +582,7 @@ if {$rerouted} {
     read_spef -corner $corner $out/route.spef
   }
 }
-report_backend_timing eco
+report_backend_timing $eco_to
 if {$with_blocks} {
   set leaves [slow_clock_leaves $eco_clock_slew_ps]
   puts "slow clock leaves after the ECO: [llength $leaves] [lmap net $leaves {get_full_name $net}]"
@@ -587,5 +591,5 @@ if {$with_blocks} {
 # As in the route stage, the database is written before a marker stops the stage, so that a
 # dirty layout can still be finished and judged.
 if {$eco_markers > 0} {
-  error "$eco_markers router markers remain after the ECO, see $out/eco_drc.rpt"
+  error "$eco_markers router markers remain after the ECO, see $out/${eco_to}_drc.rpt"
 }
