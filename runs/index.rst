@@ -465,3 +465,15 @@ from the global routes. Area is standard cells, taps and macros.
      - 44 router markers; DRC and LVS running
      - 41,073 cells, 77.0%
      - ``top_signoff_t14w.rst``
+   * - T14f
+     - pnt_top, post-route ECO on T14's route, reworked: 8 ps over the SDC's hold uncertainty
+       into the partitions, 5 ps margins, a slow clock leaf split, the outer-edge band closed,
+       marker nets and touching neighbours routed again
+     - 44ae813
+     - -125.6 (SS, the ECO's extraction)
+     - -1,629.6
+     - +5.0 (FF)
+     - n/a
+     - 2 router markers after nine passes (1 h 41 min), M3 spacing at the partitions' spine edge
+     - 41,214 cells, 77.0%
+     - ``top_eco.rst``

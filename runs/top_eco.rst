@@ -471,3 +471,67 @@ ECO:
 
 The sign-off of T14 goes on from the route stage's database without the ECO (run T14w), as T10w
 did for T10.
+
+Run T14f: the post-route ECO reworked
+-------------------------------------
+
+The ECO stage was reworked before running again on T14's routed database (commits 9dffdf7,
+746520f and 44ae813, ``flow/common/eco.tcl``), each change aimed at a cause found in
+T14e or T14w:
+
+- Hold into the partitions: 8 ps over the SDC's 10 ps of uncertainty at their clock pins, the
+  gap between flat timing and the views that T14w measured at FF (-13.6 against -5.6 ps), in
+  place of T14e's 16 ps; and a margin of 5 ps for every hold and setup repair at the top, since
+  only the changed cells' nets are routed again after it. On T14's route 101 endpoints lie
+  under that margin, against 481 for T14e.
+- Clock-pin slew: a register clock pin over 55 ps at SS (104 ps at TT on T14w, limit 60)
+  marks its leaf; the leaf's registers more than 20 um from its driver get buffers of the
+  driver's master at the centre of each group within 20 um.
+- The routed abstract leaves a 0.421 um band open along each partition's outer edge. The ECO
+  closes it on M1 to M6 with one more obstruction, and the nets that ran there (7 on T14's
+  route, three of them in ``u_layer5``'s band) are routed again.
+- The route stage's marker nets (37 nets in 44 markers) are routed again from their global
+  routes.
+- Neighbours: only cells touching a changed cell lose their nets' wires, where T14e took every
+  cell within 1 um. A DRT-1231 (pin without access point) stops the router; the stage then
+  takes the named pins' cells' nets up as well and routes again, up to five times.
+
+The first try (neighbours in the same row only) stopped in the router's third pass after 46
+minutes with ``[ERROR DRT-1231] Pin g_port_in\[5\].u_port_in.head_beat\[39\]$_DFFE_PP_/SI does
+not have access point``, one row from a new cell; the stage's retry began again from the first
+pass, and the run was stopped and started with neighbours above and below counted too. That
+second try (commit 44ae813) ran through (8 threads, 1 h 51 min):
+
+.. code-block:: text
+
+   slew swaps       121 pins over the limit, 67 after two rounds; 77 drivers to SLVT
+   clock leaf       clknet_2_3__leaf_..._group_mux2: 6 registers at x 427.8 to 444.3 um and
+                    2 at 476.0 to 491.1 um, each group on a new BUFx12f (driver at x 542.6)
+   repair_design    40 slew misses, 17 buffers, 1 resized
+   repair_timing    13 setup endpoints, -53.1 ps to +7.1 ps on its estimate: 23 resized
+                    (4 up, 19 flavour), 1 pin swap
+   hold             103 endpoints under 5 ps, worst -13.8 ps at u_layer4/in_re[6] (with the
+                    partitions' 18 ps), 122 buffers, +5.0 ps
+   routed again     145 new or changed cells; 972 nets (641 on touching neighbours, 7 band
+                    nets and 37 marker nets with no cell change)
+   detailed route   10,790, 928, 615, 138, 47, 30, 27, 27 and 2 violations over its nine passes
+                    (1 h 41 min; passes 5 to 7 on about one thread, 8 to 16 min each)
+
+The two markers left are M3 spacing between a top wire and the partitions' obstruction at
+their spine edge (``u_layer5`` at (283.9, 173.1) and ``u_layer6`` at (361.2, 173.1)); T14's
+route had both too. The junction stayed clean, and no slow clock leaf is left. On the stage's
+own extraction:
+
+.. code-block:: text
+
+   eco: cells 41214 (taps, fill and macros aside), LVT 82.1%, RVT 14.6%, SLVT 3.3%
+   SS: setup WNS -125.6 ps, TNS -1,629.6 ps, hold WNS 6.1 ps
+   FF: setup WNS 151.5 ps, hold WNS 5.0 ps
+   75 pins over the slew limit (at SS or FF)
+
+The new routes of the parser's nets lost setup: 29 endpoints lie under 5 ps, 19 of them from
+``bank_count[2]``, whose inverter and two placement buffers drive 39.5 to 42.9 fF with 180 to
+205 ps of delay each toward ``u_pool``. The markers' nets went round the spine's hot spots
+rather than through them. A second round of the same stage, on the first round's database and
+extraction (``ECO_FROM=eco ECO_TO=eco2``, run T14g, commit 4320a21), repairs what that cost
+and routes only what it changes; the top finishes from it.

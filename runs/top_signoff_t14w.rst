@@ -126,5 +126,37 @@ flat port budgets take the mean arrival of every register of the flat block, the
 among them, where sign-off takes the top's own, which is why inside-the-top setup and hold read
 worse flat; that difference has not been worked out. Shift and capture had not run.
 
-Not finished in the session: the DRC part of the sign-off command, and flat timing of the top
-in shift and capture.
+Not finished in the session: the DRC part of the sign-off command (332 of its 429 windows had
+run when the session ended; no verdict), and flat timing of the top in shift and capture.
+
+Flat timing with the top's own port budgets
+-------------------------------------------
+
+The flat session read the SDC's ``at_mean_arrival`` over every register of the flat block, and
+took ``u_layer5/rotate_re[2]`` as its reference; sign-off, with the partitions as blocks, takes
+the mean of the top's own registers. ``scripts/flat_timing.tcl`` (commit 753e277) now lists
+only the top's registers to the SDC while it is read. func on T14w's netlists and extraction
+again, each corner in its own session:
+
+.. code-block:: text
+
+   pnt_top func SS  setup WNS -130.3 TNS -3525.5, hold WNS 0.6 ps, FAIL
+   pnt_top func FF  setup WNS  133.1,             hold WNS -13.6 TNS -147.2 ps, FAIL
+
+   by boundary (ps)        SS setup   SS hold   FF setup   FF hold
+   top to partition         -130.3      +7.6     +133.1     -13.6
+   partition to top          +29.9     +57.6     +345.4      +3.8
+   inside the top            -53.1      +0.6     +151.1      -4.8
+
+   reference register: g_port_out[5].u_port_out.skid_beat[21] (SS), in_beat[96] (FF)
+
+Inside the top flat timing now reads what sign-off reads (setup -53.1 ps at SS, hold -4.8 ps
+at FF on the pool's scan path). Into the partitions setup is still 77 ps worse flat than by
+the views: the worst path, ``in_beat[286]`` into ``u_layer6/in_re[0]``, runs through
+``place9849``, a BUFx3 that drives 60.2 fF of top wire to the partition's pin (sign-off's own
+extraction reads the same 60.2 fF) with a 238.5 ps slew at its output; inside the partition the
+first buffer then takes 495.5 ps flat. The partition's view holds the setup and hold of each
+input as one value, with no dependence on the slew at the pin (``in_re[0]``: setup -63.7 ps,
+hold 96.7 ps at SS), so a slow pin costs nothing by the views. Slow slews at partition inputs
+are therefore the cause of the setup gap, and flat timing, not the views, has to judge them.
+
