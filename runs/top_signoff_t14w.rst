@@ -160,3 +160,23 @@ input as one value, with no dependence on the slew at the pin (``in_re[0]``: set
 hold 96.7 ps at SS), so a slow pin costs nothing by the views. Slow slews at partition inputs
 are therefore the cause of the setup gap, and flat timing, not the views, has to judge them.
 
+
+Slews at the partitions' pins
+-----------------------------
+
+A probe on T14's route and extraction (a scratch session, not part of the flow) read the slew
+at every input pin of the eight partitions at SS and FF, clock pins aside: of 2,928 pins, 909
+see over 300 ps, 1,598 over 200 ps and 2,380 over 100 ps, worst ``u_layer4/scan_in[3]`` at
+1.20 ns and ``u_layer6/in_re[0]`` at 0.99 ns. The partition was signed off with a BUFx4 at
+each input and no wire (``pnt_set_port_electricals``), so its first cells now see slews that
+its own sign-off never met. The views give their input pins no ``max_transition``, so neither
+the top's ``repair_design`` nor sign-off's electrical check holds these pins to any limit. With
+a copy of the views that gives every input pin a limit, the same probe counted 815 partition
+pins over 320 ps (``repair_design`` then put in 580 buffers) and 2,380 over 100 ps (2,401
+buffers in 1,133 nets).
+
+``in_beat[286]`` stands at x 24 um, by the detector pins, and drives ``u_layer6/in_re[0]`` at
+x 412 um through two placement buffers: the registers next to a partition's pins are placed
+far from them. The cure belongs to the next full build of the top: views whose input pins
+carry a slew limit, so that every stage of the top repairs them, and placement of the
+partition-facing registers next to their partition (the data-flow regions of runs T15p).
