@@ -477,3 +477,14 @@ from the global routes. Area is standard cells, taps and macros.
      - 2 router markers after nine passes (1 h 41 min), M3 spacing at the partitions' spine edge
      - 41,214 cells, 77.0%
      - ``top_eco.rst``
+   * - T14g
+     - pnt_top, second round of the post-route ECO on T14f's database (16 changed cells, 147
+       nets routed again)
+     - 4320a21
+     - -72.5 (SS, the round's extraction)
+     - -285.1
+     - +4.3 (FF)
+     - n/a
+     - 2 router markers (M3 spacing at two partitions' spine edge); 48 slew pins
+     - 41,220 cells, 77.0%
+     - ``top_eco.rst``

@@ -535,3 +535,39 @@ The new routes of the parser's nets lost setup: 29 endpoints lie under 5 ps, 19 
 rather than through them. A second round of the same stage, on the first round's database and
 extraction (``ECO_FROM=eco ECO_TO=eco2``, run T14g, commit 4320a21), repairs what that cost
 and routes only what it changes; the top finishes from it.
+
+Run T14g: the ECO's second round
+--------------------------------
+
+The stage again, on T14f's database and extraction (commit 4320a21, ``ECO_FROM=eco
+ECO_TO=eco2``, 8 threads, 1 h 30 min):
+
+.. code-block:: text
+
+   slew swaps       75 pins over the limit, 60 after two rounds; 23 drivers to SLVT
+   repair_design    40 slew misses, 5 buffers
+   repair_timing    17 setup endpoints, -108.0 ps to -50.8 ps on its estimate: 38 resized
+                    (21 up, 17 flavour), 15 pin swaps
+   hold             2 endpoints under 5 ps, 1 buffer
+   routed again     16 new or changed cells, 147 nets (108 on touching neighbours, the 2
+                    marker nets)
+   detailed route   1,550, 95, 61, 26, 26, 2, 2 and 2 violations
+
+On the stage's own extraction:
+
+.. code-block:: text
+
+   eco2: cells 41220 (taps, fill and macros aside), LVT 82.0%, RVT 14.6%, SLVT 3.4%
+   SS: setup WNS -72.5 ps, TNS -285.1 ps, hold WNS 5.9 ps
+   FF: setup WNS 151.5 ps, hold WNS 4.3 ps
+   48 pins over the slew limit; no slow clock leaf
+   2 router markers: M3 spacing to u_layer5 and u_layer6 at their spine edge, as in T14f
+
+The repair could not reach its margin: the worst paths now run from the parser's bank
+registers (``bank_count[12]`` back to itself through five placement buffers, a 43 fF net
+behind a BUFx3, and ``bank_count[2]`` into the pool) over wires of 110 to 200 um, which the
+resizer's rebuffering does not take (RSZ-0075 on those drivers in T14f). The parser sits in
+the west spine, where the route's markers stood, and broadcasts each bank register to all
+eight partitions and to the pool. Two ECO rounds therefore traded T14's 44 markers and -53.1
+ps for 2 markers and -72.5 ps. What is left is the placement of the parser and of the
+partition-facing registers, for the next full build of the top.
