@@ -25,35 +25,40 @@ red at the south edge).
 the routed partition gives `SIGNOFF PASS` (run L8, partition flow of commit 5617446 at 53.7%
 utilization, record `runs/layer_signoff_pass.rst`, figures in `runs/signoff.csv`).
 
-The top's last whole sign-off run is on the route of run T10 without a post-route ECO (run
-T10w, `runs/top_signoff_whole.rst`): 24 checks pass, routing, DRC, LVS and electrical fail, and
-slack stays open. The layout to be signed off is run T14's, the top rebuilt on the L8 partition
-(block 645.408 x 322.200 um, `runs/top_eco.rst`). Its global route ends with no overflow and
-+24.5 ps of setup at SS; its detailed route (2 h 35 min) leaves 44 router markers in the west
-half of the spine, with -53.1 ps of setup at SS and -5.8 ps of hold at FF on the routed
-extraction. The post-route ECO on it (run T14e: 604 hold buffers, 7,861 nets routed again)
-left 174 markers in the junction and one rerouted net of 178.9 fF (setup -2.9 ns), so its
-database is not used. T14's route stage went to sign-off without an ECO (run T14w,
-`runs/top_signoff_t14w.rst`): 21 checks pass, capture setup and goals among them; slack (setup -53.1 ps,
-hold -5.8 ps), electrical (121 slew pins) and LVS (11 shorts at the route's markers) stay open,
-clocks fails on eight lockup latches' clock slew (104 ps at TT), and the shift edges and the IR
-at shift power pass on both levels. The layout check finds the top's M2 inside `u_layer5`'s
-outer-edge band. The routing check finds exactly the route's 44 markers. DRC did not finish in
-its session. Every open item stands in `signoff/pending` with its figure. The history of the runs up
-to T14, with the weaknesses found on the way, is in `runs/history.rst`, and `runs/index.rst`
-lists every run with its commit.
+The layout to be signed off is run T14's, the top rebuilt on the L8 partition (block 645.408 x
+322.200 um, `runs/top_eco.rst`). Its detailed route (2 h 35 min) left 44 router markers in the
+west half of the spine, -53.1 ps of setup at SS and -5.8 ps of hold at FF. Signed off without
+an ECO (run T14w, `runs/top_signoff_t14w.rst`), 21 checks passed; slack, electrical (121 slew
+pins), LVS (11 shorts at the markers) and clocks (one slow leaf of eight lockup latches, 104 ps
+at TT) failed or stayed open.
+
+The post-route ECO was reworked on those findings and runs in two rounds (runs T14f and T14g):
+hold into the partitions with the 8 ps that flat timing measured beyond the views, 5 ps
+margins, the slow clock leaf split, the partitions' outer-edge band closed, the markers' nets
+routed again, and only cells touching a changed cell rerouted, with a retry on DRT-1231. The
+first round took the markers from 44 to 2 and cleared the clock leaf and the band, but its new
+routes of the configuration parser's nets lost setup (-125.6 ps); the second round, on 16
+changed cells, ends at -72.5 ps of setup at SS (TNS -285.1 ps), +4.3 ps of hold at FF, 48 slew
+pins and 2 markers (M3 spacing at two partitions' spine edge) on its own extraction. The worst
+paths run from the parser's bank registers over 110 to 200 um wires; the parser and the
+registers that face the partitions are placed far from their loads. Its whole sign-off run
+(run T14gs) is recorded in `runs/top_signoff_t14g.rst` when it ends.
+
+Flat timing across the hierarchy reads setup into the partitions 77 ps worse than the views
+(T14w): the views hold each input's setup and hold as one value and carry no `max_transition`,
+and 909 of the partitions' 2,928 input pins see over 300 ps at SS, so neither the top's repair
+nor sign-off limits them. Views with a limit on every data input are on the branch
+`views-slew`, for the next full build of the top. Every open item stands in `signoff/pending`
+with its figure. The history of the runs up to T14, with the weaknesses found on the way, is in
+`runs/history.rst`, and `runs/index.rst` lists every run with its commit.
 
 Open, beyond `signoff/pending`:
 
-- The top's project checks (shift edges, scan shift, IR at shift power, flat timing, layout)
-  last ran on T10's route in a separate checkout (`runs/own_checks.rst`); flat timing failed
-  there in every mode. They are to be run on T14's final layout.
-- The spine's router hotspots have no cure yet. Three placements by data flow (runs T15p,
-  T15p2 and T15p2b, code on the branch `t15-place`, `runs/top_placement_t15p.rst`) took the
-  parser and pool off the spine and cut the tree stage's hold buffers to 3,470, but none of
-  their global routes converged.
-- The post-route ECO routes again every net on a cell within 1 um of a changed cell, so a few
-  hundred buffers cost a route of the whole spine (run T14e).
+- The next full build of the top: views with input slew limits (branch `views-slew`), the
+  parser and the partition-facing registers placed next to their loads (the data-flow regions
+  of runs T15p to T15p2b, `runs/top_placement_t15p.rst`, none of whose global routes
+  converged), and the ECO's incremental global route, which is not resistance-aware and sent
+  rerouted nets over M2 in T14f.
 - The top's clock tree needs 5,403 hold buffers at the tree stage, most of them on the
   detector inputs, whose hold budget pays the 5% derate on about 340 ps of insertion delay at
   FF; moving the port registers on the tree only moved the buffers (runs T15c1 and T15c2,
@@ -71,7 +76,7 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer: sign-off setup +28.2 ps (func, SS), +131.1 ps in capture; hold +9.96 ps at FF, every mode | run L8 |
-| | | pnt_top: sign-off -53.1 ps of setup at SS (func, 16 endpoints) and -5.8 ps of hold at FF on T14's route without ECO; capture setup passes (run T14w) | run T14w |
+| | | pnt_top: sign-off -53.1 ps of setup at SS (func, 16 endpoints) and -5.8 ps of hold at FF on T14's route without ECO; capture setup passes (run T14w). After the two ECO rounds the stage's own extraction reads -72.5 ps at SS and +4.3 ps at FF (run T14g) | runs T14w, T14g |
 | throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L8 |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
 | bench | self-checking, 11 runs | 11 of 11 on the RTL; gate simulation of the synthesized and routed partition 22 of 22 | run L8 |
