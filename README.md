@@ -11,13 +11,14 @@ rotator and a complex multiplier and passes it to the decoder. The specification
 `doc/plan.rst`, and the ports and protocols are in `doc/interface.rst`.
 
 ![pnt_layer, routed and signed off](runs/pnt_layer_final.png)
-![pnt_top, detailed route of run T12](runs/pnt_top_route_t12.png)
+![pnt_top, after the post-route ECO of run T14g](runs/pnt_top_route_t14g.png)
 
 The routed partition (left: five SRAMs along its outer edge with their pin channels, logic
 towards the spine edge at the top, flops dark blue and repair and hold buffers orange) and
-the block after the detailed route of run T12, before the post-route ECO (right: two rows of
-four partitions, the top's logic in the spine and the centre bay, and the monitor keep-out in
-red at the south edge).
+the block after the second round of its post-route ECO, run T14g (right: two rows of four
+partitions, the top's logic packed into the west half of the spine and the junction, the
+centre bay's north part and the south bay nearly empty, the monitor keep-out in red at the
+south edge; picture from `scripts/layout_png.tcl` and `scripts/layout_png.py`).
 
 ## Status
 
