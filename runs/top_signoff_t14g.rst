@@ -1,0 +1,41 @@
+Sign-off of the top after the ECO's two rounds (run T14gs)
+==========================================================
+
+Run T14gs judges the top's final database of run T14g (T14's route, the ECO's two rounds and
+the finish stage, all in the build folder from commit 4320a21's flow), with the partition of
+run L8. On the second round's own extraction the top reads -72.5 ps of setup at SS, +4.3 ps
+of hold at FF, 48 pins over the slew limit and 2 router markers (``runs/top_eco.rst``).
+
+The sign-off command runs whole, ``signoff run signoff/pnt_top.toml -j 12 --record`` on 12
+cores, with the project's own checks on the other three.
+
+Project checks
+--------------
+
+``scripts/check_layout.tcl`` passes every item on both levels, the outer-edge band among them
+(``wires over partitions``: 0 top wires or vias on M1 to M6 inside a partition, where T14w had
+7 on M2 in ``u_layer5``'s band). The keep-out is clear on M1 to M7 (42,070 nets routed), the
+four top chains hold 1,340 flops each, and the block's SLVT share is 1.1% (5,064 of 481,708
+cells; the top 3.4%).
+
+``scripts/flat_timing.sh`` (two sessions at a time): the partition alone passes every mode at
+SS and FF as before. The top in func:
+
+.. code-block:: text
+
+   pnt_top func SS  setup WNS -185.7 TNS -2711.4, hold WNS 5.9 ps, FAIL
+   pnt_top func FF  setup WNS  133.8,             hold WNS -0.2 TNS -0.2 ps, FAIL
+
+   by boundary (ps)        SS setup   SS hold   FF setup   FF hold
+   top to partition         -185.7     +40.1     +133.8      -0.2
+   partition to top          -11.5     +58.3     +264.1      +4.3
+   inside the top            -72.4      +5.9     +152.0      +5.0
+
+Hold into the partitions now misses flat on one endpoint by 0.2 ps (``in_beat[32]`` into
+``u_layer0/beat_tone[0]``), where T14w missed on 24 by up to 13.6 ps: the ECO's 8 ps over the
+SDC's uncertainty at the partitions' clock pins took nearly all of the gap. Setup into the
+partitions misses by 185.7 ps on 87 endpoints, led by ``bank_count[12]`` into
+``u_layer4/count[12]``: the net arrives over a 43.0 fF wire behind a BUFx3 and the partition's
+first buffer then takes 259.1 ps, which the view, with one setup value per input and no limit
+on the pin's slew, does not see (``runs/top_signoff_t14w.rst``, "Slews at the partitions'
+pins"). Inside the top flat timing reads what the ECO's extraction reads.
