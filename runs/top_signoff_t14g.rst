@@ -39,3 +39,31 @@ partitions misses by 185.7 ps on 87 endpoints, led by ``bank_count[12]`` into
 first buffer then takes 259.1 ps, which the view, with one setup value per input and no limit
 on the pin's slew, does not see (``runs/top_signoff_t14w.rst``, "Slews at the partitions'
 pins"). Inside the top flat timing reads what the ECO's extraction reads.
+
+Flat timing in shift passes at both corners (SS setup +2,250.7 ps, hold +5.8 ps; FF setup
++2,330.5 ps, hold +2.8 ps).
+
+Sign-off command, first verdicts
+--------------------------------
+
+The tool's lines for the checks that had ended 43 minutes into the run, shortened:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, bench, equiv, coverage, gatesim, mutants, grid,
+         parasitics, corners, placement
+   N/A   frozen, rebuilt, antenna (the kit has none)
+   FAIL  lvs          7 of 8 items passed
+         fail pending/*: nothing fails under the pending row pnt_top:lvs: remove the row
+   OPEN  electrical   10 of 19 items passed
+         fail slew/func/SS: 45 pins over; worst place8902/A 0.5131 ns (at most 0.32)
+         fail slew/func/TT: 35 pins over; fail slew/func/FF: 32 pins over (and the same in
+         shift and capture)
+   OPEN  slack        44 of 45 items passed
+         fail setup/func/SS: -0.087974 ns, bank_count[12]$_SDFFE_PN0P_/QN to
+         u_layer4/cfg_count[12]; 10 of 14033 endpoints miss, by 0.3366 ns in all
+
+LVS now finds nothing: T14w's 11 shorts stood at the route's markers, which the ECO cleared.
+The check fails only on its pending row, which is removed. Hold passes in every mode at every
+corner, and so does capture setup; the one slack item left is func setup at SS, 15.5 ps worse
+than on the ECO's own extraction, on the parser's bank nets.
