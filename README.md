@@ -43,7 +43,9 @@ changed cells, ends at -72.5 ps of setup at SS (TNS -285.1 ps), +4.3 ps of hold 
 pins and 2 markers (M3 spacing at two partitions' spine edge) on its own extraction. The worst
 paths run from the parser's bank registers over 110 to 200 um wires; the parser and the
 registers that face the partitions are placed far from their loads. Its whole sign-off run
-(run T14gs) is recorded in `runs/top_signoff_t14g.rst` when it ends.
+(run T14gs, `runs/top_signoff_t14g.rst`) had, 43 minutes in, found LVS clean, hold met in every
+mode and corner, and only two items open: func setup at SS (-88.0 ps on 10 endpoints) and slew
+(45 pins at SS); the layout check passes every item and flat timing passes in shift.
 
 Flat timing across the hierarchy reads setup into the partitions 77 ps worse than the views
 (T14w): the views hold each input's setup and hold as one value and carry no `max_transition`,
