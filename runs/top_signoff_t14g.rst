@@ -67,3 +67,30 @@ LVS now finds nothing: T14w's 11 shorts stood at the route's markers, which the 
 The check fails only on its pending row, which is removed. Hold passes in every mode at every
 corner, and so does capture setup; the one slack item left is func setup at SS, 15.5 ps worse
 than on the ECO's own extraction, on the parser's bank nets.
+
+Later verdicts and checks
+-------------------------
+
+.. code-block:: text
+
+   PASS  macros, power, crossings, exceptions, constrained, sdc, ir
+   FAIL  clocks       15 of 16 items passed
+         fail pending/*: nothing fails under the pending row pnt_top:clocks: remove the row
+
+The clock-pin slew that failed T14w (104 ps at TT on eight lockup latches) is gone with the
+split leaf, so the pending row ``pnt_top:clocks`` is removed.
+
+Flat timing in capture: SS passes (setup +719.0 ps, hold +5.9 ps); FF misses hold by 0.4 ps
+on one endpoint into a partition, as in func.
+
+``scripts/check_shift_edges.tcl`` passes at all three corners on the finished top:
+
+.. code-block:: text
+
+   corner   group 0 gap (credited)   group 1         group 2         group 3
+   SS       1.212 (1.224) ns         1.281 (1.556)   1.063 (1.615)   0.526 (1.370)
+   TT       0.806 (0.815)            see report      see report      0.353 (0.896)
+   FF       0.579 (0.585)            0.579 (0.708)   0.478 (0.730)   0.256 (0.637)
+
+The smallest credited gap is 0.585 ns at FF (group 0); group 3's plain gap at FF, 0.256 ns,
+rests on the credit for the shared stagger steps, as on T10 and T14.
