@@ -94,3 +94,9 @@ on one endpoint into a partition, as in func.
 
 The smallest credited gap is 0.585 ns at FF (group 0); group 3's plain gap at FF, 0.256 ns,
 rests on the credit for the shared stagger steps, as on T10 and T14.
+
+``scripts/ir_shift.sh`` passes both levels at shift power on the finished top (the grid is
+T14's, unchanged by the ECO): the partition draws 22.6 mW and drops 0.159% (VDD) and 0.148%
+(VSS) of its 0.3%; the block draws 191.4 mW (partitions 180.8 mW) and the top drops 1.526% and
+1.480% of its 2.1%; both levels together 1.685% and 1.628%, or 2.11% and 2.04% at 1.25 times
+the load, against 3% for each rail.
