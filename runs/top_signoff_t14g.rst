@@ -100,3 +100,19 @@ T14's, unchanged by the ECO): the partition draws 22.6 mW and drops 0.159% (VDD)
 (VSS) of its 0.3%; the block draws 191.4 mW (partitions 180.8 mW) and the top drops 1.526% and
 1.480% of its 2.1%; both levels together 1.685% and 1.628%, or 2.11% and 2.04% at 1.25 times
 the load, against 3% for each rail.
+
+.. code-block:: text
+
+   OPEN  routing      5 of 6 items passed
+         fail rules/Metal_Spacing/M3: 2 in routing/violations.txt: inst:u_layer5 and
+         u_scan_retime.g_chain[43].g_hop[0].u_group_lockup.q at 281.277 173.092 um,
+         inst:u_layer6 and net16132 at 356.733 173.092 um
+
+The routing check finds exactly the ECO's two markers: M3 wires that end 16 nm short of the
+spine edge of ``u_layer5`` and ``u_layer6``, against the partition's obstruction, which starts
+at that edge on M3. T14's route had the same two (at 289.9 and 361.2 um).
+
+``make handoff`` built the merged GDS (``GDS CHECK PASS``: one top cell, the eight partitions
+and fill, the SRAM marked as a black box), the LEF and pin report, and Liberty views that each
+agree with the block's own timing (``LIBERTY CHECK PASS``, 0 of 17 port paths off by more than
+5 ps in func, 0 of 12 in shift).
