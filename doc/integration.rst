@@ -8,9 +8,11 @@ four copies, one per 200 MHz carrier, and each copy is integrated in the same
 way. The block is 645.408 x 322.200 um (run T14's floorplan), with routing on
 M1 to M7 and the supply mesh on M8 and M9.
 
-The block is not signed off yet, and the top's final layout does not exist
-yet. Every top-level figure below names the run that it comes from, and the
-last section says what has been run on which layout.
+The block is not signed off yet. Its best routed layout is run T14's top
+after the two rounds of the post-route ECO (runs T14f and T14g), and the
+hand-off views go out from that layout, marked as such. Every top-level
+figure below names the run that it comes from, and the last section says
+what has been run on which layout.
 
 Views
 -----
@@ -538,91 +540,81 @@ netlists and SPEF.
      - L8
    * - ``pnt_top``, sign-off
      - ``func``
-     - -2.0
-     - -2.7
-     - T10w
+     - +5.9
+     - +5.0
+     - T14gs
    * -
      - ``shift``
-     - -2.0
-     - -2.7
-     - T10w
+     - +5.8
+     - +2.8
+     - T14gs
    * -
      - ``capture``
-     - -2.0
-     - -2.7
-     - T10w
+     - +5.9
+     - +5.0
+     - T14gs
    * - Flat, both levels
      - ``func``
-     - -22.7
-     - -31.6
-     - T10
+     - +5.9
+     - -0.2
+     - T14gs
    * -
      - ``shift``
-     - -2.0
-     - -2.7
-     - T10
+     - +5.8
+     - +2.8
+     - T14gs
    * -
      - ``capture``
-     - -22.1
-     - -31.8
-     - T10
+     - +5.9
+     - -0.4
+     - T14gs
 
-None of the top's figures is from the final layout. Run T10 is the last top
-routed to the end, and run T10w is the sign-off run on it. T10 was built on
-run L7's partition, without a post-route ECO and before the partition's views
-were corrected to read their extraction back from SPEF. Inside each partition
-the flat figures equal the partition's own within 0.1 ps, and the flat misses
-are on paths from the top's registers into the partitions. The latest top
-figure is run T14's global route, -1.5 ps of hold at FF, on estimated wires.
-Setup at SS on run T10w is -83.4 ps in ``func`` and -908.9 ps in ``capture``,
-the latter from the ``scan_en`` tree that the flow has since rebuilt.
+The top's figures are from run T14gs, the sign-off run on the best routed top
+(run T14, with the two rounds of its post-route ECO, T14f and T14g), which is
+not signed off. Sign-off meets hold in every mode and corner. Flat timing
+misses by 0.2 and 0.4 ps on one path at FF, ``in_beat[32]`` into
+``u_layer0``; inside each partition the flat figures equal the partition's
+own within 1.2 ps. Setup at SS misses in ``func``: -88.0 ps on 10 endpoints
+by sign-off and -185.7 ps flat, from the configuration parser's bank
+registers over long wires into the partitions, whose views carry one setup
+value for each input with no dependence on the pin's slew.
 
 What has been run
 -----------------
 
-The top's final database does not exist yet, because run T14 is still being
-routed, so ``make handoff`` has not been run and no view has been written
-from the final layout. The hand-off scripts were run as follows, from their
-outputs in a scratch folder.
+On run T14g's finished top (T14's route after the ECO's two rounds), with
+run L8's partition:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 26 50
+   :widths: 30 70
 
    * - Step
-     - Layout
      - Result
-   * - GDS and its report
-     - run T10's routed top
-     - PASS with one top cell, 169 cells, ``pnt_layer`` placed 8 times
-       and the SRAM cell marked as a black box
-   * - Liberty views and their check
-     - run T10's routed top
-     - six views, each PASS, with setup and hold equal to 0.1 ps and the
-       late clock-to-output within 1.0 ps
-   * - SDC and its check
-     - run T10's routed top
-     - three files, each PASS with the same figures as the project's
-       constraints, which are those of sign-off run T10w (setup -83.45 ps
-       on 358 endpoints in ``func`` and -908.86 ps on 1,236 in ``capture``,
-       hold -2.01 ps on 5 endpoints at SS in every mode)
-   * - LEF and pin report
-     - run T14's power grid
-     - 893 signal pins, 45 VDD and 46 VSS bumps, keep-out open on M1 to M7
-   * - LEF on run T10
-     - run T10's routed top
-     - stops, because T10's mesh was laid before it was centred on the
-       bumps and no VSS strap lies under the bump at (26.160, 12.720 um)
+   * - Sign-off command (run T14gs)
+     - LVS, hold in every mode and corner, clock slew and skew, IR at
+       functional load, SDC, constraints, exceptions, crossings and the
+       RTL-side checks pass; func setup at SS (-88.0 ps on 10 endpoints),
+       slew (45 pins at SS) and routing (2 router markers at two partitions'
+       spine edge) stay open; ``runs/top_signoff_t14g.rst`` holds the DRC's
+       verdict
+   * - ``make handoff``
+     - merged GDS, ``GDS CHECK PASS``; LEF and pin report; six Liberty
+       views, each ``LIBERTY CHECK PASS`` against the block's own timing;
+       netlists, SPEF and the three SDC files with their checks
+   * - Shift edges
+     - pass at SS, TT and FF, smallest credited gap 0.585 ns (FF, group 0)
+   * - IR at shift power
+     - pass at both levels, 2.11% (VDD) and 2.04% (VSS) at 1.25 times
+   * - Flat timing
+     - the partition passes every mode; the top passes shift, misses hold
+       by 0.2 and 0.4 ps at FF in ``func`` and ``capture`` and setup at SS
+       in ``func``
+   * - Layout check
+     - every item passes, the partitions' outer-edge band clear
 
-Each check was also shown a bad input and failed on it. The Liberty check
-failed on a view with the setup constraint of ``det_re[0]`` raised by
-20 ps (1 of 17 rows over). The GDS report failed on files with two top
-cells, with an empty ``pnt_layer`` and with no file, and on run T10's own
-stream before the SRAM was marked (``cell fakeram_256x64 is empty``). The
-SDC check failed on a capture file without its disabled clock-gating check.
-
-``make handoff`` itself has not been run, and neither the sign-off run, flat
-timing, the shift edges, the scan shift simulation nor the IR analysis at
-shift power has been run on the final top. Until they are, the top-level
-figures above are the latest available and not those of the layout handed
-over.
+The scan shift simulation passes through all 68 chains of T14g's netlists
+with the stagger cells at their FF delays; at their SS delays it ran on run
+T14's netlists (run T14w) and was still running on T14g's. The IR
+table above is run T10's and the power figures T10w's; the sign-off run's
+own IR verdict on T14g passes.

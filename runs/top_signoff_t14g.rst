@@ -116,3 +116,6 @@ at that edge on M3. T14's route had the same two (at 289.9 and 361.2 um).
 and fill, the SRAM marked as a black box), the LEF and pin report, and Liberty views that each
 agree with the block's own timing (``LIBERTY CHECK PASS``, 0 of 17 port paths off by more than
 5 ps in func, 0 of 12 in shift).
+
+``scripts/scan_shift.sh`` on T14g's netlists, with the stagger cells at their FF delay, shifts
+every one of the 68 chains and compares the patterns (``SCAN SHIFT PASS``).
