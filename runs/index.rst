@@ -488,3 +488,13 @@ from the global routes. Area is standard cells, taps and macros.
      - 2 router markers (M3 spacing at two partitions' spine edge); 48 slew pins
      - 41,220 cells, 77.0%
      - ``top_eco.rst``
+   * - T14gs
+     - sign-off of T14g's finished top, whole (``-j 12 --record``), with the project's checks
+     - 4320a21
+     - -88.0 (SS, sign-off)
+     - n/a
+     - +2.8 (FF, shift)
+     - n/a
+     - DRC and LVS clean; 2 router markers; 45 slew pins; SIGNOFF FAIL (23 passed)
+     - 41,220 cells, 77.0%
+     - ``top_signoff_t14g.rst``

@@ -15,16 +15,16 @@ pnt_layer,timed_endpoints,31825
 pnt_layer,wire_length_um,214829
 pnt_top,bench_loop_latency_cycles,49
 pnt_top,bench_tones_per_cycle,7.984
-pnt_top,cell_area_um2,5306.97
-pnt_top,core_area_um2,211528
-pnt_top,die_area_um2,212291
+pnt_top,cell_area_um2,5332.31
+pnt_top,core_area_um2,207195
+pnt_top,die_area_um2,207950
 pnt_top,excepted_endpoints,3871
 pnt_top,exceptions,16
-pnt_top,hold_slack_ns,-0.004307
+pnt_top,hold_slack_ns,0.002848
 pnt_top,max_delays_ns,5.8888
 pnt_top,period_ns,0.8888
-pnt_top,power_mw,203.731
-pnt_top,setup_slack_ns,-0.908856
+pnt_top,power_mw,203.806
+pnt_top,setup_slack_ns,-0.087974
 pnt_top,synth_cells,29740
 pnt_top,timed_endpoints,45887
-pnt_top,wire_length_um,659947
+pnt_top,wire_length_um,651394

@@ -119,3 +119,25 @@ agree with the block's own timing (``LIBERTY CHECK PASS``, 0 of 17 port paths of
 
 ``scripts/scan_shift.sh`` on T14g's netlists, with the stagger cells at their FF delay, shifts
 every one of the 68 chains and compares the patterns (``SCAN SHIFT PASS``).
+
+Verdict
+-------
+
+The run took 2 h 2 min on 12 cores (7,296 s) and ended:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed
+         fail pending/*: nothing fails under the pending row pnt_top:drc: remove the row
+         note: the deck ran on 429 of the die's 2145 windows; --seed draws others
+         note: 365032 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  levels, goals
+   SIGNOFF FAIL pnt_top (not signed off): 23 passed; failed: drc, lvs, clocks; open: routing,
+         slack, electrical; not applicable: frozen, antenna, rebuilt
+
+DRC, LVS and clocks fail only on their pending rows, since nothing under them fails any more;
+the three rows are removed. What keeps the top from sign-off is func setup at SS (-88.0 ps on
+10 endpoints), 45 slew pins at SS and the 2 router markers at the partitions' spine edge, and
+beyond the command, flat setup into the partitions (-185.7 ps at SS) and flat hold at FF
+(-0.2 and -0.4 ps on one path). The run's figures are in ``runs/signoff.csv`` (``--record``):
+setup -87.97 ps, hold +2.85 ps, 203.8 mW at the workload, 651,394 um of wire, die 207,950 um2.
