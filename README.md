@@ -43,9 +43,13 @@ changed cells, ends at -72.5 ps of setup at SS (TNS -285.1 ps), +4.3 ps of hold 
 pins and 2 markers (M3 spacing at two partitions' spine edge) on its own extraction. The worst
 paths run from the parser's bank registers over 110 to 200 um wires; the parser and the
 registers that face the partitions are placed far from their loads. Its whole sign-off run
-(run T14gs, `runs/top_signoff_t14g.rst`) had, 43 minutes in, found LVS clean, hold met in every
-mode and corner, and only two items open: func setup at SS (-88.0 ps on 10 endpoints) and slew
-(45 pins at SS); the layout check passes every item and flat timing passes in shift.
+(run T14gs, `runs/top_signoff_t14g.rst`, figures in `runs/signoff.csv`) ends `SIGNOFF FAIL`
+with 23 checks passed: DRC, LVS, clocks, IR, hold in every mode and corner, and the rest are
+clean; open are func setup at SS (-88.0 ps on 10 endpoints), slew (45 pins at SS) and routing
+(the 2 router markers). The layout check, the shift edges at SS, TT and FF, the IR at shift
+power and the scan shift at FF delays pass on that layout, and `make handoff` builds every view
+from it, each check passing. Flat timing passes in shift and misses hold by 0.2 and 0.4 ps at
+FF in func and capture.
 
 Flat timing across the hierarchy reads setup into the partitions 77 ps worse than the views
 (T14w): the views hold each input's setup and hold as one value and carry no `max_transition`,
@@ -74,12 +78,12 @@ Open, beyond `signoff/pending`:
   instead. Every view has one clock-to-output arc, from the late path, so the early
   clock-to-output (12 to 34 ps sooner) is missing (`doc/integration.rst`).
 
-Figures come from the runs that `runs/index.rst` lists, on the commits named there.
+Figures come from the runs that `runs/index.rst` lists, on the commits named there; the top's latest come from run T14gs, the build folder at commit 4320a21's flow (T14's route, the ECO's two rounds and the finish stage).
 
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer: sign-off setup +28.2 ps (func, SS), +131.1 ps in capture; hold +9.96 ps at FF, every mode | run L8 |
-| | | pnt_top: sign-off -53.1 ps of setup at SS (func, 16 endpoints) and -5.8 ps of hold at FF on T14's route without ECO; capture setup passes (run T14w). After the two ECO rounds the stage's own extraction reads -72.5 ps at SS and +4.3 ps at FF (run T14g) | runs T14w, T14g |
+| | | pnt_top: sign-off -88.0 ps of setup at SS (func, 10 endpoints), hold met in every mode (+2.8 ps worst, shift at FF), capture setup met, after the ECO's two rounds (run T14gs); flat: hold -0.2 ps at FF (one path), setup -185.7 ps at SS into the partitions | run T14gs |
 | throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L8 |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
 | bench | self-checking, 11 runs | 11 of 11 on the RTL; gate simulation of the synthesized and routed partition 22 of 22 | run L8 |
@@ -90,12 +94,12 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | partition utilization | 54% on the routed partition | 53.7% (52.5% in run L7) | run L8, `scripts/check_layout.tcl` |
 | block outline | 2:1 rectangle | 645.408 x 322.200 um (2.003:1) on the 54% partition | run T14's power grid, `scripts/check_floorplan.tcl` (all passed, pin straps pass) |
 | plain channels | at most 12 um | 12.000 um between columns, edge strips 10.0 and 6.0 um | `scripts/check_floorplan.tcl` |
-| keep-out | 60 x 40 um, nothing on M1 to M7 | pass on T14's route: no cell, wire, via, fill, strap or pin shape inside | `scripts/check_layout.tcl`, run T14w |
-| shift stagger | each group at least 0.5 ns after the previous | pass at SS, TT and FF on T14's route, smallest credited gap 0.587 ns at FF | `runs/top_signoff_t14w.rst`, run T14w |
-| scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 554 or 555; top: 4 chains of 1,340; shift simulation passes on the routed partition and, at FF and SS delays, on T10's routed top | `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
-| IR drop | 2.1% top, 0.3% partition at 1.0 times the load; 3% in all at 1.25 times | functional: pnt_layer 0.16% (run L8), pnt_top passes (run T14w); shift power: pnt_layer 0.159%, pnt_top 1.526% (VDD), 2.11% in all at 1.25 times | runs L8, T14w, `scripts/ir_shift.sh` |
-| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 215 mm on M2 to M6, 0 router violations (run L8); pnt_top: 660 mm on M2 to M7, and sign-off's routing check finds 13 markers on T10's route (its router markers and the partitions' outer-edge band) | runs L8, T10w |
-| DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes (run L8); pnt_top on T10's route: M4.AUX.3, 3 markers (358,098 more in rules that stock blocks break, not judged), LVS 2 shorts; the kit has no antenna rules | runs L8, T10w |
+| keep-out | 60 x 40 um, nothing on M1 to M7 | pass on T14g's finished top: no cell, wire, via, fill, strap or pin shape inside | `scripts/check_layout.tcl`, run T14gs |
+| shift stagger | each group at least 0.5 ns after the previous | pass at SS, TT and FF on T14g's finished top, smallest credited gap 0.585 ns at FF | `runs/top_signoff_t14g.rst`, run T14gs |
+| scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 554 or 555; top: 4 chains of 1,340; shift simulation passes on the routed partition and, at FF delays, on T14g's finished top | `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
+| IR drop | 2.1% top, 0.3% partition at 1.0 times the load; 3% in all at 1.25 times | functional: pnt_layer 0.16% (run L8), pnt_top passes (run T14gs); shift power: pnt_layer 0.159%, pnt_top 1.526% (VDD), 2.11% in all at 1.25 times (run T14gs) | runs L8, T14gs, `scripts/ir_shift.sh` |
+| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 215 mm on M2 to M6, 0 router violations (run L8); pnt_top: 651 mm on M2 to M7, 2 router markers (M3 spacing at two partitions' spine edge) | runs L8, T14gs |
+| DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes (run L8); pnt_top: DRC passes (429 windows; 365,032 markers in 17 rules that stock blocks break too, not judged), LVS passes (run T14gs); the kit has no antenna rules | runs L8, T14gs |
 
 ## Building and testing
 
