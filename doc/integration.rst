@@ -592,12 +592,11 @@ run L8's partition:
    * - Step
      - Result
    * - Sign-off command (run T14gs)
-     - LVS, hold in every mode and corner, clock slew and skew, IR at
-       functional load, SDC, constraints, exceptions, crossings and the
-       RTL-side checks pass; func setup at SS (-88.0 ps on 10 endpoints),
-       slew (45 pins at SS) and routing (2 router markers at two partitions'
-       spine edge) stay open; ``runs/top_signoff_t14g.rst`` holds the DRC's
-       verdict
+     - ``SIGNOFF FAIL`` with 23 checks passed: DRC, LVS, hold in every
+       mode and corner, clock slew and skew, IR at functional load, SDC,
+       constraints, exceptions, crossings and the RTL-side checks are clean;
+       func setup at SS (-88.0 ps on 10 endpoints), slew (45 pins at SS) and
+       routing (2 router markers at two partitions' spine edge) stay open
    * - ``make handoff``
      - merged GDS, ``GDS CHECK PASS``; LEF and pin report; six Liberty
        views, each ``LIBERTY CHECK PASS`` against the block's own timing;
