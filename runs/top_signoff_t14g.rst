@@ -141,3 +141,8 @@ the three rows are removed. What keeps the top from sign-off is func setup at SS
 beyond the command, flat setup into the partitions (-185.7 ps at SS) and flat hold at FF
 (-0.2 and -0.4 ps on one path). The run's figures are in ``runs/signoff.csv`` (``--record``):
 setup -87.97 ps, hold +2.85 ps, 203.8 mW at the workload, 651,394 um of wire, die 207,950 um2.
+
+The three stand-alone SDC files of ``make handoff`` each time the block as the project's
+constraints do (``SDC CHECK PASS`` in func, shift and capture). The scan shift simulation at
+the stagger cells' SS delays was still running on T14g's netlists when the session's time ran
+out, and has no verdict here.
