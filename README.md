@@ -51,8 +51,8 @@ power and the scan shift at FF delays pass on that layout, and `make handoff` bu
 from it, each check passing. Flat timing passes in shift and misses hold by 0.2 and 0.4 ps at
 FF in func and capture.
 
-Flat timing across the hierarchy reads setup into the partitions 77 ps worse than the views
-(T14w): the views hold each input's setup and hold as one value and carry no `max_transition`,
+Flat timing across the hierarchy reads setup into the partitions 98 ps worse than the views
+(-185.7 against -88.0 ps at SS on T14gs): the views hold each input's setup and hold as one value and carry no `max_transition`,
 and 909 of the partitions' 2,928 input pins see over 300 ps at SS, so neither the top's repair
 nor sign-off limits them. Views with a limit on every data input are on the branch
 `views-slew`, for the next full build of the top. Every open item stands in `signoff/pending`
@@ -70,7 +70,12 @@ Open, beyond `signoff/pending`:
   detector inputs, whose hold budget pays the 5% derate on about 340 ps of insertion delay at
   FF; moving the port registers on the tree only moved the buffers (runs T15c1 and T15c2,
   `runs/top_clock_tree.rst`).
+- Flat hold into the partitions misses by 0.2 ps at FF (one path): the ECO's 8 ps over the
+  SDC's hold uncertainty at the partitions' clock pins left that much short (run T14gs).
 - `make signoff` has not yet been run from a clean checkout, and no release has been made.
+  The ECO's changes of this session (`flow/common/eco.tcl`, `flow/common/finish.tcl`) keep the
+  partition's stages as they were, so the build folder's ledger kept their earlier dates and
+  the signed-off partition was not rebuilt; a clean build runs them anew.
 - Surviving mutants at both levels, each read against the RTL, are listed in `runs/mutants.rst`.
 - The top's own timing views (`build/pnt_top/final/`) are written from the final database,
   which is read again from its DEF and carries no layer or via resistance, so they read 10 to
