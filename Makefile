@@ -117,8 +117,12 @@ ci-flow: flow-pnt_layer early-pnt_layer early-pnt_top check-floorplan
 # it changes. The top finishes from the second round.
 build/pnt_top/eco2.odb: build/pnt_top/eco.odb flow/common/eco.tcl flow/common/block_abstracts.tcl $(BACKEND_pnt_top)
 	$(call stage,pnt_top,eco2,env ECO_FROM=eco ECO_TO=eco2 $(OPENROAD_RUN) flow/common/eco.tcl)
-build/pnt_top/final.odb: build/pnt_top/eco2.odb
-build/pnt_top/final.odb: export FINISH_FROM := eco2
+# The third round (run T14h) rebuilds the fanout trees on setup-critical paths as repeater
+# chains and blocks the two router markers at the partitions' edges (flow/common/eco_trees.tcl).
+build/pnt_top/eco3.odb: build/pnt_top/eco2.odb flow/common/eco.tcl flow/common/eco_trees.tcl flow/common/block_abstracts.tcl $(BACKEND_pnt_top)
+	$(call stage,pnt_top,eco3,env ECO_FROM=eco2 ECO_TO=eco3 ECO_TREES=1 $(OPENROAD_RUN) flow/common/eco.tcl)
+build/pnt_top/final.odb: build/pnt_top/eco3.odb
+build/pnt_top/final.odb: export FINISH_FROM := eco3
 
 # ============================================================================
 # Hand-off views of the block: GDS, LEF, Liberty, netlists, SPEF and SDC

@@ -28,7 +28,7 @@ file mkdir $out
 set report_file $out/timing.rpt
 set paths_file $out/paths.rpt
 set summary_file $out/summary.txt
-file delete -force $report_file $paths_file $summary_file $out/figures.txt
+file delete -force $report_file $paths_file $summary_file $out/figures.txt $out/violators.txt
 set report [open $report_file w]
 set problems {}
 
@@ -437,13 +437,19 @@ proc worst_path {group min_max} {
     [get_full_name [get_property $end endpoint]] {*}$clocks]
 }
 
+# Each failing endpoint goes into violators.txt with its startpoint and slack, for the ECO's reading.
 proc violators {group min_max} {
+  global out
   set count 0
+  set channel [open $out/violators.txt a]
   foreach end [find_timing_paths -path_group $group -path_delay $min_max -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
     if {[get_property $end slack] < 0} {
       incr count
+      puts $channel [format "%s %s %s %s -> %s" $group [expr {$min_max eq "max" ? "setup" : "hold"}] \
+        [ps [get_property $end slack]] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
     }
   }
+  close $channel
   return $count
 }
 

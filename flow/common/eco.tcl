@@ -31,8 +31,18 @@ set_propagated_clock [all_clocks]
 # with blocks repairs hold into them with 8 ps over the SDC's 10 ps unless its settings say
 # otherwise. T14e's 16 ps (from T10's larger gap) put 481 endpoints under the margin.
 set with_blocks [expr {[llength $design_blocks] > 0}]
+# The top's third round (ECO_TREES set) rebuilds setup-critical fanout trees and blocks the
+# router's markers at the partitions' edges (flow/common/eco_trees.tcl). Flat timing on its
+# input, run T14g, read hold into u_layer0/in_tone[0] from in_beat[32] at FF 14.2 ps worse than
+# the views (-0.2 against +14.0 ps with the SDC's 10 ps), where T14w's worst gap was 8.0 ps:
+# that round repairs hold into the blocks with 15 ps over the SDC (112 endpoints under the
+# 5 ps margin on T14g, against 2 with 8 ps).
+set eco_trees [expr {[info exists ::env(ECO_TREES)] && $::env(ECO_TREES)}]
+if {$eco_trees} {
+  source flow/common/eco_trees.tcl
+}
 if {![info exists eco_block_hold_uncertainty] && $with_blocks} {
-  set eco_block_hold_uncertainty 18.0
+  set eco_block_hold_uncertainty [expr {$eco_trees ? 25.0 : 18.0}]
 }
 if {[info exists eco_block_hold_uncertainty]} {
   foreach block $design_blocks {
@@ -356,7 +366,7 @@ if {$with_blocks} {
   set clock_leaves [slow_clock_leaves $eco_clock_slew_ps]
 }
 puts "routed timing before the repair: setup $setup_slack ps, hold $hold_slack ps, $slew_left slew pins, [llength $clock_leaves] slow clock leaves [lmap net $clock_leaves {get_full_name $net}]"
-if {$setup_slack < 0 || $hold_slack < 0 || ($with_blocks && ($setup_slack < $eco_setup_margin ||
+if {$eco_trees || $setup_slack < 0 || $hold_slack < 0 || ($with_blocks && ($setup_slack < $eco_setup_margin ||
     $hold_slack < $eco_hold_margin || $slew_left > 0 || [llength $clock_leaves] > 0 ||
     [llength $band_nets] > 0 || [dict size $marker_nets] > 0))} {
   log_step repair
@@ -386,6 +396,12 @@ if {$setup_slack < 0 || $hold_slack < 0 || ($with_blocks && ($setup_slack < $eco
       $iterm disconnect
       $iterm connect $net
     }
+  }
+  if {$eco_trees} {
+    if {$route_markers > 0} {
+      puts "repair: [marker_edge_blockages $out/${eco_from}_drc.rpt] routing blockages at markers on a block's edge"
+    }
+    rebuild_trees [slew_violators]
   }
   set clock_buffers 0
   foreach leaf $clock_leaves {
