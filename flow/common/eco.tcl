@@ -521,7 +521,9 @@ if {$eco_trees || $setup_slack < 0 || $hold_slack < 0 || ($with_blocks && ($setu
   }
   puts "repair: $flavour_swaps flavour swaps keep their wires"
   puts "repair: $changed_cells new or changed cells, [dict size $changed_nets] nets to route again ([dict size $reroute_only] of them with no cell change)"
-  global_route -end_incremental -congestion_report_file $out/${eco_to}_congestion.rpt
+  # ECO_GRT_ARGS: further arguments of the incremental global route (run T14h2)
+  set grt_args [expr {[info exists ::env(ECO_GRT_ARGS)] ? $::env(ECO_GRT_ARGS) : {}}]
+  global_route -end_incremental {*}$grt_args -congestion_report_file $out/${eco_to}_congestion.rpt
 }
 
 # The detailed router works through every tile on its first pass however little changed (on
