@@ -101,6 +101,16 @@ from the global routes. Area is standard cells, taps and macros.
        only the record's moved figures)
      - 10,243 (53.7% of a 19,081 um2 core)
      - ``layer_signoff_pass.rst``
+   * - L8r
+     - pnt_layer L8, sign-off with the release bars (``--release``)
+     - fc1f15d (partition stages as 5617446)
+     - +20 (sign-off's figure, rounded to 10 ps)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - SIGNOFF PASS, 29 passed
+     - 10,243 (53.7% of a 19,081 um2 core)
+     - ``layer_signoff_pass.rst``
    * - T0
      - pnt_top, global placement
      - 6f73e35

@@ -147,3 +147,19 @@ The figures stand in ``runs/signoff.csv``. The partition's scan shift simulation
 (``scripts/scan_shift.sh build/pnt_layer/final.v``) passed through all eight chains of L8's
 final netlist. The IR drop at shift power (``scripts/ir_shift.sh``) needs the final top and was
 not run on L8.
+
+Release bars (run L8r)
+----------------------
+
+``signoff run signoff/pnt_layer.toml --release -j 7 --out build/signoff/pnt_layer_release``
+on the same L8 partition (commit fc1f15d's checkout, whose partition stages are unchanged since
+5617446; 1,801 s on 7 cores):
+
+.. code-block:: text
+
+   SIGNOFF PASS pnt_layer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... setup_slack_ns=0.02 ... power_mw=23.228 ... die_area_um2=19226
+
+Under the release bars every check passes, the outline goal (19,226 against at most 19,600
+um2) and the recorded figures among them (``record``: 16 of 16 against ``runs/signoff.csv``).
+The release of the block also needs the top to pass, which it does not yet.
