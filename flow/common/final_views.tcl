@@ -27,6 +27,8 @@ file mkdir $out/final
 write_spef $out/views_$corner.spef
 read_spef $out/views_$corner.spef
 write_timing_model -library_name ${design_top}_$corner $out/final/${design_top}_$corner.lib
+source flow/common/view_limits.tcl
+limit_input_slews $out/final/${design_top}_$corner.lib $view_input_max_transition_ps
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/final/$design_top.lef
 }

@@ -11,6 +11,8 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 write_timing_model -library_name ${design_top}_$corner $out/${design_top}_$corner.lib
+source flow/common/view_limits.tcl
+limit_input_slews $out/${design_top}_$corner.lib $view_input_max_transition_ps
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/$design_top.lef
 }
