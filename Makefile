@@ -56,7 +56,7 @@ build/pnt_layer/place.odb: build/pnt_layer/pdn.odb flow/common/place.tcl flow/co
 # one corner per session, so that each view keeps its own corner's clock-to-output
 LAYER_VIEWS := build/pnt_layer/pnt_layer.lef $(foreach corner,SS TT FF,build/pnt_layer/pnt_layer_$(corner).lib)
 
-build/pnt_layer/pnt_layer_%.lib: build/pnt_layer/place.odb flow/pnt_layer/abstract.tcl constraints/pnt_layer_view.sdc $(LAYER_SETTINGS)
+build/pnt_layer/pnt_layer_%.lib: build/pnt_layer/place.odb flow/pnt_layer/abstract.tcl flow/common/view_limits.tcl constraints/pnt_layer_view.sdc $(LAYER_SETTINGS)
 	$(call stage,pnt_layer,abstract_$*,env CORNER=$* $(OPENROAD_RUN) flow/pnt_layer/abstract.tcl)
 
 build/pnt_layer/pnt_layer.lef: build/pnt_layer/pnt_layer_SS.lib
@@ -80,7 +80,7 @@ build/pnt_top/floorplan.odb: build/pnt_top/synth.v $(LAYER_VIEWS) flow/pnt_top/f
 build/pnt_top/pdn.odb: build/pnt_top/floorplan.odb flow/pnt_top/pdn.tcl flow/common/supply_check.tcl $(TOP_SETTINGS)
 	$(call stage,pnt_top,pdn,$(OPENROAD_RUN) flow/pnt_top/pdn.tcl)
 
-build/pnt_top/place.odb: build/pnt_top/pdn.odb flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/stage_checks.tcl flow/common/timing_report.tcl $(TOP_SETTINGS) $(TOP_SDC)
+build/pnt_top/place.odb: build/pnt_top/pdn.odb flow/common/place.tcl flow/common/eco_trees.tcl flow/common/scan_stitch.tcl flow/common/stage_checks.tcl flow/common/timing_report.tcl $(TOP_SETTINGS) $(TOP_SDC)
 	$(call stage,pnt_top,place,$(OPENROAD_RUN) flow/common/place.tcl)
 
 .PHONY: flow-pnt_top flow

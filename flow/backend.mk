@@ -25,7 +25,7 @@ build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.def build/$(1)/route.sp
 # one corner per session, so that each view keeps its own corner's clock-to-output
 FINAL_VIEWS_$(1) := build/$(1)/final/$(1).lef $$(foreach corner,SS TT FF,build/$(1)/final/$(1)_$$(corner).lib)
 
-build/$(1)/final/$(1)_%.lib: build/$(1)/final.odb flow/common/final_views.tcl constraints/$(1)_view.sdc $(2) $(3)
+build/$(1)/final/$(1)_%.lib: build/$(1)/final.odb flow/common/final_views.tcl flow/common/view_limits.tcl constraints/$(1)_view.sdc $(2) $(3)
 	$$(call stage,$(1),final_views_$$*,env CORNER=$$* $$(OPENROAD_RUN) flow/common/final_views.tcl)
 
 build/$(1)/final/$(1).lef: build/$(1)/final/$(1)_SS.lib

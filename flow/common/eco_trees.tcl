@@ -1,6 +1,6 @@
-# ECO steps of the top's third round, sourced by eco.tcl where ECO_TREES is set: the fanout
-# trees on setup-critical paths rebuilt as repeater chains, and routing blockages at the
-# router's markers on a block's edge. Rounds that leave ECO_TREES unset run neither.
+# Fanout trees on setup-critical paths rebuilt as repeater chains, and routing blockages at the
+# router's markers on a block's edge. Sourced by eco.tcl where ECO_TREES is set (the top's
+# third round) and by the placement stage where the level's settings set place_rebuild_trees.
 #
 # Cause (runs/top_eco3.rst): the placement of the configuration parser's bank registers left
 # their broadcast trees with repeaters where the placer pulled them, not on the way to the
@@ -87,7 +87,9 @@ proc tree_roots_from_paths {} {
   global eco_tree_margin eco_tree_min_hop
   set roots [dict create]
   set paths 0
-  foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 1000000 \
+  # a session with the SS and FF scenes times setup at SS; the placement stage has SS alone
+  set scenes [expr {[catch {sta::find_scene SS} scene] || $scene eq "NULL" ? {} : {-scenes SS}}]
+  foreach path [find_timing_paths -path_delay max {*}$scenes -group_path_count 1000000 \
       -endpoint_path_count 10 -unique_paths_to_endpoint -slack_max 200] {
     set slack [get_property $path slack]
     if {$slack - [tree_flat_gap $path] >= $eco_tree_margin} {

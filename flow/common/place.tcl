@@ -31,6 +31,15 @@ repair_design
 log_step repair_timing
 repair_timing -setup -skip_last_gasp -repair_tns $place_repair_tns
 
+# A level may rebuild the fanout trees of its setup-critical paths as repeater chains
+# (flow/common/eco_trees.tcl) before legalisation, with its own margin.
+if {[info exists place_rebuild_trees] && $place_rebuild_trees} {
+  log_step rebuild_trees
+  source flow/common/eco_trees.tcl
+  set eco_tree_margin $place_tree_margin
+  rebuild_trees {}
+}
+
 # new buffers need their supplies
 global_connect
 log_step detailed_placement

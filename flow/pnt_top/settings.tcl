@@ -111,6 +111,14 @@ set place_dont_touch {u_clock_ctrl.u_root_mux.* u_clock_ctrl.u_group_mux*.* u_cl
 set place_routability_driven 0
 # share of the violating endpoints that repair_timing works on, for its run time
 set place_repair_tns 25
+# The placed top's broadcast trees are rebuilt as repeater chains (flow/common/eco_trees.tcl):
+# on T14 the placement left the bank registers' trees zigzagging across the spine (bank_count[12]
+# at x = 123 um reached pins at x = 89 um through an inverter at x = 432 um), which the third
+# ECO round could not rebuild on the routed top without detours (run T14h2, runs/top_eco3.rst).
+# The margin covers T14's loss between the global and the detailed route on those paths
+# (+24.5 ps to -53.1 ps at SS) and the ideal clocks of placement.
+set place_rebuild_trees 1
+set place_tree_margin 100.0
 set place_density 0.55
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set place_slvt_cap 0.28
