@@ -118,3 +118,51 @@ T14h2's detailed route began with 36,868 violations after its first pass (40 min
    Recheck              0   2339      0   2511      0   2750      0   1890      0    757      0    195
    Short                0   3416    169   2181     49   3376    108   1153     66   1238     17     91
    eolKeepOut           0   2184      0   1641      0   2747      0    854      0    454      0     42
+
+The detailed route then converged to 124 violations and stopped at the top's limit of eight
+passes (``-droute_end_iter 8``), 2 h 13 min after its start:
+
+.. code-block:: text
+
+   pass      0       1      2     3     4     5     6     7
+   markers   36,868  2,666  1,515  352  196  172  124  124
+
+   eco3_drc.rpt: 76 shorts (61 of the 124 markers on M6), 18 end-of-line keep-outs,
+   15 metal spacing, 8 cut spacing, 6 end-of-line spacing, 1 cut short
+
+The round wrote its database and extraction and then stopped on the markers, as the stage does.
+On its own extraction the top reads:
+
+.. code-block:: text
+
+   eco3: cells 41582; SS: setup WNS -3440.5 ps, TNS -492200.7 ps, hold WNS 3.5 ps
+                      FF: setup WNS -2934.9 ps, hold WNS 0.2 ps
+   slew pins after the ECO: 190
+   total wire 725,260 um (T14g: 651,394 um)
+
+The worst path shows why. ``bank_count[2]``'s rebuilt tree is placed as planned (inverter at
+x = 123 um, chain at 88, 185, 247, 345, 442, 469 and 579 um), but the new nets were routed
+far from their pins: the inverter's net, which joins points 100 um apart, carries 343 um of
+M3 and 212 um of M2 (123.6 fF), and ``eco_tree_31377_0_w1``'s 55 um hop carries 335 um of M3
+and 217 um of M2. The incremental global route, allowed to leave the spine's overflow, sent
+the new nets round it through the bays, and the detailed route followed those guides:
+
+.. code-block:: text
+
+   eco_tree_123117_inv/Y   (123,168)  123.6 fF    27.8 ps
+   eco_tree_123117_1_e1/Y  (185,164)   34.0 fF  1498.2 ps   (wire from the inverter)
+   eco_tree_123117_1_e4/Y  (442,164)   19.7 fF   993.9 ps
+   eco_tree_31377_0_w2/Y   (350,167)    6.1 fF   888.0 ps
+   u_pool.queue_entry[106]/D                   4711.8 ps   slack -3440.5 ps
+
+Verdict
+-------
+
+T14h2 is not usable: the routed top's spine has no room for 627 new cells' nets without
+detours, so trees cannot be rebuilt on the routed database. T14g stays the best routed top
+(``runs/top_signoff_t14g.rst``). The rebuild moves to the placement of the next full build
+of the top (``place_rebuild_trees`` in the top's settings), where every net is routed for the
+first time, and the ECO keeps its small rounds.
+
+Run T14h2's database and logs stand in a separate build folder (``/var/cache/turkana-eco3b``),
+not in ``build/``; no figure of the README rests on them.
