@@ -508,3 +508,24 @@ from the global routes. Area is standard cells, taps and macros.
      - DRC and LVS clean; 2 router markers; 45 slew pins; SIGNOFF FAIL (23 passed)
      - 41,220 cells, 77.0%
      - ``top_signoff_t14g.rst``
+   * - T14h1
+     - pnt_top, third ECO round on T14g (trees rebuilt, marker blockages, hold with 25 ps at
+       the partitions), 8 threads
+     - fc1f15d
+     - stopped in the incremental global route after 52 min, nothing written
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``top_eco3.rst``
+   * - T14h2
+     - as T14h1 with congestion allowed and 10 global-route iterations, 7 threads
+     - a5769df
+     - -3,440.5 (SS, the round's extraction)
+     - -492,200.7
+     - +0.2 (FF)
+     - allowed (GRT-0115)
+     - 124 router markers after 8 passes; 190 slew pins; new nets routed over detours
+     - 41,582 cells, 77.0%
+     - ``top_eco3.rst``

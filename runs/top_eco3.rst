@@ -95,7 +95,7 @@ route (``global_route -end_incremental``, one thread, inside FastRoute's maze ro
 52 minutes. The default 50 congestion iterations and no ``-allow_congestion`` mean that the
 global route ends with an error if the spine's overflow cannot be cleared, and nothing would be
 written. Run T14h2 was started beside it from the same database, on the other seven cores
-(7 threads, in a separate checkout of the same commit with the build's inputs linked), with
+(7 threads, in a separate checkout of commit fc1f15d with ``flow/common/eco.tcl`` as committed in a5769df, and the build's inputs linked), with
 ``ECO_GRT_ARGS="-allow_congestion -congestion_iterations 10"``: its global route ended after
 17 minutes with
 
