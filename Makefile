@@ -115,18 +115,12 @@ ci-flow: flow-pnt_layer early-pnt_layer early-pnt_top check-floorplan
 # took the route stage's 44 markers to 2, but its new routes of the parser's nets lost 73 ps of
 # setup at SS; the second round repairs on the first round's extraction and routes only what
 # it changes. The top finishes from the second round.
-build/pnt_top/eco2.odb: build/pnt_top/eco.odb flow/common/eco.tcl flow/common/block_abstracts.tcl $(BACKEND_pnt_top)
+build/pnt_top/eco2.odb: build/pnt_top/eco.odb flow/common/eco.tcl flow/common/eco_trees.tcl flow/common/block_abstracts.tcl $(BACKEND_pnt_top)
 	$(call stage,pnt_top,eco2,env ECO_FROM=eco ECO_TO=eco2 $(OPENROAD_RUN) flow/common/eco.tcl)
-# The third round (run T14h) rebuilds the fanout trees on setup-critical paths as repeater
-# chains and blocks the two router markers at the partitions' edges (flow/common/eco_trees.tcl).
-# Its incremental global route of 627 new cells did not clear the spine's overflow: run T14h1
-# was stopped after 52 minutes inside its 50 congestion iterations. With congestion allowed and
-# 10 iterations (run T14h2) it ended in 17 minutes with GRT-0115, and the detailed route takes
-# the overflow up.
-build/pnt_top/eco3.odb: build/pnt_top/eco2.odb flow/common/eco.tcl flow/common/eco_trees.tcl flow/common/block_abstracts.tcl $(BACKEND_pnt_top)
-	$(call stage,pnt_top,eco3,env ECO_FROM=eco2 ECO_TO=eco3 ECO_TREES=1 ECO_GRT_ARGS="-allow_congestion -congestion_iterations 10" $(OPENROAD_RUN) flow/common/eco.tcl)
-build/pnt_top/final.odb: build/pnt_top/eco3.odb
-build/pnt_top/final.odb: export FINISH_FROM := eco3
+# A third round that rebuilt fanout trees on the routed top (run T14h2, ECO_TREES) routed their
+# new nets over detours; the trees are rebuilt at placement instead (runs/top_eco3.rst).
+build/pnt_top/final.odb: build/pnt_top/eco2.odb
+build/pnt_top/final.odb: export FINISH_FROM := eco2
 
 # ============================================================================
 # Hand-off views of the block: GDS, LEF, Liberty, netlists, SPEF and SDC

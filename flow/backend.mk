@@ -14,7 +14,7 @@ build/$(1)/grt.odb: build/$(1)/cts.odb flow/common/global_route.tcl $$(BACKEND_$
 build/$(1)/route.odb: build/$(1)/grt.odb flow/common/route.tcl $$(BACKEND_$(1))
 	$$(call stage,$(1),route,$$(OPENROAD_RUN) flow/common/route.tcl)
 
-build/$(1)/eco.odb: build/$(1)/route.odb flow/common/eco.tcl flow/common/block_abstracts.tcl $$(BACKEND_$(1))
+build/$(1)/eco.odb: build/$(1)/route.odb flow/common/eco.tcl flow/common/eco_trees.tcl flow/common/block_abstracts.tcl $$(BACKEND_$(1))
 	$$(call stage,$(1),eco,$$(OPENROAD_RUN) flow/common/eco.tcl)
 
 build/$(1)/final.odb: build/$(1)/eco.odb flow/common/finish.tcl flow/common/block_masters.tcl $$(BACKEND_$(1))

@@ -27,22 +27,22 @@ set_propagated_clock [all_clocks]
 # blocks worse than their views do.
 # The views' hold checks carry no derate on the block's own clock and data paths, which flat
 # timing derates by 5%. On T14's route (run T14w) flat timing read hold into the partitions at
-# FF 8.0 ps worse than the views (-13.6 against -5.6 ps, runs/top_signoff_t14w.rst), so a level
-# with blocks repairs hold into them with 8 ps over the SDC's 10 ps unless its settings say
-# otherwise. T14e's 16 ps (from T10's larger gap) put 481 endpoints under the margin.
+# FF 8.0 ps worse than the views (-13.6 against -5.6 ps, runs/top_signoff_t14w.rst), and rounds
+# one and two of T14 repaired with 8 ps over the SDC's 10 ps (T14e's 16 ps, from T10's larger
+# gap, had put 481 endpoints under the margin). The figure below replaces it unless a level's
+# settings give their own.
 set with_blocks [expr {[llength $design_blocks] > 0}]
-# The top's third round (ECO_TREES set) rebuilds setup-critical fanout trees and blocks the
-# router's markers at the partitions' edges (flow/common/eco_trees.tcl). Flat timing on its
-# input, run T14g, read hold into u_layer0/in_tone[0] from in_beat[32] at FF 14.2 ps worse than
-# the views (-0.2 against +14.0 ps with the SDC's 10 ps), where T14w's worst gap was 8.0 ps:
-# that round repairs hold into the blocks with 15 ps over the SDC (112 endpoints under the
-# 5 ps margin on T14g, against 2 with 8 ps).
+# ECO_TREES set also rebuilds the fanout trees of setup-critical paths (flow/common/eco_trees.tcl);
+# on the routed top of run T14h2 their new nets went over detours, so no Makefile round sets it.
+# A level with blocks blocks the router's markers at the blocks' edges (same file).
+# Flat timing on run T14g read hold into u_layer0/in_tone[0] from in_beat[32] at FF 14.2 ps
+# worse than the views (-0.2 against +14.0 ps with the SDC's 10 ps), where T14w's worst was
+# 8.0 ps: a level with blocks repairs hold into them with 15 ps over the SDC (112 endpoints
+# under the 5 ps margin on T14g, against 2 with 8 ps).
 set eco_trees [expr {[info exists ::env(ECO_TREES)] && $::env(ECO_TREES)}]
-if {$eco_trees} {
-  source flow/common/eco_trees.tcl
-}
+source flow/common/eco_trees.tcl
 if {![info exists eco_block_hold_uncertainty] && $with_blocks} {
-  set eco_block_hold_uncertainty [expr {$eco_trees ? 25.0 : 18.0}]
+  set eco_block_hold_uncertainty 25.0
 }
 if {[info exists eco_block_hold_uncertainty]} {
   foreach block $design_blocks {
@@ -397,10 +397,10 @@ if {$eco_trees || $setup_slack < 0 || $hold_slack < 0 || ($with_blocks && ($setu
       $iterm connect $net
     }
   }
+  if {$with_blocks && $route_markers > 0} {
+    puts "repair: [marker_edge_blockages $out/${eco_from}_drc.rpt] routing blockages at markers on a block's edge"
+  }
   if {$eco_trees} {
-    if {$route_markers > 0} {
-      puts "repair: [marker_edge_blockages $out/${eco_from}_drc.rpt] routing blockages at markers on a block's edge"
-    }
     rebuild_trees [slew_violators]
   }
   set clock_buffers 0

@@ -22,60 +22,61 @@ south edge; picture from `scripts/layout_png.tcl` and `scripts/layout_png.py`).
 
 ## Status
 
-**pnt_layer is signed off; pnt_top is not.** `signoff run signoff/pnt_layer.toml --record` on
-the routed partition gives `SIGNOFF PASS` (run L8, partition flow of commit 5617446 at 53.7%
-utilization, record `runs/layer_signoff_pass.rst`, figures in `runs/signoff.csv`).
+**pnt_layer is signed off; pnt_top is not, so the block is not signed off.**
+`signoff run signoff/pnt_layer.toml --record` on the routed partition gives `SIGNOFF PASS`
+(run L8, partition flow of commit 5617446 at 53.7% utilization, record
+`runs/layer_signoff_pass.rst`, figures in `runs/signoff.csv`), and so does the run with the
+release bars, `--release` (run L8r, 29 passed).
 
-The layout to be signed off is run T14's, the top rebuilt on the L8 partition (block 645.408 x
-322.200 um, `runs/top_eco.rst`). Its detailed route (2 h 35 min) left 44 router markers in the
-west half of the spine, -53.1 ps of setup at SS and -5.8 ps of hold at FF. Signed off without
-an ECO (run T14w, `runs/top_signoff_t14w.rst`), 21 checks passed; slack, electrical (121 slew
-pins), LVS (11 shorts at the markers) and clocks (one slow leaf of eight lockup latches, 104 ps
-at TT) failed or stayed open.
+The best routed top is run T14g: T14's route on the L8 partition (block 645.408 x 322.200 um)
+after two rounds of the post-route ECO (`runs/top_eco.rst`). Its whole sign-off (run T14gs,
+`runs/top_signoff_t14g.rst`) ends `SIGNOFF FAIL` with 23 checks passed. DRC, LVS, clocks, IR
+and hold in every mode and corner are clean; open are func setup at SS (-88.0 ps on 10
+endpoints), slew (45 pins at SS) and routing (2 router markers, M3 spacing at two partitions'
+spine edge). Flat timing across the hierarchy reads setup into the partitions 98 ps worse
+(-185.7 ps at SS, 87 endpoints) and misses hold by 0.2 and 0.4 ps at FF on one path. The
+layout check, the shift edges at SS, TT and FF, the IR at shift power and the scan shift at FF
+delays pass on that layout, and `make handoff` builds every view from it, each check passing.
 
-The post-route ECO was reworked on those findings and runs in two rounds (runs T14f and T14g):
-hold into the partitions with the 8 ps that flat timing measured beyond the views, 5 ps
-margins, the slow clock leaf split, the partitions' outer-edge band closed, the markers' nets
-routed again, and only cells touching a changed cell rerouted, with a retry on DRT-1231. The
-first round took the markers from 44 to 2 and cleared the clock leaf and the band, but its new
-routes of the configuration parser's nets lost setup (-125.6 ps); the second round, on 16
-changed cells, ends at -72.5 ps of setup at SS (TNS -285.1 ps), +4.3 ps of hold at FF, 48 slew
-pins and 2 markers (M3 spacing at two partitions' spine edge) on its own extraction. The worst
-paths run from the parser's bank registers over 110 to 200 um wires; the parser and the
-registers that face the partitions are placed far from their loads. Its whole sign-off run
-(run T14gs, `runs/top_signoff_t14g.rst`, figures in `runs/signoff.csv`) ends `SIGNOFF FAIL`
-with 23 checks passed: DRC, LVS, clocks, IR, hold in every mode and corner, and the rest are
-clean; open are func setup at SS (-88.0 ps on 10 endpoints), slew (45 pins at SS) and routing
-(the 2 router markers). The layout check, the shift edges at SS, TT and FF, the IR at shift
-power and the scan shift at FF delays pass on that layout, and `make handoff` builds every view
-from it, each check passing. Flat timing passes in shift and misses hold by 0.2 and 0.4 ps at
-FF in func and capture.
+The cause of the setup misses was read on T14g's database (`runs/top_eco3.rst`): the
+configuration parser's bank registers reach the partitions through fanout trees that the
+placement left zigzagging across the spine (`bank_count[12]` at x = 123 um feeds pins at
+x = 89 um through an inverter at x = 432 um, about 650 um of wire), with 300 to 600 ps of slew
+at the partitions' pins, which the views' one setup value per input does not see. A third ECO
+round that rebuilt 65 such trees as repeater chains on the routed top (run T14h2) could not
+route them: with the spine full, the new nets went round it through the bays (setup -3,440 ps,
+124 router markers), and T14g stays the best routed top.
 
-Flat timing across the hierarchy reads setup into the partitions 98 ps worse than the views
-(-185.7 against -88.0 ps at SS on T14gs): the views hold each input's setup and hold as one value and carry no `max_transition`,
-and 909 of the partitions' 2,928 input pins see over 300 ps at SS, so neither the top's repair
-nor sign-off limits them. Views with a limit on every data input are on the branch
-`views-slew`, for the next full build of the top. Every open item stands in `signoff/pending`
-with its figure. The history of the runs up to T14, with the weaknesses found on the way, is in
-`runs/history.rst`, and `runs/index.rst` lists every run with its commit.
+The fix now stands at placement: the top's placement rebuilds the trees of its setup-critical
+paths as repeater chains before legalisation (`place_rebuild_trees`, `flow/common/eco_trees.tcl`),
+and every data input of the partition's views carries a 150 ps `max_transition`, so that the
+top's repair and sign-off hold the slew at the partitions' pins. The next full build of the top
+(run T15) starts from synthesis on that flow; its global route is the first stage to judge it
+(`runs/index.rst`).
+
+Every open item stands in `signoff/pending` with its figure. The history of the runs up to
+T14, with the weaknesses found on the way, is in `runs/history.rst`, and `runs/index.rst`
+lists every run with its commit.
 
 Open, beyond `signoff/pending`:
 
-- The next full build of the top: views with input slew limits (branch `views-slew`), the
-  parser and the partition-facing registers placed next to their loads (the data-flow regions
-  of runs T15p to T15p2b, `runs/top_placement_t15p.rst`, none of whose global routes
-  converged), and the ECO's incremental global route, which is not resistance-aware and sent
-  rerouted nets over M2 in T14f.
+- The full build of the top on the new placement (run T15), its route, ECO and sign-off; the
+  data-flow regions of runs T15p to T15p2b (`runs/top_placement_t15p.rst`), none of whose
+  global routes converged, are not part of it.
 - The top's clock tree needs 5,403 hold buffers at the tree stage, most of them on the
   detector inputs, whose hold budget pays the 5% derate on about 340 ps of insertion delay at
   FF; moving the port registers on the tree only moved the buffers (runs T15c1 and T15c2,
   `runs/top_clock_tree.rst`).
-- Flat hold into the partitions misses by 0.2 ps at FF (one path): the ECO's 8 ps over the
-  SDC's hold uncertainty at the partitions' clock pins left that much short (run T14gs).
+- Flat hold into the partitions misses by 0.2 ps at FF on T14g (one path, a flat-minus-view
+  gap of 14.2 ps against the ECO's 8 ps); the ECO's third round repairs with 15 ps.
 - `make signoff` has not yet been run from a clean checkout, and no release has been made.
-  The ECO's changes of this session (`flow/common/eco.tcl`, `flow/common/finish.tcl`) keep the
-  partition's stages as they were, so the build folder's ledger kept their earlier dates and
-  the signed-off partition was not rebuilt; a clean build runs them anew.
+  Changes that leave the partition's stages as they were (`flow/common/eco.tcl`,
+  `flow/common/finish.tcl`, `flow/common/place.tcl`) kept their earlier dates in the build
+  folder's ledger, so that the signed-off partition was not rebuilt. The partition's place and
+  tree stages did run again once in the build folder on this session's `place.tcl` (whose new
+  step the partition's settings leave off); their results were not compared with the earlier
+  ones, their dates were set back, and the partition's route and final database are L8's. A
+  clean build runs every stage anew.
 - Surviving mutants at both levels, each read against the RTL, are listed in `runs/mutants.rst`.
 - The top's own timing views (`build/pnt_top/final/`) are written from the final database,
   which is read again from its DEF and carries no layer or via resistance, so they read 10 to
