@@ -54,3 +54,37 @@ proc add_routed_obstructions {} {
     puts "$block: $added obstructions added from its routed abstract"
   }
 }
+
+# Strips along each block's pin edge, outside it, on M2 and M3
+# The router runs top nets on the last M2 track below a partition's spine edge (21 nm from
+# it) and rises to M3 there, where the via's M3 pad ends 16 nm short of the partition's M3
+# obstruction: two such markers outlived T14's route and both ECO rounds, and the third round
+# (run T14h2) made new ones beside its marker blockages (runs/top_eco3.rst). No row or rail
+# lies within 1.1 um of the edge, and the pins are on M5 and M6, so a strip of 60 nm along
+# the whole edge takes only those tracks.
+proc add_pin_edge_strips {} {
+  global design_blocks
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set depth 60
+  set made 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $design_blocks} {
+      continue
+    }
+    set box [$inst getBBox]
+    # the pin edge is the master's top edge, at the instance's top unless it is mirrored in y
+    if {[$inst getOrient] in {MX R180}} {
+      set y1 [expr {[$box yMin] - $depth}]
+      set y2 [$box yMin]
+    } else {
+      set y1 [$box yMax]
+      set y2 [expr {[$box yMax] + $depth}]
+    }
+    foreach level {2 3} {
+      odb::dbObstruction_create $block [$tech findRoutingLayer $level] [$box xMin] $y1 [$box xMax] $y2
+      incr made
+    }
+  }
+  puts "$made routing blockages along the blocks' pin edges"
+}

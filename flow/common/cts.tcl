@@ -6,6 +6,7 @@ read_db $out/place.odb
 set_dont_use $place_dont_use
 source flow/common/block_abstracts.tcl
 add_routed_obstructions
+add_pin_edge_strips
 set test_port_buffer BUFx4_ASAP7_75t_L
 set tie_cells {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H}
 
