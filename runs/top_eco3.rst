@@ -155,6 +155,14 @@ the new nets round it through the bays, and the detailed route followed those gu
    eco_tree_31377_0_w2/Y   (350,167)    6.1 fF   888.0 ps
    u_pool.queue_entry[106]/D                   4711.8 ps   slack -3440.5 ps
 
+The two marker windows held: no marker is left at x = 281.277 or 356.733 um. But 43 of the
+124 markers name a partition, and one of them is the same pattern 0.4 um beyond the first
+window (``eco_tree_145844_0_e2_net``, M3 at 283.680 to 283.698 um, 173.084 to 173.100 um):
+any net on the last M2 track under a spine edge that rises to M3 there makes one. The tree
+stage of a level with blocks therefore now blocks M2 and M3 for 60 nm along each block's whole
+pin edge (``add_pin_edge_strips`` in ``flow/common/block_abstracts.tcl``); the spine's rails at
+that height run only in the channels between partitions, outside the strips.
+
 Verdict
 -------
 
