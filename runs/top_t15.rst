@@ -1,0 +1,47 @@
+Full build of the top with trees rebuilt at placement (run T15)
+===============================================================
+
+Run T15 builds the top again from synthesis on the L8 partition, with three changes that the
+ECO's third round (run T14h2, ``runs/top_eco3.rst``) showed to be needed before routing:
+
+- The placement rebuilds the fanout trees of its setup-critical paths as repeater chains
+  after its timing repair and before legalisation (``place_rebuild_trees``, margin 100 ps
+  after the flat estimate; ``flow/common/eco_trees.tcl``). On T14 the placement left the bank
+  registers' broadcast trees zigzagging across the spine, and on the routed top there was no
+  room to rebuild them.
+- Every data input of the partition's views carries a 150 ps ``max_transition``
+  (``flow/common/view_limits.tcl``), so that the top's repair and sign-off hold the slew at
+  the partitions' pins, which the views' one setup value per input does not see (909 of 2,928
+  pins over 300 ps at SS on T14's route).
+- The tree stage blocks M2 and M3 for 60 nm along each partition's pin edge, where the last
+  M2 track gave the M3 markers of T14 and T14h2.
+
+The build runs at 8 threads on commit ba86e55's flow (the partition's stages unchanged).
+
+Placement
+---------
+
+.. code-block:: text
+
+   rebuild_trees     1,627 paths under the margin, 32 roots with a stretch over 50 um;
+                     30 trees rebuilt (2 kept: 202 and 772 leaves), 175 buffers and
+                     inverters removed, 209 placed
+   legalisation      max displacement 58.8 um, HPWL 561,598 -> 564,440 um
+   place_summary     34,670 cells; setup WNS -26.9 ps, TNS -934.5 ps (ideal clocks);
+                     hold +9.4 ps
+
+The worst placed paths now run from ``u_in_join.latency_ok`` into the detector join's credit
+and port registers (-26.9, -16.7 and -16.4 ps), not from the bank registers.
+
+Tree stage
+----------
+
+.. code-block:: text
+
+   before repair   SS setup -102.3 ps (TNS -21,194.8), FF hold -148.9 ps (4,037 endpoints)
+   repair          564 setup endpoints; 2,696 hold buffers, hold round 1 at +10.0 ps
+   cts_summary     46,359 cells (L 76.8%, R 22.6%, SL 0.6%), 77.2% utilization
+                   SS setup WNS -25.2 ps, TNS -141.7 ps; FF hold WNS -0.2 ps
+
+The tree stage needs 2,696 hold buffers, where T14's needed 5,403, for the same tree and the
+same hold budget; T14's tree stage ended at -10.7 ps of setup.
