@@ -529,3 +529,25 @@ from the global routes. Area is standard cells, taps and macros.
      - 124 router markers after 8 passes; 190 slew pins; new nets routed over detours
      - 41,582 cells, 77.0%
      - ``top_eco3.rst``
+   * - T15 place
+     - pnt_top from synthesis on the L8 partition with the views' input slew limits; 30
+       fanout trees rebuilt as repeater chains at placement (175 buffers and inverters out,
+       209 in)
+     - ba86e55
+     - -26.9 (ideal clocks, placement estimate)
+     - -934.5
+     - +9.4 (ideal)
+     - n/a
+     - n/a
+     - 34,670 cells
+     - ``top_t15.rst``
+   * - T15 tree
+     - tree stage of T15, M2 and M3 strips along the partitions' pin edges
+     - ba86e55
+     - -25.2 (SS)
+     - -141.7
+     - -0.2 (FF); 2,696 hold buffers (T14: 5,403)
+     - n/a
+     - n/a
+     - 46,359 cells, 77.2%
+     - ``top_t15.rst``

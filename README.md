@@ -50,9 +50,13 @@ route them: with the spine full, the new nets went round it through the bays (se
 The fix now stands at placement: the top's placement rebuilds the trees of its setup-critical
 paths as repeater chains before legalisation (`place_rebuild_trees`, `flow/common/eco_trees.tcl`),
 and every data input of the partition's views carries a 150 ps `max_transition`, so that the
-top's repair and sign-off hold the slew at the partitions' pins. The next full build of the top
-(run T15) starts from synthesis on that flow; its global route is the first stage to judge it
-(`runs/index.rst`).
+top's repair and sign-off hold the slew at the partitions' pins; the tree stage also blocks M2
+and M3 for 60 nm along each partition's pin edge, where the last M2 track gave the M3 markers.
+The next full build of the top (run T15, `runs/top_t15.rst`) has rebuilt 30 trees at placement
+and needs 2,696 hold buffers at the tree stage, where T14 needed 5,403 (setup -25.2 ps at SS,
+hold -0.2 ps at FF after the tree stage's repair); its global route is the next stage to judge.
+Its stages overwrite T14's placement, tree and global route in the build folder; T14g's
+routed, ECO and final databases stay there.
 
 Every open item stands in `signoff/pending` with its figure. The history of the runs up to
 T14, with the weaknesses found on the way, is in `runs/history.rst`, and `runs/index.rst`
