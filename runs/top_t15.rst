@@ -45,3 +45,17 @@ Tree stage
 
 The tree stage needs 2,696 hold buffers, where T14's needed 5,403, for the same tree and the
 same hold budget; T14's tree stage ended at -10.7 ps of setup.
+
+Global route
+------------
+
+The global route (100 congestion iterations, as T14's) had not converged at this landing: it
+reached its 42nd extra iteration 66 minutes after it began, the iterations growing from about
+40 s to about 2 minutes each, where T14's converged after 22 extra iterations in 20 minutes.
+That is the pattern of T15p, whose global route was stopped unconverged
+(``runs/top_placement_t15p.rst``). The tree stage carries 46,359 cells against the 41,073 of
+T14's global route, with fewer hold buffers (2,696 against 5,403): the placement's repair
+against the partitions' new 150 ps input limit and the rebuilt trees put about 7,900 more
+cells into the spine. The route runs on; its outcome, and a congestion map of the tree stage
+cut off after 10 congestion iterations (``scripts/congestion_map.sh``), are the next
+things to read before any change.
