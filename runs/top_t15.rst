@@ -54,8 +54,9 @@ reached its 42nd extra iteration 66 minutes after it began, the iterations growi
 40 s to about 2 minutes each, where T14's converged after 22 extra iterations in 20 minutes.
 That is the pattern of T15p, whose global route was stopped unconverged
 (``runs/top_placement_t15p.rst``). The tree stage carries 46,359 cells against the 41,073 of
-T14's global route, with fewer hold buffers (2,696 against 5,403): the placement's repair
-against the partitions' new 150 ps input limit and the rebuilt trees put about 7,900 more
-cells into the spine. The route runs on; its outcome, and a congestion map of the tree stage
+T14's global route, with fewer hold buffers (2,696 against 5,558): leaving the hold buffers
+aside, 43,663 cells against 35,515, about 8,100 more. The two changes that add cells, the
+repair against the partitions' new 150 ps input limit and the rebuilt trees (209 in, 175 out),
+have not been told apart; the first is the likelier, with 2,928 partition pins under it. The route runs on; its outcome, and a congestion map of the tree stage
 cut off after 10 congestion iterations (``scripts/congestion_map.sh``), are the next
 things to read before any change.
