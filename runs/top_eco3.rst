@@ -172,5 +172,6 @@ detours, so trees cannot be rebuilt on the routed database. T14g stays the best 
 of the top (``place_rebuild_trees`` in the top's settings), where every net is routed for the
 first time, and the ECO keeps its small rounds.
 
-Run T14h2's database and logs stand in a separate build folder (``/var/cache/turkana-eco3b``),
-not in ``build/``; no figure of the README rests on them.
+Run T14h2 ran in a separate build folder, outside ``build/``, which was removed after the
+figures above were read from its database, log and reports; no figure of the README rests on
+it.
