@@ -60,3 +60,21 @@ repair against the partitions' new 150 ps input limit and the rebuilt trees (209
 have not been told apart; the first is the likelier, with 2,928 partition pins under it. The route runs on; its outcome, and a congestion map of the tree stage
 cut off after 10 congestion iterations (``scripts/congestion_map.sh``), are the next
 things to read before any change.
+
+The tree stage's congestion map (``STAGE=cts ITERATIONS=10 scripts/congestion_map.sh``,
+7 threads), cut off after 10 congestion iterations with the overflow left:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1487986        313493           21.07%             2 /  0 / 785
+   M4             1635996        351473           21.48%             2 /  0 / 74
+   M6             1054770        204027           19.34%             2 /  0 / 68
+   Total          8590145       1137919           13.25%             6 /  0 / 927
+   [INFO GRT-0018] Total wirelength: 741884 um
+   639580 tiles, worst 106.1%, mean 86.3%, 878 tiles over 100%
+
+T15p's tree stage, read the same way, had 4,496 of overflow and 1,901 tiles over 100%; T14's
+converged global route had none. Most of T15's overflow is on M2 (785 of 927).
+
+.. image:: pnt_top_congestion_t15.png
