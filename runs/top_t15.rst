@@ -78,3 +78,48 @@ T15p's tree stage, read the same way, had 4,496 of overflow and 1,901 tiles over
 converged global route had none. Most of T15's overflow is on M2 (785 of 927).
 
 .. image:: pnt_top_congestion_t15.png
+
+Which change adds the cells
+---------------------------
+
+Two trial runs of the placement and tree stages on the same synthesis and power grid, each in
+a checkout of commit 212efc0 of its own at 6 threads, separate the two changes: A with neither
+(the views' input limit taken out of the partition's views, ``place_rebuild_trees`` 0, which is
+T14's flow), B with the limit alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - A: T14's flow
+     - B: input limit
+     - T15: limit and trees
+   * - placement: cells, setup WNS / TNS (ps, ideal clocks)
+     - 33,176, -18.9 / -18.9
+     - 34,636, -2.5 / -2.5
+     - 34,670, -26.9 / -934.5
+   * - tree stage: cells
+     - 40,825
+     - 46,245
+     - 46,359
+   * - tree stage: hold buffers
+     - 5,403
+     - 5,456
+     - 2,696
+   * - tree stage: SS setup WNS / TNS (ps)
+     - -10.7 / -333.2
+     - -20.7 / -62.8
+     - -25.2 / -141.7
+   * - tree stage: FF hold WNS (ps)
+     - +8.3
+     - -0.2
+     - -0.2
+
+A repeats T14's tree stage (5,403 hold buffers, -10.7 ps). The partitions' 150 ps input limit
+adds about 5,400 cells by the end of the tree stage, the cells that crowd the spine. The
+rebuilt trees add few cells but change their kind: half the hold buffers, about 2,900 more of
+other cells, and worse placed setup (-934.5 ps of TNS against -2.5 ps), led by a short tree
+(``u_in_join.latency_ok``, 3 leaves) that the rebuild gave a root buffer and a chain it did not
+need. The next build should keep the trees' rebuild to long broadcast trees and give the
+partitions' pins a limit that the spine can carry, or strong drivers in place of more buffers;
+both are to be judged at the global route.
