@@ -54,7 +54,7 @@ top's repair and sign-off hold the slew at the partitions' pins; the tree stage 
 and M3 for 60 nm along each partition's pin edge, where the last M2 track gave the M3 markers.
 The next full build of the top (run T15, `runs/top_t15.rst`) has rebuilt 30 trees at placement
 and needs 2,696 hold buffers at the tree stage, where T14 needed 5,403 (setup -25.2 ps at SS,
-hold -0.2 ps at FF after the tree stage's repair), but it carries about 5,300 more cells than T14's tree stage, which trial runs trace to
+hold -0.2 ps at FF after the tree stage's repair), but it carries about 5,500 more cells than T14's tree stage, which trial runs trace to
 the partitions' new 150 ps input slew limit (`runs/top_t15.rst`), and its global route had not converged after 42 extra iterations (66 min)
 at this landing, where T14's converged after 22.
 Its stages overwrite T14's placement, tree and global route in the build folder; T14g's
