@@ -54,11 +54,12 @@ top's repair and sign-off hold the slew at the partitions' pins; the tree stage 
 and M3 for 60 nm along each partition's pin edge, where the last M2 track gave the M3 markers.
 The next full build of the top (run T15, `runs/top_t15.rst`) has rebuilt 30 trees at placement
 and needs 2,696 hold buffers at the tree stage, where T14 needed 5,403 (setup -25.2 ps at SS,
-hold -0.2 ps at FF after the tree stage's repair), but it carries about 5,500 more cells than T14's tree stage, which trial runs trace to
-the partitions' new 150 ps input slew limit (`runs/top_t15.rst`), and its global route had not converged after 42 extra iterations (66 min)
-at this landing, where T14's converged after 22.
-Its stages overwrite T14's placement, tree and global route in the build folder; T14g's
-routed, ECO and final databases stay there.
+hold -0.2 ps at FF after the tree stage's repair). But it carries about 5,500 more cells than
+T14's tree stage, which trial runs trace to the partitions' new 150 ps input slew limit, and
+its global route had not converged after 42 extra iterations (66 min) at this landing, where
+T14's converged after 22. Its stages overwrite T14's placement, tree and global route in the
+build folder; T14g's routed, ECO and final databases stay there. The partition's views in the
+build folder now carry the input limit, which T14gs's did not.
 
 Every open item stands in `signoff/pending` with its figure. The history of the runs up to
 T14, with the weaknesses found on the way, is in `runs/history.rst`, and `runs/index.rst`
