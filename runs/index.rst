@@ -551,3 +551,24 @@ from the global routes. Area is standard cells, taps and macros.
      - n/a
      - 46,359 cells, 77.2%
      - ``top_t15.rst``
+   * - T15 grt
+     - global route of T15's tree stage (100 congestion iterations)
+     - ba86e55
+     - n/a
+     - n/a
+     - n/a
+     - not converged, stopped at the 60th extra iteration (1 h 45 min)
+     - n/a
+     - 46,359 cells before its repair
+     - ``top_t15.rst``
+   * - T15 A, B
+     - trial placement and tree stages: A T14's flow, B the partitions' input limit alone (6
+       threads)
+     - 212efc0
+     - A -10.7, B -20.7 (tree stage, SS)
+     - A -333.2, B -62.8
+     - A +8.3, B -0.2 (FF); 5,403 and 5,456 hold buffers
+     - n/a
+     - n/a
+     - A 40,825, B 46,245 cells at the tree stage
+     - ``top_t15.rst``

@@ -57,9 +57,8 @@ That is the pattern of T15p, whose global route was stopped unconverged
 T14's global route, with fewer hold buffers (2,696 against 5,558): leaving the hold buffers
 aside, 43,663 cells against 35,515, about 8,100 more. The two changes that add cells, the
 repair against the partitions' new 150 ps input limit and the rebuilt trees (209 in, 175 out),
-have not been told apart; the first is the likelier, with 2,928 partition pins under it. The route runs on; its outcome, and a congestion map of the tree stage
-cut off after 10 congestion iterations (``scripts/congestion_map.sh``), are the next
-things to read before any change.
+have not been told apart; the first is the likelier, with 2,928 partition pins under it. The global route was stopped at its 60th extra iteration, 1 h 45 min after it began (about 2.5
+minutes an iteration by then), as not converging; nothing was written.
 
 The tree stage's congestion map (``STAGE=cts ITERATIONS=10 scripts/congestion_map.sh``,
 7 threads), cut off after 10 congestion iterations with the overflow left:

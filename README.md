@@ -56,8 +56,8 @@ The next full build of the top (run T15, `runs/top_t15.rst`) has rebuilt 30 tree
 and needs 2,696 hold buffers at the tree stage, where T14 needed 5,403 (setup -25.2 ps at SS,
 hold -0.2 ps at FF after the tree stage's repair). But it carries about 5,500 more cells than
 T14's tree stage, which trial runs trace to the partitions' new 150 ps input slew limit, and
-its global route had not converged after 42 extra iterations (66 min) at this landing, where
-T14's converged after 22. Its stages overwrite T14's placement, tree and global route in the
+its global route did not converge: it was stopped at its 60th extra iteration after 1 h 45 min,
+where T14's converged after 22 in 20 min. Its stages overwrite T14's placement, tree and global route in the
 build folder; T14g's routed, ECO and final databases stay there. The partition's views in the
 build folder now carry the input limit, which T14gs's did not.
 
