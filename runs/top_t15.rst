@@ -49,16 +49,13 @@ same hold budget; T14's tree stage ended at -10.7 ps of setup.
 Global route
 ------------
 
-The global route (100 congestion iterations, as T14's) had not converged at this landing: it
-reached its 42nd extra iteration 66 minutes after it began, the iterations growing from about
-40 s to about 2 minutes each, where T14's converged after 22 extra iterations in 20 minutes.
-That is the pattern of T15p, whose global route was stopped unconverged
-(``runs/top_placement_t15p.rst``). The tree stage carries 46,359 cells against the 41,073 of
-T14's global route, with fewer hold buffers (2,696 against 5,558): leaving the hold buffers
-aside, 43,663 cells against 35,515, about 8,100 more. The two changes that add cells, the
-repair against the partitions' new 150 ps input limit and the rebuilt trees (209 in, 175 out),
-have not been told apart; the first is the likelier, with 2,928 partition pins under it. The global route was stopped at its 60th extra iteration, 1 h 45 min after it began (about 2.5
-minutes an iteration by then), as not converging; nothing was written.
+The global route (100 congestion iterations, as T14's) did not converge. Its iterations grew
+from about 40 s to about 2.5 minutes each, and it was stopped at its 60th extra iteration,
+1 h 45 min after it began, with nothing written; T14's converged after 22 extra iterations in
+20 minutes. That is the pattern of T15p, whose global route was stopped unconverged
+(``runs/top_placement_t15p.rst``). The tree stage carries 46,359 cells against 40,825 in
+T14's flow (trial run A below), with fewer hold buffers (2,696 against 5,403). The trial runs
+below tell the two changes apart.
 
 The tree stage's congestion map (``STAGE=cts ITERATIONS=10 scripts/congestion_map.sh``,
 7 threads), cut off after 10 congestion iterations with the overflow left:
