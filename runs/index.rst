@@ -572,3 +572,45 @@ from the global routes. Area is standard cells, taps and macros.
      - n/a
      - A 40,825, B 46,245 cells at the tree stage
      - ``top_t15.rst``
+   * - T16 place
+     - pnt_top, full build: views without an input limit; trees of 4 leaves and 150 um or more,
+       and those reaching a partition's pin over 200 ps, rebuilt at placement
+     - this commit
+     - -19.3 (ideal clocks, placement estimate)
+     - -19.3
+     - +9.9 (ideal)
+     - n/a
+     - n/a
+     - 34,133 cells
+     - ``top_t16.rst``
+   * - T16 tree
+     - tree stage of T16
+     - this commit
+     - -10.7 (SS)
+     - -332.9
+     - +8.3 (FF); 5,460 hold buffers
+     - n/a
+     - n/a
+     - 41,842 cells, 77.1%
+     - ``top_t16.rst``
+   * - T16 grt
+     - global route of T16 and its repair (setup margin 80 ps)
+     - this commit
+     - +22.3 (SS)
+     - 0
+     - +1.3 (FF)
+     - none, 40 extra iterations (42 min)
+     - n/a
+     - 42,134 cells, 77.1%
+     - ``top_t16.rst``
+   * - T16 D, HB
+     - trials at 6 threads: D the views with a 300 ps input limit (place and tree stage), HB
+       T16's placement with the kit's HB delay cells free for hold (tree stage and global route)
+     - this commit
+     - D -38.5 (tree stage); HB -32.4 (global route)
+     - D -1,426.5; HB -459.0
+     - D +1.4, HB +0.4 (FF); D 9,893 hold buffers, HB 3,030 HB4xp67
+     - HB none (40 iterations)
+     - n/a
+     - D 46,376 cells at the tree stage; HB 39,759 after global route
+     - ``top_t16.rst``

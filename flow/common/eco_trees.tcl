@@ -25,6 +25,15 @@ if {![info exists eco_tree_margin]} {
 if {![info exists eco_tree_spacing]} {
   set eco_tree_spacing 80.0
 }
+# A level may keep short trees as they are: a tree is rebuilt only with at least
+# eco_tree_min_leaves leaves and a leaf at least eco_tree_min_span um (pin to pin, Manhattan)
+# from its root.
+if {![info exists eco_tree_min_leaves]} {
+  set eco_tree_min_leaves 1
+}
+if {![info exists eco_tree_min_span]} {
+  set eco_tree_min_span 0.0
+}
 set eco_tree_near 25.0
 set eco_tree_min_hop 50.0
 set eco_tree_buffer BUFx6f_ASAP7_75t_L
@@ -127,11 +136,14 @@ proc tree_roots_from_paths {} {
   return $roots
 }
 
-# The roots above pins over their slew limit, through removable buffers and inverters
+# The roots above pins over their slew limit, through removable buffers and inverters. A pin
+# is a name or the timer's pin object.
 proc tree_roots_from_slews {pins} {
   set roots [dict create]
   foreach pin $pins {
-    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    if {[catch {sta::sta_to_db_pin $pin} iterm]} {
+      set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    }
     if {$iterm eq "NULL"} {
       continue
     }
@@ -307,6 +319,16 @@ proc tree_rebuild {root id} {
     return [list 0 0]
   }
   lassign [tree_xy $root] x0 y0
+  global eco_tree_min_leaves eco_tree_min_span
+  set span 0.0
+  foreach leaf $leaves {
+    lassign [tree_xy [lindex $leaf 0]] x y
+    set span [expr {max($span, abs($x - $x0) + abs($y - $y0))}]
+  }
+  if {[llength $leaves] < $eco_tree_min_leaves || $span < $eco_tree_min_span} {
+    puts [format "tree %s (%s): %d leaves within %.1f um, kept" $id [[$root getInst] getName] [llength $leaves] $span]
+    return [list 0 0]
+  }
   foreach leaf $leaves {
     [lindex $leaf 0] disconnect
   }

@@ -37,7 +37,29 @@ if {[info exists place_rebuild_trees] && $place_rebuild_trees} {
   log_step rebuild_trees
   source flow/common/eco_trees.tcl
   set eco_tree_margin $place_tree_margin
-  rebuild_trees {}
+  foreach {name setting} {eco_tree_min_leaves place_tree_min_leaves eco_tree_min_span place_tree_min_span} {
+    if {[info exists $setting]} {
+      set $name [set $setting]
+    }
+  }
+  # Trees that drive a block's input pin over place_tree_pin_slew ps are rebuilt too, so that
+  # the broadcast nets reach the blocks with sharp edges, which their timing views assume.
+  set slew_pins {}
+  if {[info exists place_tree_pin_slew]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach pin [get_pins -filter "direction == input" [$inst getName]/*] {
+        if {![regexp {/(clk|scan_clk)$} [get_full_name $pin]] &&
+            [get_property $pin slew_max] > $place_tree_pin_slew} {
+          lappend slew_pins $pin
+        }
+      }
+    }
+    puts "trees: [llength $slew_pins] block input pins over $place_tree_pin_slew ps"
+  }
+  rebuild_trees $slew_pins
 }
 
 # new buffers need their supplies

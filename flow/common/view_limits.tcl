@@ -4,13 +4,23 @@
 # the slew at the pin, and no max_transition, so the level above neither times nor limits the
 # slew that it delivers there. On T14's route 909 of the partitions' 2,928 input pins saw over
 # 300 ps at SS (runs/top_signoff_t14w.rst), where the partition was signed off with a BUFx4 at
-# each input. Every data input of a view gets view_input_max_transition_ps, so that the top's
-# repair_design and sign-off's electrical check hold the pins to it; the clock pin keeps the
-# top's clock slew limit.
+# each input. With view_input_max_transition_ps set, every data input of a view gets it, so that
+# the top's repair_design and sign-off's electrical check hold the pins to it; the clock pin
+# keeps the top's clock slew limit.
+#
+# Run T15 set 150 ps: the top's tree stage then carried about 5,400 more cells than without it
+# (trial runs A and B, runs/top_t15.rst), nearly all buffers in the spine in front of the
+# partitions' configuration pins, and its global route did not converge. The top now rebuilds
+# the trees that reach a partition's pin with a slow edge as repeater chains at placement
+# (place_tree_pin_slew in flow/pnt_top/settings.tcl), and the views carry no limit.
 if {![info exists view_input_max_transition_ps]} {
-  set view_input_max_transition_ps 150.0
+  set view_input_max_transition_ps {}
 }
 proc limit_input_slews {lib_file limit} {
+  if {$limit eq ""} {
+    puts "$lib_file: no max_transition on input pins"
+    return
+  }
   set channel [open $lib_file]
   set text [read $channel]
   close $channel

@@ -119,6 +119,16 @@ set place_repair_tns 25
 # (+24.5 ps to -53.1 ps at SS) and the ideal clocks of placement.
 set place_rebuild_trees 1
 set place_tree_margin 100.0
+# Only broadcast trees: in run T15 the rebuild gave u_in_join.latency_ok's tree of 3 leaves a
+# root buffer and a chain it did not need (placed TNS -934.5 ps against -2.5 ps), so trees of
+# fewer than 4 leaves or with every leaf within 150 um of the root keep their buffers. Trees
+# that reach a partition's input pin with over 200 ps of slew at placement are rebuilt as well:
+# the partition's views time each input for a sharp edge (flat setup read 30 ps + 0.14 of the
+# pin's slew worse than the views on T14g, runs/top_eco3.rst).
+set place_tree_min_leaves 4
+set place_tree_min_span 150.0
+set place_tree_pin_slew 200.0
 set place_density 0.55
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set place_slvt_cap 0.28
+

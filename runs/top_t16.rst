@@ -1,0 +1,133 @@
+Full build of the top with broadcast trees rebuilt and no input limit on the views (run T16)
+==========================================================================================
+
+Run T15 (``runs/top_t15.rst``) rebuilt the setup-critical fanout trees at placement and gave
+every data input of the partition's views a 150 ps ``max_transition``. Its tree stage carried
+about 5,500 more cells than T14's, nearly all of them buffers that the limit put in the spine,
+and its global route did not converge. Run T16 keeps the rebuild and drops the limit:
+
+- The partition's views carry no input limit (``view_input_max_transition_ps`` empty,
+  ``flow/common/view_limits.tcl``).
+- The placement rebuilds a tree only with at least 4 leaves and a leaf at least 150 um from its
+  root (``place_tree_min_leaves``, ``place_tree_min_span``), so that a short tree such as
+  ``u_in_join.latency_ok``'s (3 leaves) keeps its buffers.
+- It also rebuilds the trees that reach a partition's input pin with over 200 ps of slew
+  (``place_tree_pin_slew``), in place of the views' limit, since the views time each input for
+  a sharp edge.
+
+The build runs at 8 threads (``make build/pnt_top/grt.odb``, cores 0 to 7) from synthesis on
+the L8 partition.
+
+Placement
+---------
+
+.. code-block:: text
+
+   rebuild_trees     1,076 partition input pins over 200 ps; 897 paths under the margin,
+                     52 roots from paths and 527 above the slow pins;
+                     305 of 568 trees rebuilt, 1,518 buffers and inverters removed, 2,475 placed;
+                     kept: 191 trees of 2 leaves, 25 of 3, 28 of 1, 5 of 4 leaves within 150 um
+   place_summary     34,133 cells; setup WNS -19.3 ps, TNS -19.3 ps (ideal clocks); hold +9.9 ps
+
+Tree stage
+----------
+
+.. code-block:: text
+
+   block_latency   top registers 468.3 to 696.0 ps at SS (mean 561.3 ps after the leaves'
+                   padding); partitions' registers at 672.1, 591.0, 598.6, 664.3 (south row,
+                   west to east) and 657.6, 612.1, 592.5, 664.2 ps (north row)
+   repair          195 setup endpoints; 5,460 hold buffers (3,280 endpoints), hold round 1 at
+                   +10.0 ps
+   cts_summary     41,842 cells (L 85.0%, R 14.4%, SL 0.6%), 77.1% utilization
+                   SS setup WNS -10.7 ps, TNS -332.9 ps; FF hold WNS +8.3 ps
+
+The worst setup path is a port path (``dec_ready[5]`` to ``dec_im[83]``), as in T14's and
+trial run A's tree stages. On the placement estimate, 2,691 of the partitions' 2,928 data
+inputs see under 100 ps of slew at SS, 36 between 100 and 300 ps and 201 over 300 ps (the
+2-leaf trees kept above: ``test_mode``, ``in_valid``, ``in_sym_last``, ``in_slot_last`` and
+``bc_valid`` driven by small cells); no path into a partition has less than 150 ps of setup
+slack, so no endpoint misses after the flat estimate (30 ps + 0.14 of the pin's slew).
+
+Trial run D, in a checkout of its own at 6 threads on the same synthesis, gave the views a
+300 ps limit in place of none: 33,808 cells after placement (-16.6 ps), but 9,893 hold
+buffers and 46,376 cells at the tree stage, with the west column's partitions clocked about
+175 ps later (``u_layer0`` at 847.3 ps, ``u_layer4`` at 837.7 ps), since the tree builder put
+the two buffers below group mux 0 at x = 174 and 209 um, 100 um east of the mux and the pins.
+It was not taken further.
+
+Where the hold buffers go
+-------------------------
+
+The tree stage's hold misses at FF before repair, on the same placement (a probe of the tree
+stage up to its repair, ``find_timing_paths -path_delay min``, one path an endpoint), by the
+kind of start and end point:
+
+.. code-block:: text
+
+   input port -> top register          777 endpoints, worst -88.8 ps
+   top register -> top register        655 endpoints, worst -73.1 ps
+   top register -> partition pin       204 endpoints, worst -34.4 ps
+   partition -> top register             8 endpoints, worst -60.2 ps
+
+Most of the hold repair is at the block's input ports, not at the partitions. The top's
+register tree itself is balanced: the port registers' clocks arrive at 535.6 to 589.1 ps
+(``g_port_in``, mean 564.3 ps) and 548.7 to 571.4 ps (``g_port_out``), against a mean of
+561.3 ps over all 5,681 top registers, and only the scan transport's group registers
+(``u_scan_retime``, up to 694.6 ps) stand far from it. The specification's port budget puts the
+inputs' earliest arrival at the registers' mean clock arrival (``-min 0``), so each input path
+needs the capture clock's 5% late derate (about 28 ps at 564 ps), the 10 ps hold uncertainty and
+the register's hold time in delay of its own inside the block: several hold buffers an input.
+
+Global route
+------------
+
+.. code-block:: text
+
+   global_route    converged after 40 extra iterations, 42 min at 8 threads; no overflow,
+                   725,953 um of wire (M2 20.9%, M4 21.4%, M6 19.6% used)
+   before repair   SS setup WNS -9.8 ps, TNS -59.3 ps; FF hold +0.4 ps
+   repair          setup to the 80 ps margin: 851 resized, 90 buffers (worst +67.3 ps on the
+                   estimate); hold on the placement estimate after it: 185 buffers
+   grt_summary     42,134 cells (L 83.2%, R 13.4%, SL 3.4%), 77.1% utilization
+                   SS setup WNS +22.3 ps, TNS 0; FF hold WNS +1.3 ps
+
+T14's global route converged after 22 extra iterations in 20 min and read +24.5 ps and -1.5 ps
+after its repair; T15's, with about 4,200 more cells, did not converge in 60.
+
+Trial: the kit's delay cells for hold
+-------------------------------------
+
+The platform's list of cells not to use bars every ``*xp*`` cell, and with it the kit's HB
+delay cells, so hold repair strings BUFx2 cells. A trial in the separate checkout at 6 threads
+ran T16's tree stage and global route on T16's placement with ``HB1xp67`` to ``HB4xp67`` freed
+(``unset_dont_use`` after the tree stage's ``set_dont_use``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - T16 (BUFx2 for hold)
+     - trial (HB cells free)
+   * - tree stage: hold cells
+     - 5,460 BUFx2
+     - 3,030 HB4xp67 (the repair's own count reads 29); stopped at -7.3 ps with 92
+       endpoints left (RSZ-0064)
+   * - tree stage: cells, SS setup, FF hold
+     - 41,842; -10.7 ps; +8.3 ps
+     - 39,477; -12.6 ps; -6.9 ps
+   * - global route
+     - 40 extra iterations, 42 min, 725,953 um
+     - 40 extra iterations, 42 min, 720,484 um
+   * - before repair: SS setup WNS / TNS
+     - -9.8 / -59.3 ps
+     - -30.8 / -630.7 ps
+   * - after repair: cells, SS setup, FF hold
+     - 42,134; +22.3 ps; +1.3 ps
+     - 39,759; -32.4 ps; +0.4 ps
+
+The delay cells save about 2,400 cells, but their delay overshoots on the input ports' paths,
+which carry 400 ps of input delay for setup: the global route's worst setup paths are then
+the detector ports' (``g_port_in[5].u_port_in.head_beat[8]``), and setup stays 32 ps short after
+the repair. T16 keeps BUFx2 for hold and goes on to the detailed route from its own global
+route.
