@@ -575,7 +575,7 @@ from the global routes. Area is standard cells, taps and macros.
    * - T16 place
      - pnt_top, full build: views without an input limit; trees of 4 leaves and 150 um or more,
        and those reaching a partition's pin over 200 ps, rebuilt at placement
-     - this commit
+     - a21b364
      - -19.3 (ideal clocks, placement estimate)
      - -19.3
      - +9.9 (ideal)
@@ -585,7 +585,7 @@ from the global routes. Area is standard cells, taps and macros.
      - ``top_t16.rst``
    * - T16 tree
      - tree stage of T16
-     - this commit
+     - a21b364
      - -10.7 (SS)
      - -332.9
      - +8.3 (FF); 5,460 hold buffers
@@ -595,7 +595,7 @@ from the global routes. Area is standard cells, taps and macros.
      - ``top_t16.rst``
    * - T16 grt
      - global route of T16 and its repair (setup margin 80 ps)
-     - this commit
+     - a21b364
      - +22.3 (SS)
      - 0
      - +1.3 (FF)
@@ -606,7 +606,7 @@ from the global routes. Area is standard cells, taps and macros.
    * - T16 D, HB
      - trials at 6 threads: D the views with a 300 ps input limit (place and tree stage), HB
        T16's placement with the kit's HB delay cells free for hold (tree stage and global route)
-     - this commit
+     - a21b364
      - D -38.5 (tree stage); HB -32.4 (global route)
      - D -1,426.5; HB -459.0
      - D +1.4, HB +0.4 (FF); D 9,893 hold buffers, HB 3,030 HB4xp67

@@ -23,73 +23,43 @@ south edge; picture from `scripts/layout_png.tcl` and `scripts/layout_png.py`).
 ## Status
 
 **pnt_layer is signed off; pnt_top is not, so the block is not signed off.**
-`signoff run signoff/pnt_layer.toml --record` on the routed partition gives `SIGNOFF PASS`
-(run L8, partition flow of commit 5617446 at 53.7% utilization, record
-`runs/layer_signoff_pass.rst`, figures in `runs/signoff.csv`), and so does the run with the
-release bars, `--release` (run L8r, 29 passed).
 
-The best routed top is run T14g: T14's route on the L8 partition (block 645.408 x 322.200 um)
-after two rounds of the post-route ECO (`runs/top_eco.rst`). Its whole sign-off (run T14gs,
-`runs/top_signoff_t14g.rst`) ends `SIGNOFF FAIL` with 23 checks passed. DRC, LVS, clocks, IR
-and hold in every mode and corner are clean; open are func setup at SS (-88.0 ps on 10
-endpoints), slew (45 pins at SS) and routing (2 router markers, M3 spacing at two partitions'
-spine edge). Flat timing across the hierarchy reads setup into the partitions 98 ps worse
-(-185.7 ps at SS, 87 endpoints) and misses hold by 0.2 and 0.4 ps at FF on one path. The
-layout check, the shift edges at SS, TT and FF, the IR at shift power and the scan shift at FF
-delays pass on that layout, and `make handoff` builds every view from it, each check passing.
+- `pnt_layer`: `signoff run signoff/pnt_layer.toml --record` gives `SIGNOFF PASS` on the
+  routed partition (run L8, flow of commit 5617446, 53.7% utilization,
+  `runs/layer_signoff_pass.rst`), and so does the run with the release bars, `--release`
+  (run L8r, 29 passed).
+- `pnt_top`: the best signed-off attempt is run T14gs on T14g, T14's route after the
+  post-route ECO's two rounds: `SIGNOFF FAIL`, 23 checks passed; open are func setup at SS
+  (-88.0 ps, 10 endpoints), slew (45 pins) and routing (2 router markers); flat timing across
+  the hierarchy reads setup -185.7 ps into the partitions and hold -0.2 ps at FF
+  (`runs/top_signoff_t14g.rst`). The cause of the setup misses was read on T14g's database:
+  the configuration parser's bank registers reached the partitions through fanout trees that
+  zigzag across the spine (`runs/top_eco3.rst`).
+- Run T16 (`runs/top_t16.rst`, commit a21b364) builds the top again from synthesis with those
+  trees rebuilt as repeater chains at placement and no input limit on the partition's views:
+  41,842 cells at the tree stage and a global route that converged with no overflow, +22.3 ps
+  of setup at SS and +1.3 ps of hold at FF after its repair. Its detailed route, ECO, finish
+  and sign-off are the next steps. T16's stages replace T14's in the build folder as they
+  run.
 
-The cause of the setup misses was read on T14g's database (`runs/top_eco3.rst`): the
-configuration parser's bank registers reach the partitions through fanout trees that the
-placement left zigzagging across the spine (`bank_count[12]` at x = 123 um feeds pins at
-x = 89 um through an inverter at x = 432 um, about 650 um of wire), with 300 to 600 ps of slew
-at the partitions' pins, which the views' one setup value per input does not see. A third ECO
-round that rebuilt 65 such trees as repeater chains on the routed top (run T14h2) could not
-route them: with the spine full, the new nets went round it through the bays (setup -3,440 ps,
-124 router markers), and T14g stays the best routed top.
+Every open item stands in `signoff/pending` with its figure and cause. Open beyond it:
 
-The fix now stands at placement: the top's placement rebuilds the trees of its setup-critical
-paths as repeater chains before legalisation (`place_rebuild_trees`, `flow/common/eco_trees.tcl`),
-and every data input of the partition's views carries a 150 ps `max_transition`, so that the
-top's repair and sign-off hold the slew at the partitions' pins; the tree stage also blocks M2
-and M3 for 60 nm along each partition's pin edge, where the last M2 track gave the M3 markers.
-The next full build of the top (run T15, `runs/top_t15.rst`) has rebuilt 30 trees at placement
-and needs 2,696 hold buffers at the tree stage, where T14 needed 5,403 (setup -25.2 ps at SS,
-hold -0.2 ps at FF after the tree stage's repair). But it carries about 5,500 more cells than
-T14's tree stage, which trial runs trace to the partitions' new 150 ps input slew limit, and
-its global route did not converge: it was stopped at its 60th extra iteration after 1 h 45 min,
-where T14's converged after 22 in 20 min. Its stages overwrite T14's placement, tree and global route in the
-build folder; T14g's routed, ECO and final databases stay there. The partition's views in the
-build folder now carry the input limit, which T14gs's did not.
-
-Every open item stands in `signoff/pending` with its figure. The history of the runs up to
-T14, with the weaknesses found on the way, is in `runs/history.rst`, and `runs/index.rst`
-lists every run with its commit.
-
-Open, beyond `signoff/pending`:
-
-- The full build of the top on the new placement (run T15), its route, ECO and sign-off; the
-  data-flow regions of runs T15p to T15p2b (`runs/top_placement_t15p.rst`), none of whose
-  global routes converged, are not part of it.
-- The top's clock tree needs 5,403 hold buffers at the tree stage, most of them on the
-  detector inputs, whose hold budget pays the 5% derate on about 340 ps of insertion delay at
-  FF; moving the port registers on the tree only moved the buffers (runs T15c1 and T15c2,
-  `runs/top_clock_tree.rst`).
-- Flat hold into the partitions misses by 0.2 ps at FF on T14g (one path, a flat-minus-view
-  gap of 14.2 ps against the ECO's 8 ps); the ECO's third round repairs with 15 ps.
-- `make signoff` has not yet been run from a clean checkout, and no release has been made.
-  Changes that leave the partition's stages as they were (`flow/common/eco.tcl`,
-  `flow/common/finish.tcl`, `flow/common/place.tcl`) kept their earlier dates in the build
-  folder's ledger, so that the signed-off partition was not rebuilt. The partition's place and
-  tree stages did run again once in the build folder on this session's `place.tcl` (whose new
-  step the partition's settings leave off); their results were not compared with the earlier
-  ones, their dates were set back, and the partition's route and final database are L8's. A
-  clean build runs every stage anew.
+- The top's tree stage needs about 5,400 hold buffers. On T16's placement most of them go to
+  the input ports' paths (777 endpoints before repair, against 204 into the partitions), whose
+  earliest arrival the port budget puts at the registers' mean clock arrival; the kit's delay
+  cells save 2,400 cells but leave setup on those paths at -32.4 ps after the global route's
+  repair, against +22.3 ps with BUFx2 (`runs/top_t16.rst`).
+- `make signoff` has not yet run from a clean checkout, and no release has been made.
+  Changes that leave the partition's stages as they were kept their earlier dates in the
+  build folder's ledger, so that the signed-off partition was not rebuilt; a clean build runs
+  every stage anew.
 - Surviving mutants at both levels, each read against the RTL, are listed in `runs/mutants.rst`.
-- The top's own timing views (`build/pnt_top/final/`) are written from the final database,
-  which is read again from its DEF and carries no layer or via resistance, so they read 10 to
-  25 ps optimistic on port paths (run T10); the hand-off's views are written from `route.spef`
-  instead. Every view has one clock-to-output arc, from the late path, so the early
-  clock-to-output (12 to 34 ps sooner) is missing (`doc/integration.rst`).
+- The top's own timing views (`build/pnt_top/final/`) read 10 to 25 ps optimistic on port
+  paths (run T10); the hand-off's views are written from `route.spef` instead. Every view has
+  one clock-to-output arc, from the late path (`doc/integration.rst`).
+
+The history of the runs, with the weaknesses found on the way, is in `runs/history.rst`, and
+`runs/index.rst` lists every run with its commit.
 
 Figures come from the runs that `runs/index.rst` lists, on the commits named there; the top's latest come from run T14gs, the build folder at commit 4320a21's flow (T14's route, the ECO's two rounds and the finish stage).
 
