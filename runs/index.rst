@@ -614,3 +614,13 @@ from the global routes. Area is standard cells, taps and macros.
      - n/a
      - D 46,376 cells at the tree stage; HB 39,759 after global route
      - ``top_t16.rst``
+   * - T16 route
+     - pnt_top, detailed route of T16's global route (8 iterations, 8 threads, 2 h 15 min)
+     - a21b364
+     - -17.1 (SS)
+     - -20.3
+     - -3.5 (FF)
+     - n/a
+     - 20 router markers (T14: 44)
+     - 42,134 cells, 653 mm of wire
+     - ``top_t16.rst``

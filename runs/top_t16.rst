@@ -131,3 +131,44 @@ which carry 400 ps of input delay for setup: the global route's worst setup path
 the detector ports' (``g_port_in[5].u_port_in.head_beat[8]``), and setup stays 32 ps short after
 the repair. T16 keeps BUFx2 for hold and goes on to the detailed route from its own global
 route.
+
+Detailed route
+--------------
+
+The route stage ran on T16's global route at 8 threads (``flow/common/route.tcl``, started by
+hand on the build folder while the trial's global route finished, 2 h 15 min in all). The
+router's violations after each of its 8 iterations, with each iteration's time:
+
+.. code-block:: text
+
+   26,433 (33 min), 9,187 (39 min), 7,123 (22 min), 1,389 (14 min), 481 (7 min),
+   108 (3 min), 43 (2 min), 25 (5 min); 20 markers written
+   653,303 um of wire (M2 167,903, M3 111,028, M4 200,140, M5 38,709, M6 126,916,
+   M7 8,604), 579,307 vias
+   route_summary   42,134 cells; SS setup WNS -17.1 ps, TNS -20.3 ps;
+                   FF hold WNS -3.5 ps, TNS -12.4 ps (the SDC's 10 ps at every clock pin)
+
+T14's route ended with 44 markers and -53.1 ps of setup at SS. The 20 markers are 9 shorts,
+6 metal spacing, 4 end-of-line keep-outs and 1 end-of-line spacing, all inside the spine on
+M2 to M4 at x = 191 um, 219 to 221 um and 282 um, y = 154 to 170 um; none lies on a
+partition's edge. The worst setup path runs from the parser's ``bank_count[2]`` into the
+pool (``u_pool.queue_entry[322]``, -17.1 ps); the next are ``u_layer7`` into
+``u_in_join.credit`` (-2.7 ps) and ``bank_count[6]`` into the pool (-0.4 ps).
+
+Read on the route's extraction at SS (a session like the ECO's), the partitions' data
+inputs see:
+
+.. code-block:: text
+
+   pin slew     < 100   100-150   150-200   200-300   300-450   > 450 ps
+   pins         2,632        64        16        18        61      137
+
+With the flat estimate (30 ps + 0.14 of the pin's slew) one path into a partition misses:
+``in_beat[274]`` into ``u_layer6/in_im[4]``, +105.1 ps on the views with 783 ps of slew at
+the pin (-34.6 ps estimated flat); six are under 20 ps. Hold at FF with 25 ps of uncertainty
+at the partitions' clock pins, as the ECO repairs it, reads -18.5 ps, with 124 endpoints
+under the ECO's 5 ps margin.
+
+The ECO therefore now reads copies of the partition's views with a 300 ps ``max_transition``
+on every data input (``eco_block_input_slew``, the default for a level with blocks,
+``flow/common/eco.tcl``), so that its ``repair_design`` mends the 198 pins over it.

@@ -11,6 +11,46 @@ source flow/common/backend_load.tcl
 # stage written (route and eco unless the Makefile says otherwise).
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
+# A level may hold the slew at its blocks' data inputs for the repair (eco_block_input_slew, ps):
+# the ECO then reads copies of the blocks' views with that max_transition on every data input,
+# so that repair_design mends the pins over it. The views time each input for a sharp edge, and
+# flat timing reads setup into a partition 30 ps + 0.14 of the pin's slew worse than they do
+# (runs/top_eco3.rst); on T16's route 198 of the 2,928 pins saw over 300 ps at SS, up to
+# 783 ps at u_layer6/in_im[4] (runs/top_t16.rst).
+# The placement's rebuilt trees leave most pins under 100 ps, and 300 ps keeps the new cells few.
+set with_blocks [expr {[llength $design_blocks] > 0}]
+if {![info exists eco_block_input_slew] && $with_blocks} {
+  set eco_block_input_slew 300.0
+}
+if {[info exists eco_block_input_slew]} {
+  source flow/common/view_limits.tcl
+  file mkdir $out/eco_views
+  foreach block $design_blocks {
+    foreach corner $backend_corners {
+      file copy -force build/$block/final/${block}_$corner.lib $out/eco_views/${block}_$corner.lib
+      limit_input_slews $out/eco_views/${block}_$corner.lib $eco_block_input_slew
+    }
+  }
+  # read_corner_libs (backend_load.tcl) with the copies in place of the views
+  proc read_corner_libs {} {
+    global backend_corners design_macros design_blocks out
+    define_corners {*}$backend_corners
+    foreach block $design_blocks {
+      check_block_views $block
+    }
+    foreach corner $backend_corners {
+      foreach lib [kit_libs $corner] {
+        read_liberty -corner $corner $lib
+      }
+      foreach macro $design_macros {
+        read_liberty -corner $corner [kit_macro_lib $macro]
+      }
+      foreach block $design_blocks {
+        read_liberty -corner $corner $out/eco_views/${block}_$corner.lib
+      }
+    }
+  }
+}
 read_corner_libs
 read_db $out/$eco_from.odb
 set_dont_use $place_dont_use
@@ -31,7 +71,6 @@ set_propagated_clock [all_clocks]
 # one and two of T14 repaired with 8 ps over the SDC's 10 ps (T14e's 16 ps, from T10's larger
 # gap, had put 481 endpoints under the margin). The figure below replaces it unless a level's
 # settings give their own.
-set with_blocks [expr {[llength $design_blocks] > 0}]
 # ECO_TREES set also rebuilds the fanout trees of setup-critical paths (flow/common/eco_trees.tcl);
 # on the routed top of run T14h2 their new nets went over detours, so no Makefile round sets it.
 # A level with blocks blocks the router's markers at the blocks' edges (same file).

@@ -38,9 +38,11 @@ south edge; picture from `scripts/layout_png.tcl` and `scripts/layout_png.py`).
 - Run T16 (`runs/top_t16.rst`, commit a21b364) builds the top again from synthesis with those
   trees rebuilt as repeater chains at placement and no input limit on the partition's views:
   41,842 cells at the tree stage and a global route that converged with no overflow, +22.3 ps
-  of setup at SS and +1.3 ps of hold at FF after its repair. Its detailed route, ECO, finish
-  and sign-off are the next steps. T16's stages replace T14's in the build folder as they
-  run.
+  of setup at SS and +1.3 ps of hold at FF after its repair. Its detailed route ended with 20
+  router markers inside the spine (T14: 44), -17.1 ps of setup at SS and -3.5 ps of hold at FF
+  on its extraction. The post-route ECO's two rounds (now also holding the slew at the
+  partitions' data inputs to 300 ps), the finish stage and the sign-off are the next steps.
+  T16's stages replace T14's in the build folder as they run.
 
 Every open item stands in `signoff/pending` with its figure and cause. Open beyond it:
 
