@@ -95,6 +95,13 @@ Global route
 T14's global route converged after 22 extra iterations in 20 min and read +24.5 ps and -1.5 ps
 after its repair; T15's, with about 4,200 more cells, did not converge in 60.
 
+The routing heat map of T16's global route (``scripts/congestion_map.sh pnt_top``, 6 threads,
+global route again to convergence): 639,580 tiles, worst 100.0%, mean 86.3%, none over
+100%. The partitions read as blocked, and the spine and the centre bay carry the top's
+routes.
+
+.. image:: pnt_top_congestion_t16.png
+
 Trial: the kit's delay cells for hold
 -------------------------------------
 
@@ -172,3 +179,17 @@ under the ECO's 5 ps margin.
 The ECO therefore now reads copies of the partition's views with a 300 ps ``max_transition``
 on every data input (``eco_block_input_slew``, the default for a level with blocks,
 ``flow/common/eco.tcl``), so that its ``repair_design`` mends the 198 pins over it.
+
+Flat timing on the route stage (``scripts/flat_timing.sh pnt_top func SS`` and ``FF`` on a
+netlist written from ``route.odb`` and the route's SPEF, in a folder of their own, with the
+partition's stand-alone results of run L8) reads, against the views' -17.1 ps and -3.5 ps:
+
+.. code-block:: text
+
+   pnt_top func SS  setup WNS -36.4 ps, TNS -54.4 ps  (in_beat[274] -> u_layer6/beat_im[4])
+   pnt_top func FF  hold WNS -11.5 ps, TNS -67.9 ps   (in_beat[221] -> u_layer4/beat_tone[9],
+                                                        ten misses, all into u_layer4)
+
+The flat estimate had put the setup miss at -34.6 ps on the same path. The flat hold misses
+into ``u_layer4`` lie up to 8 ps under the views' figures, within the 15 ps that the ECO adds
+at the partitions' clock pins.
