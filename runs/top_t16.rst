@@ -190,6 +190,6 @@ partition's stand-alone results of run L8) reads, against the views' -17.1 ps an
    pnt_top func FF  hold WNS -11.5 ps, TNS -67.9 ps   (in_beat[221] -> u_layer4/beat_tone[9],
                                                         ten misses, all into u_layer4)
 
-The flat estimate had put the setup miss at -34.6 ps on the same path. The flat hold misses
-into ``u_layer4`` lie up to 8 ps under the views' figures, within the 15 ps that the ECO adds
-at the partitions' clock pins.
+The flat estimate had put the setup miss at -34.6 ps on the same path. The worst flat hold
+lies 8 ps under the views' worst (-11.5 against -3.5 ps), less than the 15 ps that the ECO adds
+to the SDC's hold uncertainty at the partitions' clock pins.
