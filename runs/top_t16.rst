@@ -193,3 +193,32 @@ partition's stand-alone results of run L8) reads, against the views' -17.1 ps an
 The flat estimate had put the setup miss at -34.6 ps on the same path. The worst flat hold
 lies 8 ps under the views' worst (-11.5 against -3.5 ps), less than the 15 ps that the ECO adds
 to the SDC's hold uncertainty at the partitions' clock pins.
+
+Post-route ECO
+--------------
+
+Run T16e1, the ECO's first round with the 300 ps slew limit at the partitions' data inputs
+(``make build/pnt_top/final.odb``, 8 threads), mended 266 slew pins with 211 buffers on 206
+nets, 150 hold buffers and the setup misses, and handed 1,952 nets to the incremental global
+route (366 new or changed cells, 1,213 neighbours' nets). That route had not ended after
+36 minutes on one thread, with no output, the pattern of run T14h1 (``runs/top_eco3.rst``);
+it was stopped. The limit is now a setting that no level sets (``eco_block_input_slew``).
+
+The round without it (run T16e, the Makefile's ``eco`` stage, 8 threads; the same round at 6
+threads in a separate checkout was stopped once this one had passed its global route):
+
+.. code-block:: text
+
+   before the repair   SS setup -17.1 ps, FF hold -18.5 ps (25 ps of hold uncertainty at the
+                       partitions' clock pins), 241 slew pins, 2 slow clock leaves
+   repair              10 buffers on 21 slew nets, 5 cells resized for setup (+6.8 ps on the
+                       estimate), 150 hold buffers (128 endpoints, to +5.0 ps), 3 clock buffers
+   routed again        165 new or changed cells, 1,067 nets (713 of them neighbours' nets);
+                       the incremental global route took 45 s
+
+For the one flat miss, the ECO now puts a repeater halfway between a partition's pin and its
+driver where a path meets the views but misses by the flat estimate (``flat_pin_misses`` and
+``repair_flat_pins`` in ``flow/common/eco.tcl``, margin 10 ps). Tried on the route stage's
+database, it names four pins (``u_layer6/in_im[4]``, ``in_tone[0]``, ``in_re[10]`` and
+``u_layer3/in_re[13]``). It was added while T16e's first round routed, so it acts first in the
+second round (``eco2``); a clean build runs it in both rounds.

@@ -16,12 +16,11 @@ set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
 # so that repair_design mends the pins over it. The views time each input for a sharp edge, and
 # flat timing reads setup into a partition 30 ps + 0.14 of the pin's slew worse than they do
 # (runs/top_eco3.rst); on T16's route 198 of the 2,928 pins saw over 300 ps at SS, up to
-# 783 ps at u_layer6/in_im[4] (runs/top_t16.rst).
-# The placement's rebuilt trees leave most pins under 100 ps, and 300 ps keeps the new cells few.
+# 783 ps at u_layer6/in_im[4] (runs/top_t16.rst). No level sets it: on T16's route, 300 ps
+# gave 211 buffers on 206 nets, and the incremental global route of the 1,952 nets to route
+# again had not ended after 36 minutes on one thread and was stopped (run T16e1); without
+# it the round has 165 new or changed cells and 1,067 nets, which that route took in 45 s.
 set with_blocks [expr {[llength $design_blocks] > 0}]
-if {![info exists eco_block_input_slew] && $with_blocks} {
-  set eco_block_input_slew 300.0
-}
 if {[info exists eco_block_input_slew]} {
   source flow/common/view_limits.tcl
   file mkdir $out/eco_views
@@ -400,13 +399,69 @@ proc split_clock_leaf {net} {
 set setup_slack [worst_slack_ps max]
 set hold_slack [worst_slack_ps min]
 set slew_left [llength [slew_violators]]
+
+# Paths into a block that meet the views but miss by the flat estimate (tree_flat_gap in
+# flow/common/eco_trees.tcl: 30 ps + 0.14 of the pin's slew) get a repeater halfway between the
+# block's pin and the net's driver, which cuts the slew at the pin. On T16's route in_beat[274]
+# reached u_layer6/in_im[4] with 783 ps of slew: +105.1 ps on the views, -36.4 ps flat
+# (runs/top_t16.rst). Holding every pin's slew instead (eco_block_input_slew) put 211 buffers
+# into the spine, and the round's global route did not end.
+set eco_flat_margin 10.0
+proc flat_pin_misses {margin} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 250] {
+    set end [get_property $path endpoint]
+    if {[catch {sta::sta_to_db_pin $end} iterm] || $iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[get_property $path slack] - [tree_flat_gap $path] < $margin} {
+      lappend pins $end
+    }
+  }
+  return $pins
+}
+proc repair_flat_pins {pins} {
+  global tree_block_boxes tree_core
+  set block [ord::get_db_block]
+  set tree_block_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend tree_block_boxes [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
+        [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+    }
+  }
+  set core [$block getCoreArea]
+  set tree_core [list [expr {[$core xMin] / 1000.0}] [expr {[$core yMin] / 1000.0}] \
+    [expr {[$core xMax] / 1000.0}] [expr {[$core yMax] / 1000.0}]]
+  set made 0
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [lindex [lmap it [[$iterm getNet] getITerms] {expr {[$it getIoType] eq "OUTPUT" ? $it : [continue]}}] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [tree_xy $driver] x0 y0
+    lassign [tree_xy $iterm] x1 y1
+    lassign [tree_clear_point [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] x y
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name flat_pin_buffer$made -net_name flat_pin_net$made
+    puts [format "flat: %s (%.1f ps of slew) behind a repeater at (%.1f, %.1f)" [get_full_name $pin] \
+      [get_property $pin slew_max] $x $y]
+    incr made
+  }
+  return $made
+}
+set flat_pins [expr {$with_blocks ? [llength [flat_pin_misses $eco_flat_margin]] : 0}]
+puts "routed timing before the repair: $flat_pins block pins under $eco_flat_margin ps by the flat estimate"
 set clock_leaves {}
 if {$with_blocks} {
   set clock_leaves [slow_clock_leaves $eco_clock_slew_ps]
 }
 puts "routed timing before the repair: setup $setup_slack ps, hold $hold_slack ps, $slew_left slew pins, [llength $clock_leaves] slow clock leaves [lmap net $clock_leaves {get_full_name $net}]"
 if {$eco_trees || $setup_slack < 0 || $hold_slack < 0 || ($with_blocks && ($setup_slack < $eco_setup_margin ||
-    $hold_slack < $eco_hold_margin || $slew_left > 0 || [llength $clock_leaves] > 0 ||
+    $hold_slack < $eco_hold_margin || $slew_left > 0 || [llength $clock_leaves] > 0 || $flat_pins > 0 ||
     [llength $band_nets] > 0 || [dict size $marker_nets] > 0))} {
   log_step repair
   set block [ord::get_db_block]
@@ -453,6 +508,9 @@ if {$eco_trees || $setup_slack < 0 || $hold_slack < 0 || ($with_blocks && ($setu
   keeping_sizes repair_design
   if {$setup_slack < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -repair_tns 100
+  }
+  if {$with_blocks} {
+    puts "repair: [repair_flat_pins [flat_pin_misses $eco_flat_margin]] repeaters for the flat estimate"
   }
   repair_hold_rounds $eco_hold_margin
 
