@@ -40,9 +40,12 @@ south edge; picture from `scripts/layout_png.tcl` and `scripts/layout_png.py`).
   41,842 cells at the tree stage and a global route that converged with no overflow, +22.3 ps
   of setup at SS and +1.3 ps of hold at FF after its repair. Its detailed route ended with 20
   router markers inside the spine (T14: 44), -17.1 ps of setup at SS and -3.5 ps of hold at FF
-  on its extraction. The post-route ECO's two rounds (now also holding the slew at the
-  partitions' data inputs to 300 ps), the finish stage and the sign-off are the next steps.
-  T16's stages replace T14's in the build folder as they run.
+  on its extraction; flat timing on it reads -36.4 ps of setup into `u_layer6` (a pin with
+  783 ps of slew) and -11.5 ps of hold at FF. The post-route ECO's first round (165 new or
+  changed cells, 1,067 nets) was routing at commit e03e2d1; its second round, the finish
+  stage, the whole sign-off and the project's checks on the finished top are the next steps.
+  T16's stages replace T14's in the build folder as they run, and no figure in this README
+  rests on T16's ECO yet.
 
 Every open item stands in `signoff/pending` with its figure and cause. Open beyond it:
 
