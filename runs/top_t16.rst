@@ -216,6 +216,11 @@ threads in a separate checkout was stopped once this one had passed its global r
    routed again        165 new or changed cells, 1,067 nets (713 of them neighbours' nets);
                        the incremental global route took 45 s
 
+Its detailed route stopped once after 4.6 minutes with ``DRT-1231`` (``bank_ki[1]``'s SE pin
+without an access point) and ran again with the wires of the 5 nets named taken up, as the
+ECO does up to five times. Its first pass then ended with 13,083 violations after 25 min; the
+round was in its second pass at this record's commit.
+
 For the one flat miss, the ECO now puts a repeater halfway between a partition's pin and its
 driver where a path meets the views but misses by the flat estimate (``flat_pin_misses`` and
 ``repair_flat_pins`` in ``flow/common/eco.tcl``, margin 10 ps). Tried on the route stage's
