@@ -624,3 +624,14 @@ from the global routes. Area is standard cells, taps and macros.
      - 20 router markers (T14: 44)
      - 42,134 cells, 653 mm of wire
      - ``top_t16.rst``
+   * - T16e1
+     - pnt_top, first ECO round on T16's route with a 300 ps slew limit at the partitions' data
+       inputs (8 threads)
+     - 52fa411
+     - n/a
+     - n/a
+     - n/a
+     - incremental global route of 1,952 nets not ended after 36 min; stopped
+     - n/a
+     - 211 slew buffers and 150 hold buffers placed
+     - ``top_t16.rst``
