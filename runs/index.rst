@@ -635,3 +635,14 @@ from the global routes. Area is standard cells, taps and macros.
      - n/a
      - 211 slew buffers and 150 hold buffers placed
      - ``top_t16.rst``
+   * - T16e
+     - pnt_top, ECO round 1 on T16's route (the Makefile's ``eco`` stage, 8 threads; run again
+       whole after the session's end had stopped it in its fourth routing pass)
+     - 4a779e7
+     - +5.1 (SS, own extraction)
+     - 0.0
+     - -0.0 (FF, 25 ps uncertainty at the partitions)
+     - n/a
+     - 5 router markers; 16 slew pins
+     - 42,297 cells, 77.1% utilization
+     - ``top_t16.rst``

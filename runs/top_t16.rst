@@ -218,8 +218,31 @@ threads in a separate checkout was stopped once this one had passed its global r
 
 Its detailed route stopped once after 4.6 minutes with ``DRT-1231`` (``bank_ki[1]``'s SE pin
 without an access point) and ran again with the wires of the 5 nets named taken up, as the
-ECO does up to five times. Its first pass then ended with 13,083 violations after 25 min; the
-round was in its second pass at this record's commit.
+ECO does up to five times. Its first pass then ended with 13,083 violations after 25 min.
+The session ended in its fourth pass; the round was run again whole on the same inputs
+(``make build/pnt_top/final.odb``, 8 threads, cores 0 to 7), and repeated the first run's
+figures up to the fourth pass. In the rerun the slew stage swapped 27 drivers to SLVT, after
+which the flat estimate named no partition pin under its 10 ps margin, so no repeater went in
+(the four pins named on the route stage's database had been read before that stage).
+
+.. code-block:: text
+
+   detailed route   passes 0 to 7: 14,165, 727, 440, 130, 56, 52, 50, 5 violations
+                    2 h 15 min (first pass 21.5 min), peak 26.9 GB; the whole round 2 h 30 min
+   after the round  SS setup +5.1 ps, SS hold +5.9 ps, FF hold -0.0 ps (on the round's own
+                    extraction, 25 ps of hold uncertainty at the partitions' clock pins),
+                    16 pins over the slew limit, no slow clock leaf, 42,297 cells,
+                    utilization 77.1%
+   markers left     5: net12185 (M4 spacing to u_layer5's edge at y = 316.2 um, x 179 to
+                    191 um) and 4 at x = 191.3 um, y = 162 to 165 um against VDD on M3 and M4
+
+The passes from the fourth on took 10 to 18 minutes each for 50 to 130 violations. 23 of the
+50 left after the sixth pass lay on one net, ``net12185``: a repeater in the channel at
+(292.2, 251.4) um driving ``u_layer0/scan_in[5]`` on the spine at (129.7, 149.0) um, routed on
+M4 along the north die edge at y = 316.2 um, where the spacing to the partitions' outer-edge
+obstruction (which the ECO closes, see ``nets_inside_blocks``) fails every 8 um. The last pass
+left two of those. The stage stops with the 5 markers, as written, and the second round
+(``eco2``) takes their nets up and routes them again.
 
 For the one flat miss, the ECO now puts a repeater halfway between a partition's pin and its
 driver where a path meets the views but misses by the flat estimate (``flat_pin_misses`` and
