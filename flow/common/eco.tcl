@@ -453,6 +453,67 @@ proc repair_flat_pins {pins} {
   }
   return $made
 }
+
+# Slew misses that neither the flavour swaps nor repair_design mend. repair_design judges a net
+# by its own wire estimate, not by the routed extraction, and on T16's first ECO round it left
+# 16 pins over the limit that the extraction shows: long two-pin nets behind BUFx2 and BUFx3
+# repeaters (place8902/A, 437 ps at the end of 93 um; runs/top_t16.rst). Each net with a pin
+# over the limit gets a repeater halfway between its driver and the loads that miss (all its
+# loads where the driver's own pin misses), and only that net and the new one are routed again.
+proc repair_slew_pins {pins} {
+  global tree_block_boxes tree_core
+  set block [ord::get_db_block]
+  set tree_block_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend tree_block_boxes [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
+        [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+    }
+  }
+  set core [$block getCoreArea]
+  set tree_core [list [expr {[$core xMin] / 1000.0}] [expr {[$core yMin] / 1000.0}] \
+    [expr {[$core xMax] / 1000.0}] [expr {[$core yMax] / 1000.0}]]
+  # loads to move (timer's pins), by net
+  set loads [dict create]
+  foreach name $pins {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set driver [lindex [lmap it [$net getITerms] {expr {[$it getIoType] eq "OUTPUT" ? $it : [continue]}}] 0]
+    if {$driver eq "" || [llength [$net getBTerms]] > 0 || [[$driver getInst] isDoNotTouch]} {
+      continue
+    }
+    if {$iterm eq $driver} {
+      dict set loads [$net getName] [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    } elseif {![dict exists $loads [$net getName]] || [get_full_name $pin] ni [lmap p [dict get $loads [$net getName]] {get_full_name $p}]} {
+      dict lappend loads [$net getName] $pin
+    }
+  }
+  set made 0
+  dict for {name sta_pins} $loads {
+    set net [$block findNet $name]
+    set driver [lindex [lmap it [$net getITerms] {expr {[$it getIoType] eq "OUTPUT" ? $it : [continue]}}] 0]
+    lassign [tree_xy $driver] x0 y0
+    set sx 0.0
+    set sy 0.0
+    foreach pin $sta_pins {
+      lassign [tree_xy [sta::sta_to_db_pin $pin]] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set n [llength $sta_pins]
+    lassign [tree_clear_point [expr {($x0 + $sx / $n) / 2.0}] [expr {($y0 + $sy / $n) / 2.0}]] x y
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $sta_pins -location [list $x $y] \
+      -buffer_name slew_pin_buffer$made -net_name slew_pin_net$made
+    puts [format "slew: %s (%d loads) behind a repeater at (%.1f, %.1f)" $name $n $x $y]
+    incr made
+  }
+  return $made
+}
 set flat_pins [expr {$with_blocks ? [llength [flat_pin_misses $eco_flat_margin]] : 0}]
 puts "routed timing before the repair: $flat_pins block pins under $eco_flat_margin ps by the flat estimate"
 set clock_leaves {}
@@ -506,6 +567,9 @@ if {$eco_trees || $setup_slack < 0 || $hold_slack < 0 || ($with_blocks && ($setu
   }
   # slew misses that the swaps left, on extracted parasitics
   keeping_sizes repair_design
+  if {$with_blocks} {
+    puts "repair: [repair_slew_pins [slew_violators]] repeaters for slew pins"
+  }
   if {$setup_slack < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -repair_tns 100
   }
