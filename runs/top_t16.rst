@@ -250,3 +250,26 @@ driver where a path meets the views but misses by the flat estimate (``flat_pin_
 database, it names four pins (``u_layer6/in_im[4]``, ``in_tone[0]``, ``in_re[10]`` and
 ``u_layer3/in_re[13]``). It was added while T16e's first round routed, so it acts first in the
 second round (``eco2``); a clean build runs it in both rounds.
+
+Second ECO round
+----------------
+
+The second round (``ECO_FROM=eco ECO_TO=eco2``, 8 threads, cores 0 to 7) first ran as the
+Makefile's stage. Its slew stage swapped 6 more drivers and left 14 pins over the limit on the
+first round's extraction, and its ``repair_design`` then inserted nothing: it judges a net by
+its own wire estimate, not by the routed extraction. The 14 pins sit at the ends of long
+two-pin nets behind BUFx2 and BUFx3 repeaters, most of them in the spine (worst
+``place8902/A``, 437 ps at the end of 93 um from ``wire20159``; it was also the worst of
+T14gs's 45, at 513 ps). That run was stopped 15 minutes into its detailed route.
+
+The ECO now gives each net with a pin still over the limit a repeater (BUFx6f) halfway between
+its driver and the loads that miss (``repair_slew_pins``). Tried on the first round's database
+up to the repair, it placed 13 repeaters and left no pin over the limit on the timer's reading
+(the new nets unextracted). The round then ran again with it (started by hand with the stage's
+own command, since the Makefile would have run the first round again for the changed script):
+
+.. code-block:: text
+
+   before the repair   SS setup +5.1 ps, FF hold -0.0 ps, 14 slew pins, 5 markers (5 nets)
+   repair              13 slew repeaters, 2 routing blockages at the markers on u_layer5's
+                       north edge, hold to +5.0 ps; 22 new or changed cells, 203 nets
