@@ -273,3 +273,11 @@ own command, since the Makefile would have run the first round again for the cha
    before the repair   SS setup +5.1 ps, FF hold -0.0 ps, 14 slew pins, 5 markers (5 nets)
    repair              13 slew repeaters, 2 routing blockages at the markers on u_layer5's
                        north edge, hold to +5.0 ps; 22 new or changed cells, 203 nets
+
+That run also first extracted the first round's database afresh in an OpenROAD session of its
+own, with the cut layers' resistances set from the platform's RC script, on the guess that the
+ECO's extraction left the vias without resistance (which would explain T14gs's 15.5 ps gap
+between the ECO's and the sign-off's setup). The SPEF equalled the first round's byte for byte
+apart from its date: ``set_layer_rc -via`` in that script, which every stage sources, already
+gives the cuts their resistance (17.2 ohm on V1 to V3 in the SPEF). The step was taken out of
+the ECO again; the gap's cause stays open.
