@@ -460,6 +460,61 @@ proc repair_flat_pins {pins} {
 # repeaters (place8902/A, 437 ps at the end of 93 um; runs/top_t16.rst). Each net with a pin
 # over the limit gets a repeater halfway between its driver and the loads that miss (all its
 # loads where the driver's own pin misses), and only that net and the new one are routed again.
+# A repeater at (x, y) between a driver and its loads' centre: the way through it over the
+# straight way, both Manhattan.
+set eco_slew_detour 1.25
+proc repeater_detour {x0 y0 x y x1 y1} {
+  set direct [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {$direct <= 0.0} {
+    return 1.0
+  }
+  return [expr {(abs($x - $x0) + abs($y - $y0) + abs($x1 - $x) + abs($y1 - $y)) / $direct}]
+}
+
+# Slew repeaters of an earlier round that lie off their net's way (as above) are taken out
+# again, so that the net is routed straight as before.
+proc remove_detour_repeaters {} {
+  set block [ord::get_db_block]
+  set names {}
+  set kept_loads {}
+  foreach inst [$block getInsts] {
+    if {![string match slew_pin_buffer* [$inst getName]]} {
+      continue
+    }
+    set in [[$inst findITerm A] getNet]
+    set out [[$inst findITerm Y] getNet]
+    set driver [lindex [lmap it [$in getITerms] {expr {[$it getIoType] eq "OUTPUT" ? $it : [continue]}}] 0]
+    set loads [lmap it [$out getITerms] {expr {[$it getInst] eq $inst ? [continue] : $it}}]
+    if {$driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    lassign [tree_xy $driver] x0 y0
+    lassign [tree_xy [$inst findITerm A]] x y
+    set sx 0.0
+    set sy 0.0
+    foreach it $loads {
+      lassign [tree_xy $it] lx ly
+      set sx [expr {$sx + $lx}]
+      set sy [expr {$sy + $ly}]
+    }
+    set ratio [repeater_detour $x0 $y0 $x $y [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]]
+    if {$ratio > $::eco_slew_detour} {
+      puts [format "slew: repeater %s lies off its net's way (detour %.2f), taken out" [$inst getName] $ratio]
+      lappend names [$inst getName]
+      lappend kept_loads [lindex $loads 0]
+    }
+  }
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  # the nets that now join each driver to its loads are routed again
+  foreach iterm $kept_loads {
+    lappend ::detour_nets [$iterm getNet]
+  }
+  return [llength $names]
+}
+set detour_nets {}
+
 proc repair_slew_pins {pins} {
   global tree_block_boxes tree_core
   set block [ord::get_db_block]
@@ -497,6 +552,17 @@ proc repair_slew_pins {pins} {
   dict for {name sta_pins} $loads {
     set net [$block findNet $name]
     set driver [lindex [lmap it [$net getITerms] {expr {[$it getIoType] eq "OUTPUT" ? $it : [continue]}}] 0]
+    # A weak buffer drives the net: it is given the BUFx6f of its flavour in place of a repeater
+    # (run T16e2: BUFx2 drivers whose loads went behind a repeater read 588 and 637 ps at the
+    # repeater, since the driver's own share of the wire stayed).
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUFx(2|3|4|4f|5)_ASAP7_75t_(L|R|SL)$} $master -> - flavour]} {
+      $inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavour]
+      puts "slew: $name, driver [$inst getName] from $master to BUFx6f_ASAP7_75t_$flavour"
+      incr made
+      continue
+    }
     lassign [tree_xy $driver] x0 y0
     set sx 0.0
     set sy 0.0
@@ -506,7 +572,17 @@ proc repair_slew_pins {pins} {
       set sy [expr {$sy + $y}]
     }
     set n [llength $sta_pins]
-    lassign [tree_clear_point [expr {($x0 + $sx / $n) / 2.0}] [expr {($y0 + $sy / $n) / 2.0}]] x y
+    set cx [expr {$sx / $n}]
+    set cy [expr {$sy / $n}]
+    lassign [tree_clear_point [expr {($x0 + $cx) / 2.0}] [expr {($y0 + $cy) / 2.0}]] x y
+    # Where the halfway point lies inside a block, the nearest clear point can be far off the
+    # net's way, and a repeater there lengthens it (run T16e2: net12266 from x 155 to 292 um
+    # across u_layer5 got one on the spine, 56 um below, and lost 107 ps of setup).
+    set ratio [repeater_detour $x0 $y0 $x $y $cx $cy]
+    if {$ratio > $::eco_slew_detour} {
+      puts [format "slew: %s (%d loads) left, its halfway point is in a block (detour %.2f)" $name $n $ratio]
+      continue
+    }
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $sta_pins -location [list $x $y] \
       -buffer_name slew_pin_buffer$made -net_name slew_pin_net$made
     puts [format "slew: %s (%d loads) behind a repeater at (%.1f, %.1f)" $name $n $x $y]
@@ -566,6 +642,9 @@ if {$eco_trees || $setup_slack < 0 || $hold_slack < 0 || ($with_blocks && ($setu
     puts "repair: $clock_buffers clock buffers on [llength $clock_leaves] leaves"
   }
   # slew misses that the swaps left, on extracted parasitics
+  if {$with_blocks} {
+    puts "repair: [remove_detour_repeaters] slew repeaters off their nets' way taken out"
+  }
   keeping_sizes repair_design
   if {$with_blocks} {
     puts "repair: [repair_slew_pins [slew_violators]] repeaters for slew pins"
@@ -595,6 +674,9 @@ if {$eco_trees || $setup_slack < 0 || $hold_slack < 0 || ($with_blocks && ($setu
   # A flavour swap keeps the cell's footprint and pins, so its wires stay; any other change
   # (a new cell, a move, another size) routes the cell's nets again.
   set changed_nets $reroute_only
+  foreach net $detour_nets {
+    dict set changed_nets [$net getName] $net
+  }
   set changed_cells 0
   set flavour_swaps 0
   foreach inst [$block getInsts] {
