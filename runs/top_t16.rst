@@ -281,3 +281,79 @@ between the ECO's and the sign-off's setup). The SPEF equalled the first round's
 apart from its date: ``set_layer_rc -via`` in that script, which every stage sources, already
 gives the cuts their resistance (17.2 ohm on V1 to V3 in the SPEF). The step was taken out of
 the ECO again; the gap's cause stays open.
+
+The second round's detailed route ran passes 0 to 7 (4,387, 307, 169, 15, 12, 12, 2, 2, then
+0 violations) and ended with **no router marker**, the x = 191 um spot and the north-edge one
+included. On its own extraction afterwards:
+
+.. code-block:: text
+
+   after the round   SS setup -102.0 ps (one endpoint), SS hold +6.0 ps, FF hold +4.9 ps,
+                     FF setup +55.9 ps; 42,319 cells, utilization 77.1%; 1 h 34 min
+
+The one endpoint is the scan output ``scan_out[66]`` in func mode, from ``bank_recip_count[11]``
+through the repeater chain ``wire12268`` to ``wire12263`` toward the north edge. The new slew
+repeater on ``net12266`` (``slew_pin_buffer220320``) lies on the spine at (223.9, 171.3) um,
+since the halfway point between its driver at (155.1, 227.2) um and its load at
+(292.3, 250.4) um falls inside ``u_layer5``; the two halves then take 203 and 152 ps. Read on
+the round's database up to the repair (a copy of the next round's script, one thread), the
+slew pins left are this repeater's input (389 ps) and the inputs of the repeaters behind the
+BUFx2 drivers ``place9825`` and ``place9881`` (637 and 588 ps): those drivers keep their own
+share of the wire, and the spine's reroutes run longer than the old nets.
+
+The round's script was changed while the round ran (the cut-resistance step taken out).
+OpenSTA's ``source`` reads a script in 32 KB blocks, so the session read the rest of the file
+from the new version at the old offset; the new file was shorter than that offset, so the
+round's last checks (slow clock leaves, slew pins and the marker count after the ECO) were not
+run and the stage ended with ``STA-0341`` (incomplete command at end of file). Everything up
+to the round's timing report ran from the first version, and the database, the SPEF and the
+report are complete. Scripts are not to be edited while a stage runs.
+
+The finish stage ran on the second round's database by the stage's own command (10 min 35 s).
+
+Sign-off of the first round's finished database (run T16es1)
+-----------------------------------------------------------
+
+To learn what the sign-off reads on T16's layout while the second round routed, the first
+round's database was finished (``FINISH_FROM=eco``, 6 threads) and signed off whole
+(``signoff run signoff/pnt_top.toml -j 7 --record``), both in a separate checkout of commit
+4a779e7 on cores 8 to 14 with the partition of run L8. In that checkout the lock is not found
+(``N/A lock``). The shortened verdicts:
+
+.. code-block:: text
+
+   PASS  size, design, structure, equiv, bench, coverage, crossings, gatesim, power, mutants,
+         placement, grid, macros, rtl, parasitics, corners, ir, exceptions, clocks,
+         constrained, sdc
+   N/A   lock (separate checkout), frozen, rebuilt, antenna (the kit has none)
+   FAIL  lvs         6 of 7: 1 short, VDD to _05624_, eco_tree_124367_inv_net and net9287
+   OPEN  electrical  10 of 19: slew 16 pins over at SS (worst place8902/A 460.5 ps, at most
+                     320), 7 at TT, 4 at FF, in every mode
+   OPEN  slack       42 of 45: hold at FF -0.05 ps in func, shift and capture, one endpoint
+                     (u_pool.queue_entry[314] to u_pool.queue_read[8]/SI)
+   OPEN  routing     4 of 7: 4 markers, all at x = 191.35 um, y 162.26 to 164.42 um (M3
+                     spacing and M4 shorts against VDD)
+   (drc)             stopped at about 57% of its windows, to free the cores for the third round
+
+Func setup at SS reads +5.1 ps, the same as the ECO's own extraction: the 15.5 ps gap between
+the ECO and the sign-off on T14gs did not recur. The ECO's marker at ``u_layer5``'s north edge
+(``net12185``) is not among the sign-off's markers. Every remaining item is one that the
+second round mends (the markers, the slew pins and the hold endpoint).
+
+Flat timing on the same database (``scripts/flat_timing.sh pnt_top func SS`` and ``FF`` in that
+checkout, with run L8's partition results) reads setup -5.6 ps at SS on one path,
+``in_beat[274]`` into ``u_layer6/beat_im[4]``, where the BUFx2 ``place9825`` drives 58 fF at
+323 ps (the partition's first buffer then takes 392.5 ps), and hold -0.0 ps at FF inside the
+top (the same ``u_pool`` endpoint); top to partition hold is +5.9 ps at FF, so the ECO's 25 ps
+of hold uncertainty at the partitions' clock pins covered the route's -11.5 ps.
+
+Third ECO round
+---------------
+
+The ECO now takes out a slew repeater whose place makes its net's way more than 1.25 times
+the straight one, places none there (the pin stays over the limit and is reported), and gives
+a BUFx2 to BUFx5 driver of a net that misses the slew limit the BUFx6f of its flavour instead
+of a repeater. Tried on the second round's database up to the repair, it took
+``slew_pin_buffer220320`` out (detour 1.70) and routed ``net12266`` again. The Makefile now
+runs a third round (``eco3``, from ``eco2``) and finishes from it; it was started at commit
+6708b81 (8 threads, cores 0 to 7).
