@@ -646,3 +646,24 @@ from the global routes. Area is standard cells, taps and macros.
      - 5 router markers; 16 slew pins
      - 42,297 cells, 77.1% utilization
      - ``top_t16.rst``
+   * - T16e2
+     - pnt_top, ECO round 2 (from T16e, with the slew repeaters), then the finish stage
+     - 49367ab
+     - -102.0 (SS, one endpoint: scan_out[66] behind a slew repeater off its net's way)
+     - -102.0
+     - +4.9 (FF)
+     - n/a
+     - 0 router markers; 3 slew pins (read again up to the next round's repair)
+     - 42,319 cells, 77.1% utilization
+     - ``top_t16.rst``
+   * - T16es1
+     - pnt_top, whole sign-off of T16e (round 1) finished, in a separate checkout (-j 7); drc
+       stopped at about 57% of its windows
+     - 4a779e7
+     - +5.1 (func, SS)
+     - 0.0
+     - -0.05 (FF, one endpoint, every mode)
+     - n/a
+     - 4 router markers and 1 LVS short at x = 191.35 um; slew 16 pins at SS
+     - flat: setup -5.6 ps at SS, hold -0.0 ps at FF
+     - ``top_t16.rst``

@@ -338,7 +338,8 @@ round's database was finished (``FINISH_FROM=eco``, 6 threads) and signed off wh
 Func setup at SS reads +5.1 ps, the same as the ECO's own extraction: the 15.5 ps gap between
 the ECO and the sign-off on T14gs did not recur. The ECO's marker at ``u_layer5``'s north edge
 (``net12185``) is not among the sign-off's markers. Every remaining item is one that the
-second round mends (the markers, the slew pins and the hold endpoint).
+second round set out to mend (the markers, the slew pins and the hold endpoint); it cleared
+the markers and the hold miss, and left 3 slew pins and a new setup miss, as above.
 
 Flat timing on the same database (``scripts/flat_timing.sh pnt_top func SS`` and ``FF`` in that
 checkout, with run L8's partition results) reads setup -5.6 ps at SS on one path,
