@@ -35,17 +35,20 @@ south edge; picture from `scripts/layout_png.tcl` and `scripts/layout_png.py`).
   (`runs/top_signoff_t14g.rst`). The cause of the setup misses was read on T14g's database:
   the configuration parser's bank registers reached the partitions through fanout trees that
   zigzag across the spine (`runs/top_eco3.rst`).
-- Run T16 (`runs/top_t16.rst`, commit a21b364) builds the top again from synthesis with those
-  trees rebuilt as repeater chains at placement and no input limit on the partition's views:
-  41,842 cells at the tree stage and a global route that converged with no overflow, +22.3 ps
-  of setup at SS and +1.3 ps of hold at FF after its repair. Its detailed route ended with 20
-  router markers inside the spine (T14: 44), -17.1 ps of setup at SS and -3.5 ps of hold at FF
-  on its extraction; flat timing on it reads -36.4 ps of setup into `u_layer6` (a pin with
-  783 ps of slew) and -11.5 ps of hold at FF. The post-route ECO's first round (165 new or
-  changed cells, 1,067 nets) was routing at commit e03e2d1; its second round, the finish
-  stage, the whole sign-off and the project's checks on the finished top are the next steps.
-  T16's stages replace T14's in the build folder as they run, and no figure in this README
-  rests on T16's ECO yet.
+- Run T16 (`runs/top_t16.rst`, flow of commit a21b364) builds the top again from synthesis
+  with the parser's trees rebuilt as repeater chains at placement and no input limit on the
+  partition's views: a global route with no overflow, a detailed route with 20 markers
+  (T14: 44), then the post-route ECO. Its first round's finished database, signed off whole in
+  a separate checkout (run T16es1, drc stopped part way), passes func setup at SS (+5.1 ps)
+  and every check but four: 4 router markers and one LVS short at one spot of the spine, slew
+  (16 pins at SS) and hold at FF (-0.05 ps, one endpoint); flat timing on it reads -5.6 ps of
+  setup into `u_layer6` and -0.0 ps of hold. The second round (run T16e2) cleared the markers
+  and the hold miss, but one of its slew repeaters, placed off its net's way, costs 102 ps of
+  setup at one scan output, and 3 slew pins remain. A third round that takes such repeaters
+  out and upsizes weak drivers instead (commit 6708b81) was running at this commit; its
+  finish, the whole sign-off and the project's checks on it are the next steps. T16's stages
+  replace T14's in the build folder as they run, so the README's table below still cites
+  T14gs, the last whole sign-off in the build folder's own checkout.
 
 Every open item stands in `signoff/pending` with its figure and cause. Open beyond it:
 
