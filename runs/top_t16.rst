@@ -348,6 +348,23 @@ checkout, with run L8's partition results) reads setup -5.6 ps at SS on one path
 top (the same ``u_pool`` endpoint); top to partition hold is +5.9 ps at FF, so the ECO's 25 ps
 of hold uncertainty at the partitions' clock pins covered the route's -11.5 ps.
 
+Sign-off of the second round's finished database (run T16es2, in part)
+-----------------------------------------------------------------------
+
+The second round's finished database was signed off in the same separate checkout on cores 8
+to 13 while the third round routed (``--only slack,electrical,lvs,routing,clocks -j 6``):
+
+.. code-block:: text
+
+   PASS  lvs         7 of 7 (T16es1: one short)
+   OPEN  electrical  10 of 19: slew 3 pins over in every mode and corner,
+                     slew_pin_buffer1120329/A 636.7 ps and slew_pin_buffer1020328/A 587.8 ps
+                     at SS
+   OPEN  slack       43 of 45: output setup in func, bank_recip_count[11] to scan_out[66],
+                     -103.5 ps at SS and -1.3 ps at TT, one endpoint; hold passes everywhere
+
+The sign-off reads what the ECO read on its own extraction (-102.0 ps).
+
 Third ECO round
 ---------------
 
@@ -358,3 +375,10 @@ of a repeater. Tried on the second round's database up to the repair, it took
 ``slew_pin_buffer220320`` out (detour 1.70) and routed ``net12266`` again. The Makefile now
 runs a third round (``eco3``, from ``eco2``) and finishes from it; it was started at commit
 6708b81 (8 threads, cores 0 to 7).
+
+The third round's repair, on the second round's extraction: ``slew_pin_buffer220320`` taken
+out (detour 1.70; setup back to +5.0 ps on the ECO's reading), ``repair_design`` put 2 buffers
+on the 2 nets of the repeaters behind BUFx2 drivers, 1 repeater for the flat estimate
+(``u_layer7/in_tone[1]``), 2 hold buffers, one pin swap for setup; 5 new or changed cells and
+43 nets to route again. Its detailed route's first pass ended with 971 violations after about
+25 minutes.
