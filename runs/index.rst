@@ -667,3 +667,14 @@ from the global routes. Area is standard cells, taps and macros.
      - 4 router markers and 1 LVS short at x = 191.35 um; slew 16 pins at SS
      - flat: setup -5.6 ps at SS, hold -0.0 ps at FF
      - ``top_t16.rst``
+   * - T16es2
+     - pnt_top, sign-off of T16e2 finished, in part (slack, electrical, lvs, routing, clocks;
+       separate checkout, -j 6)
+     - 6708b81
+     - -103.5 (func output setup, SS, one endpoint)
+     - -103.5
+     - met (every mode and corner)
+     - n/a
+     - LVS passes; slew 3 pins
+     - n/a
+     - ``top_t16.rst``

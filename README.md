@@ -44,7 +44,8 @@ south edge; picture from `scripts/layout_png.tcl` and `scripts/layout_png.py`).
   (16 pins at SS) and hold at FF (-0.05 ps, one endpoint); flat timing on it reads -5.6 ps of
   setup into `u_layer6` and -0.0 ps of hold. The second round (run T16e2) cleared the markers
   and the hold miss, but one of its slew repeaters, placed off its net's way, costs 102 ps of
-  setup at one scan output, and 3 slew pins remain. A third round that takes such repeaters
+  setup at one scan output, and 3 slew pins remain; signed off in part on those items (run
+  T16es2), LVS passes and the sign-off reads the same setup miss (-103.5 ps). A third round that takes such repeaters
   out and upsizes weak drivers instead (commit 6708b81) was running at this commit; its
   finish, the whole sign-off and the project's checks on it are the next steps. T16's stages
   replace T14's in the build folder as they run, so the README's table below still cites
