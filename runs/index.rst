@@ -678,3 +678,13 @@ from the global routes. Area is standard cells, taps and macros.
      - LVS passes; slew 3 pins
      - n/a
      - ``top_t16.rst``
+   * - T16e3
+     - pnt_top, ECO round 3 (from T16e2: detour repeater out, weak drivers upsized), 8 threads
+     - 6708b81
+     - -111.3 (SS, scan_out[66])
+     - -163.8
+     - +5.0 (FF)
+     - n/a
+     - 0 router markers; 3 slew pins
+     - 42,323 cells
+     - ``top_t16.rst``

@@ -382,3 +382,36 @@ on the 2 nets of the repeaters behind BUFx2 drivers, 1 repeater for the flat est
 (``u_layer7/in_tone[1]``), 2 hold buffers, one pin swap for setup; 5 new or changed cells and
 43 nets to route again. Its detailed route's first pass ended with 971 violations after about
 25 minutes.
+
+The third round's detailed route ran passes 0 to 5 (971, 128, 58, 15, 15, 0 violations) and
+ended with no marker, in 69 min for the whole round. On its own extraction afterwards:
+
+.. code-block:: text
+
+   after the round   SS setup -111.3 ps, TNS -163.8 ps (3 endpoints), SS hold +6.0 ps,
+                     FF hold +5.0 ps, FF setup +36.2 ps; 3 slew pins; 42,323 cells
+
+The rerouted nets came out slower than the nets that they replaced:
+
+.. code-block:: text
+
+   net (SPEF total capacitance)     round 1    round 2    round 3
+   net12266 (to scan_out[66])       48.6 fF    33.4 fF    54.6 fF   (repeater taken out)
+   net9825  (to u_layer6/in_im[4])  55.0 fF    44.9 fF     5.0 fF   (behind the new BUFx2)
+
+- ``scan_out[66]``: with the repeater out, ``net12266`` is one net again, as in round 1, where
+  the path met timing; rerouted by the ECO it takes 354.5 ps (-111.3 ps). Its round-1 route
+  read 6 fF less; the rest of the difference lies in the new route's resistance, which these
+  figures do not separate.
+- ``u_layer6/in_im[4]`` (-44.7 ps): ``repair_design`` put a BUFx2 (``wire20341``) on the net
+  behind ``place9825`` and it drives 47.8 fF at 221.8 ps; the repeater after it then takes
+  342.3 ps into the partition's pin.
+- ``u_pool.queue_entry[322]`` (-7.8 ps), the parser's tree, was +5.0 ps before the round.
+
+Each round that takes up a long net in the spine routes it anew beside the neighbours' nets,
+and the new way is longer or slower than the route stage's; two rounds of slew repeaters have
+now cost more setup than they saved. Three rounds of ECO have not closed T16: round 1 left
+slew and markers, round 2 cleared the markers and broke one setup path, round 3 broke three.
+The next step is a repair that keeps long nets' wires (flavour swaps and same-footprint
+changes only, as the slew stage does) and judges any rerouted net on the routed result
+before the round is kept, or a route stage that does not need the repair.
