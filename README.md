@@ -45,10 +45,12 @@ south edge; picture from `scripts/layout_png.tcl` and `scripts/layout_png.py`).
   setup into `u_layer6` and -0.0 ps of hold. The second round (run T16e2) cleared the markers
   and the hold miss, but one of its slew repeaters, placed off its net's way, costs 102 ps of
   setup at one scan output, and 3 slew pins remain; signed off in part on those items (run
-  T16es2), LVS passes and the sign-off reads the same setup miss (-103.5 ps). A third round that takes such repeaters
-  out and upsizes weak drivers instead (commit 6708b81) was running at this commit; its
-  finish, the whole sign-off and the project's checks on it are the next steps. T16's stages
-  replace T14's in the build folder as they run, so the README's table below still cites
+  T16es2), LVS passes, routing passes and the sign-off reads the same setup miss (-103.5 ps).
+  A third round (run T16e3, commit 6708b81) took that repeater out and routed clean, but its
+  reroutes of long spine nets came out slower: -111.3 ps of setup at SS on three endpoints and
+  3 slew pins on its own extraction. T16 is therefore not closed; the records name the cause
+  (ECO reroutes of long nets in the spine) and the next step. T16's stages replace T14's in
+  the build folder as they run, so the README's table below still cites
   T14gs, the last whole sign-off in the build folder's own checkout.
 
 Every open item stands in `signoff/pending` with its figure and cause. Open beyond it:
