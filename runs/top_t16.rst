@@ -362,6 +362,9 @@ to 13 while the third round routed (``--only slack,electrical,lvs,routing,clocks
                      at SS
    OPEN  slack       43 of 45: output setup in func, bank_recip_count[11] to scan_out[66],
                      -103.5 ps at SS and -1.3 ps at TT, one endpoint; hold passes everywhere
+   PASS  clocks      15 of 15
+   FAIL  routing     6 of 7: every rule and trace passes (no marker, no short, no open); it
+                     fails only on the pending row pnt_top:routing, which has nothing under it
 
 The sign-off reads what the ECO read on its own extraction (-102.0 ps).
 
