@@ -418,3 +418,19 @@ slew and markers, round 2 cleared the markers and broke one setup path, round 3 
 The next step is a repair that keeps long nets' wires (flavour swaps and same-footprint
 changes only, as the slew stage does) and judges any rerouted net on the routed result
 before the round is kept, or a route stage that does not need the repair.
+
+The resistance, summed over each net's SPEF segments (a measure of how much thin metal and how
+many cuts the route uses, not the Elmore resistance to one pin), separates the two:
+
+.. code-block:: text
+
+   net          round   C (fF)   R summed (ohm)   segments
+   net12266     1        48.6         5,612          90
+   net12266     3        54.6        10,602         203
+   net9825      1        55.0         7,698         159
+   net9825      2        44.9         9,877         225
+
+The ECO's reroutes of these long nets carry about twice the resistance of the route stage's
+for a like capacitance: they run on lower layers and through more cuts beside the spine's
+other nets. A repair that keeps a long net's wires, or routes it again within a layer range
+from M4 up, is the next thing to try.
