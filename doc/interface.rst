@@ -519,8 +519,10 @@ Requests that meet on one resource
      - The order is free. Each layer's messages wait in their own 4-entry
        queue at the pool, which takes a symbol once every active layer of
        its bank has a message there. A queue cannot fill, because the
-       layers stay in step, symbols are at least 12 tones long and the pool
-       can take a new symbol every 7 cycles.
+       layers stay in step, also across a change of active mask (the join's
+       credit and latency guard take the layers of every bank with symbols
+       the pool has not closed), symbols are at least 12 tones long and the
+       pool can take a new symbol every 7 cycles.
    * - Join's bank queue toward the pool
      - Cannot overflow. It holds 16 symbols, and the join forwards no set
        once 14 are queued, which leaves room for the two that can be pushed

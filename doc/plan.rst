@@ -197,8 +197,11 @@ subtracts and swaps::
 
     q_re = c0 ? -1 : +1
     q_im = c1 ? -1 : +1
-    r_re = q_re * x_re + q_im * x_im          17 bits
-    r_im = q_re * x_im - q_im * x_re          17 bits
+    r_re = q_re * x_re + q_im * x_im          18 bits
+    r_im = q_re * x_im - q_im * x_re          18 bits
+
+Each part spans -65,536 to +65,536: a pilot of (-32768, -32768) with
+c0 = 1 gives +65,536 in one of them.
 
 Residue angle
 ~~~~~~~~~~~~~
@@ -221,16 +224,26 @@ Reference and mean phase
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each layer keeps a 16-bit reference ``ref`` (0 after reset), and works only
-with differences from it, so that a phase near 180 degrees never wraps a sum.
-For pilot i of a symbol::
+with differences from it. A symbol's first pilot that lies a quarter turn or
+more from ``ref`` becomes the reference itself, so a reference far from the
+phase, after a reset, on a layer that was idle or for any other reason, is
+replaced before the symbol's differences are formed. No difference then
+wraps, and no sum takes a wrapped difference, while the pilots of a symbol
+lie within a quarter turn of its first pilot. For pilot i of a symbol::
 
+    if i == 0 and wrap16(theta - ref) is >= 0x4000 or < -0x4000:  ref = theta
     d      = wrap16(theta - ref)
-    A_new  = (M == 1 ? 0 : A_old) + d         20 bits, word i of the residue SRAM
+    A_new  = (i < W ? A_old : 0) + d          20 bits, word i of the residue SRAM
+    W      = max(W, i + 1)
     V      = V + d                            24 bits, cleared per symbol
     U      = U + (2i - (N-1)) * A_new         36 bits, cleared per symbol
 
 A is the slot's running sum of pilot i's differences, so it holds up to 14
-values of 16 bits, and four guard bits are enough. When pilot N-1 has been
+values of 16 bits, and four guard bits are enough. W counts the words that
+the slot has written: it is 0 after reset and after each slot's last tone,
+so a word that the slot has not written, whatever the SRAM holds, counts as
+0. A change of ``ref`` within a slot adds the same angle to every difference
+of a symbol, which the slope's weights cancel (section Slope). When pilot N-1 has been
 added and every pilot of the symbol was seen, the symbol's mean phase is::
 
     m   = wrap16(ref + ((V * RN) >>> 24))     RN = ceil(2^24 / N)
@@ -509,10 +522,12 @@ tones. For each active layer l it keeps B_l, a copy of that partition's
 output backlog counted from its own forwarding edge. B_l falls by one every
 cycle unless the partition's ``out_valid`` was refused (seen through a
 register), and a forwarded last tone at position k sets it to
-max(48, B_l) + k. The 48 cycles are the partition's loop latency at
+max(48, B_l + r_l) + k, where r_l is the refusal registered in the previous
+cycle, which the partition adds to its own backlog as it takes that tone.
+The 48 cycles are the partition's loop latency at
 ``ROT_WIDTH`` 18 plus the two pipeline registers, which covers every legal
 width. A set at position k of its symbol (0 for the first tone) is
-forwarded only when, on every active layer::
+forwarded only when, on every guarding layer::
 
     B_l + k <= (T - 1) + 61
 
@@ -524,6 +539,15 @@ by as much, so the last tone finds B_l <= 61 and its first tone leaves
 within the limit. A hold therefore falls on the early tones of a symbol,
 before its last tone has left the detector. The set right after a bank
 switch waits one cycle, so that the test is made under the new bank.
+
+The guarding layers are those active in the bank in force and, while a bank
+has forwarded symbols that the pool has not closed, those active in that
+bank. The same layers give the join's credit. The pool closes symbols in the
+order forwarded and waits for every layer of each symbol's bank, so across a
+change of active mask a layer that still owes the pool a symbol of the old
+bank holds the new bank's sets as if it took them, and the layers stay in
+step. Such a layer's B_l then steps and restarts with the sets it does not
+take, which can only overstate its backlog.
 
 A symbol longer than T would never pass this test once k exceeds T - 1 + 61,
 so the join compares against max(T - 1, k) instead of T - 1, and the set

@@ -11,8 +11,8 @@ module pnt_cordic_vector #(
   input  logic                 rst_n,
   input  logic                 test_mode,
   input  logic                 in_valid,
-  input  logic [16:0]          in_re,
-  input  logic [16:0]          in_im,
+  input  logic [17:0]          in_re,
+  input  logic [17:0]          in_im,
   input  logic [TAG_WIDTH-1:0] in_tag,
   output logic                 out_valid,
   output logic [15:0]          out_angle,
@@ -79,7 +79,7 @@ module pnt_cordic_vector #(
   logic signed [WIDTH-1:0] y_start;
   logic                    negate;
 
-  assign negate = in_re[16];
+  assign negate = in_re[17];
   assign x_start = negate ? -WIDTH'(signed'(in_re)) : WIDTH'(signed'(in_re));
   assign y_start = negate ? -WIDTH'(signed'(in_im)) : WIDTH'(signed'(in_im));
 

@@ -5,7 +5,11 @@
 // through two plain pipeline registers, and every forwarded symbol is counted against its
 // bank and queued for the pool until the pool closes it. The join also keeps each layer's
 // output backlog and holds a symbol's first tone, before its last tone has left the detector,
-// until that last tone can meet the loop latency limit.
+// until that last tone can meet the loop latency limit. Credit and the latency rule take
+// every layer that the bank in force marks active, and also, while a bank has symbols that
+// the pool has not closed, every layer that bank marks active: the pool closes symbols in
+// the order forwarded and waits for each symbol's layers, so a layer that still owes the
+// pool a symbol of the old bank keeps the others in step across a change of mask.
 
 module pnt_in_join (
   input  logic         clk,
@@ -53,6 +57,9 @@ module pnt_in_join (
   logic [7:0]   force_mask;
   logic [7:0]   pending_mask;
   logic [7:0]   force_mask_next;
+  logic [7:0]   open_mask;
+  logic [7:0]   guard_mask;
+  logic [7:0]   guard_mask_next;
 
   logic [7:0]   stage1_valid;
   logic [359:0] stage1_beat;
@@ -118,6 +125,13 @@ module pnt_in_join (
   assign pending_mask = pending_bank ? bank_mask[15:8] : bank_mask[7:0];
   assign force_mask_next = switch_bank ? pending_mask : force_mask;
 
+  // layers of the banks with symbols that the pool has not closed yet; a bank's mask stays
+  // put until the bank is free, which needs its count at zero
+  assign open_mask = ((in_flight[0] != 5'd0) ? bank_mask[7:0] : 8'd0)
+                   | ((in_flight[1] != 5'd0) ? bank_mask[15:8] : 8'd0);
+  assign guard_mask = force_mask | open_mask;
+  assign guard_mask_next = force_mask_next | open_mask;
+
   // bank state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -140,7 +154,8 @@ module pnt_in_join (
   end
 
   // credit
-  // in_ready of each active partition, sampled with the mask that applies to the next set.
+  // in_ready of each partition that guards the next set, sampled with the mask that
+  // applies to it.
   // With two pipeline registers a partition sees at most six beats arrive after the edge at
   // which the free count behind its in_ready was taken. The bank queue needs room for the
   // two symbols that can be pushed before this register acts, hence the limit of 14.
@@ -148,7 +163,7 @@ module pnt_in_join (
     if (!rst_n) begin
       credit <= 1'b0;
     end else begin
-      credit <= (queue_count <= 5'd14) & (&(layer_in_ready | ~force_mask_next));
+      credit <= (queue_count <= 5'd14) & (&(layer_in_ready | ~guard_mask_next));
     end
   end
 
@@ -156,9 +171,12 @@ module pnt_in_join (
   // Partition l's backlog is the number of cycles until it has sent every tone forwarded to
   // it, with its decoder ready from now on. It drops by one each cycle unless the partition's
   // out_valid was refused, and forwarding a last tone at position k restarts it at
-  // max(LOOP_LATENCY, backlog) + k. For an active layer, reach[l] holds backlog + k, which
-  // stays put while a symbol streams at one tone a cycle, and an inactive layer holds the
-  // bare backlog, the same value at a symbol boundary. Reach keeps falling once the backlog
+  // max(LOOP_LATENCY, backlog + r) + k, where r is the refusal registered in the previous
+  // cycle, which the partition adds to its backlog as it takes that tone. For a layer that
+  // guards the sets, reach[l] holds backlog + k, which stays put while a symbol streams at
+  // one tone a cycle, and any other layer holds the bare backlog, the same value at a
+  // symbol boundary. A layer that guards only for a bank with open symbols is counted as
+  // if it took the sets, which can only overstate its backlog. Reach keeps falling once the backlog
   // is empty, down to -1025, because the test below and the restart give the same result
   // either way. The refusal comes through a register, one cycle late, which only matters
   // while a decoder stalls.
@@ -205,6 +223,7 @@ module pnt_in_join (
   for (genvar l = 0; l < 8; l++) begin : g_reach
     logic        drain;
     logic [12:0] moved;
+    logic [12:0] seen;
     logic [12:0] restart;
     logic        under;
     logic        level;
@@ -212,14 +231,15 @@ module pnt_in_join (
 
     assign drain = ~refused[l] & ~(reach[l][12] & ~(reach[l][11] & reach[l][10]));
     assign moved = drain ? reach[l] - 13'd1 : reach[l] + 13'd1;
-    assign restart = ($signed(reach[l]) > $signed({1'b0, loop_reach})) ? reach[l] : {1'b0, loop_reach};
+    assign seen = reach[l] + {12'd0, refused[l]};
+    assign restart = ($signed(seen) > $signed({1'b0, loop_reach})) ? seen : {1'b0, loop_reach};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         reach[l] <= '0;
-      end else if (fire & set_sym_last & force_mask[l]) begin
+      end else if (fire & set_sym_last & guard_mask[l]) begin
         reach[l] <= restart;
-      end else if ((step & force_mask[l]) ^ drain) begin
+      end else if ((step & guard_mask[l]) ^ drain) begin
         reach[l] <= moved;
       end
     end
@@ -244,9 +264,9 @@ module pnt_in_join (
   // cycle's set, so that fire only selects a registered result. The set after a bank switch,
   // or after the last tone of a symbol longer than T, waits one cycle for a test under the
   // new threshold.
-  assign hold_ok = &(hold_fits | ~force_mask);
-  assign step_ok = &(step_fits | ~force_mask);
-  assign last_ok = &(last_fits | ~force_mask) & ~longer;
+  assign hold_ok = &(hold_fits | ~guard_mask);
+  assign step_ok = &(step_fits | ~guard_mask);
+  assign last_ok = &(last_fits | ~guard_mask) & ~longer;
   assign fire_ok = ~switch_ready & (set_sym_last ? last_ok : step_ok);
 
   always_ff @(posedge clk) begin

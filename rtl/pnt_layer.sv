@@ -4,7 +4,8 @@
 // and the residue store to the regression, which sends one sum_ message a symbol,
 // while every tone is written into the symbol buffer. When the pool's phase for the
 // oldest symbol arrives, each tone is read back, derotated by the rotator and the
-// complex multiplier, and sent on. Every port is registered next to its pin.
+// complex multiplier, and sent on. Every port is registered next to its pin except
+// out_ready, which moves the output registers in the same cycle.
 
 module pnt_layer #(
   parameter int ROT_WIDTH = 14,
@@ -197,8 +198,8 @@ module pnt_layer #(
 
   // pilot strip and angle
   logic        strip_valid;
-  logic [16:0] strip_re;
-  logic [16:0] strip_im;
+  logic [17:0] strip_re;
+  logic [17:0] strip_im;
   logic        angle_valid;
   logic [15:0] angle;
 
@@ -236,6 +237,7 @@ module pnt_layer #(
 
   // residue sums and regression
   logic [15:0] difference;
+  logic        angle_first;
   logic        acc_valid;
   logic [15:0] acc_difference;
   logic [19:0] acc_residue;
@@ -262,6 +264,7 @@ module pnt_layer #(
     .tone_valid         (tone_valid),
     .tone_pilot         (tone_pilot),
     .tone_sym_last      (tone_sym_last),
+    .tone_slot_last     (record_slot_last),
     .tone_bank          (tone_bank),
     .tone_pilot_symbols (tone_pilot_symbols),
     .cfg_count          (count),
@@ -269,6 +272,7 @@ module pnt_layer #(
     .cfg_slope_gain     (slope_gain),
     .cfg_slope_shift    (slope_shift),
     .difference         (difference),
+    .angle_first        (angle_first),
     .acc_valid          (acc_valid),
     .acc_difference     (acc_difference),
     .acc_residue        (acc_residue),
@@ -290,6 +294,7 @@ module pnt_layer #(
     .test_mode      (test_mode),
     .angle_valid    (angle_valid),
     .angle          (angle),
+    .angle_first    (angle_first),
     .d_valid        (),
     .d              (difference),
     .acc_valid      (acc_valid),

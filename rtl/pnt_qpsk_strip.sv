@@ -1,4 +1,7 @@
-// Pilot times the conjugate of its QPSK symbol, wrapped to 17+17 bits
+// Pilot times the conjugate of its QPSK symbol, in 18+18 bits
+//
+// Each part is the sum of two 16-bit values or their negations, so it spans -65,536 to
+// +65,536: a pilot of (-32768, -32768) gives +65,536 in one part.
 
 module pnt_qpsk_strip #(
   parameter int TAG_WIDTH = 1
@@ -12,8 +15,8 @@ module pnt_qpsk_strip #(
   input  logic [1:0]           in_bits,
   input  logic [TAG_WIDTH-1:0] in_tag,
   output logic                 out_valid,
-  output logic signed [16:0]   out_re,
-  output logic signed [16:0]   out_im,
+  output logic signed [17:0]   out_re,
+  output logic signed [17:0]   out_im,
   output logic [TAG_WIDTH-1:0] out_tag
 );
 
@@ -36,15 +39,15 @@ module pnt_qpsk_strip #(
   );
 
   // q_re = c0 ? -1 : 1, q_im = c1 ? -1 : 1
-  logic signed [16:0] re_wide;
-  logic signed [16:0] im_wide;
-  logic signed [16:0] re_by_real;
-  logic signed [16:0] im_by_real;
-  logic signed [16:0] re_by_imag;
-  logic signed [16:0] im_by_imag;
+  logic signed [17:0] re_wide;
+  logic signed [17:0] im_wide;
+  logic signed [17:0] re_by_real;
+  logic signed [17:0] im_by_real;
+  logic signed [17:0] re_by_imag;
+  logic signed [17:0] im_by_imag;
 
-  assign re_wide = 17'(in_re);
-  assign im_wide = 17'(in_im);
+  assign re_wide = 18'(in_re);
+  assign im_wide = 18'(in_im);
   assign re_by_real = in_bits[0] ? -re_wide : re_wide;
   assign im_by_real = in_bits[0] ? -im_wide : im_wide;
   assign re_by_imag = in_bits[1] ? -re_wide : re_wide;

@@ -1,6 +1,9 @@
 // Per-symbol pilot regression: reference, intercept sum and slope
 //
-// Each pilot angle leaves as d, its difference from the reference. Over a symbol we sum
+// Each pilot angle leaves as d, its difference from the reference. A symbol's first pilot
+// that lies a quarter turn or more from the reference becomes the reference itself (d = 0),
+// so that a reference far from the phase, after a reset or on a layer that was idle, never
+// lets the pilots of one symbol wrap both ways. Over a symbol we sum
 // d times RN (so the mean needs no multiply at the end) and the weighted residue sums U.
 // After the symbol's last pilot the reference moves to the symbol's mean phase when every
 // pilot was seen, and at the symbol's end the sum_ message takes the reference. The slope
@@ -15,6 +18,7 @@ module pnt_regress (
   // angle to difference
   input  logic        angle_valid,
   input  logic [15:0] angle,
+  input  logic        angle_first,
   output logic        d_valid,
   output logic [15:0] d,
 
@@ -138,10 +142,17 @@ module pnt_regress (
   );
 
   // difference from the reference
+  // The angle is a quarter turn or more away when the top two bits of the difference
+  // differ, that is for differences from 0x4000 to 0xbfff.
   logic [15:0] reference;
+  logic [15:0] difference;
+  logic        anchor;
+
+  assign difference = angle - reference;
+  assign anchor = angle_valid & angle_first & (difference[15] ^ difference[14]);
 
   always_ff @(posedge pilot_clk) begin
-    d <= angle - reference;
+    d <= anchor ? 16'd0 : difference;
   end
 
   // pilot count
@@ -178,7 +189,7 @@ module pnt_regress (
                              : mean_total;
   assign mean_moved = {reference, 24'd0} + mean_total + 40'(mean_low) + (40'(mean_middle) << 9)
                     + (40'(mean_high) << 17);
-  assign reference_next = update_1 ? mean_moved[39:24] : reference;
+  assign reference_next = update_1 ? mean_moved[39:24] : anchor ? angle : reference;
 
   always_ff @(posedge pilot_clk) begin
     if (!rst_n || ending[1]) begin

@@ -4,7 +4,10 @@
 // strip and the vectoring CORDIC, so we can read the pilot's residue word one cycle
 // before its angle comes out. The difference d then meets the read data, the new sum
 // is registered and written back, and the accumulation stage hands it to the
-// regression. The first pilot symbol of a slot skips the read and starts from 0.
+// regression. We count the words written in the slot, words 0 to W-1, and a word that
+// the slot has not written yet starts from 0; the first pilot symbol of a slot skips
+// the read. The pilot index at the angle tells the regression which angle is a
+// symbol's first pilot.
 
 module pnt_residue_store (
   input  logic        clk,
@@ -16,6 +19,7 @@ module pnt_residue_store (
   input  logic        tone_valid,
   input  logic        tone_pilot,
   input  logic        tone_sym_last,
+  input  logic        tone_slot_last,
   input  logic        tone_bank,
   input  logic [3:0]  tone_pilot_symbols,
 
@@ -25,7 +29,8 @@ module pnt_residue_store (
   input  logic [51:0] cfg_slope_gain,
   input  logic [9:0]  cfg_slope_shift,
 
-  // difference d, the cycle after the angle
+  // the angle's pilot is pilot 0 of its symbol, and d, the cycle after the angle
+  output logic        angle_first,
   input  logic [15:0] difference,
 
   // accumulation stage
@@ -55,6 +60,7 @@ module pnt_residue_store (
   // control beside the strip and the CORDIC
   logic       pilot_line [1:ACC_STAGE];
   logic       end_line [1:ACC_STAGE];
+  logic       slot_line [1:ACC_STAGE];
   logic       bank_line [1:ACC_STAGE];
   logic [3:0] symbols_line [1:ACC_STAGE];
 
@@ -63,13 +69,16 @@ module pnt_residue_store (
       for (int k = 1; k <= ACC_STAGE; k++) begin
         pilot_line[k] <= 1'b0;
         end_line[k] <= 1'b0;
+        slot_line[k] <= 1'b0;
       end
     end else begin
       pilot_line[1] <= tone_valid & tone_pilot;
       end_line[1] <= tone_valid & tone_sym_last;
+      slot_line[1] <= tone_valid & tone_sym_last & tone_slot_last;
       for (int k = 2; k <= ACC_STAGE; k++) begin
         pilot_line[k] <= pilot_line[k-1];
         end_line[k] <= end_line[k-1];
+        slot_line[k] <= slot_line[k-1];
       end
     end
   end
@@ -104,10 +113,33 @@ module pnt_residue_store (
     end
   end
 
+  assign angle_first = index_line[ANGLE_STAGE] == 8'd0;
+
+  // words written in the slot
+  // Pilots of a symbol come in index order, so the words written in the slot are always
+  // words 0 to written-1. The count clears at the end of the slot's last symbol and after
+  // a reset, whatever the SRAM still holds. Pilots are at least 4 cycles apart at every
+  // stage, so a write never meets the next pilot's test. The count clears as the slot's
+  // last tone passes the modify stage, ahead of the next slot's first pilot, and the write
+  // of a pilot on that tone, a cycle later, leaves it clear.
+  logic [8:0] written;
+  logic       written_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written <= 9'd0;
+    end else if (end_line[MODIFY_STAGE] & slot_line[MODIFY_STAGE]) begin
+      written <= 9'd0;
+    end else if (pilot_line[ACC_STAGE] & ~slot_line[ACC_STAGE] & ({1'b0, index_line[ACC_STAGE]} >= written)) begin
+      written <= {1'b0, index_line[ACC_STAGE]} + 9'd1;
+    end
+  end
+
+  assign written_word = {1'b0, index_line[MODIFY_STAGE]} < written;
+
   // read, modify, write
   logic        read_access;
   logic        write_access;
-  logic        slot_first;
   logic [63:0] read_data;
   logic [19:0] residue_next;
   logic [19:0] residue;
@@ -115,8 +147,7 @@ module pnt_residue_store (
 
   assign read_access = pilot_line[READ_STAGE] & (symbols_line[READ_STAGE] != 4'd1);
   assign write_access = pilot_line[ACC_STAGE];
-  assign slot_first = symbols_line[MODIFY_STAGE] == 4'd1;
-  assign residue_next = (slot_first ? 20'd0 : read_data[19:0]) + {{4{difference[15]}}, difference};
+  assign residue_next = (written_word ? read_data[19:0] : 20'd0) + {{4{difference[15]}}, difference};
 
   always_ff @(posedge clk) begin
     residue <= residue_next;
