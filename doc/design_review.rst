@@ -46,8 +46,11 @@ testbench run or script that covers it.
      - high
      - Angles are summed as 16-bit differences from the layer's reference
        phase, and the reference is added back after scaling. Sums are sized
-       for 256 pilots.
-     - wrap180
+       for 256 pilots. A reference far from the phase (after reset, or on a
+       layer that was idle while the phase moved) makes pilots on both sides
+       of reference + 180 degrees wrap both ways, so a symbol's first pilot
+       a quarter turn or more from the reference becomes the reference.
+     - wrap180, phase180
    * - O4
      - Dense pilots overload the single-port residue SRAM and the shared
        CORDIC. At spacing 1 with 256 pilots the read-modify-write needs 512
@@ -129,11 +132,13 @@ testbench run or script that covers it.
        takes g+1 delay steps of at least 0.5 ns at FF after the trees
        (sixteen delay cells a step, about 0.68 ns at FF and 1.4 ns at SS).
        Chains only hop between neighbouring groups through lockup latches,
-       so the 5.6 ns of four steps at SS against the 5 ns period is not
-       timed anywhere.
+       so the 5.6 ns of four steps at SS against the 5 ns period costs no
+       shift data. It does cost the stagger at SS and TT, where group 3's
+       edges fall among the next period's top or group 0 edges. A fixed delay chain cannot keep
+       0.5 ns at FF and fit in the period at SS, so this is an open miss.
      - Chain-length script: pass (8 chains of 554 or 555 a partition, 4 of
-       1,340 at the top). Shift-timing script at every corner: open on a
-       routed top.
+       1,340 at the top). Shift-edge script, modulo the period, at every
+       corner: fails at SS and TT (open miss).
    * - B4
      - The top's IR drop share fails at this power density. The PDK's SRAM
        view charges about 3 mW for each macro whatever its enable, and with

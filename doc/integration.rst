@@ -334,7 +334,8 @@ pin with the shift SDC's derates, from ``scripts/check_shift_edges.tcl`` on
 run T10's routed top, flat with both levels' netlists and extracted wires. The
 gap is from the previous group's last edge to the group's first edge, and the
 credited gap adds back the early-late spread of the delay steps that both
-groups share. Each credited gap must be at least 0.5 ns.
+groups share. Each credited gap must be at least 0.5 ns, and so must the gap
+from group 3's last edge to the top's first edge of the next 5 ns period.
 
 .. list-table::
    :header-rows: 1
@@ -401,10 +402,14 @@ groups share. Each credited gap must be at least 0.5 ns.
      - 3.865
      - 0.621
 
-The script passed at all three corners on run T10. Group 3's plain gap at
-FF is 0.235 ns, so that pass rests on the credit for the shared steps. The
-final layout adds repeaters on three hops of the stagger chain (tree stage
-since run T11), and the check has still to be run on it.
+On run T10 the gaps between groups pass at all three corners (group 3's
+plain gap at FF, 0.235 ns, rests on the credit for the shared steps), but
+the stagger misses at SS and TT once the period is counted. The top's next
+edge comes 2.62 ns before group 3's last edge at SS and 0.02 ns before it at
+TT, and 1.39 ns after it at FF. At SS and TT the chip therefore sees the
+block's shift current in fewer, larger steps than four groups would give.
+The check that judges the period was written after run T10 and has not yet
+run on a routed top.
 
 Test
 ----
@@ -492,7 +497,7 @@ Reset
 ``rst_n`` is asynchronous and active low at the pin, and is synchronized to
 the root clock inside. It must stay low for at least 8 cycles of ``clk``,
 with ``clk`` running and ``test_mode`` low. Counting ``clk`` edges from the
-one at which the synchronizer's output changes, ``det_ready`` is 0 after
+one at which the synchronizer's output changes (edge 0), ``det_ready`` is 0 after
 edge 2 of an assertion, and after a release it stays 0 until edge 8, 4
 cycles after the last partition register has left reset, so the first
 detector beat is taken at edge 9. ``dec_valid`` is 0 while the top is in
@@ -602,7 +607,9 @@ run L8's partition:
        views, each ``LIBERTY CHECK PASS`` against the block's own timing;
        netlists, SPEF and the three SDC files with their checks
    * - Shift edges
-     - pass at SS, TT and FF, smallest credited gap 0.585 ns (FF, group 0)
+     - gaps between groups pass at SS, TT and FF, smallest credited gap
+       0.585 ns (FF, group 0); judged modulo the period the stagger misses
+       at SS (and at TT on run T10's figures)
    * - IR at shift power
      - pass at both levels, 2.11% (VDD) and 2.04% (VSS) at 1.25 times
    * - Flat timing

@@ -170,20 +170,30 @@ Latency
 For every symbol, the cycle in which the last active layer presents the
 symbol's first tone on ``dec_valid`` with ``dec_ready`` high is at most 64
 cycles after the cycle of the last ``det_`` handshake of the symbol's last
-tone, provided every ``dec_ready`` stays high. The block meets this by
-holding the stream while the tones of earlier symbols still to leave would
-delay a symbol past the limit, early in the symbol at the join and at its
-last tone in the partition. The rules and the cycle budget are given in the
+tone, provided every ``dec_ready`` is high from the ``det_`` handshake of the
+symbol's first tone. The block meets this by holding the stream while the
+tones of earlier symbols still to leave would delay a symbol past the limit,
+early in the symbol at the join and at its last tone in the partition. The rules and the cycle budget are given in the
 Turkana-PNT block specification, section Acceptance and loop latency.
+
+The limit is not kept for the last symbol of a slot whose set with
+``slot_last`` the join holds for a configuration packet (section
+Configuration packet). The hold runs from the packet's check word until the
+bank is pending, at least four cycles (check, wait for the idle bank, write,
+pending), and longer while the pool has not closed the idle bank's last
+symbol. A check word 0, 1, 2 or 3 sets before the slot's last set makes that
+symbol take up to 68, 67, 66 or 65 cycles (measured, with the idle bank free
+or still at the pool), and a rejected packet up to 50.
 
 Reset
 ~~~~~
 
 ``det_ready`` is 0 while any register of the block is in reset and for 4
 cycles after the last one is released, and ``dec_valid`` is 0 while the top
-is in reset. After reset no configuration is in force, so every detector beat
-is dropped until a configuration packet has been accepted and has taken
-force at a slot boundary.
+is in reset. A beat offered while ``det_ready`` is 0 during a reset may be
+withdrawn or changed. After reset no configuration is in force, so every
+detector beat is dropped until a configuration packet has been accepted and
+has taken force at a slot boundary.
 
 Configuration packet
 --------------------
@@ -288,10 +298,13 @@ Ports of pnt_layer
 ------------------
 
 Every partition input and output is registered inside the partition next to
-its pin. Functional paths between the top and a partition are budgeted at
+its pin, except ``out_ready``, which moves the output registers in the same
+cycle (section Partition output). Functional paths between the top and a partition are budgeted at
 60% of the period on the top's side and 40% (355 ps) inside the partition,
 and the scan ports take the same split of the 5.0 ns period. Per-bank
-configuration vectors hold bank b in bits ``[W*b +: W]``.
+configuration vectors hold bank b in bits ``[W*b +: W]``. A bank's ``cfg_``
+values may change from the cycle in which ``bc_valid`` arrives for the last
+symbol taken under it.
 
 .. list-table::
    :header-rows: 1
@@ -419,14 +432,14 @@ configuration vectors hold bank b in bits ``[W*b +: W]``.
    * - ``bc_valid``
      - in
      - 1
-     - One pulse per symbol, in symbol order
+     - One pulse per symbol, in symbol order, at least 7 cycles apart
    * - ``bc_phase``
      - in
      - 16
      - Common phase estimate for that symbol
 
 The parameter ``ROT_WIDTH`` (default 14, legal 14 to 18) sets the rotator
-and multiplier precision, and ``LATENCY_LIMIT`` (default 56) is the loop
+and multiplier precision, and ``LATENCY_LIMIT`` (default 60) is the loop
 limit in cycles at the partition. The top instantiates ``pnt_layer``
 without overriding either.
 

@@ -177,8 +177,13 @@ can bring them closer. With 1,584 tones, k0 = 0, s = 7 and N = 227 the last
 pilot is tone 1,582 and the next symbol's first pilot follows 2 cycles
 later, while the residue read-modify-write of the last one still holds the
 SRAM port. The wait also lets the reference take the previous symbol's mean
-phase before the new symbol's first difference is formed. It costs at most
-a few cycles per symbol, and only with pilots near both ends of a symbol.
+phase before the new symbol's first difference is formed. It costs up to 6
+cycles per symbol, and only with pilots near both ends of a symbol. At full
+rate a symbol whose first pilot comes 1, 2 or 3 tones after the previous
+symbol's last pilot takes 6, 5 or 4 cycles more than its tones. For
+example, 12-tone symbols with pilots on their first and last tones take 18
+cycles each (5.33 tones a cycle over the eight layers), and 1,584 tones with
+k0 = 0, s = 7 and N = 227 take 1,589.
 
 Each pilot's QPSK symbol comes from a Gold sequence made of two 31-bit
 shift registers, started afresh at the first tone of every symbol::
@@ -357,8 +362,18 @@ Acceptance and loop latency
 The loop limit is 64 cycles, counted at the ports: from the cycle of the last
 ``det_`` handshake of a symbol's last tone to the cycle in which the last
 active layer presents that symbol's first tone on ``dec_valid`` with
-``dec_ready`` high. The testbench reports the worst symbol of its workload
-as ``FIGURE loop_latency_cycles``.
+``dec_ready`` high, provided every ``dec_ready`` is high from the ``det_``
+handshake of the symbol's first tone. The testbench reports the worst
+symbol of its workload as ``FIGURE loop_latency_cycles``.
+
+The limit is not kept for the last symbol of a slot whose set with
+``slot_last`` the join holds for a configuration packet (section
+Configuration banks). The hold runs from the packet's check word until the
+bank is pending, at least four cycles (check, wait for the idle bank, write,
+pending), and longer while the pool has not closed the idle bank's last
+symbol. A check word 0, 1, 2 or 3 sets before the slot's last set makes that
+symbol take up to 68, 67, 66 or 65 cycles (measured, with the idle bank free
+or still at the pool), and a rejected packet up to 50.
 
 Budget
 ~~~~~~
@@ -525,8 +540,15 @@ register), and a forwarded last tone at position k sets it to
 max(48, B_l + r_l) + k, where r_l is the refusal registered in the previous
 cycle, which the partition adds to its own backlog as it takes that tone.
 The 48 cycles are the partition's loop latency at
-``ROT_WIDTH`` 18 plus the two pipeline registers, which covers every legal
-width. A set at position k of its symbol (0 for the first tone) is
+``ROT_WIDTH`` 18 plus the two pipeline registers. The first-pilot hold can
+delay a symbol inside the partition by up to 3 cycles behind that copy. At
+``ROT_WIDTH`` 14, the delivered width, whose loop takes 46 cycles, the limit
+at the ports holds, with a worst case of 63 cycles measured. At 18 the 48
+cycles leave no margin, and a top built with its partitions at 18 takes 65
+cycles for 12-tone symbols with pilots near both ends of the symbol, after
+symbols of other length. Widths 15 to 17 were not measured.
+
+A set at position k of its symbol (0 for the first tone) is
 forwarded only when, on every guarding layer::
 
     B_l + k <= (T - 1) + 61
@@ -554,7 +576,7 @@ so the join compares against max(T - 1, k) instead of T - 1, and the set
 after such a symbol's last tone waits one cycle. Symbols of other lengths
 than T are derotated correctly, but the 64-cycle limit is kept only for
 symbols of exactly T tones. In the long_short run the worst symbol takes 62
-cycles at ``ROT_WIDTH`` 14, and 64 with a copy at 18.
+cycles at ``ROT_WIDTH`` 14.
 
 Reset
 -----
@@ -568,7 +590,7 @@ because the PDK's scan flops have none. Data registers without a reset are
 only ever read under a valid bit that has one.
 
 Edges of ``clk`` are counted below from the first edge at which the
-synchronizer output has its new value.
+synchronizer output has its new value (edge 0).
 
 .. list-table::
    :header-rows: 1
@@ -626,8 +648,11 @@ Shift groups
 ~~~~~~~~~~~~
 
 In shift the partitions form four groups, one per column, and group g holds
-layers g and g+4. Each group's edge follows the previous one by at least
-0.5 ns at every corner, which spreads the shift current over four edges.
+layers g and g+4. The requirement is that each group's edge follows the
+previous one by at least 0.5 ns at every corner, which spreads the shift
+current over four edges. The edges repeat every 5 ns period, so the top and
+the four groups must keep that order and spacing modulo the period. The
+design meets this at FF but not at SS or TT, as explained below.
 
 .. list-table::
    :header-rows: 1
@@ -650,12 +675,27 @@ that a step keeps 0.5 ns once the trees below the group muxes and their
 derates are counted; thirteen cells (0.556 ns) left group 3 exactly 0.500 ns
 after group 2 on the placed top (``runs/shift_edges.rst``). The SS to FF
 delay ratio of these cells is about 2, so a step is about 1.4 ns at SS and
-group 3 is about 5.6 ns behind the root, more than the 5 ns period. That
-costs nothing: chains only pass between neighbouring groups (or between the
-top and group 0), through a lockup latch on the earlier group's clock that
-holds for the 2.5 ns high phase, and a step stays well inside it at every
-corner; the falling edge is slower, which widens the delayed high phase. A
-mux per group selects the delayed
+group 3 is about 5.6 ns behind the root, more than the 5 ns period. Shifting
+still works, because chains only pass between neighbouring groups (or
+between the top and group 0), through a lockup latch on the earlier group's
+clock that holds for the 2.5 ns high phase, and a step stays well inside it
+at every corner. The falling edge is slower, which widens the delayed high
+phase.
+
+The stagger itself is missed at SS and TT. Taken modulo the period, group
+3's edges fall among the next period's group 0 edges, and the top's next
+edges among group 2's. On run T14w at SS, with the shift derates, the edges came at 0.40
+to 0.53 ns (top), 1.74 to 2.15, 3.42 to 4.12, 5.18 to 6.16 and 6.69 to
+7.91 ns (groups 0 to 3) after the ``scan_clk`` edge, so the block shifts in
+three bunches with about twice the current per edge that the stagger was
+sized for. At TT (run T10) group 3's last edge comes 0.02 ns after the
+top's next one. A chain of fixed delay cells cannot meet the rule at every
+corner. A step needs about 0.68 ns at FF to keep 0.5 ns after the trees,
+which makes four steps about 5.6 ns at SS, while the five edges and their
+five gaps must fit in one 5 ns period. The miss is listed as open with the
+sign-off results.
+
+A mux per group selects the delayed
 tap when ``test_mode`` and ``scan_en`` are both 1, and the root otherwise, so
 capture is not staggered.
 

@@ -1,6 +1,8 @@
 # Shift clock edges of the top's own registers and of the four partition groups, one corner
 # a session. Each group's earliest edge must come at least 0.5 ns after the latest edge of the
-# one before, in the order top, group 0, 1, 2, 3.
+# one before, in the order top, group 0, 1, 2, 3, and the edges repeat every shift period, so
+# the top's earliest edge of the next period must also come at least 0.5 ns after group 3's
+# latest edge.
 #
 # Edges are the earliest and latest arrivals with the SDC's derates. Group g's clock runs
 # through the delay steps that feed group g-1, so the two edges share a clock path, and one
@@ -297,6 +299,26 @@ foreach pin $pins {
 # The gap is the earliest edge of a group less the latest edge of the one before. The credited
 # gap, which is judged, adds back the early-late spread of their common clock path, which no
 # real edge shows.
+proc common_spread {early_pin late_pin} {
+  set early_path [full_clock_path [get_pins $early_pin] min]
+  set late_path [full_clock_path [get_pins $late_pin] max]
+  set common ""
+  foreach a $early_path b $late_path {
+    if {$a ne $b} {
+      break
+    }
+    set common $a
+  }
+  if {$common ne "" && [llength [get_pins -quiet $common]] == 1 && [arrival [get_pins $common] min] ne ""} {
+    return [expr {[arrival [get_pins $common] max] - [arrival [get_pins $common] min]}]
+  }
+  return 0.0
+}
+
+set period_ps [get_property [get_clocks scan_clk] period]
+if {$period_ps eq "" || $period_ps <= 0} {
+  stop "scan_clk has no period"
+}
 set lines {}
 lappend lines "shift clock edges at $corner, wires $wires, from $source"
 if {$roots} {
@@ -319,19 +341,7 @@ foreach group $order {
     set previous_last [lindex [dict get $edges $previous] 2]
     set previous_pin [lindex [dict get $edges $previous] 3]
     set gap [expr {($first - $previous_last) / 1000.0}]
-    set early_path [full_clock_path [get_pins $first_pin] min]
-    set late_path [full_clock_path [get_pins $previous_pin] max]
-    set common ""
-    foreach a $early_path b $late_path {
-      if {$a ne $b} {
-        break
-      }
-      set common $a
-    }
-    set credit 0.0
-    if {$common ne "" && [llength [get_pins -quiet $common]] == 1 && [arrival [get_pins $common] min] ne ""} {
-      set credit [expr {[arrival [get_pins $common] max] - [arrival [get_pins $common] min]}]
-    }
+    set credit [common_spread $first_pin $previous_pin]
     set credited [format "%.3f" [expr {$gap + $credit / 1000.0}]]
     if {$credited * 1000.0 < $spacing_ps} {
       lappend findings [format "%s starts %.3f ns after the last edge of %s (%.3f ns with the common path's spread), under %.1f ns" \
@@ -341,6 +351,20 @@ foreach group $order {
   }
   lappend lines [format "%-8s %6d %9.3f %9.3f %8s %9s  %s / %s" $group $count [expr {$first / 1000.0}] [expr {$last / 1000.0}] $gap $credited $first_pin $last_pin]
   set previous $group
+}
+
+# Next period
+# The top's next edge comes one period after its first, and must follow group 3's latest edge.
+if {[dict exists $edges top] && [dict exists $edges {group 3}]} {
+  lassign [dict get $edges top] top_first top_pin
+  lassign [dict get $edges {group 3}] - - group3_last group3_pin
+  set gap [expr {($top_first + $period_ps - $group3_last) / 1000.0}]
+  set credited [expr {$gap + [common_spread $top_pin $group3_pin] / 1000.0}]
+  lappend lines [format "%-8s %6s %9.3f %9s %8.3f %9.3f  %s, one period of %.3f ns on" "top+1" "" [expr {($top_first + $period_ps) / 1000.0}] "" $gap $credited $top_pin [expr {$period_ps / 1000.0}]]
+  if {$credited * 1000.0 < $spacing_ps} {
+    lappend findings [format "the top's next edge starts %.3f ns after the last edge of group 3 (%.3f ns with the common path's spread), under %.1f ns, so the groups' edges do not keep their order and spacing modulo the %.3f ns period" \
+      $credited $gap [expr {$spacing_ps / 1000.0}] [expr {$period_ps / 1000.0}]]
+  }
 }
 lappend lines ""
 foreach finding $findings {

@@ -18,7 +18,7 @@ sdc = ["constraints/pnt_layer_shift.sdc"]
 name = "capture"
 sdc = ["constraints/pnt_layer_capture.sdc"]
 
-# Every partition port is registered next to its pin, and the top takes 60% of the period up to it.
+# Every partition port but out_ready is registered next to its pin, and the top takes 60% of the period up to it.
 [[timing.port]]
 name = "*"
 input_pct = [0, 60]

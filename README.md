@@ -89,7 +89,7 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | block outline | 2:1 rectangle | 645.408 x 322.200 um (2.003:1) on the 54% partition | run T14's power grid, `scripts/check_floorplan.tcl` (all passed, pin straps pass) |
 | plain channels | at most 12 um | 12.000 um between columns, edge strips 10.0 and 6.0 um | `scripts/check_floorplan.tcl` |
 | keep-out | 60 x 40 um, nothing on M1 to M7 | pass on T14g's finished top: no cell, wire, via, fill, strap or pin shape inside | `scripts/check_layout.tcl`, run T14gs |
-| shift stagger | each group at least 0.5 ns after the previous | pass at SS, TT and FF on T14g's finished top, smallest credited gap 0.585 ns at FF | `runs/top_signoff_t14g.rst`, run T14gs |
+| shift stagger | each group at least 0.5 ns after the previous, at every corner | **missed at SS and TT** (open): taken modulo the 5.0 ns shift period, group 3's edges fall among the next period's group 0 edges at SS (T14w: group 3 to 7.912 ns, the top's next edge from 5.401) and 0.02 ns after the top's next edge at TT (T10); four steps of fixed delay cells cannot keep 0.5 ns at FF and fit the period at SS; the gaps between groups pass at every corner on T14g | runs T14w, T10, T14gs; `signoff/pending` |
 | scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 554 or 555; top: 4 chains of 1,340; shift simulation passes on the routed partition and, at FF delays, on T14g's finished top | `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
 | IR drop | 2.1% top, 0.3% partition at 1.0 times the load; 3% in all at 1.25 times | functional: pnt_layer 0.16% (run L8), pnt_top passes (run T14gs); shift power: pnt_layer 0.159%, pnt_top 1.526% (VDD), 2.11% in all at 1.25 times (run T14gs) | runs L8, T14gs, `scripts/ir_shift.sh` |
 | routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 215 mm on M2 to M6, 0 router violations (run L8); pnt_top: 651 mm on M2 to M7, 2 router markers (M3 spacing at two partitions' spine edge) | runs L8, T14gs |
