@@ -52,7 +52,11 @@ dict for {cell port} $tie_cells {
 }
 
 log_step repair_design
-keeping_sizes repair_design
+set repair_design_args {}
+if {[info exists design_slew_margin]} {
+  lappend repair_design_args -slew_margin $design_slew_margin
+}
+keeping_sizes [list repair_design {*}$repair_design_args]
 set_case_analysis 0 [get_ports test_mode]
 
 # clock tree

@@ -22,7 +22,11 @@ report_backend_timing grt_before_repair
 # repair on routed parasitics
 # The resizer reroutes what it changes, and the placer's moves are rerouted incrementally.
 log_step repair_design
-keeping_sizes repair_design
+set repair_design_args {}
+if {[info exists design_slew_margin]} {
+  lappend repair_design_args -slew_margin $design_slew_margin
+}
+keeping_sizes [list repair_design {*}$repair_design_args]
 set setup_slack [worst_slack_ps max]
 set hold_slack [worst_slack_ps min]
 # Hold is repaired here on the global routes' parasitics (route_grt_hold_repair 1, the default),

@@ -27,7 +27,12 @@ log_step scan_stitch
 source flow/common/scan_stitch.tcl
 log_step repair_design
 estimate_parasitics -placement
-repair_design
+# A level may keep slew margin for what the detailed route adds (design_slew_margin, in %).
+set repair_design_args {}
+if {[info exists design_slew_margin]} {
+  lappend repair_design_args -slew_margin $design_slew_margin
+}
+repair_design {*}$repair_design_args
 log_step repair_timing
 repair_timing -setup -skip_last_gasp -repair_tns $place_repair_tns
 

@@ -21,10 +21,14 @@ set route_top_layer M6
 set supply_pin_layer M6
 
 # floorplan
-# The core is sized from the synthesized area. Repair and the clock tree add about 15% to the
+# The core is sized from the synthesized area. Repair and the clock tree add 12 to 13% to the
 # cells, and the routed partition should then stand at 54% (cells, taps and macros over core).
+# At 0.13 run L8 routed at 53.7%. The mended RTL of commit d8a0139 synthesizes to 3.6% more
+# area (6,058 um2 with scan flops, ABC's delay mapping moves by a few percent with any change),
+# and at 0.13 the die would be 19,694 um2, over the 19,600 that the outline allows; at 0.11 it
+# should route at about 54.3%.
 set floorplan_utilization 0.54
-set floorplan_growth 0.13
+set floorplan_growth 0.11
 set floorplan_site asap7sc7p5t
 # Two rows between core and die on the north and south edges: the north one keeps the supply
 # straps clear of the pins, and the south one leaves room for the vias of the lowest rail.

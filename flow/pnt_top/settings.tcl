@@ -47,6 +47,12 @@ set route_drt_options {-droute_end_iter 8 -drc_report_iter_step 1}
 # extraction, and an ECO round after routing costs as much as the route, so setup is repaired
 # here to 80 ps.
 set route_grt_setup_margin 80
+# The route stage of run T16 read 241 pins over the slew limit on its extraction, mostly at the
+# ends of long spine nets behind BUFx2 and BUFx3 repeaters, after a global-route repair that
+# had them within it (worst 460 ps at SS after the ECO, against 320). Each ECO round that
+# mended them cost a detailed route of the spine, so repair_design keeps 25% of slew margin at
+# placement, the tree stage and the global route.
+set design_slew_margin 25
 # The partition's views carry its routed clock latency since they are timed on the written
 # extraction (flow/common/final_views.tcl), so the post-route ECO repairs hold into the partitions
 # with the SDC's uncertainty (eco_block_hold_uncertainty unset; runs/own_checks.rst).
