@@ -246,6 +246,22 @@ module pnt_regress (
   end
 
   // sum_ message
+  // The message takes the reference as the symbol's own pilots left it, followed at the
+  // accumulation stage. The reference itself can already hold the next symbol's first pilot,
+  // which moves it at the angle stage, up to three tones behind the symbol's last one.
+  logic [15:0] symbol_phase;
+  logic [15:0] symbol_phase_next;
+
+  assign symbol_phase_next = !valid_1 ? symbol_phase : update_1 ? mean_moved[39:24] : reference;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      symbol_phase <= '0;
+    end else begin
+      symbol_phase <= symbol_phase_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
@@ -255,7 +271,7 @@ module pnt_regress (
       sum_valid <= ending[SUM_LATENCY-1];
       if (ending[SUM_LATENCY-1]) begin
         sum_count <= count_end;
-        sum_phase <= reference_next;
+        sum_phase <= symbol_phase_next;
       end
     end
   end

@@ -23,10 +23,11 @@ set supply_pin_layer M6
 # floorplan
 # The core is sized from the synthesized area. Repair and the clock tree add 12 to 13% to the
 # cells, and the routed partition should then stand at 54% (cells, taps and macros over core).
-# At 0.13 run L8 routed at 53.7%. The mended RTL of commit d8a0139 synthesizes to 3.6% more
-# area (6,058 um2 with scan flops, ABC's delay mapping moves by a few percent with any change),
-# and at 0.13 the die would be 19,694 um2, over the 19,600 that the outline allows; at 0.11 it
-# should route at about 54.3%.
+# At 0.13 run L8 routed at 53.7%, its cells having grown about 12%. ABC's delay mapping moves
+# the synthesized area by a few percent with any change of the RTL: a trial of the mended RTL
+# gave 6,058 um2 with scan flops (5,856 for L8), for which 0.13 would have made the die
+# 19,694 um2, over the 19,600 that the outline allows. At 0.11 the core is sized for about
+# 54.3% at L8's growth.
 set floorplan_utilization 0.54
 set floorplan_growth 0.11
 set floorplan_site asap7sc7p5t

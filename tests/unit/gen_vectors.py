@@ -53,7 +53,7 @@ def rotator_vectors(width, rng):
 # vectoring CORDIC: corners, small vectors, every magnitude
 
 def cordic_vectors(count, rng):
-    full = [-65536, -65535, -32768, -1, 0, 1, 32767, 65535]
+    full = [-65536, -65535, -32768, -1, 0, 1, 32767, 65535, 65536]
     pairs = [(re, im) for re in full for im in full]
     pairs += [(re, im) for re in range(-4, 5) for im in range(-4, 5)]
     pairs += [(re, 1) for re in full] + [(re, -1) for re in full]
@@ -61,7 +61,7 @@ def cordic_vectors(count, rng):
         magnitude = 1 << rng.randrange(18)
         re = rng.randrange(-magnitude, magnitude)
         im = rng.randrange(-magnitude, magnitude)
-        pairs.append((max(-65536, min(65535, re)), max(-65536, min(65535, im))))
+        pairs.append((max(-65536, min(65536, re)), max(-65536, min(65536, im))))
     inputs = [field(re, 18) << 32 | field(im, 18) for re, im in pairs]
     expected = [field(model.cordic_vector(re, im), 16) for re, im in pairs]
     return inputs, expected
@@ -96,8 +96,10 @@ def cmul_vectors(width, count, rng):
 # QPSK strip: every sign pattern with corner tones, then random tones
 
 def strip_vectors(count, rng):
+    # the (-32768, -32768) pilot first: with c0 = 1 one part is +65,536, the top of the 18-bit range
+    cases = [(-32768, -32768, bits) for bits in range(4)]
     corners = [-32768, -32767, -1, 0, 1, 32767]
-    cases = [(re, im, bits) for re in corners for im in corners for bits in range(4)]
+    cases += [(re, im, bits) for re in corners for im in corners for bits in range(4)]
     while len(cases) < count:
         cases.append((rng.randrange(-32768, 32768), rng.randrange(-32768, 32768), rng.randrange(4)))
     inputs = [bits << 32 | field(re, 16) << 16 | field(im, 16) for re, im, bits in cases]
@@ -136,7 +138,8 @@ def pilot_gen_vectors(count, rng):
 
 REGRESS_INPUTS = [("reset", 1), ("angle_valid", 1), ("angle", 16), ("acc_valid", 1), ("acc_d", 16),
                   ("acc_residue", 20), ("acc_index", 8), ("acc_last_pilot", 1), ("sym_end", 1),
-                  ("sym_m", 4), ("count_n", 9), ("recip_count", 25), ("slope_gain", 26), ("slope_shift", 5)]
+                  ("sym_m", 4), ("count_n", 9), ("recip_count", 25), ("slope_gain", 26), ("slope_shift", 5),
+                  ("angle_first", 1)]
 REGRESS_OUTPUTS = [("d_valid", 1), ("d", 16), ("sum_valid", 1), ("sum_count", 9), ("sum_phase", 16),
                    ("slope_valid", 1), ("slope", 24)]
 REF_LATENCY = 2
@@ -209,7 +212,7 @@ def regress_symbol(rng, stats):
 
 
 def regress_vectors(count, rng):
-    stats = {"symbols": 0, "no_pilots": 0, "partial": 0, "late_start": 0, "reference_moves": 0,
+    stats = {"symbols": 0, "no_pilots": 0, "partial": 0, "late_start": 0, "reference_moves": 0, "anchors": 0,
              "slope_saturated": 0, "scaled_saturated": 0, "resets": 0}
     stimulus = [idle_cycle(rng) for _ in range(3)]
     last_end = -SYMBOL_SPACING
@@ -233,15 +236,26 @@ def regress_vectors(count, rng):
     for cycle in stimulus:
         cycle["angle_valid"] = int(rng.random() < 0.5)
         cycle["angle"] = rng.randrange(65536)
+        cycle["angle_first"] = int(rng.random() < 0.3)
 
     regress = model.Regress()
     reference = 0
     reference_moves = {}
     events = {}
     expected = []
+    # The sum_ message takes the reference as the symbol's own pilots left it: each pilot, a
+    # cycle after its accumulation, sets it to the new mean or to the reference then standing.
+    symbol_phase = 0
+    phase_updates = {}
+    captures = {}
     for cycle, inputs in enumerate(stimulus):
         if cycle in reference_moves:
             reference = reference_moves.pop(cycle)
+        if cycle in phase_updates:
+            update = phase_updates.pop(cycle)
+            symbol_phase = reference if update is None else update
+        if cycle in captures:
+            events.setdefault(captures.pop(cycle), {}).update(sum_phase=symbol_phase)
         outputs = events.pop(cycle, {})
         expected.append(pack(REGRESS_OUTPUTS, outputs))
         if inputs.get("reset"):
@@ -249,23 +263,36 @@ def regress_vectors(count, rng):
             regress = model.Regress()
             events = {}
             reference_moves = {cycle + 1: 0}
+            phase_updates = {cycle + 1: 0}
+            captures = {}
             continue
+        # A first pilot far from the reference gives d = 0 and becomes the reference at the next
+        # edge, unless a mean move lands on the same edge.
         if inputs["angle_valid"]:
-            events.setdefault(cycle + 1, {}).update(d_valid=1, d=model.wrap16(inputs["angle"] - reference))
+            d = model.wrap16(inputs["angle"] - reference)
+            if inputs["angle_first"] and model.far_from(inputs["angle"], reference):
+                d = 0
+                stats["anchors"] += 1
+                reference_moves.setdefault(cycle + 1, model.wrap16(inputs["angle"]))
+            events.setdefault(cycle + 1, {}).update(d_valid=1, d=d)
         if inputs.get("acc_valid"):
+            regress.ref = reference_moves.get(cycle + 1, reference)
             regress.accumulate(model.wrap16(inputs["acc_d"]), inputs["acc_residue"], inputs["acc_index"],
                                inputs["count_n"], inputs["recip_count"])
+            phase_updates[cycle + 1] = None
             if inputs["acc_index"] == inputs["count_n"] - 1 and regress.seen == inputs["count_n"]:
                 reference_moves[cycle + REF_LATENCY] = regress.ref
+                phase_updates[cycle + 1] = regress.ref
                 stats["reference_moves"] += 1
         if inputs.get("sym_end"):
             if regress.seen > 0:
                 product = model.wrap(regress.u * inputs["slope_gain"], 62)
                 scaled = product >> (35 - inputs["slope_shift"])
                 stats["scaled_saturated"] += int(scaled != model.saturate(scaled, 32))
-            seen, phase = regress.end_symbol(inputs["sym_m"], inputs["slope_gain"], inputs["slope_shift"])
+            captures[cycle + 1] = cycle + SUM_LATENCY
+            seen, _ = regress.end_symbol(inputs["sym_m"], inputs["slope_gain"], inputs["slope_shift"])
             stats["slope_saturated"] += int(seen > 0 and abs(regress.slope) >= (1 << 23) - 1)
-            events.setdefault(cycle + SUM_LATENCY, {}).update(sum_valid=1, sum_count=seen, sum_phase=phase)
+            events.setdefault(cycle + SUM_LATENCY, {}).update(sum_valid=1, sum_count=seen)
             events.setdefault(cycle + SLOPE_LATENCY, {}).update(slope_valid=1, slope=regress.slope)
     inputs = [pack(REGRESS_INPUTS, cycle) for cycle in stimulus]
     print("regress: " + ", ".join("%s %d" % item for item in stats.items()))
