@@ -9,8 +9,8 @@ module cordic_tb;
   logic                 clk;
   logic                 rst_n;
   logic                 in_valid;
-  logic [16:0]          in_re;
-  logic [16:0]          in_im;
+  logic [17:0]          in_re;
+  logic [17:0]          in_im;
   logic [TAG_WIDTH-1:0] in_tag;
   logic                 out_valid;
   logic [15:0]          out_angle;
@@ -116,13 +116,13 @@ module cordic_tb;
       edges++;
       if (sent < count && ($urandom % 100) >= gap_percent) begin
         in_valid <= 1'b1;
-        in_re <= inputs[sent][48:32];
-        in_im <= inputs[sent][16:0];
+        in_re <= inputs[sent][49:32];
+        in_im <= inputs[sent][17:0];
         in_tag <= TAG_WIDTH'(sent);
       end else begin
         in_valid <= 1'b0;
-        in_re <= 17'($urandom);
-        in_im <= 17'($urandom);
+        in_re <= 18'($urandom);
+        in_im <= 18'($urandom);
         in_tag <= '1;
       end
       if (received == count) begin

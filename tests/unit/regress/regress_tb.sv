@@ -8,6 +8,7 @@ module regress_tb;
   logic        rst_n;
   logic        angle_valid;
   logic [15:0] angle;
+  logic        angle_first;
   logic        d_valid;
   logic [15:0] d;
   logic        acc_valid;
@@ -33,6 +34,7 @@ module regress_tb;
     .test_mode      (1'b0),
     .angle_valid    (angle_valid),
     .angle          (angle),
+    .angle_first    (angle_first),
     .d_valid        (d_valid),
     .d              (d),
     .acc_valid      (acc_valid),
@@ -54,7 +56,8 @@ module regress_tb;
   );
 
   // stimulus fields from bit 0: reset, angle_valid, angle, acc_valid, acc_d, acc_residue,
-  // acc_index, acc_last_pilot, sym_end, sym_m, count_n, recip_count, slope_gain, slope_shift
+  // acc_index, acc_last_pilot, sym_end, sym_m, count_n, recip_count, slope_gain, slope_shift,
+  // angle_first
   // expected fields from bit 0: d_valid, d, sum_valid, sum_count, sum_phase, slope_valid, slope
   logic [31:0]  count_file [1];
   logic [135:0] stimulus [MAX_CYCLES];
@@ -94,6 +97,7 @@ module regress_tb;
     recip_count <= word[102:78];
     slope_gain <= word[128:103];
     slope_shift <= word[133:129];
+    angle_first <= word[134];
   endtask
 
   int cycle;

@@ -14,8 +14,8 @@ module strip_tb;
   logic [1:0]           in_bits;
   logic [TAG_WIDTH-1:0] in_tag;
   logic                 out_valid;
-  logic [16:0]          out_re;
-  logic [16:0]          out_im;
+  logic [17:0]          out_re;
+  logic [17:0]          out_im;
   logic [TAG_WIDTH-1:0] out_tag;
 
   pnt_qpsk_strip #(
@@ -104,12 +104,12 @@ module strip_tb;
             $display("ERROR latency: vector %0d took %0d cycles", received, edges - accept_edge[received]);
             errors++;
           end
-          if (out_re !== expected[received][48:32] || out_im !== expected[received][16:0]) begin
+          if (out_re !== expected[received][49:32] || out_im !== expected[received][17:0]) begin
             if (errors < 20) begin
               $display("ERROR vector %0d (%0d, %0d) bits %b: got (%0d, %0d), expected (%0d, %0d)", received,
                        $signed(inputs[received][31:16]), $signed(inputs[received][15:0]), inputs[received][33:32],
                        $signed(out_re), $signed(out_im),
-                       $signed(expected[received][48:32]), $signed(expected[received][16:0]));
+                       $signed(expected[received][49:32]), $signed(expected[received][17:0]));
             end
             errors++;
           end
