@@ -71,7 +71,8 @@
       "+test=reset",
       "+test=reset +seed=2",
       "+test=cfg_errors",
-      "+test=rotate"
+      "+test=rotate",
+      "+test=strip_corner,mask_stall,phase180,phase180_idle,ready_toggle,short_first,phase_steps"
     ]
   },
   "spec": "doc/plan.rst",

@@ -185,6 +185,131 @@ def run_rotate(rotation=25.7, track_reference=True):
     return [builder]
 
 
+def run_strip_corner():
+    builder = StreamBuilder(1010, phase=lambda n: 5.0 + 1.0 * n)
+    first = model.Config(24, 0, 4, 6, 0x0001, 0xFF, 0x2468ACE, kp=128, ki=0)
+    second = first.replace(seed=0x2468ACC)
+    corner = {0: {0: (-32768, -32768)}}
+
+    # Pilot 0 of symbol 0 has c0 = 1 under both seeds, with c1 = 1 and then 0, so the strip
+    # gives +65,536 in r_re and then in r_im.
+    for config, c1 in ((first, 1), (second, 0)):
+        if model.pilot_bits(config.seed, 0, 1)[0] != (1, c1):
+            raise AssertionError("strip_corner: seed 0x%07X does not give pilot bits (1, %d)" % (config.seed, c1))
+
+    builder.packet(first)
+    builder.lead_in()
+    builder.note("tone 0 of the next symbol is (-32768, -32768) on every layer")
+    builder.slot(24, 6, packets={3: [(second, {})]}, fixed=corner)
+    builder.note("tone 0 of the next symbol is (-32768, -32768) on every layer")
+    builder.slot(24, 6, fixed=corner)
+    return [builder]
+
+
+def run_mask_stall():
+    builder = StreamBuilder(1111, phase=lambda n: 30.0 + 1.0 * n)
+    first = model.Config(12, 0, 4, 3, 0x3FFF, 0x01, 0x1357246, kp=192, ki=32)
+    second = first.replace(active=0xFE)
+    builder.packet(first)
+    builder.lead_in()
+
+    # Layer 0 still owes the pool the old bank's last symbol while the new bank's layers go on.
+    # The stall must start within a few cycles of one set, so the run repeats the switch with
+    # the stall starting 3 to 7 edges after that set's handshake.
+    for delay in range(3, 8):
+        builder.slot(12, 1)
+        builder.slot(None, None, packets={0: [(second, {})]}, lengths=[300, 12])
+        last = len(builder.streams[0]) - 1
+        builder.ready_step(last - 6, 0x01, "low", delay=delay, cycles=2500)
+        for number in range(6):
+            builder.slot(12, 3, packets={1: [(first, {})]} if number == 5 and delay < 7 else None)
+    return [builder]
+
+
+def units_to_degrees(units):
+    return units * 360.0 / 65536.0
+
+
+def run_phase180():
+    builder = StreamBuilder(1212, noise=100.0, noise_limit=300.0, phase=lambda n: 180.0)
+    builder.slopes = [units_to_degrees(8 if layer % 2 == 0 else -8) for layer in range(model.LAYERS)]
+    config = model.Config(600, 3, 24, 24, 0x3FFF, 0xFF, 0x180180, kp=255, ki=0)
+    builder.packet(config)
+    builder.lead_in()
+    builder.slot(600, 6)
+    builder.slot(600, 6)
+    return [builder]
+
+
+def idle_phase(n):
+    return min(36.0 * max(n - 1, 0), 180.0)
+
+
+def run_phase180_idle():
+    builder = StreamBuilder(1313, noise=100.0, noise_limit=300.0, phase=idle_phase)
+    builder.slopes = [units_to_degrees(8 if layer % 2 == 0 else -8) for layer in range(model.LAYERS)]
+    four = model.Config(600, 3, 24, 24, 0x3FFF, 0x0F, 0x180181, kp=255, ki=0)
+    eight = four.replace(active=0xFF)
+    builder.packet(four)
+    builder.lead_in()
+    builder.slot(600, 6)
+    builder.slot(600, 3, packets={1: [(eight, {})]})
+    builder.slot(600, 6)
+    return [builder]
+
+
+READY_PATTERNS = (("alternate", 1, 1), ("alternate", 1, 2), ("alternate", 2, 1), ("random", 50, 0))
+
+
+def run_ready_toggle():
+    builder = StreamBuilder(1414, phase=lambda n: 12.0 + 0.5 * n)
+    short = model.Config(24, 0, 4, 2, 0x0001, 0xFF, 0x0D0D0D0, kp=192, ki=32)
+    cases = [(pattern, tones) for pattern in READY_PATTERNS for tones in (40, 60, 85)]
+    builder.packet(short.replace(tones=cases[0][1]))
+    builder.lead_in()
+    # The packet's seven configuration beats hold every layer for seven cycles, which lets the
+    # backlogs drain. It goes in while the decoders still refuse, so that the eight symbols
+    # with every decoder ready run back to back into the 24-tone slot.
+    for number, ((mode, high, low), tones) in enumerate(cases):
+        builder.slot(tones, 48, packets={1: [(short, {})]})
+        starts = builder.symbol_starts[-48:]
+        builder.ready_step(starts[0], 0xFF, mode, high=high, low=low)
+        builder.ready_step(starts[40], 0xFF, "high")
+        packets = {}
+        if number + 1 < len(cases):
+            packets = {5: [(short.replace(tones=cases[number + 1][1]), {})]}
+        builder.slot(24, 10, packets=packets)
+    return [builder]
+
+
+def run_short_first():
+    builder = StreamBuilder(1515, phase=lambda n: -20.0 + 1.0 * n)
+    builder.slopes = [0.05 if layer % 2 == 0 else -0.05 for layer in range(model.LAYERS)]
+    config = model.Config(120, 2, 12, 9, 0x3FFF, 0xFF, 0x5F1E57, kp=192, ki=32)
+    builder.packet(config)
+    builder.lead_in()
+    builder.slot(120, 3)
+    builder.slot(None, None, lengths=[50, 120, 120, 120])
+    builder.slot(120, 3)
+    return [builder]
+
+
+def run_phase_steps():
+    builder = StreamBuilder(1616, phase=lambda n: 121.5 * n)
+    layouts = [model.Config(48, 0, 4, 12, 0x3FFF, 0xFF, 0x0AB1200, kp=255, ki=0),
+               model.Config(48, 1, 5, 9, 0x3FFF, 0xFF, 0x0AB1201, kp=255, ki=0),
+               model.Config(48, 2, 4, 7, 0x3FFF, 0xFF, 0x0AB1202, kp=255, ki=0),
+               model.Config(48, 3, 6, 7, 0x3FFF, 0xFF, 0x0AB1203, kp=255, ki=0)]
+    builder.packet(layouts[0])
+    builder.lead_in()
+
+    # Each packet goes in after the slot's first symbol, so that its seven beats on layer 0
+    # break only one pair of symbols out of eight.
+    for following in layouts[1:] + [None]:
+        builder.slot(48, 8, packets={1: [(following, {})]} if following else None)
+    return [builder]
+
+
 RUNS = {
     "workload": (run_workload,
                  "Sustained load: all eight layers back to back over four slots of ten 396-tone symbols, "
@@ -225,6 +350,42 @@ RUNS = {
     "rotate": (run_rotate,
                "Every symbol of two 14-symbol slots carries pilots and the common phase turns 25.7 degrees a "
                "symbol. The slope estimate must be unaffected by the rotation."),
+    "strip_corner": (run_strip_corner,
+                     "QPSK strip at full scale: in the first slot after the bank takes force, tone 0 of symbol 0 is "
+                     "the pilot (-32768, -32768) with c0 = 1 on every layer, so one part of the stripped pilot is "
+                     "+65,536. The next slot repeats it under a second seed, with c1 = 0 in place of 1. Only symbol 0 "
+                     "of a slot carries pilots."),
+    "mask_stall": (run_mask_stall,
+                   "Change of active mask under a decoder stall: layer 0 alone is active in the first bank, layers "
+                   "1 to 7 in the second. The first bank's last slot holds a 300-tone symbol and a 12-tone one, and "
+                   "six slots of three 12-tone symbols follow back to back. Layer 0's dec_ready goes low for 2,500 "
+                   "edges from the third to seventh edge after the handshake of the set six sets before the first "
+                   "bank's last set (ready.hex), one switch for each, five switches in all. Every symbol must come "
+                   "out once and in order."),
+    "phase180": (run_phase180,
+                 "Common phase of 180 degrees from reset: two slots of six 600-tone symbols on all eight layers, "
+                 "with a slope of +8 or -8 units a tone about the pilots' centre and noise of up to 300 units. "
+                 "The derotation must hold from the first symbol."),
+    "phase180_idle": (run_phase180_idle,
+                      "Layers joining at 180 degrees: layers 0 to 3 alone are active while the common phase turns "
+                      "from 0 to 180 degrees and stays there, then a packet makes all eight layers active. Layers 4 to "
+                      "7 start with the reference they had at reset, half a turn from the pilots."),
+    "ready_toggle": (run_ready_toggle,
+                     "Refusals meeting last tones: forty symbols of 40, 60 or 85 tones back to back while every "
+                     "dec_ready is high one edge and low the next (then 1 high and 2 low, 2 high and 1 low, and 50% "
+                     "at random), eight more with every dec_ready high, and a slot of ten 24-tone symbols, twelve "
+                     "times over. The packet for the 24-tone slot comes after the first symbol of the long slot. "
+                     "The first 24-tone symbols must meet the loop latency limit (ready.hex)."),
+    "short_first": (run_short_first,
+                    "Short first symbol: a slot of three 120-tone symbols writes every residue word, then a slot "
+                    "opens with a 50-tone symbol that carries pilots 0 to 3 only, and its later symbols of 120 tones "
+                    "must start pilots 4 to 8 from 0."),
+    "phase_steps": (run_phase_steps,
+                    "Phase steps between symbols: four slots of eight 48-tone symbols on all eight layers, back to "
+                    "back with the decoders always ready, while the common phase steps 121.5 degrees from one "
+                    "symbol to the next. The slots put the first pilot on tone 0, 1, 2 and 3 in turn, so that the "
+                    "next symbol's first pilot moves the reference a few cycles after the symbol's last tone, "
+                    "before its sum_ message leaves (k0 = 0 to 2) or after it (k0 = 3)."),
 }
 
 
@@ -247,6 +408,24 @@ def write_segment(folder, prefix, counts_name, inputs, outputs):
         write_lines(os.path.join(folder, "%s_l%d.hex" % (prefix[1], layer)), map(beat_word, outputs[layer]), 16)
     counts = [len(beats) for beats in inputs] + [len(beats) for beats in outputs]
     write_lines(os.path.join(folder, counts_name), counts, 8)
+
+
+READY_MODES = {"high": 0, "low": 1, "alternate": 2, "random": 3}
+
+
+def ready_word(step):
+    return (step["beat"] | step["delay"] << 20 | step["layers"] << 32 | READY_MODES[step["mode"]] << 40
+            | step["high"] << 44 | step["low"] << 52 | step["cycles"] << 60)
+
+
+def write_run_files(folder, builder, symbol_tones):
+    """Bank tone count of every input symbol of segment 1, and the decoder pattern if the run has one."""
+    write_lines(os.path.join(folder, "symbol_tones.hex"), symbol_tones, 4)
+    path = os.path.join(folder, "ready.hex")
+    if builder.ready_steps:
+        write_lines(path, map(ready_word, builder.ready_steps), 20)
+    elif os.path.exists(path):
+        os.remove(path)
 
 
 def simulate(builder, width, **options):
@@ -300,6 +479,22 @@ def pool_carry_corners(top):
     return corners
 
 
+def far_steps(top):
+    """Layer-symbols, by the next symbol's first pilot tone, whose next symbol has its mean phase a quarter
+    turn or more from theirs, so that its first pilot re-anchors the reference."""
+    steps = {}
+    for this, following in zip(top.symbols, top.symbols[1:]):
+        first = following["config"].first
+        steps.setdefault(first, [0, 0])
+        for layer, (seen, phase) in zip(this["layers"], this["messages"]):
+            if layer not in following["layers"]:
+                continue
+            position = following["layers"].index(layer)
+            steps[first][0] += int(model.far_from(following["messages"][position][1], phase))
+            steps[first][1] += 1
+    return steps
+
+
 def segment_text(title, builder, top, parts):
     lines = [title]
     lines += ["  " + note for note in builder.notes]
@@ -325,10 +520,12 @@ def generate(name, width, root):
         beats, split_set = first.split
         inputs = [stream[:count] for stream, count in zip(first.streams, beats)]
         inputs_mid = [stream[count:] for stream, count in zip(first.streams, beats)]
-        outputs = model.TopModel(width).run(inputs).outputs
+        segment_top = model.TopModel(width).run(inputs)
+        outputs = segment_top.outputs
         outputs_mid = [full[len(head):] for full, head in zip(top.outputs, outputs)]
         write_segment(folder, ("in", "out"), "counts.hex", inputs, outputs)
         write_segment(folder, ("in_mid", "out_mid"), "counts_mid.hex", inputs_mid, outputs_mid)
+        write_run_files(folder, first, segment_top.symbol_tones)
         text += segment_text("Segment 1 (in_l*, out_l*, counts.hex) and mid segment (in_mid_l*, out_mid_l*, "
                              "counts_mid.hex), one stream cut before set %d:" % split_set,
                              first, top, [(" in segment 1", inputs, outputs), (" in the mid segment", inputs_mid, outputs_mid)])
@@ -343,10 +540,20 @@ def generate(name, width, root):
         builder = segments[0]
         top = simulate(builder, width)
         write_segment(folder, ("in", "out"), "counts.hex", builder.streams, top.outputs)
+        write_run_files(folder, builder, top.symbol_tones)
         text += segment_text("Stream:", builder, top, [("", builder.streams, top.outputs)])
         tops = [top]
         if name == "cfg_errors" and pool_carry_corners(top) == 0:
             raise AssertionError("cfg_errors: no pooled symbol comes within 8 of the scale product's carry")
+        if name == "phase_steps":
+            steps = far_steps(top)
+            for first in range(4):
+                far, pairs = steps.get(first, (0, 0))
+                if far < 0.75 * pairs or pairs == 0:
+                    raise AssertionError("phase_steps: %d of %d symbol pairs step a quarter turn or more at k0 = %d"
+                                         % (far, pairs, first))
+                text.append("Layer-symbols followed by a step of a quarter turn or more, next symbol's k0 = %d: "
+                            "%d of %d" % (first, far, pairs))
 
     text += ["", "Sets are counted over the whole segment from 0, dropped ones included. Layer 0 beat "
              "positions count configuration beats."]
@@ -391,6 +598,22 @@ def check_vector(atan):
         error = abs(model.wrap16(model.cordic_vector(re, im, atan) - int(round(exact))))
         worst = max(worst, error)
     return worst <= 7, "worst angle error %d LSB over 40000 residues of magnitude 8000 to 92000 (limit 7)" % worst
+
+
+def check_strip(bits):
+    corners = [-32768, -32767, -1, 0, 1, 32767]
+    wrong = 0
+    for re in corners:
+        for im in corners:
+            for c0 in (0, 1):
+                for c1 in (0, 1):
+                    q_re = -1 if c0 else 1
+                    q_im = -1 if c1 else 1
+                    exact = (q_re * re + q_im * im, q_re * im - q_im * re)
+                    wrong += int(model.qpsk_strip(re, im, c0, c1, bits) != exact)
+    corner = model.qpsk_strip(-32768, -32768, 1, 1, bits)
+    return wrong == 0, "%d of %d corner products differ from the exact product, (-32768, -32768) with c0 = c1 = 1 " \
+                       "gives (%d, %d)" % (wrong, len(corners) ** 2 * 4, corner[0], corner[1])
 
 
 def check_rotator(atan, width):
@@ -497,6 +720,47 @@ def check_wrap180(width, track_reference=True):
         "4 symbols (limit 10) and %.1f deg in all, EVM %.1f dB" % (flips, settled, everything, evm)
 
 
+def check_phase180(width, anchor=True):
+    worst = 0.0
+    flips = 0
+    for run in (run_phase180, run_phase180_idle):
+        builder = run()[0]
+        top = simulate(builder, width, anchor=anchor)
+        for layer in range(model.LAYERS):
+            out = numpy.array([complex(beat[0], beat[1]) for beat in top.outputs[layer]])
+            sent = numpy.array(builder.sent[layer])
+            ends = [i + 1 for i, beat in enumerate(top.outputs[layer]) if beat[3]]
+            for start, end in zip([0] + ends[:-1], ends):
+                rotation = abs(numpy.angle(numpy.sum(out[start:end] * numpy.conj(sent[start:end])), deg=True))
+                worst = max(worst, rotation)
+                flips += int(rotation > 90)
+    return flips == 0 and worst <= 2.0, "phase180 and phase180_idle from their first symbols: worst symbol rotation " \
+        "%.2f deg (limit 2), %d layer-symbols turned by more than 90 deg" % (worst, flips)
+
+
+def check_residue_sums(builder, width, count_written=True):
+    """U of every symbol against the slot's own differences: A_i sums pilot i's d over this slot only."""
+    top = simulate(builder, width, count_written=count_written)
+    wrong = 0
+    checked = 0
+    for layer in range(model.LAYERS):
+        sums = {}
+        for symbol in top.symbols:
+            if layer not in symbol["layers"]:
+                continue
+            if symbol["symbol_index"] == 0:
+                sums = {}
+            position = symbol["layers"].index(layer)
+            count = symbol["config"].count
+            expected = 0
+            for index, d in enumerate(symbol["differences"][position]):
+                sums[index] = model.wrap(sums.get(index, 0) + d, 20)
+                expected = model.wrap(expected + (2 * index - (count - 1)) * sums[index], 36)
+            checked += 1
+            wrong += int(expected != symbol["sums"][position])
+    return wrong == 0, "%d of %d layer-symbols with U other than the sum over the slot's own differences" % (wrong, checked)
+
+
 def zero_gain_constants(count, spacing):
     """Constants with Gs = 0, so that every slope estimate is 0."""
     q, shift, gain = model.slope_constants(count, spacing)
@@ -540,6 +804,10 @@ def check_case_folder(folder, width, corrupt=False):
     if name == "reset":
         joined = [[a + b for a, b in zip(loaded[0][0], loaded[1][0])], [a + b for a, b in zip(loaded[0][1], loaded[1][1])]]
         runs = [[joined], [loaded[2]]]
+    with open(os.path.join(folder, "symbol_tones.hex")) as handle:
+        symbol_tones = [int(line, 16) for line in handle]
+    if symbol_tones != model.TopModel(width).run(loaded[0][0]).symbol_tones:
+        return False, "symbol_tones.hex differs from the model rerun from the hex inputs"
     beats = 0
     for run in runs:
         inputs, outputs = run[0]
@@ -577,6 +845,8 @@ def self_checks(width, root):
                       *check_cmul(multiply_width, multiply_width))
     checks.report("complex multiply fed a W=%d phasor as W=%d" % (width, width - 2), *check_cmul(width, width - 2),
                   expect_pass=False)
+    checks.report("QPSK strip in 18 bits against the exact product", *check_strip(18))
+    checks.report("QPSK strip wrapped to 17 bits", *check_strip(17), expect_pass=False)
 
     print("Stream checks")
     builder = run_workload()[0]
@@ -591,6 +861,13 @@ def self_checks(width, root):
     checks.report("rotate run, reference held at 0", *check_rotate(width, track_reference=False), expect_pass=False)
     checks.report("wrap180 run without sign flips", *check_wrap180(width))
     checks.report("wrap180 run, reference held at 0", *check_wrap180(width, track_reference=False), expect_pass=False)
+    checks.report("phase180 runs with a far first pilot as reference", *check_phase180(width))
+    checks.report("phase180 runs, reference kept however far", *check_phase180(width, anchor=False), expect_pass=False)
+    short_first = run_short_first()[0]
+    checks.report("short_first residue sums over the slot's differences", *check_residue_sums(short_first, width))
+    checks.report("short_first, words read after the slot's first symbol",
+                  *check_residue_sums(short_first, width, count_written=False), expect_pass=False)
+    checks.report("workload residue sums over the slot's differences", *check_residue_sums(builder, width))
 
     print("Case files in %s" % root)
     for name in RUNS:
@@ -604,7 +881,8 @@ def self_checks(width, root):
                       *check_case_folder(os.path.join(root, "stall"), width, corrupt=True), expect_pass=False)
 
     print("Figures of the other runs (not checked)")
-    for name in ("long_short", "bank_switch", "dense", "stall", "cfg_errors", "reset"):
+    for name in ("long_short", "bank_switch", "dense", "stall", "cfg_errors", "reset", "strip_corner", "mask_stall",
+                 "short_first", "phase_steps"):
         for number, segment in enumerate(RUNS[name][0]()):
             evm, floor, rms, worst, symbol = derotation_stats(segment, simulate(segment, width))
             print("%-54s EVM %.1f dB (noise alone %.1f dB), worst symbol rotation %.2f deg"

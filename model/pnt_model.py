@@ -86,15 +86,15 @@ def pilot_bits(seed, symbol_index, count):
 
 # Pilot residue
 
-def qpsk_strip(re, im, c0, c1):
-    """Pilot tone times the conjugate of its QPSK symbol, each part wrapped to 17 bits."""
+def qpsk_strip(re, im, c0, c1, bits=18):
+    """Pilot tone times the conjugate of its QPSK symbol, each part in 18 bits (bits=17 wraps +65536)."""
     q_re = -1 if c0 else 1
     q_im = -1 if c1 else 1
-    return wrap(q_re * re + q_im * im, 17), wrap(q_re * im - q_im * re, 17)
+    return wrap(q_re * re + q_im * im, bits), wrap(q_re * im - q_im * re, bits)
 
 
 def cordic_vector(re, im, atan=ATAN):
-    """Angle of the 17-bit complex residue (re, im) as a signed 16-bit binary angle."""
+    """Angle of the 18-bit complex residue (re, im) as a signed 16-bit binary angle."""
     x = wrap(re, 20)
     y = wrap(im, 20)
     z = 0
@@ -163,9 +163,15 @@ def derotate(re, im, phase, slope, tone, center, width=ROT_WIDTH, atan=ATAN):
 
 # Regression
 
-def residue_update(old, d, first_symbol):
-    """New 20-bit residue sum A_new = (M == 1 ? 0 : A_old) + d."""
-    return wrap((0 if first_symbol else old) + d, 20)
+def residue_update(old, d, written):
+    """New 20-bit residue sum A_new = (i < W ? A_old : 0) + d, with written = (i < W)."""
+    return wrap((old if written else 0) + d, 20)
+
+
+def far_from(angle, ref):
+    """True when wrap16(angle - ref) is a quarter turn or more, >= 0x4000 or < -0x4000."""
+    difference = wrap16(angle - ref)
+    return difference >= 0x4000 or difference < -0x4000
 
 
 def intercept(ref, v, recip_count):
@@ -184,9 +190,11 @@ class Regress:
     """Reference, per-symbol sums, intercept and slope of one layer (state of pnt_regress)."""
 
     # With track_reference False the reference stays at 0, which the self-checks use to show the
-    # failure at 180 degrees that the reference exists to prevent.
-    def __init__(self, track_reference=True):
+    # failure at 180 degrees that the reference exists to prevent. With anchor False a far first
+    # pilot does not take over the reference, as before that rule.
+    def __init__(self, track_reference=True, anchor=True):
         self.track_reference = track_reference
+        self.anchor = anchor and track_reference
         self.ref = 0
         self.slope = 0
         self.clear()
@@ -198,8 +206,10 @@ class Regress:
         self.u = 0
         self.m = None
 
-    def difference(self, angle):
-        """d = wrap16(angle - ref)."""
+    def difference(self, angle, index):
+        """d = wrap16(angle - ref), after a first pilot far from ref has become ref."""
+        if self.anchor and index == 0 and far_from(angle, self.ref):
+            self.ref = angle
         return wrap16(angle - self.ref)
 
     def accumulate(self, d, residue, index, count, recip_count):
@@ -377,6 +387,8 @@ class Symbol:
         self.bank = bank
         self.symbol_index = symbol_index
         self.tones = []
+        self.differences = []
+        self.u = 0
         self.slope = 0
         self.message = None
 
@@ -384,10 +396,14 @@ class Symbol:
 class Partition:
     """One pnt_layer: pilot selection, strip, residues, regression, buffer and derotation."""
 
-    def __init__(self, width=ROT_WIDTH, track_reference=True):
+    # With count_written False a word counts as 0 only in the slot's first pilot symbol, as
+    # before the rule on words written in the slot.
+    def __init__(self, width=ROT_WIDTH, track_reference=True, anchor=True, count_written=True):
         self.width = width
-        self.regress = Regress(track_reference)
+        self.regress = Regress(track_reference, anchor)
+        self.count_written = count_written
         self.residues = [None] * 256
+        self.written = 0
         self.symbol_index = 0
         self.pilot_symbols = 0
         self.current = None
@@ -405,12 +421,14 @@ class Partition:
         if not sym_last:
             return None
 
+        symbol.u = self.regress.u
         symbol.message = self.regress.end_symbol(self.pilot_symbols, bank.slope_gain, bank.slope_shift)
         symbol.slope = self.regress.slope
         self.symbol_index = min(self.symbol_index + 1, 15)
         if slot_last:
             self.symbol_index = 0
             self.pilot_symbols = 0
+            self.written = 0
         self.current = None
         self.waiting.append(symbol)
         return symbol
@@ -428,12 +446,17 @@ class Partition:
         self.gold = gold_advance(self.gold)
         residue_re, residue_im = qpsk_strip(re, im, c0, c1)
         theta = cordic_vector(residue_re, residue_im)
-        d = self.regress.difference(theta)
-        first = self.pilot_symbols == 1
+        d = self.regress.difference(theta, self.pilot)
+        if self.count_written:
+            written = self.pilot < self.written
+            self.written = max(self.written, self.pilot + 1)
+        else:
+            written = self.pilot_symbols != 1
         old = self.residues[self.pilot]
-        if not first and old is None:
+        if written and old is None:
             raise ValueError("residue %d read before written" % self.pilot)
-        self.residues[self.pilot] = residue_update(old or 0, d, first)
+        self.residues[self.pilot] = residue_update(old or 0, d, written)
+        self.current.differences.append(d)
         self.regress.accumulate(d, self.residues[self.pilot], self.pilot, bank.config.count, bank.recip_count)
         self.pilot += 1
 
@@ -452,10 +475,11 @@ class Partition:
 class TopModel:
     """pnt_top as a transaction model: beats in, derotated beats out, independent of timing."""
 
-    def __init__(self, width=ROT_WIDTH, track_reference=True, constants=slope_constants):
+    def __init__(self, width=ROT_WIDTH, track_reference=True, constants=slope_constants, anchor=True,
+                 count_written=True):
         self.width = width
         self.constants = constants
-        self.partitions = [Partition(width, track_reference) for _ in range(LAYERS)]
+        self.partitions = [Partition(width, track_reference, anchor, count_written) for _ in range(LAYERS)]
         self.pool = Pool()
         self.banks = [None, None]
         self.in_force = None
@@ -463,6 +487,7 @@ class TopModel:
         self.collecting = None
         self.outputs = [[] for _ in range(LAYERS)]
         self.symbols = []
+        self.symbol_tones = []
         self.events = []
         self.sets_forwarded = 0
         self.sets_dropped = 0
@@ -536,6 +561,8 @@ class TopModel:
                     finished[layer] = symbol
             if sym_last:
                 self.close_symbol(bank_id, bank, layers, finished)
+        if sym_last:
+            self.symbol_tones.append(0 if self.in_force is None else self.banks[self.in_force].config.tones)
 
         if slot_last and self.pending is not None:
             self.in_force = self.pending
@@ -560,6 +587,8 @@ class TopModel:
             "layers": layers,
             "messages": messages,
             "slopes": [finished[layer].slope for layer in layers],
+            "differences": [finished[layer].differences for layer in layers],
+            "sums": [finished[layer].u for layer in layers],
             "phase": phase,
             "set": self.sets_total(),
         })

@@ -21,9 +21,10 @@ class StreamBuilder:
     in force. The model then decides independently, and the generator compares the two.
     """
 
-    def __init__(self, seed, phase, noise=60.0):
+    def __init__(self, seed, phase, noise=60.0, noise_limit=None):
         self.rng = numpy.random.default_rng(seed)
         self.noise = noise
+        self.noise_limit = noise_limit
         self.phase = phase
         self.slopes = list(self.rng.uniform(-0.05, 0.05, model.LAYERS))
         self.streams = [[] for _ in range(model.LAYERS)]
@@ -37,6 +38,8 @@ class StreamBuilder:
         self.slot_count = 0
         self.sets = 0
         self.split = None
+        self.ready_steps = []
+        self.symbol_starts = []
 
     # Configuration beats
 
@@ -85,8 +88,8 @@ class StreamBuilder:
             levels = numpy.array([-3, -1, 1, 3]) * QAM16_LEVEL
         return self.rng.choice(levels, count) + 1j * self.rng.choice(levels, count)
 
-    def symbol(self, tones, slot_last=False):
-        """Append one symbol of tones 0 to tones-1 on every layer."""
+    def symbol(self, tones, slot_last=False, fixed=None):
+        """Append one symbol of tones 0 to tones-1 on every layer; fixed maps a position to a received (re, im)."""
         config = self.in_force
         indices = numpy.arange(tones)
         pilots = {}
@@ -95,6 +98,7 @@ class StreamBuilder:
             for i, tone in enumerate(config.pilot_tones()):
                 pilots[tone] = bits[i]
         pivot = config.center() / 2.0 if config is not None else tones / 2.0
+        self.symbol_starts.append(len(self.streams[0]))
         phase = self.phase(self.symbol_count)
         active = config.layers() if config is not None else []
 
@@ -105,9 +109,15 @@ class StreamBuilder:
                     c0, c1 = pilots[tone]
                     values[position] = PILOT_LEVEL * ((-1 if c0 else 1) + 1j * (-1 if c1 else 1))
             noise = self.rng.normal(0.0, self.noise, tones) + 1j * self.rng.normal(0.0, self.noise, tones)
+            if self.noise_limit is not None:
+                noise = (numpy.clip(noise.real, -self.noise_limit, self.noise_limit)
+                         + 1j * numpy.clip(noise.imag, -self.noise_limit, self.noise_limit))
             angle = numpy.radians(phase + self.slopes[layer] * (indices - pivot))
             # Noise goes in before the rotation so that runs differing only in phase see the same noise.
             received = (values + noise) * numpy.exp(1j * angle)
+            for position, value in (fixed or {}).items():
+                received[position] = complex(*value)
+                values[position] = received[position] * numpy.exp(-1j * angle[position])
             re = numpy.clip(numpy.rint(received.real), -32768, 32767).astype(int)
             im = numpy.clip(numpy.rint(received.imag), -32768, 32767).astype(int)
             for position, tone in enumerate(indices):
@@ -134,21 +144,50 @@ class StreamBuilder:
                 self.in_force = self.pending
                 self.pending = None
 
-    def slot(self, tones, symbols, packets=None):
-        """Append a slot; packets maps a symbol number to a list of (config, options) sent before it."""
+    def slot(self, tones, symbols, packets=None, lengths=None, fixed=None):
+        """Append a slot; packets maps a symbol number to a list of (config, options) sent before it.
+
+        lengths, when given, lists the tone count of every symbol and replaces tones and symbols. fixed maps a
+        symbol number to the received values that symbol() takes.
+        """
+        if lengths is None:
+            lengths = [tones] * symbols
+            shape = "%d symbol%s of %d tones" % (symbols, "" if symbols == 1 else "s", tones)
+        else:
+            shape = "symbols of %s tones" % ", ".join(str(length) for length in lengths)
         config = self.in_force
         state = config.describe() if config is not None else "none, every beat dropped"
-        self.notes.append("sets %6d to %6d: slot %d, %d symbol%s of %d tones, bank in force: %s"
-                          % (self.sets, self.sets + symbols * tones - 1, self.slot_count, symbols,
-                             "" if symbols == 1 else "s", tones, state))
-        for number in range(symbols):
+        self.notes.append("sets %6d to %6d: slot %d, %s, bank in force: %s"
+                          % (self.sets, self.sets + sum(lengths) - 1, self.slot_count, shape, state))
+        for number, length in enumerate(lengths):
             for packet_config, options in (packets or {}).get(number, []):
                 self.packet(packet_config, **options)
-            self.symbol(tones, slot_last=number == symbols - 1)
+            self.symbol(length, slot_last=number == len(lengths) - 1, fixed=(fixed or {}).get(number))
 
     def split_here(self):
         """Remember the current place of every stream, where the reset run cuts segment 1 from the mid segment."""
         self.split = [len(stream) for stream in self.streams], self.sets
+
+    # Decoder backpressure
+
+    def ready_step(self, beat, layers, mode, delay=1, high=0, low=0, cycles=0):
+        """The layers take a dec_ready pattern delay edges after the det_ handshake of layer 0's beat number beat.
+
+        mode is "high", "low", "alternate" (high edges then low edges) or "random" (high percent ready). A
+        step with cycles set ends after that many edges, when the layers return to high.
+        """
+        if (not 1 <= delay <= 0xFFF or not 0 <= beat < 1 << 20 or not 0 <= cycles < 1 << 20 or not 0 < layers < 256
+                or not 0 <= high < 256 or not 0 <= low < 256):
+            raise ValueError("ready step out of range")
+        if mode == "alternate" and (high < 1 or low < 1):
+            raise ValueError("an alternating step needs high and low counts")
+        self.ready_steps.append({"beat": beat, "delay": delay, "layers": layers, "mode": mode,
+                                 "high": high, "low": low, "cycles": cycles})
+        pattern = {"high": "high", "low": "low", "alternate": "high for %d edges and low for %d in turn" % (high, low),
+                   "random": "high at random, %d%% of edges" % high}[mode]
+        span = " for %d edges" % cycles if cycles else ""
+        self.notes.append("layer 0 beat %6d, %d edge%s after its handshake: dec_ready of layers 0x%02X %s%s"
+                          % (beat, delay, "" if delay == 1 else "s", layers, pattern, span))
 
     def lead_in(self, tones=12):
         """One-symbol slot that the join drops while the first packet waits for a slot boundary."""

@@ -3,10 +3,10 @@
 // Each pilot angle leaves as d, its difference from the reference. A symbol's first pilot
 // that lies a quarter turn or more from the reference becomes the reference itself (d = 0),
 // so that a reference far from the phase, after a reset or on a layer that was idle, never
-// lets the pilots of one symbol wrap both ways. Over a symbol we sum
-// d times RN (so the mean needs no multiply at the end) and the weighted residue sums U.
-// After the symbol's last pilot the reference moves to the symbol's mean phase when every
-// pilot was seen, and at the symbol's end the sum_ message takes the reference. The slope
+// lets the pilots of one symbol wrap both ways. Over a symbol we sum d times RN (so the
+// mean needs no multiply at the end) and the weighted residue sums U. After the symbol's
+// last pilot the reference moves to the symbol's mean phase when every pilot was seen, and
+// the sum_ message takes the reference as the symbol's own pilots left it. The slope
 // comes from a small sequential engine that forms U * Gs and T1 * ceil(65536 / M) in five
 // steps of two 18x9 products, so sym_end pulses must be 8 or more cycles apart.
 

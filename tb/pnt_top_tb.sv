@@ -4,8 +4,9 @@ module pnt_top_tb;
 
   localparam int LAYERS = 8;
   localparam int SEGMENTS = 3;
-  localparam int MAX_BEATS = 32768;
+  localparam int MAX_BEATS = 65536;
   localparam int MAX_SYMBOLS = 4096;
+  localparam int MAX_READY_STEPS = 64;
   localparam int CONFIG_TONE = 2047;
   localparam int LATENCY_LIMIT = 64;
   localparam real TONES_PER_CYCLE_GOAL = 7.95;
@@ -51,8 +52,16 @@ module pnt_top_tb;
     READY_ALWAYS,
     READY_RANDOM,
     READY_STALL_THEN_RANDOM,
-    READY_STALL_AT_SWITCH
+    READY_STALL_AT_SWITCH,
+    READY_PATTERN
   } ready_mode_t;
+
+  typedef enum int {
+    PATTERN_HIGH,
+    PATTERN_LOW,
+    PATTERN_ALTERNATE,
+    PATTERN_RANDOM
+  } pattern_t;
 
   // Ports
   logic clk = 1'b0;
@@ -125,6 +134,9 @@ module pnt_top_tb;
   end
 
   // Run settings
+  string test_list = "";
+  string test_names [$];
+  int test_index = 0;
   string test_name = "";
   string case_root = "tests/cases";
   string case_dir = "";
@@ -145,6 +157,19 @@ module pnt_top_tb;
   int in_count [SEGMENTS][LAYERS];
   int out_count [SEGMENTS][LAYERS];
 
+  // Tone count of the bank behind each input symbol of segment 1, 0 when it is dropped
+  logic [15:0] tones_mem [0:MAX_SYMBOLS];
+
+  // Decoder pattern of the run: steps started by layer 0 handshakes, and each layer's pattern
+  logic [79:0] ready_mem [0:MAX_READY_STEPS];
+  int ready_steps = 0;
+  longint ready_step_edge [MAX_READY_STEPS];
+  pattern_t pattern_mode [LAYERS];
+  int pattern_high [LAYERS];
+  int pattern_low [LAYERS];
+  longint pattern_start [LAYERS];
+  longint pattern_end [LAYERS];
+
   // Symbols of segment 1 and the input symbol behind each expected output symbol
   int in_symbol_first [LAYERS][MAX_SYMBOLS];
   int in_symbol_length [LAYERS][MAX_SYMBOLS];
@@ -158,17 +183,22 @@ module pnt_top_tb;
   string alignment_error = "";
 
   // Latency bookkeeping
+  longint first_tone_cycle_of [MAX_SYMBOLS];
   longint last_tone_cycle [LAYERS][MAX_SYMBOLS];
   longint first_out_cycle [MAX_SYMBOLS];
   logic [7:0] first_out_seen [MAX_SYMBOLS];
   int det_symbols_done [LAYERS];
   int dec_symbols_done [LAYERS];
+  bit det_at_symbol_start [LAYERS];
   bit dec_at_symbol_start [LAYERS];
+  longint last_ready_low_cycle = -1;
   int latency_worst = -1;
   int latency_worst_symbol = -1;
   int latency_best = 1 << 30;
   longint latency_sum = 0;
   int latency_measured = 0;
+  int ready_measured = 0;
+  int ready_worst = -1;
 
   // Throughput bookkeeping
   longint tone_handshakes = 0;
@@ -354,6 +384,72 @@ module pnt_top_tb;
     end
   endtask
 
+  // One line for every input symbol of segment 1, checked against the symbols found
+  task automatic load_symbol_tones();
+    string path;
+    path = {case_dir, "/symbol_tones.hex"};
+    if (!file_exists(path)) begin
+      abort_run($sformatf("case file %s is missing", path));
+    end
+    for (int s = 0; s <= MAX_SYMBOLS; s++) begin
+      tones_mem[s] = '1;
+    end
+    $readmemh(path, tones_mem, 0);
+    for (int s = 0; s < in_symbols[0]; s++) begin
+      if (tones_mem[s] === '1 || tones_mem[s] > 16'd1584) begin
+        abort_run($sformatf("case file %s: line %0d is missing or malformed", path, s + 1));
+      end
+    end
+    if (tones_mem[in_symbols[0]] !== '1) begin
+      abort_run($sformatf("case file %s holds more lines than the %0d input symbols", path, in_symbols[0]));
+    end
+  endtask
+
+  // ready.hex, one step a line: [19:0] layer 0 beat, [31:20] edges from its handshake to the
+  // first edge of the step, [39:32] layers, [43:40] pattern, [51:44] edges high or percent
+  // ready, [59:52] edges low, [79:60] edges until the layers return to high (0 for never)
+  task automatic load_ready_pattern();
+    string path;
+    logic [79:0] entry;
+    path = {case_dir, "/ready.hex"};
+    ready_steps = 0;
+    for (int l = 0; l < LAYERS; l++) begin
+      pattern_mode[l] = PATTERN_HIGH;
+      pattern_high[l] = 1;
+      pattern_low[l] = 0;
+      pattern_start[l] = 0;
+      pattern_end[l] = -1;
+    end
+    if (ready_mode != READY_PATTERN) begin
+      if (file_exists(path)) begin
+        abort_run($sformatf("case file %s is present, but run %s does not apply a decoder pattern", path, test_name));
+      end
+      return;
+    end
+    if (!file_exists(path)) begin
+      abort_run($sformatf("case file %s is missing", path));
+    end
+    for (int i = 0; i <= MAX_READY_STEPS; i++) begin
+      ready_mem[i] = '1;
+    end
+    $readmemh(path, ready_mem, 0);
+    while (ready_steps < MAX_READY_STEPS && ready_mem[ready_steps] !== '1) begin
+      entry = ready_mem[ready_steps];
+      if ($isunknown(entry) || entry[31:20] == '0 || entry[39:32] == '0 || entry[43:40] > 4'd3
+          || int'(entry[19:0]) >= in_count[0][0]) begin
+        abort_run($sformatf("case file %s: line %0d is malformed", path, ready_steps + 1));
+      end
+      if (entry[43:40] == 4'd2 && (entry[51:44] == '0 || entry[59:52] == '0)) begin
+        abort_run($sformatf("case file %s: line %0d alternates without high and low edges", path, ready_steps + 1));
+      end
+      ready_step_edge[ready_steps] = -1;
+      ready_steps = ready_steps + 1;
+    end
+    if (ready_steps == 0 || ready_mem[ready_steps] !== '1) begin
+      abort_run($sformatf("case file %s must hold 1 to %0d steps", path, MAX_READY_STEPS));
+    end
+  endtask
+
   // Symbol alignment. Expected outputs keep each symbol's tone indices and flags, and a
   // derotated symbol differs from its input by a phase that is linear in the tone index.
   // The input symbol behind each output symbol is therefore the next one of the same
@@ -437,6 +533,7 @@ module pnt_top_tb;
     real out_power;
     real coherence;
     real ratio;
+    bit have_last;
     base = base_of(0, layer);
     length = out_symbol_length[layer][out_symbol];
     if (in_symbol_length[layer][in_symbol] != length) begin
@@ -451,6 +548,7 @@ module pnt_top_tb;
     out_power = 0.0;
     last_re = 0.0;
     last_im = 0.0;
+    have_last = 1'b0;
     for (int k = 0; k < length; k++) begin
       in_index = next_tone_beat(base, in_index, in_count[0][layer]);
       in_beat = in_mem[base + in_index];
@@ -463,6 +561,13 @@ module pnt_top_tb;
         continue;
       end
 
+      // A derotated tone that saturated is no longer a rotation of its input, so it is left out
+      if (out_beat[31:16] == 16'h8000 || out_beat[31:16] == 16'h7fff || out_beat[15:0] == 16'h8000
+          || out_beat[15:0] == 16'h7fff) begin
+        have_last = 1'b0;
+        continue;
+      end
+
       // tone-to-tone rotation, weighted by tone power
       x_re = real'($signed(in_beat[31:16]));
       x_im = real'($signed(in_beat[15:0]));
@@ -470,13 +575,14 @@ module pnt_top_tb;
       y_im = real'($signed(out_beat[15:0]));
       z_re = y_re * x_re + y_im * x_im;
       z_im = y_im * x_re - y_re * x_im;
-      if (k > 0) begin
+      if (have_last) begin
         w_re = z_re * last_re + z_im * last_im;
         w_im = z_im * last_re - z_re * last_im;
         sum_re = sum_re + w_re;
         sum_im = sum_im + w_im;
         sum_abs = sum_abs + $sqrt(w_re * w_re + w_im * w_im);
       end
+      have_last = 1'b1;
       last_re = z_re;
       last_im = z_im;
       in_power = in_power + x_re * x_re + x_im * x_im;
@@ -495,10 +601,13 @@ module pnt_top_tb;
   task automatic align_symbols();
     int next_in;
     int found;
+    alignment_ok = 1'b1;
+    alignment_error = "";
     for (int s = 0; s < MAX_SYMBOLS; s++) begin
       symbol_layers[s] = '0;
       first_out_seen[s] = '0;
       first_out_cycle[s] = -1;
+      first_tone_cycle_of[s] = -1;
     end
     for (int l = 0; l < LAYERS; l++) begin
       for (int s = 0; s < MAX_SYMBOLS; s++) begin
@@ -610,6 +719,12 @@ module pnt_top_tb;
 
   // Run profiles
   task automatic choose_profile();
+    gap_pct = 0;
+    ready_pct = 100;
+    ready_mode = READY_ALWAYS;
+    check_latency = 1'b0;
+    print_figures = 1'b0;
+    reset_run = 1'b0;
     if (test_name == "workload") begin
       check_latency = 1'b1;
       print_figures = 1'b1;
@@ -640,7 +755,12 @@ module pnt_top_tb;
       ready_mode = READY_RANDOM;
       ready_pct = 80;
     end
-    else if (test_name != "dense" && test_name != "rotate") begin
+    else if (test_name == "mask_stall" || test_name == "ready_toggle") begin
+      ready_mode = READY_PATTERN;
+    end
+    else if (test_name != "dense" && test_name != "rotate" && test_name != "strip_corner" && test_name != "phase180"
+             && test_name != "phase180_idle" && test_name != "short_first"
+             && test_name != "phase_steps") begin
       abort_run($sformatf("unknown run '%s'", test_name));
     end
     void'($value$plusargs("gap_pct=%d", gap_pct));
@@ -684,12 +804,48 @@ module pnt_top_tb;
   endtask
 
   // Decoder drivers
+  task automatic start_ready_steps(longint sample);
+    logic [79:0] entry;
+    for (int i = 0; i < ready_steps; i++) begin
+      if (ready_step_edge[i] == sample) begin
+        entry = ready_mem[i];
+        for (int l = 0; l < LAYERS; l++) begin
+          if (entry[32 + l]) begin
+            pattern_mode[l] = pattern_t'(entry[43:40]);
+            pattern_high[l] = int'(entry[51:44]);
+            pattern_low[l] = int'(entry[59:52]);
+            pattern_start[l] = sample;
+            pattern_end[l] = entry[79:60] == '0 ? -1 : sample + longint'(entry[79:60]);
+          end
+        end
+      end
+    end
+  endtask
+
+  function automatic bit pattern_ready(int layer, longint sample);
+    if (pattern_end[layer] >= 0 && sample >= pattern_end[layer]) begin
+      return 1'b1;
+    end
+    case (pattern_mode[layer])
+      PATTERN_LOW: return 1'b0;
+      PATTERN_ALTERNATE: return (sample - pattern_start[layer]) % longint'(pattern_high[layer] + pattern_low[layer])
+                                < longint'(pattern_high[layer]);
+      PATTERN_RANDOM: return chance(pattern_high[layer]);
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // dec_ready driven now is sampled at the next edge
   task automatic drive_decoders();
     logic [7:0] ready;
+    if (ready_mode == READY_PATTERN) begin
+      start_ready_steps(cycle + 1);
+    end
     for (int l = 0; l < LAYERS; l++) begin
       case (ready_mode)
         READY_RANDOM: ready[l] = chance(ready_pct);
         READY_STALL_THEN_RANDOM: ready[l] = stall_done ? chance(ready_pct) : 1'b1;
+        READY_PATTERN: ready[l] = pattern_ready(l, cycle + 1);
         default: ready[l] = 1'b1;
       endcase
     end
@@ -712,6 +868,7 @@ module pnt_top_tb;
     for (int l = 0; l < LAYERS; l++) begin
       det_pointer[l] = 0;
       dec_pointer[l] = 0;
+      det_at_symbol_start[l] = 1'b1;
       dec_at_symbol_start[l] = 1'b1;
       det_symbols_done[l] = 0;
       dec_symbols_done[l] = 0;
@@ -733,11 +890,24 @@ module pnt_top_tb;
       return;
     end
     beat = in_mem[base_of(segment, layer) + det_pointer[layer]];
+    if (layer == 0 && segment == 0) begin
+      for (int i = 0; i < ready_steps; i++) begin
+        if (int'(ready_mem[i][19:0]) == det_pointer[0]) begin
+          ready_step_edge[i] = cycle + longint'(ready_mem[i][31:20]);
+        end
+      end
+    end
     det_pointer[layer] = det_pointer[layer] + 1;
     last_progress_cycle = cycle;
     if (beat_is_config(beat) || segment != 0) begin
       return;
     end
+    if (det_at_symbol_start[layer] && det_symbols_done[layer] < MAX_SYMBOLS) begin
+      if (first_tone_cycle_of[det_symbols_done[layer]] < 0) begin
+        first_tone_cycle_of[det_symbols_done[layer]] = cycle;
+      end
+    end
+    det_at_symbol_start[layer] = beat[48];
     tone_handshakes = tone_handshakes + 1;
     if (first_tone_cycle < 0) begin
       first_tone_cycle = cycle;
@@ -751,11 +921,15 @@ module pnt_top_tb;
     end
   endtask
 
-  // Loop latency of one symbol, once every layer that carries it has sent its first tone
+  // Loop latency of one symbol, once every layer that carries it has sent its first tone.
+  // The limit holds for every symbol in the runs that check latency, and in every run for a
+  // symbol of its bank's tone count with every dec_ready high from its first det_ handshake.
   task automatic note_first_tone(int layer);
     int symbol;
     longint entered;
     int latency;
+    bit bound;
+    string text;
     symbol = symbol_map[layer][dec_symbols_done[layer]];
     if (symbol < 0) begin
       return;
@@ -793,9 +967,23 @@ module pnt_top_tb;
       $display("cycle %0d: input symbol %0d (%0d tones): loop latency %0d", cycle, symbol,
                in_symbol_length[0][symbol], latency);
     end
-    if (latency > LATENCY_LIMIT) begin
+    bound = int'(tones_mem[symbol]) == in_symbol_length[0][symbol] && first_tone_cycle_of[symbol] >= 0
+            && last_ready_low_cycle < first_tone_cycle_of[symbol];
+    if (bound) begin
+      ready_measured = ready_measured + 1;
+      if (latency > ready_worst) begin
+        ready_worst = latency;
+      end
+    end
+    if (latency > LATENCY_LIMIT && check_latency) begin
       report_error($sformatf("input symbol %0d (%0d tones, layers %b): loop latency %0d cycles, limit %0d",
                              symbol, in_symbol_length[0][symbol], symbol_layers[symbol], latency, LATENCY_LIMIT));
+    end
+    else if (latency > LATENCY_LIMIT && bound) begin
+      text = $sformatf("input symbol %0d (%0d tones, layers %b): loop latency %0d cycles", symbol,
+                       in_symbol_length[0][symbol], symbol_layers[symbol], latency);
+      report_error({text, $sformatf(" with every dec_ready high since cycle %0d, limit %0d", first_tone_cycle_of[symbol],
+                                    LATENCY_LIMIT)});
     end
   endtask
 
@@ -814,7 +1002,7 @@ module pnt_top_tb;
       report_error($sformatf("layer %0d %s beat %0d: expected %s, got %s",
                              layer, segment_name(segment), dec_pointer[layer], beat_text(expected), beat_text(got)));
     end
-    if (segment == 0 && check_latency && alignment_ok && dec_at_symbol_start[layer]) begin
+    if (segment == 0 && alignment_ok && dec_at_symbol_start[layer]) begin
       note_first_tone(layer);
     end
     dec_at_symbol_start[layer] = expected[48];
@@ -844,22 +1032,21 @@ module pnt_top_tb;
     return text;
   endfunction
 
-  // Figures and summary
-  task automatic close_run();
+  // Figures and summary of one run
+  task automatic close_case();
     real tones_per_cycle;
-    $display("cycles %0d", cycle);
-    if (check_latency) begin
-      if (!alignment_ok) begin
-        report_error($sformatf("%s, so its latency cannot be measured", alignment_error));
-      end
-      else if (latency_measured == 0) begin
-        report_error("no symbol latency was measured");
-      end
-      else begin
-        $display("loop latency over %0d symbols: best %0d, mean %0.1f, worst %0d (input symbol %0d), limit %0d",
-                 latency_measured, latency_best, real'(latency_sum) / real'(latency_measured),
-                 latency_worst, latency_worst_symbol, LATENCY_LIMIT);
-      end
+    if (alignment_ok && latency_measured > 0) begin
+      $display("loop latency over %0d symbols: best %0d, mean %0.1f, worst %0d (input symbol %0d), limit %0d",
+               latency_measured, latency_best, real'(latency_sum) / real'(latency_measured),
+               latency_worst, latency_worst_symbol, LATENCY_LIMIT);
+      $display("loop latency with every dec_ready high from the first tone: %0d symbols of their bank's length, worst %0d",
+               ready_measured, ready_worst);
+    end
+    if (check_latency && alignment_ok && latency_measured == 0) begin
+      report_error("no symbol latency was measured");
+    end
+    if ((ready_mode == READY_ALWAYS || ready_mode == READY_PATTERN) && alignment_ok && ready_measured == 0) begin
+      report_error("no symbol was measured with every dec_ready high from its first tone");
     end
     if (print_figures) begin
       tones_per_cycle = 0.0;
@@ -875,6 +1062,10 @@ module pnt_top_tb;
         report_error($sformatf("throughput %0.3f tones a cycle is below %0.2f", tones_per_cycle, TONES_PER_CYCLE_GOAL));
       end
     end
+  endtask
+
+  task automatic close_run();
+    $display("cycles %0d", cycle);
     finish_run();
   endtask
 
@@ -937,6 +1128,9 @@ module pnt_top_tb;
     end
 
     // Handshakes
+    if (phase == PHASE_RUN && segment == 0 && dec_ready !== '1) begin
+      last_ready_low_cycle = cycle;
+    end
     for (int l = 0; l < LAYERS; l++) begin
       accepted[l] = det_valid[l] && det_ready[l];
       if (accepted[l]) begin
@@ -1023,7 +1217,20 @@ module pnt_top_tb;
       PHASE_DRAIN: begin
         drain_edges = drain_edges + 1;
         if (drain_edges >= DRAIN_CYCLES) begin
-          phase = PHASE_SCAN;
+          close_case();
+          if (test_index + 1 < test_names.size()) begin
+            test_index = test_index + 1;
+            test_name = test_names[test_index];
+            prepare_case();
+            rst_n <= 1'b0;
+            phase = PHASE_RESET;
+            reset_length = POWER_UP_RESET_CYCLES;
+            reset_edges = 0;
+            next_segment = 0;
+          end
+          else begin
+            phase = PHASE_SCAN;
+          end
         end
       end
       default: begin
@@ -1138,24 +1345,57 @@ module pnt_top_tb;
   end
 
   // Run set-up
-  initial begin : run
+  // +test takes one run or several separated by commas. Each run starts from a reset of
+  // POWER_UP_RESET_CYCLES, and the scan phase follows the last one.
+  function automatic void split_test_list();
+    string name;
+    name = "";
+    test_names.delete();
+    for (int i = 0; i < test_list.len(); i++) begin
+      if (test_list[i] == ",") begin
+        test_names.push_back(name);
+        name = "";
+      end
+      else begin
+        name = {name, string'(test_list[i])};
+      end
+    end
+    test_names.push_back(name);
+  endfunction
+
+  task automatic prepare_case();
     longint longest;
     longint beats;
     bit tone_first;
     string text;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      abort_run("no +test=NAME given");
-    end
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("cases=%s", case_root));
-    void'($value$plusargs("period_ns=%f", period_ns));
-    show_latency = $test$plusargs("show_latency");
     case_dir = {case_root, "/", test_name};
-    random_state = 32'(seed) * 32'h9E37_79B9 + 32'h7F4A_7C15;
-    if (random_state == 0) begin
-      random_state = 1;
-    end
     choose_profile();
+    if (reset_run && test_names.size() > 1) begin
+      abort_run("the reset run must run alone");
+    end
+
+    latency_worst = -1;
+    latency_worst_symbol = -1;
+    latency_best = 1 << 30;
+    latency_sum = 0;
+    latency_measured = 0;
+    ready_measured = 0;
+    ready_worst = -1;
+    last_ready_low_cycle = -1;
+    tone_handshakes = 0;
+    first_tone_cycle = -1;
+    last_tone_handshake_cycle = -1;
+    stall_layer = -1;
+    stall_trigger_beat = -1;
+    stall_start_cycle = -1;
+    stall_end_cycle = -1;
+    stall_done = 1'b0;
+    for (int s = 1; s < SEGMENTS; s++) begin
+      for (int l = 0; l < LAYERS; l++) begin
+        in_count[s][l] = 0;
+        out_count[s][l] = 0;
+      end
+    end
 
     load_segment(0, "counts.hex", "in_l", "out_l");
     if (reset_run) begin
@@ -1174,7 +1414,9 @@ module pnt_top_tb;
       mid_reset_delay = random_below(40);
     end
     align_symbols();
-    if (check_latency && !alignment_ok) begin
+    load_symbol_tones();
+    load_ready_pattern();
+    if (!alignment_ok) begin
       report_error($sformatf("%s, so its latency cannot be measured", alignment_error));
     end
 
@@ -1188,7 +1430,7 @@ module pnt_top_tb;
       end
       longest = longest + beats;
     end
-    cycle_limit = 8 * longest + 4 * longint'(STALL_CYCLES) + 20000;
+    cycle_limit = cycle + 8 * longest + 4 * longint'(STALL_CYCLES) + 20000;
 
     if (ready_mode == READY_STALL_AT_SWITCH) begin
       choose_switch_stall();
@@ -1206,6 +1448,34 @@ module pnt_top_tb;
       offering_case[l] = 1'b0;
       holding[l] = 1'b0;
     end
+
+    $display("run %s seed %0d clock %0.4f ns, case %s", test_name, seed, period_ns, case_dir);
+    for (int s = 0; s < (reset_run ? SEGMENTS : 1); s++) begin
+      text = "";
+      for (int l = 0; l < LAYERS; l++) begin
+        text = {text, $sformatf(" L%0d %0d/%0d", l, in_count[s][l], out_count[s][l])};
+      end
+      $display("%s beats in/out:%s", segment_name(s), text);
+    end
+  endtask
+
+  initial begin : run
+    if (!$value$plusargs("test=%s", test_list)) begin
+      abort_run("no +test=NAME given");
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    show_latency = $test$plusargs("show_latency");
+    random_state = 32'(seed) * 32'h9E37_79B9 + 32'h7F4A_7C15;
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+    split_test_list();
+    test_index = 0;
+    test_name = test_names[0];
+    prepare_case();
+
     if (reset_run) begin
       random_cycles = 32 + random_below(225);
       phase = PHASE_RANDOM;
@@ -1215,15 +1485,6 @@ module pnt_top_tb;
       phase = PHASE_RESET;
       reset_length = POWER_UP_RESET_CYCLES;
       rst_n = 1'b0;
-    end
-
-    $display("run %s seed %0d clock %0.4f ns, case %s", test_name, seed, period_ns, case_dir);
-    for (int s = 0; s < (reset_run ? SEGMENTS : 1); s++) begin
-      text = "";
-      for (int l = 0; l < LAYERS; l++) begin
-        text = {text, $sformatf(" L%0d %0d/%0d", l, in_count[s][l], out_count[s][l])};
-      end
-      $display("%s beats in/out:%s", segment_name(s), text);
     end
     running = 1'b1;
   end

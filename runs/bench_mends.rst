@@ -1,0 +1,210 @@
+Bench runs for the five RTL mends
+=================================
+
+Commit d8a0139 mended five faults in the RTL: the QPSK strip wrapped +65,536 to -65,536 in 17 bits,
+a reference half a turn from the pilots let a symbol's differences wrap both ways, a short first
+symbol left later pilots adding to the previous slot's residue words, the join lost a cycle of its
+backlog copy after each refusal that met a last tone, and across a change of active mask a stalled
+layer of the old bank let the new bank's layers overrun their ``sum_`` queues at the pool. We added a
+case for each to the top-level bench and ran it on the RTL of d8a0139^ (78f1fdd) and of d8a0139.
+
+The model took the mended rules as the block specification gives them (sections Symbols and pilots,
+Reference and mean phase), with self-checks that fail on the old rules: the strip in 17 bits, the
+reference kept however far from the first pilot, and words counted as written after the slot's first
+pilot symbol. Rerun with the mended model, the nine existing folders came out byte for byte as
+before, so none of their expected outputs changed. Only ``wrap180`` and ``cfg_errors`` start with the
+phase a quarter turn or more from the reset reference. There each layer's first pilot became the
+reference once, and the means came out as before. No earlier run has a slot in which a symbol carries
+more pilots than the ones before it, so the rule on words not yet written never acts. Each folder
+gained ``symbol_tones.hex``, which the new latency check reads.
+
+Two cases need their own decoder backpressure. The bench now reads a step list, ``ready.hex``, in which
+each step starts at the ``det_`` handshake of one layer 0 beat, and it fails a symbol of its bank's tone
+count whose latency passes 64 cycles while every ``dec_ready`` has been high since its first tone. The
+sign-off command takes at most twelve runs, so the six new ones share one simulation
+(``+test=strip_corner,mask_stall,phase180,phase180_idle,ready_toggle,short_first``), each from its own
+reset. The chain takes 5 to 7 s of CPU with the bench built as the testbench document shows, and
+all twelve runs about 19 s.
+
+Method
+------
+
+The bench and cases are this checkout's. For the old RTL we built them against ``rtl/`` and ``sim/`` of
+a worktree at d8a0139^, with the same Verilator 5.046 command, and ran every run at seed 1 and
+``+period_ns=0.8888``. A design assertion stops the simulation with ``%Error`` and exit code 1. We
+checked that on the old ``mask_stall`` with the bench also built the way the sign-off command builds it
+(``--cc --main --exe``, ``-O1``):
+
+.. code-block:: text
+
+   [3621000] %Error: pnt_pool.sv:208: Assertion failed in pnt_top_tb.dut.u_pool.g_queue[1]: sum queue overflow on layer 1
+   %Error: /var/cache/turkana-old/rtl/pnt_pool.sv:208: Verilog $stop
+   Aborting...
+
+The old ``ready_toggle`` fails through the new check alone:
+
+.. code-block:: text
+
+   ERROR cycle 3549: input symbol 49 (24 tones, layers 11111111): loop latency 67 cycles with every dec_ready high since cycle 3456, limit 64
+   ERROR cycle 8997: input symbol 107 (24 tones, layers 11111111): loop latency 68 cycles with every dec_ready high since cycle 8883, limit 64
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 50 30
+
+   * - Run
+     - Seed
+     - RTL of d8a0139^, first error
+     - RTL of d8a0139
+   * - ``strip_corner``
+     - 1
+     - BENCH FAIL, 201 errors: layer 0 beat 0 expected (-32768, -32480), got (-19848, -32768)
+     - BENCH PASS
+   * - ``mask_stall``
+     - 1
+     - ``%Error``: sum queue overflow on layer 1 (pnt_pool.sv:208), in the second switch, with the
+       stall 4 edges after the set
+     - BENCH PASS, worst latency with the decoders ready 49
+   * - ``phase180``
+     - 1
+     - BENCH FAIL, 201 errors: layer 0 beat 0 expected (6510, 6837), got (9004, 2821)
+     - BENCH PASS
+   * - ``phase180_idle``
+     - 1
+     - BENCH FAIL, 201 errors: layer 0 beat 5400, the first symbol with eight layers active,
+       expected (-2302, -2030), got (1778, -2498)
+     - BENCH PASS
+   * - ``ready_toggle``
+     - 1
+     - BENCH FAIL, 6 errors: 6 of the 12 cases give their first 24-tone symbol 67 to 70 cycles,
+       the first at input symbol 49 (67 cycles)
+     - BENCH PASS, 183 symbols measured with the decoders ready, worst 56
+   * - ``short_first``
+     - 1
+     - BENCH FAIL, 201 errors: layer 0 beat 410, the slot's second symbol, expected (2229, -6566),
+       got (1800, -6698)
+     - BENCH PASS
+   * - chain of the six
+     - 1
+     - BENCH FAIL, stopped at 200 errors in ``strip_corner``
+     - BENCH PASS
+   * - the eleven earlier runs
+     - as listed
+     - BENCH PASS
+     - BENCH PASS
+
+The unit benches of the strip and the vectoring CORDIC now take 18-bit parts. On the old strip the new
+vectors fail on the (-32768, -32768) pilot, for example ``vector 1 (-32768, -32768) bits 01: got (0,
+-65536), expected (0, 65536)``, and the old CORDIC reads a residue of +65,536 as -65,536 (``re 0 im
+65536: got angle c000, expected 4000``). ``tests/unit/run_units.sh`` passes 26 of 26 on the mended RTL.
+
+Notes on the cases
+------------------
+
+The stall in ``mask_stall`` overruns the old queues only when it starts 4 to 6 edges after the
+handshake of the set six sets before the old bank's last set, and passes at 1 to 3 and 7 to 14. The run
+therefore repeats the switch five times with the stall 3 to 7 edges after that handshake. The first
+version of ``ready_toggle`` sent the packet for the 24-tone bank three symbols before the slot end, and
+its seven configuration beats let the backlogs drain, so that only 2 of the 12 cases failed on the old
+RTL. With the packet after the first symbol of the long slot, 6 of 12 fail: 1 high and 1 low at 40 and
+60 tones, 1 high and 2 low at all three lengths, and 2 high and 1 low at 85 tones. The random pattern
+passed at seed 1. The bench's symbol alignment now leaves out derotated tones that saturate, as the
+full-scale pilot of ``strip_corner`` does.
+
+The ``sum_`` message after a re-anchor
+--------------------------------------
+
+On the RTL of d5163f7 the ``sum_`` message of a symbol took ``reference_next`` one cycle after the
+symbol's end reached the accumulation stage. A first pilot a quarter turn or more from the reference
+moves the reference already at the angle stage (block specification, Reference and mean phase). When
+the next symbol followed back to back with such a pilot on its tone 0, 1 or 2, the message carried
+that pilot's angle in place of the symbol's mean phase, and the pool derotated the symbol by the
+step between the two. A first pilot on tone 3 or later arrives after the message has left.
+
+The mend in ``pnt_regress`` (1bdb98f) gives the message its own register, ``symbol_phase``. It
+follows the reference only in the cycles in which one of the symbol's pilots is at the accumulation
+stage, and takes the new mean when that pilot is the last, so a later anchor at the angle stage no
+longer reaches the message. The model never had the fault, and no expected output changed.
+
+We added ``phase_steps`` through the case generator. All eight layers run back to back with every
+decoder ready, while the common phase steps 121.5 degrees from one symbol to the next, so that every
+first pilot re-anchors the reference. Four slots of eight 48-tone symbols put the first pilot on tone
+0, 1, 2 and 3 in turn. The generator stops unless, for each of the four, at least three quarters of
+the layer-symbols ahead of such a first pilot see a step of a quarter turn or more. In the case every
+one of them does. The k0 = 0 slot has its last pilot on tone 44, so that the next symbol's first
+pilot comes four cycles after it, the closest that the input stage lets through. Each packet goes in
+after the first symbol of a slot, and its seven beats on layer 0 separate only that pair of symbols.
+The run is the seventh of the chained entry, which now takes about 8.4 s of CPU, and all twelve
+entries about 21 s.
+
+We built the bench as before against ``rtl/`` and ``sim/`` of a worktree at d5163f7 and against the
+RTL of 1bdb98f, and ran at seed 1 and ``+period_ns=0.8888``. The old RTL fails at the first derotated
+tone of the second symbol, about one step away from the expected value:
+
+.. code-block:: text
+
+   ERROR cycle 206: layer 0 segment 1 beat 48: expected re 5862 im 6075 tone 0 sym_last 0 slot_last 0, got re 1919 im -8224 tone 0 sym_last 0 slot_last 0
+   ERROR cycle 206: layer 1 segment 1 beat 48: expected re 5983 im 6017 tone 0 sym_last 0 slot_last 0, got re 1805 im -8296 tone 0 sym_last 0 slot_last 0
+   BENCH FAIL 201 error(s), first at: layer 0 segment 1 beat 48: expected re 5862 im 6075 tone 0 sym_last 0 slot_last 0, got re 1919 im -8224 tone 0 sym_last 0 slot_last 0
+
+The run stops at 200 errors inside the k0 = 0 slot, so we also cut each slot into a scratch case of
+its own with the generator, with the packet ahead of the slot and no break between its symbols. These
+were not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 40 28
+
+   * - Run
+     - Seed
+     - RTL of d5163f7, first error
+     - RTL of 1bdb98f
+   * - ``phase_steps``
+     - 1
+     - BENCH FAIL, 201 errors: layer 0 beat 48, expected (5862, 6075), got (1919, -8224)
+     - BENCH PASS, 32 symbols measured with the decoders ready, worst 49
+   * - chain of the seven
+     - 1
+     - BENCH FAIL, 201 errors in ``phase_steps``, the six before it pass
+     - BENCH PASS
+   * - scratch, k0 = 0 slot alone
+     - 1
+     - BENCH FAIL, 201 errors: layer 0 beat 0, expected (-6008, 5954), got (8255, 1848)
+     - BENCH PASS
+   * - scratch, k0 = 1 slot alone
+     - 1
+     - BENCH FAIL, 201 errors: layer 0 beat 0, expected (2160, 6645), got (4444, -5398)
+     - BENCH PASS
+   * - scratch, k0 = 2 slot alone
+     - 1
+     - BENCH FAIL, 201 errors: layer 0 beat 0, expected (2167, 6638), got (4426, -5403)
+     - BENCH PASS
+   * - scratch, k0 = 3 slot alone
+     - 1
+     - BENCH PASS
+     - BENCH PASS
+   * - the eleven other entries
+     - as listed
+     - not run
+     - BENCH PASS
+
+The twelve entries of the top's sign-off configuration all pass on the RTL of 1bdb98f, and
+``python3 model/gen_cases.py --check`` passes with the new folder. A rerun of the generator into
+another folder gives every case folder byte for byte.
+
+What failed or went unchecked
+-----------------------------
+
+We did not run the sign-off command, gate-level simulation or the mutant check on these runs. The
+unit bench of the regression was not run on the old RTL, which has no ``angle_first`` input.
+
+A case outside the five showed a fault in the RTL of d8a0139, still present at d5163f7. The ``sum_``
+message took the reference after the next symbol's first pilot could have moved it, so with 120 degree
+steps between back-to-back symbols it carried that pilot's angle for k0 = 0, 1 and 2. It is now mended
+in ``pnt_regress`` (1bdb98f), where the message takes the reference as the symbol's own pilots left it,
+and ``phase_steps`` covers it (section The ``sum_`` message after a re-anchor). We did not check whether
+the unit bench of the regression reaches this case. The layer's sign-off configuration lists the same
+chain, but we ran only the top's twelve entries.
