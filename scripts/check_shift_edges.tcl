@@ -344,7 +344,7 @@ foreach group $order {
     set credit [common_spread $first_pin $previous_pin]
     set credited [format "%.3f" [expr {$gap + $credit / 1000.0}]]
     if {$credited * 1000.0 < $spacing_ps} {
-      lappend findings [format "%s starts %.3f ns after the last edge of %s (%.3f ns with the common path's spread), under %.1f ns" \
+      lappend findings [format "%s starts %.3f ns after the last edge of %s (credited, %.3f ns plain), under %.1f ns" \
         $group $credited $previous $gap [expr {$spacing_ps / 1000.0}]]
     }
     set gap [format "%.3f" $gap]
@@ -362,7 +362,7 @@ if {[dict exists $edges top] && [dict exists $edges {group 3}]} {
   set credited [expr {$gap + [common_spread $top_pin $group3_pin] / 1000.0}]
   lappend lines [format "%-8s %6s %9.3f %9s %8.3f %9.3f  %s, one period of %.3f ns on" "top+1" "" [expr {($top_first + $period_ps) / 1000.0}] "" $gap $credited $top_pin [expr {$period_ps / 1000.0}]]
   if {$credited * 1000.0 < $spacing_ps} {
-    lappend findings [format "the top's next edge starts %.3f ns after the last edge of group 3 (%.3f ns with the common path's spread), under %.1f ns, so the groups' edges do not keep their order and spacing modulo the %.3f ns period" \
+    lappend findings [format "the top's next edge starts %.3f ns after the last edge of group 3 (credited, %.3f ns plain), under %.1f ns, so the groups' edges do not keep their order and spacing modulo the %.3f ns period" \
       $credited $gap [expr {$spacing_ps / 1000.0}] [expr {$period_ps / 1000.0}]]
   }
 }
