@@ -611,7 +611,12 @@ if {$eco_trees || $setup_slack < 0 || $hold_slack < 0 || ($with_blocks && ($setu
   dict for {layers adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment [string map [list TOP $route_top_layer] $layers] $adjustment
   }
-  global_route -start_incremental
+  # The level's global route options again, since every global_route call resets the router's
+  # flags (flow/common/global_route.tcl).
+  if {![info exists route_grt_options]} {
+    set route_grt_options {}
+  }
+  global_route -start_incremental {*}$route_grt_options
   # Nets to route again with no cell change: the global router takes up a net whose pins
   # change, so each such net has one pin taken off and put back.
   set reroute_only [dict create]
@@ -766,7 +771,7 @@ if {$eco_trees || $setup_slack < 0 || $hold_slack < 0 || ($with_blocks && ($setu
   puts "repair: $changed_cells new or changed cells, [dict size $changed_nets] nets to route again ([dict size $reroute_only] of them with no cell change)"
   # ECO_GRT_ARGS: further arguments of the incremental global route (run T14h2)
   set grt_args [expr {[info exists ::env(ECO_GRT_ARGS)] ? $::env(ECO_GRT_ARGS) : {}}]
-  global_route -end_incremental {*}$grt_args -congestion_report_file $out/${eco_to}_congestion.rpt
+  global_route -end_incremental {*}$route_grt_options {*}$grt_args -congestion_report_file $out/${eco_to}_congestion.rpt
 }
 
 # The detailed router works through every tile on its first pass however little changed (on

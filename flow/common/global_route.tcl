@@ -46,7 +46,11 @@ if {$setup_slack < $route_grt_setup_margin || ($route_grt_hold_repair == 1 && $h
   }
 }
 global_connect
-global_route -start_incremental
+# Every global_route call sets the router's flags afresh, so the incremental calls repeat the
+# level's options. Without them the nets that the repair changes were routed without
+# -resistance_aware, on the high-resistance lower layers (run T16's ECO reroutes of spine nets
+# carried about twice the resistance of the route stage's for a like capacitance).
+global_route -start_incremental {*}$route_grt_options
 # On the global routes' parasitics each hold buffer is routed again at once, which at the top
 # took over a minute a buffer (run T7a). On the placement estimate the buffers go in together
 # and the incremental route below takes them all; the setup repair's flavour swaps had taken
@@ -60,7 +64,7 @@ if {$route_grt_hold_repair eq "placement"} {
   repair_hold_rounds $backend_hold_margin
 }
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/grt_congestion_repair.rpt
+global_route -end_incremental {*}$route_grt_options -congestion_report_file $out/grt_congestion_repair.rpt
 # the hold buffers' supply pins
 global_connect
 estimate_parasitics -global_routing
