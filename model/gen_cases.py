@@ -310,6 +310,70 @@ def run_phase_steps():
     return [builder]
 
 
+def run_reset_residue():
+    first = StreamBuilder(1717, phase=lambda n: 12.0 * n)
+    few = model.Config(132, 3, 16, 8, 0x3FFF, 0xFF, 0x0E5E7A1, kp=224, ki=48)
+    first.packet(few)
+    first.lead_in()
+    first.slot(132, 4)
+    first.split_here()
+    first.slot(132, 7)
+
+    # The reset comes 20 edges into symbol 3 of the mid slot, after the residue store has written
+    # words 0 to 7. The bank after it reads 16 words a symbol, so a count of written words kept
+    # through the reset would add the stale read data to words 0 to 7 only, and that offset does
+    # not cancel in the slope sum.
+    first.reset_after(first.symbol_starts[-4], 20)
+
+    second = StreamBuilder(1718, phase=lambda n: -25.0 + 3.0 * n)
+    many = model.Config(132, 2, 8, 16, 0x3FFF, 0xFF, 0x0E5E7A2, kp=224, ki=48)
+    if not few.count < many.count:
+        raise AssertionError("reset_residue: the bank after the reset must carry more pilots than the one before")
+    second.packet(many)
+    second.lead_in()
+    second.slot(132, 4)
+    second.slot(132, 4)
+    return [first, second]
+
+
+BACKLOG_SYMBOLS = 160
+BACKLOG_MIN_STEP = 0.05
+
+
+def backlog_slopes(number):
+    """Slope of every layer in symbol number, in degrees a tone, with the sign turning from one symbol to the next."""
+    sign = 1 if number % 2 == 0 else -1
+    return [sign * (0.1 + 0.04 * ((number + layer) % 5)) for layer in range(model.LAYERS)]
+
+
+def run_slope_backlog():
+    builder = StreamBuilder(1919, noise=30.0, phase=lambda n: 10.0 + 1.5 * n)
+    config = model.Config(12, 1, 4, 3, 0x3FFF, 0xFF, 0x05107E5, kp=192, ki=32)
+    builder.packet(config)
+    builder.lead_in()
+
+    # Every symbol is a slot of its own, so each slope estimate stands alone. The symbols are short
+    # because the acceptance rule lets a later slope arrive ahead of an earlier symbol's start only
+    # while little output is owed. From symbol 12 on the decoders stop for 80 edges in every 120.
+    for number in range(BACKLOG_SYMBOLS):
+        builder.slopes = backlog_slopes(number)
+        builder.slot(12, 1)
+        if number == 12:
+            builder.ready_step(builder.symbol_starts[-1], 0xFF, "alternate", high=40, low=80)
+    return [builder]
+
+
+def slope_steps(top):
+    """Smallest slope difference, in degrees a tone, between two symbols in a row on one layer."""
+    smallest = None
+    for layer in range(model.LAYERS):
+        slopes = [symbol["slopes"][symbol["layers"].index(layer)] for symbol in top.symbols if layer in symbol["layers"]]
+        for this, following in zip(slopes, slopes[1:]):
+            step = abs(following - this) * 360.0 / 2.0 ** 32
+            smallest = step if smallest is None else min(smallest, step)
+    return smallest
+
+
 RUNS = {
     "workload": (run_workload,
                  "Sustained load: all eight layers back to back over four slots of ten 396-tone symbols, "
@@ -386,7 +450,20 @@ RUNS = {
                     "symbol to the next. The slots put the first pilot on tone 0, 1, 2 and 3 in turn, so that the "
                     "next symbol's first pilot moves the reference a few cycles after the symbol's last tone, "
                     "before its sum_ message leaves (k0 = 0 to 2) or after it (k0 = 3)."),
+    "reset_residue": (run_reset_residue,
+                      "Reset with residue words written: segment 1 runs four symbols under a bank of 8 pilots. "
+                      "The mid segment is a slot of seven symbols, and the reset comes 20 edges into its symbol 3 "
+                      "(reset_point.hex). Segment 2 starts from the reset state under a bank of 16 pilots, whose "
+                      "first pilot symbol must start every residue word from 0."),
+    "slope_backlog": (run_slope_backlog,
+                      "Queued slopes: 160 one-symbol slots of 12 tones on all eight layers, with the slope's sign "
+                      "turning from one symbol to the next. From symbol 12 every decoder is high for 40 edges and "
+                      "low for 80 (ready.hex), so that symbols wait in the symbol buffer with their slopes stored "
+                      "while later slopes arrive."),
 }
+
+
+RESET_RUNS = ("reset", "reset_residue")
 
 
 # Case files
@@ -514,7 +591,7 @@ def generate(name, width, root):
     os.makedirs(folder, exist_ok=True)
     text = ["Run %s (ROT_WIDTH %d)" % (name, width), "", purpose, ""]
 
-    if name == "reset":
+    if name in RESET_RUNS:
         first, second = segments
         top = simulate(first, width)
         beats, split_set = first.split
@@ -526,11 +603,20 @@ def generate(name, width, root):
         write_segment(folder, ("in", "out"), "counts.hex", inputs, outputs)
         write_segment(folder, ("in_mid", "out_mid"), "counts_mid.hex", inputs_mid, outputs_mid)
         write_run_files(folder, first, segment_top.symbol_tones)
+        path = os.path.join(folder, "reset_point.hex")
+        if first.reset_point:
+            beat, edges = first.reset_point
+            write_lines(path, [beat - beats[0] | edges << 20], 8)
+        elif os.path.exists(path):
+            os.remove(path)
         text += segment_text("Segment 1 (in_l*, out_l*, counts.hex) and mid segment (in_mid_l*, out_mid_l*, "
                              "counts_mid.hex), one stream cut before set %d:" % split_set,
                              first, top, [(" in segment 1", inputs, outputs), (" in the mid segment", inputs_mid, outputs_mid)])
         text += ["", "The mid segment continues the same stream with one more slot under the same bank. Outputs "
                  "seen before the reset must be a prefix of out_mid_l*."]
+        if first.reset_point:
+            text.append("reset_point.hex gives layer 0 beat %d of in_mid_l0.hex and %d edges."
+                        % (first.reset_point[0] - beats[0], first.reset_point[1]))
         restarted = simulate(second, width)
         write_segment(folder, ("in2", "out2"), "counts2.hex", second.streams, restarted.outputs)
         text += [""] + segment_text("Segment 2 (in2_l*, out2_l*, counts2.hex), from the reset state:",
@@ -554,6 +640,13 @@ def generate(name, width, root):
                                          % (far, pairs, first))
                 text.append("Layer-symbols followed by a step of a quarter turn or more, next symbol's k0 = %d: "
                             "%d of %d" % (first, far, pairs))
+        if name == "slope_backlog":
+            smallest = slope_steps(top)
+            if smallest < BACKLOG_MIN_STEP:
+                raise AssertionError("slope_backlog: two symbols in a row differ in slope by %.4f degrees a tone"
+                                     % smallest)
+            text.append("Smallest slope difference between two symbols in a row on one layer: %.4f degrees a tone"
+                        % smallest)
 
     text += ["", "Sets are counted over the whole segment from 0, dropped ones included. Layer 0 beat "
              "positions count configuration beats."]
@@ -793,7 +886,7 @@ def check_case_folder(folder, width, corrupt=False):
     """Rerun the model from the hex inputs of one case folder and compare with its expected outputs."""
     name = os.path.basename(folder)
     segments = [(("in", "out"), "counts.hex")]
-    if name == "reset":
+    if name in RESET_RUNS:
         segments = [(("in", "out"), "counts.hex"), (("in_mid", "out_mid"), "counts_mid.hex"),
                     (("in2", "out2"), "counts2.hex")]
     loaded = [read_segment(folder, prefix, counts) for prefix, counts in segments]
@@ -801,7 +894,7 @@ def check_case_folder(folder, width, corrupt=False):
         re, im, tone, sym_last, slot_last = loaded[0][1][3][5]
         loaded[0][1][3][5] = (re, im ^ 1, tone, sym_last, slot_last)
     runs = [loaded]
-    if name == "reset":
+    if name in RESET_RUNS:
         joined = [[a + b for a, b in zip(loaded[0][0], loaded[1][0])], [a + b for a, b in zip(loaded[0][1], loaded[1][1])]]
         runs = [[joined], [loaded[2]]]
     with open(os.path.join(folder, "symbol_tones.hex")) as handle:
@@ -882,7 +975,7 @@ def self_checks(width, root):
 
     print("Figures of the other runs (not checked)")
     for name in ("long_short", "bank_switch", "dense", "stall", "cfg_errors", "reset", "strip_corner", "mask_stall",
-                 "short_first", "phase_steps"):
+                 "short_first", "phase_steps", "reset_residue", "slope_backlog"):
         for number, segment in enumerate(RUNS[name][0]()):
             evm, floor, rms, worst, symbol = derotation_stats(segment, simulate(segment, width))
             print("%-54s EVM %.1f dB (noise alone %.1f dB), worst symbol rotation %.2f deg"

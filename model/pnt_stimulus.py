@@ -38,6 +38,7 @@ class StreamBuilder:
         self.slot_count = 0
         self.sets = 0
         self.split = None
+        self.reset_point = None
         self.ready_steps = []
         self.symbol_starts = []
 
@@ -167,6 +168,15 @@ class StreamBuilder:
     def split_here(self):
         """Remember the current place of every stream, where the reset run cuts segment 1 from the mid segment."""
         self.split = [len(stream) for stream in self.streams], self.sets
+
+    def reset_after(self, beat, edges):
+        """The bench pulls rst_n low so that the first edge to sample it low comes edges after the det_ handshake
+        of layer 0's beat number beat, counted over the whole stream."""
+        if self.split is None or not self.split[0][0] <= beat < len(self.streams[0]) or not 1 <= edges <= 0xFFF:
+            raise ValueError("reset point out of range")
+        self.reset_point = beat, edges
+        self.notes.append("layer 0 beat %6d, %d edge%s after its handshake: reset asserted"
+                          % (beat, edges, "" if edges == 1 else "s"))
 
     # Decoder backpressure
 

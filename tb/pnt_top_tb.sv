@@ -147,6 +147,8 @@ module pnt_top_tb;
   bit check_latency = 1'b0;
   bit print_figures = 1'b0;
   bit reset_run = 1'b0;
+  bit random_start = 1'b0;
+  bit fixed_reset_point = 1'b0;
   bit show_latency = 1'b0;
   bit running = 1'b0;
 
@@ -231,7 +233,8 @@ module pnt_top_tb;
   bit first_beat_seen = 1'b0;
   bit checks_on = 1'b0;
 
-  // Mid-traffic reset of the reset run
+  // Mid-traffic reset of the reset runs
+  logic [31:0] reset_point_mem [0:1];
   bit mid_reset_armed = 1'b0;
   int mid_reset_input_target = 0;
   int mid_reset_delay = 0;
@@ -448,6 +451,35 @@ module pnt_top_tb;
     if (ready_steps == 0 || ready_mem[ready_steps] !== '1) begin
       abort_run($sformatf("case file %s must hold 1 to %0d steps", path, MAX_READY_STEPS));
     end
+  endtask
+
+  // reset_point.hex, one line: [19:0] layer 0 beat of the mid segment, [31:20] edges from its
+  // handshake to the first edge that samples rst_n low. Without it the reset run draws the point.
+  task automatic load_reset_point();
+    string path;
+    path = {case_dir, "/reset_point.hex"};
+    if (!fixed_reset_point) begin
+      if (file_exists(path)) begin
+        abort_run($sformatf("case file %s is present, but run %s does not take a fixed reset point", path, test_name));
+      end
+      if (reset_run) begin
+        mid_reset_input_target = (in_count[1][0] * (20 + random_below(51))) / 100;
+        mid_reset_delay = random_below(40);
+      end
+      return;
+    end
+    if (!file_exists(path)) begin
+      abort_run($sformatf("case file %s is missing", path));
+    end
+    reset_point_mem[0] = '1;
+    reset_point_mem[1] = '1;
+    $readmemh(path, reset_point_mem, 0);
+    if ($isunknown(reset_point_mem[0]) || reset_point_mem[1] !== '1 || reset_point_mem[0][31:20] == '0
+        || int'(reset_point_mem[0][19:0]) >= in_count[1][0]) begin
+      abort_run($sformatf("case file %s must hold one reset point within the mid segment", path));
+    end
+    mid_reset_input_target = int'(reset_point_mem[0][19:0]) + 1;
+    mid_reset_delay = int'(reset_point_mem[0][31:20]) - 1;
   endtask
 
   // Symbol alignment. Expected outputs keep each symbol's tone indices and flags, and a
@@ -725,6 +757,8 @@ module pnt_top_tb;
     check_latency = 1'b0;
     print_figures = 1'b0;
     reset_run = 1'b0;
+    random_start = 1'b0;
+    fixed_reset_point = 1'b0;
     if (test_name == "workload") begin
       check_latency = 1'b1;
       print_figures = 1'b1;
@@ -749,13 +783,18 @@ module pnt_top_tb;
       ready_mode = READY_RANDOM;
       ready_pct = 75;
       reset_run = 1'b1;
+      random_start = 1'b1;
+    end
+    else if (test_name == "reset_residue") begin
+      reset_run = 1'b1;
+      fixed_reset_point = 1'b1;
     end
     else if (test_name == "cfg_errors") begin
       gap_pct = 10;
       ready_mode = READY_RANDOM;
       ready_pct = 80;
     end
-    else if (test_name == "mask_stall" || test_name == "ready_toggle") begin
+    else if (test_name == "mask_stall" || test_name == "ready_toggle" || test_name == "slope_backlog") begin
       ready_mode = READY_PATTERN;
     end
     else if (test_name != "dense" && test_name != "rotate" && test_name != "strip_corner" && test_name != "phase180"
@@ -1260,7 +1299,7 @@ module pnt_top_tb;
 
     // Next inputs. The reset from a random state keeps random inputs on, and the
     // mid-traffic reset keeps offering the interrupted stream.
-    if (phase == PHASE_RANDOM || (phase == PHASE_RESET && reset_run && next_segment == 0)) begin
+    if (phase == PHASE_RANDOM || (phase == PHASE_RESET && random_start && next_segment == 0)) begin
       for (int l = 0; l < LAYERS; l++) begin
         offer_noise(l, next_random() >= 32'h8000_0000);
       end
@@ -1370,9 +1409,11 @@ module pnt_top_tb;
     string text;
     case_dir = {case_root, "/", test_name};
     choose_profile();
-    if (reset_run && test_names.size() > 1) begin
+    if (random_start && test_names.size() > 1) begin
       abort_run("the reset run must run alone");
     end
+    mid_reset_armed = 1'b0;
+    mid_reset_cycle = -1;
 
     latency_worst = -1;
     latency_worst_symbol = -1;
@@ -1410,9 +1451,8 @@ module pnt_top_tb;
       if (!tone_first) begin
         abort_run("case: segment 2 must offer a tone in the first cycle after reset");
       end
-      mid_reset_input_target = (in_count[1][0] * (20 + random_below(51))) / 100;
-      mid_reset_delay = random_below(40);
     end
+    load_reset_point();
     align_symbols();
     load_symbol_tones();
     load_ready_pattern();
@@ -1476,7 +1516,7 @@ module pnt_top_tb;
     test_name = test_names[0];
     prepare_case();
 
-    if (reset_run) begin
+    if (random_start) begin
       random_cycles = 32 + random_below(225);
       phase = PHASE_RANDOM;
       rst_n = 1'b1;
