@@ -688,3 +688,23 @@ from the global routes. Area is standard cells, taps and macros.
      - 0 router markers; 3 slew pins
      - 42,323 cells
      - ``top_t16.rst``
+   * - L9
+     - pnt_layer on the mended RTL, from synthesis to the route stage and ECO, 8 threads
+     - d5163f7 (RTL of 1bdb98f)
+     - +25.4 (route; +20.6 on the ECO's reading)
+     - 0
+     - +9.8 (FF)
+     - n/a
+     - 0 router violations
+     - 55,791 cells, 54.4% utilization
+     - ``build_t17.rst``
+   * - T17p
+     - pnt_top on the mended RTL, placement, 8 threads
+     - d5163f7 (RTL of 1bdb98f)
+     - -26.0 (ideal clocks)
+     - -26.0
+     - +3.1 (ideal clocks)
+     - n/a
+     - n/a
+     - 34,726 cells
+     - ``build_t17.rst``

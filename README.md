@@ -22,40 +22,38 @@ south edge; picture from `scripts/layout_png.tcl` and `scripts/layout_png.py`).
 
 ## Status
 
-**pnt_layer is signed off; pnt_top is not, so the block is not signed off.**
+**Neither level is signed off on the current RTL, so the block is not signed off.**
 
-- `pnt_layer`: `signoff run signoff/pnt_layer.toml --record` gives `SIGNOFF PASS` on the
-  routed partition (run L8, flow of commit 5617446, 53.7% utilization,
-  `runs/layer_signoff_pass.rst`), and so does the run with the release bars, `--release`
-  (run L8r, 29 passed).
-- `pnt_top`: the best signed-off attempt is run T14gs on T14g, T14's route after the
-  post-route ECO's two rounds: `SIGNOFF FAIL`, 23 checks passed; open are func setup at SS
-  (-88.0 ps, 10 endpoints), slew (45 pins) and routing (2 router markers); flat timing across
-  the hierarchy reads setup -185.7 ps into the partitions and hold -0.2 ps at FF
-  (`runs/top_signoff_t14g.rst`). The cause of the setup misses was read on T14g's database:
-  the configuration parser's bank registers reached the partitions through fanout trees that
-  zigzag across the spine (`runs/top_eco3.rst`).
-- Run T16 (`runs/top_t16.rst`, flow of commit a21b364) builds the top again from synthesis
-  with the parser's trees rebuilt as repeater chains at placement and no input limit on the
-  partition's views: a global route with no overflow, a detailed route with 20 markers
-  (T14: 44), then the post-route ECO. Its first round's finished database, signed off whole in
-  a separate checkout (run T16es1, drc stopped part way), passes func setup at SS (+5.1 ps)
-  and every check but four: 4 router markers and one LVS short at one spot of the spine, slew
-  (16 pins at SS) and hold at FF (-0.05 ps, one endpoint); flat timing on it reads -5.6 ps of
-  setup into `u_layer6` and -0.0 ps of hold. The second round (run T16e2) cleared the markers
-  and the hold miss, but one of its slew repeaters, placed off its net's way, costs 102 ps of
-  setup at one scan output, and 3 slew pins remain; signed off in part on those items (run
-  T16es2), LVS passes, routing passes and the sign-off reads the same setup miss (-103.5 ps).
-  A third round (run T16e3, commit 6708b81) took that repeater out and routed clean, but its
-  reroutes of long spine nets came out slower: -111.3 ps of setup at SS on three endpoints and
-  3 slew pins on its own extraction. T16 is therefore not closed; the records name the cause
-  (ECO reroutes of long nets in the spine) and the next step. T16's stages replace T14's in
-  the build folder as they run, so the README's table below still cites
-  T14gs, the last whole sign-off in the build folder's own checkout.
+The RTL of commits d8a0139 and 1bdb98f mends five faults and one that the first mend brought
+in: the QPSK strip in 18 bits, a symbol's first pilot a quarter turn or more from the
+reference becoming the reference, residue words not written in the slot reading as 0, the
+join's credit and latency guard taking the layers of every bank the pool has not closed, the
+join's backlog copy keeping a pending refusal at its restart, and the `sum_` message taking
+the reference as the symbol's own pilots left it. Each has a bench run that fails on the RTL
+before its mend (`runs/bench_mends.rst`). Both levels' netlists change, so both are being laid
+out again from synthesis (`runs/build_t17.rst`):
+
+- `pnt_layer`, run L9 (flow of commit 36bcdf1, RTL of 1bdb98f): routed with 0 router
+  violations, SS setup +25.4 ps and FF hold +9.8 ps at the route stage, 54.4% utilization.
+  Its whole sign-off run is in progress.
+- `pnt_top`, run T17: placed (34,726 cells), tree stage done (42,660 cells, 3,400 hold
+  buffers, SS setup -35.5 ps, FF hold +6.3 ps). Its global route is in progress. The detailed route, the post-route
+  ECO, the finish stage and the whole sign-off have not run on it.
+- The shift stagger is missed at SS and TT and listed as open: taken modulo the 5.0 ns shift
+  period, group 3's edges fall among the next period's. A fixed chain of delay cells cannot
+  keep 0.5 ns a step at FF and fit four steps in the period at SS.
+
+The earlier sign-offs are of the RTL before the mends (commit 78f1fdd and earlier): the
+partition passed whole (run L8, `runs/layer_signoff_pass.rst`, and with the release bars, run
+L8r), and the best top, run T14gs, failed on setup, slew and routing (`runs/top_signoff_t14g.rst`).
+Run T16 (`runs/top_t16.rst`) came within 5 ps of setup, 16 slew pins and 4 router markers in
+its first ECO round, but its later rounds lost setup on rerouted spine nets. That loss reads as
+the incremental global routes running without `-resistance_aware`, which commit 36bcdf1 mends
+for T17.
 
 Every open item stands in `signoff/pending` with its figure and cause. Open beyond it:
 
-- The top's tree stage needs about 5,400 hold buffers. On T16's placement most of them go to
+- The top's tree stage needs thousands of hold buffers (5,460 on T16, 3,400 on T17). On T16's placement most of them go to
   the input ports' paths (777 endpoints before repair, against 204 into the partitions), whose
   earliest arrival the port budget puts at the registers' mean clock arrival; the kit's delay
   cells save 2,400 cells but leave setup on those paths at -32.4 ps after the global route's
@@ -72,7 +70,7 @@ Every open item stands in `signoff/pending` with its figure and cause. Open beyo
 The history of the runs, with the weaknesses found on the way, is in `runs/history.rst`, and
 `runs/index.rst` lists every run with its commit.
 
-Figures come from the runs that `runs/index.rst` lists, on the commits named there; the top's latest come from run T14gs, the build folder at commit 4320a21's flow (T14's route, the ECO's two rounds and the finish stage).
+Figures come from the runs that `runs/index.rst` lists, on the commits named there. Rows that name runs L8, T10, T14w or T14gs are of the RTL before the mends of commit d8a0139; runs L9 and T17 are of the mended RTL.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -80,13 +78,13 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | | | pnt_top: sign-off -88.0 ps of setup at SS (func, 10 endpoints), hold met in every mode (+2.8 ps worst, shift at FF), capture setup met, after the ECO's two rounds (run T14gs); flat: hold -0.2 ps at FF (one path), setup -185.7 ps at SS into the partitions | run T14gs |
 | throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L8 |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
-| bench | self-checking, 11 runs | 11 of 11 on the RTL; gate simulation of the synthesized and routed partition 22 of 22 | run L8 |
+| bench | self-checking, 11 runs | 12 entries (11 runs and one chain of 9 further runs) pass on the mended RTL, in CI's function checks at both levels; gate simulation not yet run on it (22 of 22 on run L8's partition) | `signoff --only bench`, `runs/bench_mends.rst` |
 | coverage | 90% of lines and branches | pnt_layer 99.3% and 98.8%, pnt_top 99.4% and 99.1% | `signoff --only coverage`, in CI |
-| mutants | 26 of 30, 14 of 20 | pnt_layer 27 of 30 and 20 of 20 (run L8); pnt_top 26 of 30 (2 more proved equivalent) and 17 of 20 on the frozen RTL | `runs/mutants.rst`, `signoff --only mutants` |
-| cells | planned 50,000 a partition and 30,000 top (the size check allows 1.5 times) | 46,370 a partition at `ROT_WIDTH` 14 (the smallest), 55,061 placed after repair; 29,841 top | flow synthesis, run L8; sizing in `runs/sizing.rst` |
+| mutants | 26 of 30, 14 of 20 | on the mended RTL: pnt_layer 27 of 30 and 20 of 20; pnt_top 26 of 30 (2 more proved equivalent) and 18 of 20 | `runs/mutants.rst`, `signoff --only mutants` |
+| cells | planned 50,000 a partition and 30,000 top (the size check allows 1.5 times) | 47,045 a partition at `ROT_WIDTH` 14 (the smallest), 55,791 after the global route's repair; 30,366 top | flow synthesis, runs L9 and T17; sizing in `runs/sizing.rst` |
 | SLVT share | at most 28% | 0.8% of the partition | run L8, `scripts/check_layout.tcl` |
-| partition utilization | 54% on the routed partition | 53.7% (52.5% in run L7) | run L8, `scripts/check_layout.tcl` |
-| block outline | 2:1 rectangle | 645.408 x 322.200 um (2.003:1) on the 54% partition | run T14's power grid, `scripts/check_floorplan.tcl` (all passed, pin straps pass) |
+| partition utilization | 54% on the routed partition | 54.4% on run L9's route (53.7% on run L8) | route summary of run L9; `scripts/check_layout.tcl` on run L8 |
+| block outline | 2:1 rectangle | 647.136 x 323.280 um (2.002:1) on run L9's 133.92 x 142.56 um partition | run T17's power grid, `scripts/check_floorplan.tcl` (all 65 passed, pin straps pass) |
 | plain channels | at most 12 um | 12.000 um between columns, edge strips 10.0 and 6.0 um | `scripts/check_floorplan.tcl` |
 | keep-out | 60 x 40 um, nothing on M1 to M7 | pass on T14g's finished top: no cell, wire, via, fill, strap or pin shape inside | `scripts/check_layout.tcl`, run T14gs |
 | shift stagger | each group at least 0.5 ns after the previous, at every corner | **missed at SS and TT** (open): taken modulo the 5.0 ns shift period, group 3's edges fall among the next period's group 0 edges at SS (T14w: group 3 to 7.912 ns, the top's next edge from 5.401) and 0.02 ns after the top's next edge at TT (T10); four steps of fixed delay cells cannot keep 0.5 ns at FF and fit the period at SS; the gaps between groups pass at every corner on T14g | runs T14w, T10, T14gs; `signoff/pending` |
