@@ -62,6 +62,25 @@ Partition, run L9
    cts      55,557 cells; SS setup +2.9 ps; FF hold +7.5 ps; utilization 54.3%
    grt      55,791 cells; SS setup -0.6 ps; FF hold +19.8 ps; utilization 54.4%
 
+Run L9 then ran its ECO (no repair needed: setup +20.6 ps and hold +9.8 ps on its own
+reading, no slew pin), the finish stage and the three timing views, each corner in a session
+of its own. Its whole sign-off (run L9s, ``signoff run signoff/pnt_layer.toml --record -j 5``,
+2,300 s for the last group) passes:
+
+.. code-block:: text
+
+   PASS  slack        51 of 51 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: ... synth_cells=47040 die_area_um2=19092 core_area_um2=18947 cell_area_um2=6704.5
+            wire_length_um=2.174e+05 power_mw=23.348 setup_slack_ns=0.022911 hold_slack_ns=0.009783
+   SIGNOFF PASS pnt_layer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``--record`` wrote its figures to ``runs/signoff.csv`` in place of run L8's.
+
+.. image:: pnt_layer_final.png
+
 Top, run T17
 ------------
 
@@ -99,3 +118,29 @@ measured at the group muxes with ideal trees below) it fails at SS and TT and pa
 
 The gaps between groups pass at every corner (smallest credited 0.732 ns, group 3 at FF). The
 stagger is listed as missed at SS and TT (``signoff/pending``).
+
+Tree stage and global route
+---------------------------
+
+.. code-block:: text
+
+   cts      604 s; 3,400 hold buffers (T16: 5,460); 42,660 cells
+            SS setup WNS -35.5 ps, TNS -131.4 ps; FF hold +6.3 ps (T16: -10.7 ps, +8.3 ps)
+   grt      2,144 s; global route converged after 27 extra iterations in 28 min, no overflow,
+            724,688 um (T16: 40 iterations, 42 min, 725,953 um)
+   before   SS setup WNS -40.2 ps, TNS -414.8 ps; FF hold +1.9 ps
+   repair   76 slew nets (64 buffers, 9 resized, with the 25% margin); setup to the 80 ps
+            margin: 1,975 resized (1,688 flavour swaps), 101 buffers, worst +62.4 ps on the
+            global routes; hold on the placement estimate: 268 buffers
+   after    43,094 cells (L 81.8%, R 13.8%, SL 4.4%), 77.1% utilization
+            SS setup WNS -113.3 ps, TNS -113.3 ps (one endpoint); FF hold +2.9 ps
+
+Every endpoint but one meets setup after the repair. The one is ``in_beat[339]`` into
+``u_layer7/in_re[8]``: the inverter ``_42075_`` (INVx3, x = 122 um) drives ``place10064``
+(x = 221 um) over a net that the placement estimate reads at 17.2 fF and the global route, after
+the incremental route that follows the hold buffers and the legalisation, at 103.3 fF, so the
+wire takes about 450 ps. The incremental route took that net on a detour of about five times
+its length, as T16's ECO reroutes in the spine did, now with the level's router options. The
+detailed route was started on this database all the same, since only this net misses, and the
+post-route ECO is to take it up again. A global-route stage that repairs setup once more after
+its incremental route would be the fix at this stage; it was not tried.

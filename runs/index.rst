@@ -708,3 +708,24 @@ from the global routes. Area is standard cells, taps and macros.
      - n/a
      - 34,726 cells
      - ``build_t17.rst``
+   * - T17g
+     - pnt_top on the mended RTL, tree stage and global route (25% slew margin, router options
+       in the incremental routes), 8 threads
+     - 36bcdf1 (RTL of 1bdb98f)
+     - -113.3 (SS, one endpoint: in_beat[339] into u_layer7 over a detoured net)
+     - -113.3
+     - +2.9 (FF)
+     - 0
+     - n/a
+     - 43,094 cells, 77.1% utilization
+     - ``build_t17.rst``
+   * - L9s
+     - pnt_layer L9 finished, whole sign-off with ``--record`` (SIGNOFF PASS, 28 passed)
+     - 36bcdf1 (RTL of 1bdb98f)
+     - +22.9 (func, SS)
+     - 0
+     - +9.8 (FF)
+     - n/a
+     - 0
+     - 6,704.5 um2 of cells, die 19,092 um2
+     - ``build_t17.rst``

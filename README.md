@@ -10,7 +10,7 @@ holds the symbol in four SRAMs until the estimate arrives, then derotates every 
 rotator and a complex multiplier and passes it to the decoder. The specification is
 `doc/plan.rst`, and the ports and protocols are in `doc/interface.rst`.
 
-![pnt_layer, routed and signed off](runs/pnt_layer_final.png)
+![pnt_layer, routed and signed off (run L9s)](runs/pnt_layer_final.png)
 ![pnt_top, after the post-route ECO of run T14g](runs/pnt_top_route_t14g.png)
 
 The routed partition (left: five SRAMs along its outer edge with their pin channels, logic
@@ -22,7 +22,7 @@ south edge; picture from `scripts/layout_png.tcl` and `scripts/layout_png.py`).
 
 ## Status
 
-**Neither level is signed off on the current RTL, so the block is not signed off.**
+**pnt_layer is signed off on the current RTL; pnt_top is not, so the block is not signed off.**
 
 The RTL of commits d8a0139 and 1bdb98f mends five faults and one that the first mend brought
 in: the QPSK strip in 18 bits, a symbol's first pilot a quarter turn or more from the
@@ -35,7 +35,8 @@ out again from synthesis (`runs/build_t17.rst`):
 
 - `pnt_layer`, run L9 (flow of commit 36bcdf1, RTL of 1bdb98f): routed with 0 router
   violations, SS setup +25.4 ps and FF hold +9.8 ps at the route stage, 54.4% utilization.
-  Its whole sign-off run is in progress.
+  Its whole sign-off gives `SIGNOFF PASS` (run L9s, `signoff run signoff/pnt_layer.toml
+  --record`, 28 passed, gate simulation 24 of 24); the run with the release bars (`--release`) was started after it.
 - `pnt_top`, run T17: placed (34,726 cells), tree stage done (42,660 cells, 3,400 hold
   buffers, SS setup -35.5 ps, FF hold +6.3 ps). Its global route is in progress. The detailed route, the post-route
   ECO, the finish stage and the whole sign-off have not run on it.
@@ -74,24 +75,24 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer: sign-off setup +28.2 ps (func, SS), +131.1 ps in capture; hold +9.96 ps at FF, every mode | run L8 |
+| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer on the mended RTL: sign-off setup +22.9 ps (func, SS), +92.0 ps in capture; hold +9.8 ps at FF, every mode | run L9s |
 | | | pnt_top: sign-off -88.0 ps of setup at SS (func, 10 endpoints), hold met in every mode (+2.8 ps worst, shift at FF), capture setup met, after the ECO's two rounds (run T14gs); flat: hold -0.2 ps at FF (one path), setup -185.7 ps at SS into the partitions | run T14gs |
-| throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L8 |
+| throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L9s |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
-| bench | self-checking, 11 runs | 12 entries (11 runs and one chain of 9 further runs) pass on the mended RTL, in CI's function checks at both levels; gate simulation not yet run on it (22 of 22 on run L8's partition) | `signoff --only bench`, `runs/bench_mends.rst` |
+| bench | self-checking, 11 runs | 12 entries (11 runs and one chain of 9 further runs) pass on the mended RTL, in CI's function checks at both levels; gate simulation of the synthesized and routed partition 24 of 24 (run L9s) | `signoff --only bench`, `runs/bench_mends.rst` |
 | coverage | 90% of lines and branches | pnt_layer 99.3% and 98.8%, pnt_top 99.4% and 99.1% | `signoff --only coverage`, in CI |
 | mutants | 26 of 30, 14 of 20 | on the mended RTL: pnt_layer 27 of 30 and 20 of 20; pnt_top 26 of 30 (2 more proved equivalent) and 18 of 20 | `runs/mutants.rst`, `signoff --only mutants` |
 | cells | planned 50,000 a partition and 30,000 top (the size check allows 1.5 times) | 47,045 a partition at `ROT_WIDTH` 14 (the smallest), 55,791 after the global route's repair; 30,366 top | flow synthesis, runs L9 and T17; sizing in `runs/sizing.rst` |
-| SLVT share | at most 28% | 0.8% of the partition | run L8, `scripts/check_layout.tcl` |
+| SLVT share | at most 28% | 0.7% of the partition after the global route's repair (run L9; 0.8% on run L8's final partition) | route summary of run L9; `scripts/check_layout.tcl` on run L8 |
 | partition utilization | 54% on the routed partition | 54.4% on run L9's route (53.7% on run L8) | route summary of run L9; `scripts/check_layout.tcl` on run L8 |
 | block outline | 2:1 rectangle | 647.136 x 323.280 um (2.002:1) on run L9's 133.92 x 142.56 um partition | run T17's power grid, `scripts/check_floorplan.tcl` (all 65 passed, pin straps pass) |
 | plain channels | at most 12 um | 12.000 um between columns, edge strips 10.0 and 6.0 um | `scripts/check_floorplan.tcl` |
 | keep-out | 60 x 40 um, nothing on M1 to M7 | pass on T14g's finished top: no cell, wire, via, fill, strap or pin shape inside | `scripts/check_layout.tcl`, run T14gs |
 | shift stagger | each group at least 0.5 ns after the previous, at every corner | **missed at SS and TT** (open): taken modulo the 5.0 ns shift period, group 3's edges fall among the next period's group 0 edges at SS (T14w: group 3 to 7.912 ns, the top's next edge from 5.401) and 0.02 ns after the top's next edge at TT (T10); four steps of fixed delay cells cannot keep 0.5 ns at FF and fit the period at SS; the gaps between groups pass at every corner on T14g | runs T14w, T10, T14gs; `signoff/pending` |
 | scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 554 or 555; top: 4 chains of 1,340; shift simulation passes on the routed partition and, at FF delays, on T14g's finished top | `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
-| IR drop | 2.1% top, 0.3% partition at 1.0 times the load; 3% in all at 1.25 times | functional: pnt_layer 0.16% (run L8), pnt_top passes (run T14gs); shift power: pnt_layer 0.159%, pnt_top 1.526% (VDD), 2.11% in all at 1.25 times (run T14gs) | runs L8, T14gs, `scripts/ir_shift.sh` |
-| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 215 mm on M2 to M6, 0 router violations (run L8); pnt_top: 651 mm on M2 to M7, 2 router markers (M3 spacing at two partitions' spine edge) | runs L8, T14gs |
-| DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes (run L8); pnt_top: DRC passes (429 windows; 365,032 markers in 17 rules that stock blocks break too, not judged), LVS passes (run T14gs); the kit has no antenna rules | runs L8, T14gs |
+| IR drop | 2.1% top, 0.3% partition at 1.0 times the load; 3% in all at 1.25 times | functional: pnt_layer 0.159% (run L9s), pnt_top passes (run T14gs); shift power: pnt_layer 0.159%, pnt_top 1.526% (VDD), 2.11% in all at 1.25 times (run T14gs) | runs L8, T14gs, `scripts/ir_shift.sh` |
+| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 217 mm on M2 to M6, 0 router violations (run L9s); pnt_top: 651 mm on M2 to M7, 2 router markers (M3 spacing at two partitions' spine edge) | runs L9s, T14gs |
+| DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes (run L9s); pnt_top: DRC passes (429 windows; 365,032 markers in 17 rules that stock blocks break too, not judged), LVS passes (run T14gs); the kit has no antenna rules | runs L9s, T14gs |
 
 ## Building and testing
 
