@@ -65,15 +65,17 @@ Weaknesses and open points
 --------------------------
 
 Known weaknesses of the verification, each found by the mutant runs and read against the
-RTL (``runs/mutants.rst``): seven mutants survive at the top. Three stop a shift group's clock,
+RTL (``runs/mutants.rst``): on the mended RTL six mutants survive at the top, four in the
+check over all modules and two in the control draw. Three stop a shift group's clock,
 which the RTL shows at the ports only as traffic stopping in shift; such a check would fail
 gate simulation of the stitched netlist, so the project's scan shift simulation is meant to
 cover them; it has passed on the routed partition and on T10's routed top, but has not been run
 on a netlist with one of those mutants in it. One moves the partition's input credit
 threshold by one entry, which no run reaches because the FIFO never holds more than seven
-of its eight entries. Three (the join's backlog update, the pool's prediction register and
-the residue store's modify event) change no output in any run and were not proved
-equivalent. At the partition, a redundant read interlock in the symbol buffer and the SRAM's
+of its eight entries. Two (the pool's prediction register and the residue store's modify
+event) change no output in any run and were not proved equivalent. Two mutants that the mends
+of commit d8a0139 left alive, a words-written count not cleared by reset and a record's slope
+gate held open, are caught by the runs ``reset_residue`` and ``slope_backlog``. At the partition, a redundant read interlock in the symbol buffer and the SRAM's
 hold-off in shift survive for the same kinds of reason.
 
 Other open points and weaknesses:
