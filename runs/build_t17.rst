@@ -77,7 +77,10 @@ of its own. Its whole sign-off (run L9s, ``signoff run signoff/pnt_layer.toml --
             wire_length_um=2.174e+05 power_mw=23.348 setup_slack_ns=0.022911 hold_slack_ns=0.009783
    SIGNOFF PASS pnt_layer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``--record`` wrote its figures to ``runs/signoff.csv`` in place of run L8's.
+``--record`` wrote its figures to ``runs/signoff.csv`` in place of run L8's. The run with the
+release bars (run L9r, ``--release -j 5``) then gave ``SIGNOFF PASS pnt_layer: 29 passed``, the
+record check passing against those figures. ``scripts/scan_shift.sh`` on L9's final netlist:
+``SCAN SHIFT PASS``.
 
 .. image:: pnt_layer_final.png
 
@@ -144,3 +147,11 @@ its length, as T16's ECO reroutes in the spine did, now with the level's router 
 detailed route was started on this database all the same, since only this net misses, and the
 post-route ECO is to take it up again. A global-route stage that repairs setup once more after
 its incremental route would be the fix at this stage; it was not tried.
+
+Detailed route
+--------------
+
+The route stage (``make build/pnt_top/route.odb``, 8 threads) started at 21:57 and read 29,510
+violations after its first pass (about 37 minutes; T16: 26,433 after 33), then 132 and 98 after
+its fifth and sixth passes at 00:31. The session ended before the route did, so nothing of it
+was written; the next session runs it again from the global route.

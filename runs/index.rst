@@ -729,3 +729,13 @@ from the global routes. Area is standard cells, taps and macros.
      - 0
      - 6,704.5 um2 of cells, die 19,092 um2
      - ``build_t17.rst``
+   * - L9r
+     - pnt_layer L9, sign-off with the release bars (``--release``): SIGNOFF PASS, 29 passed
+     - 36bcdf1 (RTL of 1bdb98f)
+     - +22.9 (func, SS)
+     - 0
+     - +9.8 (FF)
+     - n/a
+     - 0
+     - 6,704.5 um2 of cells
+     - ``build_t17.rst``

@@ -36,9 +36,9 @@ out again from synthesis (`runs/build_t17.rst`):
 - `pnt_layer`, run L9 (flow of commit 36bcdf1, RTL of 1bdb98f): routed with 0 router
   violations, SS setup +25.4 ps and FF hold +9.8 ps at the route stage, 54.4% utilization.
   Its whole sign-off gives `SIGNOFF PASS` (run L9s, `signoff run signoff/pnt_layer.toml
-  --record`, 28 passed, gate simulation 24 of 24); the run with the release bars (`--release`) was started after it.
+  --record`, 28 passed, gate simulation 24 of 24); the run with the release bars passes too (run L9r, `--release`, 29 passed).
 - `pnt_top`, run T17: placed (34,726 cells), tree stage done (42,660 cells, 3,400 hold
-  buffers, SS setup -35.5 ps, FF hold +6.3 ps). Its global route is in progress. The detailed route, the post-route
+  buffers, SS setup -35.5 ps, FF hold +6.3 ps). Global route: no overflow, every endpoint met but one (-113.3 ps at SS over a net that the incremental route detoured, `runs/build_t17.rst`). Its detailed route was stopped unfinished by the end of the session (98 violations after its sixth pass). The detailed route, the post-route
   ECO, the finish stage and the whole sign-off have not run on it.
 - The shift stagger is missed at SS and TT and listed as open: taken modulo the 5.0 ns shift
   period, group 3's edges fall among the next period's. A fixed chain of delay cells cannot
