@@ -151,7 +151,15 @@ its incremental route would be the fix at this stage; it was not tried.
 Detailed route
 --------------
 
-The route stage (``make build/pnt_top/route.odb``, 8 threads) started at 21:57 and read 29,510
-violations after its first pass (about 37 minutes; T16: 26,433 after 33), then 132 and 98 after
-its fifth and sixth passes at 00:31. The session ended before the route did, so nothing of it
-was written; the next session runs it again from the global route.
+The route stage (``make build/pnt_top/route.odb``, 8 threads) ran 2 h 52 min. Violations after
+each pass: 29,510, 9,928, 7,682, 1,322, 543, 253, 132, 98, then 80 markers written. The stage
+stops with an error when markers remain (``flow/common/route.tcl``), so make counts it failed:
+
+.. code-block:: text
+
+   route    43,094 cells; SS setup WNS -171.4 ps, TNS -378.4 ps; FF hold WNS -7.5 ps,
+            TNS -104.6 ps; 80 router markers (T16: -17.1 ps, -3.5 ps, 20 markers)
+
+The route lost about 58 ps on the global route's worst endpoint and left four times T16's
+markers; the worst paths and the markers were not read before the session ended. T17 is not
+closed: the next step is to read them before any ECO round.

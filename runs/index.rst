@@ -739,3 +739,13 @@ from the global routes. Area is standard cells, taps and macros.
      - 0
      - 6,704.5 um2 of cells
      - ``build_t17.rst``
+   * - T17r
+     - pnt_top T17, detailed route, 8 threads (2 h 52 min)
+     - 36bcdf1 (RTL of 1bdb98f)
+     - -171.4 (SS)
+     - -378.4
+     - -7.5 (FF)
+     - n/a
+     - 80 router markers
+     - 43,094 cells
+     - ``build_t17.rst``

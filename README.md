@@ -38,7 +38,7 @@ out again from synthesis (`runs/build_t17.rst`):
   Its whole sign-off gives `SIGNOFF PASS` (run L9s, `signoff run signoff/pnt_layer.toml
   --record`, 28 passed, gate simulation 24 of 24); the run with the release bars passes too (run L9r, `--release`, 29 passed).
 - `pnt_top`, run T17: placed (34,726 cells), tree stage done (42,660 cells, 3,400 hold
-  buffers, SS setup -35.5 ps, FF hold +6.3 ps). Global route: no overflow, every endpoint met but one (-113.3 ps at SS over a net that the incremental route detoured, `runs/build_t17.rst`). Its detailed route was stopped unfinished by the end of the session (98 violations after its sixth pass). The detailed route, the post-route
+  buffers, SS setup -35.5 ps, FF hold +6.3 ps). Global route: no overflow, every endpoint met but one (-113.3 ps at SS over a net that the incremental route detoured, `runs/build_t17.rst`). Its detailed route ended with 80 router markers, SS setup -171.4 ps (TNS -378.4 ps) and FF hold -7.5 ps; its paths and markers have not yet been read. The detailed route, the post-route
   ECO, the finish stage and the whole sign-off have not run on it.
 - The shift stagger is missed at SS and TT and listed as open: taken modulo the 5.0 ns shift
   period, group 3's edges fall among the next period's. A fixed chain of delay cells cannot
