@@ -160,6 +160,62 @@ stops with an error when markers remain (``flow/common/route.tcl``), so make cou
    route    43,094 cells; SS setup WNS -171.4 ps, TNS -378.4 ps; FF hold WNS -7.5 ps,
             TNS -104.6 ps; 80 router markers (T16: -17.1 ps, -3.5 ps, 20 markers)
 
-The route lost about 58 ps on the global route's worst endpoint and left four times T16's
-markers; the worst paths and the markers were not read before the session ended. T17 is not
-closed: the next step is to read them before any ECO round.
+The worst path is the global route's: ``in_beat[339]`` (x = 121 um, beside the detector
+inputs) reaches ``u_layer7/in_re[8]`` (x = 552 um) over three segments, and the first,
+from ``_42075_`` to ``place10064``, 99 um apart, carries 97.8 fF (about 1 fF a micron against
+the 0.25 of the two segments after it), so ``place10064`` sees 1,125 ps of slew. The ECO's
+check for wires inside the partitions names this net among nine: its detour crossed a
+partition. The other endpoints under zero are the parser's fanout trees into the pool
+(``bank_count[2]`` to ``u_pool.queue_entry[34]``, -35.5 ps) and ``dec_ready[4]`` into the
+output registers.
+
+The 80 markers lie in three spots, each a few microns across, and one pair:
+
+.. code-block:: text
+
+   x 0.5 to 1.3 um, y 151 to 153 um     23   shorts and end-of-line spacing among the det_re
+                                            and det_im input nets at the west pins
+   x 137 to 142 um, y 154 to 164 um     32   M2 shorts among the parser's fanout-tree inverters
+   x 289 to 291 um, y 147 to 149 um     23   shorts among g_port_out[1]'s in_beat nets beside
+                                            u_layer1's pins
+   x 289.7 um, y 178.4 um                2   M6, beside u_layer5
+
+Each is a local pile-up that the router's last passes did not untangle, not a routing
+shortage. The ECO's first round takes the 62 nets of the markers up and routes them again from
+their global routes, with the detoured net and the other eight nets with wires inside the
+partitions.
+
+Post-route ECO, first round (run T17e)
+--------------------------------------
+
+The first round (``make build/pnt_top/eco.odb``, 8 threads, cores 0 to 7) ran 1 h 52 min:
+
+.. code-block:: text
+
+   before the repair   SS setup -126.7 ps, FF hold -7.5 ps, 8 slew pins after 13 SLVT swaps,
+                       2 slow clock leaves (group 2, u_scan_retime lockups), 62 nets in the
+                       80 markers, 9 nets with wires inside the partitions
+   repair              5 clock buffers on the 2 leaves, 2 slew drivers to BUFx6f, 1 repeater
+                       for the flat estimate, 18 cells resized for setup, 139 hold buffers
+   routed again        155 new or changed cells, 1,272 nets
+   detailed route      passes 0 to 7: 23,136, 1,182, 445, 134, 62, 58, 58, 6 violations
+   after the round     SS setup -232.9 ps (one endpoint), FF setup -0.8 ps, FF hold -6.2 ps
+                       (TNS -17.9 ps), 2 slew pins, no slow clock leaf, 6 markers;
+                       43,244 cells, utilization 77.1%
+
+The markers went from 80 to 6: 4 at ``u_layer1``'s north-east corner (289.8 to 290.0 um,
+148.5 um), where ``g_port_out[1]``'s nets reach the partition's pins, and 2 where the root
+clock net ``clknet_1_0_1`` crosses ``u_layer5``'s corner on M6 at (289.7, 178.4) um.
+
+The one setup miss is still ``in_beat[339]``. The round routed its net again from the global
+route, which took it on the same detour: up the west edge strip on M7 to the north die edge,
+134 um along it on M2, and down again on M7 in the channel at x = 144 um, 634 um of wire for
+two pins 99 um apart. The repair did not see the miss, since a net that is to be routed again
+is timed on the placement estimate until it is, so the upsized inverter (INVx4) now drives
+93.7 fF and the wire takes 638 ps. The detour reads as the spine's horizontal layers between
+x = 122 and 220 um having no room left for an incremental route of one more net there; the
+congestion map of that area was not drawn.
+
+The hold misses are the input ports' skid registers (``det_re[127]`` into
+``g_port_in[7].u_port_in.skid_beat[31]``, -6.2 ps at FF): the 139 hold buffers were placed by
+the estimate and came out 6 to 11 ps short once routed beside the west pins.
