@@ -219,3 +219,100 @@ congestion map of that area was not drawn.
 The hold misses are the input ports' skid registers (``det_re[127]`` into
 ``g_port_in[7].u_port_in.skid_beat[31]``, -6.2 ps at FF): the 139 hold buffers were placed by
 the estimate and came out 6 to 11 ps short once routed beside the west pins.
+
+Sign-off of the first round (run T17es1)
+----------------------------------------
+
+While the second round ran, the first round's database was finished (``FINISH_FROM=eco``) and
+signed off whole (``signoff run signoff/pnt_top.toml -j 7``) in a separate checkout of commit
+7721531 on cores 8 to 14, with run L9's partition. The lock is not found there (``N/A
+lock``). The shortened verdicts:
+
+.. code-block:: text
+
+   PASS  size, design, structure, equiv, crossings, bench, coverage, gatesim, mutants,
+         placement, grid, macros, rtl, power, ir, parasitics, corners, exceptions, clocks,
+         constrained, sdc
+   OPEN  slack       func setup -258.8 ps at SS (-116.2 at TT, -26.9 at FF), one endpoint:
+                     in_beat[339] into u_layer7/in_re[8]; hold -2.8 ps (func), -6.1 ps (shift)
+                     and -5.2 ps (capture) at FF on 2 to 6 input skid registers
+                     (det_re[127] into g_port_in[7].u_port_in.skid_beat[31])
+   OPEN  electrical  slew: place10064/A 1.341 ns at SS (at most 0.32), and
+                     u_pool.capture_phase[116] D at 0.335 ns; capacitance passes
+   FAIL  lvs         2 shorts, at the first round's markers
+   OPEN  routing     the 6 markers (M2 to M6 shorts at u_layer1's north-east corner and
+                     the root clock net against VSS beside u_layer5 on M6)
+   PASS  drc         429 of the die's 2,145 windows (366,392 markers in 16 rules that stock
+                     blocks break too, not judged), levels, goals
+   FAIL  record      setup, cell area and synthesis cells differ from runs/signoff.csv, which
+                     holds run T14gs (the RTL before the mends)
+   SIGNOFF FAIL pnt_top: 24 passed; failed lvs, record; open routing, slack, electrical
+
+The sign-off reads the ECO's own figures within 26 ps (the ECO's extraction: -232.9 ps).
+Earlier the route stage's database had been finished too and run through the same checks
+but the function group and DRC (``--only logic,layout,timing,lvs``): it read setup -170.3 ps,
+FF hold -7.5 ps, 18 LVS shorts at the route's markers, and clock-pin slew of 93 ps at TT (at
+most 60) on 13 lockup clock pins behind the two slow group 2 leaves. That clock slew passes
+after the first round's 5 clock buffers.
+
+Post-route ECO, second round, first try (run T17e2a)
+----------------------------------------------------
+
+The second round (``make build/pnt_top/eco2.odb``, 8 threads) put a BUFx6f repeater halfway
+along ``in_beat[339]``'s net, at (171.9, 169.8) um, for the 1,319 ps of slew at
+``place10064/A``, one repeater for the flat estimate and 35 hold buffers, and blocked M4, M5
+and the layers below them for 60 nm beside ``u_layer1``'s east edge at the first round's
+corner markers. 37 new or changed cells and 355 nets were routed again (1 h 23 min):
+
+.. code-block:: text
+
+   detailed route   passes 0 to 8: 1,664, 298, 205, 120, 119, 119, 119, 119, 119 violations
+   after the round  SS setup +3.2 ps, SS hold +6.3 ps, FF hold +5.6 ps, FF setup +140.3 ps,
+                    no slew pin, no slow clock leaf; 43,281 cells; 119 markers
+
+Timing closed on the round's own extraction: both halves of ``in_beat[339]``'s net were routed
+straight, and the worst path is now the parser's ``bank_count[4]`` into the pool (+3.2 ps).
+The markers did not: 110 of the 119 are shorts or spacing against the new blockages at
+x = 289.9 um, y 147 to 150.5 um. Each
+blockage ran 2 um either side of its marker, and the markers sat at ``u_layer1``'s north-east
+corner (y = 148.56 um), so the blockages reached 2 um past the corner into the spine, across
+every horizontal track of M4 and M3 there.
+
+``marker_edge_blockages`` (``flow/common/eco_trees.tcl``) now ends each blockage at the
+block's corner. The first round's one blockage (M5 beside ``u_layer4``, x 139.5 to 143.5 um)
+lies inside the edge and is unchanged by this, so the first round's database stands, and the
+second round runs again from it (run T17e2).
+
+Post-route ECO, second round (run T17e2)
+----------------------------------------
+
+The round ran again from the first round's database and extraction with the blockages ended
+at the corner (``make build/pnt_top/eco2.odb``, 8 threads, 1 h 19 min). Its repair was the
+first try's: the repeater on ``in_beat[339]``'s net, one repeater for the flat estimate, 35
+hold buffers, 37 new or changed cells and 355 nets routed again; the blockages beside
+``u_layer1`` now run from y = 146.46 to 148.56 um only.
+
+.. code-block:: text
+
+   detailed route   passes 0 to 8: 1,563, 199, 117, 34, 34, 15, 15, 8, 8 violations
+   after the round  SS setup +3.1 ps, SS hold +6.3 ps, FF hold +5.6 ps, FF setup +140.3 ps
+                    (the round's own extraction, 25 ps of hold uncertainty at the partitions'
+                    clock pins), no slew pin, no slow clock leaf; 43,281 cells,
+                    utilization 77.1%; 8 markers
+
+Timing is closed on the ECO's own reading. The 8 markers are the two spots that every round
+has kept:
+
+.. code-block:: text
+
+   u_layer1's north-east corner, x 289.7 to 290.4 um, y 148.0 to 148.9 um   6
+       shorts on M2 to M4 among g_port_out[1]'s in_beat nets and two repeater nets, and
+       spacing to the partition and to the blockages on M4 and M6
+   u_layer5's south-east corner, (289.7, 178.4) um on M6                     2
+       the root clock net clknet_1_0_1 ends 155 nm inside the partition's outline,
+       against its obstruction and VSS
+
+Both lie at the corners of the second column of partitions that face the centre bay, where
+the spine's nets turn into the bay. The second spot is inside the outline, so
+``marker_edge_blockages`` reports it as not on an edge and blocks nothing. The third round
+(``eco3``), the finish stage and the sign-off have not yet run on this database.

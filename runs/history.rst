@@ -87,6 +87,17 @@ Other open points and weaknesses:
   most of an hour a pass in run T10e, so each ECO round costs about as much as a route, and
   the flow keeps 80 ps of setup margin and repairs hold at the global route to need little.
   The whole sign-off run of the top takes close to three hours, most of it the DRC deck.
+- Detours of incremental routes. On run T17 the global route's incremental pass after the hold
+  buffers took one net, ``in_beat[339]``, 634 um round the partitions for two pins 99 um apart,
+  and the ECO's first round routed it again the same way, since a net to be routed again is
+  timed on the placement estimate until it is. The second round's repeater, placed from the
+  routed extraction, split it into two straight halves (``runs/build_t17.rst``). The flow
+  has no check of routed length against the pins' distance.
+- Partition corners facing the centre bay. Every T17 round left router markers at the corners
+  of ``u_layer1`` and ``u_layer5`` at x = 289.9 um, where the spine's nets turn into the bay:
+  shorts among ``g_port_out[1]``'s nets at the first, the root clock net ending 155 nm inside the
+  second's outline on M6. A blockage that ran past a corner made the first spot worse (run
+  T17e2a); blockages now end at the corner.
 - The top is floorplanned on the partition's abstract from its placed database, so that the
   flow can reach the top's floorplan check in CI without routing the partition. The routed
   partition's abstract obstructs 0.144 um more of its outer edge on M1 to M6 and adds the SLVT

@@ -749,3 +749,46 @@ from the global routes. Area is standard cells, taps and macros.
      - 80 router markers
      - 43,094 cells
      - ``build_t17.rst``
+   * - T17e
+     - pnt_top T17, post-route ECO round one, 8 threads (1 h 52 min)
+     - 36bcdf1 (RTL of 1bdb98f)
+     - -232.9 (SS, one endpoint: in_beat[339] over the same detour)
+     - -232.9
+     - -6.2 (FF, input skid registers)
+     - n/a
+     - 6 router markers
+     - 43,244 cells
+     - ``build_t17.rst``
+   * - T17es1
+     - pnt_top T17e finished (``FINISH_FROM=eco``), whole sign-off in a separate checkout,
+       7 jobs: SIGNOFF FAIL on slack, electrical, routing, lvs (lock N/A there)
+     - 7721531 (RTL of 1bdb98f)
+     - -258.8 (func, SS, one endpoint)
+     - -258.8
+     - -6.1 (shift, FF)
+     - n/a
+     - 6 router markers, 2 LVS shorts
+     - 43,244 cells
+     - ``build_t17.rst``
+   * - T17e2a
+     - pnt_top T17e, ECO round two with blockages past a partition's corner, 8 threads
+       (1 h 23 min); database set aside
+     - 7721531 (RTL of 1bdb98f)
+     - +3.2 (SS)
+     - 0
+     - +5.6 (FF)
+     - n/a
+     - 119 router markers
+     - 43,281 cells
+     - ``build_t17.rst``
+   * - T17e2
+     - pnt_top T17e, ECO round two with the blockages ended at the corner, 8 threads
+       (1 h 19 min)
+     - 7721531 and the blockage change of the next commit (RTL of 1bdb98f)
+     - +3.1 (SS)
+     - 0
+     - +5.6 (FF)
+     - n/a
+     - 8 router markers
+     - 43,281 cells
+     - ``build_t17.rst``

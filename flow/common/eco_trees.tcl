@@ -423,6 +423,9 @@ proc rebuild_trees {slew_pins} {
 # 173.1 um). Rerouting the nets alone put them back in the same place. The marker's layer
 # and the one below it are blocked for 60 nm outward from the edge, 2 um either side of the
 # marker; the nets are then routed again (marker_nets in eco.tcl).
+# The blockage ends at the block's corner. Run T17's second ECO round blocked M4 and M3 for
+# 2 um past u_layer1's north-east corner, across the spine's horizontal tracks, and its
+# detailed route left 119 markers against the blockages where the first round had left 4.
 proc marker_edge_blockages {report} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -457,6 +460,17 @@ proc marker_edge_blockages {report} {
     }
     if {![llength $window]} {
       puts "marker at ($x1, $y1) on $layer beside [$edge_inst getName] is not on its edge, no blockage"
+      continue
+    }
+    if {abs($y2 - $by1) < 0.05 || abs($y1 - $by2) < 0.05} {
+      lset window 0 [expr {max([lindex $window 0], $bx1)}]
+      lset window 2 [expr {min([lindex $window 2], $bx2)}]
+    } else {
+      lset window 1 [expr {max([lindex $window 1], $by1)}]
+      lset window 3 [expr {min([lindex $window 3], $by2)}]
+    }
+    if {[lindex $window 0] >= [lindex $window 2] || [lindex $window 1] >= [lindex $window 3]} {
+      puts "marker at ($x1, $y1) on $layer beside [$edge_inst getName] lies past its corner, no blockage"
       continue
     }
     set level [[$tech findLayer $layer] getRoutingLevel]

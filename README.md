@@ -37,9 +37,18 @@ out again from synthesis (`runs/build_t17.rst`):
   violations, SS setup +25.4 ps and FF hold +9.8 ps at the route stage, 54.4% utilization.
   Its whole sign-off gives `SIGNOFF PASS` (run L9s, `signoff run signoff/pnt_layer.toml
   --record`, 28 passed, gate simulation 24 of 24); the run with the release bars passes too (run L9r, `--release`, 29 passed).
-- `pnt_top`, run T17: placed (34,726 cells), tree stage done (42,660 cells, 3,400 hold
-  buffers, SS setup -35.5 ps, FF hold +6.3 ps). Global route: no overflow, every endpoint met but one (-113.3 ps at SS over a net that the incremental route detoured, `runs/build_t17.rst`). Its detailed route ended with 80 router markers, SS setup -171.4 ps (TNS -378.4 ps) and FF hold -7.5 ps; its paths and markers have not yet been read. The detailed route, the post-route
-  ECO, the finish stage and the whole sign-off have not run on it.
+- `pnt_top`, run T17: placed (34,726 cells), tree stage (3,400 hold buffers), global route
+  without overflow, detailed route with 80 router markers and SS setup -171.4 ps on one net
+  that the global route had taken round the partitions (`in_beat[339]`, 634 um of wire for
+  two pins 99 um apart). The first post-route ECO round (T17e) took the markers to 6 but
+  routed that net again over the same detour. Its finished database was signed off whole
+  (run T17es1): `SIGNOFF FAIL`, 24 checks passed (DRC, clocks, IR, power, gate simulation
+  and the function checks among them), open on that one setup path (-258.8 ps at SS), 6 ps
+  of hold at FF on input skid registers, 2 slew pins, the 6 markers and their 2 LVS shorts.
+  The second round (T17e2, with a repeater on the net and routing blockages that now end at
+  a partition's corner) reads setup +3.1 ps at SS and hold +5.6 ps at FF on its own
+  extraction and leaves 8 router markers at two partition corners that face the centre bay.
+  Its third round, finish stage and sign-off have not yet run.
 - The shift stagger is missed at SS and TT and listed as open: taken modulo the 5.0 ns shift
   period, group 3's edges fall among the next period's. A fixed chain of delay cells cannot
   keep 0.5 ns a step at FF and fit four steps in the period at SS.
@@ -51,6 +60,14 @@ Run T16 (`runs/top_t16.rst`) came within 5 ps of setup, 16 slew pins and 4 route
 its first ECO round, but its later rounds lost setup on rerouted spine nets. That loss reads as
 the incremental global routes running without `-resistance_aware`, which commit 36bcdf1 mends
 for T17.
+
+The mends went into a new layout from synthesis, so no functional or metal-only patch was
+ever made on a laid-out database. The post-route ECO rounds (`flow/common/eco.tcl`) are part of
+the flow and run on the new layout as they did on the old. Two of their options are set by no
+stage: `ECO_TREES`, which rebuilds fanout trees on the routed top (run T14h2, commit a5769df),
+and `eco_block_input_slew`, a slew limit at the partitions' data inputs (run T16e1, commit
+52fa411). Flow changes that were tried on a branch and not taken are in `runs/trials/`, each
+with the commit it applies to.
 
 Every open item stands in `signoff/pending` with its figure and cause. Open beyond it:
 
@@ -76,7 +93,7 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer on the mended RTL: sign-off setup +22.9 ps (func, SS), +92.0 ps in capture; hold +9.8 ps at FF, every mode | run L9s |
-| | | pnt_top: sign-off -88.0 ps of setup at SS (func, 10 endpoints), hold met in every mode (+2.8 ps worst, shift at FF), capture setup met, after the ECO's two rounds (run T14gs); flat: hold -0.2 ps at FF (one path), setup -185.7 ps at SS into the partitions | run T14gs |
+| | | pnt_top on the mended RTL: sign-off -258.8 ps of setup at SS (func, one endpoint over a detoured net), hold -6.1 ps at FF (shift, input skid registers) after the ECO's first round (run T17es1); the second round reads +3.1 ps and +5.6 ps on its own extraction, not yet signed off (run T17e2); flat timing has not run on T17 | runs T17es1, T17e2 |
 | throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L9s |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
 | bench | self-checking, 11 runs | 12 entries (11 runs and one chain of 9 further runs) pass on the mended RTL, in CI's function checks at both levels; gate simulation of the synthesized and routed partition 24 of 24 (run L9s) | `signoff --only bench`, `runs/bench_mends.rst` |
@@ -90,9 +107,9 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | keep-out | 60 x 40 um, nothing on M1 to M7 | pass on T14g's finished top: no cell, wire, via, fill, strap or pin shape inside | `scripts/check_layout.tcl`, run T14gs |
 | shift stagger | each group at least 0.5 ns after the previous, at every corner | **missed at SS and TT** (open): taken modulo the 5.0 ns shift period, group 3's edges fall among the next period's group 0 edges at SS (T14w: group 3 to 7.912 ns, the top's next edge from 5.401) and 0.02 ns after the top's next edge at TT (T10); four steps of fixed delay cells cannot keep 0.5 ns at FF and fit the period at SS; the gaps between groups pass at every corner on T14g | runs T14w, T10, T14gs; `signoff/pending` |
 | scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 554 or 555; top: 4 chains of 1,340; shift simulation passes on the routed partition and, at FF delays, on T14g's finished top | `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
-| IR drop | 2.1% top, 0.3% partition at 1.0 times the load; 3% in all at 1.25 times | functional: pnt_layer 0.159% (run L9s), pnt_top passes (run T14gs); shift power: pnt_layer 0.159%, pnt_top 1.526% (VDD), 2.11% in all at 1.25 times (run T14gs) | runs L8, T14gs, `scripts/ir_shift.sh` |
-| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 217 mm on M2 to M6, 0 router violations (run L9s); pnt_top: 651 mm on M2 to M7, 2 router markers (M3 spacing at two partitions' spine edge) | runs L9s, T14gs |
-| DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes (run L9s); pnt_top: DRC passes (429 windows; 365,032 markers in 17 rules that stock blocks break too, not judged), LVS passes (run T14gs); the kit has no antenna rules | runs L9s, T14gs |
+| IR drop | 2.1% top, 0.3% partition at 1.0 times the load; 3% in all at 1.25 times | functional: pnt_layer 0.159% (run L9s), pnt_top 1.635% (VDD) and 1.761% (VSS) of its 2.1% at 204.9 mW (run T17es1); shift power: pnt_layer 0.159%, pnt_top 1.526% (VDD), 2.11% in all at 1.25 times (run T14gs) | runs L9s, T17es1, T14gs, `scripts/ir_shift.sh` |
+| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 217 mm on M2 to M6, 0 router violations (run L9s); pnt_top: 657 mm on M2 to M7 (run T17es1), 6 router markers after the ECO's first round, 8 after its second, at the corners of u_layer1 and u_layer5 that face the centre bay | runs L9s, T17es1, T17e2 |
+| DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes (run L9s); pnt_top: DRC passes (429 windows; 366,392 markers in 16 rules that stock blocks break too, not judged), LVS fails on 2 shorts at the router markers (run T17es1); the kit has no antenna rules | runs L9s, T17es1 |
 
 ## Building and testing
 
