@@ -44,12 +44,17 @@ testbench run or script that covers it.
        the pilot angles read near +179 and half near -179 degrees. Their sum
        averages to zero and every tone leaves negated.
      - high
-     - Angles are summed as 16-bit differences from the layer's reference
-       phase, and the reference is added back after scaling. Sums are sized
-       for 256 pilots. A reference far from the phase (after reset, or on a
-       layer that was idle while the phase moved) makes pilots on both sides
-       of reference + 180 degrees wrap both ways, so a symbol's first pilot
-       a quarter turn or more from the reference becomes the reference.
+     - Angles are summed as 17-bit differences from the symbol's own first
+       pilot, each taken from the previous pilot's by the wrapped step
+       between them, and the first pilot's angle is added back after
+       scaling. Sums are sized for 256 pilots. Neither the layer's reference
+       nor its slope enters a difference, so a reference far from the phase
+       (after reset, or on a layer that was idle while the phase moved)
+       wraps none. A layer tracks pilots that lie less than a half turn from
+       the previous pilot and less than a turn from the first. On a line of
+       phase against tone with 3 or more pilots that is up to a half turn
+       either side of their centre at any slope, and with 2 pilots a quarter
+       turn.
      - wrap180, phase180
    * - O4
      - Dense pilots overload the single-port residue SRAM and the shared

@@ -176,8 +176,8 @@ cycles apart because s >= 4, but across a symbol boundary a legal pattern
 can bring them closer. With 1,584 tones, k0 = 0, s = 7 and N = 227 the last
 pilot is tone 1,582 and the next symbol's first pilot follows 2 cycles
 later, while the residue read-modify-write of the last one still holds the
-SRAM port. The wait also lets the reference take the previous symbol's mean
-phase before the new symbol's first difference is formed. It costs up to 6
+SRAM port. The wait also keeps the angle of the previous symbol's first
+pilot until that symbol's mean phase has been formed from it. It costs up to 6
 cycles per symbol, and only with pilots near both ends of a symbol. At full
 rate a symbol whose first pilot comes 1, 2 or 3 tones after the previous
 symbol's last pilot takes 6, 5 or 4 cycles more than its tones. For
@@ -228,30 +228,39 @@ fixed latency of 9 cycles.
 Reference and mean phase
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each layer keeps a 16-bit reference ``ref`` (0 after reset), and works only
-with differences from it. A symbol's first pilot that lies a quarter turn or
-more from ``ref`` becomes the reference itself, so a reference far from the
-phase, after a reset, on a layer that was idle or for any other reason, is
-replaced before the symbol's differences are formed. No difference then
-wraps, and no sum takes a wrapped difference, while the pilots of a symbol
-lie within a quarter turn of its first pilot. For pilot i of a symbol::
+Each layer keeps a 16-bit reference ``ref``, 0 after reset: the mean phase of
+its last symbol whose pilots were all seen. A symbol's differences are taken
+from its own first pilot, and each later pilot's difference is the previous
+pilot's plus the wrapped step between the two angles, so neither ``ref`` nor
+the layer's slope enters them. A reference far from the phase, after a
+reset, on a layer that was idle or for any other reason, therefore wraps no
+difference, and a wide slope moves no difference out of range. No difference
+wraps, and no sum takes a wrapped difference, while each pilot of a symbol
+lies less than a half turn from the previous pilot and less than a turn from
+the symbol's first pilot. For pilots on a line of phase against tone with
+N >= 3 that is a spread of up to a half turn either side of their centre, at
+any slope and whatever ``ref`` holds. With N = 2 the two pilots must lie less
+than a half turn apart, a quarter turn either side of their centre. For
+pilot i of a symbol::
 
-    if i == 0 and wrap16(theta - ref) is >= 0x4000 or < -0x4000:  ref = theta
-    d      = wrap16(theta - ref)
-    A_new  = (i < W ? A_old : 0) + d          20 bits, word i of the residue SRAM
+    a      = theta,  d = 0                    i == 0
+    d      = wrap17(d' + wrap16(theta - a - d'))   i > 0, d' the previous pilot's d
+    A_new  = (i < W ? A_old : 0) + d          21 bits, word i of the residue SRAM
     W      = max(W, i + 1)
-    V      = V + d                            24 bits, cleared per symbol
+    V      = V + d                            25 bits, cleared per symbol
     U      = U + (2i - (N-1)) * A_new         36 bits, cleared per symbol
 
+d is signed, 17 bits: the unwrapped phase of pilot i less that of pilot 0.
 A is the slot's running sum of pilot i's differences, so it holds up to 14
-values of 16 bits, and four guard bits are enough. W counts the words that
+values of 17 bits, and four guard bits are enough. W counts the words that
 the slot has written: it is 0 after reset and after each slot's last tone,
 so a word that the slot has not written, whatever the SRAM holds, counts as
-0. A change of ``ref`` within a slot adds the same angle to every difference
-of a symbol, which the slope's weights cancel (section Slope). When pilot N-1 has been
-added and every pilot of the symbol was seen, the symbol's mean phase is::
+0. Each symbol's differences start from its own first pilot, so a change of
+the common phase between symbols moves no difference (section Slope). When
+pilot N-1 has been added and every pilot of the symbol
+was seen, the symbol's mean phase is::
 
-    m   = wrap16(ref + ((V * RN) >>> 24))     RN = ceil(2^24 / N)
+    m   = wrap16(a + ((V * RN) >>> 24))       RN = ceil(2^24 / N)
     ref = m
 
 Otherwise ``ref`` keeps its value and m = ref. The ``sum_`` message carries
@@ -276,9 +285,9 @@ is 6*U / (M*Q) with Q = s*(N-1)*N*(N+1). The parser supplies 6/Q as the
 mantissa Gs and the shift e, and the partition multiplies by ceil(65536/M)
 in place of dividing by M.
 
-The regression weights 2i - (N-1) sum to zero over a symbol. When the common
-phase turns between symbols, every difference d of a symbol moves by the
-same angle, so the slope is unaffected. This is why the residues are summed
+Every symbol's differences are taken from its own first pilot, so when the
+common phase turns between symbols no difference moves and the slope is
+unaffected. This is why the residues are summed
 as angles after the CORDIC and not as complex values before it. A complex
 sum of residues that turn 25.7 degrees a symbol goes once round the circle
 in 14 symbols and cancels.

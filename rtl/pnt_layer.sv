@@ -62,7 +62,6 @@ module pnt_layer #(
   // latencies of the datapath units and of the pool with the spine
   localparam int SUM_LATENCY = 2;
   localparam int SLOPE_LATENCY = 12;
-  localparam int REFERENCE_LATENCY = 2;
   localparam int SYMBOL_SPACING = 8;
   localparam int ROTATOR_LATENCY = 1 + (ROT_WIDTH + 1) / 2;
   localparam int POOL_LATENCY = 12;
@@ -77,10 +76,10 @@ module pnt_layer #(
   localparam int START = (PHASE_BACK > PRODUCT_READY) ? PHASE_BACK : PRODUCT_READY;
   localparam int LOOP_LATENCY = 15 + START + 5 + ROTATOR_LATENCY;
 
-  // A pilot's difference is formed 2 cycles before its accumulation stage, so the first
-  // pilot of a symbol trails the previous pilot by 2 cycles more than the reference
-  // takes, and by at least 4 so that its residue read follows the last write.
-  localparam int HOLD = (REFERENCE_LATENCY + 2 > 4) ? REFERENCE_LATENCY + 2 : 4;
+  // The first pilot of a symbol trails the previous pilot by at least 4 cycles, so that
+  // its residue read follows the last write and the previous symbol's mean has taken the
+  // angle of its own first pilot, 3 cycles after its last angle.
+  localparam int HOLD = 4;
 
   assign scan_out = 8'd0;
 
@@ -236,11 +235,11 @@ module pnt_layer #(
   );
 
   // residue sums and regression
-  logic [15:0] difference;
+  logic [16:0] difference;
   logic        angle_first;
   logic        acc_valid;
-  logic [15:0] acc_difference;
-  logic [19:0] acc_residue;
+  logic [16:0] acc_difference;
+  logic [20:0] acc_residue;
   logic [7:0]  acc_index;
   logic        acc_last_pilot;
   logic        acc_sym_end;

@@ -1,14 +1,13 @@
 // Per-symbol pilot regression: reference, intercept sum and slope
 //
-// Each pilot angle leaves as d, its difference from the reference. A symbol's first pilot
-// that lies a quarter turn or more from the reference becomes the reference itself (d = 0),
-// so that a reference far from the phase, after a reset or on a layer that was idle, never
-// lets the pilots of one symbol wrap both ways. Over a symbol we sum d times RN (so the
-// mean needs no multiply at the end) and the weighted residue sums U. After the symbol's
-// last pilot the reference moves to the symbol's mean phase when every pilot was seen, and
-// the sum_ message takes the reference as the symbol's own pilots left it. The slope
-// comes from a small sequential engine that forms U * Gs and T1 * ceil(65536 / M) in five
-// steps of two 18x9 products, so sym_end pulses must be 8 or more cycles apart.
+// Each pilot angle leaves as d, its unwrapped phase less that of the symbol's first pilot,
+// formed from the previous pilot's d and the wrapped step between them, so neither the
+// reference nor the slope can make a difference wrap. Over a symbol we sum d times RN (so
+// the mean needs no multiply at the end) and the weighted residue sums U. After the
+// symbol's last pilot the reference moves to the first pilot's angle plus the mean of d
+// when every pilot was seen. The slope comes from a small sequential engine that forms
+// U * Gs and T1 * ceil(65536 / M) in five steps of two 18x9 products, so sym_end pulses
+// must be 8 or more cycles apart.
 
 module pnt_regress (
   input  logic        clk,
@@ -20,12 +19,12 @@ module pnt_regress (
   input  logic [15:0] angle,
   input  logic        angle_first,
   output logic        d_valid,
-  output logic [15:0] d,
+  output logic [16:0] d,
 
   // accumulation
   input  logic        acc_valid,
-  input  logic [15:0] acc_d,
-  input  logic [19:0] acc_residue,
+  input  logic [16:0] acc_d,
+  input  logic [20:0] acc_residue,
   input  logic [7:0]  acc_index,
   input  logic        acc_last_pilot,
   input  logic        sym_end,
@@ -46,8 +45,6 @@ module pnt_regress (
 
   // cycles from angle_valid to d_valid
   localparam int D_LATENCY = 1;
-  // cycles from acc_last_pilot to the first cycle in which the reference has moved
-  localparam int REF_LATENCY = 2;
   // cycles from sym_end to sum_valid and to slope_valid
   localparam int SUM_LATENCY = 2;
   localparam int SLOPE_LATENCY = 12;
@@ -141,18 +138,38 @@ module pnt_regress (
     .gclk        (slope_clk)
   );
 
-  // difference from the reference
-  // The angle is a quarter turn or more away when the top two bits of the difference
-  // differ, that is for differences from 0x4000 to 0xbfff.
-  logic [15:0] reference;
-  logic [15:0] difference;
-  logic        anchor;
+  // unwrapped difference from the first pilot
+  // The mean of a symbol reads first_angle 3 cycles after its last angle, so the next
+  // symbol's first pilot must come at least 3 cycles after that angle. The input stage's
+  // hold keeps it 4 or more behind.
+  logic [15:0] first_angle;
+  logic [15:0] step;
 
-  assign difference = angle - reference;
-  assign anchor = angle_valid & angle_first & (difference[15] ^ difference[14]);
+  assign step = angle - first_angle - d[15:0];
 
   always_ff @(posedge pilot_clk) begin
-    d <= anchor ? 16'd0 : difference;
+    if (angle_valid) begin
+      first_angle <= angle_first ? angle : first_angle;
+      d <= angle_first ? 17'd0 : d + {step[15], step};
+    end
+  end
+
+  logic [1:0] angle_age;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      angle_age <= 2'd3;
+    end else if (angle_valid) begin
+      angle_age <= 2'd0;
+    end else if (angle_age != 2'd3) begin
+      angle_age <= angle_age + 2'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && !test_mode) begin
+      assert (!(angle_valid && angle_first && angle_age < 2'd2)) else $error("first pilot within 3 cycles of the previous angle");
+    end
   end
 
   // pilot count
@@ -165,11 +182,11 @@ module pnt_regress (
   end
 
   // stage 1: d * RN in three chunks of RN, and the weight 2i - (N-1)
-  logic signed [24:0] mean_low;
-  logic signed [23:0] mean_middle;
-  logic signed [23:0] mean_high;
+  logic signed [26:0] mean_low;
+  logic signed [25:0] mean_middle;
+  logic signed [25:0] mean_high;
   logic signed [9:0]  weight;
-  logic signed [19:0] residue;
+  logic signed [20:0] residue;
 
   always_ff @(posedge pilot_clk) begin
     mean_low <= signed'(acc_d) * signed'({1'b0, recip_count[8:0]});
@@ -183,13 +200,14 @@ module pnt_regress (
   logic [39:0] mean_total;
   logic [39:0] mean_next;
   logic [39:0] mean_moved;
+  logic [15:0] reference;
   logic [15:0] reference_next;
 
   assign mean_next = valid_1 ? mean_total + 40'(mean_low) + (40'(mean_middle) << 9) + (40'(mean_high) << 17)
                              : mean_total;
-  assign mean_moved = {reference, 24'd0} + mean_total + 40'(mean_low) + (40'(mean_middle) << 9)
+  assign mean_moved = {first_angle, 24'd0} + mean_total + 40'(mean_low) + (40'(mean_middle) << 9)
                     + (40'(mean_high) << 17);
-  assign reference_next = update_1 ? mean_moved[39:24] : anchor ? angle : reference;
+  assign reference_next = update_1 ? mean_moved[39:24] : reference;
 
   always_ff @(posedge pilot_clk) begin
     if (!rst_n || ending[1]) begin
@@ -208,11 +226,11 @@ module pnt_regress (
   end
 
   // stage 2: weight times A_new in two halves of A_new
-  logic signed [19:0] weighted_high;
+  logic signed [20:0] weighted_high;
   logic signed [19:0] weighted_low;
 
   always_ff @(posedge pilot_clk) begin
-    weighted_high <= weight * signed'(residue[19:10]);
+    weighted_high <= weight * signed'(residue[20:10]);
     weighted_low <= 20'(weight * signed'({1'b0, residue[9:0]}));
   end
 
@@ -246,22 +264,6 @@ module pnt_regress (
   end
 
   // sum_ message
-  // The message takes the reference as the symbol's own pilots left it, followed at the
-  // accumulation stage. The reference itself can already hold the next symbol's first pilot,
-  // which moves it at the angle stage, up to three tones behind the symbol's last one.
-  logic [15:0] symbol_phase;
-  logic [15:0] symbol_phase_next;
-
-  assign symbol_phase_next = !valid_1 ? symbol_phase : update_1 ? mean_moved[39:24] : reference;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      symbol_phase <= '0;
-    end else begin
-      symbol_phase <= symbol_phase_next;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
@@ -271,7 +273,7 @@ module pnt_regress (
       sum_valid <= ending[SUM_LATENCY-1];
       if (ending[SUM_LATENCY-1]) begin
         sum_count <= count_end;
-        sum_phase <= symbol_phase_next;
+        sum_phase <= reference_next;
       end
     end
   end

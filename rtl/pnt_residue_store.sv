@@ -31,12 +31,12 @@ module pnt_residue_store (
 
   // the angle's pilot is pilot 0 of its symbol, and d, the cycle after the angle
   output logic        angle_first,
-  input  logic [15:0] difference,
+  input  logic [16:0] difference,
 
   // accumulation stage
   output logic        acc_valid,
-  output logic [15:0] acc_difference,
-  output logic [19:0] acc_residue,
+  output logic [16:0] acc_difference,
+  output logic [20:0] acc_residue,
   output logic [7:0]  acc_index,
   output logic        acc_last_pilot,
   output logic        acc_sym_end,
@@ -141,13 +141,13 @@ module pnt_residue_store (
   logic        read_access;
   logic        write_access;
   logic [63:0] read_data;
-  logic [19:0] residue_next;
-  logic [19:0] residue;
-  logic [15:0] difference_q;
+  logic [20:0] residue_next;
+  logic [20:0] residue;
+  logic [16:0] difference_q;
 
   assign read_access = pilot_line[READ_STAGE] & (symbols_line[READ_STAGE] != 4'd1);
   assign write_access = pilot_line[ACC_STAGE];
-  assign residue_next = (written_word ? read_data[19:0] : 20'd0) + {{4{difference[15]}}, difference};
+  assign residue_next = (written_word ? read_data[20:0] : 21'd0) + {{4{difference[16]}}, difference};
 
   always_ff @(posedge clk) begin
     residue <= residue_next;
@@ -162,7 +162,7 @@ module pnt_residue_store (
     .access     (read_access | write_access),
     .write      (write_access),
     .address    (write_access ? index_line[ACC_STAGE] : next_index),
-    .write_data ({44'd0, residue}),
+    .write_data ({43'd0, residue}),
     .read_data  (read_data)
   );
 
