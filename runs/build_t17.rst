@@ -226,7 +226,8 @@ Sign-off of the first round (run T17es1)
 While the second round ran, the first round's database was finished (``FINISH_FROM=eco``) and
 signed off whole (``signoff run signoff/pnt_top.toml -j 7``) in a separate checkout of commit
 7721531 on cores 8 to 14, with run L9's partition. The lock is not found there (``N/A
-lock``). The shortened verdicts:
+lock``). The layout picture of that finished database is ``runs/pnt_top_t17es1.png``. The
+shortened verdicts:
 
 .. code-block:: text
 

@@ -11,14 +11,15 @@ rotator and a complex multiplier and passes it to the decoder. The specification
 `doc/plan.rst`, and the ports and protocols are in `doc/interface.rst`.
 
 ![pnt_layer, routed and signed off (run L9s)](runs/pnt_layer_final.png)
-![pnt_top, after the post-route ECO of run T14g](runs/pnt_top_route_t14g.png)
+![pnt_top, finished after the first post-route ECO round of run T17 (run T17es1)](runs/pnt_top_t17es1.png)
 
 The routed partition (left: five SRAMs along its outer edge with their pin channels, logic
 towards the spine edge at the top, flops dark blue and repair and hold buffers orange) and
-the block after the second round of its post-route ECO, run T14g (right: two rows of four
-partitions, the top's logic packed into the west half of the spine and the junction, the
+the block finished after the first round of its post-route ECO, run T17es1 (right: two rows
+of four partitions, the top's logic in the west half of the spine and the junction, the
 centre bay's north part and the south bay nearly empty, the monitor keep-out in red at the
-south edge; picture from `scripts/layout_png.tcl` and `scripts/layout_png.py`).
+south edge; pictures from `scripts/layout_png.tcl` and `scripts/layout_png.py`). Both are
+of the RTL before the mend of the pilot differences described under Status.
 
 ## Status
 
