@@ -55,7 +55,7 @@ testbench run or script that covers it.
        phase against tone with 3 or more pilots that is up to a half turn
        either side of their centre at any slope, and with 2 pilots a quarter
        turn.
-     - wrap180, phase180
+     - wrap180, phase180, phase180_idle, wide_slope, reset_slope
    * - O4
      - Dense pilots overload the single-port residue SRAM and the shared
        CORDIC. At spacing 1 with 256 pilots the read-modify-write needs 512

@@ -175,7 +175,7 @@ def run_cfg_errors():
     return [builder]
 
 
-def run_rotate(rotation=25.7, track_reference=True):
+def run_rotate(rotation=25.7):
     builder = StreamBuilder(909, phase=lambda n: rotation * n)
     config = model.Config(264, 4, 8, 32, 0x3FFF, 0xFF, 0x5EED5EE, kp=240, ki=96)
     builder.packet(config)
@@ -363,6 +363,58 @@ def run_slope_backlog():
     return [builder]
 
 
+WIDE_SLOPES = (62, 70, 90)
+LONG_SLOPES = (25,)
+RESET_SLOPE = 70
+
+
+def layer_slopes(units):
+    """Slope of units a tone on odd layers and -units on even ones, in degrees a tone."""
+    return [units_to_degrees(units if layer % 2 else -units) for layer in range(model.LAYERS)]
+
+
+def run_wide_slope():
+    builder = StreamBuilder(2020, noise=100.0, noise_limit=300.0, phase=lambda n: 0.0)
+    short = model.Config(600, 3, 24, 24, 0x3FFF, 0xFF, 0x51093E, kp=255, ki=0)
+    long = model.Config(1584, 0, 24, 66, 0x3FFF, 0xFF, 0x51093F, kp=255, ki=0)
+    builder.packet(short)
+    builder.lead_in()
+
+    # Each slope gets a slot to settle and a slot that the self-check measures. The first pilot
+    # lies 276 tones from the pilots' centre at T = 600 and 780 at T = 1,584, so above 59 and 21
+    # units a tone it is a quarter turn or more from the symbol's mean phase.
+    for units in WIDE_SLOPES:
+        builder.slopes = layer_slopes(units)
+        builder.slot(600, 6)
+        builder.slot(600, 6, packets={1: [(long, {})]} if units == WIDE_SLOPES[-1] else None)
+    for units in LONG_SLOPES:
+        builder.slopes = layer_slopes(units)
+        builder.slot(1584, 6)
+        builder.slot(1584, 6)
+    return [builder]
+
+
+def run_reset_slope():
+    first = StreamBuilder(2121, noise=100.0, noise_limit=300.0, phase=lambda n: 0.0)
+    first.slopes = layer_slopes(RESET_SLOPE)
+    config = model.Config(600, 3, 24, 24, 0x3FFF, 0xFF, 0x70A5E7, kp=255, ki=0)
+    first.packet(config)
+    first.lead_in()
+    first.slot(600, 6)
+    first.slot(600, 6)
+    first.split_here()
+    first.slot(600, 1)
+    first.reset_after(first.symbol_starts[-1], 20)
+
+    second = StreamBuilder(2122, noise=100.0, noise_limit=300.0, phase=lambda n: 180.0)
+    second.slopes = layer_slopes(RESET_SLOPE)
+    second.packet(config)
+    second.lead_in()
+    second.slot(600, 6)
+    second.slot(600, 6)
+    return [first, second]
+
+
 def slope_steps(top):
     """Smallest slope difference, in degrees a tone, between two symbols in a row on one layer."""
     smallest = None
@@ -448,8 +500,9 @@ RUNS = {
                     "Phase steps between symbols: four slots of eight 48-tone symbols on all eight layers, back to "
                     "back with the decoders always ready, while the common phase steps 121.5 degrees from one "
                     "symbol to the next. The slots put the first pilot on tone 0, 1, 2 and 3 in turn, so that the "
-                    "next symbol's first pilot moves the reference a few cycles after the symbol's last tone, "
-                    "before its sum_ message leaves (k0 = 0 to 2) or after it (k0 = 3)."),
+                    "next symbol's first pilot, a third of a turn from the symbol's own, reaches the regression a "
+                    "few cycles after the symbol's last tone, before its sum_ message leaves (k0 = 0 to 2) or after "
+                    "it (k0 = 3). Each symbol's mean phase must still be formed from its own first pilot."),
     "reset_residue": (run_reset_residue,
                       "Reset with residue words written: segment 1 runs four symbols under a bank of 8 pilots. "
                       "The mid segment is a slot of seven symbols, and the reset comes 20 edges into its symbol 3 "
@@ -460,10 +513,23 @@ RUNS = {
                       "turning from one symbol to the next. From symbol 12 every decoder is high for 40 edges and "
                       "low for 80 (ready.hex), so that symbols wait in the symbol buffer with their slopes stored "
                       "while later slopes arrive."),
+    "wide_slope": (run_wide_slope,
+                   "Wide phase slopes in steady tracking: all eight layers with the common phase held at 0, noise "
+                   "of up to 300 units and a slope of +S units a tone about the pilots' centre on odd layers and -S "
+                   "on even ones. Two slots of six 600-tone symbols (k0 = 3, s = 24, N = 24) for each S of 62, 70 "
+                   "and 90, then two slots of six 1,584-tone symbols (k0 = 0, s = 24, N = 66) at S = 25. In every "
+                   "case the first pilot lies a quarter turn or more from the symbol's mean phase. The derotated "
+                   "data tones must stay at the noise level."),
+    "reset_slope": (run_reset_slope,
+                    "Wide slope after a reset: 600-tone symbols (k0 = 3, s = 24, N = 24) with a slope of +70 units a "
+                    "tone on odd layers and -70 on even ones. Segment 1 holds the common phase at 0 over two slots of "
+                    "six symbols, the mid segment is a one-symbol slot with the reset 20 edges into it "
+                    "(reset_point.hex), and segment 2 repeats segment 1 from the reset state at 180 degrees. The "
+                    "derotated data tones must stay at the noise level from the first symbol."),
 }
 
 
-RESET_RUNS = ("reset", "reset_residue")
+RESET_RUNS = ("reset", "reset_residue", "reset_slope")
 
 
 # Case files
@@ -558,7 +624,7 @@ def pool_carry_corners(top):
 
 def far_steps(top):
     """Layer-symbols, by the next symbol's first pilot tone, whose next symbol has its mean phase a quarter
-    turn or more from theirs, so that its first pilot re-anchors the reference."""
+    turn or more from theirs."""
     steps = {}
     for this, following in zip(top.symbols, top.symbols[1:]):
         first = following["config"].first
@@ -782,11 +848,11 @@ def check_slope(builder, top):
                          "LSB/tone (limit 0.5)" % (worst, numpy.sqrt(numpy.mean(errors ** 2)), len(errors), largest)
 
 
-def check_rotate(width, track_reference=True):
+def check_rotate(width, rule=model.FIRST_PILOT):
     rotated = run_rotate()[0]
     still = run_rotate(rotation=0.0)[0]
-    top_rotated = simulate(rotated, width, track_reference=track_reference)
-    top_still = simulate(still, width, track_reference=track_reference)
+    top_rotated = simulate(rotated, width, rule=rule)
+    top_still = simulate(still, width, rule=rule)
     errors = slope_errors(rotated, top_rotated)
     difference = max(abs(a - b) for x, y in zip(top_rotated.symbols, top_still.symbols)
                      for a, b in zip(x["slopes"], y["slopes"])) / 65536.0
@@ -796,9 +862,9 @@ def check_rotate(width, track_reference=True):
         "rotation %.4f LSB/tone (limit 0.1)" % (worst, difference)
 
 
-def check_wrap180(width, track_reference=True):
+def check_wrap180(width, rule=model.FIRST_PILOT):
     builder = run_wrap180()[0]
-    top = simulate(builder, width, track_reference=track_reference)
+    top = simulate(builder, width, rule=rule)
     evm, floor, rms, worst, settled = derotation_stats(builder, top)
     everything = derotation_stats(builder, top, skip=0)[4]
     flips = 0
@@ -813,12 +879,12 @@ def check_wrap180(width, track_reference=True):
         "4 symbols (limit 10) and %.1f deg in all, EVM %.1f dB" % (flips, settled, everything, evm)
 
 
-def check_phase180(width, anchor=True):
+def check_phase180(width, rule=model.FIRST_PILOT):
     worst = 0.0
     flips = 0
     for run in (run_phase180, run_phase180_idle):
         builder = run()[0]
-        top = simulate(builder, width, anchor=anchor)
+        top = simulate(builder, width, rule=rule)
         for layer in range(model.LAYERS):
             out = numpy.array([complex(beat[0], beat[1]) for beat in top.outputs[layer]])
             sent = numpy.array(builder.sent[layer])
@@ -829,6 +895,82 @@ def check_phase180(width, anchor=True):
                 flips += int(rotation > 90)
     return flips == 0 and worst <= 2.0, "phase180 and phase180_idle from their first symbols: worst symbol rotation " \
         "%.2f deg (limit 2), %d layer-symbols turned by more than 90 deg" % (worst, flips)
+
+
+RESIDUAL_LIMIT = 1.2
+
+
+def symbol_residuals(builder, top):
+    """For each closed symbol, the angles of its derotated data tones on every layer against the sent
+    constellation points, and the angles that the noise and the loop's own lag alone would give them, in
+    binary-angle units."""
+    # The lag is that of the pool fed the exact common phase. From reset a loop with Kp = 255 leaves
+    # 1/256 of a step, 128 units on a first symbol at 180 degrees.
+    ideal = model.Pool()
+    spans = []
+    for layer in range(model.LAYERS):
+        ends = [i + 1 for i, beat in enumerate(top.outputs[layer]) if beat[3]]
+        spans.append(list(zip([0] + ends[:-1], ends)))
+    taken = [0] * model.LAYERS
+    scale = 32768 / math.pi
+    residuals = []
+    for closed, sent in zip(top.symbols, builder.symbols):
+        config = sent["config"]
+        pilots = set(config.pilot_tones()) if sent["pilots"] else set()
+        exact = model.wrap16(int(round(sent["phase"] * 65536 / 360.0)))
+        lag = model.wrap16(exact - ideal.step([(config.count, exact)], config.count, config.kp, config.ki))
+        angles = []
+        noise = []
+        for layer in closed["layers"]:
+            start, end = spans[layer][taken[layer]]
+            taken[layer] += 1
+            beats = top.outputs[layer][start:end]
+            data = [position for position, beat in enumerate(beats) if beat[2] not in pilots]
+            out = numpy.array([complex(beats[p][0], beats[p][1]) for p in data])
+            values = numpy.array(builder.sent[layer][start:end])[data]
+            angles.append(numpy.angle(out * numpy.conj(values)) * scale)
+            noise.append(numpy.hypot(builder.noise / abs(values) * scale, lag))
+        residuals.append((numpy.concatenate(angles), numpy.concatenate(noise)))
+    return residuals
+
+
+def residual_rms(residuals):
+    """Rms residual of a group of symbols, and the rms that the noise and the loop's lag alone give."""
+    angles = numpy.concatenate([angle for angle, _ in residuals])
+    noise = numpy.concatenate([alone for _, alone in residuals])
+    return numpy.sqrt(numpy.mean(angles ** 2)), numpy.sqrt(numpy.mean(noise ** 2))
+
+
+def check_wide_slope(width, rule=model.FIRST_PILOT):
+    builder = run_wide_slope()[0]
+    residuals = symbol_residuals(builder, simulate(builder, width, rule=rule))
+    cases = [(600, units) for units in WIDE_SLOPES] + [(1584, units) for units in LONG_SLOPES]
+    passed = len(residuals) == 12 * len(cases)
+    figures = []
+    worst = 0.0
+    for number, (tones, units) in enumerate(cases):
+        settling, _ = residual_rms(residuals[12 * number:12 * number + 6])
+        measured, floor = residual_rms(residuals[12 * number + 6:12 * number + 12])
+        passed = passed and max(settling, measured) <= RESIDUAL_LIMIT * floor
+        worst = max(worst, floor)
+        figures.append("T %d S %d: %.0f (%.0f)" % (tones, units, measured, settling))
+    return passed, "rms residual of the measured slot (settling slot): %s, noise alone up to %.0f (limit %.1f times it)" \
+        % (", ".join(figures), worst, RESIDUAL_LIMIT)
+
+
+def check_reset_slope(width, rule=model.FIRST_PILOT):
+    passed = True
+    figures = []
+    for builder, degrees in zip(run_reset_slope(), (0, 180)):
+        residuals = symbol_residuals(builder, simulate(builder, width, rule=rule))
+        ratios = [rms / floor for rms, floor in map(residual_rms, ([symbol] for symbol in residuals))]
+        worst = max(range(len(ratios)), key=lambda n: ratios[n])
+        first, floor = residual_rms(residuals[:1])
+        rms, worst_floor = residual_rms(residuals[worst:worst + 1])
+        passed = passed and len(residuals) > 0 and ratios[worst] <= RESIDUAL_LIMIT
+        figures.append("%d deg: first symbol %.0f (noise and loop lag alone %.0f), worst symbol %d at %.0f (%.0f)"
+                       % (degrees, first, floor, worst, rms, worst_floor))
+    return passed, "rms residual, %s, limit %.1f times noise and lag" % ("; ".join(figures), RESIDUAL_LIMIT)
 
 
 def check_residue_sums(builder, width, count_written=True):
@@ -847,7 +989,7 @@ def check_residue_sums(builder, width, count_written=True):
             count = symbol["config"].count
             expected = 0
             for index, d in enumerate(symbol["differences"][position]):
-                sums[index] = model.wrap(sums.get(index, 0) + d, 20)
+                sums[index] = model.wrap(sums.get(index, 0) + d, 21)
                 expected = model.wrap(expected + (2 * index - (count - 1)) * sums[index], 36)
             checked += 1
             wrong += int(expected != symbol["sums"][position])
@@ -951,11 +1093,18 @@ def self_checks(width, root):
     checks.report("workload slope, constants normalised at 2^27, Gs in 26 bits",
                   *check_slope(builder, simulate(builder, width, constants=literal_note_constants)), expect_pass=False)
     checks.report("rotate run slope unaffected by 25.7 deg a symbol", *check_rotate(width))
-    checks.report("rotate run, reference held at 0", *check_rotate(width, track_reference=False), expect_pass=False)
+    checks.report("rotate run, differences from a fixed 0", *check_rotate(width, rule=model.FIXED), expect_pass=False)
     checks.report("wrap180 run without sign flips", *check_wrap180(width))
-    checks.report("wrap180 run, reference held at 0", *check_wrap180(width, track_reference=False), expect_pass=False)
-    checks.report("phase180 runs with a far first pilot as reference", *check_phase180(width))
-    checks.report("phase180 runs, reference kept however far", *check_phase180(width, anchor=False), expect_pass=False)
+    checks.report("wrap180 run, differences from a fixed 0", *check_wrap180(width, rule=model.FIXED), expect_pass=False)
+    checks.report("phase180 runs, differences from the first pilot", *check_phase180(width))
+    checks.report("phase180 runs, reference kept however far",
+                  *check_phase180(width, rule=model.REFERENCE), expect_pass=False)
+    checks.report("wide_slope derotated at the noise level", *check_wide_slope(width))
+    checks.report("wide_slope, a far first pilot re-anchors the reference",
+                  *check_wide_slope(width, rule=model.ANCHOR), expect_pass=False)
+    checks.report("reset_slope derotated at the noise level", *check_reset_slope(width))
+    checks.report("reset_slope, a far first pilot re-anchors the reference",
+                  *check_reset_slope(width, rule=model.ANCHOR), expect_pass=False)
     short_first = run_short_first()[0]
     checks.report("short_first residue sums over the slot's differences", *check_residue_sums(short_first, width))
     checks.report("short_first, words read after the slot's first symbol",

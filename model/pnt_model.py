@@ -163,9 +163,9 @@ def derotate(re, im, phase, slope, tone, center, width=ROT_WIDTH, atan=ATAN):
 
 # Regression
 
-def residue_update(old, d, written):
-    """New 20-bit residue sum A_new = (i < W ? A_old : 0) + d, with written = (i < W)."""
-    return wrap((old if written else 0) + d, 20)
+def residue_update(old, d, written, bits=21):
+    """New residue sum A_new = (i < W ? A_old : 0) + d, with written = (i < W)."""
+    return wrap((old if written else 0) + d, bits)
 
 
 def far_from(angle, ref):
@@ -174,9 +174,9 @@ def far_from(angle, ref):
     return difference >= 0x4000 or difference < -0x4000
 
 
-def intercept(ref, v, recip_count):
-    """Layer mean phase m = wrap16(ref + ((V * RN) >>> 24))."""
-    return wrap16(ref + ((v * recip_count) >> 24))
+def intercept(base, v, recip_count):
+    """Layer mean phase m = wrap16(base + ((V * RN) >>> 24)), base the first pilot angle or, on the earlier rules, ref."""
+    return wrap16(base + ((v * recip_count) >> 24))
 
 
 def slope_step(u, symbol_count, slope_gain, slope_shift):
@@ -186,16 +186,30 @@ def slope_step(u, symbol_count, slope_gain, slope_shift):
     return saturate((scaled * ceil_div(65536, symbol_count)) >> 16, 24)
 
 
+# Difference rules. The block takes each difference from the symbol's first pilot. The others
+# are earlier rules, kept so that the self-checks can show the failures that it prevents: a
+# reference that a far first pilot replaces, a reference that follows the means alone, and no
+# reference at all. They keep their 16-bit differences and 20-bit residue words.
+FIRST_PILOT = "first pilot"
+ANCHOR = "anchor"
+REFERENCE = "reference"
+FIXED = "fixed"
+RULES = (FIRST_PILOT, ANCHOR, REFERENCE, FIXED)
+
+
 class Regress:
     """Reference, per-symbol sums, intercept and slope of one layer (state of pnt_regress)."""
 
-    # With track_reference False the reference stays at 0, which the self-checks use to show the
-    # failure at 180 degrees that the reference exists to prevent. With anchor False a far first
-    # pilot does not take over the reference, as before that rule.
-    def __init__(self, track_reference=True, anchor=True):
-        self.track_reference = track_reference
-        self.anchor = anchor and track_reference
+    def __init__(self, rule=FIRST_PILOT):
+        if rule not in RULES:
+            raise ValueError("unknown difference rule %r" % rule)
+        self.rule = rule
+        self.difference_bits = 17 if rule == FIRST_PILOT else 16
+        self.residue_bits = self.difference_bits + 4
+        self.sum_bits = self.difference_bits + 8
         self.ref = 0
+        self.first_angle = 0
+        self.previous = 0
         self.slope = 0
         self.clear()
 
@@ -207,19 +221,28 @@ class Regress:
         self.m = None
 
     def difference(self, angle, index):
-        """d = wrap16(angle - ref), after a first pilot far from ref has become ref."""
-        if self.anchor and index == 0 and far_from(angle, self.ref):
+        """Difference d of pilot i of the symbol under the layer's rule."""
+        if self.rule == FIRST_PILOT:
+            if index == 0:
+                self.first_angle = angle
+                d = 0
+            else:
+                d = wrap(self.previous + wrap16(angle - self.first_angle - self.previous), 17)
+            self.previous = d
+            return d
+        if self.rule == ANCHOR and index == 0 and far_from(angle, self.ref):
             self.ref = angle
         return wrap16(angle - self.ref)
 
     def accumulate(self, d, residue, index, count, recip_count):
-        """Add pilot i (d, A_new); after pilot N-1 with every pilot seen, ref becomes the intercept."""
+        """Add pilot i (d, A_new); after pilot N-1 with every pilot seen, the mean becomes the reference."""
         self.seen += 1
-        self.v = wrap(self.v + d, 24)
+        self.v = wrap(self.v + d, self.sum_bits)
         self.u = wrap(self.u + (2 * index - (count - 1)) * residue, 36)
         if index == count - 1 and self.seen == count:
-            self.m = intercept(self.ref, self.v, recip_count)
-            if self.track_reference:
+            base = self.first_angle if self.rule == FIRST_PILOT else self.ref
+            self.m = intercept(base, self.v, recip_count)
+            if self.rule != FIXED:
                 self.ref = self.m
 
     def end_symbol(self, symbol_count, slope_gain, slope_shift):
@@ -398,9 +421,9 @@ class Partition:
 
     # With count_written False a word counts as 0 only in the slot's first pilot symbol, as
     # before the rule on words written in the slot.
-    def __init__(self, width=ROT_WIDTH, track_reference=True, anchor=True, count_written=True):
+    def __init__(self, width=ROT_WIDTH, rule=FIRST_PILOT, count_written=True):
         self.width = width
-        self.regress = Regress(track_reference, anchor)
+        self.regress = Regress(rule)
         self.count_written = count_written
         self.residues = [None] * 256
         self.written = 0
@@ -455,7 +478,7 @@ class Partition:
         old = self.residues[self.pilot]
         if written and old is None:
             raise ValueError("residue %d read before written" % self.pilot)
-        self.residues[self.pilot] = residue_update(old or 0, d, written)
+        self.residues[self.pilot] = residue_update(old or 0, d, written, self.regress.residue_bits)
         self.current.differences.append(d)
         self.regress.accumulate(d, self.residues[self.pilot], self.pilot, bank.config.count, bank.recip_count)
         self.pilot += 1
@@ -475,11 +498,10 @@ class Partition:
 class TopModel:
     """pnt_top as a transaction model: beats in, derotated beats out, independent of timing."""
 
-    def __init__(self, width=ROT_WIDTH, track_reference=True, constants=slope_constants, anchor=True,
-                 count_written=True):
+    def __init__(self, width=ROT_WIDTH, rule=FIRST_PILOT, constants=slope_constants, count_written=True):
         self.width = width
         self.constants = constants
-        self.partitions = [Partition(width, track_reference, anchor, count_written) for _ in range(LAYERS)]
+        self.partitions = [Partition(width, rule, count_written) for _ in range(LAYERS)]
         self.pool = Pool()
         self.banks = [None, None]
         self.in_force = None

@@ -208,3 +208,53 @@ in ``pnt_regress`` (1bdb98f), where the message takes the reference as the symbo
 and ``phase_steps`` covers it (section The ``sum_`` message after a re-anchor). We did not check whether
 the unit bench of the regression reaches this case. The layer's sign-off configuration lists the same
 chain, but we ran only the top's twelve entries.
+
+Differences from the first pilot (commit e2755d0)
+-------------------------------------------------
+
+The re-anchor of d8a0139 made a symbol's first pilot the reference whenever it lay a quarter turn
+or more from it. A layer with a wide phase slope puts its first pilot that far from the centre
+phase in normal operation, so every symbol re-anchored at one end of its pilot span and the pilots
+more than a half turn beyond that end wrapped. Commit e2755d0 takes each symbol's differences from
+its own first pilot, unwrapped pilot to pilot in 17 bits (block specification, Reference and mean
+phase). Two cases were added, both with noise of up to 300 units, Kp 255, Ki 0 and a slope of +S
+units a tone on odd layers and -S on even ones:
+
+- ``wide_slope``: T 600 (k0 3, s 24, N 24) at S = 62, 70 and 90, then T 1,584 (k0 0, s 24, N 66) at
+  S = 25, common phase 0; one settling slot and one measured slot a slope (48 symbols).
+- ``reset_slope``: S = 70, two slots at a common phase of 0 from reset, a reset 20 edges into a
+  one-symbol slot, then two slots at 180 degrees (25 symbols).
+
+The slopes that passed before the re-anchor and after it (30 and 50 at T 600, 15 at T 1,584) are
+not in the cases. The generator's self-checks measure the residual of the model's output, the rms
+angle of every derotated data tone against its transmitted point, and require 1.2 times the noise
+alone (on the first symbol after a reset, plus the pool's first step at Kp 255). With the rule of
+d8a0139 the same checks fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule of e2755d0
+     - Rule of d8a0139
+   * - ``wide_slope``, measured slot, T 600 at S 62, 70, 90
+     - 170, 172, 168
+     - 3,764, 10,828, 18,313
+   * - ``wide_slope``, measured slot, T 1,584 at S 25
+     - 166
+     - 10,267
+   * - ``reset_slope`` at 0 degrees, first symbol and worst symbol
+     - 183, 166
+     - 16,604, 8,296 to 16,604
+   * - ``reset_slope`` at 180 degrees, first symbol and worst symbol
+     - 212, 185
+     - about 16,575 in every symbol
+
+On the top-level bench (Verilator 5.046, seed 1, 0.8888 ns) both new runs fail at their first output
+beat on the RTL of 396de0c and pass on e2755d0 (2.9 s and 1.7 s). The means now round from the
+first pilot's angle in place of the reference, so layer means move by up to 1 unit and pooled
+phases by up to 3. Six folders' expected outputs changed with the model (``long_short``,
+``mask_stall``, ``reset``, ``short_first``, ``slope_backlog``, ``stall``; in ``short_first`` the
+50-tone partial symbol also changes 32 slopes). The RTL of 396de0c fails the new ``long_short``,
+``stall`` and ``short_first`` and e2755d0 passes every run. The two runs join the chained entry of
+both levels' bench configuration, which now takes 13.6 s.

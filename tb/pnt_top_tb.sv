@@ -785,7 +785,7 @@ module pnt_top_tb;
       reset_run = 1'b1;
       random_start = 1'b1;
     end
-    else if (test_name == "reset_residue") begin
+    else if (test_name == "reset_residue" || test_name == "reset_slope") begin
       reset_run = 1'b1;
       fixed_reset_point = 1'b1;
     end
@@ -799,7 +799,7 @@ module pnt_top_tb;
     end
     else if (test_name != "dense" && test_name != "rotate" && test_name != "strip_corner" && test_name != "phase180"
              && test_name != "phase180_idle" && test_name != "short_first"
-             && test_name != "phase_steps") begin
+             && test_name != "phase_steps" && test_name != "wide_slope") begin
       abort_run($sformatf("unknown run '%s'", test_name));
     end
     void'($value$plusargs("gap_pct=%d", gap_pct));

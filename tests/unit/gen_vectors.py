@@ -136,16 +136,17 @@ def pilot_gen_vectors(count, rng):
 
 # regression: a cycle-by-cycle stimulus and the outputs expected in every cycle
 
-REGRESS_INPUTS = [("reset", 1), ("angle_valid", 1), ("angle", 16), ("acc_valid", 1), ("acc_d", 16),
-                  ("acc_residue", 20), ("acc_index", 8), ("acc_last_pilot", 1), ("sym_end", 1),
+REGRESS_INPUTS = [("reset", 1), ("angle_valid", 1), ("angle", 16), ("acc_valid", 1), ("acc_d", 17),
+                  ("acc_residue", 21), ("acc_index", 8), ("acc_last_pilot", 1), ("sym_end", 1),
                   ("sym_m", 4), ("count_n", 9), ("recip_count", 25), ("slope_gain", 26), ("slope_shift", 5),
                   ("angle_first", 1)]
-REGRESS_OUTPUTS = [("d_valid", 1), ("d", 16), ("sum_valid", 1), ("sum_count", 9), ("sum_phase", 16),
+REGRESS_OUTPUTS = [("d_valid", 1), ("d", 17), ("sum_valid", 1), ("sum_count", 9), ("sum_phase", 16),
                    ("slope_valid", 1), ("slope", 24)]
 REF_LATENCY = 2
 SUM_LATENCY = 2
 SLOPE_LATENCY = 12
 SYMBOL_SPACING = 8
+FIRST_PILOT_HOLD = 4
 
 
 def pack(fields, values):
@@ -160,7 +161,7 @@ def pack(fields, values):
 def idle_cycle(rng):
     """A cycle without accumulation; the symbol constants carry noise."""
     return {
-        "acc_d": rng.randrange(65536), "acc_residue": rng.randrange(1 << 20), "acc_index": rng.randrange(256),
+        "acc_d": rng.randrange(1 << 17), "acc_residue": rng.randrange(1 << 21), "acc_index": rng.randrange(256),
         "acc_last_pilot": rng.randrange(2), "sym_m": rng.randrange(16), "count_n": rng.randrange(512),
         "recip_count": rng.randrange(1 << 25), "slope_gain": rng.randrange(1 << 26),
         "slope_shift": rng.randrange(32),
@@ -194,12 +195,12 @@ def regress_symbol(rng, stats):
     elif roll < 0.2:
         indices = indices[rng.randrange(len(indices) + 1):]
         stats["late_start"] += 1
-    residue_bits = rng.choice([8, 12, 16, 19, 20])
+    residue_bits = rng.choice([8, 12, 16, 20, 21])
     cycles = []
     for index in indices:
         for _ in range(rng.choice([0, 0, 0, 1, 2, 3])):
             cycles.append(dict(idle_cycle(rng), **constants))
-        cycles.append(dict(constants, acc_valid=1, acc_d=rng.randrange(65536),
+        cycles.append(dict(constants, acc_valid=1, acc_d=rng.randrange(1 << 17),
                            acc_residue=rng.randrange(-(1 << (residue_bits - 1)), 1 << (residue_bits - 1)),
                            acc_index=index, acc_last_pilot=int(index == count - 1)))
     if cycles and rng.random() < 0.3:
@@ -211,9 +212,46 @@ def regress_symbol(rng, stats):
     return cycles
 
 
+def regress_angles(stimulus, rng):
+    """Angle stage inputs. A first pilot comes at least FIRST_PILOT_HOLD cycles after the previous angle,
+    as the input stage's hold gives, and one opens the angle stream in the cycle after every reset."""
+    # A symbol's mean adds the angle of its first pilot. In the partition the hold keeps the next
+    # symbol's first pilot at least two cycles behind the last pilot's accumulation. Here the two
+    # stages are driven apart, so no first pilot comes within a cycle of an accumulation that can
+    # close a symbol, and the mean takes the angle before that window whichever cycle reads it.
+    closing = set()
+    quiet = set()
+    for cycle, inputs in enumerate(stimulus):
+        if inputs.get("reset"):
+            quiet.update(range(cycle - FIRST_PILOT_HOLD + 1, cycle))
+        elif inputs.get("acc_valid") and inputs["acc_index"] == inputs["count_n"] - 1:
+            closing.update((cycle - 1, cycle, cycle + 1))
+    last_angle = -FIRST_PILOT_HOLD
+    opened = False
+    for cycle, inputs in enumerate(stimulus):
+        valid = rng.random() < 0.5
+        first = rng.random() < 0.3
+        if inputs.get("reset") or cycle in quiet:
+            valid = False
+            opened = opened and not inputs.get("reset")
+        elif not opened:
+            valid = True
+            first = True
+        if first and (cycle - last_angle < FIRST_PILOT_HOLD or cycle in closing):
+            first = False
+        if valid and not first and not opened:
+            valid = False
+        inputs["angle_valid"] = int(valid)
+        inputs["angle"] = rng.randrange(65536)
+        inputs["angle_first"] = int(first if valid else rng.random() < 0.3)
+        if valid:
+            last_angle = cycle
+            opened = opened or first
+
+
 def regress_vectors(count, rng):
-    stats = {"symbols": 0, "no_pilots": 0, "partial": 0, "late_start": 0, "reference_moves": 0, "anchors": 0,
-             "slope_saturated": 0, "scaled_saturated": 0, "resets": 0}
+    stats = {"symbols": 0, "no_pilots": 0, "partial": 0, "late_start": 0, "reference_moves": 0, "first_pilots": 0,
+             "d_beyond_16_bits": 0, "slope_saturated": 0, "scaled_saturated": 0, "resets": 0}
     stimulus = [idle_cycle(rng) for _ in range(3)]
     last_end = -SYMBOL_SPACING
     while stats["symbols"] < count:
@@ -233,16 +271,23 @@ def regress_vectors(count, rng):
                                           if stimulus[c].get("acc_last_pilot") and stimulus[c].get("acc_valid")) + 1):
         stimulus[cycle] = dict(stimulus[cycle], reset=1)
     stimulus += [idle_cycle(rng) for _ in range(SLOPE_LATENCY + 2)]
-    for cycle in stimulus:
-        cycle["angle_valid"] = int(rng.random() < 0.5)
-        cycle["angle"] = rng.randrange(65536)
-        cycle["angle_first"] = int(rng.random() < 0.3)
+
+    # Pilots that reach the accumulation stage within three cycles of a reset are dropped, because in
+    # the partition no pilot of the new symbol can have passed the angle stage by then.
+    for cycle, inputs in enumerate(stimulus):
+        if inputs.get("reset"):
+            for after in range(cycle + 1, min(cycle + 4, len(stimulus))):
+                stimulus[after]["acc_valid"] = 0
+    regress_angles(stimulus, rng)
 
     regress = model.Regress()
     reference = 0
     reference_moves = {}
     events = {}
     expected = []
+    first_angle = 0
+    first_cycle = None
+    previous = 0
     # The sum_ message takes the reference as the symbol's own pilots left it: each pilot, a
     # cycle after its accumulation, sets it to the new mean or to the reference then standing.
     symbol_phase = 0
@@ -265,25 +310,30 @@ def regress_vectors(count, rng):
             reference_moves = {cycle + 1: 0}
             phase_updates = {cycle + 1: 0}
             captures = {}
+            first_cycle = None
             continue
-        # A first pilot far from the reference gives d = 0 and becomes the reference at the next
-        # edge, unless a mean move lands on the same edge.
-        if inputs["angle_valid"]:
-            d = model.wrap16(inputs["angle"] - reference)
-            if inputs["angle_first"] and model.far_from(inputs["angle"], reference):
-                d = 0
-                stats["anchors"] += 1
-                reference_moves.setdefault(cycle + 1, model.wrap16(inputs["angle"]))
-            events.setdefault(cycle + 1, {}).update(d_valid=1, d=d)
         if inputs.get("acc_valid"):
-            regress.ref = reference_moves.get(cycle + 1, reference)
-            regress.accumulate(model.wrap16(inputs["acc_d"]), inputs["acc_residue"], inputs["acc_index"],
-                               inputs["count_n"], inputs["recip_count"])
+            if inputs["acc_index"] == inputs["count_n"] - 1 and (first_cycle is None or first_cycle > cycle - 2):
+                raise AssertionError("cycle %d: a symbol can close without a first pilot since reset" % cycle)
+            regress.first_angle = first_angle
+            regress.accumulate(model.wrap(inputs["acc_d"], 17), model.wrap(inputs["acc_residue"], 21),
+                               inputs["acc_index"], inputs["count_n"], inputs["recip_count"])
             phase_updates[cycle + 1] = None
             if inputs["acc_index"] == inputs["count_n"] - 1 and regress.seen == inputs["count_n"]:
                 reference_moves[cycle + REF_LATENCY] = regress.ref
                 phase_updates[cycle + 1] = regress.ref
                 stats["reference_moves"] += 1
+        if inputs["angle_valid"]:
+            if inputs["angle_first"]:
+                first_angle = inputs["angle"]
+                first_cycle = cycle
+                d = 0
+                stats["first_pilots"] += 1
+            else:
+                d = model.wrap(previous + model.wrap16(inputs["angle"] - first_angle - previous), 17)
+                stats["d_beyond_16_bits"] += int(d != model.wrap16(d))
+            previous = d
+            events.setdefault(cycle + 1, {}).update(d_valid=1, d=d)
         if inputs.get("sym_end"):
             if regress.seen > 0:
                 product = model.wrap(regress.u * inputs["slope_gain"], 62)
@@ -327,10 +377,10 @@ def main():
         digits = (10, 1)
     if args.unit == "regress":
         inputs, expected = regress_vectors(args.count, rng)
-        digits = (34, 18)
+        digits = (35, 18)
     if args.corrupt:
         if args.unit == "regress":
-            index = corrupt(expected, rng, valid_bit=17, data_bit=27)
+            index = corrupt(expected, rng, valid_bit=18, data_bit=28)
         else:
             index = corrupt(expected, rng)
         print("corrupted expected value %d" % index)

@@ -10,10 +10,10 @@ module regress_tb;
   logic [15:0] angle;
   logic        angle_first;
   logic        d_valid;
-  logic [15:0] d;
+  logic [16:0] d;
   logic        acc_valid;
-  logic [15:0] acc_d;
-  logic [19:0] acc_residue;
+  logic [16:0] acc_d;
+  logic [20:0] acc_residue;
   logic [7:0]  acc_index;
   logic        acc_last_pilot;
   logic        sym_end;
@@ -60,7 +60,7 @@ module regress_tb;
   // angle_first
   // expected fields from bit 0: d_valid, d, sum_valid, sum_count, sum_phase, slope_valid, slope
   logic [31:0]  count_file [1];
-  logic [135:0] stimulus [MAX_CYCLES];
+  logic [136:0] stimulus [MAX_CYCLES];
   logic [71:0]  expected [MAX_CYCLES];
   int           count;
   string        folder;
@@ -82,22 +82,22 @@ module regress_tb;
     end
   end
 
-  task automatic apply(input logic [135:0] word);
+  task automatic apply(input logic [136:0] word);
     rst_n <= !word[0];
     angle_valid <= word[1];
     angle <= word[17:2];
     acc_valid <= word[18];
-    acc_d <= word[34:19];
-    acc_residue <= word[54:35];
-    acc_index <= word[62:55];
-    acc_last_pilot <= word[63];
-    sym_end <= word[64];
-    sym_m <= word[68:65];
-    count_n <= word[77:69];
-    recip_count <= word[102:78];
-    slope_gain <= word[128:103];
-    slope_shift <= word[133:129];
-    angle_first <= word[134];
+    acc_d <= word[35:19];
+    acc_residue <= word[56:36];
+    acc_index <= word[64:57];
+    acc_last_pilot <= word[65];
+    sym_end <= word[66];
+    sym_m <= word[70:67];
+    count_n <= word[79:71];
+    recip_count <= word[104:80];
+    slope_gain <= word[130:105];
+    slope_shift <= word[135:131];
+    angle_first <= word[136];
   endtask
 
   int cycle;
@@ -114,7 +114,7 @@ module regress_tb;
     checked_d = 0;
     checked_sum = 0;
     checked_slope = 0;
-    apply(136'd1);
+    apply(137'd1);
     repeat (4) @(posedge clk);
     apply(stimulus[0]);
     started = 1'b1;
@@ -134,27 +134,27 @@ module regress_tb;
         mismatch("d_valid", int'(d_valid), int'(expected[cycle][0]));
       end else if (d_valid) begin
         checked_d++;
-        if (d !== expected[cycle][16:1]) begin
-          mismatch("d", int'(d), int'(expected[cycle][16:1]));
+        if (d !== expected[cycle][17:1]) begin
+          mismatch("d", int'(signed'(d)), int'(signed'(expected[cycle][17:1])));
         end
       end
-      if (sum_valid !== expected[cycle][17]) begin
-        mismatch("sum_valid", int'(sum_valid), int'(expected[cycle][17]));
+      if (sum_valid !== expected[cycle][18]) begin
+        mismatch("sum_valid", int'(sum_valid), int'(expected[cycle][18]));
       end else if (sum_valid) begin
         checked_sum++;
-        if (sum_count !== expected[cycle][26:18]) begin
-          mismatch("sum_count", int'(sum_count), int'(expected[cycle][26:18]));
+        if (sum_count !== expected[cycle][27:19]) begin
+          mismatch("sum_count", int'(sum_count), int'(expected[cycle][27:19]));
         end
-        if (sum_phase !== expected[cycle][42:27]) begin
-          mismatch("sum_phase", int'(sum_phase), int'(expected[cycle][42:27]));
+        if (sum_phase !== expected[cycle][43:28]) begin
+          mismatch("sum_phase", int'(sum_phase), int'(expected[cycle][43:28]));
         end
       end
-      if (slope_valid !== expected[cycle][43]) begin
-        mismatch("slope_valid", int'(slope_valid), int'(expected[cycle][43]));
+      if (slope_valid !== expected[cycle][44]) begin
+        mismatch("slope_valid", int'(slope_valid), int'(expected[cycle][44]));
       end else if (slope_valid) begin
         checked_slope++;
-        if (slope !== expected[cycle][67:44]) begin
-          mismatch("slope", int'(signed'(slope)), int'(signed'(expected[cycle][67:44])));
+        if (slope !== expected[cycle][68:45]) begin
+          mismatch("slope", int'(signed'(slope)), int'(signed'(expected[cycle][68:45])));
         end
       end
       cycle++;
