@@ -189,6 +189,15 @@ Survivors at f532d96
    * - ``pnt_sram_256x64.sv:25``
      - The SRAM's enable hold-off in shift, which no functional run can see.
 
+At e2755d0 and a5b054f
+----------------------
+
+With the pilot differences taken from the first pilot and the runs ``wide_slope`` and
+``reset_slope`` in the chain, the sign-off command (``--only lock,design,bench,coverage,mutants
+-j 7``) gives pnt_top 86.7% of all mutants and 90% of control mutants, and pnt_layer 90% and
+100%, with the same survivors as the tables above. Coverage: pnt_top 99.4% of lines and 99.2% of
+branches, pnt_layer 99.7% and 99.6%.
+
 What went unchecked
 -------------------
 

@@ -23,36 +23,39 @@ of the RTL before the mend of the pilot differences described under Status.
 
 ## Status
 
-**pnt_layer is signed off on the current RTL; pnt_top is not, so the block is not signed off.**
+**Neither level is signed off on the current RTL, so the block is not signed off.**
 
-The RTL of commits d8a0139 and 1bdb98f mends five faults and one that the first mend brought
-in: the QPSK strip in 18 bits, a symbol's first pilot a quarter turn or more from the
-reference becoming the reference, residue words not written in the slot reading as 0, the
-join's credit and latency guard taking the layers of every bank the pool has not closed, the
-join's backlog copy keeping a pending refusal at its restart, and the `sum_` message taking
-the reference as the symbol's own pilots left it. Each has a bench run that fails on the RTL
-before its mend (`runs/bench_mends.rst`). Both levels' netlists change, so both are being laid
-out again from synthesis (`runs/build_t17.rst`):
+Commit e2755d0 takes each symbol's pilot differences from its own first pilot, unwrapped from
+pilot to pilot in 17 bits, in place of the re-anchor of commit d8a0139, which made a symbol's
+first pilot the reference when it lay a quarter turn or more from it and so misrotated layers
+with a wide phase slope. A layer now tracks pilots that lie less than a half turn from the
+previous pilot and less than a turn from the first, whatever its reference holds: for 3 or more
+pilots on a line of phase against tone, up to a half turn either side of their centre at any
+slope. With 2 pilots the two must lie less than a half turn apart, where a reference at their
+centre took up to a turn. The runs `wide_slope` and `reset_slope` fail on the RTL before the
+mend and pass after it (`runs/bench_mends.rst`). Earlier mends, in commits d8a0139 and 1bdb98f,
+took the QPSK strip to 18 bits, read residue words not written in the slot as 0, gave the join's
+credit and latency guard the layers of every bank the pool has not closed, kept a pending
+refusal in the join's backlog copy at its restart, and fixed the `sum_` message after a
+re-anchor. Both levels' netlists change with e2755d0, so both are being laid out again from
+synthesis (`runs/build_t18.rst`):
 
-- `pnt_layer`, run L9 (flow of commit 36bcdf1, RTL of 1bdb98f): routed with 0 router
-  violations, SS setup +25.4 ps and FF hold +9.8 ps at the route stage, 54.4% utilization.
-  Its whole sign-off gives `SIGNOFF PASS` (run L9s, `signoff run signoff/pnt_layer.toml
-  --record`, 28 passed, gate simulation 24 of 24); the run with the release bars passes too (run L9r, `--release`, 29 passed).
-- `pnt_top`, run T17: placed (34,726 cells), tree stage (3,400 hold buffers), global route
-  without overflow, detailed route with 80 router markers and SS setup -171.4 ps on one net
-  that the global route had taken round the partitions (`in_beat[339]`, 634 um of wire for
-  two pins 99 um apart). The first post-route ECO round (T17e) took the markers to 6 but
-  routed that net again over the same detour. Its finished database was signed off whole
-  (run T17es1): `SIGNOFF FAIL`, 24 checks passed (DRC, clocks, IR, power, gate simulation
-  and the function checks among them), open on that one setup path (-258.8 ps at SS), 6 ps
-  of hold at FF on input skid registers, 2 slew pins, the 6 markers and their 2 LVS shorts.
-  The second round (T17e2, with a repeater on the net and routing blockages that now end at
-  a partition's corner) reads setup +3.1 ps at SS and hold +5.6 ps at FF on its own
-  extraction and leaves 8 router markers at two partition corners that face the centre bay.
-  Its third round, finish stage and sign-off have not yet run.
-- The shift stagger is missed at SS and TT and listed as open: taken modulo the 5.0 ns shift
-  period, group 3's edges fall among the next period's. A fixed chain of delay cells cannot
-  keep 0.5 ns a step at FF and fit four steps in the period at SS.
+- `pnt_layer`, run L10 (commit a5b054f): routed with 0 router violations, SS setup +7.9 ps and
+  FF hold +15.4 ps at the route stage, 54.2% utilization; its sign-off is running.
+- `pnt_top`, run T18: placed (34,734 cells, setup -42.2 ps with ideal clocks); the tree stage
+  and global route are running.
+
+The last layouts of the earlier RTL (commit 1bdb98f) were run L9, whose partition passed its
+whole sign-off (run L9s, and L9r with the release bars), and run T17, whose top did not: its
+first post-route ECO round, finished and signed off whole (run T17es1), failed on one setup
+path of -258.8 ps at SS over a net detoured round the partitions, 6 ps of hold at FF, 2 slew
+pins, 6 router markers and 2 LVS shorts, and its second round (T17e2) read setup +3.1 ps and
+hold +5.6 ps on its own extraction with 8 router markers at two partition corners
+(`runs/build_t17.rst`).
+
+The shift stagger is missed at SS and TT and listed as open: taken modulo the 5.0 ns shift
+period, group 3's edges fall among the next period's. A fixed chain of delay cells cannot keep
+0.5 ns a step at FF and fit four steps in the period at SS.
 
 The earlier sign-offs are of the RTL before the mends (commit 78f1fdd and earlier): the
 partition passed whole (run L8, `runs/layer_signoff_pass.rst`, and with the release bars, run
