@@ -152,7 +152,7 @@ Numerics
 --------
 
 Angles are 16-bit binary angles, ``wrap16(x)`` reduces x to a signed 16-bit
-value, and ``>>>`` is an arithmetic shift right (a floor). A bank's constants
+value (``wrap17(x)`` to a signed 17-bit one), and ``>>>`` is an arithmetic shift right (a floor). A bank's constants
 (center, RN, e and Gs) are computed by the parser and defined in the
 Interface specification, section Constants.
 
