@@ -41,3 +41,88 @@ Top, run T18
             T17 -26.0 ps); hold -1.6 ps
 
 The tree stage waits for the routed partition's views, so it started after L10's finish.
+
+.. code-block:: text
+
+   cts      491 s; 5,648 hold buffers (T17: 3,400); 42,347 cells
+            SS setup WNS -33.1 ps, TNS -513.6 ps; FF hold +8.1 ps (T17: -35.5 ps, +6.3 ps)
+   grt      1,207 s (T17: 2,144 s); no overflow, 718,925 um (T17: 724,688 um)
+   after    42,620 cells (L 82.0%, R 13.6%, SL 4.4%), 77.2% utilization
+            SS setup WNS +25.2 ps, TNS 0; SS hold +1.5 ps; FF hold +3.6 ps
+            (T17: -113.3 ps on one endpoint over a detoured net)
+
+Every endpoint meets setup after the global route's repair, so the detailed route was started
+on this database (``make build/pnt_top/route.odb``, 8 threads, cores 0 to 7). Violations after
+its passes so far: 27,623, 8,561, 6,603, 977, 269, 137, 80, 74, 60 (T17: 29,510, 9,928, 7,682,
+1,322, 543, 253, 132, 98, then 80 markers).
+
+Partition sign-off, run L10s
+----------------------------
+
+``signoff run signoff/pnt_layer.toml --record -j 6 --out build/signoff/pnt_layer`` on cores 8 to
+14, beside the top's tree stage, took 30 min and fails on one check:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, placement, grid, lvs, equiv, crossings, electrical,
+         parasitics, slack, corners, macros, bench, routing, coverage, power, exceptions,
+         clocks, constrained, sdc, ir, drc, gatesim (24 of 24), mutants
+   FAIL  rtl   4 of 6 items passed
+         registers: 440 of 4526 registers' next states differ from the RTL: acc_count[0], ...
+         macros: 1 of 375 macro inputs differ from the RTL: u_residue.u_sram.u_macro/ce_in
+         note: 43 registers of the RTL have no partner: u_regress.ending[3], u_regress.ending[2],
+               acc_pilot_symbols[2], ...
+         note: 6 registers of the final netlist have no partner: acc_pilot_symbols[0], ...,
+               u_residue.modify_bank and 1 more
+   figures: setup +4.6 ps (func, SS; out_ready to the output registers), hold +15.4 ps (FF),
+            power 23.394 mW, IR 0.161%, 0 DRC violations, 56,679 cells, 54.2% utilization
+   SIGNOFF FAIL pnt_layer (not signed off): 27 passed; failed: rtl
+
+Of the points that the check could not prove, 117 "differ" and 323 are unmatched. The ones
+that differ are the residue store's control registers (its pilot, symbol-end, slot and bank
+delay lines, the words-written count, the pilot index) and the constants that its gated clock
+loads (``acc_count``, ``acc_recip_count``, ``acc_slope_gain``, ``acc_slope_shift``). The
+unmatched ones are the regression's datapath registers on its gated clocks. The RTL's pilot
+delay line has no partner from stage 2 on: the synthesis merges it with the CORDIC's valid
+pipeline, and its other delay lines, declared ``[1:12]``, come out of synthesis named from the
+other end (the register named ``bank_line[11]`` takes ``tone_bank``). The synthesis of run L9's
+RTL (commit 396de0c), made again with the same script, names and merges these registers in the
+same way, and run L9s passed the check. The equivalence of the final netlist with the
+synthesized one passes, and so does gate simulation of both netlists on every bench run, so
+nothing here reads as a functional difference, but that is not the check's verdict. The check
+stays failed and is listed in ``signoff/pending`` (``pnt_layer:rtl``).
+
+To find the RTL change behind it, the check was run alone (``--only rtl``) on the netlists of
+five scratch syntheses, each taken to its floorplan with the flow's own scripts and that
+database given as the final one (about 4 min of check each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``rtl``
+   * - 396de0c (run L9's)
+     - PASS, 6 of 6
+   * - e2755d0 (run L10's)
+     - FAIL, 4 of 6, the same points as L10s
+   * - e2755d0 without the first-pilot assertion and its counter
+     - FAIL
+   * - e2755d0 with the ``sum_`` message's old copy of the reference
+     - FAIL
+   * - e2755d0 with ``d`` and ``first_angle`` loaded at every tick of the pilot clock, without
+       their ``angle_valid`` enable (a trial only: it breaks the function)
+     - PASS
+   * - e2755d0 with ``d`` and ``first_angle`` on a clock gate of their own, enabled by
+       ``angle_valid``, in place of the enable on the pilot clock
+     - PASS
+
+So the check fails as soon as the two registers of the new difference logic carry a data
+enable on the gated pilot clock, although the points it cannot prove lie elsewhere, in the
+residue store and the regression's sums. The last variant passes the top-level bench (every
+entry, Verilator) but fails the regression's unit bench in its first 28 outputs of ``d``, after
+its first pilot, with the right outputs from then on. That was not looked into, and the variant
+was not committed; the current RTL keeps the enable. A change of the RTL here means a new
+layout of both levels.
+
+``--record`` wrote L10s's figures to ``runs/signoff.csv`` in place of L9s's, although the run
+failed.

@@ -80,6 +80,20 @@ hold-off in shift survive for the same kinds of reason.
 
 Other open points and weaknesses:
 
+- Two-pilot symbols. Since commit e2755d0 a symbol's differences are unwrapped from pilot to
+  pilot, so its two pilots must lie less than a half turn apart, where the RTL before the
+  re-anchor of d8a0139, with its reference at their centre in steady operation, took them up to
+  a turn apart. For N = 2 the tracked spread is therefore narrower, for steps between pilots of
+  a half to a whole turn (a slope times spacing of 32,768 to 65,536 units, reached only with a
+  spacing of 256 tones or more within the slope's range). With 3 or more pilots on a line of
+  phase against tone the spread is the same half turn either side of their centre. No bench
+  run has two-pilot symbols at such a slope.
+- The ``rtl`` check on run L10's partition. It fails on the RTL of e2755d0 and passed on run
+  L9's RTL. Scratch syntheses tie the failure to the data enable of the two new difference
+  registers on the gated pilot clock; with a clock gate of their own the check passes, but that
+  variant fails the regression's unit bench in its first outputs and was not committed
+  (``runs/build_t18.rst``).
+
 - Routing time. The top's detailed route takes close to three hours at 8 threads (run T10:
   28,975 violations after the first pass, 7 after the eighth), and the spine carries its most
   used layer at 89 to 90% over its western half (``runs/top_global_route.rst``). The post-route

@@ -792,3 +792,34 @@ from the global routes. Area is standard cells, taps and macros.
      - 8 router markers
      - 43,281 cells
      - ``build_t17.rst``
+   * - L10
+     - pnt_layer on the RTL of e2755d0, from synthesis to the route stage and ECO, 8 threads
+     - e2755d0 (flow of T17)
+     - +7.9 (route; +4.4 on the ECO's reading)
+     - 0
+     - +15.4 (FF)
+     - n/a
+     - 0 router violations
+     - 56,679 cells, 54.2% utilization
+     - ``build_t18.rst``
+   * - L10s
+     - pnt_layer L10 finished, whole sign-off with ``--record``: SIGNOFF FAIL on rtl alone
+       (27 passed)
+     - a5b054f (RTL of e2755d0)
+     - +4.6 (func, SS)
+     - 0
+     - +15.4 (FF)
+     - n/a
+     - 0
+     - 6,802.6 um2 of cells, die 19,360 um2
+     - ``build_t18.rst``
+   * - T18
+     - pnt_top on the RTL of e2755d0, placement, tree stage and global route, 8 threads
+     - a5b054f (RTL of e2755d0)
+     - +25.2 (grt; place -42.2 with ideal clocks)
+     - 0
+     - +1.5 (SS), +3.6 (FF)
+     - 0
+     - n/a
+     - 42,620 cells, 77.2% utilization
+     - ``build_t18.rst``

@@ -40,10 +40,21 @@ refusal in the join's backlog copy at its restart, and fixed the `sum_` message 
 re-anchor. Both levels' netlists change with e2755d0, so both are being laid out again from
 synthesis (`runs/build_t18.rst`):
 
-- `pnt_layer`, run L10 (commit a5b054f): routed with 0 router violations, SS setup +7.9 ps and
-  FF hold +15.4 ps at the route stage, 54.2% utilization; its sign-off is running.
-- `pnt_top`, run T18: placed (34,734 cells, setup -42.2 ps with ideal clocks); the tree stage
-  and global route are running.
+- `pnt_layer`, run L10 (commit a5b054f): routed with 0 router violations, 54.2% utilization.
+  Its whole sign-off (run L10s, `signoff run signoff/pnt_layer.toml --record`) gives
+  `SIGNOFF FAIL` on one check, `rtl`, which reads 117 of the residue store's registers as
+  differing from the RTL and leaves 323 of the regression's unmatched (of 4,526); 27 checks pass,
+  among them slack (setup +4.6 ps at SS, hold +15.4 ps at FF), DRC, LVS, IR drop (0.161%),
+  equivalence with the synthesized netlist and gate simulation (24 of 24). Scratch syntheses
+  tie the failure to the data enable of the two new difference registers on the gated pilot
+  clock; with a clock gate of their own the check passes, but that variant fails the
+  regression's unit bench in its first outputs and is not committed. The item is listed as
+  open (`pnt_layer:rtl` in `signoff/pending`), and mending it means a new layout of both
+  levels, so run T18 below is of an RTL that is to change.
+- `pnt_top`, run T18: placed (34,734 cells), tree stage (5,648 hold buffers) and global route
+  without overflow, SS setup +25.2 ps and hold +1.5 ps after its repair (T17 read -113.3 ps
+  there); its detailed route is running. Its ECO rounds, finish stage and sign-off have not
+  run.
 
 The last layouts of the earlier RTL (commit 1bdb98f) were run L9, whose partition passed its
 whole sign-off (run L9s, and L9r with the release bars), and run T17, whose top did not: its
@@ -92,28 +103,28 @@ Every open item stands in `signoff/pending` with its figure and cause. Open beyo
 The history of the runs, with the weaknesses found on the way, is in `runs/history.rst`, and
 `runs/index.rst` lists every run with its commit.
 
-Figures come from the runs that `runs/index.rst` lists, on the commits named there. Rows that name runs L8, T10, T14w or T14gs are of the RTL before the mends of commit d8a0139; runs L9 and T17 are of the mended RTL.
+Figures come from the runs that `runs/index.rst` lists, on the commits named there. Rows that name runs L8, T10, T14w or T14gs are of the RTL before the mends of commit d8a0139; runs L9 and T17 are of the RTL of 1bdb98f; runs L10 and T18 are of the current RTL (e2755d0).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer on the mended RTL: sign-off setup +22.9 ps (func, SS), +92.0 ps in capture; hold +9.8 ps at FF, every mode | run L9s |
-| | | pnt_top on the mended RTL: sign-off -258.8 ps of setup at SS (func, one endpoint over a detoured net), hold -6.1 ps at FF (shift, input skid registers) after the ECO's first round (run T17es1); the second round reads +3.1 ps and +5.6 ps on its own extraction, not yet signed off (run T17e2); flat timing has not run on T17 | runs T17es1, T17e2 |
-| throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L9s |
+| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer on the current RTL: sign-off setup +4.6 ps (func, SS), +88.6 ps in capture; hold +15.4 ps at FF, every mode | run L10s |
+| | | pnt_top on the current RTL: +25.2 ps of setup and +1.5 ps of hold after the global route's repair, not yet routed (run T18). On the RTL of 1bdb98f: sign-off -258.8 ps of setup at SS (func, one endpoint over a detoured net), hold -6.1 ps at FF (shift, input skid registers) after the ECO's first round (run T17es1); the second round reads +3.1 ps and +5.6 ps on its own extraction, not yet signed off (run T17e2); flat timing has not run on T17 | runs T17es1, T17e2 |
+| throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L10s |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
-| bench | self-checking, 11 runs | 12 entries (11 runs and one chain of 9 further runs) pass on the mended RTL, in CI's function checks at both levels; gate simulation of the synthesized and routed partition 24 of 24 (run L9s) | `signoff --only bench`, `runs/bench_mends.rst` |
+| bench | self-checking, 11 runs | 12 entries (11 runs and one chain of 11 further runs) pass on the current RTL, in CI's function checks at both levels; gate simulation of the synthesized and routed partition 24 of 24 (run L10s) | `signoff --only bench`, `runs/bench_mends.rst` |
 | coverage | 90% of lines and branches | pnt_layer 99.3% and 98.8%, pnt_top 99.4% and 99.1% | `signoff --only coverage`, in CI |
 | mutants | 26 of 30, 14 of 20 | on the mended RTL: pnt_layer 27 of 30 and 20 of 20; pnt_top 26 of 30 (2 more proved equivalent) and 18 of 20 | `runs/mutants.rst`, `signoff --only mutants` |
-| cells | planned 50,000 a partition and 30,000 top (the size check allows 1.5 times) | 47,045 a partition at `ROT_WIDTH` 14 (the smallest), 55,791 after the global route's repair; 30,366 top | flow synthesis, runs L9 and T17; sizing in `runs/sizing.rst` |
-| SLVT share | at most 28% | 0.7% of the partition after the global route's repair (run L9; 0.8% on run L8's final partition) | route summary of run L9; `scripts/check_layout.tcl` on run L8 |
-| partition utilization | 54% on the routed partition | 54.4% on run L9's route (53.7% on run L8) | route summary of run L9; `scripts/check_layout.tcl` on run L8 |
-| block outline | 2:1 rectangle | 647.136 x 323.280 um (2.002:1) on run L9's 133.92 x 142.56 um partition | run T17's power grid, `scripts/check_floorplan.tcl` (all 65 passed, pin straps pass) |
+| cells | planned 50,000 a partition and 30,000 top (the size check allows 1.5 times) | 47,796 a partition at `ROT_WIDTH` 14 (the smallest), 56,679 after the global route's repair; 30,366 top | flow synthesis, runs L10 and T18; sizing in `runs/sizing.rst` |
+| SLVT share | at most 28% | 1.0% of the partition after the global route's repair (run L10; 0.8% on run L8's final partition) | global-route summary of run L10; `scripts/check_layout.tcl` on run L8 |
+| partition utilization | 54% on the routed partition | 54.2% on run L10's route (53.7% on run L8) | route summary of run L10; `scripts/check_layout.tcl` on run L8 |
+| block outline | 2:1 rectangle | 647.136 x 323.280 um (2.002:1) on run L10's 134.784 x 143.640 um partition | run T17's power grid with run L9's 133.92 x 142.56 um partition, `scripts/check_floorplan.tcl` (all 65 passed, pin straps pass); not yet run on T18 |
 | plain channels | at most 12 um | 12.000 um between columns, edge strips 10.0 and 6.0 um | `scripts/check_floorplan.tcl` |
 | keep-out | 60 x 40 um, nothing on M1 to M7 | pass on T14g's finished top: no cell, wire, via, fill, strap or pin shape inside | `scripts/check_layout.tcl`, run T14gs |
 | shift stagger | each group at least 0.5 ns after the previous, at every corner | **missed at SS and TT** (open): taken modulo the 5.0 ns shift period, group 3's edges fall among the next period's group 0 edges at SS (T14w: group 3 to 7.912 ns, the top's next edge from 5.401) and 0.02 ns after the top's next edge at TT (T10); four steps of fixed delay cells cannot keep 0.5 ns at FF and fit the period at SS; the gaps between groups pass at every corner on T14g | runs T14w, T10, T14gs; `signoff/pending` |
 | scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 554 or 555; top: 4 chains of 1,340; shift simulation passes on the routed partition and, at FF delays, on T14g's finished top | `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
-| IR drop | 2.1% top, 0.3% partition at 1.0 times the load; 3% in all at 1.25 times | functional: pnt_layer 0.159% (run L9s), pnt_top 1.635% (VDD) and 1.761% (VSS) of its 2.1% at 204.9 mW (run T17es1); shift power: pnt_layer 0.159%, pnt_top 1.526% (VDD), 2.11% in all at 1.25 times (run T14gs) | runs L9s, T17es1, T14gs, `scripts/ir_shift.sh` |
-| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 217 mm on M2 to M6, 0 router violations (run L9s); pnt_top: 657 mm on M2 to M7 (run T17es1), 6 router markers after the ECO's first round, 8 after its second, at the corners of u_layer1 and u_layer5 that face the centre bay | runs L9s, T17es1, T17e2 |
-| DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes (run L9s); pnt_top: DRC passes (429 windows; 366,392 markers in 16 rules that stock blocks break too, not judged), LVS fails on 2 shorts at the router markers (run T17es1); the kit has no antenna rules | runs L9s, T17es1 |
+| IR drop | 2.1% top, 0.3% partition at 1.0 times the load; 3% in all at 1.25 times | functional: pnt_layer 0.161% (run L10s), pnt_top 1.635% (VDD) and 1.761% (VSS) of its 2.1% at 204.9 mW (run T17es1); shift power: pnt_layer 0.159%, pnt_top 1.526% (VDD), 2.11% in all at 1.25 times (run T14gs) | runs L10s, T17es1, T14gs, `scripts/ir_shift.sh` |
+| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 222 mm on M2 to M6, 0 router violations (run L10s); pnt_top on the RTL of 1bdb98f: 657 mm on M2 to M7 (run T17es1), 6 router markers after the ECO's first round, 8 after its second, at the corners of u_layer1 and u_layer5 that face the centre bay | runs L10s, T17es1, T17e2 |
+| DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes (run L10s); pnt_top on the RTL of 1bdb98f: DRC passes (429 windows; 366,392 markers in 16 rules that stock blocks break too, not judged), LVS fails on 2 shorts at the router markers (run T17es1); the kit has no antenna rules | runs L10s, T17es1 |
 
 ## Building and testing
 
