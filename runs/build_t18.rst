@@ -52,9 +52,24 @@ The tree stage waits for the routed partition's views, so it started after L10's
             (T17: -113.3 ps on one endpoint over a detoured net)
 
 Every endpoint meets setup after the global route's repair, so the detailed route was started
-on this database (``make build/pnt_top/route.odb``, 8 threads, cores 0 to 7). Violations after
-its passes so far: 27,623, 8,561, 6,603, 977, 269, 137, 80, 74, 60 (T17: 29,510, 9,928, 7,682,
-1,322, 543, 253, 132, 98, then 80 markers).
+on this database (``make build/pnt_top/route.odb``, 8 threads, cores 0 to 7). It ran 2 h 35 min.
+Violations after its passes: 27,623, 8,561, 6,603, 977, 269, 137, 80, 74, then 60 markers
+written (T17: 29,510, 9,928, 7,682, 1,322, 543, 253, 132, 98, then 80). The stage stops with an
+error when markers remain, so make counts it failed; the database and its extraction are saved.
+
+.. code-block:: text
+
+   route    42,620 cells; SS setup WNS -27.3 ps, TNS -89.9 ps; FF hold WNS -10.8 ps,
+            TNS -104.4 ps; 60 router markers (T17: -171.4 ps, -7.5 ps, 80 markers)
+
+The worst setup path starts at the ``rst_n`` input and ends at the reset synchronizer's first
+flop. The markers lie in two spots. 35 are in the centre bay's west mouth, x 282.1 to 291.9 um
+and y 149.6 to 173.5 um, between ``u_layer1``'s and ``u_layer5``'s corners, where T17's markers
+lay too. 23 are at the east die edge, x 646.9 to 647.0 um and y 152.3 to 170.6 um, where the
+spine's east end meets the edge strip, which the larger partition narrowed from 13.4 to
+9.98 um. The paths and markers have not been read further. The post-route ECO rounds, the
+finish stage and the top's sign-off have not run on T18.
+
 
 Partition sign-off, run L10s
 ----------------------------

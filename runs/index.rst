@@ -823,3 +823,13 @@ from the global routes. Area is standard cells, taps and macros.
      - n/a
      - 42,620 cells, 77.2% utilization
      - ``build_t18.rst``
+   * - T18r
+     - pnt_top T18, detailed route, 8 threads (2 h 35 min)
+     - a5b054f (RTL of e2755d0)
+     - -27.3 (SS)
+     - -89.9
+     - -10.8 (FF)
+     - n/a
+     - 60 router markers
+     - 42,620 cells
+     - ``build_t18.rst``

@@ -53,7 +53,8 @@ synthesis (`runs/build_t18.rst`):
   levels, so run T18 below is of an RTL that is to change.
 - `pnt_top`, run T18: placed (34,734 cells), tree stage (5,648 hold buffers) and global route
   without overflow, SS setup +25.2 ps and hold +1.5 ps after its repair (T17 read -113.3 ps
-  there); its detailed route is running. Its ECO rounds, finish stage and sign-off have not
+  there), and detailed route (run T18r) with 60 router markers, SS setup -27.3 ps and FF hold
+  -10.8 ps (T17: 80, -171.4 ps, -7.5 ps). Its ECO rounds, finish stage and sign-off have not
   run.
 
 The last layouts of the earlier RTL (commit 1bdb98f) were run L9, whose partition passed its
@@ -108,7 +109,7 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer on the current RTL: sign-off setup +4.6 ps (func, SS), +88.6 ps in capture; hold +15.4 ps at FF, every mode | run L10s |
-| | | pnt_top on the current RTL: +25.2 ps of setup and +1.5 ps of hold after the global route's repair, not yet routed (run T18). On the RTL of 1bdb98f: sign-off -258.8 ps of setup at SS (func, one endpoint over a detoured net), hold -6.1 ps at FF (shift, input skid registers) after the ECO's first round (run T17es1); the second round reads +3.1 ps and +5.6 ps on its own extraction, not yet signed off (run T17e2); flat timing has not run on T17 | runs T17es1, T17e2 |
+| | | pnt_top on the current RTL: -27.3 ps of setup at SS and -10.8 ps of hold at FF after the detailed route, before any ECO (run T18r). On the RTL of 1bdb98f: sign-off -258.8 ps of setup at SS (func, one endpoint over a detoured net), hold -6.1 ps at FF (shift, input skid registers) after the ECO's first round (run T17es1); the second round reads +3.1 ps and +5.6 ps on its own extraction, not yet signed off (run T17e2); flat timing has not run on T17 | runs T18r, T17es1, T17e2 |
 | throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L10s |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
 | bench | self-checking, 11 runs | 12 entries (11 runs and one chain of 11 further runs) pass on the current RTL, in CI's function checks at both levels; gate simulation of the synthesized and routed partition 24 of 24 (run L10s) | `signoff --only bench`, `runs/bench_mends.rst` |
@@ -117,8 +118,8 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | cells | planned 50,000 a partition and 30,000 top (the size check allows 1.5 times) | 47,796 a partition at `ROT_WIDTH` 14 (the smallest), 56,679 after the global route's repair; 30,366 top | flow synthesis, runs L10 and T18; sizing in `runs/sizing.rst` |
 | SLVT share | at most 28% | 1.0% of the partition after the global route's repair (run L10; 0.8% on run L8's final partition) | global-route summary of run L10; `scripts/check_layout.tcl` on run L8 |
 | partition utilization | 54% on the routed partition | 54.2% on run L10's route (53.7% on run L8) | route summary of run L10; `scripts/check_layout.tcl` on run L8 |
-| block outline | 2:1 rectangle | 647.136 x 323.280 um (2.002:1) on run L10's 134.784 x 143.640 um partition | run T17's power grid with run L9's 133.92 x 142.56 um partition, `scripts/check_floorplan.tcl` (all 65 passed, pin straps pass); not yet run on T18 |
-| plain channels | at most 12 um | 12.000 um between columns, edge strips 10.0 and 6.0 um | `scripts/check_floorplan.tcl` |
+| block outline | 2:1 rectangle | 647.136 x 323.280 um (2.002:1) on run L10's 134.784 x 143.640 um partition | run T18's power grid, `scripts/check_floorplan.tcl` (all 64 passed, pin straps pass) |
+| plain channels | at most 12 um | 12.000 um between columns, edge strips 9.98 to 10.03 um and 6.0 um (run T18's plan) | `scripts/check_floorplan.tcl` |
 | keep-out | 60 x 40 um, nothing on M1 to M7 | pass on T14g's finished top: no cell, wire, via, fill, strap or pin shape inside | `scripts/check_layout.tcl`, run T14gs |
 | shift stagger | each group at least 0.5 ns after the previous, at every corner | **missed at SS and TT** (open): taken modulo the 5.0 ns shift period, group 3's edges fall among the next period's group 0 edges at SS (T14w: group 3 to 7.912 ns, the top's next edge from 5.401) and 0.02 ns after the top's next edge at TT (T10); four steps of fixed delay cells cannot keep 0.5 ns at FF and fit the period at SS; the gaps between groups pass at every corner on T14g | runs T14w, T10, T14gs; `signoff/pending` |
 | scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 554 or 555; top: 4 chains of 1,340; shift simulation passes on the routed partition and, at FF delays, on T14g's finished top | `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
