@@ -113,8 +113,8 @@ module pnt_regress (
     end
   end
 
-  // Two gated clocks: the pilot clock ticks with angles and pilots, the slope clock for
-  // the ten cycles after each sym_end. Reset opens the pilot gate because the
+  // Gated clocks: the pilot clock ticks with angles and pilots, the angle clock (below)
+  // with angles only, the slope clock for the ten cycles after each sym_end. Reset opens the pilot gate because the
   // accumulators on that clock reset.
   logic pilot_enable;
   logic slope_enable;
@@ -144,14 +144,20 @@ module pnt_regress (
   // hold keeps it 4 or more behind.
   logic [15:0] first_angle;
   logic [15:0] step;
+  logic        angle_clk;
 
   assign step = angle - first_angle - d[15:0];
 
-  always_ff @(posedge pilot_clk) begin
-    if (angle_valid) begin
-      first_angle <= angle_first ? angle : first_angle;
-      d <= angle_first ? 17'd0 : d + {step[15], step};
-    end
+  pnt_clock_gate u_angle_gate (
+    .clk         (clk),
+    .enable      (angle_valid),
+    .test_enable (test_mode),
+    .gclk        (angle_clk)
+  );
+
+  always_ff @(posedge angle_clk) begin
+    first_angle <= angle_first ? angle : first_angle;
+    d <= angle_first ? 17'd0 : d + {step[15], step};
   end
 
   logic [1:0] angle_age;

@@ -82,6 +82,8 @@ module regress_tb;
     end
   end
 
+  // Inputs change at the falling edge. In a zero-delay simulation a change at the
+  // rising edge can reach a flop on a gated clock before that flop's edge does.
   task automatic apply(input logic [136:0] word);
     rst_n <= !word[0];
     angle_valid <= word[1];
@@ -116,6 +118,7 @@ module regress_tb;
     checked_slope = 0;
     apply(137'd1);
     repeat (4) @(posedge clk);
+    @(negedge clk);
     apply(stimulus[0]);
     started = 1'b1;
   end
@@ -127,7 +130,7 @@ module regress_tb;
     errors++;
   endtask
 
-  // compare the cycle that is ending, then apply the next one
+  // compare the cycle that is ending, then apply the next one at the falling edge
   always @(posedge clk) begin
     if (started) begin
       if (d_valid !== expected[cycle][0]) begin
@@ -168,6 +171,7 @@ module regress_tb;
         end
         $finish;
       end
+      @(negedge clk);
       apply(stimulus[cycle]);
     end
   end
