@@ -89,7 +89,8 @@ if {[llength $design_blocks] > 0} {
 # Test nets
 # A level that sets test_scan_enable_levels gets the scan enable tree that repair_design built
 # above taken out and built again by location, and repeaters on the long hops of its stagger
-# chain (flow/common/test_nets.tcl). The stagger chain's gates take scan_en too, and
+# chain where it has one (test_delay_line_cells; flow/common/test_nets.tcl). The stagger
+# chain's gates take scan_en too, and
 # insert_buffer stops at an untouchable load.
 if {[info exists test_scan_enable_levels]} {
   log_step test_nets
@@ -99,8 +100,10 @@ if {[info exists test_scan_enable_levels]} {
     build_scan_enable_tree scan_en $test_scan_enable_levels
     lassign $test_scan_enable_hop limit cell
     repeat_long_loads [scan_enable_drivers scan_en] $limit $cell scan_en_hop
-    lassign $test_delay_line_hop limit cell
-    repeat_long_loads [instances_matching $test_delay_line_cells] $limit $cell stagger_hop
+    if {[info exists test_delay_line_cells]} {
+      lassign $test_delay_line_hop limit cell
+      repeat_long_loads [instances_matching $test_delay_line_cells] $limit $cell stagger_hop
+    }
   }
   lassign [scan_enable_tree scan_en] root repeaters loads depth
   puts "scan_en tree: [llength $repeaters] repeaters, [llength $loads] loads, deepest load $depth repeaters down"

@@ -391,11 +391,9 @@ proc split_clock_leaf {net} {
 }
 
 # Timing
-# A routed database that still misses setup, hold or a slew limit gets one round of repair on
-# its extracted parasitics (a partition too: on run L11's route the SLVT swap left the scan
-# enable pin u_regress.operand[27]$_DFFE_PP_/SE at 320.3 ps at FF against 320). At the top
-# such a round's detailed route takes about as long as the route itself (runs T10e and T10f),
-# so the top reaches routing with margin instead; there the round also
+# A routed database that still misses setup or hold gets one round of repair on its extracted
+# parasitics. At the top such a round's detailed route takes about as long as the route itself
+# (runs T10e and T10f), so the top reaches routing with margin instead; there the round also
 # runs for hold under its margin, for slew misses that the swaps left, for a slow clock leaf and
 # for nets to route again.
 set setup_slack [worst_slack_ps max]
@@ -599,8 +597,8 @@ if {$with_blocks} {
   set clock_leaves [slow_clock_leaves $eco_clock_slew_ps]
 }
 puts "routed timing before the repair: setup $setup_slack ps, hold $hold_slack ps, $slew_left slew pins, [llength $clock_leaves] slow clock leaves [lmap net $clock_leaves {get_full_name $net}]"
-if {$eco_trees || $setup_slack < 0 || $hold_slack < 0 || $slew_left > 0 || ($with_blocks && ($setup_slack < $eco_setup_margin ||
-    $hold_slack < $eco_hold_margin || [llength $clock_leaves] > 0 || $flat_pins > 0 ||
+if {$eco_trees || $setup_slack < 0 || $hold_slack < 0 || ($with_blocks && ($setup_slack < $eco_setup_margin ||
+    $hold_slack < $eco_hold_margin || $slew_left > 0 || [llength $clock_leaves] > 0 || $flat_pins > 0 ||
     [llength $band_nets] > 0 || [dict size $marker_nets] > 0))} {
   log_step repair
   set block [ord::get_db_block]
@@ -653,18 +651,16 @@ if {$eco_trees || $setup_slack < 0 || $hold_slack < 0 || $slew_left > 0 || ($wit
     puts "repair: [remove_detour_repeaters] slew repeaters off their nets' way taken out"
   }
   keeping_sizes repair_design
-  puts "repair: [repair_slew_pins [slew_violators]] repeaters for slew pins"
+  if {$with_blocks} {
+    puts "repair: [repair_slew_pins [slew_violators]] repeaters for slew pins"
+  }
   if {$setup_slack < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -repair_tns 100
   }
   if {$with_blocks} {
     puts "repair: [repair_flat_pins [flat_pin_misses $eco_flat_margin]] repeaters for the flat estimate"
   }
-  # A level without blocks that comes here for slew alone keeps its routed hold (its margin is
-  # the tree stage's 20 ps, which most routed endpoints no longer have).
-  if {$with_blocks || $hold_slack < 0} {
-    repair_hold_rounds $eco_hold_margin
-  }
+  repair_hold_rounds $eco_hold_margin
 
   # only new and resized cells move
   set locked {}

@@ -22,15 +22,9 @@ report_backend_timing grt_before_repair
 # repair on routed parasitics
 # The resizer reroutes what it changes, and the placer's moves are rerouted incrementally.
 log_step repair_design
-# A level without a slew margin of its own keeps 15% here for what the detailed route adds: on
-# run L11 the scan enable pin u_regress.operand[27]$_DFFE_PP_/SE, the far load of a BUFx24 net,
-# came out of the route at 320.3 ps at FF against its 320 ps limit, and the post-route
-# ECO's repeater for it left the router at 213 markers.
 set repair_design_args {}
 if {[info exists design_slew_margin]} {
   lappend repair_design_args -slew_margin $design_slew_margin
-} else {
-  lappend repair_design_args -slew_margin 15
 }
 keeping_sizes [list repair_design {*}$repair_design_args]
 set setup_slack [worst_slack_ps max]

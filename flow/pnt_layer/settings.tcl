@@ -74,3 +74,12 @@ set place_density 0.55
 # SLVT stays open to the resizer, which takes it only on critical paths, far under the 28% cap.
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set place_slvt_cap 0.28
+
+# test nets, in the tree stage
+# scan_en's tree is built again by location, as at the top: leaves over at most 24 SE pins
+# within 20 um, branches over 8 leaves within 80 um, then over 8 branches within 200 um. Built
+# by repair_design, run L11's tree ended in a BUFx24 over 62 SE pins along the north edge, 41 um
+# from the farthest, which read 320.3 ps at FF after the detailed route against its 320 ps
+# limit (134 ps on the placement estimate, 223 ps on the global route's).
+set test_scan_enable_levels {{20 24 BUFx6f_ASAP7_75t_L} {80 8 BUFx12f_ASAP7_75t_L} {200 8 BUFx16f_ASAP7_75t_L}}
+set test_scan_enable_hop {80 BUFx12f_ASAP7_75t_L}
