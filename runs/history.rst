@@ -88,11 +88,18 @@ Other open points and weaknesses:
   spacing of 256 tones or more within the slope's range). With 3 or more pilots on a line of
   phase against tone the spread is the same half turn either side of their centre. No bench
   run has two-pilot symbols at such a slope.
-- The ``rtl`` check on run L10's partition. It fails on the RTL of e2755d0 and passed on run
-  L9's RTL. Scratch syntheses tie the failure to the data enable of the two new difference
-  registers on the gated pilot clock; with a clock gate of their own the check passes, but that
-  variant fails the regression's unit bench in its first outputs and was not committed
-  (``runs/build_t18.rst``).
+- The partition's post-route ECO cannot be relied on to route. Its rounds had only swapped
+  flavours until run L11, where a round with one repeater for a slew pin left its detailed
+  route at 213 markers over 54 passes, and a second trial read 248 violations in its first
+  pass (``runs/build_l11.rst``). A partition therefore has to leave the route stage with
+  nothing for the ECO to place; the scan enable tree by location (commit b8a29ba) removes the
+  one net that needed it on L11. The global route's estimate of that net's far pin lay 30%
+  under the routed extraction, so slew margins at the earlier stages do not catch such a
+  net either.
+- The regression's unit bench applied its inputs at the rising clock edge, which let a flop on
+  a gated clock sample the next cycle's inputs under Verilator. It now applies them at the
+  falling edge. The other unit benches still apply theirs at the rising edge; their units'
+  clock gates have not shown the race, and none of them was checked for it.
 
 - Routing time. The top's detailed route takes close to three hours at 8 threads (run T10:
   28,975 violations after the first pass, 7 after the eighth), and the spine carries its most

@@ -833,3 +833,37 @@ from the global routes. Area is standard cells, taps and macros.
      - 60 router markers
      - 42,620 cells
      - ``build_t18.rst``
+   * - L11
+     - pnt_layer on the RTL of 5c1ccdb (difference registers on their own clock gate), synthesis
+       to final views, 8 threads
+     - 5c1ccdb
+     - +14.9 (route), +17.6 (ECO's extraction)
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0 router violations
+     - 56,210 cells, 54.3% utilization
+     - ``build_l11.rst``
+   * - L11s
+     - pnt_layer L11 finished, whole sign-off with ``--record``: SIGNOFF FAIL on electrical (one
+       scan enable pin, 320.3 ps of slew at FF against 320) and on the stale pending row of rtl
+       (26 passed; rtl proves every register)
+     - 5c1ccdb
+     - +17.6 (func, SS)
+     - 0
+     - +9.3 (FF)
+     - n/a
+     - 0
+     - 6,760.3 um2 of cells, die 19,226 um2
+     - ``build_l11.rst``
+   * - T19 (first start)
+     - pnt_top on L11's views: placement, tree stage and global route; stopped in its detailed
+       route when L11 failed sign-off
+     - 5c1ccdb
+     - +14.8 (grt; place -43.1 with ideal clocks)
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 34,683 cells placed
+     - ``build_l11.rst``

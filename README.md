@@ -37,25 +37,23 @@ mend and pass after it (`runs/bench_mends.rst`). Earlier mends, in commits d8a01
 took the QPSK strip to 18 bits, read residue words not written in the slot as 0, gave the join's
 credit and latency guard the layers of every bank the pool has not closed, kept a pending
 refusal in the join's backlog copy at its restart, and fixed the `sum_` message after a
-re-anchor. Both levels' netlists change with e2755d0, so both are being laid out again from
-synthesis (`runs/build_t18.rst`):
+re-anchor. Commit 5c1ccdb puts the two new difference registers on a clock gate of their own,
+so that the partition's `rtl` check proves them (it failed on run L10s, `runs/build_t18.rst`);
+the function checks, unit benches and X-propagation bench pass on it at both levels.
 
-- `pnt_layer`, run L10 (commit a5b054f): routed with 0 router violations, 54.2% utilization.
-  Its whole sign-off (run L10s, `signoff run signoff/pnt_layer.toml --record`) gives
-  `SIGNOFF FAIL` on one check, `rtl`, which reads 117 of the residue store's registers as
-  differing from the RTL and leaves 323 of the regression's unmatched (of 4,526); 27 checks pass,
-  among them slack (setup +4.6 ps at SS, hold +15.4 ps at FF), DRC, LVS, IR drop (0.161%),
-  equivalence with the synthesized netlist and gate simulation (24 of 24). Scratch syntheses
-  tie the failure to the data enable of the two new difference registers on the gated pilot
-  clock; with a clock gate of their own the check passes, but that variant fails the
-  regression's unit bench in its first outputs and is not committed. The item is listed as
-  open (`pnt_layer:rtl` in `signoff/pending`), and mending it means a new layout of both
-  levels, so run T18 below is of an RTL that is to change.
-- `pnt_top`, run T18: placed (34,734 cells), tree stage (5,648 hold buffers) and global route
-  without overflow, SS setup +25.2 ps and hold +1.5 ps after its repair (T17 read -113.3 ps
-  there), and detailed route (run T18r) with 60 router markers, SS setup -27.3 ps and FF hold
-  -10.8 ps (T17: 80, -171.4 ps, -7.5 ps). Its ECO rounds, finish stage and sign-off have not
-  run.
+Both levels are being laid out again on that RTL (`runs/build_l11.rst`):
+
+- `pnt_layer`, run L11 (commit 5c1ccdb): routed with 0 router violations. Its whole sign-off
+  (run L11s) passes `rtl` and 25 other checks (setup +17.6 ps at SS, hold +9.3 ps at FF,
+  IR drop 0.16%), and fails `electrical` on one scan enable pin, 320.3 ps of slew at FF against
+  320, the far load of a BUFx24 over 62 SE pins, and on the `pnt_layer:rtl` pending row, which
+  its pass made stale (removed since). A repeater for that pin in the post-route ECO left the
+  ECO's detailed route at 213 markers, so commit b8a29ba builds the partition's scan enable tree
+  by location in the tree stage, as the top's is built, and the partition is laid out again
+  from synthesis as run L12. Its route is running.
+- `pnt_top`, run T19: its first start on L11's views (placement, tree stage, global route
+  without overflow at +14.8 ps of SS setup) was stopped in its detailed route, since its tree
+  stage must be built again on the partition that is signed off. It is placed again on L12's early views (34,683 cells, as before); its tree stage waits for L12's final views.
 
 The last layouts of the earlier RTL (commit 1bdb98f) were run L9, whose partition passed its
 whole sign-off (run L9s, and L9r with the release bars), and run T17, whose top did not: its
