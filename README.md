@@ -44,16 +44,18 @@ the function checks, unit benches and X-propagation bench pass on it at both lev
 Both levels are being laid out again on that RTL (`runs/build_l11.rst`):
 
 - `pnt_layer`, run L11 (commit 5c1ccdb): routed with 0 router violations. Its whole sign-off
-  (run L11s) passes `rtl` and 25 other checks (setup +17.6 ps at SS, hold +9.3 ps at FF,
-  IR drop 0.16%), and fails `electrical` on one scan enable pin, 320.3 ps of slew at FF against
-  320, the far load of a BUFx24 over 62 SE pins, and on the `pnt_layer:rtl` pending row, which
-  its pass made stale (removed since). A repeater for that pin in the post-route ECO left the
+  (run L11s) passes 26 checks (setup +17.6 ps at SS, hold +9.3 ps at FF, IR drop 0.16%) and
+  fails two: `electrical`, on one scan enable pin at 320.3 ps of slew at FF against 320, the
+  far load of a BUFx24 over 62 SE pins; and `rtl`, which now proves every register and macro
+  input and fails only on the `pnt_layer:rtl` pending row that this made stale (removed
+  since). A repeater for that pin in the post-route ECO left the
   ECO's detailed route at 213 markers, so commit b8a29ba builds the partition's scan enable tree
   by location in the tree stage, as the top's is built, and the partition is laid out again
   from synthesis as run L12. Its route is running.
 - `pnt_top`, run T19: its first start on L11's views (placement, tree stage, global route
   without overflow at +14.8 ps of SS setup) was stopped in its detailed route, since its tree
-  stage must be built again on the partition that is signed off. It is placed again on L12's early views (34,683 cells, as before); its tree stage waits for L12's final views.
+  stage must be built again on the partition that is signed off. It is placed again on L12's
+  early views (34,683 cells, as before); its tree stage waits for L12's final views.
 
 The last layouts of the earlier RTL (commit 1bdb98f) were run L9, whose partition passed its
 whole sign-off (run L9s, and L9r with the release bars), and run T17, whose top did not: its
