@@ -95,3 +95,19 @@ is signed off.
 Partition, run L12
 ------------------
 
+.. code-block:: text
+
+   synth 80 s (47,264 cells, as L11), floorplan 14 s, pdn 5 s, place 319 s (as L11),
+   cts 338 s, grt 218 s, route 2,790 s, eco 70 s, finish 233 s
+   scan_en tree: 70 repeaters, deepest SE pin 11 down (repair_design's), rebuilt as
+   244 repeaters, deepest 4 down
+
+   stage   cells    SS setup WNS   FF hold WNS   utilization
+   cts     56,205     -0.4 ps      +15.7 ps      54.3%
+   grt     56,366     +0.1 ps      +20.0 ps      54.4%
+   route   56,366    +16.0 ps      +10.3 ps      54.4%, 0 router violations, 219 mm of wire
+   eco     56,366    +15.7 ps      +10.3 ps      no slew pin, no swap, no repair
+
+L12's whole sign-off (run L12s, ``--record``) and T19's tree stage and global route on L12's
+final views were started on cores 8 to 14 and 0 to 7 at the end of L12's views; their results
+are not in this record.

@@ -867,3 +867,14 @@ from the global routes. Area is standard cells, taps and macros.
      - n/a
      - 34,683 cells placed
      - ``build_l11.rst``
+   * - L12
+     - pnt_layer on 5c1ccdb's RTL with the scan enable tree by location, synthesis to final
+       views, 8 threads
+     - b8a29ba
+     - +16.0 (route), +15.7 (ECO's extraction)
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0 router violations, no slew pin
+     - 56,366 cells, 54.4% utilization
+     - ``build_l11.rst``

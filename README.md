@@ -51,11 +51,14 @@ Both levels are being laid out again on that RTL (`runs/build_l11.rst`):
   since). A repeater for that pin in the post-route ECO left the
   ECO's detailed route at 213 markers, so commit b8a29ba builds the partition's scan enable tree
   by location in the tree stage, as the top's is built, and the partition is laid out again
-  from synthesis as run L12. Its route is running.
+  from synthesis as run L12. L12 routes with 0 router violations, and its ECO finds no slew
+  pin (setup +15.7 ps at SS, hold +10.3 ps at FF on the flow's extraction); its sign-off
+  (run L12s) has not finished.
 - `pnt_top`, run T19: its first start on L11's views (placement, tree stage, global route
   without overflow at +14.8 ps of SS setup) was stopped in its detailed route, since its tree
   stage must be built again on the partition that is signed off. It is placed again on L12's
-  early views (34,683 cells, as before); its tree stage waits for L12's final views.
+  early views (34,683 cells, as before); its tree stage, global route and detailed route on
+  L12's final views have not finished. Its ECO rounds, finish stage and sign-off have not run.
 
 The last layouts of the earlier RTL (commit 1bdb98f) were run L9, whose partition passed its
 whole sign-off (run L9s, and L9r with the release bars), and run T17, whose top did not: its
@@ -104,28 +107,28 @@ Every open item stands in `signoff/pending` with its figure and cause. Open beyo
 The history of the runs, with the weaknesses found on the way, is in `runs/history.rst`, and
 `runs/index.rst` lists every run with its commit.
 
-Figures come from the runs that `runs/index.rst` lists, on the commits named there. Rows that name runs L8, T10, T14w or T14gs are of the RTL before the mends of commit d8a0139; runs L9 and T17 are of the RTL of 1bdb98f; runs L10 and T18 are of the current RTL (e2755d0).
+Figures come from the runs that `runs/index.rst` lists, on the commits named there. Rows that name runs L8, T10, T14w or T14gs are of the RTL before the mends of commit d8a0139; runs L9 and T17 are of the RTL of 1bdb98f; runs L10 and T18 are of the RTL of e2755d0; runs L11, L11s, L12 and T19 are of the current RTL (commit 5c1ccdb, whose function is e2755d0's).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer on the current RTL: sign-off setup +4.6 ps (func, SS), +88.6 ps in capture; hold +15.4 ps at FF, every mode | run L10s |
-| | | pnt_top on the current RTL: -27.3 ps of setup at SS and -10.8 ps of hold at FF after the detailed route, before any ECO (run T18r). On the RTL of 1bdb98f: sign-off -258.8 ps of setup at SS (func, one endpoint over a detoured net), hold -6.1 ps at FF (shift, input skid registers) after the ECO's first round (run T17es1); the second round reads +3.1 ps and +5.6 ps on its own extraction, not yet signed off (run T17e2); flat timing has not run on T17 | runs T18r, T17es1, T17e2 |
-| throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L10s |
+| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer on the current RTL: sign-off setup +17.6 ps (func, SS), hold +9.3 ps at FF (run L11s, which fails one slew pin); run L12's own extraction +15.7 ps and +10.3 ps, its sign-off not finished | runs L11s, L12 |
+| | | pnt_top on the RTL of e2755d0: -27.3 ps of setup at SS and -10.8 ps of hold at FF after the detailed route, before any ECO (run T18r). On the RTL of 1bdb98f: sign-off -258.8 ps of setup at SS (func, one endpoint over a detoured net), hold -6.1 ps at FF (shift, input skid registers) after the ECO's first round (run T17es1); the second round reads +3.1 ps and +5.6 ps on its own extraction, not yet signed off (run T17e2); flat timing has not run on T17 | runs T18r, T17es1, T17e2 |
+| throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L11s |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
-| bench | self-checking, 11 runs | 12 entries (11 runs and one chain of 11 further runs) pass on the current RTL, in CI's function checks at both levels; gate simulation of the synthesized and routed partition 24 of 24 (run L10s) | `signoff --only bench`, `runs/bench_mends.rst` |
+| bench | self-checking, 11 runs | 12 entries (11 runs and one chain of 11 further runs) pass on the current RTL, in CI's function checks at both levels; gate simulation of the synthesized and routed partition 24 of 24 (run L11s) | `signoff --only bench`, `runs/bench_mends.rst` |
 | coverage | 90% of lines and branches | pnt_layer 99.3% and 98.8%, pnt_top 99.4% and 99.1% | `signoff --only coverage`, in CI |
 | mutants | 26 of 30, 14 of 20 | on the mended RTL: pnt_layer 27 of 30 and 20 of 20; pnt_top 26 of 30 (2 more proved equivalent) and 18 of 20 | `runs/mutants.rst`, `signoff --only mutants` |
-| cells | planned 50,000 a partition and 30,000 top (the size check allows 1.5 times) | 47,796 a partition at `ROT_WIDTH` 14 (the smallest), 56,679 after the global route's repair; 30,366 top | flow synthesis, runs L10 and T18; sizing in `runs/sizing.rst` |
-| SLVT share | at most 28% | 1.0% of the partition after the global route's repair (run L10; 0.8% on run L8's final partition) | global-route summary of run L10; `scripts/check_layout.tcl` on run L8 |
-| partition utilization | 54% on the routed partition | 54.2% on run L10's route (53.7% on run L8) | route summary of run L10; `scripts/check_layout.tcl` on run L8 |
-| block outline | 2:1 rectangle | 647.136 x 323.280 um (2.002:1) on run L10's 134.784 x 143.640 um partition | run T18's power grid, `scripts/check_floorplan.tcl` (all 64 passed, pin straps pass) |
-| plain channels | at most 12 um | 12.000 um between columns, edge strips 9.98 to 10.03 um and 6.0 um (run T18's plan) | `scripts/check_floorplan.tcl` |
+| cells | planned 50,000 a partition and 30,000 top (the size check allows 1.5 times) | 47,264 a partition at `ROT_WIDTH` 14 (the smallest), 56,366 after the global route's repair; 30,366 top | flow synthesis, runs L12 and T19; sizing in `runs/sizing.rst` |
+| SLVT share | at most 28% | 0.9% of the partition after the global route's repair (run L12; 0.8% on run L8's final partition) | global-route summary of run L12; `scripts/check_layout.tcl` on run L8 |
+| partition utilization | 54% on the routed partition | 54.4% on run L12's route (53.7% on run L8) | route summary of run L12; `scripts/check_layout.tcl` on run L8 |
+| block outline | 2:1 rectangle | 645.408 x 322.200 um (2.003:1) on run L12's 134.352 x 143.100 um partition | run T19's power grid, `scripts/check_floorplan.tcl` (all 64 passed, pin straps pass) |
+| plain channels | at most 12 um | 12.000 um between columns, edge strips 9.98 to 10.03 um and 6.0 um (run T19's plan) | `scripts/check_floorplan.tcl` |
 | keep-out | 60 x 40 um, nothing on M1 to M7 | pass on T14g's finished top: no cell, wire, via, fill, strap or pin shape inside | `scripts/check_layout.tcl`, run T14gs |
 | shift stagger | each group at least 0.5 ns after the previous, at every corner | **missed at SS and TT** (open): taken modulo the 5.0 ns shift period, group 3's edges fall among the next period's group 0 edges at SS (T14w: group 3 to 7.912 ns, the top's next edge from 5.401) and 0.02 ns after the top's next edge at TT (T10); four steps of fixed delay cells cannot keep 0.5 ns at FF and fit the period at SS; the gaps between groups pass at every corner on T14g | runs T14w, T10, T14gs; `signoff/pending` |
 | scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 554 or 555; top: 4 chains of 1,340; shift simulation passes on the routed partition and, at FF delays, on T14g's finished top | `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
-| IR drop | 2.1% top, 0.3% partition at 1.0 times the load; 3% in all at 1.25 times | functional: pnt_layer 0.161% (run L10s), pnt_top 1.635% (VDD) and 1.761% (VSS) of its 2.1% at 204.9 mW (run T17es1); shift power: pnt_layer 0.159%, pnt_top 1.526% (VDD), 2.11% in all at 1.25 times (run T14gs) | runs L10s, T17es1, T14gs, `scripts/ir_shift.sh` |
-| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 222 mm on M2 to M6, 0 router violations (run L10s); pnt_top on the RTL of 1bdb98f: 657 mm on M2 to M7 (run T17es1), 6 router markers after the ECO's first round, 8 after its second, at the corners of u_layer1 and u_layer5 that face the centre bay | runs L10s, T17es1, T17e2 |
-| DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes (run L10s); pnt_top on the RTL of 1bdb98f: DRC passes (429 windows; 366,392 markers in 16 rules that stock blocks break too, not judged), LVS fails on 2 shorts at the router markers (run T17es1); the kit has no antenna rules | runs L10s, T17es1 |
+| IR drop | 2.1% top, 0.3% partition at 1.0 times the load; 3% in all at 1.25 times | functional: pnt_layer 0.16% (run L11s), pnt_top 1.635% (VDD) and 1.761% (VSS) of its 2.1% at 204.9 mW (run T17es1); shift power: pnt_layer 0.159%, pnt_top 1.526% (VDD), 2.11% in all at 1.25 times (run T14gs) | runs L11s, T17es1, T14gs, `scripts/ir_shift.sh` |
+| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 217 mm on M2 to M6, 0 router violations (run L11s; 219 mm on run L12's route); pnt_top on the RTL of 1bdb98f: 657 mm on M2 to M7 (run T17es1), 6 router markers after the ECO's first round, 8 after its second, at the corners of u_layer1 and u_layer5 that face the centre bay | runs L11s, L12, T17es1, T17e2 |
+| DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes (run L11s); pnt_top on the RTL of 1bdb98f: DRC passes (429 windows; 366,392 markers in 16 rules that stock blocks break too, not judged), LVS fails on 2 shorts at the router markers (run T17es1); the kit has no antenna rules | runs L11s, T17es1 |
 
 ## Building and testing
 
