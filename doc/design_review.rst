@@ -44,18 +44,19 @@ testbench run or script that covers it.
        the pilot angles read near +179 and half near -179 degrees. Their sum
        averages to zero and every tone leaves negated.
      - high
-     - Angles are summed as 17-bit differences from the symbol's own first
-       pilot, each taken from the previous pilot's by the wrapped step
-       between them, and the first pilot's angle is added back after
-       scaling. Sums are sized for 256 pilots. Neither the layer's reference
-       nor its slope enters a difference, so a reference far from the phase
-       (after reset, or on a layer that was idle while the phase moved)
-       wraps none. A layer tracks pilots that lie less than a half turn from
-       the previous pilot and less than a turn from the first. On a line of
-       phase against tone with 3 or more pilots that is up to a half turn
-       either side of their centre at any slope, and with 2 pilots a quarter
-       turn.
-     - wrap180, phase180, phase180_idle, wide_slope, reset_slope
+     - Angles are summed as 17-bit differences from the layer's reference,
+       each wrapped to a half turn, and the reference is added back after
+       scaling, so in steady tracking a layer takes any pilot within a half
+       turn of its reference at every pilot count, and one pilot far from
+       its neighbours moves the mean by its own share. Sums are sized for
+       256 pilots. A reference that is not yet trusted (no whole symbol since
+       reset) or looks stale (the first pilot moved a quarter turn or more
+       since the last whole symbol's first pilot) is not used, and such a symbol
+       chains its differences from its own first pilot, which tracks pilots
+       on a line up to a half turn either side of their centre with 3 or
+       more pilots, and a quarter turn with 2.
+     - wrap180, phase180, phase180_idle, wide_slope, reset_slope,
+       two_pilot_slope, far_pilot, idle_return
    * - O4
      - Dense pilots overload the single-port residue SRAM and the shared
        CORDIC. At spacing 1 with 256 pilots the read-modify-write needs 512

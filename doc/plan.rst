@@ -229,39 +229,61 @@ Reference and mean phase
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each layer keeps a 16-bit reference ``ref``, 0 after reset: the mean phase of
-its last symbol whose pilots were all seen. A symbol's differences are taken
-from its own first pilot, and each later pilot's difference is the previous
-pilot's plus the wrapped step between the two angles, so neither ``ref`` nor
-the layer's slope enters them. A reference far from the phase, after a
-reset, on a layer that was idle or for any other reason, therefore wraps no
-difference, and a wide slope moves no difference out of range. No difference
-wraps, and no sum takes a wrapped difference, while each pilot of a symbol
-lies less than a half turn from the previous pilot and less than a turn from
-the symbol's first pilot. For pilots on a line of phase against tone with
-N >= 3 that is a spread of up to a half turn either side of their centre, at
-any slope and whatever ``ref`` holds. With N = 2 the two pilots must lie less
-than a half turn apart, a quarter turn either side of their centre. For
-pilot i of a symbol::
+its last symbol whose pilots were all seen. It also keeps that symbol's first
+pilot angle ``f`` and a flag that it has such a symbol since reset. In steady
+tracking a symbol takes each pilot's difference from ``ref``, wrapped to a
+half turn, so a pilot anywhere within a half turn of the reference is taken
+without a wrap at any N, and one pilot's error moves the mean phase and the
+slope by its own share only. The reference is trusted when the flag is set
+and the symbol's first pilot lies within a quarter turn of ``f``, which is
+the same as saying that the first pilot less ``ref`` lies within a quarter
+turn of where the last whole symbol's first pilot lay against its mean.
 
-    a      = theta,  d = 0                    i == 0
-    d      = wrap17(d' + wrap16(theta - a - d'))   i > 0, d' the previous pilot's d
-    A_new  = (i < W ? A_old : 0) + d          21 bits, word i of the residue SRAM
+A symbol that does not trust the reference (the first whole symbol after a
+reset, a layer back from idling while the phase moved, or a phase step of a
+quarter turn or more between symbols) chains its differences from its own
+first pilot instead. Each later pilot's difference is the previous pilot's
+plus the wrapped step between the two angles, so a reference far from the
+phase wraps no difference. No difference of such a symbol wraps while each
+pilot lies less than a half turn from the previous pilot and less than a turn
+from the first. For pilots on a line of phase against tone with N >= 3 that
+is a spread of up to a half turn either side of their centre. For pilot i of
+a symbol::
+
+    trusted = (valid && |wrap16(theta_0 - f)| < 0x4000)   decided at pilot 0
+    d      = sext17(wrap16(theta - ref))               trusted
+    a      = theta,  d = 0                             not trusted, i == 0
+    d      = wrap17(d' + wrap16(theta - a - d'))       not trusted, i > 0, d' the previous pilot's d
+    A_new  = (i < W ? A_old : 0) + d                   21 bits, word i of the residue SRAM
     W      = max(W, i + 1)
-    V      = V + d                            25 bits, cleared per symbol
-    U      = U + (2i - (N-1)) * A_new         36 bits, cleared per symbol
+    V      = V + d                                     25 bits, cleared per symbol
+    U      = U + (2i - (N-1)) * A_new                  36 bits, cleared per symbol
 
-d is signed, 17 bits: the unwrapped phase of pilot i less that of pilot 0.
-A is the slot's running sum of pilot i's differences, so it holds up to 14
-values of 17 bits, and four guard bits are enough. W counts the words that
+In a chained symbol a step of a half turn or more wraps and moves every later
+difference of the symbol by a turn. So a pilot far from its neighbours, which
+costs a trusted symbol only its own share, can move a chained symbol's mean
+by several times its share, and the slot's slope with it. A first pilot far
+from the others does not do this, because every difference is then taken
+against it alike. With N = 2 a reference half a turn from the phase cannot be
+told apart from a phase slope, so until a layer trusts its reference, in the
+first slot after a reset or after it becomes active, its two pilots must lie
+within a quarter turn either side of their centre. A wider spread there sets
+the reference half a turn from the phase, and the layer keeps it (every tone
+negated) until a first pilot moves a quarter turn. In steady tracking two
+pilots may lie anywhere within a half turn of the reference.
+
+d is signed, 17 bits: the phase of pilot i less the reference, or the
+unwrapped phase of pilot i less that of pilot 0. A is the slot's running sum
+of pilot i's differences, so it holds up to 14 values of 17 bits, and four
+guard bits are enough. W counts the words that
 the slot has written: it is 0 after reset and after each slot's last tone,
 so a word that the slot has not written, whatever the SRAM holds, counts as
-0. Each symbol's differences start from its own first pilot, so a change of
-the common phase between symbols moves no difference (section Slope). When
-pilot N-1 has been added and every pilot of the symbol
-was seen, the symbol's mean phase is::
+0. A change of the common phase between symbols moves every difference of a
+symbol alike (section Slope). When pilot N-1 has been added and every pilot
+of the symbol was seen, the symbol's mean phase is::
 
-    m   = wrap16(a + ((V * RN) >>> 24))       RN = ceil(2^24 / N)
-    ref = m
+    m   = wrap16(b + ((V * RN) >>> 24))       RN = ceil(2^24 / N), b = ref if trusted, else a
+    ref = m,  f = a
 
 Otherwise ``ref`` keeps its value and m = ref. The ``sum_`` message carries
 the bank, the number of pilots seen and m.
@@ -285,8 +307,8 @@ is 6*U / (M*Q) with Q = s*(N-1)*N*(N+1). The parser supplies 6/Q as the
 mantissa Gs and the shift e, and the partition multiplies by ceil(65536/M)
 in place of dividing by M.
 
-Every symbol's differences are taken from its own first pilot, so when the
-common phase turns between symbols no difference moves and the slope is
+When the common phase turns between symbols, every difference of a symbol
+moves alike, and since the weights 2i - (N-1) sum to 0 the slope is
 unaffected. This is why the residues are summed
 as angles after the CORDIC and not as complex values before it. A complex
 sum of residues that turn 25.7 degrees a symbol goes once round the circle

@@ -363,8 +363,8 @@ def run_slope_backlog():
     return [builder]
 
 
-WIDE_SLOPES = (62, 70, 90)
-LONG_SLOPES = (25,)
+WIDE_SLOPES = (30, 50, 62, 70, 90)
+LONG_SLOPES = (15, 25)
 RESET_SLOPE = 70
 
 
@@ -413,6 +413,71 @@ def run_reset_slope():
     second.slot(600, 6)
     second.slot(600, 6)
     return [first, second]
+
+
+TWO_PILOT_SLOPES = (30, 50, 62, 70)
+
+
+def run_two_pilot_slope():
+    builder = StreamBuilder(2222, noise=100.0, noise_limit=300.0, phase=lambda n: 0.0)
+    config = model.Config(600, 3, 552, 2, 0x3FFF, 0xFF, 0x2B1107, kp=255, ki=0)
+    builder.packet(config)
+    builder.lead_in()
+
+    # The two pilots lie 552 tones apart, so above 59 units a tone the second is more than half
+    # a turn from the first and a chain from the first pilot takes it a whole turn the wrong way.
+    for units in TWO_PILOT_SLOPES:
+        builder.slopes = layer_slopes(units)
+        for _ in range(3):
+            builder.slot(600, 6)
+    return [builder]
+
+
+FAR_PILOT = 12
+FAR_TURN = 32408
+
+
+def run_far_pilot():
+    builder = StreamBuilder(2323, noise=100.0, noise_limit=300.0, phase=lambda n: 0.0)
+    builder.slopes = layer_slopes(30)
+    config = model.Config(600, 3, 24, 24, 0x3FFF, 0xFF, 0x0FA4F1, kp=255, ki=0)
+    builder.packet(config)
+    builder.lead_in()
+    builder.slot(600, 6)
+    builder.slot(600, 6)
+    tone = config.pilot_tones()[FAR_PILOT]
+    builder.note("pilot %d (tone %d) of symbol 2 of the next slot is turned by %d units on every layer"
+                 % (FAR_PILOT, tone, FAR_TURN))
+    builder.slot(600, 6, turned={2: {tone: FAR_TURN}})
+    return [builder]
+
+
+RETURN_SYMBOLS = 4
+
+
+def return_phase(n):
+    """0 up to symbol 12, then 9 degrees more a symbol up to 180."""
+    return min(9.0 * max(n - 12, 0), 180.0)
+
+
+def run_idle_return():
+    builder = StreamBuilder(2424, noise=100.0, noise_limit=300.0, phase=return_phase)
+    builder.slopes = [units_to_degrees(8 if layer % 2 == 0 else -8) for layer in range(model.LAYERS)]
+    eight = model.Config(600, 3, 24, 24, 0x3FFF, 0xFF, 0x1D7E08, kp=255, ki=0)
+    four = eight.replace(active=0x0F)
+    builder.packet(eight)
+    builder.lead_in()
+    builder.slot(600, 6)
+    builder.slot(600, 6, packets={1: [(four, {})]})
+
+    # Layers 4 to 7 keep the reference and first pilot of their last symbol at 0 degrees while
+    # layers 0 to 3 follow the phase round to 180.
+    for _ in range(4):
+        builder.slot(600, 5)
+    builder.slot(600, 5)
+    builder.slot(600, 5, packets={1: [(eight, {})]})
+    builder.slot(600, RETURN_SYMBOLS)
+    return [builder]
 
 
 def slope_steps(top):
@@ -516,16 +581,37 @@ RUNS = {
     "wide_slope": (run_wide_slope,
                    "Wide phase slopes in steady tracking: all eight layers with the common phase held at 0, noise "
                    "of up to 300 units and a slope of +S units a tone about the pilots' centre on odd layers and -S "
-                   "on even ones. Two slots of six 600-tone symbols (k0 = 3, s = 24, N = 24) for each S of 62, 70 "
-                   "and 90, then two slots of six 1,584-tone symbols (k0 = 0, s = 24, N = 66) at S = 25. In every "
-                   "case the first pilot lies a quarter turn or more from the symbol's mean phase. The derotated "
-                   "data tones must stay at the noise level."),
+                   "on even ones. Two slots of six 600-tone symbols (k0 = 3, s = 24, N = 24) for each S of 30, 50, "
+                   "62, 70 and 90, then two slots of six 1,584-tone symbols (k0 = 0, s = 24, N = 66) for each S of "
+                   "15 and 25. The first pilot lies within a quarter turn of the symbol's mean phase at S = 30 and "
+                   "50 (600 tones) and 15 (1,584 tones), and a quarter turn or more from it in the other cases. The "
+                   "derotated data tones must stay at the noise level."),
     "reset_slope": (run_reset_slope,
                     "Wide slope after a reset: 600-tone symbols (k0 = 3, s = 24, N = 24) with a slope of +70 units a "
                     "tone on odd layers and -70 on even ones. Segment 1 holds the common phase at 0 over two slots of "
                     "six symbols, the mid segment is a one-symbol slot with the reset 20 edges into it "
                     "(reset_point.hex), and segment 2 repeats segment 1 from the reset state at 180 degrees. The "
                     "derotated data tones must stay at the noise level from the first symbol."),
+    "two_pilot_slope": (run_two_pilot_slope,
+                        "Two pilots a symbol under a wide slope: all eight layers with 600-tone symbols, pilots on "
+                        "tones 3 and 555 only (k0 = 3, s = 552, N = 2), the common phase held at 0, noise of up to "
+                        "300 units and a slope of +S units a tone about the pilots' centre on odd layers and -S on "
+                        "even ones. Three slots of six symbols for each S of 30, 50, 62 and 70. From S = 62 the "
+                        "pilots lie more than half a turn apart. The derotated data tones of the third slot of each "
+                        "S must stay at the noise level."),
+    "far_pilot": (run_far_pilot,
+                  "One pilot far off: all eight layers with 600-tone symbols (k0 = 3, s = 24, N = 24), the common "
+                  "phase held at 0, noise of up to 300 units and a slope of +30 units a tone on odd layers and -30 "
+                  "on even ones. After two slots of six symbols, pilot 12 (tone 291) of symbol 2 of the third slot "
+                  "arrives turned by 32,408 units on every layer. That pilot may move its layer's mean phase by "
+                  "its own share of the error, 1/24, and the symbols after it must stay at the noise level."),
+    "idle_return": (run_idle_return,
+                    "Layers back from idling: all eight layers track a common phase of 0 for two slots of six "
+                    "600-tone symbols (k0 = 3, s = 24, N = 24), with a slope of +8 or -8 units a tone and noise of "
+                    "up to 300 units. Layers 0 to 3 alone are then active while the phase turns 9 degrees a symbol "
+                    "over four slots of five symbols and stays at 180 degrees for two more. A packet then makes all "
+                    "eight layers active, and layers 4 to 7 come back with a reference half a turn from the "
+                    "pilots. Every symbol of the last slot of four must stay at the noise level."),
 }
 
 
@@ -848,7 +934,7 @@ def check_slope(builder, top):
                          "LSB/tone (limit 0.5)" % (worst, numpy.sqrt(numpy.mean(errors ** 2)), len(errors), largest)
 
 
-def check_rotate(width, rule=model.FIRST_PILOT):
+def check_rotate(width, rule=model.TRUSTED):
     rotated = run_rotate()[0]
     still = run_rotate(rotation=0.0)[0]
     top_rotated = simulate(rotated, width, rule=rule)
@@ -862,7 +948,7 @@ def check_rotate(width, rule=model.FIRST_PILOT):
         "rotation %.4f LSB/tone (limit 0.1)" % (worst, difference)
 
 
-def check_wrap180(width, rule=model.FIRST_PILOT):
+def check_wrap180(width, rule=model.TRUSTED):
     builder = run_wrap180()[0]
     top = simulate(builder, width, rule=rule)
     evm, floor, rms, worst, settled = derotation_stats(builder, top)
@@ -879,7 +965,7 @@ def check_wrap180(width, rule=model.FIRST_PILOT):
         "4 symbols (limit 10) and %.1f deg in all, EVM %.1f dB" % (flips, settled, everything, evm)
 
 
-def check_phase180(width, rule=model.FIRST_PILOT):
+def check_phase180(width, rule=model.TRUSTED):
     worst = 0.0
     flips = 0
     for run in (run_phase180, run_phase180_idle):
@@ -941,7 +1027,7 @@ def residual_rms(residuals):
     return numpy.sqrt(numpy.mean(angles ** 2)), numpy.sqrt(numpy.mean(noise ** 2))
 
 
-def check_wide_slope(width, rule=model.FIRST_PILOT):
+def check_wide_slope(width, rule=model.TRUSTED):
     builder = run_wide_slope()[0]
     residuals = symbol_residuals(builder, simulate(builder, width, rule=rule))
     cases = [(600, units) for units in WIDE_SLOPES] + [(1584, units) for units in LONG_SLOPES]
@@ -958,7 +1044,7 @@ def check_wide_slope(width, rule=model.FIRST_PILOT):
         % (", ".join(figures), worst, RESIDUAL_LIMIT)
 
 
-def check_reset_slope(width, rule=model.FIRST_PILOT):
+def check_reset_slope(width, rule=model.TRUSTED):
     passed = True
     figures = []
     for builder, degrees in zip(run_reset_slope(), (0, 180)):
@@ -971,6 +1057,54 @@ def check_reset_slope(width, rule=model.FIRST_PILOT):
         figures.append("%d deg: first symbol %.0f (noise and loop lag alone %.0f), worst symbol %d at %.0f (%.0f)"
                        % (degrees, first, floor, worst, rms, worst_floor))
     return passed, "rms residual, %s, limit %.1f times noise and lag" % ("; ".join(figures), RESIDUAL_LIMIT)
+
+
+def check_two_pilot_slope(width, rule=model.TRUSTED):
+    builder = run_two_pilot_slope()[0]
+    residuals = symbol_residuals(builder, simulate(builder, width, rule=rule))
+    passed = len(residuals) == 18 * len(TWO_PILOT_SLOPES)
+    figures = []
+    worst = 0.0
+    for number, units in enumerate(TWO_PILOT_SLOPES):
+        measured, floor = residual_rms(residuals[18 * number + 12:18 * number + 18])
+        passed = passed and measured <= RESIDUAL_LIMIT * floor
+        worst = max(worst, floor)
+        figures.append("S %d: %.0f" % (units, measured))
+    return passed, "rms residual of the measured slot: %s, noise alone up to %.0f (limit %.1f times it)" \
+        % (", ".join(figures), worst, RESIDUAL_LIMIT)
+
+
+def check_far_pilot(width, rule=model.TRUSTED):
+    builder = run_far_pilot()[0]
+    residuals = symbol_residuals(builder, simulate(builder, width, rule=rule))
+    share = FAR_TURN / builder.symbols[-1]["config"].count
+    passed = len(residuals) == 18
+    figures = []
+    worst = 0.0
+    for number, residual in enumerate(residuals[6:]):
+        rms, floor = residual_rms([residual])
+        limit = math.hypot(floor, share) if number == 8 else floor
+        passed = passed and rms <= RESIDUAL_LIMIT * limit
+        worst = max(worst, floor)
+        figures.append("%.0f" % rms)
+    return passed, "rms residual of symbols 0 to 5 of slots 2 and 3: %s, %s, noise alone up to %.0f, limit %.1f " \
+        "times it, and on slot 3 symbol 2 %.1f times its hypot with the turned pilot's share %.0f" \
+        % (" ".join(figures[:6]), " ".join(figures[6:]), worst, RESIDUAL_LIMIT, RESIDUAL_LIMIT, share)
+
+
+def check_idle_return(width, rule=model.TRUSTED):
+    builder = run_idle_return()[0]
+    residuals = symbol_residuals(builder, simulate(builder, width, rule=rule))
+    passed = len(residuals) == 46
+    figures = []
+    worst = 0.0
+    for residual in residuals[-RETURN_SYMBOLS:]:
+        rms, floor = residual_rms([residual])
+        passed = passed and rms <= RESIDUAL_LIMIT * floor
+        worst = max(worst, floor)
+        figures.append("%.0f" % rms)
+    return passed, "rms residual of the %d symbols with all eight layers back: %s, noise alone up to %.0f " \
+        "(limit %.1f times it)" % (RETURN_SYMBOLS, " ".join(figures), worst, RESIDUAL_LIMIT)
 
 
 def check_residue_sums(builder, width, count_written=True):
@@ -1105,6 +1239,15 @@ def self_checks(width, root):
     checks.report("reset_slope derotated at the noise level", *check_reset_slope(width))
     checks.report("reset_slope, a far first pilot re-anchors the reference",
                   *check_reset_slope(width, rule=model.ANCHOR), expect_pass=False)
+    checks.report("two_pilot_slope derotated at the noise level", *check_two_pilot_slope(width))
+    checks.report("two_pilot_slope, differences chained from the first",
+                  *check_two_pilot_slope(width, rule=model.FIRST_PILOT), expect_pass=False)
+    checks.report("far_pilot, a turned pilot moves the mean by its share", *check_far_pilot(width))
+    checks.report("far_pilot, differences chained from the first",
+                  *check_far_pilot(width, rule=model.FIRST_PILOT), expect_pass=False)
+    checks.report("idle_return derotated at the noise level", *check_idle_return(width))
+    checks.report("idle_return, reference kept however far",
+                  *check_idle_return(width, rule=model.REFERENCE), expect_pass=False)
     short_first = run_short_first()[0]
     checks.report("short_first residue sums over the slot's differences", *check_residue_sums(short_first, width))
     checks.report("short_first, words read after the slot's first symbol",

@@ -175,7 +175,7 @@ def far_from(angle, ref):
 
 
 def intercept(base, v, recip_count):
-    """Layer mean phase m = wrap16(base + ((V * RN) >>> 24)), base the first pilot angle or, on the earlier rules, ref."""
+    """Layer mean phase m = wrap16(base + ((V * RN) >>> 24)), base ref or the symbol's first pilot angle."""
     return wrap16(base + ((v * recip_count) >> 24))
 
 
@@ -186,28 +186,41 @@ def slope_step(u, symbol_count, slope_gain, slope_shift):
     return saturate((scaled * ceil_div(65536, symbol_count)) >> 16, 24)
 
 
-# Difference rules. The block takes each difference from the symbol's first pilot. The others
-# are earlier rules, kept so that the self-checks can show the failures that it prevents: a
-# reference that a far first pilot replaces, a reference that follows the means alone, and no
-# reference at all. They keep their 16-bit differences and 20-bit residue words.
+# Difference rules. The block takes a symbol's differences from the layer's reference when it
+# trusts it, and otherwise chains them from the symbol's first pilot. The others are earlier
+# rules, kept so that the self-checks can show the failures that it prevents: every difference
+# chained from the first pilot, a reference that a far first pilot replaces, a reference that
+# follows the means alone, and no reference at all. The last three keep their 16-bit
+# differences and 20-bit residue words.
+TRUSTED = "reference when trusted"
 FIRST_PILOT = "first pilot"
 ANCHOR = "anchor"
 REFERENCE = "reference"
 FIXED = "fixed"
-RULES = (FIRST_PILOT, ANCHOR, REFERENCE, FIXED)
+RULES = (TRUSTED, FIRST_PILOT, ANCHOR, REFERENCE, FIXED)
+
+
+def sign_extend16(value):
+    """A 16-bit difference wrap16(x) as the 17-bit word that carries it."""
+    return wrap(wrap16(value), 17)
 
 
 class Regress:
     """Reference, per-symbol sums, intercept and slope of one layer (state of pnt_regress)."""
 
-    def __init__(self, rule=FIRST_PILOT):
+    def __init__(self, rule=TRUSTED):
         if rule not in RULES:
             raise ValueError("unknown difference rule %r" % rule)
         self.rule = rule
-        self.difference_bits = 17 if rule == FIRST_PILOT else 16
+        self.difference_bits = 17 if rule in (TRUSTED, FIRST_PILOT) else 16
         self.residue_bits = self.difference_bits + 4
         self.sum_bits = self.difference_bits + 8
         self.ref = 0
+        # trusted: the layer has a reference from a whole symbol since reset, and the first pilot
+        # of that symbol; from_ref: the symbol in progress takes its differences from ref
+        self.trusted = False
+        self.ref_first = 0
+        self.from_ref = False
         self.first_angle = 0
         self.previous = 0
         self.slope = 0
@@ -220,11 +233,22 @@ class Regress:
         self.u = 0
         self.m = None
 
+    def trusts(self, angle):
+        """At a symbol's first pilot: the reference is trusted when it comes from a whole symbol since
+        reset and the first pilot lies within a quarter turn of that symbol's first pilot. Since the
+        reference is that symbol's mean, this is the test that the first pilot less the reference lies
+        within a quarter turn of that symbol's first pilot less its mean."""
+        return self.trusted and not far_from(angle, self.ref_first)
+
     def difference(self, angle, index):
         """Difference d of pilot i of the symbol under the layer's rule."""
-        if self.rule == FIRST_PILOT:
+        if self.rule in (TRUSTED, FIRST_PILOT):
             if index == 0:
                 self.first_angle = angle
+                self.from_ref = self.rule == TRUSTED and self.trusts(angle)
+            if self.from_ref:
+                d = sign_extend16(angle - self.ref)
+            elif index == 0:
                 d = 0
             else:
                 d = wrap(self.previous + wrap16(angle - self.first_angle - self.previous), 17)
@@ -240,10 +264,14 @@ class Regress:
         self.v = wrap(self.v + d, self.sum_bits)
         self.u = wrap(self.u + (2 * index - (count - 1)) * residue, 36)
         if index == count - 1 and self.seen == count:
-            base = self.first_angle if self.rule == FIRST_PILOT else self.ref
+            base = self.ref
+            if self.rule in (TRUSTED, FIRST_PILOT) and not self.from_ref:
+                base = self.first_angle
             self.m = intercept(base, self.v, recip_count)
             if self.rule != FIXED:
                 self.ref = self.m
+            self.trusted = True
+            self.ref_first = self.first_angle
 
     def end_symbol(self, symbol_count, slope_gain, slope_shift):
         """Close the symbol: returns (sum_count, sum_phase) and updates the slope when pilots were seen."""
@@ -421,7 +449,7 @@ class Partition:
 
     # With count_written False a word counts as 0 only in the slot's first pilot symbol, as
     # before the rule on words written in the slot.
-    def __init__(self, width=ROT_WIDTH, rule=FIRST_PILOT, count_written=True):
+    def __init__(self, width=ROT_WIDTH, rule=TRUSTED, count_written=True):
         self.width = width
         self.regress = Regress(rule)
         self.count_written = count_written
@@ -498,7 +526,7 @@ class Partition:
 class TopModel:
     """pnt_top as a transaction model: beats in, derotated beats out, independent of timing."""
 
-    def __init__(self, width=ROT_WIDTH, rule=FIRST_PILOT, constants=slope_constants, count_written=True):
+    def __init__(self, width=ROT_WIDTH, rule=TRUSTED, constants=slope_constants, count_written=True):
         self.width = width
         self.constants = constants
         self.partitions = [Partition(width, rule, count_written) for _ in range(LAYERS)]

@@ -89,8 +89,9 @@ class StreamBuilder:
             levels = numpy.array([-3, -1, 1, 3]) * QAM16_LEVEL
         return self.rng.choice(levels, count) + 1j * self.rng.choice(levels, count)
 
-    def symbol(self, tones, slot_last=False, fixed=None):
-        """Append one symbol of tones 0 to tones-1 on every layer; fixed maps a position to a received (re, im)."""
+    def symbol(self, tones, slot_last=False, fixed=None, turned=None):
+        """Append one symbol of tones 0 to tones-1 on every layer; fixed maps a position to a received (re, im),
+        turned maps a position to an extra turn of the received value in binary-angle units."""
         config = self.in_force
         indices = numpy.arange(tones)
         pilots = {}
@@ -116,6 +117,8 @@ class StreamBuilder:
             angle = numpy.radians(phase + self.slopes[layer] * (indices - pivot))
             # Noise goes in before the rotation so that runs differing only in phase see the same noise.
             received = (values + noise) * numpy.exp(1j * angle)
+            for position, units in (turned or {}).items():
+                received[position] *= numpy.exp(2j * numpy.pi * units / 65536.0)
             for position, value in (fixed or {}).items():
                 received[position] = complex(*value)
                 values[position] = received[position] * numpy.exp(-1j * angle[position])
@@ -145,11 +148,11 @@ class StreamBuilder:
                 self.in_force = self.pending
                 self.pending = None
 
-    def slot(self, tones, symbols, packets=None, lengths=None, fixed=None):
+    def slot(self, tones, symbols, packets=None, lengths=None, fixed=None, turned=None):
         """Append a slot; packets maps a symbol number to a list of (config, options) sent before it.
 
-        lengths, when given, lists the tone count of every symbol and replaces tones and symbols. fixed maps a
-        symbol number to the received values that symbol() takes.
+        lengths, when given, lists the tone count of every symbol and replaces tones and symbols. fixed and
+        turned map a symbol number to the received values and turns that symbol() takes.
         """
         if lengths is None:
             lengths = [tones] * symbols
@@ -163,7 +166,8 @@ class StreamBuilder:
         for number, length in enumerate(lengths):
             for packet_config, options in (packets or {}).get(number, []):
                 self.packet(packet_config, **options)
-            self.symbol(length, slot_last=number == len(lengths) - 1, fixed=(fixed or {}).get(number))
+            self.symbol(length, slot_last=number == len(lengths) - 1, fixed=(fixed or {}).get(number),
+                        turned=(turned or {}).get(number))
 
     def split_here(self):
         """Remember the current place of every stream, where the reset run cuts segment 1 from the mid segment."""

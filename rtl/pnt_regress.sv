@@ -1,13 +1,15 @@
 // Per-symbol pilot regression: reference, intercept sum and slope
 //
-// Each pilot angle leaves as d, its unwrapped phase less that of the symbol's first pilot,
-// formed from the previous pilot's d and the wrapped step between them, so neither the
-// reference nor the slope can make a difference wrap. Over a symbol we sum d times RN (so
-// the mean needs no multiply at the end) and the weighted residue sums U. After the
-// symbol's last pilot the reference moves to the first pilot's angle plus the mean of d
-// when every pilot was seen. The slope comes from a small sequential engine that forms
-// U * Gs and T1 * ceil(65536 / M) in five steps of two 18x9 products, so sym_end pulses
-// must be 8 or more cycles apart.
+// Each pilot angle leaves as a 17-bit difference d. A symbol takes its differences from the
+// layer's reference when the reference comes from a whole symbol since reset and the first
+// pilot has moved less than a quarter turn since that symbol's first pilot. Otherwise it
+// chains them from its own first pilot, each d the previous one plus the wrapped step, which
+// copes with a reference far from the phase. Over a symbol we sum d times RN (so the mean
+// needs no multiply at the end) and the weighted residue sums U. After the symbol's last
+// pilot the reference moves to the base (reference or first pilot) plus the mean of d when
+// every pilot was seen. The slope comes from a small sequential engine that forms U * Gs and
+// T1 * ceil(65536 / M) in five steps of two 18x9 products, so sym_end pulses must be 8 or
+// more cycles apart.
 
 module pnt_regress (
   input  logic        clk,
@@ -138,15 +140,25 @@ module pnt_regress (
     .gclk        (slope_clk)
   );
 
-  // unwrapped difference from the first pilot
-  // The mean of a symbol reads first_angle 3 cycles after its last angle, so the next
-  // symbol's first pilot must come at least 3 cycles after that angle. The input stage's
-  // hold keeps it 4 or more behind.
+  // difference from the reference or chained from the first pilot
+  // A symbol's mean reads first_angle and from_reference 3 cycles after its last angle, and
+  // the next first pilot needs the reference and trust that the mean leaves, so that pilot
+  // must come at least 4 cycles after the last angle. The input stage's hold keeps it there.
+  logic [15:0] reference;
   logic [15:0] first_angle;
   logic [15:0] step;
+  logic [15:0] offset;
+  logic [15:0] drift;
+  logic        from_reference;
+  logic        from_reference_next;
+  logic        trusted;
+  logic [15:0] trusted_first;
   logic        angle_clk;
 
   assign step = angle - first_angle - d[15:0];
+  assign offset = angle - reference;
+  assign drift = angle - trusted_first;
+  assign from_reference_next = angle_first ? trusted & (drift[15] == drift[14]) : from_reference;
 
   pnt_clock_gate u_angle_gate (
     .clk         (clk),
@@ -157,7 +169,12 @@ module pnt_regress (
 
   always_ff @(posedge angle_clk) begin
     first_angle <= angle_first ? angle : first_angle;
-    d <= angle_first ? 17'd0 : d + {step[15], step};
+    from_reference <= from_reference_next;
+    if (from_reference_next) begin
+      d <= {offset[15], offset};
+    end else begin
+      d <= angle_first ? 17'd0 : d + {step[15], step};
+    end
   end
 
   logic [1:0] angle_age;
@@ -174,7 +191,7 @@ module pnt_regress (
 
   always @(posedge clk) begin
     if (rst_n && !test_mode) begin
-      assert (!(angle_valid && angle_first && angle_age < 2'd2)) else $error("first pilot within 3 cycles of the previous angle");
+      assert (!(angle_valid && angle_first && angle_age < 2'd3)) else $error("first pilot within 4 cycles of the previous angle");
     end
   end
 
@@ -206,12 +223,11 @@ module pnt_regress (
   logic [39:0] mean_total;
   logic [39:0] mean_next;
   logic [39:0] mean_moved;
-  logic [15:0] reference;
   logic [15:0] reference_next;
 
   assign mean_next = valid_1 ? mean_total + 40'(mean_low) + (40'(mean_middle) << 9) + (40'(mean_high) << 17)
                              : mean_total;
-  assign mean_moved = {first_angle, 24'd0} + mean_total + 40'(mean_low) + (40'(mean_middle) << 9)
+  assign mean_moved = {from_reference ? reference : first_angle, 24'd0} + mean_total + 40'(mean_low) + (40'(mean_middle) << 9)
                     + (40'(mean_high) << 17);
   assign reference_next = update_1 ? mean_moved[39:24] : reference;
 
@@ -226,8 +242,16 @@ module pnt_regress (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reference <= '0;
+      trusted <= 1'b0;
     end else begin
       reference <= reference_next;
+      trusted <= trusted | update_1;
+    end
+  end
+
+  always_ff @(posedge pilot_clk) begin
+    if (update_1) begin
+      trusted_first <= first_angle;
     end
   end
 

@@ -258,3 +258,63 @@ phases by up to 3. Six folders' expected outputs changed with the model (``long_
 50-tone partial symbol also changes 32 slopes). The RTL of 396de0c fails the new ``long_short``,
 ``stall`` and ``short_first`` and e2755d0 passes every run. The two runs join the chained entry of
 both levels' bench configuration, which now takes 13.6 s.
+
+Differences from a trusted reference
+------------------------------------
+
+The RTL of e2755d0 to 10ab0fe formed each pilot's difference as the previous pilot's plus the
+wrapped step between the two angles, so a step of a half turn or more wrapped and stayed in every
+later difference of the symbol. With two pilots more than a quarter turn either side of their
+centre, the only step wrapped in every symbol, and one pilot turned by 178 degrees among 24 wrapped
+the step into or out of it, so that 11 or 12 of the 24 differences were a turn off. The mend takes a
+symbol's differences from the layer's reference, wrapped to a half turn, when the reference comes
+from a whole symbol since reset and the symbol's first pilot lies within a quarter turn of that
+symbol's first pilot, and chains them from the first pilot otherwise (block specification, Reference
+and mean phase). The model keeps the chained rule as an earlier rule for its self-checks.
+
+Three runs were added through the case generator: ``two_pilot_slope`` (N = 2, pilots 552 tones apart,
+slopes of 30 to 70 units a tone, three slots each), ``far_pilot`` (N = 24 at a slope of 30, pilot 12 of
+one symbol turned by 32,408 units on every layer) and ``idle_return`` (layers 4 to 7 back from idling
+with a reference half a turn from the phase). ``wide_slope`` gained the slopes 30 and 50 at 600 tones
+and 15 at 1,584. The bench's beat memory went from 65,536 to 131,072 beats a layer, because
+``wide_slope`` now sends 74,042 beats on layer 0. The model's self-checks, rms residual of the
+derotated data tones in binary-angle units against the limit of 1.2 times noise and lag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Trusted reference
+     - Chained rule (e2755d0 to 10ab0fe)
+   * - ``two_pilot_slope``, measured slot at S 30, 50, 62, 70
+     - 179, 182, 180, 173 (noise up to 175)
+     - 179, 182, 18,199, 18,191
+   * - ``far_pilot``, slot 3, symbols 0 to 5
+     - 151, 177, 671, 129, 161, 148
+     - 151, 177, 24,701, 7,451, 5,962, 4,966
+   * - ``idle_return``, the four symbols after the layers return
+     - 170, 190, 153, 179 (noise up to 191)
+     - passes; a reference kept however far gives 15,434 to 11,546
+   * - ``wide_slope``, measured slot, T 600 at S 30 to 90 and T 1,584 at 15 and 25
+     - 170, 172, 168, 171, 163 and 164, 175
+     - passes
+
+Symbol 2 of ``far_pilot`` reads 671 and not the pilot's full share of about 1,350, because on the
+odd layers the turned pilot lands near half a turn from the reference and wraps to the other side,
+so the pooled phase takes about half the share.
+
+On the top-level bench (Verilator 5.046, seed 1, 0.8888 ns) the three new runs fail on the RTL of
+10ab0fe: ``two_pilot_slope`` at layer 0 beat 21,600, the first beat at S = 62, ``far_pilot`` at beat
+8,400, the first beat of the symbol with the turned pilot, and ``idle_return`` at layer 3 beat 10,201
+by a few units of rounding (the old rule's residual there is at the noise level). All three pass on
+the mended RTL, as do the twelve entries of the bench configuration, with the three runs appended to
+the chained entry (22 s). Six folders' expected outputs changed with the model's rounding from the
+reference (``long_short``, ``mask_stall``, ``reset``, ``short_first``, ``slope_backlog``, ``stall``).
+``tests/unit/run_units.sh`` passes 27 of 27 with a new fault, the trust test left out
+(``regress_trust``), which the regression's unit bench catches.
+
+A weakness that the cases leave: the rule decides trust from one pilot. With complex Gaussian noise
+on every pilot at a pilot SNR of 3 dB (no slope, Kp 64, three slots of six 600-tone symbols, N = 24),
+a noisy first pilot sometimes chains a symbol, and two such runs gave 952 and 796 with the mended rule,
+798 and 796 with a reference kept however far, and 1,256 and 1,224 with the chained rule. This was a
+scratch script on the model, not kept.

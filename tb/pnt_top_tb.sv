@@ -4,7 +4,7 @@ module pnt_top_tb;
 
   localparam int LAYERS = 8;
   localparam int SEGMENTS = 3;
-  localparam int MAX_BEATS = 65536;
+  localparam int MAX_BEATS = 131072;
   localparam int MAX_SYMBOLS = 4096;
   localparam int MAX_READY_STEPS = 64;
   localparam int CONFIG_TONE = 2047;
@@ -799,7 +799,8 @@ module pnt_top_tb;
     end
     else if (test_name != "dense" && test_name != "rotate" && test_name != "strip_corner" && test_name != "phase180"
              && test_name != "phase180_idle" && test_name != "short_first"
-             && test_name != "phase_steps" && test_name != "wide_slope") begin
+             && test_name != "phase_steps" && test_name != "wide_slope" && test_name != "two_pilot_slope"
+             && test_name != "far_pilot" && test_name != "idle_return") begin
       abort_run($sformatf("unknown run '%s'", test_name));
     end
     void'($value$plusargs("gap_pct=%d", gap_pct));

@@ -147,6 +147,7 @@ SUM_LATENCY = 2
 SLOPE_LATENCY = 12
 SYMBOL_SPACING = 8
 FIRST_PILOT_HOLD = 4
+QUARTER_TURN = 0x4000
 
 
 def pack(fields, values):
@@ -215,10 +216,11 @@ def regress_symbol(rng, stats):
 def regress_angles(stimulus, rng):
     """Angle stage inputs. A first pilot comes at least FIRST_PILOT_HOLD cycles after the previous angle,
     as the input stage's hold gives, and one opens the angle stream in the cycle after every reset."""
-    # A symbol's mean adds the angle of its first pilot. In the partition the hold keeps the next
-    # symbol's first pilot at least two cycles behind the last pilot's accumulation. Here the two
-    # stages are driven apart, so no first pilot comes within a cycle of an accumulation that can
-    # close a symbol, and the mean takes the angle before that window whichever cycle reads it.
+    # A symbol's mean adds its first pilot's angle or the reference, as that pilot chose. In the
+    # partition the hold keeps the next symbol's first pilot at least two cycles behind the last
+    # pilot's accumulation. Here the two stages are driven apart, so no first pilot comes within a
+    # cycle of an accumulation that can close a symbol, and the mean takes the angle and mode from
+    # before that window whichever cycle reads them.
     closing = set()
     quiet = set()
     for cycle, inputs in enumerate(stimulus):
@@ -249,8 +251,23 @@ def regress_angles(stimulus, rng):
             opened = opened or first
 
 
+def first_pilot_angle(rng, reference_first, stats):
+    """Angle of a first pilot. Random angles put the pilot within a quarter turn of the trusted
+    symbol's first pilot only half the time, and on the edges of that range almost never."""
+    roll = rng.random()
+    if roll < 0.3:
+        return rng.randrange(65536)
+    if roll < 0.45:
+        stats["trust_edges"] += 1
+        offset = rng.choice([-QUARTER_TURN - 1, -QUARTER_TURN, QUARTER_TURN - 1, QUARTER_TURN])
+    else:
+        offset = rng.randrange(-QUARTER_TURN, QUARTER_TURN)
+    return model.wrap16(reference_first + offset) & 0xFFFF
+
+
 def regress_vectors(count, rng):
     stats = {"symbols": 0, "no_pilots": 0, "partial": 0, "late_start": 0, "reference_moves": 0, "first_pilots": 0,
+             "from_reference": 0, "chained": 0, "untrusted_near": 0, "trust_edges": 0, "first_at_move": 0,
              "d_beyond_16_bits": 0, "slope_saturated": 0, "scaled_saturated": 0, "resets": 0}
     stimulus = [idle_cycle(rng) for _ in range(3)]
     last_end = -SYMBOL_SPACING
@@ -280,13 +297,19 @@ def regress_vectors(count, rng):
                 stimulus[after]["acc_valid"] = 0
     regress_angles(stimulus, rng)
 
+    # The reference, the trust and the trusted symbol's first pilot move together REF_LATENCY cycles
+    # after the accumulation that closes a symbol. The trusted first pilot is not reset, and the
+    # expected values never depend on it while the trust is clear.
     regress = model.Regress()
     reference = 0
+    trusted = False
+    reference_first = 0
     reference_moves = {}
     events = {}
     expected = []
     first_angle = 0
     first_cycle = None
+    from_reference = False
     previous = 0
     # The sum_ message takes the reference as the symbol's own pilots left it: each pilot, a
     # cycle after its accumulation, sets it to the new mean or to the reference then standing.
@@ -294,8 +317,9 @@ def regress_vectors(count, rng):
     phase_updates = {}
     captures = {}
     for cycle, inputs in enumerate(stimulus):
-        if cycle in reference_moves:
-            reference = reference_moves.pop(cycle)
+        moved = cycle in reference_moves
+        if moved:
+            reference, trusted, reference_first = reference_moves.pop(cycle)
         if cycle in phase_updates:
             update = phase_updates.pop(cycle)
             symbol_phase = reference if update is None else update
@@ -307,28 +331,40 @@ def regress_vectors(count, rng):
             stats["resets"] += 1
             regress = model.Regress()
             events = {}
-            reference_moves = {cycle + 1: 0}
+            reference_moves = {cycle + 1: (0, False, reference_first)}
             phase_updates = {cycle + 1: 0}
             captures = {}
             first_cycle = None
+            from_reference = False
             continue
         if inputs.get("acc_valid"):
             if inputs["acc_index"] == inputs["count_n"] - 1 and (first_cycle is None or first_cycle > cycle - 2):
                 raise AssertionError("cycle %d: a symbol can close without a first pilot since reset" % cycle)
+            regress.ref = reference
             regress.first_angle = first_angle
+            regress.from_ref = from_reference
             regress.accumulate(model.wrap(inputs["acc_d"], 17), model.wrap(inputs["acc_residue"], 21),
                                inputs["acc_index"], inputs["count_n"], inputs["recip_count"])
             phase_updates[cycle + 1] = None
             if inputs["acc_index"] == inputs["count_n"] - 1 and regress.seen == inputs["count_n"]:
-                reference_moves[cycle + REF_LATENCY] = regress.ref
+                reference_moves[cycle + REF_LATENCY] = (regress.ref, True, first_angle)
                 phase_updates[cycle + 1] = regress.ref
                 stats["reference_moves"] += 1
         if inputs["angle_valid"]:
             if inputs["angle_first"]:
+                if rng.random() < 0.7:
+                    inputs["angle"] = first_pilot_angle(rng, reference_first, stats)
+                    stats["untrusted_near"] += int(not trusted)
                 first_angle = inputs["angle"]
                 first_cycle = cycle
-                d = 0
+                from_reference = trusted and not model.far_from(first_angle, reference_first)
                 stats["first_pilots"] += 1
+                stats["from_reference" if from_reference else "chained"] += 1
+                stats["first_at_move"] += int(moved and trusted)
+            if from_reference:
+                d = model.sign_extend16(inputs["angle"] - reference)
+            elif inputs["angle_first"]:
+                d = 0
             else:
                 d = model.wrap(previous + model.wrap16(inputs["angle"] - first_angle - previous), 17)
                 stats["d_beyond_16_bits"] += int(d != model.wrap16(d))

@@ -25,60 +25,34 @@ of the RTL before the mend of the pilot differences described under Status.
 
 **Neither level is signed off on the current RTL, so the block is not signed off.**
 
-Commit e2755d0 takes each symbol's pilot differences from its own first pilot, unwrapped from
-pilot to pilot in 17 bits, in place of the re-anchor of commit d8a0139, which made a symbol's
-first pilot the reference when it lay a quarter turn or more from it and so misrotated layers
-with a wide phase slope. A layer now tracks pilots that lie less than a half turn from the
-previous pilot and less than a turn from the first, whatever its reference holds: for 3 or more
-pilots on a line of phase against tone, up to a half turn either side of their centre at any
-slope. With 2 pilots the two must lie less than a half turn apart, where a reference at their
-centre took up to a turn. The runs `wide_slope` and `reset_slope` fail on the RTL before the
-mend and pass after it (`runs/bench_mends.rst`). Earlier mends, in commits d8a0139 and 1bdb98f,
-took the QPSK strip to 18 bits, read residue words not written in the slot as 0, gave the join's
-credit and latency guard the layers of every bank the pool has not closed, kept a pending
-refusal in the join's backlog copy at its restart, and fixed the `sum_` message after a
-re-anchor. Commit 5c1ccdb puts the two new difference registers on a clock gate of their own,
-so that the partition's `rtl` check proves them (it failed on run L10s, `runs/build_t18.rst`);
-the function checks, unit benches and X-propagation bench pass on it at both levels.
+The current RTL (commit given in `runs/index.rst` for runs L13 and T20) takes a symbol's pilot
+differences from the layer's reference, wrapped to a half turn, whenever the reference comes from a
+whole symbol since reset and the symbol's first pilot lies within a quarter turn of that symbol's
+first pilot. Otherwise the symbol chains its differences from its own first pilot. In steady
+tracking a layer therefore takes any pilot within a half turn of its reference at every pilot count,
+and one pilot far from its neighbours moves the mean by its own share. A symbol that chains (after a
+reset, on a layer back from idling, or after a phase step of a quarter turn or more) tracks pilots
+on a line up to a half turn either side of their centre with 3 or more pilots, and a quarter turn
+with 2. In such a symbol a pilot half a turn from its neighbour can move the mean by more than its
+share (block specification, Reference and mean phase). The runs `two_pilot_slope`, `far_pilot` and
+`idle_return` test this rule, and the first two fail on the RTL before it (`runs/bench_mends.rst`).
+The function checks and unit benches pass on it.
 
-Both levels are being laid out again on that RTL (`runs/build_l11.rst`):
+Both levels are being laid out on this RTL with the flow of run L12 (`runs/build_l13.rst`): the
+partition as run L13 from synthesis and the top as run T20 on L13's views. Neither has a finished
+sign-off yet.
 
-- `pnt_layer`, run L11 (commit 5c1ccdb): routed with 0 router violations. Its whole sign-off
-  (run L11s) passes 26 checks (setup +17.6 ps at SS, hold +9.3 ps at FF, IR drop 0.16%) and
-  fails two: `electrical`, on one scan enable pin at 320.3 ps of slew at FF against 320, the
-  far load of a BUFx24 over 62 SE pins; and `rtl`, which now proves every register and macro
-  input and fails only on the `pnt_layer:rtl` pending row that this made stale (removed
-  since). A repeater for that pin in the post-route ECO left the
-  ECO's detailed route at 213 markers, so commit b8a29ba builds the partition's scan enable tree
-  by location in the tree stage, as the top's is built, and the partition is laid out again
-  from synthesis as run L12. L12 routes with 0 router violations, and its ECO finds no slew
-  pin (setup +15.7 ps at SS, hold +10.3 ps at FF on the flow's extraction); its sign-off
-  (run L12s) has not finished.
-- `pnt_top`, run T19: its first start on L11's views (placement, tree stage, global route
-  without overflow at +14.8 ps of SS setup) was stopped in its detailed route, since its tree
-  stage must be built again on the partition that is signed off. It is placed again on L12's
-  early views (34,683 cells, as before); its tree stage, global route and detailed route on
-  L12's final views have not finished. Its ECO rounds, finish stage and sign-off have not run.
-
-The last layouts of the earlier RTL (commit 1bdb98f) were run L9, whose partition passed its
-whole sign-off (run L9s, and L9r with the release bars), and run T17, whose top did not: its
-first post-route ECO round, finished and signed off whole (run T17es1), failed on one setup
-path of -258.8 ps at SS over a net detoured round the partitions, 6 ps of hold at FF, 2 slew
-pins, 6 router markers and 2 LVS shorts, and its second round (T17e2) read setup +3.1 ps and
-hold +5.6 ps on its own extraction with 8 router markers at two partition corners
+The last layouts that finished are of earlier RTL. The partition's run L12 (commit b8a29ba, RTL
+of 5c1ccdb) routed with 0 router violations (setup +15.7 ps at SS, hold +10.3 ps at FF on the
+flow's extraction); its sign-off did not finish. The last partition that passed its whole sign-off
+is run L9s (RTL of 1bdb98f). The last top that was finished and signed off whole is run T17es1
+(RTL of 1bdb98f), which failed on one setup path of -258.8 ps at SS over a net detoured round the
+partitions, 6 ps of hold at FF, 2 slew pins, 6 router markers and 2 LVS shorts
 (`runs/build_t17.rst`).
 
 The shift stagger is missed at SS and TT and listed as open: taken modulo the 5.0 ns shift
 period, group 3's edges fall among the next period's. A fixed chain of delay cells cannot keep
 0.5 ns a step at FF and fit four steps in the period at SS.
-
-The earlier sign-offs are of the RTL before the mends (commit 78f1fdd and earlier): the
-partition passed whole (run L8, `runs/layer_signoff_pass.rst`, and with the release bars, run
-L8r), and the best top, run T14gs, failed on setup, slew and routing (`runs/top_signoff_t14g.rst`).
-Run T16 (`runs/top_t16.rst`) came within 5 ps of setup, 16 slew pins and 4 router markers in
-its first ECO round, but its later rounds lost setup on rerouted spine nets. That loss reads as
-the incremental global routes running without `-resistance_aware`, which commit 36bcdf1 mends
-for T17.
 
 The mends went into a new layout from synthesis, so no functional or metal-only patch was
 ever made on a laid-out database. The post-route ECO rounds (`flow/common/eco.tcl`) are part of
@@ -107,15 +81,15 @@ Every open item stands in `signoff/pending` with its figure and cause. Open beyo
 The history of the runs, with the weaknesses found on the way, is in `runs/history.rst`, and
 `runs/index.rst` lists every run with its commit.
 
-Figures come from the runs that `runs/index.rst` lists, on the commits named there. Rows that name runs L8, T10, T14w or T14gs are of the RTL before the mends of commit d8a0139; runs L9 and T17 are of the RTL of 1bdb98f; runs L10 and T18 are of the RTL of e2755d0; runs L11, L11s, L12 and T19 are of the current RTL (commit 5c1ccdb, whose function is e2755d0's).
+Figures come from the runs that `runs/index.rst` lists, on the commits named there. Rows that name runs L8, T10, T14w or T14gs are of the RTL before the mends of commit d8a0139; runs L9 and T17 are of the RTL of 1bdb98f; runs L10 and T18 are of the RTL of e2755d0; runs L11, L11s, L12 and T19 are of the RTL of 5c1ccdb (whose function is e2755d0's), before the differences from a trusted reference.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer on the current RTL: sign-off setup +17.6 ps (func, SS), hold +9.3 ps at FF (run L11s, which fails one slew pin); run L12's own extraction +15.7 ps and +10.3 ps, its sign-off not finished | runs L11s, L12 |
+| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer on the RTL of 5c1ccdb: sign-off setup +17.6 ps (func, SS), hold +9.3 ps at FF (run L11s, which fails one slew pin); run L12's own extraction +15.7 ps and +10.3 ps, its sign-off not finished | runs L11s, L12 |
 | | | pnt_top on the RTL of e2755d0: -27.3 ps of setup at SS and -10.8 ps of hold at FF after the detailed route, before any ECO (run T18r). On the RTL of 1bdb98f: sign-off -258.8 ps of setup at SS (func, one endpoint over a detoured net), hold -6.1 ps at FF (shift, input skid registers) after the ECO's first round (run T17es1); the second round reads +3.1 ps and +5.6 ps on its own extraction, not yet signed off (run T17e2); flat timing has not run on T17 | runs T18r, T17es1, T17e2 |
 | throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L11s |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
-| bench | self-checking, 11 runs | 12 entries (11 runs and one chain of 11 further runs) pass on the current RTL, in CI's function checks at both levels; gate simulation of the synthesized and routed partition 24 of 24 (run L11s) | `signoff --only bench`, `runs/bench_mends.rst` |
+| bench | self-checking, 11 runs | 12 entries (11 runs and one chain of 14 further runs) pass on the current RTL with the bench built as `tb/README.rst` shows; on the RTL of 5c1ccdb gate simulation of the synthesized and routed partition 24 of 24 (run L11s) | `runs/bench_mends.rst`, run L11s |
 | coverage | 90% of lines and branches | pnt_layer 99.3% and 98.8%, pnt_top 99.4% and 99.1% | `signoff --only coverage`, in CI |
 | mutants | 26 of 30, 14 of 20 | on the mended RTL: pnt_layer 27 of 30 and 20 of 20; pnt_top 26 of 30 (2 more proved equivalent) and 18 of 20 | `runs/mutants.rst`, `signoff --only mutants` |
 | cells | planned 50,000 a partition and 30,000 top (the size check allows 1.5 times) | 47,264 a partition at `ROT_WIDTH` 14 (the smallest), 56,366 after the global route's repair; 30,366 top | flow synthesis, runs L12 and T19; sizing in `runs/sizing.rst` |
