@@ -109,6 +109,9 @@ ci-flow: flow-pnt_layer early-pnt_layer early-pnt_top check-floorplan
 # Back end of the partition and the checks that CI runs on every landing
 # ============================================================================
 
+# the top finishes from its third ECO round (below), the partition from its first
+FINISH_FROM_pnt_top := eco3
+
 -include flow/backend.mk
 
 # The top's post-route ECO runs in three rounds. On run T14f the first round's detailed route
@@ -125,8 +128,6 @@ build/pnt_top/eco2.odb: build/pnt_top/eco.odb flow/common/eco.tcl flow/common/ec
 # rebuilt at placement instead, runs/top_eco3.rst.)
 build/pnt_top/eco3.odb: build/pnt_top/eco2.odb flow/common/eco.tcl flow/common/eco_trees.tcl flow/common/block_abstracts.tcl $(BACKEND_pnt_top)
 	$(call stage,pnt_top,eco3,env ECO_FROM=eco2 ECO_TO=eco3 $(OPENROAD_RUN) flow/common/eco.tcl)
-build/pnt_top/final.odb: build/pnt_top/eco3.odb
-build/pnt_top/final.odb: export FINISH_FROM := eco3
 
 # ============================================================================
 # Hand-off views of the block: GDS, LEF, Liberty, netlists, SPEF and SDC

@@ -17,8 +17,12 @@ build/$(1)/route.odb: build/$(1)/grt.odb flow/common/route.tcl $$(BACKEND_$(1))
 build/$(1)/eco.odb: build/$(1)/route.odb flow/common/eco.tcl flow/common/eco_trees.tcl flow/common/block_abstracts.tcl $$(BACKEND_$(1))
 	$$(call stage,$(1),eco,$$(OPENROAD_RUN) flow/common/eco.tcl)
 
-build/$(1)/final.odb: build/$(1)/eco.odb flow/common/finish.tcl flow/common/block_masters.tcl $$(BACKEND_$(1))
-	$$(call stage,$(1),finish,$$(OPENROAD_RUN) flow/common/finish.tcl)
+# FINISH_FROM_LEVEL names the stage that the finish reads: the ECO's first round unless the
+# level sets a later one. It is given on the stage's own command line, since a target-specific
+# variable would pass on to every prerequisite, the other level's finish among them.
+FINISH_FROM_$(1) ?= eco
+build/$(1)/final.odb: build/$(1)/$$(FINISH_FROM_$(1)).odb flow/common/finish.tcl flow/common/block_masters.tcl $$(BACKEND_$(1))
+	$$(call stage,$(1),finish,env FINISH_FROM=$$(FINISH_FROM_$(1)) $$(OPENROAD_RUN) flow/common/finish.tcl)
 
 build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.def build/$(1)/route.spef: build/$(1)/final.odb
 

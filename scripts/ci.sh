@@ -34,6 +34,9 @@ check signoff-pnt_layer signoff run signoff/pnt_layer.toml --only lock,design,be
 check signoff-pnt_top signoff run signoff/pnt_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_pnt_top
 check xprop tests/xprop/run.sh
 
+# make's plan: each level's finish reads its own last ECO round
+check make-plan python3 scripts/check_make_plan.py
+
 # flow through global placement of the partition, early sign-off and floorplan targets
 check flow make ci-flow
 

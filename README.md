@@ -113,7 +113,7 @@ KLayout, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, datapath unit benches, `signoff --only lock,design,bench,coverage,mutants` at both levels, the four-state reset run, and the flow through global placement of the partition with the early sign-off runs and the floorplan check |
+| `make ci` | the test command: model self-checks, datapath unit benches, `signoff --only lock,design,bench,coverage,mutants` at both levels, the four-state reset run, a check of make's plan that each level's finish reads its own last ECO round (`scripts/check_make_plan.py`), and the flow through global placement of the partition with the early sign-off runs and the floorplan check |
 | `make` | both levels to GDS and the block's hand-off views in `build/handoff/` (`doc/integration.rst`): the merged GDS with its read-back report, the LEF with the supply mesh and bump pins, Liberty for func and shift at SS, TT and FF (each checked against the block's own timing), the netlists, SPEF of both levels and stand-alone SDC of each mode (each timed against the project's) |
 | `make -k signoff` | everything above from a clean checkout, both whole sign-off runs, and the project's own checks: floorplan and layout targets, shift edges at every corner, scan shift simulation of the final netlists, static IR at shift power, flat timing across the hierarchy and the four-state reset run |
 | `make flow` | synthesis, floorplan, power grid and global placement of both levels |
