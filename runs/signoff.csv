@@ -1,18 +1,18 @@
 name,figure,value
 pnt_layer,bench_loop_latency_cycles,49
 pnt_layer,bench_tones_per_cycle,7.984
-pnt_layer,cell_area_um2,6802.65
-pnt_layer,core_area_um2,19214.8
-pnt_layer,die_area_um2,19360.4
+pnt_layer,cell_area_um2,6908.21
+pnt_layer,core_area_um2,19349.4
+pnt_layer,die_area_um2,19495.4
 pnt_layer,excepted_endpoints,0
 pnt_layer,exceptions,5
-pnt_layer,hold_slack_ns,0.015413
+pnt_layer,hold_slack_ns,0.009041
 pnt_layer,period_ns,0.8888
-pnt_layer,power_mw,23.3937
-pnt_layer,setup_slack_ns,0.004624
-pnt_layer,synth_cells,47791
-pnt_layer,timed_endpoints,32165
-pnt_layer,wire_length_um,221799
+pnt_layer,power_mw,23.2794
+pnt_layer,setup_slack_ns,0.016104
+pnt_layer,synth_cells,48836
+pnt_layer,timed_endpoints,32287
+pnt_layer,wire_length_um,222522
 pnt_top,bench_loop_latency_cycles,49
 pnt_top,bench_tones_per_cycle,7.984
 pnt_top,cell_area_um2,5332.31
