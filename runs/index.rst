@@ -878,3 +878,46 @@ from the global routes. Area is standard cells, taps and macros.
      - 0 router violations, no slew pin
      - 56,366 cells, 54.4% utilization
      - ``build_l11.rst``
+   * - L13, L13s
+     - pnt_layer on 02fb6ed's RTL by stages, 8 threads, and its sign-off with ``--record``; the
+       build and report were not kept, only the figures in ``runs/signoff.csv``
+     - 02fb6ed
+     - +16.1 (recorded)
+     - n/a
+     - +9.0 (FF, recorded)
+     - n/a
+     - n/a
+     - 6,908.2 um2 of cells (recorded)
+     - ``build_l14.rst``
+   * - L14
+     - pnt_layer from a clean checkout, ``make -k -j2 signoff FLOW_THREADS=8``, synthesis to
+       final views
+     - 6fddb5b
+     - +16.1 (route and ECO)
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0 router violations, no slew pin
+     - 57,737 cells, 54.3% utilization
+     - ``build_l14.rst``
+   * - L14s
+     - pnt_layer L14, whole sign-off run by make: SIGNOFF PASS (28 passed; lock N/A in the
+       clean folder, passed in the project's checkout); record 16 of 16 against L13s
+     - 6fddb5b
+     - +16.1 (func, SS)
+     - 0
+     - +9.0 (FF)
+     - n/a
+     - 0
+     - 6,908.2 um2 of cells, die 19,495 um2
+     - ``build_l14.rst``
+   * - T21
+     - pnt_top on L14's views in the same clean build: placement, tree stage, global route
+     - 6fddb5b
+     - -17.9 (cts; place +21.7 with ideal clocks)
+     - -50.4 (cts)
+     - +4.5 (FF, cts)
+     - pending
+     - n/a
+     - 42,403 cells after the tree stage
+     - ``build_l14.rst``

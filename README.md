@@ -10,24 +10,28 @@ holds the symbol in four SRAMs until the estimate arrives, then derotates every 
 rotator and a complex multiplier and passes it to the decoder. The specification is
 `doc/plan.rst`, and the ports and protocols are in `doc/interface.rst`.
 
-![pnt_layer, routed and signed off (run L9s)](runs/pnt_layer_final.png)
+![pnt_layer, routed and signed off on the current RTL (run L14s)](runs/pnt_layer_final.png)
 ![pnt_top, finished after the first post-route ECO round of run T17 (run T17es1)](runs/pnt_top_t17es1.png)
 
-The routed partition (left: five SRAMs along its outer edge with their pin channels, logic
-towards the spine edge at the top, flops dark blue and repair and hold buffers orange) and
+The routed partition of run L14 (left: five SRAMs along its outer edge with their pin channels,
+logic towards the spine edge at the top, flops dark blue and repair and hold buffers orange) and
 the block finished after the first round of its post-route ECO, run T17es1 (right: two rows
 of four partitions, the top's logic in the west half of the spine and the junction, the
 centre bay's north part and the south bay nearly empty, the monitor keep-out in red at the
-south edge; pictures from `scripts/layout_png.tcl` and `scripts/layout_png.py`). Both are
-of the RTL before the mend of the pilot differences described under Status.
+south edge; pictures from `scripts/layout_png.tcl` and `scripts/layout_png.py`). The
+partition is of the current RTL; the top is of the RTL of 1bdb98f.
 
 ## Status
 
-**Neither level is signed off on the current RTL, so the block is not signed off.**
+**The partition is signed off on the current RTL; the top is not, so the block is not signed
+off.** `make -k -j2 signoff FLOW_THREADS=8` on a clean checkout of commit 6fddb5b laid out and
+signed off the partition (runs L14 and L14s: SIGNOFF PASS, setup +16.1 ps at SS, hold +9.0 ps at
+FF, `runs/build_l14.rst`). The same build's top, run T21, had reached its global route when
+this README was written; the top's detailed route, ECO rounds, finish, hand-off views,
+sign-off and the project's own checks after them have not run on the current RTL.
 
-The current RTL (commit given in `runs/index.rst` for runs L13 and T20) takes a symbol's pilot
-differences from the layer's reference, wrapped to a half turn, whenever the reference comes from a
-whole symbol since reset and the symbol's first pilot lies within a quarter turn of that symbol's
+The current RTL (commit 02fb6ed) takes a symbol's pilot differences from the layer's
+reference, wrapped to a half turn, whenever the reference comes from a whole symbol since reset and the symbol's first pilot lies within a quarter turn of that symbol's
 first pilot. Otherwise the symbol chains its differences from its own first pilot. In steady
 tracking a layer therefore takes any pilot within a half turn of its reference at every pilot count,
 and one pilot far from its neighbours moves the mean by its own share. A symbol that chains (after a
@@ -38,17 +42,9 @@ share (block specification, Reference and mean phase). The runs `two_pilot_slope
 `idle_return` test this rule, and the first two fail on the RTL before it (`runs/bench_mends.rst`).
 The function checks and unit benches pass on it.
 
-Both levels are being laid out on this RTL with the flow of run L12 (`runs/build_l13.rst`): the
-partition as run L13 from synthesis and the top as run T20 on L13's views. Neither has a finished
-sign-off yet.
-
-The last layouts that finished are of earlier RTL. The partition's run L12 (commit b8a29ba, RTL
-of 5c1ccdb) routed with 0 router violations (setup +15.7 ps at SS, hold +10.3 ps at FF on the
-flow's extraction); its sign-off did not finish. The last partition that passed its whole sign-off
-is run L9s (RTL of 1bdb98f). The last top that was finished and signed off whole is run T17es1
-(RTL of 1bdb98f), which failed on one setup path of -258.8 ps at SS over a net detoured round the
-partitions, 6 ps of hold at FF, 2 slew pins, 6 router markers and 2 LVS shorts
-(`runs/build_t17.rst`).
+The last top that was finished and signed off whole is run T17es1 (RTL of 1bdb98f), which
+failed on one setup path of -258.8 ps at SS over a net detoured round the partitions, 6 ps of
+hold at FF, 2 slew pins, 6 router markers and 2 LVS shorts (`runs/build_t17.rst`).
 
 The shift stagger is missed at SS and TT and listed as open: taken modulo the 5.0 ns shift
 period, group 3's edges fall among the next period's. A fixed chain of delay cells cannot keep
@@ -69,10 +65,13 @@ Every open item stands in `signoff/pending` with its figure and cause. Open beyo
   earliest arrival the port budget puts at the registers' mean clock arrival; the kit's delay
   cells save 2,400 cells but leave setup on those paths at -32.4 ps after the global route's
   repair, against +22.3 ps with BUFx2 (`runs/top_t16.rst`).
-- `make signoff` has not yet run from a clean checkout, and no release has been made.
-  Changes that leave the partition's stages as they were kept their earlier dates in the
-  build folder's ledger, so that the signed-off partition was not rebuilt; a clean build runs
-  every stage anew.
+- `make signoff` from a clean checkout has run through the partition's sign-off only (runs
+  L14 and L14s). The top's back end took over five hours a build on runs T17 and T18, and no
+  clean run has yet gone through it, the hand-off and the checks after it. No release has
+  been made.
+- The IR figures of runs L10s and L11s were read at feed points of an earlier plan (that of
+  runs L9 and T17), up to about 2.6 um off their straps; run L14s reads the points
+  regenerated from the current plan (`signoff/sources/`).
 - Surviving mutants at both levels, each read against the RTL, are listed in `runs/mutants.rst`.
 - The top's own timing views (`build/pnt_top/final/`) read 10 to 25 ps optimistic on port
   paths (run T10); the hand-off's views are written from `route.spef` instead. Every view has
@@ -81,28 +80,28 @@ Every open item stands in `signoff/pending` with its figure and cause. Open beyo
 The history of the runs, with the weaknesses found on the way, is in `runs/history.rst`, and
 `runs/index.rst` lists every run with its commit.
 
-Figures come from the runs that `runs/index.rst` lists, on the commits named there. Rows that name runs L8, T10, T14w or T14gs are of the RTL before the mends of commit d8a0139; runs L9 and T17 are of the RTL of 1bdb98f; runs L10 and T18 are of the RTL of e2755d0; runs L11, L11s, L12 and T19 are of the RTL of 5c1ccdb (whose function is e2755d0's), before the differences from a trusted reference.
+Figures come from the runs that `runs/index.rst` lists, on the commits named there. Rows that name runs L8, T10, T14w or T14gs are of the RTL before the mends of commit d8a0139; runs L9 and T17 are of the RTL of 1bdb98f; runs L10 and T18 are of the RTL of e2755d0; runs L11, L11s, L12 and T19 are of the RTL of 5c1ccdb (whose function is e2755d0's), before the differences from a trusted reference; runs L14, L14s and T21 are of the current RTL (02fb6ed), built from commit 6fddb5b.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer on the RTL of 5c1ccdb: sign-off setup +17.6 ps (func, SS), hold +9.3 ps at FF (run L11s, which fails one slew pin); run L12's own extraction +15.7 ps and +10.3 ps, its sign-off not finished | runs L11s, L12 |
+| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer on the current RTL: sign-off setup +16.1 ps (func, SS), hold +9.0 ps at FF, every mode and corner met (run L14s, SIGNOFF PASS) | run L14s |
 | | | pnt_top on the RTL of e2755d0: -27.3 ps of setup at SS and -10.8 ps of hold at FF after the detailed route, before any ECO (run T18r). On the RTL of 1bdb98f: sign-off -258.8 ps of setup at SS (func, one endpoint over a detoured net), hold -6.1 ps at FF (shift, input skid registers) after the ECO's first round (run T17es1); the second round reads +3.1 ps and +5.6 ps on its own extraction, not yet signed off (run T17e2); flat timing has not run on T17 | runs T18r, T17es1, T17e2 |
-| throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L11s |
+| throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L14s |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
-| bench | self-checking, 11 runs | 12 entries (11 runs and one chain of 14 further runs) pass on the current RTL with the bench built as `tb/README.rst` shows; on the RTL of 5c1ccdb gate simulation of the synthesized and routed partition 24 of 24 (run L11s) | `runs/bench_mends.rst`, run L11s |
-| coverage | 90% of lines and branches | pnt_layer 99.3% and 98.8%, pnt_top 99.4% and 99.1% | `signoff --only coverage`, in CI |
+| bench | self-checking, 11 runs | 12 entries (11 runs and one chain of 14 further runs) pass on the current RTL with the bench built as `tb/README.rst` shows; gate simulation of the synthesized and routed partition 24 of 24 (run L14s) | `runs/bench_mends.rst`, run L14s |
+| coverage | 90% of lines and branches | pnt_layer 99.7% and 99.6% (run L14s), pnt_top 99.4% and 99.1% | `signoff --only coverage`, in CI; run L14s |
 | mutants | 26 of 30, 14 of 20 | on the mended RTL: pnt_layer 27 of 30 and 20 of 20; pnt_top 26 of 30 (2 more proved equivalent) and 18 of 20 | `runs/mutants.rst`, `signoff --only mutants` |
-| cells | planned 50,000 a partition and 30,000 top (the size check allows 1.5 times) | 47,264 a partition at `ROT_WIDTH` 14 (the smallest), 56,366 after the global route's repair; 30,366 top | flow synthesis, runs L12 and T19; sizing in `runs/sizing.rst` |
-| SLVT share | at most 28% | 0.9% of the partition after the global route's repair (run L12; 0.8% on run L8's final partition) | global-route summary of run L12; `scripts/check_layout.tcl` on run L8 |
-| partition utilization | 54% on the routed partition | 54.4% on run L12's route (53.7% on run L8) | route summary of run L12; `scripts/check_layout.tcl` on run L8 |
-| block outline | 2:1 rectangle | 645.408 x 322.200 um (2.003:1) on run L12's 134.352 x 143.100 um partition | run T19's power grid, `scripts/check_floorplan.tcl` (all 64 passed, pin straps pass) |
-| plain channels | at most 12 um | 12.000 um between columns, edge strips 9.98 to 10.03 um and 6.0 um (run T19's plan) | `scripts/check_floorplan.tcl` |
+| cells | planned 50,000 a partition and 30,000 top (the size check allows 1.5 times) | 48,836 a partition at `ROT_WIDTH` 14 (the smallest; 47,318 without buffers and ties), 57,737 after the global route's repair; 30,366 top on the RTL of 5c1ccdb | run L14s's size check, run L14, run T19; sizing in `runs/sizing.rst` |
+| SLVT share | at most 28% | 0.8% of the partition after the global route's repair and at its finish (run L14) | global-route and final summaries of run L14 |
+| partition utilization | 54% on the routed partition | 54.3% on run L14's finished partition | final summary of run L14, run L14s |
+| block outline | 2:1 rectangle | 648.864 x 324.360 um (2.000:1) on run L14's 135.216 x 144.180 um partition | run T21's power grid, `scripts/check_floorplan.tcl` (all 64 passed, pin straps pass) |
+| plain channels | at most 12 um | 12.000 um between columns, edge strips 9.984 to 10.032 um and 6.0 um (run T21's plan) | `scripts/check_floorplan.tcl` |
 | keep-out | 60 x 40 um, nothing on M1 to M7 | pass on T14g's finished top: no cell, wire, via, fill, strap or pin shape inside | `scripts/check_layout.tcl`, run T14gs |
 | shift stagger | each group at least 0.5 ns after the previous, at every corner | **missed at SS and TT** (open): taken modulo the 5.0 ns shift period, group 3's edges fall among the next period's group 0 edges at SS (T14w: group 3 to 7.912 ns, the top's next edge from 5.401) and 0.02 ns after the top's next edge at TT (T10); four steps of fixed delay cells cannot keep 0.5 ns at FF and fit the period at SS; the gaps between groups pass at every corner on T14g | runs T14w, T10, T14gs; `signoff/pending` |
 | scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 554 or 555; top: 4 chains of 1,340; shift simulation passes on the routed partition and, at FF delays, on T14g's finished top | `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
-| IR drop | 2.1% top, 0.3% partition at 1.0 times the load; 3% in all at 1.25 times | functional: pnt_layer 0.16% (run L11s), pnt_top 1.635% (VDD) and 1.761% (VSS) of its 2.1% at 204.9 mW (run T17es1); shift power: pnt_layer 0.159%, pnt_top 1.526% (VDD), 2.11% in all at 1.25 times (run T14gs) | runs L11s, T17es1, T14gs, `scripts/ir_shift.sh` |
-| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 217 mm on M2 to M6, 0 router violations (run L11s; 219 mm on run L12's route); pnt_top on the RTL of 1bdb98f: 657 mm on M2 to M7 (run T17es1), 6 router markers after the ECO's first round, 8 after its second, at the corners of u_layer1 and u_layer5 that face the centre bay | runs L11s, L12, T17es1, T17e2 |
-| DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes (run L11s); pnt_top on the RTL of 1bdb98f: DRC passes (429 windows; 366,392 markers in 16 rules that stock blocks break too, not judged), LVS fails on 2 shorts at the router markers (run T17es1); the kit has no antenna rules | runs L11s, T17es1 |
+| IR drop | 2.1% top, 0.3% partition at 1.0 times the load; 3% in all at 1.25 times | functional: pnt_layer 0.161% (run L14s), pnt_top 1.635% (VDD) and 1.761% (VSS) of its 2.1% at 204.9 mW (run T17es1); shift power: pnt_layer 0.159%, pnt_top 1.526% (VDD), 2.11% in all at 1.25 times (run T14gs) | runs L14s, T17es1, T14gs, `scripts/ir_shift.sh` |
+| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 222.5 mm on M2 to M6, 0 router violations (run L14s); pnt_top on the RTL of 1bdb98f: 657 mm on M2 to M7 (run T17es1), 6 router markers after the ECO's first round, 8 after its second, at the corners of u_layer1 and u_layer5 that face the centre bay | runs L14s, T17es1, T17e2 |
+| DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes (run L14s); pnt_top on the RTL of 1bdb98f: DRC passes (429 windows; 366,392 markers in 16 rules that stock blocks break too, not judged), LVS fails on 2 shorts at the router markers (run T17es1); the kit has no antenna rules | runs L14s, T17es1 |
 
 ## Building and testing
 
