@@ -78,6 +78,10 @@ passes. The mutant survivors are the three listed in ``runs/mutants.rst``
 from ``acc_difference[2]`` to ``u_regress.mean_low[26]``. The uncovered line and branch are at
 ``rtl/pnt_regress.sv`` 370 and 371.
 
+The partition's part of the Makefile's ``scan-shift`` target was run by hand in the same
+folder while the top routed (``scripts/scan_shift.sh build/pnt_layer/final.v``, 4 min):
+``SCAN SHIFT PASS``, 8 chains of 562 or 563 flops, 4,503 in all.
+
 The picture ``runs/pnt_layer_final.png`` is of this run's final database
 (``scripts/layout_png.tcl``, ``scripts/layout_png.py``).
 
