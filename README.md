@@ -114,7 +114,7 @@ KLayout, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
 |---|---|
 | `make ci` | the test command: model self-checks, datapath unit benches, `signoff --only lock,design,bench,coverage,mutants` at both levels, the four-state reset run, a check of make's plan that each level's finish reads its own last ECO round (`scripts/check_make_plan.py`), and the flow through global placement of the partition with the early sign-off runs and the floorplan check |
 | `make` | both levels to GDS and the block's hand-off views in `build/handoff/` (`doc/integration.rst`): the merged GDS with its read-back report, the LEF with the supply mesh and bump pins, Liberty for func and shift at SS, TT and FF (each checked against the block's own timing), the netlists, SPEF of both levels and stand-alone SDC of each mode (each timed against the project's) |
-| `make -k signoff` | everything above from a clean checkout, both whole sign-off runs, and the project's own checks: floorplan and layout targets, shift edges at every corner, scan shift simulation of the final netlists, static IR at shift power, flat timing across the hierarchy and the four-state reset run |
+| `make -k signoff` | everything above from a clean checkout, both whole sign-off runs, and the project's own checks: floorplan and layout targets, shift edges at every corner, scan shift simulation of the final netlists, static IR at shift power, flat timing across the hierarchy and the four-state reset run. It ends non-zero while an item is open: the shift-edge check fails at SS and TT (`signoff/pending`), and the top's sign-off fails until the top is closed. With `-j2 FLOW_THREADS=8` the partition and its sign-off took 1 h 54 min on 15 cores (run L14s); the top's back end takes over five hours more |
 | `make flow` | synthesis, floorplan, power grid and global placement of both levels |
 | `make route-pnt_layer`, `make route-pnt_top` | clock tree, routing, post-route ECO, fill and GDS of one level |
 | `scripts/congestion_map.sh LEVEL OUT.png` | global route of `build/LEVEL/grt.odb` again and a picture of OpenROAD's routing heat map (OpenROAD's GUI on Qt's offscreen platform, no display; about 3 minutes for the partition and 20 for the top) |
