@@ -95,3 +95,11 @@ Top, run T21
    place   34,754 cells; setup WNS +21.7 ps, TNS 0 (ideal clocks); hold +9.6 ps
    cts     501 s; 5,488 hold buffers; 42,403 cells, 77.2% utilization
            SS setup WNS -17.9 ps, TNS -50.4 ps; FF hold +4.5 ps
+   grt     2,823 s (global route 40 min 50 s); no overflow, 731,772 um; 42,679 cells
+           (L 83.3%, R 13.3%, SL 3.4%), 77.2% utilization
+           before repair: SS setup WNS -31.1 ps, TNS -313.6 ps; SS hold -4.9 ps
+           after repair:  SS setup WNS -5.6 ps, TNS -5.6 ps (one endpoint); SS hold WNS
+                          -4.7 ps, TNS -17.9 ps; FF hold WNS -0.3 ps
+
+With no overflow and setup within 6 ps, make went on to the detailed route (8 threads) at
+21:34 UTC.

@@ -912,12 +912,13 @@ from the global routes. Area is standard cells, taps and macros.
      - 6,908.2 um2 of cells, die 19,495 um2
      - ``build_l14.rst``
    * - T21
-     - pnt_top on L14's views in the same clean build: placement, tree stage, global route
+     - pnt_top on L14's views in the same clean build: placement, tree stage, global route,
+       detailed route started
      - 6fddb5b
-     - -17.9 (cts; place +21.7 with ideal clocks)
-     - -50.4 (cts)
-     - +4.5 (FF, cts)
-     - pending
+     - -5.6 (grt; cts -17.9; place +21.7 with ideal clocks)
+     - -5.6 (grt)
+     - -0.3 (FF, grt; -4.7 at SS)
+     - 0
      - n/a
-     - 42,403 cells after the tree stage
+     - 42,679 cells after the global route's repair
      - ``build_l14.rst``

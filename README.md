@@ -26,9 +26,10 @@ partition is of the current RTL; the top is of the RTL of 1bdb98f.
 **The partition is signed off on the current RTL; the top is not, so the block is not signed
 off.** `make -k -j2 signoff FLOW_THREADS=8` on a clean checkout of commit 6fddb5b laid out and
 signed off the partition (runs L14 and L14s: SIGNOFF PASS, setup +16.1 ps at SS, hold +9.0 ps at
-FF, `runs/build_l14.rst`). The same build's top, run T21, had reached its global route when
-this README was written; the top's detailed route, ECO rounds, finish, hand-off views,
-sign-off and the project's own checks after them have not run on the current RTL.
+FF, `runs/build_l14.rst`). The same build's top, run T21, routed globally with no overflow
+and -5.6 ps of setup at SS, and started its detailed route; the top's ECO rounds, finish,
+hand-off views, sign-off and the project's own checks after them have not run on the current
+RTL.
 
 The current RTL (commit 02fb6ed) takes a symbol's pilot differences from the layer's
 reference, wrapped to a half turn, whenever the reference comes from a whole symbol since reset and the symbol's first pilot lies within a quarter turn of that symbol's
