@@ -102,4 +102,28 @@ Top, run T21
                           -4.7 ps, TNS -17.9 ps; FF hold WNS -0.3 ps
 
 With no overflow and setup within 6 ps, make went on to the detailed route (8 threads) at
-21:34 UTC.
+21:34 UTC. It ran 2 h 31 min (9,043 s to the written database). Violations after its passes:
+28,836, 9,676, then 885, 129, 40, 27, 26 and 26 markers written (T18: 27,623, 8,561, ..., 60).
+
+.. code-block:: text
+
+   route   42,679 cells; SS setup WNS -16.4 ps, TNS -34.3 ps; SS hold -0.8 ps;
+           FF hold WNS -4.2 ps, TNS -17.3 ps; 0 antenna nets; 26 router markers
+           (11 shorts, 5 cut spacing, 5 end-of-line keep-out, 4 metal spacing, 1 end-of-line
+           spacing)
+
+23 of the markers lie at ``u_layer1``'s north-east corner in the centre bay's west mouth
+(x 290.5 to 292.8 um, y 150.3 to 159.5 um, M2 to V4), where runs T17 and T18 left theirs;
+3 lie in the spine north of ``u_layer0`` and ``u_layer1`` (x 137.4 and 234.3 um, y 162.6 um, M2
+and M3). The worst setup paths run from ``bank_count[5]`` to ``u_pool.queue_entry[34]`` (-16.4 ps)
+and ``[106]`` (-11.0 ps), and from ``u_layer4`` to ``scan_out[34]`` (-6.9 ps); the worst hold
+paths at FF end at ``in_beat[17]`` (-4.2 ps) and at the input join's ``stage1_beat`` registers.
+
+The route stage writes its database and extraction and then stops with an error while
+markers remain, so ``make -k`` ended there (00:06 UTC): every later target of ``signoff``
+depends on the top's route, and make's exit status is 2. The post-route ECO rounds, which
+take up the route stage's markers and repair timing, were not reached in this make run.
+
+Since the route stage's database was written, a second make run in the same folder takes it
+as made and goes on to the ECO rounds: ``taskset -c 0-7 make build/pnt_top/final.odb
+FLOW_THREADS=8`` was started at 00:19 UTC. Its results are not in this record.

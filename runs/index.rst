@@ -912,13 +912,14 @@ from the global routes. Area is standard cells, taps and macros.
      - 6,908.2 um2 of cells, die 19,495 um2
      - ``build_l14.rst``
    * - T21
-     - pnt_top on L14's views in the same clean build: placement, tree stage, global route,
-       detailed route started
+     - pnt_top on L14's views in the same clean build: placement, tree stage, global route
+       (no overflow, -5.6 ps) and detailed route, 8 threads (2 h 31 min); the route stage
+       stops make with 26 router markers
      - 6fddb5b
-     - -5.6 (grt; cts -17.9; place +21.7 with ideal clocks)
-     - -5.6 (grt)
-     - -0.3 (FF, grt; -4.7 at SS)
-     - 0
-     - n/a
-     - 42,679 cells after the global route's repair
+     - -16.4 (route; grt -5.6; place +21.7 with ideal clocks)
+     - -34.3 (route)
+     - -4.2 (FF, route)
+     - 0 (grt)
+     - 26 router markers
+     - 42,679 cells, 77.2% utilization
      - ``build_l14.rst``

@@ -27,7 +27,12 @@ partition is of the current RTL; the top is of the RTL of 1bdb98f.
 off.** `make -k -j2 signoff FLOW_THREADS=8` on a clean checkout of commit 6fddb5b laid out and
 signed off the partition (runs L14 and L14s: SIGNOFF PASS, setup +16.1 ps at SS, hold +9.0 ps at
 FF, `runs/build_l14.rst`). The same build's top, run T21, routed globally with no overflow
-and -5.6 ps of setup at SS, and started its detailed route; the top's ECO rounds, finish,
+(-5.6 ps of setup at SS) and then in detail in 2 h 31 min, with 26 router markers left
+(23 at `u_layer1`'s corner in the centre bay's west mouth), -16.4 ps of setup at SS and
+-4.2 ps of hold at FF on the flow's extraction. The route stage writes its database and then
+stops while markers remain, so that make run ended there with exit status 2, before the
+post-route ECO rounds that take up the markers. A second make run on the saved database
+continues with them; it was started and has not finished. The top's ECO rounds, finish,
 hand-off views, sign-off and the project's own checks after them have not run on the current
 RTL.
 
@@ -66,10 +71,12 @@ Every open item stands in `signoff/pending` with its figure and cause. Open beyo
   earliest arrival the port budget puts at the registers' mean clock arrival; the kit's delay
   cells save 2,400 cells but leave setup on those paths at -32.4 ps after the global route's
   repair, against +22.3 ps with BUFx2 (`runs/top_t16.rst`).
-- `make signoff` from a clean checkout has run through the partition's sign-off only (runs
-  L14 and L14s). The top's back end took over five hours a build on runs T17 and T18, and no
-  clean run has yet gone through it, the hand-off and the checks after it. No release has
-  been made.
+- `make signoff` from a clean checkout has run through the partition's sign-off and the top's
+  detailed route only (runs L14, L14s and T21). The route stage and each post-route ECO round
+  stop make while router markers remain, after writing their database, so one make run does
+  not reach the ECO rounds that take up the route stage's markers; a second run starts from
+  the written database. No clean run has yet gone through the top's ECO rounds, the hand-off
+  and the checks after them. No release has been made.
 - The IR figures of runs L10s and L11s were read at feed points of an earlier plan (that of
   runs L9 and T17), up to about 2.6 um off their straps; run L14s reads the points
   regenerated from the current plan (`signoff/sources/`).
