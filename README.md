@@ -77,6 +77,10 @@ Every open item stands in `signoff/pending` with its figure and cause. Open beyo
   not reach the ECO rounds that take up the route stage's markers; a second run starts from
   the written database. No clean run has yet gone through the top's ECO rounds, the hand-off
   and the checks after them. No release has been made.
+- `runs/signoff.csv`, which each whole sign-off's `record` check compares with, holds the
+  partition figures of the current RTL (written by run L13s, equalled by run L14s in all 16)
+  and the top's figures of run T14gs (RTL before d8a0139). The top's `record` check fails
+  until a sign-off of the current top writes its own with `--record`.
 - The IR figures of runs L10s and L11s were read at feed points of an earlier plan (that of
   runs L9 and T17), up to about 2.6 um off their straps; run L14s reads the points
   regenerated from the current plan (`signoff/sources/`).
