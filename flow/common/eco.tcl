@@ -828,6 +828,10 @@ if {[dict size $changed_nets] > 0 || $route_markers > 0} {
   }
   global_connect
   set rerouted 1
+} else {
+  # Nothing routed again: the wires, and so the markers, are the input stage's. The next round
+  # reads them from this round's report.
+  file copy -force $out/${eco_from}_drc.rpt $out/${eco_to}_drc.rpt
 }
 
 set file [open $out/${eco_to}_changes.txt w]
