@@ -127,3 +127,10 @@ take up the route stage's markers and repair timing, were not reached in this ma
 Since the route stage's database was written, a second make run in the same folder takes it
 as made and goes on to the ECO rounds: ``taskset -c 0-7 make build/pnt_top/final.odb
 FLOW_THREADS=8`` was started at 00:19 UTC. Its results are not in this record.
+
+After this build, commit 52d8bf1 changed ``flow/common/eco.tcl``: a round that routes nothing
+again now copies its input's marker report, which the next round reads. Run L14's ECO round
+routed nothing, so this leaves the partition as built; in a scratch copy of L14's folder the
+round from the route stage, then two further rounds, ran with the new script to the same slack
+(+16.1 ps at SS, +9.0 ps at FF). A build from 52d8bf1 or later redoes the ECO rounds and the
+stages after them, since their script's content changed.

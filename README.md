@@ -92,7 +92,7 @@ Every open item stands in `signoff/pending` with its figure and cause. Open beyo
 The history of the runs, with the weaknesses found on the way, is in `runs/history.rst`, and
 `runs/index.rst` lists every run with its commit.
 
-Figures come from the runs that `runs/index.rst` lists, on the commits named there. Rows that name runs L8, T10, T14w or T14gs are of the RTL before the mends of commit d8a0139; runs L9 and T17 are of the RTL of 1bdb98f; runs L10 and T18 are of the RTL of e2755d0; runs L11, L11s, L12 and T19 are of the RTL of 5c1ccdb (whose function is e2755d0's), before the differences from a trusted reference; runs L14, L14s and T21 are of the current RTL (02fb6ed), built from commit 6fddb5b.
+Figures come from the runs that `runs/index.rst` lists, on the commits named there. Rows that name runs L8, T10, T14w or T14gs are of the RTL before the mends of commit d8a0139; runs L9 and T17 are of the RTL of 1bdb98f; runs L10 and T18 are of the RTL of e2755d0; runs L11, L11s, L12 and T19 are of the RTL of 5c1ccdb (whose function is e2755d0's), before the differences from a trusted reference; runs L14, L14s and T21 are of the current RTL (02fb6ed), built from commit 6fddb5b (the ECO script changed after it, in 52d8bf1, in a way that leaves run L14's partition as built: `runs/build_l14.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
