@@ -32,13 +32,14 @@ FF, `runs/build_l14.rst`). The same build's top, run T21, routed globally with n
 -4.2 ps of hold at FF on the flow's extraction. The route stage writes its database and then
 stops while markers remain, so that make run ended there with exit status 2, before the
 post-route ECO rounds that take up the markers. A second make run on the saved database
-continues with them; it was started and has not finished. The top's ECO rounds, finish,
+continues with them; it had not finished when this README was written, and none of its
+results is recorded here. The top's ECO rounds, finish,
 hand-off views, sign-off and the project's own checks after them have not run on the current
 RTL.
 
 The current RTL (commit 02fb6ed) takes a symbol's pilot differences from the layer's
-reference, wrapped to a half turn, whenever the reference comes from a whole symbol since reset and the symbol's first pilot lies within a quarter turn of that symbol's
-first pilot. Otherwise the symbol chains its differences from its own first pilot. In steady
+reference, wrapped to a half turn, whenever the reference comes from a whole symbol since
+reset and the symbol's first pilot lies within a quarter turn of that symbol's first pilot. Otherwise the symbol chains its differences from its own first pilot. In steady
 tracking a layer therefore takes any pilot within a half turn of its reference at every pilot count,
 and one pilot far from its neighbours moves the mean by its own share. A symbol that chains (after a
 reset, on a layer back from idling, or after a phase step of a quarter turn or more) tracks pilots
