@@ -32,7 +32,7 @@ set_input_delay {*}$outside -max $top_share [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # tone stream in
-set stream_in [get_ports {in_valid in_re[*] in_im[*] in_tone[*] in_sym_last in_slot_last cfg_*}]
+set stream_in [get_ports {in_valid in_re[*] in_im[*] in_tone[*] in_sym_last in_slot_last in_skip cfg_*}]
 set_input_delay {*}$outside -max $top_share $stream_in
 set_input_delay {*}$outside -min 0 $stream_in
 set_output_delay {*}$outside -max $top_share [get_ports in_ready]

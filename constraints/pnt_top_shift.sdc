@@ -57,7 +57,7 @@ set_false_path -hold -from [get_ports rst_n]
 # into a partition on its group's later edge end at the D pins of its port registers, which take
 # nothing. The scan paths into a partition enter at scan_in and stay timed.
 set_false_path -from [get_clocks scan_clk] \
-  -to [get_pins {u_layer*/rst_n u_layer*/in_valid u_layer*/in_re[*] u_layer*/in_im[*] u_layer*/in_tone[*] u_layer*/in_sym_last u_layer*/in_slot_last u_layer*/cfg_* u_layer*/out_ready u_layer*/bc_*}]
+  -to [get_pins {u_layer*/rst_n u_layer*/in_valid u_layer*/in_re[*] u_layer*/in_im[*] u_layer*/in_tone[*] u_layer*/in_sym_last u_layer*/in_slot_last u_layer*/in_skip u_layer*/cfg_* u_layer*/out_ready u_layer*/bc_*}]
 # For the same reason, the functional paths out of a partition into the top's registers on the
 # undelayed edge end at D pins that take nothing. The scan paths leave at scan_out and stay timed.
 set_false_path -through [get_pins {u_layer*/in_ready u_layer*/out_valid u_layer*/out_re[*] u_layer*/out_im[*] u_layer*/out_tone[*] u_layer*/out_sym_last u_layer*/out_slot_last u_layer*/sum_*}] \

@@ -48,15 +48,16 @@ testbench run or script that covers it.
        each wrapped to a half turn, and the reference is added back after
        scaling, so in steady tracking a layer takes any pilot within a half
        turn of its reference at every pilot count, and one pilot far from
-       its neighbours moves the mean by its own share. Sums are sized for
-       256 pilots. A reference that is not yet trusted (no whole symbol since
-       reset) or looks stale (the first pilot moved a quarter turn or more
-       since the last whole symbol's first pilot) is not used, and such a symbol
-       chains its differences from its own first pilot, which tracks pilots
-       on a line up to a half turn either side of their centre with 3 or
-       more pilots, and a quarter turn with 2.
+       its neighbours moves the mean by its own share, whichever pilot it
+       is. Sums are sized for 256 pilots. A layer trusts its reference from
+       its first whole symbol after a reset until the block forwards a
+       symbol without it (``in_skip``), and the pilots' angles have no part
+       in that. A symbol of a layer that does not trust its reference chains
+       its differences from its own first pilot, which tracks pilots on a
+       line up to a half turn either side of their centre with 3 or more
+       pilots, and a quarter turn with 2.
      - wrap180, phase180, phase180_idle, wide_slope, reset_slope,
-       two_pilot_slope, far_pilot, idle_return
+       two_pilot_slope, far_pilot, idle_return, idle_slope, far_pilots
    * - O4
      - Dense pilots overload the single-port residue SRAM and the shared
        CORDIC. At spacing 1 with 256 pilots the read-modify-write needs 512

@@ -353,6 +353,12 @@ symbol taken under it.
      - in
      - 1 each
      - Symbol and slot flags
+   * - ``in_skip``
+     - in
+     - 1
+     - A symbol went to the other layers without this one. Pulsed in
+       the cycle in which that symbol's last tone reaches the active
+       partitions, and never with ``in_valid``.
    * - ``cfg_bank``
      - in
      - 1
@@ -458,7 +464,11 @@ the pool has room. Between the join and each partition there are two plain
 pipeline registers without backpressure, so at most 6 beats arrive after
 the edge at which the free count behind ``in_ready`` was taken. ``cfg_bank``
 passes through the same registers and arrives with its beat, and all tones
-of a symbol carry the same bank.
+of a symbol carry the same bank. ``in_skip`` passes through them too, so a
+partition sees it after its own beats of earlier symbols and before those
+of later ones. The partition marks the next beat it takes with it, and the
+mark goes with the first pilot of the next symbol that carries pilots to
+the regression (block specification, Reference and mean phase).
 
 Partition output
 ~~~~~~~~~~~~~~~~

@@ -229,28 +229,39 @@ Reference and mean phase
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each layer keeps a 16-bit reference ``ref``, 0 after reset: the mean phase of
-its last symbol whose pilots were all seen. It also keeps that symbol's first
-pilot angle ``f`` and a flag that it has such a symbol since reset. In steady
-tracking a symbol takes each pilot's difference from ``ref``, wrapped to a
-half turn, so a pilot anywhere within a half turn of the reference is taken
-without a wrap at any N, and one pilot's error moves the mean phase and the
-slope by its own share only. The reference is trusted when the flag is set
-and the symbol's first pilot lies within a quarter turn of ``f``, which is
-the same as saying that the first pilot less ``ref`` lies within a quarter
-turn of where the last whole symbol's first pilot lay against its mean.
+its last symbol whose pilots were all seen. It also keeps a flag ``valid``
+that says it trusts the reference. Every symbol whose pilots were all seen
+sets the flag. Reset clears it, and so does every symbol that the block
+forwards without the layer (one whose bank leaves the layer inactive). That
+clear falls between the layer's own symbols in stream order, after every
+symbol it took before and ahead of the next one it takes.
 
-A symbol that does not trust the reference (the first whole symbol after a
-reset, a layer back from idling while the phase moved, or a phase step of a
-quarter turn or more between symbols) chains its differences from its own
-first pilot instead. Each later pilot's difference is the previous pilot's
-plus the wrapped step between the two angles, so a reference far from the
-phase wraps no difference. No difference of such a symbol wraps while each
-pilot lies less than a half turn from the previous pilot and less than a turn
-from the first. For pilots on a line of phase against tone with N >= 3 that
-is a spread of up to a half turn either side of their centre. For pilot i of
-a symbol::
+While the layer trusts its reference, every symbol takes each pilot's
+difference from ``ref``, wrapped to a half turn. A pilot anywhere within a
+half turn of the reference is taken without a wrap at any N, and one pilot's
+error moves the mean phase and the slope by its own share only, whichever
+pilot it is. The pilots' angles have no part in the decision, so neither a
+far first pilot nor a far later one can make a symbol of steady tracking
+chain its differences. A common phase step between two symbols moves every
+difference alike and is taken as long as every pilot stays within a half
+turn of the reference.
 
-    trusted = (valid && |wrap16(theta_0 - f)| < 0x4000)   decided at pilot 0
+A symbol of a layer that does not trust its reference (the first whole
+symbol after a reset, or after the layer comes back from being left out of
+the banks in force) chains its differences from its own first pilot instead.
+Each later pilot's difference is the previous pilot's plus the wrapped step
+between the two angles, so a reference far from the phase wraps no
+difference. No difference of such a symbol wraps while each pilot lies less
+than a half turn from the previous pilot and less than a turn from the
+first. For pilots on a line of phase against tone with N >= 3 that is a
+spread of up to a half turn either side of their centre. For example, layers
+4 to 7 left out while the phase turns by 85 degrees come back chaining their
+first symbol, and pilots 136 degrees either side of their centre (a slope of
+90 units a tone with s = 24 and N = 24) are taken without a wrap, whereas
+differences from the old reference would put the pilots at one end of the
+span more than a half turn from it. For pilot i of a symbol::
+
+    trusted = valid                                    decided at pilot 0
     d      = sext17(wrap16(theta - ref))               trusted
     a      = theta,  d = 0                             not trusted, i == 0
     d      = wrap17(d' + wrap16(theta - a - d'))       not trusted, i > 0, d' the previous pilot's d
@@ -266,11 +277,12 @@ by several times its share, and the slot's slope with it. A first pilot far
 from the others does not do this, because every difference is then taken
 against it alike. With N = 2 a reference half a turn from the phase cannot be
 told apart from a phase slope, so until a layer trusts its reference, in the
-first slot after a reset or after it becomes active, its two pilots must lie
+first slot after a reset or after it comes back, its two pilots must lie
 within a quarter turn either side of their centre. A wider spread there sets
 the reference half a turn from the phase, and the layer keeps it (every tone
-negated) until a first pilot moves a quarter turn. In steady tracking two
-pilots may lie anywhere within a half turn of the reference.
+negated) until a reset or until the block forwards a symbol without it. In
+steady tracking two pilots may lie anywhere within a half turn of the
+reference.
 
 d is signed, 17 bits: the phase of pilot i less the reference, or the
 unwrapped phase of pilot i less that of pilot 0. A is the slot's running sum
@@ -283,7 +295,7 @@ symbol alike (section Slope). When pilot N-1 has been added and every pilot
 of the symbol was seen, the symbol's mean phase is::
 
     m   = wrap16(b + ((V * RN) >>> 24))       RN = ceil(2^24 / N), b = ref if trusted, else a
-    ref = m,  f = a
+    ref = m,  valid = 1
 
 Otherwise ``ref`` keeps its value and m = ref. The ``sum_`` message carries
 the bank, the number of pilots seen and m.

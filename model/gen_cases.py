@@ -2,6 +2,7 @@
 """Generate the Turkana-PNT test cases and run the model's self-checks."""
 
 import argparse
+import itertools
 import math
 import os
 import random
@@ -10,7 +11,7 @@ import sys
 import numpy
 
 import pnt_model as model
-from pnt_stimulus import StreamBuilder, slope_units
+from pnt_stimulus import PILOT_LEVEL, StreamBuilder, slope_units
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -480,6 +481,59 @@ def run_idle_return():
     return [builder]
 
 
+IDLE_SLOPE_CASES = ((90, 50), (90, 70), (90, 85), (70, 85))
+IDLE_SLOPE_SYMBOLS = 40
+IDLE_TURN_SYMBOLS = 10
+
+
+def run_idle_slope():
+    builder = StreamBuilder(2525, noise=100.0, noise_limit=300.0, phase=lambda n: 0.0)
+    eight = model.Config(600, 3, 24, 24, 0x3FFF, 0xFF, 0x1D5107, kp=255, ki=0)
+    four = eight.replace(active=0x0F)
+    builder.packet(eight)
+    builder.lead_in()
+
+    # Layers 4 to 7 sit out while the phase turns by less than a quarter turn, so their first
+    # pilots come back within a quarter turn of where they left. Their pilots lie up to 136
+    # degrees from the pilots' centre, so the reference they left with wraps the far ones.
+    start = 0.0
+    for units, turn in IDLE_SLOPE_CASES:
+        builder.slopes = layer_slopes(units)
+        builder.phase = lambda n, start=start: start
+        builder.slot(600, 6)
+        builder.slot(600, 6)
+        builder.slot(600, 1, packets={0: [(four, {})]})
+        first = builder.symbol_count
+        builder.phase = lambda n, start=start, turn=turn, first=first: \
+            start + turn * min(n - first + 1, IDLE_TURN_SYMBOLS) / IDLE_TURN_SYMBOLS
+        for _ in range(4):
+            builder.slot(600, 5)
+        builder.slot(600, 1, packets={0: [(eight, {})]})
+        builder.slot(600, 6)
+        start += turn
+    return [builder]
+
+
+FAR_PILOTS = {0: 18204, 12: 32408}
+FAR_SYMBOL = 2
+
+
+def run_far_pilots():
+    builder = StreamBuilder(2626, noise=100.0, noise_limit=300.0, phase=lambda n: 0.0)
+    builder.slopes = layer_slopes(30)
+    config = model.Config(600, 3, 24, 24, 0x3FFF, 0xFF, 0x0FA4F2, kp=255, ki=0)
+    builder.packet(config)
+    builder.lead_in()
+    builder.slot(600, 6)
+    builder.slot(600, 6)
+    tones = config.pilot_tones()
+    builder.note("pilots %s (tones %s) of symbol 2 of the next slot are turned by %s units on every layer"
+                 % (" and ".join(str(i) for i in FAR_PILOTS), " and ".join(str(tones[i]) for i in FAR_PILOTS),
+                    " and ".join("%d" % turn for turn in FAR_PILOTS.values())))
+    builder.slot(600, 6, turned={FAR_SYMBOL: {tones[i]: turn for i, turn in FAR_PILOTS.items()}})
+    return [builder]
+
+
 def slope_steps(top):
     """Smallest slope difference, in degrees a tone, between two symbols in a row on one layer."""
     smallest = None
@@ -567,7 +621,8 @@ RUNS = {
                     "symbol to the next. The slots put the first pilot on tone 0, 1, 2 and 3 in turn, so that the "
                     "next symbol's first pilot, a third of a turn from the symbol's own, reaches the regression a "
                     "few cycles after the symbol's last tone, before its sum_ message leaves (k0 = 0 to 2) or after "
-                    "it (k0 = 3). Each symbol's mean phase must still be formed from its own first pilot."),
+                    "it (k0 = 3). Each symbol's mean phase must still be formed from the base that its own first "
+                    "pilot chose."),
     "reset_residue": (run_reset_residue,
                       "Reset with residue words written: segment 1 runs four symbols under a bank of 8 pilots. "
                       "The mid segment is a slot of seven symbols, and the reset comes 20 edges into its symbol 3 "
@@ -612,6 +667,23 @@ RUNS = {
                     "over four slots of five symbols and stays at 180 degrees for two more. A packet then makes all "
                     "eight layers active, and layers 4 to 7 come back with a reference half a turn from the "
                     "pilots. Every symbol of the last slot of four must stay at the noise level."),
+    "idle_slope": (run_idle_slope,
+                   "Layers back from idling under a wide slope: all eight layers with 600-tone symbols (k0 = 3, "
+                   "s = 24, N = 24), noise of up to 300 units and a slope of +S units a tone on odd layers and -S on "
+                   "even ones. Four parts follow one another in one stream, for S and a turn D of 90 and 50, 90 and "
+                   "70, 90 and 85, and 70 and 85 degrees. The common phase starts at 0, and each part has two slots "
+                   "of six symbols at the phase where the part before left it, then layers 0 to 3 alone while the common phase turns by D over ten symbols and stays there for "
+                   "ten more, in slots of five. A packet then makes all eight layers active, and every symbol of "
+                   "the next slot of six must stay at the noise level. Layers 4 to 7 come back with their first "
+                   "pilots within a quarter turn of where they left and their far pilots more than half a turn "
+                   "from the reference that they left with. Each packet rides on a one-symbol slot."),
+    "far_pilots": (run_far_pilots,
+                   "Two pilots far off: all eight layers with 600-tone symbols (k0 = 3, s = 24, N = 24), the common "
+                   "phase held at 0, noise of up to 300 units and a slope of +30 units a tone on odd layers and -30 "
+                   "on even ones. After two slots of six symbols, symbol 2 of the third slot arrives with pilot 0 "
+                   "(tone 3) turned by 18,204 units and pilot 12 (tone 291) by 32,408 units on every layer. Each "
+                   "of them may move its layer's mean phase and slope by its own share of its error, and the later "
+                   "symbols of the slot must stay within what those shares leave in the slot's residue words."),
 }
 
 
@@ -1107,6 +1179,82 @@ def check_idle_return(width, rule=model.TRUSTED):
         "(limit %.1f times it)" % (RETURN_SYMBOLS, " ".join(figures), worst, RESIDUAL_LIMIT)
 
 
+def check_idle_slope(width, rule=model.TRUSTED):
+    builder = run_idle_slope()[0]
+    residuals = symbol_residuals(builder, simulate(builder, width, rule=rule))
+    passed = len(residuals) == IDLE_SLOPE_SYMBOLS * len(IDLE_SLOPE_CASES)
+    figures = []
+    worst = 0.0
+    for number, (units, turn) in enumerate(IDLE_SLOPE_CASES):
+        end = IDLE_SLOPE_SYMBOLS * (number + 1)
+        measured = []
+        for residual in residuals[end - 6:end]:
+            rms, floor = residual_rms([residual])
+            passed = passed and rms <= RESIDUAL_LIMIT * floor
+            worst = max(worst, floor)
+            measured.append("%.0f" % rms)
+        figures.append("S %d D %d: %s" % (units, turn, " ".join(measured)))
+    return passed, "rms residual of the slot with all eight layers back: %s, noise alone up to %.0f " \
+        "(limit %.1f times it)" % ("; ".join(figures), worst, RESIDUAL_LIMIT)
+
+
+def far_pilot_errors(builder):
+    """Errors that the turned pilots can leave in their differences, every way round that the noise allows."""
+    # A pilot whose turned angle can reach a half turn from the reference, through the slope at its
+    # tone and the noise, may be taken the other way round, so its error is then the turn less a turn.
+    config = builder.symbols[-1]["config"]
+    center = config.center() / 2.0
+    noise_reach = math.asin(builder.noise_limit / PILOT_LEVEL) * 32768 / math.pi
+    choices = []
+    for index, turn in FAR_PILOTS.items():
+        tone = config.pilot_tones()[index]
+        reach = turn + max(abs(slope_units(slope)) for slope in builder.slopes) / 65536.0 * abs(tone - center) \
+            + noise_reach
+        choices.append([turn, turn - 65536] if reach >= 32768 else [turn])
+    return [dict(zip(FAR_PILOTS, errors)) for errors in itertools.product(*choices)]
+
+
+def far_pilots_effect(builder, number):
+    """Rms over the data tones of what the turned pilots leave in symbol number of the last slot."""
+    # Each error e_i adds e_i / N to its layer's mean phase in the symbol itself, and stays in the
+    # slot's residue word A_i, so U keeps (2i - (N-1)) * e_i and the slope 6 * U / (M * Q) of every
+    # later symbol of the slot keeps 6 * (2i - (N-1)) * e_i / (M * Q) units a tone, M counting the
+    # slot's pilot symbols so far. The next symbol's differences are taken from the moved reference,
+    # which puts its mean back. Every layer sees the same errors, so the pool passes the shift on.
+    config = builder.symbols[-1]["config"]
+    count = config.count
+    q = model.slope_constants(count, config.spacing)[0]
+    offsets = numpy.array([tone - config.center() / 2.0 for tone in range(config.tones)
+                           if tone not in config.pilot_tones()])
+    largest = 0.0
+    for errors in far_pilot_errors(builder):
+        shift = sum(errors.values()) / count if number == FAR_SYMBOL else 0.0
+        slope = 6.0 * sum((2 * i - (count - 1)) * e for i, e in errors.items()) / ((number + 1) * q)
+        largest = max(largest, math.sqrt(numpy.mean((shift + slope * offsets) ** 2)))
+    return largest
+
+
+def check_far_pilots(width, rule=model.TRUSTED):
+    builder = run_far_pilots()[0]
+    residuals = symbol_residuals(builder, simulate(builder, width, rule=rule))
+    passed = len(residuals) == 18
+    figures = []
+    effects = []
+    worst = 0.0
+    for number, residual in enumerate(residuals[6:]):
+        rms, floor = residual_rms([residual])
+        effect = far_pilots_effect(builder, number - 6) if number - 6 >= FAR_SYMBOL else 0.0
+        passed = passed and rms <= RESIDUAL_LIMIT * math.hypot(floor, effect)
+        worst = max(worst, floor)
+        figures.append("%.0f" % rms)
+        if effect:
+            effects.append("%.0f" % effect)
+    return passed, "rms residual of symbols 0 to 5 of slots 2 and 3: %s, %s, noise alone up to %.0f, limit %.1f " \
+        "times it, and on slot 3 symbols %d to 5 %.1f times its hypot with the turned pilots' effect %s" \
+        % (" ".join(figures[:6]), " ".join(figures[6:]), worst, RESIDUAL_LIMIT, FAR_SYMBOL, RESIDUAL_LIMIT,
+           " ".join(effects))
+
+
 def check_residue_sums(builder, width, count_written=True):
     """U of every symbol against the slot's own differences: A_i sums pilot i's d over this slot only."""
     top = simulate(builder, width, count_written=count_written)
@@ -1248,6 +1396,12 @@ def self_checks(width, root):
     checks.report("idle_return derotated at the noise level", *check_idle_return(width))
     checks.report("idle_return, reference kept however far",
                   *check_idle_return(width, rule=model.REFERENCE), expect_pass=False)
+    checks.report("idle_slope derotated at the noise level", *check_idle_slope(width))
+    checks.report("idle_slope, trust kept through idling",
+                  *check_idle_slope(width, rule=model.DRIFT), expect_pass=False)
+    checks.report("far_pilots, turned pilots move mean and slope by their share", *check_far_pilots(width))
+    checks.report("far_pilots, trust that needs a near first pilot",
+                  *check_far_pilots(width, rule=model.DRIFT), expect_pass=False)
     short_first = run_short_first()[0]
     checks.report("short_first residue sums over the slot's differences", *check_residue_sums(short_first, width))
     checks.report("short_first, words read after the slot's first symbol",

@@ -187,17 +187,21 @@ def slope_step(u, symbol_count, slope_gain, slope_shift):
 
 
 # Difference rules. The block takes a symbol's differences from the layer's reference when it
-# trusts it, and otherwise chains them from the symbol's first pilot. The others are earlier
-# rules, kept so that the self-checks can show the failures that it prevents: every difference
-# chained from the first pilot, a reference that a far first pilot replaces, a reference that
-# follows the means alone, and no reference at all. The last three keep their 16-bit
-# differences and 20-bit residue words.
+# trusts it, and otherwise chains them from the symbol's first pilot. The reference is trusted
+# once a whole symbol has set it, until the block forwards a symbol without the layer. The others
+# are earlier rules, kept so that the self-checks can show the failures that it prevents: trust
+# that also needs the first pilot within a quarter turn of the trusted symbol's first pilot and
+# survives idling, every difference chained from the first pilot, a reference that a far first
+# pilot replaces, a reference that follows the means alone, and no reference at all. The last
+# three keep their 16-bit differences and 20-bit residue words.
 TRUSTED = "reference when trusted"
+DRIFT = "reference when the first pilot stays within a quarter turn"
 FIRST_PILOT = "first pilot"
 ANCHOR = "anchor"
 REFERENCE = "reference"
 FIXED = "fixed"
-RULES = (TRUSTED, FIRST_PILOT, ANCHOR, REFERENCE, FIXED)
+RULES = (TRUSTED, DRIFT, FIRST_PILOT, ANCHOR, REFERENCE, FIXED)
+CHAINING = (TRUSTED, DRIFT, FIRST_PILOT)
 
 
 def sign_extend16(value):
@@ -212,12 +216,13 @@ class Regress:
         if rule not in RULES:
             raise ValueError("unknown difference rule %r" % rule)
         self.rule = rule
-        self.difference_bits = 17 if rule in (TRUSTED, FIRST_PILOT) else 16
+        self.difference_bits = 17 if rule in CHAINING else 16
         self.residue_bits = self.difference_bits + 4
         self.sum_bits = self.difference_bits + 8
         self.ref = 0
-        # trusted: the layer has a reference from a whole symbol since reset, and the first pilot
-        # of that symbol; from_ref: the symbol in progress takes its differences from ref
+        # trusted: a whole symbol has set ref since reset and since the layer last sat out a
+        # symbol; ref_first: that symbol's first pilot (DRIFT only); from_ref: the symbol in
+        # progress takes its differences from ref
         self.trusted = False
         self.ref_first = 0
         self.from_ref = False
@@ -234,18 +239,24 @@ class Regress:
         self.m = None
 
     def trusts(self, angle):
-        """At a symbol's first pilot: the reference is trusted when it comes from a whole symbol since
-        reset and the first pilot lies within a quarter turn of that symbol's first pilot. Since the
-        reference is that symbol's mean, this is the test that the first pilot less the reference lies
-        within a quarter turn of that symbol's first pilot less its mean."""
-        return self.trusted and not far_from(angle, self.ref_first)
+        """At a symbol's first pilot: the reference is trusted when a whole symbol has set it since reset and
+        since the layer last sat out a symbol. Under DRIFT the first pilot must also lie within a quarter
+        turn of that symbol's first pilot."""
+        if self.rule == DRIFT:
+            return self.trusted and not far_from(angle, self.ref_first)
+        return self.trusted
+
+    def leave(self):
+        """The block forwards a symbol without the layer. DRIFT keeps its trust through idling."""
+        if self.rule != DRIFT:
+            self.trusted = False
 
     def difference(self, angle, index):
         """Difference d of pilot i of the symbol under the layer's rule."""
-        if self.rule in (TRUSTED, FIRST_PILOT):
+        if self.rule in CHAINING:
             if index == 0:
                 self.first_angle = angle
-                self.from_ref = self.rule == TRUSTED and self.trusts(angle)
+                self.from_ref = self.rule != FIRST_PILOT and self.trusts(angle)
             if self.from_ref:
                 d = sign_extend16(angle - self.ref)
             elif index == 0:
@@ -265,7 +276,7 @@ class Regress:
         self.u = wrap(self.u + (2 * index - (count - 1)) * residue, 36)
         if index == count - 1 and self.seen == count:
             base = self.ref
-            if self.rule in (TRUSTED, FIRST_PILOT) and not self.from_ref:
+            if self.rule in CHAINING and not self.from_ref:
                 base = self.first_angle
             self.m = intercept(base, self.v, recip_count)
             if self.rule != FIXED:
@@ -610,6 +621,9 @@ class TopModel:
                 if symbol is not None:
                     finished[layer] = symbol
             if sym_last:
+                for layer in range(LAYERS):
+                    if layer not in layers:
+                        self.partitions[layer].regress.leave()
                 self.close_symbol(bank_id, bank, layers, finished)
         if sym_last:
             self.symbol_tones.append(0 if self.in_force is None else self.banks[self.in_force].config.tones)

@@ -37,6 +37,7 @@ module pnt_in_join (
   output logic [7:0]   layer_in_valid,
   output logic [359:0] layer_in_beat,
   output logic [7:0]   layer_cfg_bank,
+  output logic [7:0]   layer_in_skip,
   input  logic [7:0]   layer_out_valid,
   input  logic [7:0]   layer_out_ready,
 
@@ -67,6 +68,8 @@ module pnt_in_join (
   logic [7:0]   stage2_valid;
   logic [359:0] stage2_beat;
   logic [7:0]   stage2_bank;
+  logic [7:0]   stage1_skip;
+  logic [7:0]   stage2_skip;
 
   logic [15:0]  queue_bank;
   logic [3:0]   queue_write;
@@ -280,13 +283,20 @@ module pnt_in_join (
   // partition pipeline
   // The data registers load every cycle and only the valid bits depend on the set decision,
   // which keeps the fanout of fire to the valid bits and the port registers.
+  // A layer that the bank in force leaves out gets a skip pulse with the symbol's last tone,
+  // in step with the beats of the layers that take it, so that the layer can tell that its
+  // reference may have gone stale.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage1_valid <= '0;
       stage2_valid <= '0;
+      stage1_skip <= '0;
+      stage2_skip <= '0;
     end else begin
       stage1_valid <= {8{fire}} & force_mask;
       stage2_valid <= stage1_valid;
+      stage1_skip <= {8{fire & set_sym_last & force_valid}} & ~force_mask;
+      stage2_skip <= stage1_skip;
     end
   end
 
@@ -300,6 +310,7 @@ module pnt_in_join (
   assign layer_in_valid = stage2_valid;
   assign layer_in_beat = stage2_beat;
   assign layer_cfg_bank = stage2_bank;
+  assign layer_in_skip = stage2_skip;
 
   // bank queue toward the pool
   assign queue_count_next = queue_count + {4'd0, push} - {4'd0, symbol_take};

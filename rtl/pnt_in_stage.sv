@@ -26,6 +26,7 @@ module pnt_in_stage #(
   input  logic        beat_sym_last,
   input  logic        beat_slot_last,
   input  logic        beat_bank,
+  input  logic        skip,
   output logic        in_ready,
 
   // both configuration banks
@@ -47,6 +48,7 @@ module pnt_in_stage #(
   output logic [15:0] tone_im,
   output logic        tone_sym_last,
   output logic        tone_pilot,
+  output logic        tone_rejoin,
   output logic [1:0]  tone_bits,
   output logic        tone_bank,
   output logic [3:0]  tone_pilot_symbols,
@@ -70,6 +72,7 @@ module pnt_in_stage #(
   // The oldest beat sits in a register of its own, so the take decision starts from a
   // flop. A beat goes straight into it when nothing is queued ahead.
   typedef struct packed {
+    logic        rejoin;
     logic        bank;
     logic        slot_last;
     logic        sym_last;
@@ -94,7 +97,19 @@ module pnt_in_stage #(
   logic       take;
   logic [3:0] fill_next;
 
-  assign beat = {beat_bank, beat_slot_last, beat_sym_last, beat_tone, beat_re, beat_im};
+  // rejoin marks the first beat after a skip, the first beat that the layer takes after a
+  // symbol that went to other layers only
+  logic rejoin_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rejoin_pending <= 1'b0;
+    end else begin
+      rejoin_pending <= skip | (rejoin_pending & ~beat_valid);
+    end
+  end
+
+  assign beat = {rejoin_pending, beat_bank, beat_slot_last, beat_sym_last, beat_tone, beat_re, beat_im};
   assign head_free = ~head_valid | take;
   assign direct = beat_valid & head_free & (queued == 3'd0);
   assign push = beat_valid & ~direct;
@@ -181,6 +196,20 @@ module pnt_in_stage #(
     .pilot_symbols  (pilot_symbols),
     .pilot_bits     (pilot_bits)
   );
+
+  // The regression must not trust its reference in the first pilot-carrying symbol after a
+  // rejoin, so the mark waits here for that symbol's first pilot and goes with it.
+  logic stale;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale <= 1'b0;
+    end else if (take & first_pilot) begin
+      stale <= 1'b0;
+    end else if (take & head.rejoin) begin
+      stale <= 1'b1;
+    end
+  end
 
   // hold the first pilot of a symbol
   logic [$clog2(HOLD)-1:0] since_pilot;
@@ -276,6 +305,7 @@ module pnt_in_stage #(
     tone_im <= head.im;
     tone_sym_last <= head.sym_last;
     tone_pilot <= pilot;
+    tone_rejoin <= first_pilot & (stale | head.rejoin);
     tone_bits <= pilot_bits;
     tone_bank <= bank;
     tone_pilot_symbols <= pilot_symbols;

@@ -26,6 +26,7 @@ module pnt_layer #(
   input  logic [10:0] in_tone,
   input  logic        in_sym_last,
   input  logic        in_slot_last,
+  input  logic        in_skip,
 
   // configuration, both banks
   input  logic        cfg_bank,
@@ -103,6 +104,7 @@ module pnt_layer #(
   logic [9:0]  slope_shift;
   logic        phase_valid;
   logic [15:0] phase;
+  logic        skip;
 
   // The reset from the top is registered like every other input.
   always_ff @(posedge clk) begin
@@ -113,9 +115,11 @@ module pnt_layer #(
     if (!reset_n) begin
       beat_valid <= 1'b0;
       phase_valid <= 1'b0;
+      skip <= 1'b0;
     end else begin
       beat_valid <= in_valid;
       phase_valid <= bc_valid;
+      skip <= in_skip;
     end
   end
 
@@ -147,6 +151,7 @@ module pnt_layer #(
   logic [15:0] tone_im;
   logic        tone_sym_last;
   logic        tone_pilot;
+  logic        tone_rejoin;
   logic [1:0]  tone_bits;
   logic        tone_bank;
   logic [3:0]  tone_pilot_symbols;
@@ -171,6 +176,7 @@ module pnt_layer #(
     .beat_sym_last      (beat_sym_last),
     .beat_slot_last     (beat_slot_last),
     .beat_bank          (beat_bank),
+    .skip               (skip),
     .in_ready           (in_ready),
     .cfg_k0             (k0),
     .cfg_spacing        (spacing),
@@ -186,6 +192,7 @@ module pnt_layer #(
     .tone_im            (tone_im),
     .tone_sym_last      (tone_sym_last),
     .tone_pilot         (tone_pilot),
+    .tone_rejoin        (tone_rejoin),
     .tone_bits          (tone_bits),
     .tone_bank          (tone_bank),
     .tone_pilot_symbols (tone_pilot_symbols),
@@ -199,8 +206,10 @@ module pnt_layer #(
   logic        strip_valid;
   logic [17:0] strip_re;
   logic [17:0] strip_im;
+  logic        strip_rejoin;
   logic        angle_valid;
   logic [15:0] angle;
+  logic        angle_rejoin;
 
   pnt_qpsk_strip #(
     .TAG_WIDTH (1)
@@ -212,11 +221,11 @@ module pnt_layer #(
     .in_re     (tone_re),
     .in_im     (tone_im),
     .in_bits   (tone_bits),
-    .in_tag    (1'b0),
+    .in_tag    (tone_rejoin),
     .out_valid (strip_valid),
     .out_re    (strip_re),
     .out_im    (strip_im),
-    .out_tag   ()
+    .out_tag   (strip_rejoin)
   );
 
   pnt_cordic_vector #(
@@ -228,10 +237,10 @@ module pnt_layer #(
     .in_valid  (strip_valid),
     .in_re     (strip_re),
     .in_im     (strip_im),
-    .in_tag    (1'b0),
+    .in_tag    (strip_rejoin),
     .out_valid (angle_valid),
     .out_angle (angle),
-    .out_tag   ()
+    .out_tag   (angle_rejoin)
   );
 
   // residue sums and regression
@@ -294,6 +303,7 @@ module pnt_layer #(
     .angle_valid    (angle_valid),
     .angle          (angle),
     .angle_first    (angle_first),
+    .angle_rejoin   (angle_rejoin),
     .d_valid        (),
     .d              (difference),
     .acc_valid      (acc_valid),

@@ -1,15 +1,15 @@
 // Per-symbol pilot regression: reference, intercept sum and slope
 //
 // Each pilot angle leaves as a 17-bit difference d. A symbol takes its differences from the
-// layer's reference when the reference comes from a whole symbol since reset and the first
-// pilot has moved less than a quarter turn since that symbol's first pilot. Otherwise it
-// chains them from its own first pilot, each d the previous one plus the wrapped step, which
-// copes with a reference far from the phase. Over a symbol we sum d times RN (so the mean
-// needs no multiply at the end) and the weighted residue sums U. After the symbol's last
-// pilot the reference moves to the base (reference or first pilot) plus the mean of d when
-// every pilot was seen. The slope comes from a small sequential engine that forms U * Gs and
-// T1 * ceil(65536 / M) in five steps of two 18x9 products, so sym_end pulses must be 8 or
-// more cycles apart.
+// layer's reference once the layer trusts it, that is once a whole symbol has set it since
+// reset and since the layer last came back after a symbol that went to other layers only.
+// Otherwise it chains them from its own first pilot, each d the previous one plus the
+// wrapped step, which copes with a reference far from the phase. Over a symbol we sum d
+// times RN (so the mean needs no multiply at the end) and the weighted residue sums U. After
+// the symbol's last pilot the reference moves to the base (reference or first pilot) plus
+// the mean of d when every pilot was seen. The slope comes from a small sequential engine
+// that forms U * Gs and T1 * ceil(65536 / M) in five steps of two 18x9 products, so sym_end
+// pulses must be 8 or more cycles apart.
 
 module pnt_regress (
   input  logic        clk,
@@ -20,6 +20,7 @@ module pnt_regress (
   input  logic        angle_valid,
   input  logic [15:0] angle,
   input  logic        angle_first,
+  input  logic        angle_rejoin,
   output logic        d_valid,
   output logic [16:0] d,
 
@@ -148,17 +149,16 @@ module pnt_regress (
   logic [15:0] first_angle;
   logic [15:0] step;
   logic [15:0] offset;
-  logic [15:0] drift;
   logic        from_reference;
   logic        from_reference_next;
   logic        trusted;
-  logic [15:0] trusted_first;
+  logic        distrust;
   logic        angle_clk;
 
   assign step = angle - first_angle - d[15:0];
   assign offset = angle - reference;
-  assign drift = angle - trusted_first;
-  assign from_reference_next = angle_first ? trusted & (drift[15] == drift[14]) : from_reference;
+  assign distrust = angle_valid & angle_first & angle_rejoin;
+  assign from_reference_next = angle_first ? trusted & ~angle_rejoin : from_reference;
 
   pnt_clock_gate u_angle_gate (
     .clk         (clk),
@@ -245,13 +245,7 @@ module pnt_regress (
       trusted <= 1'b0;
     end else begin
       reference <= reference_next;
-      trusted <= trusted | update_1;
-    end
-  end
-
-  always_ff @(posedge pilot_clk) begin
-    if (update_1) begin
-      trusted_first <= first_angle;
+      trusted <= (trusted & ~distrust) | update_1;
     end
   end
 

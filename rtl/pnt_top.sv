@@ -76,6 +76,7 @@ module pnt_top (
   logic [7:0]       in_ready;
   logic [7:0][44:0] in_beat;
   logic [7:0]       in_bank;
+  logic [7:0]       in_skip;
   logic [7:0]       out_valid;
   logic [7:0]       out_ready;
   logic [7:0][44:0] out_beat;
@@ -163,6 +164,7 @@ module pnt_top (
     .layer_in_valid    (in_valid),
     .layer_in_beat     (in_beat),
     .layer_cfg_bank    (in_bank),
+    .layer_in_skip     (in_skip),
     .layer_out_valid   (out_valid),
     .layer_out_ready   (out_ready),
     .symbol_valid      (symbol_valid),
@@ -267,6 +269,7 @@ module pnt_top (
     .in_tone          (in_beat[0][42:32]),
     .in_sym_last      (in_beat[0][43]),
     .in_slot_last     (in_beat[0][44]),
+    .in_skip          (in_skip[0]),
     .cfg_bank         (in_bank[0]),
     .cfg_k0           (bank_k0),
     .cfg_spacing      (bank_spacing),
@@ -306,6 +309,7 @@ module pnt_top (
     .in_tone          (in_beat[1][42:32]),
     .in_sym_last      (in_beat[1][43]),
     .in_slot_last     (in_beat[1][44]),
+    .in_skip          (in_skip[1]),
     .cfg_bank         (in_bank[1]),
     .cfg_k0           (bank_k0),
     .cfg_spacing      (bank_spacing),
@@ -345,6 +349,7 @@ module pnt_top (
     .in_tone          (in_beat[2][42:32]),
     .in_sym_last      (in_beat[2][43]),
     .in_slot_last     (in_beat[2][44]),
+    .in_skip          (in_skip[2]),
     .cfg_bank         (in_bank[2]),
     .cfg_k0           (bank_k0),
     .cfg_spacing      (bank_spacing),
@@ -384,6 +389,7 @@ module pnt_top (
     .in_tone          (in_beat[3][42:32]),
     .in_sym_last      (in_beat[3][43]),
     .in_slot_last     (in_beat[3][44]),
+    .in_skip          (in_skip[3]),
     .cfg_bank         (in_bank[3]),
     .cfg_k0           (bank_k0),
     .cfg_spacing      (bank_spacing),
@@ -423,6 +429,7 @@ module pnt_top (
     .in_tone          (in_beat[4][42:32]),
     .in_sym_last      (in_beat[4][43]),
     .in_slot_last     (in_beat[4][44]),
+    .in_skip          (in_skip[4]),
     .cfg_bank         (in_bank[4]),
     .cfg_k0           (bank_k0),
     .cfg_spacing      (bank_spacing),
@@ -462,6 +469,7 @@ module pnt_top (
     .in_tone          (in_beat[5][42:32]),
     .in_sym_last      (in_beat[5][43]),
     .in_slot_last     (in_beat[5][44]),
+    .in_skip          (in_skip[5]),
     .cfg_bank         (in_bank[5]),
     .cfg_k0           (bank_k0),
     .cfg_spacing      (bank_spacing),
@@ -501,6 +509,7 @@ module pnt_top (
     .in_tone          (in_beat[6][42:32]),
     .in_sym_last      (in_beat[6][43]),
     .in_slot_last     (in_beat[6][44]),
+    .in_skip          (in_skip[6]),
     .cfg_bank         (in_bank[6]),
     .cfg_k0           (bank_k0),
     .cfg_spacing      (bank_spacing),
@@ -540,6 +549,7 @@ module pnt_top (
     .in_tone          (in_beat[7][42:32]),
     .in_sym_last      (in_beat[7][43]),
     .in_slot_last     (in_beat[7][44]),
+    .in_skip          (in_skip[7]),
     .cfg_bank         (in_bank[7]),
     .cfg_k0           (bank_k0),
     .cfg_spacing      (bank_spacing),

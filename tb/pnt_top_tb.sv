@@ -800,7 +800,8 @@ module pnt_top_tb;
     else if (test_name != "dense" && test_name != "rotate" && test_name != "strip_corner" && test_name != "phase180"
              && test_name != "phase180_idle" && test_name != "short_first"
              && test_name != "phase_steps" && test_name != "wide_slope" && test_name != "two_pilot_slope"
-             && test_name != "far_pilot" && test_name != "idle_return") begin
+             && test_name != "far_pilot" && test_name != "idle_return" && test_name != "idle_slope"
+             && test_name != "far_pilots") begin
       abort_run($sformatf("unknown run '%s'", test_name));
     end
     void'($value$plusargs("gap_pct=%d", gap_pct));

@@ -36,6 +36,7 @@ module pnt_layer_scan_tb;
     .in_tone         (11'd0),
     .in_sym_last     (1'b0),
     .in_slot_last    (1'b0),
+    .in_skip         (1'b0),
     .cfg_bank        (1'b0),
     .cfg_k0          (22'd0),
     .cfg_spacing     (22'd0),

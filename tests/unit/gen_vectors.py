@@ -139,7 +139,7 @@ def pilot_gen_vectors(count, rng):
 REGRESS_INPUTS = [("reset", 1), ("angle_valid", 1), ("angle", 16), ("acc_valid", 1), ("acc_d", 17),
                   ("acc_residue", 21), ("acc_index", 8), ("acc_last_pilot", 1), ("sym_end", 1),
                   ("sym_m", 4), ("count_n", 9), ("recip_count", 25), ("slope_gain", 26), ("slope_shift", 5),
-                  ("angle_first", 1)]
+                  ("angle_first", 1), ("angle_rejoin", 1)]
 REGRESS_OUTPUTS = [("d_valid", 1), ("d", 17), ("sum_valid", 1), ("sum_count", 9), ("sum_phase", 16),
                    ("slope_valid", 1), ("slope", 24)]
 REF_LATENCY = 2
@@ -246,35 +246,46 @@ def regress_angles(stimulus, rng):
         inputs["angle_valid"] = int(valid)
         inputs["angle"] = rng.randrange(65536)
         inputs["angle_first"] = int(first if valid else rng.random() < 0.3)
+        inputs["angle_rejoin"] = int(rng.random() < 0.2)
         if valid:
             last_angle = cycle
             opened = opened or first
 
 
-def first_pilot_angle(rng, reference_first, stats):
-    """Angle of a first pilot. Random angles put the pilot within a quarter turn of the trusted
-    symbol's first pilot only half the time, and on the edges of that range almost never."""
+def first_pilot_angle(rng, previous_first, stats):
+    """Angle of a first pilot. Random angles put the pilot within a quarter turn of the previous
+    closed symbol's first pilot only half the time, and on the edges of that range almost never."""
     roll = rng.random()
     if roll < 0.3:
         return rng.randrange(65536)
     if roll < 0.45:
-        stats["trust_edges"] += 1
+        stats["quarter_turn_edges"] += 1
         offset = rng.choice([-QUARTER_TURN - 1, -QUARTER_TURN, QUARTER_TURN - 1, QUARTER_TURN])
     else:
         offset = rng.randrange(-QUARTER_TURN, QUARTER_TURN)
-    return model.wrap16(reference_first + offset) & 0xFFFF
+    return model.wrap16(previous_first + offset) & 0xFFFF
 
 
 def regress_vectors(count, rng):
     stats = {"symbols": 0, "no_pilots": 0, "partial": 0, "late_start": 0, "reference_moves": 0, "first_pilots": 0,
-             "from_reference": 0, "chained": 0, "untrusted_near": 0, "trust_edges": 0, "first_at_move": 0,
+             "from_reference": 0, "chained": 0, "untrusted_near": 0, "quarter_turn_edges": 0, "first_at_move": 0,
+             "rejoins": 0, "rejoins_trusted": 0, "reference_far_first": 0,
              "d_beyond_16_bits": 0, "slope_saturated": 0, "scaled_saturated": 0, "resets": 0}
     stimulus = [idle_cycle(rng) for _ in range(3)]
     last_end = -SYMBOL_SPACING
+    last_pilot = -FIRST_PILOT_HOLD
     while stats["symbols"] < count:
         cycles = regress_symbol(rng, stats)
         while len(stimulus) + len(cycles) - 1 - last_end < SYMBOL_SPACING:
             cycles.insert(0, idle_cycle(rng))
+
+        # The first pilot's hold also keeps the accumulations of two symbols that many cycles apart
+        # in the partition. A mean one cycle after another would read the reference before it moves.
+        pilots = [number for number, cycle in enumerate(cycles) if cycle.get("acc_valid")]
+        if pilots:
+            for _ in range(last_pilot + FIRST_PILOT_HOLD - len(stimulus) - pilots[0]):
+                cycles.insert(0, idle_cycle(rng))
+            last_pilot = len(stimulus) + max(number for number, cycle in enumerate(cycles) if cycle.get("acc_valid"))
         stimulus += cycles
         last_end = len(stimulus) - 1
         stats["symbols"] += 1
@@ -297,13 +308,13 @@ def regress_vectors(count, rng):
                 stimulus[after]["acc_valid"] = 0
     regress_angles(stimulus, rng)
 
-    # The reference, the trust and the trusted symbol's first pilot move together REF_LATENCY cycles
-    # after the accumulation that closes a symbol. The trusted first pilot is not reset, and the
-    # expected values never depend on it while the trust is clear.
+    # The reference and the trust move together REF_LATENCY cycles after the accumulation that
+    # closes a symbol, and a first pilot with angle_rejoin clears the trust at once. The closed
+    # symbol's first pilot only steers the stimulus.
     regress = model.Regress()
     reference = 0
     trusted = False
-    reference_first = 0
+    previous_first = 0
     reference_moves = {}
     events = {}
     expected = []
@@ -319,7 +330,7 @@ def regress_vectors(count, rng):
     for cycle, inputs in enumerate(stimulus):
         moved = cycle in reference_moves
         if moved:
-            reference, trusted, reference_first = reference_moves.pop(cycle)
+            reference, trusted, previous_first = reference_moves.pop(cycle)
         if cycle in phase_updates:
             update = phase_updates.pop(cycle)
             symbol_phase = reference if update is None else update
@@ -331,7 +342,7 @@ def regress_vectors(count, rng):
             stats["resets"] += 1
             regress = model.Regress()
             events = {}
-            reference_moves = {cycle + 1: (0, False, reference_first)}
+            reference_moves = {cycle + 1: (0, False, previous_first)}
             phase_updates = {cycle + 1: 0}
             captures = {}
             first_cycle = None
@@ -353,11 +364,18 @@ def regress_vectors(count, rng):
         if inputs["angle_valid"]:
             if inputs["angle_first"]:
                 if rng.random() < 0.7:
-                    inputs["angle"] = first_pilot_angle(rng, reference_first, stats)
+                    inputs["angle"] = first_pilot_angle(rng, previous_first, stats)
                     stats["untrusted_near"] += int(not trusted)
                 first_angle = inputs["angle"]
                 first_cycle = cycle
-                from_reference = trusted and not model.far_from(first_angle, reference_first)
+                regress.trusted = trusted
+                if inputs["angle_rejoin"]:
+                    stats["rejoins"] += 1
+                    stats["rejoins_trusted"] += int(trusted)
+                    regress.leave()
+                    trusted = regress.trusted
+                from_reference = regress.trusts(first_angle)
+                stats["reference_far_first"] += int(from_reference and model.far_from(first_angle, previous_first))
                 stats["first_pilots"] += 1
                 stats["from_reference" if from_reference else "chained"] += 1
                 stats["first_at_move"] += int(moved and trusted)

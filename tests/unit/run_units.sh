@@ -189,7 +189,10 @@ make_fault pnt_pilot_gen.sv pilot_gen_tap.sv "s/state\[3\] ^ state\[2\] ^ state\
 make_fault pnt_regress.sv regress_recip.sv "s/4'd3:    return 17'd21846;/4'd3:    return 17'd21845;/" &&
   build_bench regress_recip regress_tb "$root/tests/unit/regress/regress_tb.sv $build/faults/regress_recip.sv $gate" &&
   run_bench regress_recip regress_recip "$build/vectors/regress" fail
-make_fault pnt_regress.sv regress_trust.sv "s/trusted & (drift\[15\] == drift\[14\])/trusted/" &&
+make_fault pnt_regress.sv regress_rejoin.sv "s/trusted & ~angle_rejoin :/trusted :/" &&
+  build_bench regress_rejoin regress_tb "$root/tests/unit/regress/regress_tb.sv $build/faults/regress_rejoin.sv $gate" &&
+  run_bench regress_rejoin regress_rejoin "$build/vectors/regress" fail
+make_fault pnt_regress.sv regress_trust.sv "s/(trusted & ~distrust) | update_1/trusted | update_1/" &&
   build_bench regress_trust regress_tb "$root/tests/unit/regress/regress_tb.sv $build/faults/regress_trust.sv $gate" &&
   run_bench regress_trust regress_trust "$build/vectors/regress" fail
 

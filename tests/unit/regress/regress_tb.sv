@@ -9,6 +9,7 @@ module regress_tb;
   logic        angle_valid;
   logic [15:0] angle;
   logic        angle_first;
+  logic        angle_rejoin;
   logic        d_valid;
   logic [16:0] d;
   logic        acc_valid;
@@ -35,6 +36,7 @@ module regress_tb;
     .angle_valid    (angle_valid),
     .angle          (angle),
     .angle_first    (angle_first),
+    .angle_rejoin   (angle_rejoin),
     .d_valid        (d_valid),
     .d              (d),
     .acc_valid      (acc_valid),
@@ -57,10 +59,10 @@ module regress_tb;
 
   // stimulus fields from bit 0: reset, angle_valid, angle, acc_valid, acc_d, acc_residue,
   // acc_index, acc_last_pilot, sym_end, sym_m, count_n, recip_count, slope_gain, slope_shift,
-  // angle_first
+  // angle_first, angle_rejoin
   // expected fields from bit 0: d_valid, d, sum_valid, sum_count, sum_phase, slope_valid, slope
   logic [31:0]  count_file [1];
-  logic [136:0] stimulus [MAX_CYCLES];
+  logic [137:0] stimulus [MAX_CYCLES];
   logic [71:0]  expected [MAX_CYCLES];
   int           count;
   string        folder;
@@ -84,7 +86,7 @@ module regress_tb;
 
   // Inputs change at the falling edge. In a zero-delay simulation a change at the
   // rising edge can reach a flop on a gated clock before that flop's edge does.
-  task automatic apply(input logic [136:0] word);
+  task automatic apply(input logic [137:0] word);
     rst_n <= !word[0];
     angle_valid <= word[1];
     angle <= word[17:2];
@@ -100,6 +102,7 @@ module regress_tb;
     slope_gain <= word[130:105];
     slope_shift <= word[135:131];
     angle_first <= word[136];
+    angle_rejoin <= word[137];
   endtask
 
   int cycle;
@@ -116,7 +119,7 @@ module regress_tb;
     checked_d = 0;
     checked_sum = 0;
     checked_slope = 0;
-    apply(137'd1);
+    apply(138'd1);
     repeat (4) @(posedge clk);
     @(negedge clk);
     apply(stimulus[0]);
