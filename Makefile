@@ -119,7 +119,7 @@ FINISH_FROM_pnt_top := eco3
 # setup at SS; the second round repairs on the first round's extraction and routes only what
 # it changes. The top finishes from the third round.
 build/pnt_top/eco2.odb: build/pnt_top/eco.odb flow/common/eco.tcl flow/common/eco_trees.tcl flow/common/block_abstracts.tcl $(BACKEND_pnt_top)
-	$(call stage,pnt_top,eco2,env ECO_FROM=eco ECO_TO=eco2 $(OPENROAD_RUN) flow/common/eco.tcl)
+	$(call stage,pnt_top,eco2,env ECO_FROM=eco ECO_TO=eco2 ECO_FINAL=$(call eco_final,pnt_top,eco2) $(OPENROAD_RUN) flow/common/eco.tcl)
 # A third round repairs on the second round's extraction what the second round's own changes
 # broke: on run T16e2 a slew repeater off its net's way cost 107 ps of setup, and two repeaters
 # behind BUFx2 drivers read 588 and 637 ps of slew (runs/top_t16.rst). A round that finds
@@ -127,7 +127,7 @@ build/pnt_top/eco2.odb: build/pnt_top/eco.odb flow/common/eco.tcl flow/common/ec
 # routed top, run T14h2 with ECO_TREES, routed their new nets over detours; the trees are
 # rebuilt at placement instead, runs/top_eco3.rst.)
 build/pnt_top/eco3.odb: build/pnt_top/eco2.odb flow/common/eco.tcl flow/common/eco_trees.tcl flow/common/block_abstracts.tcl $(BACKEND_pnt_top)
-	$(call stage,pnt_top,eco3,env ECO_FROM=eco2 ECO_TO=eco3 $(OPENROAD_RUN) flow/common/eco.tcl)
+	$(call stage,pnt_top,eco3,env ECO_FROM=eco2 ECO_TO=eco3 ECO_FINAL=$(call eco_final,pnt_top,eco3) $(OPENROAD_RUN) flow/common/eco.tcl)
 
 # ============================================================================
 # Hand-off views of the block: GDS, LEF, Liberty, netlists, SPEF and SDC

@@ -1,6 +1,10 @@
 # Back end of each level: clock tree, routing, the post-route ECO, fill and GDS from the placed
 # database, and the routed views for the level above
 
+# $(call eco_final,LEVEL,ROUND): 1 for the ECO round that the level's finish reads, which alone
+# stops on router markers, else 0
+eco_final = $(if $(filter $(2),$(FINISH_FROM_$(1))),1,0)
+
 # $(call backend,LEVEL,SETTINGS AND SDC,VIEWS THE LEVEL READS)
 define backend
 BACKEND_$(1) := flow/common/backend_load.tcl $(2) $(3)
@@ -15,7 +19,7 @@ build/$(1)/route.odb: build/$(1)/grt.odb flow/common/route.tcl $$(BACKEND_$(1))
 	$$(call stage,$(1),route,$$(OPENROAD_RUN) flow/common/route.tcl)
 
 build/$(1)/eco.odb: build/$(1)/route.odb flow/common/eco.tcl flow/common/eco_trees.tcl flow/common/block_abstracts.tcl $$(BACKEND_$(1))
-	$$(call stage,$(1),eco,$$(OPENROAD_RUN) flow/common/eco.tcl)
+	$$(call stage,$(1),eco,env ECO_FINAL=$$(call eco_final,$(1),eco) $$(OPENROAD_RUN) flow/common/eco.tcl)
 
 # FINISH_FROM_LEVEL names the stage that the finish reads: the ECO's first round unless the
 # level sets a later one. It is given on the stage's own command line, since a target-specific

@@ -6,7 +6,8 @@ command of its finish stage and the commands of its post-route ECO rounds. The f
 must name its stage on its own command line (FINISH_FROM=STAGE), and STAGE must be the last
 ECO round that the same plan makes for that level. A finish that names no stage, names one of
 the other level or one that the plan does not make fails, as does a plan without a finish or
-an ECO round for a level.
+an ECO round for a level. Router markers stop only the round that the finish reads, so that
+round must carry ECO_FINAL=1 and every earlier round ECO_FINAL=0.
 
 Usage: scripts/check_make_plan.py [--makefile-dir DIR]
 """
@@ -43,9 +44,12 @@ def main():
             failures.append(f"{level}: no post-route ECO round in the plan")
             continue
         rounds = []
+        finals = []
         for line in ecos:
             found = re.search(r"\bECO_TO=(\S+)", line)
             rounds.append(found.group(1) if found else "eco")
+            found = re.search(r"\bECO_FINAL=(\S+)", line)
+            finals.append(found.group(1) if found else None)
         found = re.search(r"\bFINISH_FROM=(\S+)", finishes[0])
         if not found:
             failures.append(f"{level}: the finish command names no stage (FINISH_FROM) of its own")
@@ -55,8 +59,13 @@ def main():
             failures.append(f"{level}: the finish reads build/{level}/{stage}.odb, "
                             f"but the plan's last ECO round of this level writes {rounds[-1]}")
             continue
+        expected = ["0"] * (len(rounds) - 1) + ["1"]
+        if finals != expected:
+            failures.append(f"{level}: ECO rounds {', '.join(rounds)} carry ECO_FINAL "
+                            f"{', '.join(str(final) for final in finals)}, expected {', '.join(expected)}")
+            continue
         print(f"PASS {level}: finish reads build/{level}/{stage}.odb, "
-              f"the last of the ECO rounds {', '.join(rounds)}")
+              f"the last of the ECO rounds {', '.join(rounds)}, the only one that stops on markers")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:

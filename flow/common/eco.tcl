@@ -858,8 +858,13 @@ if {$with_blocks} {
   puts "slow clock leaves after the ECO: [llength $leaves] [lmap net $leaves {get_full_name $net}]"
   puts "slew pins after the ECO: [llength [slew_violators]]"
 }
-# As in the route stage, the database is written before a marker stops the stage, so that a
-# dirty layout can still be finished and judged.
+# Markers stop only the round that the finish reads (ECO_FINAL=1, the default); an earlier
+# round hands them on to the next. The database is written first, so that a dirty layout can
+# still be finished and judged.
+set eco_final [expr {[info exists ::env(ECO_FINAL)] ? $::env(ECO_FINAL) : 1}]
 if {$eco_markers > 0} {
-  error "$eco_markers router markers remain after the ECO, see $out/${eco_to}_drc.rpt"
+  if {$eco_final} {
+    error "$eco_markers router markers remain after the ECO, see $out/${eco_to}_drc.rpt"
+  }
+  puts "$eco_markers router markers go on to the next round, see $out/${eco_to}_drc.rpt"
 }

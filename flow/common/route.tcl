@@ -34,6 +34,8 @@ foreach corner $backend_corners {
   read_spef -corner $corner $out/route.spef
 }
 report_backend_timing route
+# Markers go on to the post-route ECO, whose detailed route takes them up. Its last round
+# stops on any that remain.
 if {$markers > 0} {
-  error "$markers router markers remain, see $out/route_drc.rpt"
+  puts "$markers router markers go on to the ECO, see $out/route_drc.rpt"
 }

@@ -10,7 +10,7 @@ holds the symbol in four SRAMs until the estimate arrives, then derotates every 
 rotator and a complex multiplier and passes it to the decoder. The specification is
 `doc/plan.rst`, and the ports and protocols are in `doc/interface.rst`.
 
-![pnt_layer, routed and signed off on the current RTL (run L14s)](runs/pnt_layer_final.png)
+![pnt_layer, routed and signed off on the RTL of 02fb6ed (run L14s)](runs/pnt_layer_final.png)
 ![pnt_top, finished after the first post-route ECO round of run T17 (run T17es1)](runs/pnt_top_t17es1.png)
 
 The routed partition of run L14 (left: five SRAMs along its outer edge with their pin channels,
@@ -19,35 +19,35 @@ the block finished after the first round of its post-route ECO, run T17es1 (righ
 of four partitions, the top's logic in the west half of the spine and the junction, the
 centre bay's north part and the south bay nearly empty, the monitor keep-out in red at the
 south edge; pictures from `scripts/layout_png.tcl` and `scripts/layout_png.py`). The
-partition is of the current RTL; the top is of the RTL of 1bdb98f.
+partition is of the RTL of 02fb6ed; the top is of the RTL of 1bdb98f.
 
 ## Status
 
-**The partition is signed off on the current RTL; the top is not, so the block is not signed
-off.** `make -k -j2 signoff FLOW_THREADS=8` on a clean checkout of commit 6fddb5b laid out and
-signed off the partition (runs L14 and L14s: SIGNOFF PASS, setup +16.1 ps at SS, hold +9.0 ps at
-FF, `runs/build_l14.rst`). The same build's top, run T21, routed globally with no overflow
-(-5.6 ps of setup at SS) and then in detail in 2 h 31 min, with 26 router markers left
-(23 at `u_layer1`'s corner in the centre bay's west mouth), -16.4 ps of setup at SS and
--4.2 ps of hold at FF on the flow's extraction. The route stage writes its database and then
-stops while markers remain, so that make run ended there with exit status 2, before the
-post-route ECO rounds that take up the markers. A second make run on the saved database
-continues with them; it had not finished when this README was written, and none of its
-results is recorded here. The top's ECO rounds, finish,
-hand-off views, sign-off and the project's own checks after them have not run on the current
-RTL.
+**Neither level is laid out on the current RTL (commit ee4d63b), so the block is not signed off.** The current
+RTL changes both levels (the trust rule in the partition, and the join's `in_skip` at the top),
+so both are laid out again from synthesis. The last layout of each level is of the RTL of
+02fb6ed, from `make -k -j2 signoff FLOW_THREADS=8` on a clean checkout of commit 6fddb5b
+(`runs/build_l14.rst`): its partition signed off (runs L14 and L14s: SIGNOFF PASS, setup
++16.1 ps at SS, hold +9.0 ps at FF), and its top, run T21, routed in detail with 26 router
+markers (23 at `u_layer1`'s corner in the centre bay's west mouth), -16.4 ps of setup at SS and
+-4.2 ps of hold at FF on the flow's extraction. The route stage then stopped make while markers
+remained, before the post-route ECO rounds that take them up; the route stage now hands its
+markers to the ECO, and only the round that the finish reads stops on them. T21's ECO rounds,
+finish, hand-off views and sign-off never ran.
 
-The current RTL (commit 02fb6ed) takes a symbol's pilot differences from the layer's
-reference, wrapped to a half turn, whenever the reference comes from a whole symbol since
-reset and the symbol's first pilot lies within a quarter turn of that symbol's first pilot. Otherwise the symbol chains its differences from its own first pilot. In steady
-tracking a layer therefore takes any pilot within a half turn of its reference at every pilot count,
-and one pilot far from its neighbours moves the mean by its own share. A symbol that chains (after a
-reset, on a layer back from idling, or after a phase step of a quarter turn or more) tracks pilots
-on a line up to a half turn either side of their centre with 3 or more pilots, and a quarter turn
-with 2. In such a symbol a pilot half a turn from its neighbour can move the mean by more than its
-share (block specification, Reference and mean phase). The runs `two_pilot_slope`, `far_pilot` and
-`idle_return` test this rule, and the first two fail on the RTL before it (`runs/bench_mends.rst`).
-The function checks and unit benches pass on it.
+A layer takes a symbol's pilot differences from its reference, wrapped to a half turn, while it
+trusts the reference: from its first whole symbol after a reset until the block forwards a symbol
+without it. The pilots' angles have no part in that decision. In steady tracking a layer therefore
+takes any pilot within a half turn of its reference at every pilot count, and one pilot far from its
+neighbours, the first among them, moves the mean and the slope by its own share. A symbol of a layer
+that does not trust its reference (after a reset, or back from sitting out a symbol) chains its
+differences from its own first pilot, which tracks pilots on a line up to a half turn either side of
+their centre with 3 or more pilots, and a quarter turn with 2 (block specification, Reference and mean
+phase). The runs `wide_slope`, `reset_slope`, `two_pilot_slope`, `far_pilot`, `idle_return`,
+`idle_slope` and `far_pilots` test this rule, and the last two fail on the RTL of 02fb6ed, whose trust
+survived idling and needed a first pilot within a quarter turn of the last whole symbol's
+(`runs/bench_trust.rst`). The bench, the model's self-checks and the unit benches pass on the
+current RTL.
 
 The last top that was finished and signed off whole is run T17es1 (RTL of 1bdb98f), which
 failed on one setup path of -258.8 ps at SS over a net detoured round the partitions, 6 ps of
@@ -73,13 +73,12 @@ Every open item stands in `signoff/pending` with its figure and cause. Open beyo
   cells save 2,400 cells but leave setup on those paths at -32.4 ps after the global route's
   repair, against +22.3 ps with BUFx2 (`runs/top_t16.rst`).
 - `make signoff` from a clean checkout has run through the partition's sign-off and the top's
-  detailed route only (runs L14, L14s and T21). The route stage and each post-route ECO round
-  stop make while router markers remain, after writing their database, so one make run does
-  not reach the ECO rounds that take up the route stage's markers; a second run starts from
-  the written database. No clean run has yet gone through the top's ECO rounds, the hand-off
-  and the checks after them. No release has been made.
+  detailed route only (runs L14, L14s and T21, RTL of 02fb6ed). The route stage and every ECO
+  round but the one that the finish reads now hand their router markers on; that round still
+  stops make while markers remain. No clean run has yet gone through the top's ECO rounds, the
+  hand-off and the checks after them. No release has been made.
 - `runs/signoff.csv`, which each whole sign-off's `record` check compares with, holds the
-  partition figures of the current RTL (written by run L13s, equalled by run L14s in all 16)
+  partition figures of the RTL of 02fb6ed (written by run L13s, equalled by run L14s in all 16)
   and the top's figures of run T14gs (RTL before d8a0139). The top's `record` check fails
   until a sign-off of the current top writes its own with `--record`.
 - The IR figures of runs L10s and L11s were read at feed points of an earlier plan (that of
@@ -93,18 +92,18 @@ Every open item stands in `signoff/pending` with its figure and cause. Open beyo
 The history of the runs, with the weaknesses found on the way, is in `runs/history.rst`, and
 `runs/index.rst` lists every run with its commit.
 
-Figures come from the runs that `runs/index.rst` lists, on the commits named there. Rows that name runs L8, T10, T14w or T14gs are of the RTL before the mends of commit d8a0139; runs L9 and T17 are of the RTL of 1bdb98f; runs L10 and T18 are of the RTL of e2755d0; runs L11, L11s, L12 and T19 are of the RTL of 5c1ccdb (whose function is e2755d0's), before the differences from a trusted reference; runs L14, L14s and T21 are of the current RTL (02fb6ed), built from commit 6fddb5b (the ECO script changed after it, in 52d8bf1, in a way that leaves run L14's partition as built: `runs/build_l14.rst`).
+Figures come from the runs that `runs/index.rst` lists, on the commits named there. Rows that name runs L8, T10, T14w or T14gs are of the RTL before the mends of commit d8a0139; runs L9 and T17 are of the RTL of 1bdb98f; runs L10 and T18 are of the RTL of e2755d0; runs L11, L11s, L12 and T19 are of the RTL of 5c1ccdb (whose function is e2755d0's), before the differences from a trusted reference; runs L14, L14s and T21 are of the RTL of 02fb6ed, built from commit 6fddb5b (the ECO script changed after it, in 52d8bf1, in a way that leaves run L14's partition as built: `runs/build_l14.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer on the current RTL: sign-off setup +16.1 ps (func, SS), hold +9.0 ps at FF, every mode and corner met (run L14s, SIGNOFF PASS) | run L14s |
+| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer on the RTL of 02fb6ed: sign-off setup +16.1 ps (func, SS), hold +9.0 ps at FF, every mode and corner met (run L14s, SIGNOFF PASS) | run L14s |
 | | | pnt_top on the RTL of e2755d0: -27.3 ps of setup at SS and -10.8 ps of hold at FF after the detailed route, before any ECO (run T18r). On the RTL of 1bdb98f: sign-off -258.8 ps of setup at SS (func, one endpoint over a detoured net), hold -6.1 ps at FF (shift, input skid registers) after the ECO's first round (run T17es1); the second round reads +3.1 ps and +5.6 ps on its own extraction, not yet signed off (run T17e2); flat timing has not run on T17 | runs T18r, T17es1, T17e2 |
 | throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L14s |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
-| bench | self-checking, 11 runs | 12 entries (11 runs and one chain of 14 further runs) pass on the current RTL with the bench built as `tb/README.rst` shows; gate simulation of the synthesized and routed partition 24 of 24 (run L14s) | `runs/bench_mends.rst`, run L14s |
-| coverage | 90% of lines and branches | pnt_layer 99.7% and 99.6% (run L14s), pnt_top 99.4% and 99.1% | `signoff --only coverage`, in CI; run L14s |
-| mutants | 26 of 30, 14 of 20 | on the mended RTL: pnt_layer 27 of 30 and 20 of 20; pnt_top 26 of 30 (2 more proved equivalent) and 18 of 20 | `runs/mutants.rst`, `signoff --only mutants` |
-| cells | planned 50,000 a partition and 30,000 top (the size check allows 1.5 times) | 48,836 a partition at `ROT_WIDTH` 14 (the smallest; 47,318 without buffers and ties), 57,737 after the global route's repair; 30,366 top on the RTL of 5c1ccdb | run L14s's size check, run L14, run T19; sizing in `runs/sizing.rst` |
+| bench | self-checking, 11 runs | 12 entries (11 runs and one chain of 16 further runs) pass on the current RTL (`signoff --only bench`); gate simulation of the synthesized and routed partition 24 of 24 on the RTL of 02fb6ed (run L14s) | `runs/bench_mends.rst`, `runs/bench_trust.rst`, run L14s |
+| coverage | 90% of lines and branches | on the RTL of 02fb6ed: pnt_layer 99.7% and 99.6% (run L14s), pnt_top 99.4% and 99.1% | `signoff --only coverage`, in CI; run L14s |
+| mutants | 26 of 30, 14 of 20 | on the RTL of 02fb6ed: pnt_layer 27 of 30 and 20 of 20; pnt_top 26 of 30 (2 more proved equivalent) and 18 of 20 | `runs/mutants.rst`, `signoff --only mutants` |
+| cells | planned 50,000 a partition and 30,000 top (the size check allows 1.5 times) | on the RTL of 02fb6ed: 48,836 a partition at `ROT_WIDTH` 14 (the smallest; 47,318 without buffers and ties), 57,737 after the global route's repair; 30,366 top on the RTL of 5c1ccdb | run L14s's size check, run L14, run T19; sizing in `runs/sizing.rst` |
 | SLVT share | at most 28% | 0.8% of the partition after the global route's repair and at its finish (run L14) | global-route and final summaries of run L14 |
 | partition utilization | 54% on the routed partition | 54.3% on run L14's finished partition | final summary of run L14, run L14s |
 | block outline | 2:1 rectangle | 648.864 x 324.360 um (2.000:1) on run L14's 135.216 x 144.180 um partition | run T21's power grid, `scripts/check_floorplan.tcl` (all 64 passed, pin straps pass) |
@@ -125,7 +124,7 @@ KLayout, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, datapath unit benches, `signoff --only lock,design,bench,coverage,mutants` at both levels, the four-state reset run, a check of make's plan that each level's finish reads its own last ECO round (`scripts/check_make_plan.py`), and the flow through global placement of the partition with the early sign-off runs and the floorplan check |
+| `make ci` | the test command: model self-checks, datapath unit benches, `signoff --only lock,design,bench,coverage,mutants` at both levels, the four-state reset run, a check of make's plan that each level's finish reads its own last ECO round and that only that round stops on router markers (`scripts/check_make_plan.py`), and the flow through global placement of the partition with the early sign-off runs and the floorplan check |
 | `make` | both levels to GDS and the block's hand-off views in `build/handoff/` (`doc/integration.rst`): the merged GDS with its read-back report, the LEF with the supply mesh and bump pins, Liberty for func and shift at SS, TT and FF (each checked against the block's own timing), the netlists, SPEF of both levels and stand-alone SDC of each mode (each timed against the project's) |
 | `make -k signoff` | everything above from a clean checkout, both whole sign-off runs, and the project's own checks: floorplan and layout targets, shift edges at every corner, scan shift simulation of the final netlists, static IR at shift power, flat timing across the hierarchy and the four-state reset run. It ends non-zero while an item is open: the shift-edge check fails at SS and TT (`signoff/pending`), and the top's sign-off fails until the top is closed. With `-j2 FLOW_THREADS=8` the partition and its sign-off took 1 h 54 min on 15 cores (run L14s); the top's back end takes over five hours more |
 | `make flow` | synthesis, floorplan, power grid and global placement of both levels |
