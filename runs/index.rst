@@ -923,3 +923,36 @@ from the global routes. Area is standard cells, taps and macros.
      - 26 router markers
      - 42,679 cells, 77.2% utilization
      - ``build_l14.rst``
+   * - L15
+     - pnt_layer on the RTL of ee4d63b, clean build by make (12 threads): synthesis to finish
+       and views; detailed route 45 min
+     - 1f2f1da
+     - +20.1 (route), +21.7 (ECO)
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0 router violations, no slew pin
+     - 57,789 cells, 54.3% utilization
+     - ``build_l15.rst``
+   * - L15s
+     - pnt_layer L15, whole sign-off run by make: SIGNOFF PASS (28 passed; lock N/A in the
+       clean folder); record 16 of 16 against L13s
+     - 1f2f1da
+     - +19.2 (func, SS)
+     - 0
+     - +11.4 (FF)
+     - n/a
+     - 0
+     - 6,902.7 um2 of cells, die 19,495 um2
+     - ``build_l15.rst``
+   * - T22
+     - pnt_top on L15's views in the same clean build: placement, tree stage, global route
+       (no overflow), detailed route started
+     - 1f2f1da
+     - -51.2 (grt; cts -48.0; place -29.2 with ideal clocks)
+     - -1,133.5 (grt)
+     - +1.8 (FF, grt)
+     - 0 (grt)
+     - n/a
+     - 44,375 cells, 77.3% utilization
+     - ``build_l15.rst``

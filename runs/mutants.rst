@@ -198,6 +198,16 @@ With the pilot differences taken from the first pilot and the runs ``wide_slope`
 100%, with the same survivors as the tables above. Coverage: pnt_top 99.4% of lines and 99.2% of
 branches, pnt_layer 99.7% and 99.6%.
 
+At ee4d63b
+----------
+
+With the trust rule of ee4d63b and the runs ``idle_slope`` and ``far_pilots`` in the chain, CI's
+sign-off runs (``--only lock,design,bench,coverage,mutants``) give pnt_top 26 of 30 (2 more proved
+equivalent) and 18 of 20 control mutants, and pnt_layer 27 of 30 (1 more proved equivalent) and 20
+of 20, with the survivors of the tables above. Only their line numbers in ``pnt_in_stage.sv`` moved,
+to 140 and 160. Run L15s drew the same partition mutants. Coverage: pnt_top 99.5% of lines and 99.2%
+of branches, pnt_layer 99.7% and 99.6%.
+
 What went unchecked
 -------------------
 

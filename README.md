@@ -10,30 +10,35 @@ holds the symbol in four SRAMs until the estimate arrives, then derotates every 
 rotator and a complex multiplier and passes it to the decoder. The specification is
 `doc/plan.rst`, and the ports and protocols are in `doc/interface.rst`.
 
-![pnt_layer, routed and signed off on the RTL of 02fb6ed (run L14s)](runs/pnt_layer_final.png)
+![pnt_layer, routed and signed off on the current RTL (run L15s)](runs/pnt_layer_final.png)
 ![pnt_top, finished after the first post-route ECO round of run T17 (run T17es1)](runs/pnt_top_t17es1.png)
 
-The routed partition of run L14 (left: five SRAMs along its outer edge with their pin channels,
+The routed partition of run L15 (left: five SRAMs along its outer edge with their pin channels,
 logic towards the spine edge at the top, flops dark blue and repair and hold buffers orange) and
 the block finished after the first round of its post-route ECO, run T17es1 (right: two rows
 of four partitions, the top's logic in the west half of the spine and the junction, the
 centre bay's north part and the south bay nearly empty, the monitor keep-out in red at the
 south edge; pictures from `scripts/layout_png.tcl` and `scripts/layout_png.py`). The
-partition is of the RTL of 02fb6ed; the top is of the RTL of 1bdb98f.
+partition is of the current RTL; the top is of the RTL of 1bdb98f.
 
 ## Status
 
-**Neither level is laid out on the current RTL (commit ee4d63b), so the block is not signed off.** The current
-RTL changes both levels (the trust rule in the partition, and the join's `in_skip` at the top),
-so both are laid out again from synthesis. The last layout of each level is of the RTL of
-02fb6ed, from `make -k -j2 signoff FLOW_THREADS=8` on a clean checkout of commit 6fddb5b
-(`runs/build_l14.rst`): its partition signed off (runs L14 and L14s: SIGNOFF PASS, setup
-+16.1 ps at SS, hold +9.0 ps at FF), and its top, run T21, routed in detail with 26 router
-markers (23 at `u_layer1`'s corner in the centre bay's west mouth), -16.4 ps of setup at SS and
--4.2 ps of hold at FF on the flow's extraction. The route stage then stopped make while markers
-remained, before the post-route ECO rounds that take them up; the route stage now hands its
-markers to the ECO, and only the round that the finish reads stops on them. T21's ECO rounds,
-finish, hand-off views and sign-off never ran.
+**The partition is signed off on the current RTL (commit ee4d63b); the top is not, so the block
+is not signed off.** The current RTL changes both levels (the trust rule in the partition, and the
+join's `in_skip` at the top), so both were laid out again from synthesis in one
+`make -k -j2 signoff FLOW_THREADS=12` on a clean checkout of commit 1f2f1da
+(`runs/build_l15.rst`). That run laid out and signed off the partition (runs L15 and L15s: SIGNOFF
+PASS, setup +19.2 ps at SS, hold +11.4 ps at FF, IR 0.161%). Its top, run T22, routed globally
+with no overflow and -51.2 ps of setup at SS, all of it on input ports into the port stages'
+registers, and was in detailed route when this README was written. The top's ECO rounds, finish,
+hand-off views, sign-off and the project's own checks after them have no result on the current
+RTL. The route stage now hands its router markers to the ECO, and only the round that the
+finish reads stops make on them.
+
+The last top routed before this one, run T21 on the RTL of 02fb6ed (clean build of 6fddb5b,
+`runs/build_l14.rst`), ended its detailed route with 26 router markers (23 at `u_layer1`'s
+corner in the centre bay's west mouth), -16.4 ps of setup at SS and -4.2 ps of hold at FF, and
+went no further.
 
 A layer takes a symbol's pilot differences from its reference, wrapped to a half turn, while it
 trusts the reference: from its first whole symbol after a reset until the block forwards a symbol
@@ -72,17 +77,21 @@ Every open item stands in `signoff/pending` with its figure and cause. Open beyo
   earliest arrival the port budget puts at the registers' mean clock arrival; the kit's delay
   cells save 2,400 cells but leave setup on those paths at -32.4 ps after the global route's
   repair, against +22.3 ps with BUFx2 (`runs/top_t16.rst`).
-- `make signoff` from a clean checkout has run through the partition's sign-off and the top's
-  detailed route only (runs L14, L14s and T21, RTL of 02fb6ed). The route stage and every ECO
-  round but the one that the finish reads now hand their router markers on; that round still
-  stops make while markers remain. No clean run has yet gone through the top's ECO rounds, the
-  hand-off and the checks after them. No release has been made.
+- `make signoff` from a clean checkout has not yet run to its end. The build of 1f2f1da (runs
+  L15, L15s and T22) went through the partition's sign-off and was in the top's detailed route
+  at this writing; the top's back end alone took over five hours on earlier runs (route 2.5 h and
+  each ECO round 1.3 to 1.9 h on runs T17 and T21 at eight threads), so a whole clean run takes
+  longer than the eight hours a session gives. The route stage and every ECO round but the one
+  that the finish reads hand their router markers on; that round still stops make while markers
+  remain. No clean run has gone through the top's ECO rounds, the hand-off and the checks after
+  them. No release has been made.
 - `runs/signoff.csv`, which each whole sign-off's `record` check compares with, holds the
-  partition figures of the RTL of 02fb6ed (written by run L13s, equalled by run L14s in all 16)
+  partition figures of the RTL of 02fb6ed (written by run L13s; run L15s on the current RTL lies
+  within 2% of all 16)
   and the top's figures of run T14gs (RTL before d8a0139). The top's `record` check fails
   until a sign-off of the current top writes its own with `--record`.
 - The IR figures of runs L10s and L11s were read at feed points of an earlier plan (that of
-  runs L9 and T17), up to about 2.6 um off their straps; run L14s reads the points
+  runs L9 and T17), up to about 2.6 um off their straps; runs L14s and L15s read the points
   regenerated from the current plan (`signoff/sources/`).
 - Surviving mutants at both levels, each read against the RTL, are listed in `runs/mutants.rst`.
 - The top's own timing views (`build/pnt_top/final/`) read 10 to 25 ps optimistic on port
@@ -92,28 +101,28 @@ Every open item stands in `signoff/pending` with its figure and cause. Open beyo
 The history of the runs, with the weaknesses found on the way, is in `runs/history.rst`, and
 `runs/index.rst` lists every run with its commit.
 
-Figures come from the runs that `runs/index.rst` lists, on the commits named there. Rows that name runs L8, T10, T14w or T14gs are of the RTL before the mends of commit d8a0139; runs L9 and T17 are of the RTL of 1bdb98f; runs L10 and T18 are of the RTL of e2755d0; runs L11, L11s, L12 and T19 are of the RTL of 5c1ccdb (whose function is e2755d0's), before the differences from a trusted reference; runs L14, L14s and T21 are of the RTL of 02fb6ed, built from commit 6fddb5b (the ECO script changed after it, in 52d8bf1, in a way that leaves run L14's partition as built: `runs/build_l14.rst`).
+Figures come from the runs that `runs/index.rst` lists, on the commits named there. Rows that name runs L8, T10, T14w or T14gs are of the RTL before the mends of commit d8a0139; runs L9 and T17 are of the RTL of 1bdb98f; runs L10 and T18 are of the RTL of e2755d0; runs L11, L11s, L12 and T19 are of the RTL of 5c1ccdb (whose function is e2755d0's), before the differences from a trusted reference; runs L14, L14s and T21 are of the RTL of 02fb6ed, built from commit 6fddb5b (`runs/build_l14.rst`); runs L15, L15s and T22 are of the current RTL (ee4d63b), built from commit 1f2f1da (`runs/build_l15.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer on the RTL of 02fb6ed: sign-off setup +16.1 ps (func, SS), hold +9.0 ps at FF, every mode and corner met (run L14s, SIGNOFF PASS) | run L14s |
-| | | pnt_top on the RTL of e2755d0: -27.3 ps of setup at SS and -10.8 ps of hold at FF after the detailed route, before any ECO (run T18r). On the RTL of 1bdb98f: sign-off -258.8 ps of setup at SS (func, one endpoint over a detoured net), hold -6.1 ps at FF (shift, input skid registers) after the ECO's first round (run T17es1); the second round reads +3.1 ps and +5.6 ps on its own extraction, not yet signed off (run T17e2); flat timing has not run on T17 | runs T18r, T17es1, T17e2 |
-| throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L14s |
+| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer on the current RTL: sign-off setup +19.2 ps (func, SS), hold +11.4 ps at FF, every mode and corner met (run L15s, SIGNOFF PASS) | run L15s |
+| | | pnt_top on the current RTL: -51.2 ps of setup at SS and +1.8 ps of hold at FF after the global route's repair, detailed route not finished at this writing (run T22). On the RTL of e2755d0: -27.3 ps of setup at SS and -10.8 ps of hold at FF after the detailed route, before any ECO (run T18r). On the RTL of 1bdb98f: sign-off -258.8 ps of setup at SS (func, one endpoint over a detoured net), hold -6.1 ps at FF (shift, input skid registers) after the ECO's first round (run T17es1); the second round reads +3.1 ps and +5.6 ps on its own extraction, not yet signed off (run T17e2); flat timing has not run on T17 | runs T18r, T17es1, T17e2 |
+| throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L15s |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
-| bench | self-checking, 11 runs | 12 entries (11 runs and one chain of 16 further runs) pass on the current RTL (`signoff --only bench`); gate simulation of the synthesized and routed partition 24 of 24 on the RTL of 02fb6ed (run L14s) | `runs/bench_mends.rst`, `runs/bench_trust.rst`, run L14s |
-| coverage | 90% of lines and branches | on the RTL of 02fb6ed: pnt_layer 99.7% and 99.6% (run L14s), pnt_top 99.4% and 99.1% | `signoff --only coverage`, in CI; run L14s |
-| mutants | 26 of 30, 14 of 20 | on the RTL of 02fb6ed: pnt_layer 27 of 30 and 20 of 20; pnt_top 26 of 30 (2 more proved equivalent) and 18 of 20 | `runs/mutants.rst`, `signoff --only mutants` |
-| cells | planned 50,000 a partition and 30,000 top (the size check allows 1.5 times) | on the RTL of 02fb6ed: 48,836 a partition at `ROT_WIDTH` 14 (the smallest; 47,318 without buffers and ties), 57,737 after the global route's repair; 30,366 top on the RTL of 5c1ccdb | run L14s's size check, run L14, run T19; sizing in `runs/sizing.rst` |
-| SLVT share | at most 28% | 0.8% of the partition after the global route's repair and at its finish (run L14) | global-route and final summaries of run L14 |
-| partition utilization | 54% on the routed partition | 54.3% on run L14's finished partition | final summary of run L14, run L14s |
-| block outline | 2:1 rectangle | 648.864 x 324.360 um (2.000:1) on run L14's 135.216 x 144.180 um partition | run T21's power grid, `scripts/check_floorplan.tcl` (all 64 passed, pin straps pass) |
-| plain channels | at most 12 um | 12.000 um between columns, edge strips 9.984 to 10.032 um and 6.0 um (run T21's plan) | `scripts/check_floorplan.tcl` |
+| bench | self-checking, 11 runs | 12 entries (11 runs and one chain of 16 further runs) pass on the current RTL (`signoff --only bench`); gate simulation of the synthesized and routed partition 24 of 24 (run L15s) | `runs/bench_mends.rst`, `runs/bench_trust.rst`, run L15s |
+| coverage | 90% of lines and branches | pnt_layer 99.7% and 99.6% (run L15s), pnt_top 99.5% and 99.2% (CI of 1f2f1da) | `signoff --only coverage`, in CI; run L15s |
+| mutants | 26 of 30, 14 of 20 | pnt_layer 27 of 30 and 20 of 20 (run L15s); pnt_top 26 of 30 (2 more proved equivalent) and 18 of 20 (CI of 1f2f1da) | `runs/mutants.rst`, `signoff --only mutants` |
+| cells | planned 50,000 a partition and 30,000 top (the size check allows 1.5 times) | 48,961 a partition at `ROT_WIDTH` 14 (the smallest; 47,392 without buffers and ties), 57,789 after the global route's repair; 30,366 top on the RTL of 5c1ccdb | run L15s's size check, run L15, run T19; sizing in `runs/sizing.rst` |
+| SLVT share | at most 28% | 0.6% of the partition after the global route's repair and at its finish (run L15) | global-route and final summaries of run L15 |
+| partition utilization | 54% on the routed partition | 54.3% on run L15's finished partition | final summary of run L15, run L15s |
+| block outline | 2:1 rectangle | 648.864 x 324.360 um (2.000:1) on run L15's 135.216 x 144.180 um partition | run T22's power grid, `scripts/check_floorplan.tcl` (all 64 passed, pin straps pass) |
+| plain channels | at most 12 um | 12.000 um between columns, edge strips 9.984 to 10.032 um and 6.0 um (run T22's plan) | `scripts/check_floorplan.tcl` |
 | keep-out | 60 x 40 um, nothing on M1 to M7 | pass on T14g's finished top: no cell, wire, via, fill, strap or pin shape inside | `scripts/check_layout.tcl`, run T14gs |
 | shift stagger | each group at least 0.5 ns after the previous, at every corner | **missed at SS and TT** (open): taken modulo the 5.0 ns shift period, group 3's edges fall among the next period's group 0 edges at SS (T14w: group 3 to 7.912 ns, the top's next edge from 5.401) and 0.02 ns after the top's next edge at TT (T10); four steps of fixed delay cells cannot keep 0.5 ns at FF and fit the period at SS; the gaps between groups pass at every corner on T14g | runs T14w, T10, T14gs; `signoff/pending` |
-| scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 562 or 563 (run L14); top: 4 chains of 1,340 (run T14g); shift simulation passes on run L14's final partition netlist and, at FF delays, on T14g's finished top | run L14's scan report, `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
-| IR drop | 2.1% top, 0.3% partition at 1.0 times the load; 3% in all at 1.25 times | functional: pnt_layer 0.161% (run L14s), pnt_top 1.635% (VDD) and 1.761% (VSS) of its 2.1% at 204.9 mW (run T17es1); shift power: pnt_layer 0.159%, pnt_top 1.526% (VDD), 2.11% in all at 1.25 times (run T14gs) | runs L14s, T17es1, T14gs, `scripts/ir_shift.sh` |
-| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 222.5 mm on M2 to M6, 0 router violations (run L14s); pnt_top on the RTL of 1bdb98f: 657 mm on M2 to M7 (run T17es1), 6 router markers after the ECO's first round, 8 after its second, at the corners of u_layer1 and u_layer5 that face the centre bay | runs L14s, T17es1, T17e2 |
-| DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes (run L14s); pnt_top on the RTL of 1bdb98f: DRC passes (429 windows; 366,392 markers in 16 rules that stock blocks break too, not judged), LVS fails on 2 shorts at the router markers (run T17es1); the kit has no antenna rules | runs L14s, T17es1 |
+| scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 563 or 564 (run L15); top: 4 chains of 1,340 (run T14g); shift simulation passes on run L15's final partition netlist and, at FF delays, on T14g's finished top | run L15's scan report, `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
+| IR drop | 2.1% top, 0.3% partition at 1.0 times the load; 3% in all at 1.25 times | functional: pnt_layer 0.161% (run L15s), pnt_top 1.635% (VDD) and 1.761% (VSS) of its 2.1% at 204.9 mW (run T17es1); shift power: pnt_layer 0.159%, pnt_top 1.526% (VDD), 2.11% in all at 1.25 times (run T14gs) | runs L15s, T17es1, T14gs, `scripts/ir_shift.sh` |
+| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 223.4 mm on M2 to M6, 0 router violations (run L15s); pnt_top on the RTL of 1bdb98f: 657 mm on M2 to M7 (run T17es1), 6 router markers after the ECO's first round, 8 after its second, at the corners of u_layer1 and u_layer5 that face the centre bay | runs L15s, T17es1, T17e2 |
+| DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes (run L15s); pnt_top on the RTL of 1bdb98f: DRC passes (429 windows; 366,392 markers in 16 rules that stock blocks break too, not judged), LVS fails on 2 shorts at the router markers (run T17es1); the kit has no antenna rules | runs L15s, T17es1 |
 
 ## Building and testing
 
@@ -126,7 +135,7 @@ KLayout, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
 |---|---|
 | `make ci` | the test command: model self-checks, datapath unit benches, `signoff --only lock,design,bench,coverage,mutants` at both levels, the four-state reset run, a check of make's plan that each level's finish reads its own last ECO round and that only that round stops on router markers (`scripts/check_make_plan.py`), and the flow through global placement of the partition with the early sign-off runs and the floorplan check |
 | `make` | both levels to GDS and the block's hand-off views in `build/handoff/` (`doc/integration.rst`): the merged GDS with its read-back report, the LEF with the supply mesh and bump pins, Liberty for func and shift at SS, TT and FF (each checked against the block's own timing), the netlists, SPEF of both levels and stand-alone SDC of each mode (each timed against the project's) |
-| `make -k signoff` | everything above from a clean checkout, both whole sign-off runs, and the project's own checks: floorplan and layout targets, shift edges at every corner, scan shift simulation of the final netlists, static IR at shift power, flat timing across the hierarchy and the four-state reset run. It ends non-zero while an item is open: the shift-edge check fails at SS and TT (`signoff/pending`), and the top's sign-off fails until the top is closed. With `-j2 FLOW_THREADS=8` the partition and its sign-off took 1 h 54 min on 15 cores (run L14s); the top's back end takes over five hours more |
+| `make -k signoff` | everything above from a clean checkout, both whole sign-off runs, and the project's own checks: floorplan and layout targets, shift edges at every corner, scan shift simulation of the final netlists, static IR at shift power, flat timing across the hierarchy and the four-state reset run. It ends non-zero while an item is open: the shift-edge check fails at SS and TT (`signoff/pending`), and the top's sign-off fails until the top is closed. With `-j2 FLOW_THREADS=12` on 12 cores the partition and its sign-off took 1 h 48 min (run L15s); the top's back end takes over five hours more |
 | `make flow` | synthesis, floorplan, power grid and global placement of both levels |
 | `make route-pnt_layer`, `make route-pnt_top` | clock tree, routing, post-route ECO, fill and GDS of one level |
 | `scripts/congestion_map.sh LEVEL OUT.png` | global route of `build/LEVEL/grt.odb` again and a picture of OpenROAD's routing heat map (OpenROAD's GUI on Qt's offscreen platform, no display; about 3 minutes for the partition and 20 for the top) |
