@@ -78,5 +78,19 @@ way. On run T21 the tree stage read -17.9 ps.
 
 The global route's repair took 815 failing endpoints to 5, all of them input ports into the port
 stages' registers (``det_re[45]`` into ``g_port_in[2].u_port_in.head_beat[29]``, -51.2 ps). Run
-T21 read -5.6 ps at this stage. The detailed route started at 06:05.
+T21 read -5.6 ps at this stage.
+
+The detailed route (06:05 to 08:17, 7,940 s with extraction and timing, 12 threads) ended its
+eighth pass with no router marker, where run T21's ended with 26:
+
+.. code-block:: text
+
+   passes 0 to 7    29,326, 8,990, ..., 699, 138, 65, 44, 44, 0 violations
+   after the route  SS setup -73.0 ps (TNS -1,213.3 ps), FF hold -7.7 ps (TNS -57.4 ps),
+                    44,375 cells, 77.3% utilization
+   worst paths      det_re[45] into g_port_in[2].u_port_in.head_beat[29] -73.0 ps and into
+                    its skid_beat[29] -59.2 ps; bank_count[4] into u_pool.queue_entry[34] -39.8 ps
+
+The ECO's first round started at 08:17 and had not ended when this record was written, so the
+top of the current RTL has no finished database, hand-off or sign-off yet.
 

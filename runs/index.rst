@@ -947,12 +947,12 @@ from the global routes. Area is standard cells, taps and macros.
      - ``build_l15.rst``
    * - T22
      - pnt_top on L15's views in the same clean build: placement, tree stage, global route
-       (no overflow), detailed route started
+       (no overflow) and detailed route, 12 threads (2 h 12 min); ECO's first round started
      - 1f2f1da
-     - -51.2 (grt; cts -48.0; place -29.2 with ideal clocks)
-     - -1,133.5 (grt)
-     - +1.8 (FF, grt)
+     - -73.0 (route; grt -51.2; cts -48.0; place -29.2 with ideal clocks)
+     - -1,213.3 (route)
+     - -7.7 (FF, route)
      - 0 (grt)
-     - n/a
+     - 0 router markers
      - 44,375 cells, 77.3% utilization
      - ``build_l15.rst``
