@@ -91,6 +91,40 @@ eighth pass with no router marker, where run T21's ended with 26:
    worst paths      det_re[45] into g_port_in[2].u_port_in.head_beat[29] -73.0 ps and into
                     its skid_beat[29] -59.2 ps; bank_count[4] into u_pool.queue_entry[34] -39.8 ps
 
-The ECO's first round started at 08:17 and had not ended when this record was written, so the
-top of the current RTL has no finished database, hand-off or sign-off yet.
+Post-route ECO, first round
+---------------------------
+
+The first round (08:17 to 10:29, 7,946 s) repaired on the route's extraction, which read setup
+-70.0 ps and hold -10.5 ps with 12 slew pins:
+
+.. code-block:: text
+
+   repair          263 hold buffers, 3 repeaters for slew pins, 81 flavour swaps that keep
+                   their wires; 308 new or changed cells, 2,077 nets routed again (1,448 of
+                   them only as neighbours of changed cells)
+   detailed route  10,113, 2,563, 11,045, 3,487, 3,255, 2,591, 2,440, 2,408, 2,408, 2,408,
+                   2,389 violations
+   after the round SS setup -56.3 ps (TNS -1,708.0 ps), FF hold +4.3 ps; 2,389 router markers
+                   (986 shorts, 729 end-of-line keep-outs, 361 spacing), along the spine
+                   (y 150 to 200 um), most of them west of x = 200 um
+
+The route had left no marker, and the round's own detailed route of 2,077 nets did not converge.
+The markers lie where the input port stages and their hold buffers crowd the spine's west half.
+That reading rests on the markers' places only; the round's congestion report was not read.
+
+Post-route ECO, second round: stopped
+-------------------------------------
+
+The first round handed its markers on, and the second round took 1,165 nets from them. Its repair
+then stopped at the end of the incremental global route (``flow/common/eco.tcl``, line 775):
+
+.. code-block:: text
+
+   [ERROR ODB-0370] Attempt to disconnect term A of dont_touch instance u_clock_ctrl.u_step2.g_cell\[0\].u_delay
+
+The cell is one of the shift stagger's delay cells, which are dont_touch. Which step of the repair
+tried to disconnect it was not found. make ended with exit status 2 at 10:31, and the top's third
+round, finish, hand-off views, sign-off and the project's checks after them did not run. The top
+of the current RTL therefore has no finished database. The last top finished and signed off whole
+is still run T17es1 (RTL of 1bdb98f, ``build_t17.rst``).
 

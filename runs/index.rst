@@ -947,7 +947,9 @@ from the global routes. Area is standard cells, taps and macros.
      - ``build_l15.rst``
    * - T22
      - pnt_top on L15's views in the same clean build: placement, tree stage, global route
-       (no overflow) and detailed route, 12 threads (2 h 12 min); ECO's first round started
+       (no overflow) and detailed route, 12 threads (2 h 12 min); ECO round one (2 h 12 min)
+       ends with 2,389 markers, -56.3 ps at SS, +4.3 ps hold at FF; round two stops with
+       ODB-0370 on a dont_touch delay cell, make exits 2
      - 1f2f1da
      - -73.0 (route; grt -51.2; cts -48.0; place -29.2 with ideal clocks)
      - -1,213.3 (route)

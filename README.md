@@ -31,8 +31,11 @@ join's `in_skip` at the top), so both were laid out again from synthesis in one
 PASS, setup +19.2 ps at SS, hold +11.4 ps at FF, IR 0.161%). Its top, run T22, routed globally
 with no overflow and then in detail in 2 h 12 min with no router marker, -73.0 ps of setup at SS
 (input ports into the port stages' registers, and the parser's bank count into the pool at
--39.8 ps) and -7.7 ps of hold at FF on the flow's extraction; its first post-route ECO round was
-running when this README was written. The top's ECO rounds, finish,
+-39.8 ps) and -7.7 ps of hold at FF on the flow's extraction. The first post-route ECO round
+routed 2,077 nets again and left 2,389 router markers along the spine's west half, -56.3 ps of
+setup at SS and +4.3 ps of hold at FF. The second round then stopped in its repair with ODB-0370,
+an attempt to disconnect a dont_touch delay cell of the shift stagger, and make ended there with
+exit status 2. The top's ECO rounds, finish,
 hand-off views, sign-off and the project's own checks after them have no result on the current
 RTL. The route stage now hands its router markers to the ECO, and only the round that the
 finish reads stops make on them.
@@ -80,8 +83,8 @@ Every open item stands in `signoff/pending` with its figure and cause. Open beyo
   cells save 2,400 cells but leave setup on those paths at -32.4 ps after the global route's
   repair, against +22.3 ps with BUFx2 (`runs/top_t16.rst`).
 - `make signoff` from a clean checkout has not yet run to its end. The build of 1f2f1da (runs
-  L15, L15s and T22) went through the partition's sign-off and the top's detailed route, and was
-  in the top's first ECO round at this writing; the top's back end alone took over five hours on earlier runs (route 2.5 h and
+  L15, L15s and T22) went through the partition's sign-off, the top's detailed route and its first ECO
+  round, and stopped in the second round with ODB-0370 (`runs/build_l15.rst`); the top's back end alone took over five hours on earlier runs (route 2.5 h and
   each ECO round 1.3 to 1.9 h on runs T17 and T21 at eight threads), so a whole clean run takes
   longer than the eight hours a session gives. The route stage and every ECO round but the one
   that the finish reads hand their router markers on; that round still stops make while markers
@@ -108,7 +111,7 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer on the current RTL: sign-off setup +19.2 ps (func, SS), hold +11.4 ps at FF, every mode and corner met (run L15s, SIGNOFF PASS) | run L15s |
-| | | pnt_top on the current RTL: -73.0 ps of setup at SS and -7.7 ps of hold at FF after the detailed route (0 router markers), before any ECO (run T22). On the RTL of e2755d0: -27.3 ps of setup at SS and -10.8 ps of hold at FF after the detailed route, before any ECO (run T18r). On the RTL of 1bdb98f: sign-off -258.8 ps of setup at SS (func, one endpoint over a detoured net), hold -6.1 ps at FF (shift, input skid registers) after the ECO's first round (run T17es1); the second round reads +3.1 ps and +5.6 ps on its own extraction, not yet signed off (run T17e2); flat timing has not run on T17 | runs T18r, T17es1, T17e2 |
+| | | pnt_top on the current RTL: -73.0 ps of setup at SS and -7.7 ps of hold at FF after the detailed route (0 router markers), -56.3 ps and +4.3 ps after the first ECO round with 2,389 markers; no finished database (run T22). On the RTL of e2755d0: -27.3 ps of setup at SS and -10.8 ps of hold at FF after the detailed route, before any ECO (run T18r). On the RTL of 1bdb98f: sign-off -258.8 ps of setup at SS (func, one endpoint over a detoured net), hold -6.1 ps at FF (shift, input skid registers) after the ECO's first round (run T17es1); the second round reads +3.1 ps and +5.6 ps on its own extraction, not yet signed off (run T17e2); flat timing has not run on T17 | runs T18r, T17es1, T17e2 |
 | throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L15s |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
 | bench | self-checking, 11 runs | 12 entries (11 runs and one chain of 16 further runs) pass on the current RTL (`signoff --only bench`); gate simulation of the synthesized and routed partition 24 of 24 (run L15s) | `runs/bench_mends.rst`, `runs/bench_trust.rst`, run L15s |
