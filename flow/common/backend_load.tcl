@@ -68,13 +68,35 @@ proc set_backend_rc {} {
   set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock M4-$route_top_layer
 }
 
+# A level with hardened blocks gives their clock pins more hold uncertainty than the SDC's
+# (backend_block_hold_uncertainty, ps, unless its settings give their own), since flat timing
+# reads hold into the blocks worse than their views do: the views' hold checks carry no derate
+# on the block's own clock and data paths, which flat timing derates by 5%. On T14's route (run
+# T14w) flat timing read hold into the partitions at FF 8.0 ps worse than the views (-13.6
+# against -5.6 ps, runs/top_signoff_t14w.rst), and on run T14g 14.2 ps worse at
+# u_layer0/in_tone[0] from in_beat[32] (-0.2 against +14.0 ps with the SDC's 10 ps): hold into
+# them is repaired with 15 ps over the SDC (112 endpoints under the ECO's 5 ps margin on T14g,
+# against 2 with 8 ps). Every stage after the tree repairs to it. Run T22 had it in its
+# post-route ECO only, whose first round then put 179 of its 263 hold buffers on paths that
+# reach a partition's data pin through buffers and inverters alone, in the spine's west half,
+# and routed 2,077 nets again there.
+if {![info exists backend_block_hold_uncertainty] && [llength $design_blocks] > 0} {
+  set backend_block_hold_uncertainty 25.0
+}
 # The flow leaves scan_en free, so that the scan input of every flop is timed on clk and gets
 # its hold repair here. Sign-off holds scan_en by case analysis in shift and func, and capture
 # times it as a port from the registers' mean arrival, so its hold to every SE pin is repaired
 # against that arrival too.
 proc read_backend_constraints {} {
-  global design_sdc
+  global design_sdc design_blocks backend_block_hold_uncertainty
   read_constraints $design_sdc
+  if {[info exists backend_block_hold_uncertainty]} {
+    foreach block $design_blocks {
+      foreach cell [get_cells -quiet -filter "ref_name == $block"] {
+        set_clock_uncertainty -hold $backend_block_hold_uncertainty [get_pins [get_full_name $cell]/clk]
+      }
+    }
+  }
   unset_case_analysis [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
   # Setup from scan_en is a capture-mode path at the 5 ns test clock, which sign-off times. On

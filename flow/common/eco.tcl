@@ -61,34 +61,13 @@ foreach corner $backend_corners {
 read_backend_constraints
 set_propagated_clock [all_clocks]
 
-# A level may give its hardened blocks' clock pins more hold uncertainty for the repair
-# (eco_block_hold_uncertainty, ps, in place of the SDC's), where flat timing reads hold into the
-# blocks worse than their views do.
-# The views' hold checks carry no derate on the block's own clock and data paths, which flat
-# timing derates by 5%. On T14's route (run T14w) flat timing read hold into the partitions at
-# FF 8.0 ps worse than the views (-13.6 against -5.6 ps, runs/top_signoff_t14w.rst), and rounds
-# one and two of T14 repaired with 8 ps over the SDC's 10 ps (T14e's 16 ps, from T10's larger
-# gap, had put 481 endpoints under the margin). The figure below replaces it unless a level's
-# settings give their own.
 # ECO_TREES set also rebuilds the fanout trees of setup-critical paths (flow/common/eco_trees.tcl);
 # on the routed top of run T14h2 their new nets went over detours, so no Makefile round sets it.
 # A level with blocks blocks the router's markers at the blocks' edges (same file).
-# Flat timing on run T14g read hold into u_layer0/in_tone[0] from in_beat[32] at FF 14.2 ps
-# worse than the views (-0.2 against +14.0 ps with the SDC's 10 ps), where T14w's worst was
-# 8.0 ps: a level with blocks repairs hold into them with 15 ps over the SDC (112 endpoints
-# under the 5 ps margin on T14g, against 2 with 8 ps).
+# Hold into the blocks is repaired with backend_block_hold_uncertainty at their clock pins, as in
+# every stage after the tree (read_backend_constraints, flow/common/backend_load.tcl).
 set eco_trees [expr {[info exists ::env(ECO_TREES)] && $::env(ECO_TREES)}]
 source flow/common/eco_trees.tcl
-if {![info exists eco_block_hold_uncertainty] && $with_blocks} {
-  set eco_block_hold_uncertainty 25.0
-}
-if {[info exists eco_block_hold_uncertainty]} {
-  foreach block $design_blocks {
-    foreach cell [get_cells -filter "ref_name == $block"] {
-      set_clock_uncertainty -hold $eco_block_hold_uncertainty [get_pins [get_full_name $cell]/clk]
-    }
-  }
-}
 # Margins of the post-route repair. A level without blocks keeps the flow's hold margin. At a
 # level with blocks the repair reads the routed extraction, and only the nets of new and changed
 # cells are routed again after it; on T14's route 101 endpoints lie under 5 ps and 334 under
@@ -617,22 +596,13 @@ if {$eco_trees || $setup_slack < 0 || $hold_slack < 0 || ($with_blocks && ($setu
     set route_grt_options {}
   }
   global_route -start_incremental {*}$route_grt_options
-  # Nets to route again with no cell change: the global router takes up a net whose pins
-  # change, so each such net has one pin taken off and put back.
-  set reroute_only [dict create]
+  # Nets to route again with no cell change (the partitions' band nets and the route's marker
+  # nets), by name: the repair below may remove some of them.
+  set reroute_names {}
   foreach net $band_nets {
-    dict set reroute_only [$net getName] $net
+    lappend reroute_names [$net getName]
   }
-  dict for {name net} $marker_nets {
-    dict set reroute_only $name $net
-  }
-  dict for {name net} $reroute_only {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
+  lappend reroute_names {*}[dict keys $marker_nets]
   if {$with_blocks && $route_markers > 0} {
     puts "repair: [marker_edge_blockages $out/${eco_from}_drc.rpt] routing blockages at markers on a block's edge"
   }
@@ -675,6 +645,44 @@ if {$eco_trees || $setup_slack < 0 || $hold_slack < 0 || ($with_blocks && ($setu
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  # The global router takes up a net whose pins change, so each net to route again with no cell
+  # change has one pin taken off and put back. That comes after the repair: a net so marked
+  # has no global route until the incremental route ends, and the setup repair's rebuffering,
+  # which reads global routes, stopped on one in run T22's second round (RSZ-0074 on _00692_,
+  # a marker net). The stagger's delay cells and the clock muxes are dont_touch, and odb
+  # refuses to disconnect their pins (ODB-0370 in the same round's first try, on a marker net
+  # whose first pin was u_clock_ctrl.u_step2.g_cell[0].u_delay/A): a pin on another cell is
+  # taken where the net has one, else the cell is released for the moment and kept again, with
+  # its net unchanged.
+  set reroute_only [dict create]
+  foreach name $reroute_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    dict set reroute_only $name $net
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    set iterm [lindex $iterms 0]
+    foreach candidate $iterms {
+      if {![[$candidate getInst] isDoNotTouch]} {
+        set iterm $candidate
+        break
+      }
+    }
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    if {$kept} {
+      $inst setDoNotTouch 0
+    }
+    $iterm disconnect
+    $iterm connect $net
+    if {$kept} {
+      $inst setDoNotTouch 1
+    }
   }
   # A flavour swap keeps the cell's footprint and pins, so its wires stay; any other change
   # (a new cell, a move, another size) routes the cell's nets again.

@@ -54,8 +54,9 @@ set route_grt_setup_margin 80
 # placement, the tree stage and the global route.
 set design_slew_margin 25
 # The partition's views carry its routed clock latency since they are timed on the written
-# extraction (flow/common/final_views.tcl), so the post-route ECO repairs hold into the partitions
-# with the SDC's uncertainty (eco_block_hold_uncertainty unset; runs/own_checks.rst).
+# extraction (flow/common/final_views.tcl). Every stage after the tree repairs hold into the
+# partitions with the back end's default of 15 ps over the SDC's uncertainty
+# (backend_block_hold_uncertainty unset, flow/common/backend_load.tcl).
 
 # test nets, in the tree stage
 # scan_en's tree is built again by location: leaves over at most 24 SE pins within 20 um,
