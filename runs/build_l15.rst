@@ -110,7 +110,10 @@ The first round (08:17 to 10:29, 7,946 s) repaired on the route's extraction, wh
 
 The route had left no marker, and the round's own detailed route of 2,077 nets did not converge.
 The markers lie where the input port stages and their hold buffers crowd the spine's west half.
-That reading rests on the markers' places only; the round's congestion report was not read.
+That reading rests on the markers' places and on the new cells' loads: 179 of the 263 hold
+buffers lie on paths that reach a partition's data pin through buffers and inverters alone, most
+of them at x = 50 to 100 um in the spine (``top_t23.rst``). The round's congestion report was not
+read.
 
 Post-route ECO, second round: stopped
 -------------------------------------
@@ -122,8 +125,11 @@ then stopped at the end of the incremental global route (``flow/common/eco.tcl``
 
    [ERROR ODB-0370] Attempt to disconnect term A of dont_touch instance u_clock_ctrl.u_step2.g_cell\[0\].u_delay
 
-The cell is one of the shift stagger's delay cells, which are dont_touch. Which step of the repair
-tried to disconnect it was not found. make ended with exit status 2 at 10:31, and the top's third
+The cell is one of the shift stagger's delay cells, which are dont_touch. The step was the
+repair's marking of each marker net for the incremental global router, which takes one pin off
+the net and puts it back, and took the net's first pin, here the delay cell's input; Tcl gave
+the line of the enclosing block. The marking is mended in commit a47bf7f (``top_t23.rst``).
+make ended with exit status 2 at 10:31, and the top's third
 round, finish, hand-off views, sign-off and the project's checks after them did not run. The top
 of the current RTL therefore has no finished database. The last top finished and signed off whole
 is still run T17es1 (RTL of 1bdb98f, ``build_t17.rst``).

@@ -958,3 +958,47 @@ from the global routes. Area is standard cells, taps and macros.
      - 0 router markers
      - 44,375 cells, 77.3% utilization
      - ``build_l15.rst``
+   * - T22e2a
+     - pnt_top T22, ECO round two again from round one's database with the ODB-0370 mend,
+       3 threads: stops in the setup repair with RSZ-0074 on a marked marker net
+     - a47bf7f (its first mend)
+     - -55.7 (round one's extraction)
+     - n/a
+     - +4.3 (FF)
+     - n/a
+     - 2,389 markers in
+     - n/a
+     - ``top_t23.rst``
+   * - T22e2b
+     - pnt_top T22, ECO round two again with both mends, 3 threads: repair through (16 changed
+       cells, 1,298 nets), stopped by hand in its detailed route
+     - a47bf7f
+     - -55.7 (before the repair)
+     - n/a
+     - +5.2 (FF, after the repair's estimate)
+     - n/a
+     - 2,389 markers in
+     - n/a
+     - ``top_t23.rst``
+   * - T23
+     - pnt_top from T22's placement with the partitions' hold uncertainty in every stage after
+       the tree: tree stage, global route and detailed route, 12 threads (1 h 58 min)
+     - a47bf7f
+     - -78.1 (route; grt -44.7; cts -48.0)
+     - -1,317.7 (route)
+     - -0.2 (FF, route)
+     - 0 (grt)
+     - 12 router markers
+     - 44,626 cells, 77.3% utilization
+     - ``top_t23.rst``
+   * - T23e
+     - pnt_top T23, ECO round one (69 changed cells, 736 nets routed again), 12 threads
+       (1 h 20 min)
+     - a47bf7f
+     - -6.0 (one endpoint)
+     - -6.0
+     - +4.5 (FF)
+     - n/a
+     - 2 router markers
+     - 44,654 cells, 77.3% utilization
+     - ``top_t23.rst``

@@ -35,10 +35,18 @@ with no overflow and then in detail in 2 h 12 min with no router marker, -73.0 p
 routed 2,077 nets again and left 2,389 router markers along the spine's west half, -56.3 ps of
 setup at SS and +4.3 ps of hold at FF. The second round then stopped in its repair with ODB-0370,
 an attempt to disconnect a dont_touch delay cell of the shift stagger, and make ended there with
-exit status 2. The top's ECO rounds, finish,
-hand-off views, sign-off and the project's own checks after them have no result on the current
-RTL. The route stage now hands its router markers to the ECO, and only the round that the
-finish reads stops make on them.
+exit status 2.
+
+Commit a47bf7f mends that stop and the next one behind it (RSZ-0074), and repairs hold into the
+partitions with the same 15 ps over the SDC in the tree and global-route stages as in the ECO,
+which before had left most of T22's first-round hold buffers to the ECO, in the spine's west
+half. Run T23, the top of commit a47bf7f's scripts from T22's placement (not a clean build),
+routed in detail with 12 router markers, -78.1 ps of setup at SS (the same input-port paths) and
+-0.2 ps of hold at FF; its first ECO round changed 69 cells, routed 736 nets again and left
+2 router markers (one net on M6 by `u_layer5`'s east edge), -6.0 ps of setup at SS on one
+endpoint (the parser's bank count into the pool) and +4.5 ps of hold at FF on its own extraction
+(`runs/top_t23.rst`). T23's later ECO rounds, finish, hand-off views and sign-off have no
+recorded result, so the top of the current RTL has no finished database and no sign-off.
 
 The last top routed before this one, run T21 on the RTL of 02fb6ed (clean build of 6fddb5b,
 `runs/build_l14.rst`), ended its detailed route with 26 router markers (23 at `u_layer1`'s
@@ -84,8 +92,10 @@ Every open item stands in `signoff/pending` with its figure and cause. Open beyo
   repair, against +22.3 ps with BUFx2 (`runs/top_t16.rst`).
 - `make signoff` from a clean checkout has not yet run to its end. The build of 1f2f1da (runs
   L15, L15s and T22) went through the partition's sign-off, the top's detailed route and its first ECO
-  round, and stopped in the second round with ODB-0370 (`runs/build_l15.rst`); the top's back end alone took over five hours on earlier runs (route 2.5 h and
-  each ECO round 1.3 to 1.9 h on runs T17 and T21 at eight threads), so a whole clean run takes
+  round, and stopped in the second round with ODB-0370 (`runs/build_l15.rst`), which commit a47bf7f
+  mends; the top's back end alone took over five hours on earlier runs (route 2.5 h and
+  each ECO round 1.3 to 1.9 h on runs T17 and T21 at eight threads; on T23 at twelve, the route
+  1 h 58 min and the first round 1 h 20 min), so a whole clean run takes
   longer than the eight hours a session gives. The route stage and every ECO round but the one
   that the finish reads hand their router markers on; that round still stops make while markers
   remain. No clean run has gone through the top's ECO rounds, the hand-off and the checks after
@@ -106,12 +116,12 @@ Every open item stands in `signoff/pending` with its figure and cause. Open beyo
 The history of the runs, with the weaknesses found on the way, is in `runs/history.rst`, and
 `runs/index.rst` lists every run with its commit.
 
-Figures come from the runs that `runs/index.rst` lists, on the commits named there. Rows that name runs L8, T10, T14w or T14gs are of the RTL before the mends of commit d8a0139; runs L9 and T17 are of the RTL of 1bdb98f; runs L10 and T18 are of the RTL of e2755d0; runs L11, L11s, L12 and T19 are of the RTL of 5c1ccdb (whose function is e2755d0's), before the differences from a trusted reference; runs L14, L14s and T21 are of the RTL of 02fb6ed, built from commit 6fddb5b (`runs/build_l14.rst`); runs L15, L15s and T22 are of the current RTL (ee4d63b), built from commit 1f2f1da (`runs/build_l15.rst`).
+Figures come from the runs that `runs/index.rst` lists, on the commits named there. Rows that name runs L8, T10, T14w or T14gs are of the RTL before the mends of commit d8a0139; runs L9 and T17 are of the RTL of 1bdb98f; runs L10 and T18 are of the RTL of e2755d0; runs L11, L11s, L12 and T19 are of the RTL of 5c1ccdb (whose function is e2755d0's), before the differences from a trusted reference; runs L14, L14s and T21 are of the RTL of 02fb6ed, built from commit 6fddb5b (`runs/build_l14.rst`); runs L15, L15s and T22 are of the current RTL (ee4d63b), built from commit 1f2f1da (`runs/build_l15.rst`); runs T22e2a, T22e2b, T23 and T23e are of the current RTL, from T22's databases with the flow of commit a47bf7f (`runs/top_t23.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer on the current RTL: sign-off setup +19.2 ps (func, SS), hold +11.4 ps at FF, every mode and corner met (run L15s, SIGNOFF PASS) | run L15s |
-| | | pnt_top on the current RTL: -73.0 ps of setup at SS and -7.7 ps of hold at FF after the detailed route (0 router markers), -56.3 ps and +4.3 ps after the first ECO round with 2,389 markers; no finished database (run T22). On the RTL of e2755d0: -27.3 ps of setup at SS and -10.8 ps of hold at FF after the detailed route, before any ECO (run T18r). On the RTL of 1bdb98f: sign-off -258.8 ps of setup at SS (func, one endpoint over a detoured net), hold -6.1 ps at FF (shift, input skid registers) after the ECO's first round (run T17es1); the second round reads +3.1 ps and +5.6 ps on its own extraction, not yet signed off (run T17e2); flat timing has not run on T17 | runs T18r, T17es1, T17e2 |
+| | | pnt_top on the current RTL: -6.0 ps of setup at SS (one endpoint) and +4.5 ps of hold at FF on the flow's extraction after the first ECO round, 2 router markers, no finished database (run T23e, flow of a47bf7f); -73.0 ps and -7.7 ps after T22's detailed route, -56.3 ps and +4.3 ps after its first ECO round with 2,389 markers (run T22). On the RTL of e2755d0: -27.3 ps of setup at SS and -10.8 ps of hold at FF after the detailed route, before any ECO (run T18r). On the RTL of 1bdb98f: sign-off -258.8 ps of setup at SS (func, one endpoint over a detoured net), hold -6.1 ps at FF (shift, input skid registers) after the ECO's first round (run T17es1); the second round reads +3.1 ps and +5.6 ps on its own extraction, not yet signed off (run T17e2); flat timing has not run on T17 | runs T23e, T22, T18r, T17es1, T17e2 |
 | throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L15s |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
 | bench | self-checking, 11 runs | 12 entries (11 runs and one chain of 16 further runs) pass on the current RTL (`signoff --only bench`); gate simulation of the synthesized and routed partition 24 of 24 (run L15s) | `runs/bench_mends.rst`, `runs/bench_trust.rst`, run L15s |
@@ -126,7 +136,7 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | shift stagger | each group at least 0.5 ns after the previous, at every corner | **missed at SS and TT** (open): taken modulo the 5.0 ns shift period, group 3's edges fall among the next period's group 0 edges at SS (T14w: group 3 to 7.912 ns, the top's next edge from 5.401) and 0.02 ns after the top's next edge at TT (T10); four steps of fixed delay cells cannot keep 0.5 ns at FF and fit the period at SS; the gaps between groups pass at every corner on T14g | runs T14w, T10, T14gs; `signoff/pending` |
 | scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 563 or 564 (run L15); top: 4 chains of 1,340 (run T14g); shift simulation passes on run L15's final partition netlist and, at FF delays, on T14g's finished top | run L15's scan report, `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
 | IR drop | 2.1% top, 0.3% partition at 1.0 times the load; 3% in all at 1.25 times | functional: pnt_layer 0.161% (run L15s), pnt_top 1.635% (VDD) and 1.761% (VSS) of its 2.1% at 204.9 mW (run T17es1); shift power: pnt_layer 0.159%, pnt_top 1.526% (VDD), 2.11% in all at 1.25 times (run T14gs) | runs L15s, T17es1, T14gs, `scripts/ir_shift.sh` |
-| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 223.4 mm on M2 to M6, 0 router violations (run L15s); pnt_top on the RTL of 1bdb98f: 657 mm on M2 to M7 (run T17es1), 6 router markers after the ECO's first round, 8 after its second, at the corners of u_layer1 and u_layer5 that face the centre bay | runs L15s, T17es1, T17e2 |
+| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 223.4 mm on M2 to M6, 0 router violations (run L15s); pnt_top on the RTL of 1bdb98f: 657 mm on M2 to M7 (run T17es1), 6 router markers after the ECO's first round, 8 after its second, at the corners of u_layer1 and u_layer5 that face the centre bay; on the current RTL 2 router markers after the first ECO round, on one net by u_layer5's east edge (run T23e, not finished) | runs L15s, T17es1, T17e2, T23e |
 | DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes (run L15s); pnt_top on the RTL of 1bdb98f: DRC passes (429 windows; 366,392 markers in 16 rules that stock blocks break too, not judged), LVS fails on 2 shorts at the router markers (run T17es1); the kit has no antenna rules | runs L15s, T17es1 |
 
 ## Building and testing
