@@ -1002,3 +1002,14 @@ from the global routes. Area is standard cells, taps and macros.
      - 2 router markers
      - 44,654 cells, 77.3% utilization
      - ``top_t23.rst``
+   * - T23e2
+     - pnt_top T23, ECO round two (8 changed cells, 47 nets routed again), 12 threads
+       (1 h 19 min)
+     - a47bf7f
+     - +4.7
+     - 0
+     - +4.8 (FF)
+     - n/a
+     - 2 router markers
+     - 44,658 cells, 77.3% utilization
+     - ``top_t23.rst``

@@ -118,5 +118,20 @@ T22's first round had 308 changed cells and 2,077 nets to route again and ended 
 markers at -56.3 ps. The round's database is pictured in ``pnt_top_t23e.png`` (from
 ``scripts/layout_png.tcl`` and ``scripts/layout_png.py``).
 
-The second and third rounds and the finish were started after it, in the same way; their
-results are not in this record.
+Post-route ECO, second round (run T23e2)
+----------------------------------------
+
+The second round (``ECO_FROM=eco ECO_TO=eco2 ECO_FINAL=0``, 4,744 s) repaired 9 setup endpoints
+(9 cells resized) and put in 3 hold buffers: 8 new or changed cells, 47 nets routed again
+(30 as neighbours, 1 marker net).
+
+.. code-block:: text
+
+   detailed route     550, 106, 82, 23, 22, 2, 2, 2 violations
+   after the round    SS setup +4.7 ps (TNS 0), FF hold +4.8 ps, SS hold +7.3 ps, on its own
+                      extraction; 44,658 cells, 77.3% utilization; 4 slew pins; 2 router
+                      markers, the same two at net12383 by u_layer5's east edge
+
+The round's timing is met on the flow's extraction; the two markers stay. The third round, which
+stops on any marker left (``ECO_FINAL=1``), and the finish were started after it in the same
+way; their results are not in this record, and no sign-off has run on T23.

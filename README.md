@@ -45,8 +45,10 @@ routed in detail with 12 router markers, -78.1 ps of setup at SS (the same input
 -0.2 ps of hold at FF; its first ECO round changed 69 cells, routed 736 nets again and left
 2 router markers (one net on M6 by `u_layer5`'s east edge), -6.0 ps of setup at SS on one
 endpoint (the parser's bank count into the pool) and +4.5 ps of hold at FF on its own extraction
-(`runs/top_t23.rst`). T23's later ECO rounds, finish, hand-off views and sign-off have no
-recorded result, so the top of the current RTL has no finished database and no sign-off.
+(`runs/top_t23.rst`). Its second round (run T23e2) changed 8 cells and ended with timing met
+on its own extraction, +4.7 ps of setup at SS and +4.8 ps of hold at FF, 4 slew pins and the same
+2 router markers. T23's third round, finish, hand-off views and sign-off have no recorded result,
+so the top of the current RTL has no finished database and no sign-off.
 
 The last top routed before this one, run T21 on the RTL of 02fb6ed (clean build of 6fddb5b,
 `runs/build_l14.rst`), ended its detailed route with 26 router markers (23 at `u_layer1`'s
@@ -121,7 +123,7 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer on the current RTL: sign-off setup +19.2 ps (func, SS), hold +11.4 ps at FF, every mode and corner met (run L15s, SIGNOFF PASS) | run L15s |
-| | | pnt_top on the current RTL: -6.0 ps of setup at SS (one endpoint) and +4.5 ps of hold at FF on the flow's extraction after the first ECO round, 2 router markers, no finished database (run T23e, flow of a47bf7f); -73.0 ps and -7.7 ps after T22's detailed route, -56.3 ps and +4.3 ps after its first ECO round with 2,389 markers (run T22). On the RTL of e2755d0: -27.3 ps of setup at SS and -10.8 ps of hold at FF after the detailed route, before any ECO (run T18r). On the RTL of 1bdb98f: sign-off -258.8 ps of setup at SS (func, one endpoint over a detoured net), hold -6.1 ps at FF (shift, input skid registers) after the ECO's first round (run T17es1); the second round reads +3.1 ps and +5.6 ps on its own extraction, not yet signed off (run T17e2); flat timing has not run on T17 | runs T23e, T22, T18r, T17es1, T17e2 |
+| | | pnt_top on the current RTL: +4.7 ps of setup at SS and +4.8 ps of hold at FF on the flow's extraction after the second ECO round, 2 router markers, not finished or signed off (run T23e2, flow of a47bf7f; -6.0 ps and +4.5 ps after the first round, run T23e); -73.0 ps and -7.7 ps after T22's detailed route, -56.3 ps and +4.3 ps after its first ECO round with 2,389 markers (run T22). On the RTL of e2755d0: -27.3 ps of setup at SS and -10.8 ps of hold at FF after the detailed route, before any ECO (run T18r). On the RTL of 1bdb98f: sign-off -258.8 ps of setup at SS (func, one endpoint over a detoured net), hold -6.1 ps at FF (shift, input skid registers) after the ECO's first round (run T17es1); the second round reads +3.1 ps and +5.6 ps on its own extraction, not yet signed off (run T17e2); flat timing has not run on T17 | runs T23e2, T23e, T22, T18r, T17es1, T17e2 |
 | throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L15s |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
 | bench | self-checking, 11 runs | 12 entries (11 runs and one chain of 16 further runs) pass on the current RTL (`signoff --only bench`); gate simulation of the synthesized and routed partition 24 of 24 (run L15s) | `runs/bench_mends.rst`, `runs/bench_trust.rst`, run L15s |
