@@ -237,14 +237,35 @@ clear falls between the layer's own symbols in stream order, after every
 symbol it took before and ahead of the next one it takes.
 
 While the layer trusts its reference, every symbol takes each pilot's
-difference from ``ref``, wrapped to a half turn. A pilot anywhere within a
-half turn of the reference is taken without a wrap at any N, and one pilot's
-error moves the mean phase and the slope by its own share only, whichever
-pilot it is. The pilots' angles have no part in the decision, so neither a
-far first pilot nor a far later one can make a symbol of steady tracking
-chain its differences. A common phase step between two symbols moves every
-difference alike and is taken as long as every pilot stays within a half
-turn of the reference.
+difference from ``ref`` within a half turn of a centre ``c``. In steady
+tracking ``c`` is 0: a pilot anywhere within a half turn of the reference is
+taken without a wrap at any N, and one pilot's error moves the mean phase and
+the slope by its own share only, whichever pilot it is. The pilots' angles
+have no part in that decision, so neither a far first pilot nor a far later
+one can make a symbol of steady tracking chain its differences. A common
+phase step between two symbols of a running stream moves every difference
+alike and is taken as long as every pilot stays within a half turn of the
+reference.
+
+The stream may pause, and the oscillator's phase moves freely while it
+does, so no bound holds for the common phase step across a pause. A pause
+is 1,024 or more clock cycles in a row in which no tone of the stream
+enters the layer's pilot path, whether the detector sends nothing or the
+block holds its input while the decoder stalls it. The first symbol whose
+first pilot follows a pause (with no pilot between the pause and it) takes
+``c = wrap16(theta_0 - f)``: the turn of its first pilot since ``f``, the
+first pilot of the symbol that last set the reference. Every difference of
+that symbol then lies within a half turn of ``ref + c``, so a step of any
+size across a pause is taken as long as each pilot lies within a half turn
+of where the first pilot puts it, which for pilots on a line of phase
+against tone is a spread of up to a half turn either side of the first
+pilot's place on that line. Where no pilot lies more than a half turn from
+both ``ref`` and ``ref + c``, the differences equal those that ``c = 0``
+gives, bit for bit. In that first symbol the first pilot alone places the
+window: a first pilot turned by an error e of its own moves the window by e,
+and each pilot that then lies more than a half turn from ``ref + c`` wraps
+by a turn and moves the mean by its own share of a turn, as a far pilot
+does in a chained symbol. The next symbol takes ``c = 0`` again.
 
 A symbol of a layer that does not trust its reference (the first whole
 symbol after a reset, or after the layer comes back from being left out of
@@ -262,7 +283,9 @@ differences from the old reference would put the pilots at one end of the
 span more than a half turn from it. For pilot i of a symbol::
 
     trusted = valid                                    decided at pilot 0
-    d      = sext17(wrap16(theta - ref))               trusted
+    c      = paused ? wrap16(theta_0 - f) : 0          trusted, decided at pilot 0; paused: a
+                                                       pause has ended since the layer's last pilot
+    d      = sext17(c) + sext17(wrap16(theta - ref - c))   trusted
     a      = theta,  d = 0                             not trusted, i == 0
     d      = wrap17(d' + wrap16(theta - a - d'))       not trusted, i > 0, d' the previous pilot's d
     A_new  = (i < W ? A_old : 0) + d                   21 bits, word i of the residue SRAM
@@ -295,7 +318,7 @@ symbol alike (section Slope). When pilot N-1 has been added and every pilot
 of the symbol was seen, the symbol's mean phase is::
 
     m   = wrap16(b + ((V * RN) >>> 24))       RN = ceil(2^24 / N), b = ref if trusted, else a
-    ref = m,  valid = 1
+    ref = m,  valid = 1,  f = theta_0         theta_0 the symbol's first pilot
 
 Otherwise ``ref`` keeps its value and m = ref. The ``sum_`` message carries
 the bank, the number of pilots seen and m.

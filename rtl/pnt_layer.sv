@@ -300,6 +300,7 @@ module pnt_layer #(
     .clk            (clk),
     .rst_n          (reset_n),
     .test_mode      (test_mode),
+    .tone_valid     (tone_valid),
     .angle_valid    (angle_valid),
     .angle          (angle),
     .angle_first    (angle_first),

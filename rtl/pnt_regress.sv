@@ -4,17 +4,23 @@
 // layer's reference once the layer trusts it, that is once a whole symbol has set it since
 // reset and since the layer last came back after a symbol that went to other layers only.
 // Otherwise it chains them from its own first pilot, each d the previous one plus the
-// wrapped step, which copes with a reference far from the phase. Over a symbol we sum d
-// times RN (so the mean needs no multiply at the end) and the weighted residue sums U. After
-// the symbol's last pilot the reference moves to the base (reference or first pilot) plus
-// the mean of d when every pilot was seen. The slope comes from a small sequential engine
-// that forms U * Gs and T1 * ceil(65536 / M) in five steps of two 18x9 products, so sym_end
-// pulses must be 8 or more cycles apart.
+// wrapped step, which copes with a reference far from the phase. A trusted symbol takes each
+// difference within a half turn of a centre c: 0, or after a pause (1,024 or more cycles in
+// a row in which no tone entered the layer) the turn of its first pilot since the first pilot
+// of the symbol that set the reference, so a common phase step across a pause moves the
+// window with it. Over a symbol we sum d times RN (so the mean needs no multiply at the end)
+// and the weighted residue sums U. After the symbol's last pilot the reference moves to the
+// base (reference or first pilot) plus the mean of d when every pilot was seen. The slope
+// comes from a small sequential engine that forms U * Gs and T1 * ceil(65536 / M) in five
+// steps of two 18x9 products, so sym_end pulses must be 8 or more cycles apart.
 
 module pnt_regress (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+
+  // a tone entered the layer's pilot path (pilot or not)
+  input  logic        tone_valid,
 
   // angle to difference
   input  logic        angle_valid,
@@ -145,20 +151,35 @@ module pnt_regress (
   // A symbol's mean reads first_angle and from_reference 3 cycles after its last angle, and
   // the next first pilot needs the reference and trust that the mean leaves, so that pilot
   // must come at least 4 cycles after the last angle. The input stage's hold keeps it there.
+  // A trusted symbol takes d = c + wrap16(theta - ref - c): c is 0, or after a pause the turn
+  // wrap16(theta_0 - f) of its first pilot since f, the first pilot of the symbol that set the
+  // reference. shifted_ref holds ref + c for the symbol's later pilots.
   logic [15:0] reference;
+  logic [15:0] reference_first;
   logic [15:0] first_angle;
   logic [15:0] step;
   logic [15:0] offset;
+  logic [15:0] first_offset;
+  logic [15:0] first_turn;
+  logic [15:0] first_gap;
+  logic [15:0] centre;
+  logic [15:0] shifted_ref;
   logic        from_reference;
   logic        from_reference_next;
+  logic        moved;
   logic        trusted;
   logic        distrust;
+  logic        paused;
   logic        angle_clk;
 
   assign step = angle - first_angle - d[15:0];
-  assign offset = angle - reference;
+  assign offset = angle - shifted_ref;
+  assign first_offset = angle - reference;
+  assign first_turn = angle - reference_first;
+  assign first_gap = reference_first - reference;
   assign distrust = angle_valid & angle_first & angle_rejoin;
   assign from_reference_next = angle_first ? trusted & ~angle_rejoin : from_reference;
+  assign moved = angle_first & trusted & ~angle_rejoin & paused;
 
   pnt_clock_gate u_angle_gate (
     .clk         (clk),
@@ -170,10 +191,31 @@ module pnt_regress (
   always_ff @(posedge angle_clk) begin
     first_angle <= angle_first ? angle : first_angle;
     from_reference <= from_reference_next;
-    if (from_reference_next) begin
-      d <= {offset[15], offset};
+    if (angle_first) begin
+      centre <= moved ? first_turn : 16'd0;
+      shifted_ref <= moved ? reference + first_turn : reference;
+    end
+    if (moved) begin
+      d <= {first_turn[15], first_turn} + {first_gap[15], first_gap};
+    end else if (angle_first && from_reference_next) begin
+      d <= {first_offset[15], first_offset};
+    end else if (from_reference_next) begin
+      d <= {centre[15], centre} + {offset[15], offset};
     end else begin
       d <= angle_first ? 17'd0 : d + {step[15], step};
+    end
+  end
+
+  // pause: 1,024 or more cycles in a row without a tone, since the last pilot
+  logic [10:0] idle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= '0;
+      paused <= 1'b0;
+    end else begin
+      idle <= tone_valid ? 11'd0 : idle + 11'(!idle[10]);
+      paused <= !angle_valid & (paused | idle[10]);
     end
   end
 
@@ -242,9 +284,11 @@ module pnt_regress (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reference <= '0;
+      reference_first <= '0;
       trusted <= 1'b0;
     end else begin
       reference <= reference_next;
+      reference_first <= update_1 ? first_angle : reference_first;
       trusted <= (trusted & ~distrust) | update_1;
     end
   end
