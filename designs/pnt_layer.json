@@ -67,7 +67,7 @@
       "+test=reset +seed=2",
       "+test=cfg_errors",
       "+test=rotate",
-      "+test=strip_corner,mask_stall,phase180,phase180_idle,ready_toggle,short_first,phase_steps,reset_residue,slope_backlog,wide_slope,reset_slope,two_pilot_slope,far_pilot,idle_return,idle_slope,far_pilots"
+      "+test=strip_corner,mask_stall,phase180,phase180_idle,ready_toggle,short_first,phase_steps,reset_residue,slope_backlog,wide_slope,reset_slope,two_pilot_slope,far_pilot,idle_return,idle_slope,far_pilots,pause_step"
     ],
     "instance": "dut.u_layer0"
   },

@@ -534,6 +534,44 @@ def run_far_pilots():
     return [builder]
 
 
+PAUSE_STEPS = ((30, 100), (30, 150), (30, 170), (60, 120), (90, 100), (90, 60))
+PAUSE_TWO_PILOT_SLOPES = (30, 50, 62, 70)
+PAUSE_LEAD_SYMBOLS = 2
+PAUSE_SYMBOLS = 4
+
+
+def run_pause_step():
+    builder = StreamBuilder(2727, noise=100.0, noise_limit=300.0, phase=lambda n: 0.0)
+    config = model.Config(600, 3, 24, 24, 0x3FFF, 0xFF, 0x5A05E0, kp=255, ki=0)
+    two = model.Config(600, 3, 552, 2, 0x3FFF, 0xFF, 0x5A05E1, kp=255, ki=0)
+    builder.packet(config)
+    builder.lead_in()
+
+    # The common phase steps across each pause. Pilots of these slopes lie up to 136 degrees from
+    # their centre, so after most steps some of them are more than half a turn from the reference
+    # of the last symbol before the pause. Every pause costs the bench about 2,700 cycles, and the
+    # slots are short to keep the run within the bench's time budget.
+    start = 0.0
+    for number, (units, step) in enumerate(PAUSE_STEPS):
+        builder.slopes = layer_slopes(units)
+        builder.phase = lambda n, start=start: start
+        builder.slot(600, PAUSE_LEAD_SYMBOLS)
+        builder.slot(600, PAUSE_LEAD_SYMBOLS)
+        start += step
+        builder.phase = lambda n, start=start: start
+        builder.pause()
+        builder.slot(600, PAUSE_SYMBOLS, packets={1: [(two, {})]} if number == len(PAUSE_STEPS) - 1 else None)
+
+    # Two pilots 552 tones apart, with the phase unchanged across the pause
+    for units in PAUSE_TWO_PILOT_SLOPES:
+        builder.slopes = layer_slopes(units)
+        builder.slot(600, PAUSE_LEAD_SYMBOLS)
+        builder.slot(600, PAUSE_LEAD_SYMBOLS)
+        builder.pause()
+        builder.slot(600, PAUSE_SYMBOLS)
+    return [builder]
+
+
 def slope_steps(top):
     """Smallest slope difference, in degrees a tone, between two symbols in a row on one layer."""
     smallest = None
@@ -684,6 +722,18 @@ RUNS = {
                    "(tone 3) turned by 18,204 units and pilot 12 (tone 291) by 32,408 units on every layer. Each "
                    "of them may move its layer's mean phase and slope by its own share of its error, and the later "
                    "symbols of the slot must stay within what those shares leave in the slot's residue words."),
+    "pause_step": (run_pause_step,
+                   "Common phase steps across pauses of the stream: all eight layers with 600-tone symbols (k0 = 3, "
+                   "s = 24, N = 24), noise of up to 300 units and a slope of +S units a tone about the pilots' centre "
+                   "on odd layers and -S on even ones. Six parts follow one another in one stream, for S and a step "
+                   "D of 30 and 100, 30 and 150, 30 and 170, 60 and 120, 90 and 100, and 90 and 60 degrees. Each "
+                   "part has two slots of two symbols at the common phase where the part before left it (0 for the "
+                   "first), then a pause, then a slot of four symbols with the common phase stepped by D. A packet "
+                   "in that last slot brings in a bank of two pilots on tones 3 and 555 (s = 552, N = 2), and for "
+                   "each S of 30, 50, 62 and 70 two slots of two symbols, a pause and a slot of four follow at an "
+                   "unchanged common phase. The first beat after each pause carries the pause flag (bit 50) on "
+                   "every layer, and the bench holds every layer there until every decoder port has been quiet for "
+                   "2,000 cycles. Every symbol of the slot after each pause must stay at the noise level."),
 }
 
 
@@ -693,8 +743,9 @@ RESET_RUNS = ("reset", "reset_residue", "reset_slope")
 # Case files
 
 def beat_word(beat):
-    re, im, tone, sym_last, slot_last = beat
-    return (im & 0xFFFF) | (re & 0xFFFF) << 16 | tone << 32 | sym_last << 48 | slot_last << 49
+    re, im, tone, sym_last, slot_last = beat[:5]
+    return ((im & 0xFFFF) | (re & 0xFFFF) << 16 | tone << 32 | sym_last << 48 | slot_last << 49
+            | int(model.beat_pause(beat)) << 50)
 
 
 def write_lines(path, values, digits):
@@ -755,6 +806,8 @@ def describe_top(top, builder):
             lines.append("  set %6d: packet accepted into bank %d (%s)" % (event[1], event[2], event[3].describe()))
         elif event[0] == "rejected":
             lines.append("  set %6d: packet rejected (%s)" % (event[1], event[2]))
+        elif event[0] == "pause":
+            lines.append("  set %6d: pause ahead of the set" % event[1])
         else:
             lines.append("  set %6d: bank %d takes force" % (event[1], event[2]))
     lines.append("  tone sets dropped %d, forwarded %d, symbols closed by the pool %d"
@@ -1255,6 +1308,52 @@ def check_far_pilots(width, rule=model.TRUSTED):
            " ".join(effects))
 
 
+def check_pause_step(width, rule=model.TRUSTED):
+    builder = run_pause_step()[0]
+    residuals = symbol_residuals(builder, simulate(builder, width, rule=rule))
+    parts = ["S %d D %d" % part for part in PAUSE_STEPS] + ["S %d two pilots" % units for units in PAUSE_TWO_PILOT_SLOPES]
+    length = 2 * PAUSE_LEAD_SYMBOLS + PAUSE_SYMBOLS
+    passed = len(residuals) == length * len(parts)
+    figures = []
+    worst = 0.0
+    for number, part in enumerate(parts):
+        measured = []
+        for residual in residuals[length * number + length - PAUSE_SYMBOLS:length * (number + 1)]:
+            rms, floor = residual_rms([residual])
+            passed = passed and rms <= RESIDUAL_LIMIT * floor
+            worst = max(worst, floor)
+            measured.append(rms)
+        figures.append("%s: %.0f to %.0f" % (part, min(measured), max(measured)))
+    return passed, "rms residual of the symbols of the slot after each pause: %s, noise and loop lag alone up to " \
+        "%.0f (limit %.1f times it)" % ("; ".join(figures), worst, RESIDUAL_LIMIT)
+
+
+# Runs whose phases or slopes change when every trusted first pilot follows a pause. The bench
+# never pauses them except where the case asks for it.
+PAUSE_DEPENDENT = ("far_pilots", "pause_step")
+
+
+def check_every_pause(width):
+    """Every run once more with a pause ahead of every trusted first pilot: the runs whose phases or slopes,
+    and so whose outputs, change."""
+    changed = []
+    for name in RUNS:
+        symbols = 0
+        moved = 0
+        for segment in RUNS[name][0]():
+            usual = model.TopModel(width, derotation=False).run(segment.streams)
+            paused = model.TopModel(width, rule=model.EVERY_PAUSE, derotation=False).run(segment.streams)
+            symbols += len(usual.symbols)
+            moved += sum(1 for a, b in zip(usual.symbols, paused.symbols)
+                         if (a["phase"], a["slopes"]) != (b["phase"], b["slopes"]))
+        if moved:
+            changed.append((name, moved, symbols))
+    names = tuple(name for name, _, _ in changed)
+    return names == PAUSE_DEPENDENT, "phases or slopes change in %s, in none of the other %d runs (expected: %s)" \
+        % (", ".join("%s (%d of %d symbols)" % item for item in changed) or "no run", len(RUNS) - len(changed),
+           ", ".join(PAUSE_DEPENDENT))
+
+
 def check_residue_sums(builder, width, count_written=True):
     """U of every symbol against the slot's own differences: A_i sums pilot i's d over this slot only."""
     top = simulate(builder, width, count_written=count_written)
@@ -1284,20 +1383,25 @@ def zero_gain_constants(count, spacing):
     return q, shift, 0
 
 
-def read_beats(path):
+def read_beats(path, pauses=False):
+    """Beats of one hex file. Input files may carry the pause flag, output files never."""
     beats = []
     with open(path) as handle:
         for line in handle:
             value = int(line, 16)
-            if value >> 50 or (value >> 43) & 0x1F:
+            if value >> (51 if pauses else 50) or (value >> 43) & 0x1F:
                 raise ValueError("%s: bits outside the beat layout are set" % path)
-            beats.append((model.wrap16(value >> 16), model.wrap16(value), (value >> 32) & 0x7FF,
-                          (value >> 48) & 1, (value >> 49) & 1))
+            beat = (model.wrap16(value >> 16), model.wrap16(value), (value >> 32) & 0x7FF,
+                    (value >> 48) & 1, (value >> 49) & 1)
+            if (value >> 50) & 1:
+                beat += (1,)
+            beats.append(beat)
     return beats
 
 
 def read_segment(folder, prefix, counts_name):
-    inputs = [read_beats(os.path.join(folder, "%s_l%d.hex" % (prefix[0], layer))) for layer in range(model.LAYERS)]
+    inputs = [read_beats(os.path.join(folder, "%s_l%d.hex" % (prefix[0], layer)), pauses=True)
+              for layer in range(model.LAYERS)]
     outputs = [read_beats(os.path.join(folder, "%s_l%d.hex" % (prefix[1], layer))) for layer in range(model.LAYERS)]
     with open(os.path.join(folder, counts_name)) as handle:
         counts = [int(line, 16) for line in handle]
@@ -1402,6 +1506,10 @@ def self_checks(width, root):
     checks.report("far_pilots, turned pilots move mean and slope by their share", *check_far_pilots(width))
     checks.report("far_pilots, trust that needs a near first pilot",
                   *check_far_pilots(width, rule=model.DRIFT), expect_pass=False)
+    checks.report("pause_step derotated at the noise level", *check_pause_step(width))
+    checks.report("pause_step, trust without the pause",
+                  *check_pause_step(width, rule=model.NO_PAUSE), expect_pass=False)
+    checks.report("every run with a pause ahead of each trusted symbol", *check_every_pause(width))
     short_first = run_short_first()[0]
     checks.report("short_first residue sums over the slot's differences", *check_residue_sums(short_first, width))
     checks.report("short_first, words read after the slot's first symbol",

@@ -188,25 +188,38 @@ def slope_step(u, symbol_count, slope_gain, slope_shift):
 
 # Difference rules. The block takes a symbol's differences from the layer's reference when it
 # trusts it, and otherwise chains them from the symbol's first pilot. The reference is trusted
-# once a whole symbol has set it, until the block forwards a symbol without the layer. The others
-# are earlier rules, kept so that the self-checks can show the failures that it prevents: trust
-# that also needs the first pilot within a quarter turn of the trusted symbol's first pilot and
-# survives idling, every difference chained from the first pilot, a reference that a far first
-# pilot replaces, a reference that follows the means alone, and no reference at all. The last
-# three keep their 16-bit differences and 20-bit residue words.
+# once a whole symbol has set it, until the block forwards a symbol without the layer. A trusted
+# symbol whose first pilot follows a pause takes its differences about the turn of that pilot
+# since the first pilot of the symbol that set the reference. The others are earlier rules, kept
+# so that the self-checks can show the failures that it prevents: trust without the pause,
+# trust that also needs the first pilot within a quarter turn of the trusted symbol's first pilot
+# and survives idling, every difference chained from the first pilot, a reference that a far
+# first pilot replaces, a reference that follows the means alone, and no reference at all. The
+# last three keep their 16-bit differences and 20-bit residue words. EVERY_PAUSE is no rule of
+# the block but its other timing extreme, a pause ahead of every trusted first pilot.
 TRUSTED = "reference when trusted"
+NO_PAUSE = "reference when trusted, no pause"
+EVERY_PAUSE = "reference when trusted, every symbol after a pause"
 DRIFT = "reference when the first pilot stays within a quarter turn"
 FIRST_PILOT = "first pilot"
 ANCHOR = "anchor"
 REFERENCE = "reference"
 FIXED = "fixed"
-RULES = (TRUSTED, DRIFT, FIRST_PILOT, ANCHOR, REFERENCE, FIXED)
-CHAINING = (TRUSTED, DRIFT, FIRST_PILOT)
+RULES = (TRUSTED, NO_PAUSE, EVERY_PAUSE, DRIFT, FIRST_PILOT, ANCHOR, REFERENCE, FIXED)
+CHAINING = (TRUSTED, NO_PAUSE, EVERY_PAUSE, DRIFT, FIRST_PILOT)
+
+# cycles in a row without a tone that make a pause
+PAUSE_CYCLES = 1024
 
 
 def sign_extend16(value):
     """A 16-bit difference wrap16(x) as the 17-bit word that carries it."""
     return wrap(wrap16(value), 17)
+
+
+def centred_difference(angle, ref, centre):
+    """Trusted difference sext17(c) + sext17(wrap16(theta - ref - c)), within a half turn of ref + c."""
+    return wrap(sign_extend16(centre) + sign_extend16(angle - ref - centre), 17)
 
 
 class Regress:
@@ -221,11 +234,14 @@ class Regress:
         self.sum_bits = self.difference_bits + 8
         self.ref = 0
         # trusted: a whole symbol has set ref since reset and since the layer last sat out a
-        # symbol; ref_first: that symbol's first pilot (DRIFT only); from_ref: the symbol in
-        # progress takes its differences from ref
+        # symbol; ref_first: the first pilot of the symbol that last set ref; paused: a pause
+        # has ended since the layer's last pilot; from_ref and centre: the symbol in progress
+        # takes its differences from ref within a half turn of ref + centre
         self.trusted = False
         self.ref_first = 0
+        self.paused = False
         self.from_ref = False
+        self.centre = 0
         self.first_angle = 0
         self.previous = 0
         self.slope = 0
@@ -251,20 +267,33 @@ class Regress:
         if self.rule != DRIFT:
             self.trusted = False
 
+    def pause(self):
+        """No tone entered the layer for PAUSE_CYCLES cycles or more."""
+        self.paused = True
+
+    def after_pause(self):
+        """At a trusted first pilot: whether the window moves with the first pilot."""
+        return self.rule == EVERY_PAUSE or (self.rule == TRUSTED and self.paused)
+
     def difference(self, angle, index):
         """Difference d of pilot i of the symbol under the layer's rule."""
         if self.rule in CHAINING:
             if index == 0:
                 self.first_angle = angle
                 self.from_ref = self.rule != FIRST_PILOT and self.trusts(angle)
+                self.centre = 0
+                if self.from_ref and self.after_pause():
+                    self.centre = wrap16(angle - self.ref_first)
+            self.paused = False
             if self.from_ref:
-                d = sign_extend16(angle - self.ref)
+                d = centred_difference(angle, self.ref, self.centre)
             elif index == 0:
                 d = 0
             else:
                 d = wrap(self.previous + wrap16(angle - self.first_angle - self.previous), 17)
             self.previous = d
             return d
+        self.paused = False
         if self.rule == ANCHOR and index == 0 and far_from(angle, self.ref):
             self.ref = angle
         return wrap16(angle - self.ref)
@@ -522,10 +551,12 @@ class Partition:
         self.regress.accumulate(d, self.residues[self.pilot], self.pilot, bank.config.count, bank.recip_count)
         self.pilot += 1
 
-    def broadcast(self, phase):
-        """Apply bc_phase to the oldest waiting symbol; returns its derotated beats."""
+    def broadcast(self, phase, derotation=True):
+        """Apply bc_phase to the oldest waiting symbol; returns its derotated beats, none without derotation."""
         symbol = self.waiting.pop(0)
         beats = []
+        if not derotation:
+            return beats
         for re, im, tone, sym_last, slot_last in symbol.tones:
             out_re, out_im = derotate(re, im, phase, symbol.slope, tone, symbol.bank.center, self.width)
             beats.append((out_re, out_im, tone, sym_last, slot_last))
@@ -534,12 +565,19 @@ class Partition:
 
 # Top: join, parser, pool
 
+def beat_pause(beat):
+    """A beat (re, im, tone, sym_last, slot_last) may carry a sixth field, 1 for a pause ahead of it."""
+    return len(beat) > 5 and beat[5] == 1
+
+
 class TopModel:
     """pnt_top as a transaction model: beats in, derotated beats out, independent of timing."""
 
-    def __init__(self, width=ROT_WIDTH, rule=TRUSTED, constants=slope_constants, count_written=True):
+    # derotation=False leaves the outputs empty, for checks that need the phases and slopes only.
+    def __init__(self, width=ROT_WIDTH, rule=TRUSTED, constants=slope_constants, count_written=True, derotation=True):
         self.width = width
         self.constants = constants
+        self.derotation = derotation
         self.partitions = [Partition(width, rule, count_written) for _ in range(LAYERS)]
         self.pool = Pool()
         self.banks = [None, None]
@@ -556,12 +594,14 @@ class TopModel:
         self.stray_beats = [0] * LAYERS
 
     def run(self, streams):
-        """Process eight lists of input beats (re, im, tone, sym_last, slot_last); returns self."""
+        """Process eight lists of input beats (re, im, tone, sym_last, slot_last[, pause]); returns self."""
         others = []
         for layer in range(1, LAYERS):
             beats = [beat for beat in streams[layer] if beat[2] != CONFIG_TONE]
             self.stray_beats[layer] = len(streams[layer]) - len(beats)
             others.append(beats)
+        if any(beat_pause(beat) for stream in streams for beat in stream if beat[2] == CONFIG_TONE):
+            raise ValueError("a configuration beat carries the pause flag")
         position = 0
         for beat in streams[0]:
             if beat[2] == CONFIG_TONE:
@@ -604,9 +644,15 @@ class TopModel:
     def join(self, beats):
         reference = beats[0]
         for beat in beats[1:]:
-            if beat[2:] != reference[2:]:
+            if beat[2:5] != reference[2:5] or beat_pause(beat) != beat_pause(reference):
                 raise ValueError("layers differ in tone index or flags at set %d" % self.sets_total())
         sym_last, slot_last = reference[3], reference[4]
+
+        # A pause stops every layer, active or not.
+        if beat_pause(reference):
+            for partition in self.partitions:
+                partition.regress.pause()
+            self.events.append(("pause", self.sets_total()))
 
         if self.in_force is None:
             self.sets_dropped += 1
@@ -617,7 +663,7 @@ class TopModel:
             layers = bank.config.layers()
             finished = {}
             for layer in layers:
-                symbol = self.partitions[layer].beat(*beats[layer], bank_id, bank)
+                symbol = self.partitions[layer].beat(*beats[layer][:5], bank_id, bank)
                 if symbol is not None:
                     finished[layer] = symbol
             if sym_last:
@@ -643,7 +689,7 @@ class TopModel:
         config = bank.config
         phase = self.pool.step(messages, config.count, config.kp, config.ki)
         for layer in layers:
-            self.outputs[layer].extend(self.partitions[layer].broadcast(phase))
+            self.outputs[layer].extend(self.partitions[layer].broadcast(phase, self.derotation))
         self.symbols.append({
             "bank": bank_id,
             "config": config,

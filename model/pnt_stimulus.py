@@ -41,6 +41,7 @@ class StreamBuilder:
         self.reset_point = None
         self.ready_steps = []
         self.symbol_starts = []
+        self.paused = False
 
     # Configuration beats
 
@@ -126,8 +127,10 @@ class StreamBuilder:
             im = numpy.clip(numpy.rint(received.imag), -32768, 32767).astype(int)
             for position, tone in enumerate(indices):
                 last = position == tones - 1
-                self.streams[layer].append((int(re[position]), int(im[position]), int(tone),
-                                            int(last), int(last and slot_last)))
+                beat = (int(re[position]), int(im[position]), int(tone), int(last), int(last and slot_last))
+                if position == 0 and self.paused:
+                    beat += (1,)
+                self.streams[layer].append(beat)
             if layer in active:
                 self.sent[layer].extend(values.tolist())
 
@@ -138,6 +141,7 @@ class StreamBuilder:
                 "phase": phase,
                 "pilots": bool(pilots),
             })
+        self.paused = False
         self.symbol_count += 1
         self.sets += tones
         self.symbol_index = min(self.symbol_index + 1, 15)
@@ -168,6 +172,12 @@ class StreamBuilder:
                 self.packet(packet_config, **options)
             self.symbol(length, slot_last=number == len(lengths) - 1, fixed=(fixed or {}).get(number),
                         turned=(turned or {}).get(number))
+
+    def pause(self):
+        """Flag the first beat of the next symbol on every layer. The bench stops the whole stream ahead of it
+        until every decoder port has been quiet for long enough that each layer sees a pause."""
+        self.paused = True
+        self.note("pause of the whole stream ahead of the next set")
 
     def split_here(self):
         """Remember the current place of every stream, where the reset run cuts segment 1 from the mid segment."""

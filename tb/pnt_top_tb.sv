@@ -13,6 +13,7 @@ module pnt_top_tb;
   localparam int RESET_MIN_CYCLES = 8;
   localparam int POWER_UP_RESET_CYCLES = 16;
   localparam int STALL_CYCLES = 2000;
+  localparam int PAUSE_QUIET_CYCLES = 2000;
   localparam int DRAIN_CYCLES = 300;
   localparam int PROGRESS_TIMEOUT = 6000;
   localparam int ERROR_PRINT_LIMIT = 20;
@@ -36,8 +37,9 @@ module pnt_top_tb;
   localparam int DEC_CLOSED_FROM = 6;
   localparam int CLOSED_UNTIL = 10;
 
-  // Beat layout of the case files
+  // Beat layout of the case files. Bit 50 of an input beat asks for a pause ahead of it.
   localparam logic [63:0] BEAT_FIELDS = 64'h0003_07FF_FFFF_FFFF;
+  localparam int PAUSE_BIT = 50;
   localparam logic [63:0] EMPTY_ENTRY = '1;
 
   typedef enum int {
@@ -240,6 +242,13 @@ module pnt_top_tb;
   int mid_reset_delay = 0;
   longint mid_reset_cycle = -1;
 
+  // Pauses of the whole stream
+  bit at_pause [LAYERS];
+  int pause_released [LAYERS];
+  int pause_beats [SEGMENTS];
+  int pauses_done = 0;
+  int quiet_cycles = 0;
+
   // Decoder stall
   int stall_layer = -1;
   int stall_trigger_beat = -1;
@@ -356,13 +365,30 @@ module pnt_top_tb;
     end
     for (int i = 0; i < count; i++) begin
       entry = is_input ? in_mem[base + i] : out_mem[base + i];
-      if (entry[63:50] != '0 || entry[47:43] != '0) begin
+      if (entry[63:51] != '0 || (entry[PAUSE_BIT] && !is_input) || entry[47:43] != '0) begin
         abort_run($sformatf("case file %s: line %0d is missing or malformed", path, i + 1));
       end
     end
     entry = is_input ? in_mem[base + count] : out_mem[base + count];
     if (entry !== EMPTY_ENTRY) begin
       abort_run($sformatf("case file %s holds more than the %0d lines that its count gives", path, count));
+    end
+  endtask
+
+  // Every layer must carry the same number of pause beats, or the pause never ends
+  task automatic count_pauses(int seg, string counts_name);
+    int layer_pauses;
+    pause_beats[seg] = 0;
+    for (int l = 0; l < LAYERS; l++) begin
+      layer_pauses = 0;
+      for (int i = 0; i < in_count[seg][l]; i++) begin
+        layer_pauses = layer_pauses + int'(in_mem[base_of(seg, l) + i][PAUSE_BIT]);
+      end
+      if (l > 0 && layer_pauses != pause_beats[seg]) begin
+        abort_run($sformatf("case %s: layer %0d carries %0d pause beats, layer 0 %0d", counts_name, l, layer_pauses,
+                            pause_beats[seg]));
+      end
+      pause_beats[seg] = layer_pauses;
     end
   endtask
 
@@ -385,6 +411,7 @@ module pnt_top_tb;
       load_beats($sformatf("%s/%s%0d.hex", case_dir, in_prefix, l), base_of(seg, l), in_count[seg][l], 1'b1);
       load_beats($sformatf("%s/%s%0d.hex", case_dir, out_prefix, l), base_of(seg, l), out_count[seg][l], 1'b0);
     end
+    count_pauses(seg, counts_name);
   endtask
 
   // One line for every input symbol of segment 1, checked against the symbols found
@@ -801,7 +828,7 @@ module pnt_top_tb;
              && test_name != "phase180_idle" && test_name != "short_first"
              && test_name != "phase_steps" && test_name != "wide_slope" && test_name != "two_pilot_slope"
              && test_name != "far_pilot" && test_name != "idle_return" && test_name != "idle_slope"
-             && test_name != "far_pilots") begin
+             && test_name != "far_pilots" && test_name != "pause_step") begin
       abort_run($sformatf("unknown run '%s'", test_name));
     end
     void'($value$plusargs("gap_pct=%d", gap_pct));
@@ -832,16 +859,47 @@ module pnt_top_tb;
     det_slot_last[layer] <= noise[49];
   endtask
 
+  // A layer whose next beat carries the pause flag is held until the pause ends
+  function automatic bit pause_due(int layer);
+    return det_pointer[layer] < in_count[segment][layer] && pause_released[layer] != det_pointer[layer]
+           && in_mem[base_of(segment, layer) + det_pointer[layer]][PAUSE_BIT];
+  endfunction
+
   task automatic drive_detector(int layer, bit accepted);
     if (det_valid[layer] && !accepted) begin
       return;
     end
-    if (det_pointer[layer] < in_count[segment][layer] && !chance(gap_pct)) begin
+    at_pause[layer] = pause_due(layer);
+    if (det_pointer[layer] < in_count[segment][layer] && !at_pause[layer] && !chance(gap_pct)) begin
       offer_beat(layer, in_mem[base_of(segment, layer) + det_pointer[layer]]);
     end
     else begin
       offer_noise(layer, 1'b0);
     end
+  endtask
+
+  // Once every layer waits at its pause beat and every decoder port has been quiet for
+  // PAUSE_QUIET_CYCLES, no tone has entered a pilot path for well over the 1,024 cycles of a pause.
+  task automatic end_pause();
+    for (int l = 0; l < LAYERS; l++) begin
+      if (!at_pause[l]) begin
+        quiet_cycles = 0;
+        return;
+      end
+    end
+    quiet_cycles = dec_valid == '0 ? quiet_cycles + 1 : 0;
+    if (quiet_cycles < PAUSE_QUIET_CYCLES) begin
+      return;
+    end
+    for (int l = 0; l < LAYERS; l++) begin
+      pause_released[l] = det_pointer[l];
+      at_pause[l] = 1'b0;
+    end
+    quiet_cycles = 0;
+    pauses_done = pauses_done + 1;
+    last_progress_cycle = cycle;
+    $display("cycle %0d: pause %0d of %s ends after %0d cycles without dec_valid:%s", cycle, pauses_done,
+             segment_name(segment), PAUSE_QUIET_CYCLES, progress_text());
   endtask
 
   // Decoder drivers
@@ -913,7 +971,9 @@ module pnt_top_tb;
       dec_at_symbol_start[l] = 1'b1;
       det_symbols_done[l] = 0;
       dec_symbols_done[l] = 0;
-      if (in_count[seg][l] > 0) begin
+      pause_released[l] = -1;
+      at_pause[l] = pause_due(l);
+      if (in_count[seg][l] > 0 && !at_pause[l]) begin
         offer_beat(l, in_mem[base_of(seg, l)]);
       end
       else begin
@@ -1299,6 +1359,11 @@ module pnt_top_tb;
       last_progress_cycle = cycle;
     end
 
+    // Pause
+    if (phase == PHASE_RUN && !started) begin
+      end_pause();
+    end
+
     // Next inputs. The reset from a random state keeps random inputs on, and the
     // mid-traffic reset keeps offering the interrupted stream.
     if (phase == PHASE_RANDOM || (phase == PHASE_RESET && random_start && next_segment == 0)) begin
@@ -1438,6 +1503,7 @@ module pnt_top_tb;
         in_count[s][l] = 0;
         out_count[s][l] = 0;
       end
+      pause_beats[s] = 0;
     end
 
     load_segment(0, "counts.hex", "in_l", "out_l");
@@ -1473,6 +1539,10 @@ module pnt_top_tb;
       longest = longest + beats;
     end
     cycle_limit = cycle + 8 * longest + 4 * longint'(STALL_CYCLES) + 20000;
+    for (int s = 0; s < SEGMENTS; s++) begin
+      cycle_limit = cycle_limit
+                    + longint'(pause_beats[s]) * (longint'(PAUSE_QUIET_CYCLES) + longint'(PROGRESS_TIMEOUT));
+    end
 
     if (ready_mode == READY_STALL_AT_SWITCH) begin
       choose_switch_stall();
@@ -1489,7 +1559,11 @@ module pnt_top_tb;
       dec_pointer[l] = 0;
       offering_case[l] = 1'b0;
       holding[l] = 1'b0;
+      at_pause[l] = 1'b0;
+      pause_released[l] = -1;
     end
+    pauses_done = 0;
+    quiet_cycles = 0;
 
     $display("run %s seed %0d clock %0.4f ns, case %s", test_name, seed, period_ns, case_dir);
     for (int s = 0; s < (reset_run ? SEGMENTS : 1); s++) begin
@@ -1498,6 +1572,9 @@ module pnt_top_tb;
         text = {text, $sformatf(" L%0d %0d/%0d", l, in_count[s][l], out_count[s][l])};
       end
       $display("%s beats in/out:%s", segment_name(s), text);
+      if (pause_beats[s] > 0) begin
+        $display("%s: %0d pauses", segment_name(s), pause_beats[s]);
+      end
     end
   endtask
 

@@ -139,7 +139,7 @@ def pilot_gen_vectors(count, rng):
 REGRESS_INPUTS = [("reset", 1), ("angle_valid", 1), ("angle", 16), ("acc_valid", 1), ("acc_d", 17),
                   ("acc_residue", 21), ("acc_index", 8), ("acc_last_pilot", 1), ("sym_end", 1),
                   ("sym_m", 4), ("count_n", 9), ("recip_count", 25), ("slope_gain", 26), ("slope_shift", 5),
-                  ("angle_first", 1), ("angle_rejoin", 1)]
+                  ("angle_first", 1), ("angle_rejoin", 1), ("tone_valid", 1)]
 REGRESS_OUTPUTS = [("d_valid", 1), ("d", 17), ("sum_valid", 1), ("sum_count", 9), ("sum_phase", 16),
                    ("slope_valid", 1), ("slope", 24)]
 REF_LATENCY = 2
@@ -148,6 +148,11 @@ SLOPE_LATENCY = 12
 SYMBOL_SPACING = 8
 FIRST_PILOT_HOLD = 4
 QUARTER_TURN = 0x4000
+
+# Gaps without a tone between symbols: (kind, shortest, longest). A gap of 1,024 cycles or more is a
+# pause, one of 1,023 is not, and a broken gap carries one tone in its middle.
+GAPS = (("pause", model.PAUSE_CYCLES, model.PAUSE_CYCLES), ("pause", model.PAUSE_CYCLES + 1, 1400),
+        ("short", model.PAUSE_CYCLES - 1, model.PAUSE_CYCLES - 1), ("broken", 1100, 2000))
 
 
 def pack(fields, values):
@@ -215,12 +220,15 @@ def regress_symbol(rng, stats):
 
 def regress_angles(stimulus, rng):
     """Angle stage inputs. A first pilot comes at least FIRST_PILOT_HOLD cycles after the previous angle,
-    as the input stage's hold gives, and one opens the angle stream in the cycle after every reset."""
+    as the input stage's hold gives, and one opens the angle stream in the cycle after every reset.
+    tone_valid is high with every angle and in some other cycles, and low through every gap."""
     # A symbol's mean adds its first pilot's angle or the reference, as that pilot chose. In the
     # partition the hold keeps the next symbol's first pilot at least two cycles behind the last
     # pilot's accumulation. Here the two stages are driven apart, so no first pilot comes within a
     # cycle of an accumulation that can close a symbol, and the mean takes the angle and mode from
     # before that window whichever cycle reads them.
+    # In the partition a pilot's angle leaves the CORDIC some cycles after its tone, so the first
+    # angle after a gap comes 2 to 24 cycles after the gap ends.
     closing = set()
     quiet = set()
     for cycle, inputs in enumerate(stimulus):
@@ -228,28 +236,51 @@ def regress_angles(stimulus, rng):
             quiet.update(range(cycle - FIRST_PILOT_HOLD + 1, cycle))
         elif inputs.get("acc_valid") and inputs["acc_index"] == inputs["count_n"] - 1:
             closing.update((cycle - 1, cycle, cycle + 1))
+        if inputs.get("gap") and not stimulus[cycle + 1].get("gap"):
+            quiet.update(range(cycle + 1, cycle + 1 + rng.randint(2, 24)))
     last_angle = -FIRST_PILOT_HOLD
     opened = False
+    after_gap = False
     for cycle, inputs in enumerate(stimulus):
         valid = rng.random() < 0.5
         first = rng.random() < 0.3
-        if inputs.get("reset") or cycle in quiet:
+        if inputs.get("reset") or cycle in quiet or inputs.get("gap"):
             valid = False
             opened = opened and not inputs.get("reset")
-        elif not opened:
+            if inputs.get("gap"):
+                after_gap = rng.random() < 0.8
+        elif not opened or after_gap:
             valid = True
             first = True
         if first and (cycle - last_angle < FIRST_PILOT_HOLD or cycle in closing):
             first = False
-        if valid and not first and not opened:
+        if valid and not first and (not opened or after_gap):
             valid = False
         inputs["angle_valid"] = int(valid)
         inputs["angle"] = rng.randrange(65536)
         inputs["angle_first"] = int(first if valid else rng.random() < 0.3)
         inputs["angle_rejoin"] = int(rng.random() < 0.2)
+        inputs["tone_valid"] = int(valid or (not inputs.get("gap") and rng.random() < 0.3))
         if valid:
             last_angle = cycle
             opened = opened or first
+            after_gap = False
+
+    # A tone on each side of every gap, so that its length alone decides whether it is a pause
+    for cycle, inputs in enumerate(stimulus):
+        if inputs.get("gap") and not stimulus[cycle - 1].get("gap"):
+            length = next(n for n in range(cycle, len(stimulus)) if not stimulus[n].get("gap")) - cycle
+            stimulus[cycle - 1]["tone_valid"] = 1
+            stimulus[cycle + length]["tone_valid"] = 1
+            if inputs["gap"] == "broken":
+                stimulus[cycle + length // 2]["tone_valid"] = 1
+
+
+def regress_gap(rng, stats):
+    """Idle cycles with no tone and no angle, most of them long enough to be a pause."""
+    kind, shortest, longest = rng.choice(GAPS)
+    stats["gaps_" + kind] += 1
+    return [dict(idle_cycle(rng), gap=kind) for _ in range(rng.randint(shortest, longest))]
 
 
 def first_pilot_angle(rng, previous_first, stats):
@@ -270,7 +301,9 @@ def regress_vectors(count, rng):
     stats = {"symbols": 0, "no_pilots": 0, "partial": 0, "late_start": 0, "reference_moves": 0, "first_pilots": 0,
              "from_reference": 0, "chained": 0, "untrusted_near": 0, "quarter_turn_edges": 0, "first_at_move": 0,
              "rejoins": 0, "rejoins_trusted": 0, "reference_far_first": 0,
-             "d_beyond_16_bits": 0, "slope_saturated": 0, "scaled_saturated": 0, "resets": 0}
+             "d_beyond_16_bits": 0, "slope_saturated": 0, "scaled_saturated": 0, "resets": 0,
+             "gaps_pause": 0, "gaps_short": 0, "gaps_broken": 0, "first_pilots_paused": 0, "moved": 0,
+             "moved_far": 0}
     stimulus = [idle_cycle(rng) for _ in range(3)]
     last_end = -SYMBOL_SPACING
     last_pilot = -FIRST_PILOT_HOLD
@@ -291,6 +324,8 @@ def regress_vectors(count, rng):
         stats["symbols"] += 1
         for _ in range(rng.choice([0, 0, 1, 2, 5])):
             stimulus.append(idle_cycle(rng))
+        if rng.random() < 0.04:
+            stimulus += regress_gap(rng, stats)
         if rng.random() < 0.002:
             for _ in range(rng.randrange(1, 4)):
                 stimulus.append(dict(idle_cycle(rng), reset=1))
@@ -308,13 +343,19 @@ def regress_vectors(count, rng):
                 stimulus[after]["acc_valid"] = 0
     regress_angles(stimulus, rng)
 
-    # The reference and the trust move together REF_LATENCY cycles after the accumulation that
-    # closes a symbol, and a first pilot with angle_rejoin clears the trust at once. The closed
-    # symbol's first pilot only steers the stimulus.
+    # The reference, its first pilot f and the trust move together REF_LATENCY cycles after the
+    # accumulation that closes a symbol, and a first pilot with angle_rejoin clears the trust at
+    # once. paused follows the RTL cycle by cycle: a gap of PAUSE_CYCLES without tone_valid sets
+    # it and every angle clears it. A trusted symbol takes its differences from the reference as
+    # its first pilot found it, which matters here only, because the stages are driven apart.
     regress = model.Regress()
     reference = 0
     trusted = False
     previous_first = 0
+    idle = 0
+    paused = False
+    centre = 0
+    first_reference = 0
     reference_moves = {}
     events = {}
     expected = []
@@ -328,6 +369,13 @@ def regress_vectors(count, rng):
     phase_updates = {}
     captures = {}
     for cycle, inputs in enumerate(stimulus):
+        pause_seen = paused
+        if inputs.get("reset"):
+            idle = 0
+            paused = False
+        else:
+            paused = not inputs["angle_valid"] and (paused or idle >= model.PAUSE_CYCLES)
+            idle = 0 if inputs["tone_valid"] else min(idle + 1, model.PAUSE_CYCLES)
         moved = cycle in reference_moves
         if moved:
             reference, trusted, previous_first = reference_moves.pop(cycle)
@@ -342,7 +390,7 @@ def regress_vectors(count, rng):
             stats["resets"] += 1
             regress = model.Regress()
             events = {}
-            reference_moves = {cycle + 1: (0, False, previous_first)}
+            reference_moves = {cycle + 1: (0, False, 0)}
             phase_updates = {cycle + 1: 0}
             captures = {}
             first_cycle = None
@@ -363,7 +411,9 @@ def regress_vectors(count, rng):
                 stats["reference_moves"] += 1
         if inputs["angle_valid"]:
             if inputs["angle_first"]:
-                if rng.random() < 0.7:
+                if pause_seen and rng.random() < 0.8:
+                    inputs["angle"] = rng.randrange(65536)
+                elif rng.random() < 0.7:
                     inputs["angle"] = first_pilot_angle(rng, previous_first, stats)
                     stats["untrusted_near"] += int(not trusted)
                 first_angle = inputs["angle"]
@@ -375,12 +425,19 @@ def regress_vectors(count, rng):
                     regress.leave()
                     trusted = regress.trusted
                 from_reference = regress.trusts(first_angle)
+                first_reference = reference
+                centre = 0
+                if from_reference and pause_seen:
+                    centre = model.wrap16(first_angle - previous_first)
+                    stats["moved"] += 1
+                    stats["moved_far"] += int(model.far_from(centre, 0))
+                stats["first_pilots_paused"] += int(pause_seen)
                 stats["reference_far_first"] += int(from_reference and model.far_from(first_angle, previous_first))
                 stats["first_pilots"] += 1
                 stats["from_reference" if from_reference else "chained"] += 1
                 stats["first_at_move"] += int(moved and trusted)
             if from_reference:
-                d = model.sign_extend16(inputs["angle"] - reference)
+                d = model.centred_difference(inputs["angle"], first_reference, centre)
             elif inputs["angle_first"]:
                 d = 0
             else:

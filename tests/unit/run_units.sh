@@ -195,6 +195,12 @@ make_fault pnt_regress.sv regress_rejoin.sv "s/trusted & ~angle_rejoin :/trusted
 make_fault pnt_regress.sv regress_trust.sv "s/(trusted & ~distrust) | update_1/trusted | update_1/" &&
   build_bench regress_trust regress_tb "$root/tests/unit/regress/regress_tb.sv $build/faults/regress_trust.sv $gate" &&
   run_bench regress_trust regress_trust "$build/vectors/regress" fail
+make_fault pnt_regress.sv regress_pause.sv "s/paused <= !angle_valid & (paused | idle\[10\]);/paused <= 1'b0;/" &&
+  build_bench regress_pause regress_tb "$root/tests/unit/regress/regress_tb.sv $build/faults/regress_pause.sv $gate" &&
+  run_bench regress_pause regress_pause "$build/vectors/regress" fail
+make_fault pnt_regress.sv regress_pause_early.sv "s/(paused | idle\[10\])/(paused | (\&idle[9:0]) | idle[10])/" &&
+  build_bench regress_pause_early regress_tb "$root/tests/unit/regress/regress_tb.sv $build/faults/regress_pause_early.sv $gate" &&
+  run_bench regress_pause_early regress_pause_early "$build/vectors/regress" fail
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

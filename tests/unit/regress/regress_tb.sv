@@ -6,6 +6,7 @@ module regress_tb;
 
   logic        clk;
   logic        rst_n;
+  logic        tone_valid;
   logic        angle_valid;
   logic [15:0] angle;
   logic        angle_first;
@@ -33,6 +34,7 @@ module regress_tb;
     .clk            (clk),
     .rst_n          (rst_n),
     .test_mode      (1'b0),
+    .tone_valid     (tone_valid),
     .angle_valid    (angle_valid),
     .angle          (angle),
     .angle_first    (angle_first),
@@ -59,10 +61,10 @@ module regress_tb;
 
   // stimulus fields from bit 0: reset, angle_valid, angle, acc_valid, acc_d, acc_residue,
   // acc_index, acc_last_pilot, sym_end, sym_m, count_n, recip_count, slope_gain, slope_shift,
-  // angle_first, angle_rejoin
+  // angle_first, angle_rejoin, tone_valid
   // expected fields from bit 0: d_valid, d, sum_valid, sum_count, sum_phase, slope_valid, slope
   logic [31:0]  count_file [1];
-  logic [137:0] stimulus [MAX_CYCLES];
+  logic [138:0] stimulus [MAX_CYCLES];
   logic [71:0]  expected [MAX_CYCLES];
   int           count;
   string        folder;
@@ -86,7 +88,7 @@ module regress_tb;
 
   // Inputs change at the falling edge. In a zero-delay simulation a change at the
   // rising edge can reach a flop on a gated clock before that flop's edge does.
-  task automatic apply(input logic [137:0] word);
+  task automatic apply(input logic [138:0] word);
     rst_n <= !word[0];
     angle_valid <= word[1];
     angle <= word[17:2];
@@ -103,6 +105,7 @@ module regress_tb;
     slope_shift <= word[135:131];
     angle_first <= word[136];
     angle_rejoin <= word[137];
+    tone_valid <= word[138];
   endtask
 
   int cycle;
@@ -119,7 +122,7 @@ module regress_tb;
     checked_d = 0;
     checked_sum = 0;
     checked_slope = 0;
-    apply(138'd1);
+    apply(139'd1);
     repeat (4) @(posedge clk);
     @(negedge clk);
     apply(stimulus[0]);

@@ -10,7 +10,7 @@ holds the symbol in four SRAMs until the estimate arrives, then derotates every 
 rotator and a complex multiplier and passes it to the decoder. The specification is
 `doc/plan.rst`, and the ports and protocols are in `doc/interface.rst`.
 
-![pnt_layer, routed and signed off on the current RTL (run L15s)](runs/pnt_layer_final.png)
+![pnt_layer, routed and signed off on the RTL of ee4d63b (run L15s)](runs/pnt_layer_final.png)
 ![pnt_top, finished after the first post-route ECO round of run T17 (run T17es1)](runs/pnt_top_t17es1.png)
 
 The routed partition of run L15 (left: five SRAMs along its outer edge with their pin channels,
@@ -19,23 +19,24 @@ the block finished after the first round of its post-route ECO, run T17es1 (righ
 of four partitions, the top's logic in the west half of the spine and the junction, the
 centre bay's north part and the south bay nearly empty, the monitor keep-out in red at the
 south edge; pictures from `scripts/layout_png.tcl` and `scripts/layout_png.py`). The
-partition is of the current RTL; the top is of the RTL of 1bdb98f.
+partition is of the RTL of ee4d63b; the top is of the RTL of 1bdb98f.
 
 ## Status
 
-**The partition is signed off on the current RTL (commit ee4d63b); the top is not, so the block
-is not signed off.** The current RTL changes both levels (the trust rule in the partition, and the
-join's `in_skip` at the top), so both were laid out again from synthesis in one
-`make -k -j2 signoff FLOW_THREADS=12` on a clean checkout of commit 1f2f1da
-(`runs/build_l15.rst`). That run laid out and signed off the partition (runs L15 and L15s: SIGNOFF
-PASS, setup +19.2 ps at SS, hold +11.4 ps at FF, IR 0.161%). Its top, run T22, routed globally
-with no overflow and then in detail in 2 h 12 min with no router marker, -73.0 ps of setup at SS
-(input ports into the port stages' registers, and the parser's bank count into the pool at
--39.8 ps) and -7.7 ps of hold at FF on the flow's extraction. The first post-route ECO round
-routed 2,077 nets again and left 2,389 router markers along the spine's west half, -56.3 ps of
-setup at SS and +4.3 ps of hold at FF. The second round then stopped in its repair with ODB-0370,
-an attempt to disconnect a dont_touch delay cell of the shift stagger, and make ended there with
-exit status 2.
+**Neither level is signed off on the current RTL (commit 0ea456c), so the block is not signed
+off.** Commit 0ea456c mends the regression of the partition for common phase steps across a pause
+of the stream (below), so the partition is being laid out again from synthesis, and the top on its
+views, in one `make -k -j2 signoff FLOW_THREADS=12` on a clean checkout of that commit. No result
+of that build is recorded yet. The last layouts of each level, on the RTL of ee4d63b, are these.
+A clean build of commit 1f2f1da (`runs/build_l15.rst`) laid out and signed off the partition (runs
+L15 and L15s: SIGNOFF PASS, setup +19.2 ps at SS, hold +11.4 ps at FF, IR 0.161%). Its top, run
+T22, routed globally with no overflow and then in detail in 2 h 12 min with no router marker,
+-73.0 ps of setup at SS (input ports into the port stages' registers, and the parser's bank count
+into the pool at -39.8 ps) and -7.7 ps of hold at FF on the flow's extraction. The first
+post-route ECO round routed 2,077 nets again and left 2,389 router markers along the spine's west
+half, -56.3 ps of setup at SS and +4.3 ps of hold at FF. The second round then stopped in its
+repair with ODB-0370, an attempt to disconnect a dont_touch delay cell of the shift stagger, and
+make ended there with exit status 2.
 
 Commit a47bf7f mends that stop and the next one behind it (RSZ-0074), and repairs hold into the
 partitions with the same 15 ps over the SDC in the tree and global-route stages as in the ECO,
@@ -48,7 +49,7 @@ endpoint (the parser's bank count into the pool) and +4.5 ps of hold at FF on it
 (`runs/top_t23.rst`). Its second round (run T23e2) changed 8 cells and ended with timing met
 on its own extraction, +4.7 ps of setup at SS and +4.8 ps of hold at FF, 4 slew pins and the same
 2 router markers. T23's third round, finish, hand-off views and sign-off have no recorded result,
-so the top of the current RTL has no finished database and no sign-off.
+so the top of the RTL of ee4d63b has no finished database and no sign-off.
 
 The last top routed before this one, run T21 on the RTL of 02fb6ed (clean build of 6fddb5b,
 `runs/build_l14.rst`), ended its detailed route with 26 router markers (23 at `u_layer1`'s
@@ -62,12 +63,18 @@ takes any pilot within a half turn of its reference at every pilot count, and on
 neighbours, the first among them, moves the mean and the slope by its own share. A symbol of a layer
 that does not trust its reference (after a reset, or back from sitting out a symbol) chains its
 differences from its own first pilot, which tracks pilots on a line up to a half turn either side of
-their centre with 3 or more pilots, and a quarter turn with 2 (block specification, Reference and mean
-phase). The runs `wide_slope`, `reset_slope`, `two_pilot_slope`, `far_pilot`, `idle_return`,
-`idle_slope` and `far_pilots` test this rule, and the last two fail on the RTL of 02fb6ed, whose trust
-survived idling and needed a first pilot within a quarter turn of the last whole symbol's
-(`runs/bench_trust.rst`). The bench, the model's self-checks and the unit benches pass on the
-current RTL.
+their centre with 3 or more pilots, and a quarter turn with 2.
+
+The stream may pause, and the common phase may step by any amount across a pause. A pause is 1,024 or
+more cycles in a row in which no tone enters a layer's pilot path, whether the detector sends nothing
+or the decoder holds the block. The first trusted symbol after a pause takes its differences within a
+half turn of the reference moved by its first pilot's turn since the first pilot of the symbol that
+set the reference, so the step moves the window with it and the symbol tracks pilots on a line up to a
+half turn either side of where its first pilot lies. In that symbol a first pilot with an error of its
+own moves the window by that error, and each pilot that it puts more than a half turn away wraps and
+moves the mean by its share of a turn (block specification, Reference and mean phase). The runs
+`wide_slope`, `reset_slope`, `two_pilot_slope`, `far_pilot`, `idle_return`, `idle_slope`,
+`far_pilots` and `pause_step` test these rules.
 
 The last top that was finished and signed off whole is run T17es1 (RTL of 1bdb98f), which
 failed on one setup path of -258.8 ps at SS over a net detoured round the partitions, 6 ps of
@@ -103,7 +110,7 @@ Every open item stands in `signoff/pending` with its figure and cause. Open beyo
   remain. No clean run has gone through the top's ECO rounds, the hand-off and the checks after
   them. No release has been made.
 - `runs/signoff.csv`, which each whole sign-off's `record` check compares with, holds the
-  partition figures of the RTL of 02fb6ed (written by run L13s; run L15s on the current RTL lies
+  partition figures of the RTL of 02fb6ed (written by run L13s; run L15s on the RTL of ee4d63b lies
   within 2% of all 16)
   and the top's figures of run T14gs (RTL before d8a0139). The top's `record` check fails
   until a sign-off of the current top writes its own with `--record`.
@@ -118,15 +125,15 @@ Every open item stands in `signoff/pending` with its figure and cause. Open beyo
 The history of the runs, with the weaknesses found on the way, is in `runs/history.rst`, and
 `runs/index.rst` lists every run with its commit.
 
-Figures come from the runs that `runs/index.rst` lists, on the commits named there. Rows that name runs L8, T10, T14w or T14gs are of the RTL before the mends of commit d8a0139; runs L9 and T17 are of the RTL of 1bdb98f; runs L10 and T18 are of the RTL of e2755d0; runs L11, L11s, L12 and T19 are of the RTL of 5c1ccdb (whose function is e2755d0's), before the differences from a trusted reference; runs L14, L14s and T21 are of the RTL of 02fb6ed, built from commit 6fddb5b (`runs/build_l14.rst`); runs L15, L15s and T22 are of the current RTL (ee4d63b), built from commit 1f2f1da (`runs/build_l15.rst`); runs T22e2a, T22e2b, T23 and T23e are of the current RTL, from T22's databases with the flow of commit a47bf7f (`runs/top_t23.rst`).
+Figures come from the runs that `runs/index.rst` lists, on the commits named there. Rows that name runs L8, T10, T14w or T14gs are of the RTL before the mends of commit d8a0139; runs L9 and T17 are of the RTL of 1bdb98f; runs L10 and T18 are of the RTL of e2755d0; runs L11, L11s, L12 and T19 are of the RTL of 5c1ccdb (whose function is e2755d0's), before the differences from a trusted reference; runs L14, L14s and T21 are of the RTL of 02fb6ed, built from commit 6fddb5b (`runs/build_l14.rst`); runs L15, L15s and T22 are of the RTL of ee4d63b, built from commit 1f2f1da (`runs/build_l15.rst`); runs T22e2a, T22e2b, T23, T23e and T23e2 are of the RTL of ee4d63b, from T22's databases with the flow of commit a47bf7f (`runs/top_t23.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer on the current RTL: sign-off setup +19.2 ps (func, SS), hold +11.4 ps at FF, every mode and corner met (run L15s, SIGNOFF PASS) | run L15s |
-| | | pnt_top on the current RTL: +4.7 ps of setup at SS and +4.8 ps of hold at FF on the flow's extraction after the second ECO round, 2 router markers, not finished or signed off (run T23e2, flow of a47bf7f; -6.0 ps and +4.5 ps after the first round, run T23e); -73.0 ps and -7.7 ps after T22's detailed route, -56.3 ps and +4.3 ps after its first ECO round with 2,389 markers (run T22). On the RTL of e2755d0: -27.3 ps of setup at SS and -10.8 ps of hold at FF after the detailed route, before any ECO (run T18r). On the RTL of 1bdb98f: sign-off -258.8 ps of setup at SS (func, one endpoint over a detoured net), hold -6.1 ps at FF (shift, input skid registers) after the ECO's first round (run T17es1); the second round reads +3.1 ps and +5.6 ps on its own extraction, not yet signed off (run T17e2); flat timing has not run on T17 | runs T23e2, T23e, T22, T18r, T17es1, T17e2 |
+| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer on the RTL of ee4d63b: sign-off setup +19.2 ps (func, SS), hold +11.4 ps at FF, every mode and corner met (run L15s, SIGNOFF PASS) | run L15s |
+| | | pnt_top on the RTL of ee4d63b: +4.7 ps of setup at SS and +4.8 ps of hold at FF on the flow's extraction after the second ECO round, 2 router markers, not finished or signed off (run T23e2, flow of a47bf7f; -6.0 ps and +4.5 ps after the first round, run T23e); -73.0 ps and -7.7 ps after T22's detailed route, -56.3 ps and +4.3 ps after its first ECO round with 2,389 markers (run T22). On the RTL of e2755d0: -27.3 ps of setup at SS and -10.8 ps of hold at FF after the detailed route, before any ECO (run T18r). On the RTL of 1bdb98f: sign-off -258.8 ps of setup at SS (func, one endpoint over a detoured net), hold -6.1 ps at FF (shift, input skid registers) after the ECO's first round (run T17es1); the second round reads +3.1 ps and +5.6 ps on its own extraction, not yet signed off (run T17e2); flat timing has not run on T17 | runs T23e2, T23e, T22, T18r, T17es1, T17e2 |
 | throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L15s |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
-| bench | self-checking, 11 runs | 12 entries (11 runs and one chain of 16 further runs) pass on the current RTL (`signoff --only bench`); gate simulation of the synthesized and routed partition 24 of 24 (run L15s) | `runs/bench_mends.rst`, `runs/bench_trust.rst`, run L15s |
+| bench | self-checking, 11 runs | 12 entries (11 runs and one chain of 17 further runs) pass on the current RTL (`signoff --only bench` on commit 0ea456c's RTL with the bench and cases of the next commit; the runs took 46 s in all on a loaded machine, over the 40 s that the tool advises); gate simulation of the synthesized and routed partition of ee4d63b 24 of 24 (run L15s) | `runs/bench_mends.rst`, `runs/bench_trust.rst`, run L15s |
 | coverage | 90% of lines and branches | pnt_layer 99.7% and 99.6% (run L15s), pnt_top 99.5% and 99.2% (CI of 1f2f1da) | `signoff --only coverage`, in CI; run L15s |
 | mutants | 26 of 30, 14 of 20 | pnt_layer 27 of 30 and 20 of 20 (run L15s); pnt_top 26 of 30 (2 more proved equivalent) and 18 of 20 (CI of 1f2f1da) | `runs/mutants.rst`, `signoff --only mutants` |
 | cells | planned 50,000 a partition and 30,000 top (the size check allows 1.5 times) | 48,961 a partition at `ROT_WIDTH` 14 (the smallest; 47,392 without buffers and ties), 57,789 after the global route's repair; 30,366 top on the RTL of 5c1ccdb | run L15s's size check, run L15, run T19; sizing in `runs/sizing.rst` |
@@ -138,7 +145,7 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | shift stagger | each group at least 0.5 ns after the previous, at every corner | **missed at SS and TT** (open): taken modulo the 5.0 ns shift period, group 3's edges fall among the next period's group 0 edges at SS (T14w: group 3 to 7.912 ns, the top's next edge from 5.401) and 0.02 ns after the top's next edge at TT (T10); four steps of fixed delay cells cannot keep 0.5 ns at FF and fit the period at SS; the gaps between groups pass at every corner on T14g | runs T14w, T10, T14gs; `signoff/pending` |
 | scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 563 or 564 (run L15); top: 4 chains of 1,340 (run T14g); shift simulation passes on run L15's final partition netlist and, at FF delays, on T14g's finished top | run L15's scan report, `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
 | IR drop | 2.1% top, 0.3% partition at 1.0 times the load; 3% in all at 1.25 times | functional: pnt_layer 0.161% (run L15s), pnt_top 1.635% (VDD) and 1.761% (VSS) of its 2.1% at 204.9 mW (run T17es1); shift power: pnt_layer 0.159%, pnt_top 1.526% (VDD), 2.11% in all at 1.25 times (run T14gs) | runs L15s, T17es1, T14gs, `scripts/ir_shift.sh` |
-| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 223.4 mm on M2 to M6, 0 router violations (run L15s); pnt_top on the RTL of 1bdb98f: 657 mm on M2 to M7 (run T17es1), 6 router markers after the ECO's first round, 8 after its second, at the corners of u_layer1 and u_layer5 that face the centre bay; on the current RTL 2 router markers after the first ECO round, on one net by u_layer5's east edge (run T23e, not finished) | runs L15s, T17es1, T17e2, T23e |
+| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 223.4 mm on M2 to M6, 0 router violations (run L15s); pnt_top on the RTL of 1bdb98f: 657 mm on M2 to M7 (run T17es1), 6 router markers after the ECO's first round, 8 after its second, at the corners of u_layer1 and u_layer5 that face the centre bay; on the RTL of ee4d63b 2 router markers after the first ECO round, on one net by u_layer5's east edge (run T23e, not finished) | runs L15s, T17es1, T17e2, T23e |
 | DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes (run L15s); pnt_top on the RTL of 1bdb98f: DRC passes (429 windows; 366,392 markers in 16 rules that stock blocks break too, not judged), LVS fails on 2 shorts at the router markers (run T17es1); the kit has no antenna rules | runs L15s, T17es1 |
 
 ## Building and testing
