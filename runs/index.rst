@@ -1013,3 +1013,25 @@ from the global routes. Area is standard cells, taps and macros.
      - 2 router markers
      - 44,658 cells, 77.3% utilization
      - ``top_t23.rst``
+   * - L16
+     - pnt_layer on the RTL of 0ea456c (pause mend), clean build by make (12 threads):
+       synthesis to finish and views; detailed route 43 min
+     - 0ea456c
+     - +12.9 (route and ECO)
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 router violations, no slew pin
+     - 58,154 cells, 54.6% utilization
+     - ``build_l16.rst``
+   * - L16s
+     - pnt_layer L16, whole sign-off run by make: SIGNOFF PASS (28 passed; lock N/A in the
+       clean folder); record 16 of 16 against L13s
+     - 0ea456c
+     - +12.9 (func, SS)
+     - 0
+     - +8.1 (FF)
+     - n/a
+     - 0
+     - 6,957.1 um2 of cells, die 19,495 um2
+     - ``build_l16.rst``

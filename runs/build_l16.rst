@@ -1,0 +1,56 @@
+Clean build of commit 0ea456c: runs L16, L16s and T24
+======================================================
+
+Commit 0ea456c mends the regression for common phase steps across a pause of the stream: the first
+trusted symbol after a pause takes its differences about its first pilot's turn (block
+specification, Reference and mean phase). That changes only the partition, whose ports stay as
+they were, so both levels were laid out again from synthesis. The build is one
+``make -k -j2 signoff FLOW_THREADS=12`` in a fresh clone of 0ea456c (``/var/cache/turkana-clean3``),
+pinned to cores 0 to 12 and started at 22:34 UTC. The bench and cases of the next commit, 15c24a8,
+add the run ``pause_step``, which the clone does not have, so the partition's function checks were
+run again on that commit against this build's netlists (below).
+
+Partition, run L16
+------------------
+
+.. code-block:: text
+
+   stage        time     SS setup   SS TNS     FF hold   cells
+   synth          90 s                                     48,915 (48,961 on ee4d63b)
+   place         392 s   +6.4 ps    0          (ideal)   48,990; die 135.216 x 144.180 um
+   cts           460 s   +0.1 ps    0          +18.6 ps  58,019
+   grt           237 s   +0.1 ps    0          +19.7 ps  58,154, no overflow
+   route       2,568 s   +12.9 ps   0          +8.1 ps   0 router markers
+   eco            80 s   +12.9 ps   0          +8.1 ps   nothing to mend, nothing routed again
+   finish        201 s                                   58,154, 54.6% utilization
+   views      62-67 s    one session a corner
+
+The mend adds 60 flops (the pause counter and flag, the reference's first pilot, the centre and
+the moved reference), so the scan stitch put 4,568 flops in 8 chains of 571. The die is run
+L15's. Before its repair the global route read -45.4 ps at SS on the pilot path, which the
+repair closed to +0.1 ps; the detailed route then gained 12.8 ps.
+
+Partition sign-off, run L16s
+----------------------------
+
+The make run's own ``signoff run signoff/pnt_layer.toml -j 12`` gave SIGNOFF PASS: 28 passed, and
+not applicable lock (no lock in the clean folder), frozen, antenna, rebuilt, levels and faults.
+
+.. code-block:: text
+
+   slack      setup +12.9 ps (func, SS, u_pilot_select.in_symbol to the pilot generator's clock
+              gate enable), hold +8.1 ps (FF)
+   ir         VDD 0.161%, VSS 0.142% (at most 0.3%)
+   drc        0 violations on 42 of 210 windows (26,241 markers in 12 rules that stock blocks
+              break too, not judged); routing 0 opens, 0 shorts, 0 violations, nothing above M6
+   coverage   99.7% of lines, 99.7% of branches; not covered pnt_regress.sv 408 and 409 (slope
+              saturation)
+   mutants    27 of 30 (1 more proved equivalent), control 20 of 20 (4 more proved equivalent);
+              the three survivors of runs/mutants.rst (pnt_in_stage.sv:160,
+              pnt_symbol_buffer.sv:108, pnt_sram_256x64.sv:25)
+   gatesim    24 of 24
+   record     16 of 16 within 2% of runs/signoff.csv (run L13s's figures)
+   figures    synth_cells 48,915, cell area 6,957.1 um2, wire 226.4 mm, power 23.5 mW
+
+The picture ``runs/pnt_layer_final.png`` is of this run's final database
+(``scripts/layout_png.tcl``, ``scripts/layout_png.py``).

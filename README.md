@@ -10,33 +10,37 @@ holds the symbol in four SRAMs until the estimate arrives, then derotates every 
 rotator and a complex multiplier and passes it to the decoder. The specification is
 `doc/plan.rst`, and the ports and protocols are in `doc/interface.rst`.
 
-![pnt_layer, routed and signed off on the RTL of ee4d63b (run L15s)](runs/pnt_layer_final.png)
+![pnt_layer, routed and signed off on the current RTL (run L16s)](runs/pnt_layer_final.png)
 ![pnt_top, finished after the first post-route ECO round of run T17 (run T17es1)](runs/pnt_top_t17es1.png)
 
-The routed partition of run L15 (left: five SRAMs along its outer edge with their pin channels,
+The routed partition of run L16 (left: five SRAMs along its outer edge with their pin channels,
 logic towards the spine edge at the top, flops dark blue and repair and hold buffers orange) and
 the block finished after the first round of its post-route ECO, run T17es1 (right: two rows
 of four partitions, the top's logic in the west half of the spine and the junction, the
 centre bay's north part and the south bay nearly empty, the monitor keep-out in red at the
 south edge; pictures from `scripts/layout_png.tcl` and `scripts/layout_png.py`). The
-partition is of the RTL of ee4d63b; the top is of the RTL of 1bdb98f.
+partition is of the current RTL; the top is of the RTL of 1bdb98f.
 
 ## Status
 
-**Neither level is signed off on the current RTL (commit 0ea456c), so the block is not signed
-off.** Commit 0ea456c mends the regression of the partition for common phase steps across a pause
-of the stream (below), so the partition is being laid out again from synthesis, and the top on its
-views, in one `make -k -j2 signoff FLOW_THREADS=12` on a clean checkout of that commit. No result
-of that build is recorded yet. The last layouts of each level, on the RTL of ee4d63b, are these.
-A clean build of commit 1f2f1da (`runs/build_l15.rst`) laid out and signed off the partition (runs
-L15 and L15s: SIGNOFF PASS, setup +19.2 ps at SS, hold +11.4 ps at FF, IR 0.161%). Its top, run
-T22, routed globally with no overflow and then in detail in 2 h 12 min with no router marker,
--73.0 ps of setup at SS (input ports into the port stages' registers, and the parser's bank count
-into the pool at -39.8 ps) and -7.7 ps of hold at FF on the flow's extraction. The first
-post-route ECO round routed 2,077 nets again and left 2,389 router markers along the spine's west
-half, -56.3 ps of setup at SS and +4.3 ps of hold at FF. The second round then stopped in its
-repair with ODB-0370, an attempt to disconnect a dont_touch delay cell of the shift stagger, and
-make ended there with exit status 2.
+**The partition is signed off on the current RTL (commit 0ea456c); the top is not, so the block
+is not signed off.** Commit 0ea456c mends the regression of the partition for common phase steps
+across a pause of the stream (below), so the partition was laid out again from synthesis, and the
+top on its views, in one `make -k -j2 signoff FLOW_THREADS=12` on a clean checkout of that commit
+(`runs/build_l16.rst`). That run laid out and signed off the partition (runs L16 and L16s: SIGNOFF
+PASS, setup +12.9 ps at SS, hold +8.1 ps at FF, IR 0.161%). Its sign-off ran the bench of commit
+0ea456c, which has no `pause_step`; the partition's bench with `pause_step` (commit 15c24a8)
+passes 15 of 15 on the same build. The top of the same build, run T24, is routing; its global
+route ended with no overflow, +29.3 ps of setup at SS and -0.1 ps of hold at FF.
+
+The layouts before it were of the RTL of ee4d63b. A clean build of commit 1f2f1da
+(`runs/build_l15.rst`) laid out and signed off the partition (runs L15 and L15s), and its top, run
+T22, routed in detail with no router marker, -73.0 ps of setup at SS (input ports into the port
+stages' registers, and the parser's bank count into the pool at -39.8 ps) and -7.7 ps of hold at
+FF on the flow's extraction. The first post-route ECO round routed 2,077 nets again and left 2,389
+router markers along the spine's west half, -56.3 ps of setup at SS and +4.3 ps of hold at FF.
+The second round then stopped in its repair with ODB-0370, an attempt to disconnect a dont_touch
+delay cell of the shift stagger, and make ended there with exit status 2.
 
 Commit a47bf7f mends that stop and the next one behind it (RSZ-0074), and repairs hold into the
 partitions with the same 15 ps over the SDC in the tree and global-route stages as in the ECO,
@@ -117,6 +121,14 @@ Every open item stands in `signoff/pending` with its figure and cause. Open beyo
 - The IR figures of runs L10s and L11s were read at feed points of an earlier plan (that of
   runs L9 and T17), up to about 2.6 um off their straps; runs L14s and L15s read the points
   regenerated from the current plan (`signoff/sources/`).
+- The pause rule places the window of the first trusted symbol after a pause by its first pilot
+  alone. So whatever moves that pilot since the reference's own first pilot moves the window too:
+  an error of its own, a change of the phase slope (by the slope times the pilots' span from their
+  centre) or a change of k0 between banks across the pause. A pause inside a symbol is cleared by
+  that symbol's next pilot, so the next symbol keeps its window at the reference; physically the
+  common phase cannot step inside one symbol, but a step between that symbol and the next is then
+  taken as in a running stream. The bench pauses only ahead of a symbol, so the case of a pause
+  inside a symbol is not tested.
 - Surviving mutants at both levels, each read against the RTL, are listed in `runs/mutants.rst`.
 - The top's own timing views (`build/pnt_top/final/`) read 10 to 25 ps optimistic on port
   paths (run T10); the hand-off's views are written from `route.spef` instead. Every view has
@@ -129,24 +141,24 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer on the RTL of ee4d63b: sign-off setup +19.2 ps (func, SS), hold +11.4 ps at FF, every mode and corner met (run L15s, SIGNOFF PASS) | run L15s |
+| core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer on the current RTL: sign-off setup +12.9 ps (func, SS), hold +8.1 ps at FF, every mode and corner met (run L16s, SIGNOFF PASS) | run L16s |
 | | | pnt_top on the RTL of ee4d63b: +4.7 ps of setup at SS and +4.8 ps of hold at FF on the flow's extraction after the second ECO round, 2 router markers, not finished or signed off (run T23e2, flow of a47bf7f; -6.0 ps and +4.5 ps after the first round, run T23e); -73.0 ps and -7.7 ps after T22's detailed route, -56.3 ps and +4.3 ps after its first ECO round with 2,389 markers (run T22). On the RTL of e2755d0: -27.3 ps of setup at SS and -10.8 ps of hold at FF after the detailed route, before any ECO (run T18r). On the RTL of 1bdb98f: sign-off -258.8 ps of setup at SS (func, one endpoint over a detoured net), hold -6.1 ps at FF (shift, input skid registers) after the ECO's first round (run T17es1); the second round reads +3.1 ps and +5.6 ps on its own extraction, not yet signed off (run T17e2); flat timing has not run on T17 | runs T23e2, T23e, T22, T18r, T17es1, T17e2 |
-| throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L15s |
+| throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L16s |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
 | bench | self-checking, 11 runs | 12 entries (11 runs and one chain of 17 further runs) pass on the current RTL (`signoff --only bench` on commit 0ea456c's RTL with the bench and cases of the next commit; the runs took 46 s in all on a loaded machine, over the 40 s that the tool advises); gate simulation of the synthesized and routed partition of ee4d63b 24 of 24 (run L15s) | `runs/bench_mends.rst`, `runs/bench_trust.rst`, run L15s |
-| coverage | 90% of lines and branches | pnt_layer 99.7% and 99.6% (run L15s), pnt_top 99.5% and 99.2% (CI of 1f2f1da) | `signoff --only coverage`, in CI; run L15s |
-| mutants | 26 of 30, 14 of 20 | pnt_layer 27 of 30 and 20 of 20 (run L15s); pnt_top 26 of 30 (2 more proved equivalent) and 18 of 20 (CI of 1f2f1da) | `runs/mutants.rst`, `signoff --only mutants` |
-| cells | planned 50,000 a partition and 30,000 top (the size check allows 1.5 times) | 48,961 a partition at `ROT_WIDTH` 14 (the smallest; 47,392 without buffers and ties), 57,789 after the global route's repair; 30,366 top on the RTL of 5c1ccdb | run L15s's size check, run L15, run T19; sizing in `runs/sizing.rst` |
-| SLVT share | at most 28% | 0.6% of the partition after the global route's repair and at its finish (run L15) | global-route and final summaries of run L15 |
-| partition utilization | 54% on the routed partition | 54.3% on run L15's finished partition | final summary of run L15, run L15s |
+| coverage | 90% of lines and branches | pnt_layer 99.7% and 99.7% (run L16s), pnt_top 99.5% and 99.2% (CI of 1f2f1da) | `signoff --only coverage`, in CI; run L16s |
+| mutants | 26 of 30, 14 of 20 | pnt_layer 27 of 30 and 20 of 20 (run L16s); pnt_top 26 of 30 (2 more proved equivalent) and 18 of 20 (CI of 1f2f1da) | `runs/mutants.rst`, `signoff --only mutants` |
+| cells | planned 50,000 a partition and 30,000 top (the size check allows 1.5 times) | 48,915 a partition at `ROT_WIDTH` 14 (the smallest; 47,356 without buffers and ties), 58,154 after the global route's repair; 30,366 top on the RTL of 5c1ccdb | run L16s's size check, run L16, run T19; sizing in `runs/sizing.rst` |
+| SLVT share | at most 28% | 0.8% of the partition at its finish (run L16) | final summary of run L16 |
+| partition utilization | 54% on the routed partition | 54.6% on run L16's finished partition | final summary of run L16, run L16s |
 | block outline | 2:1 rectangle | 648.864 x 324.360 um (2.000:1) on run L15's 135.216 x 144.180 um partition | run T22's power grid, `scripts/check_floorplan.tcl` (all 64 passed, pin straps pass) |
 | plain channels | at most 12 um | 12.000 um between columns, edge strips 9.984 to 10.032 um and 6.0 um (run T22's plan) | `scripts/check_floorplan.tcl` |
 | keep-out | 60 x 40 um, nothing on M1 to M7 | pass on T14g's finished top: no cell, wire, via, fill, strap or pin shape inside | `scripts/check_layout.tcl`, run T14gs |
 | shift stagger | each group at least 0.5 ns after the previous, at every corner | **missed at SS and TT** (open): taken modulo the 5.0 ns shift period, group 3's edges fall among the next period's group 0 edges at SS (T14w: group 3 to 7.912 ns, the top's next edge from 5.401) and 0.02 ns after the top's next edge at TT (T10); four steps of fixed delay cells cannot keep 0.5 ns at FF and fit the period at SS; the gaps between groups pass at every corner on T14g | runs T14w, T10, T14gs; `signoff/pending` |
-| scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 563 or 564 (run L15); top: 4 chains of 1,340 (run T14g); shift simulation passes on run L15's final partition netlist and, at FF delays, on T14g's finished top | run L15's scan report, `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
-| IR drop | 2.1% top, 0.3% partition at 1.0 times the load; 3% in all at 1.25 times | functional: pnt_layer 0.161% (run L15s), pnt_top 1.635% (VDD) and 1.761% (VSS) of its 2.1% at 204.9 mW (run T17es1); shift power: pnt_layer 0.159%, pnt_top 1.526% (VDD), 2.11% in all at 1.25 times (run T14gs) | runs L15s, T17es1, T14gs, `scripts/ir_shift.sh` |
-| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 223.4 mm on M2 to M6, 0 router violations (run L15s); pnt_top on the RTL of 1bdb98f: 657 mm on M2 to M7 (run T17es1), 6 router markers after the ECO's first round, 8 after its second, at the corners of u_layer1 and u_layer5 that face the centre bay; on the RTL of ee4d63b 2 router markers after the first ECO round, on one net by u_layer5's east edge (run T23e, not finished) | runs L15s, T17es1, T17e2, T23e |
-| DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes (run L15s); pnt_top on the RTL of 1bdb98f: DRC passes (429 windows; 366,392 markers in 16 rules that stock blocks break too, not judged), LVS fails on 2 shorts at the router markers (run T17es1); the kit has no antenna rules | runs L15s, T17es1 |
+| scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 571 (run L16); top: 4 chains of 1,340 (run T14g); shift simulation passes on run L15's final partition netlist (not yet run on L16's) and, at FF delays, on T14g's finished top | run L16's scan report, `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
+| IR drop | 2.1% top, 0.3% partition at 1.0 times the load; 3% in all at 1.25 times | functional: pnt_layer 0.161% (run L16s), pnt_top 1.635% (VDD) and 1.761% (VSS) of its 2.1% at 204.9 mW (run T17es1); shift power: pnt_layer 0.159%, pnt_top 1.526% (VDD), 2.11% in all at 1.25 times (run T14gs) | runs L15s, T17es1, T14gs, `scripts/ir_shift.sh` |
+| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 226.4 mm on M2 to M6, 0 router violations (run L16s); pnt_top on the RTL of 1bdb98f: 657 mm on M2 to M7 (run T17es1), 6 router markers after the ECO's first round, 8 after its second, at the corners of u_layer1 and u_layer5 that face the centre bay; on the RTL of ee4d63b 2 router markers after the first ECO round, on one net by u_layer5's east edge (run T23e, not finished) | runs L15s, T17es1, T17e2, T23e |
+| DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes (run L16s); pnt_top on the RTL of 1bdb98f: DRC passes (429 windows; 366,392 markers in 16 rules that stock blocks break too, not judged), LVS fails on 2 shorts at the router markers (run T17es1); the kit has no antenna rules | runs L16s, T17es1 |
 
 ## Building and testing
 
