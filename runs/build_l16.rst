@@ -52,5 +52,11 @@ not applicable lock (no lock in the clean folder), frozen, antenna, rebuilt, lev
    record     16 of 16 within 2% of runs/signoff.csv (run L13s's figures)
    figures    synth_cells 48,915, cell area 6,957.1 um2, wire 226.4 mm, power 23.5 mW
 
+The function checks were run again on commit 15c24a8, whose bench has ``pause_step``, against this
+build's netlists (``signoff run signoff/pnt_layer.toml --only bench,coverage,mutants,gatesim -j 2``,
+cores 13 and 14, beside the top's route): bench 15 of 15, coverage 99.7% of lines and branches (the
+same two slope saturation lines), gatesim 24 of 24, mutants 27 of 30 and 20 of 20 with the same
+three survivors.
+
 The picture ``runs/pnt_layer_final.png`` is of this run's final database
 (``scripts/layout_png.tcl``, ``scripts/layout_png.py``).

@@ -29,8 +29,9 @@ across a pause of the stream (below), so the partition was laid out again from s
 top on its views, in one `make -k -j2 signoff FLOW_THREADS=12` on a clean checkout of that commit
 (`runs/build_l16.rst`). That run laid out and signed off the partition (runs L16 and L16s: SIGNOFF
 PASS, setup +12.9 ps at SS, hold +8.1 ps at FF, IR 0.161%). Its sign-off ran the bench of commit
-0ea456c, which has no `pause_step`; the partition's bench with `pause_step` (commit 15c24a8)
-passes 15 of 15 on the same build. The top of the same build, run T24, is routing; its global
+0ea456c, which has no `pause_step`; the partition's function checks of commit 15c24a8, which
+has it, pass on the same build (bench 15 of 15, coverage, gatesim 24 of 24, mutants 27 of 30 and
+20 of 20). The top of the same build, run T24, is routing; its global
 route ended with no overflow, +29.3 ps of setup at SS and -0.1 ps of hold at FF.
 
 The layouts before it were of the RTL of ee4d63b. A clean build of commit 1f2f1da
