@@ -58,5 +58,9 @@ cores 13 and 14, beside the top's route): bench 15 of 15, coverage 99.7% of line
 same two slope saturation lines), gatesim 24 of 24, mutants 27 of 30 and 20 of 20 with the same
 three survivors.
 
+The partition's part of the Makefile's ``scan-shift`` target was run by hand in the same folder
+while the top routed (``scripts/scan_shift.sh build/pnt_layer/final.v``, cores 13 and 14): ``SCAN
+SHIFT PASS``, 8 chains of 571 flops.
+
 The picture ``runs/pnt_layer_final.png`` is of this run's final database
 (``scripts/layout_png.tcl``, ``scripts/layout_png.py``).

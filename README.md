@@ -156,7 +156,7 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | plain channels | at most 12 um | 12.000 um between columns, edge strips 9.984 to 10.032 um and 6.0 um (run T22's plan) | `scripts/check_floorplan.tcl` |
 | keep-out | 60 x 40 um, nothing on M1 to M7 | pass on T14g's finished top: no cell, wire, via, fill, strap or pin shape inside | `scripts/check_layout.tcl`, run T14gs |
 | shift stagger | each group at least 0.5 ns after the previous, at every corner | **missed at SS and TT** (open): taken modulo the 5.0 ns shift period, group 3's edges fall among the next period's group 0 edges at SS (T14w: group 3 to 7.912 ns, the top's next edge from 5.401) and 0.02 ns after the top's next edge at TT (T10); four steps of fixed delay cells cannot keep 0.5 ns at FF and fit the period at SS; the gaps between groups pass at every corner on T14g | runs T14w, T10, T14gs; `signoff/pending` |
-| scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 571 (run L16); top: 4 chains of 1,340 (run T14g); shift simulation passes on run L15's final partition netlist (not yet run on L16's) and, at FF delays, on T14g's finished top | run L16's scan report, `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
+| scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 571 (run L16); top: 4 chains of 1,340 (run T14g); shift simulation passes on run L16's final partition netlist (`scripts/scan_shift.sh`, run by hand) and, at FF delays, on T14g's finished top | run L16's scan report, `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
 | IR drop | 2.1% top, 0.3% partition at 1.0 times the load; 3% in all at 1.25 times | functional: pnt_layer 0.161% (run L16s), pnt_top 1.635% (VDD) and 1.761% (VSS) of its 2.1% at 204.9 mW (run T17es1); shift power: pnt_layer 0.159%, pnt_top 1.526% (VDD), 2.11% in all at 1.25 times (run T14gs) | runs L15s, T17es1, T14gs, `scripts/ir_shift.sh` |
 | routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 226.4 mm on M2 to M6, 0 router violations (run L16s); pnt_top on the RTL of 1bdb98f: 657 mm on M2 to M7 (run T17es1), 6 router markers after the ECO's first round, 8 after its second, at the corners of u_layer1 and u_layer5 that face the centre bay; on the RTL of ee4d63b 2 router markers after the first ECO round, on one net by u_layer5's east edge (run T23e, not finished) | runs L15s, T17es1, T17e2, T23e |
 | DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes (run L16s); pnt_top on the RTL of 1bdb98f: DRC passes (429 windows; 366,392 markers in 16 rules that stock blocks break too, not judged), LVS fails on 2 shorts at the router markers (run T17es1); the kit has no antenna rules | runs L16s, T17es1 |
