@@ -64,3 +64,33 @@ SHIFT PASS``, 8 chains of 571 flops.
 
 The picture ``runs/pnt_layer_final.png`` is of this run's final database
 (``scripts/layout_png.tcl``, ``scripts/layout_png.py``).
+
+Top, run T24
+------------
+
+The top's synthesis, floorplan, power grid and placement ran on the placed partition's views beside
+the partition's back end (make's second job), and its tree stage started once the partition's final
+views were written.
+
+.. code-block:: text
+
+   stage        time     SS setup   SS TNS      FF hold    cells
+   synth          47 s
+   place         637 s   -43.0 ps   -49.3 ps    (ideal)    34,911
+   cts           669 s   -23.6 ps   -153.5 ps   +8.0 ps    43,456, 5,144 hold buffers
+   grt         1,049 s   +29.3 ps   0           +0.3 ps    43,802, no overflow; SS hold -0.1 ps
+   route       started 00:14 UTC, see below
+
+The tree stage ran beside the partition's sign-off and took 669 s (462 s on T23). After its repair
+the global route reads +29.3 ps at SS, against -44.7 ps on T23 and -51.2 ps on T22, with no
+overflow (M2 20.9%, M4 21.2%, M6 19.8% of their tracks). The picture ``pnt_top_t24_grt.png`` is of
+the global-route database: the top's logic lies in the spine's west half and the junction, as on
+T22.
+
+The detailed route went from 29,598 violations after its first pass to 9,240, 6,866, 974, 275 and
+92 after its sixth (at 02:03 UTC, 1 h 49 min in). Its seventh pass, the first on the guides' tiles,
+reached 50% in 6 minutes and then ran on one thread in one worker for 1 h 15 min, ending at 03:31
+with 85 violations. The eighth and last pass was running when this record was written. The 92
+violations of the sixth pass gather at x 130 to 150 um, y 160 to 170 um (54 of them: shorts and
+spacing on M2 to M4), where the spine meets the channel between the first two partition columns,
+among nets of the fanout trees rebuilt at placement and the scan enable tree.

@@ -31,8 +31,10 @@ top on its views, in one `make -k -j2 signoff FLOW_THREADS=12` on a clean checko
 PASS, setup +12.9 ps at SS, hold +8.1 ps at FF, IR 0.161%). Its sign-off ran the bench of commit
 0ea456c, which has no `pause_step`; the partition's function checks of commit 15c24a8, which
 has it, pass on the same build (bench 15 of 15, coverage, gatesim 24 of 24, mutants 27 of 30 and
-20 of 20). The top of the same build, run T24, is routing; its global
-route ended with no overflow, +29.3 ps of setup at SS and -0.1 ps of hold at FF.
+20 of 20). The top of the same build, run T24, has no finished database: its global route
+ended with no overflow, +29.3 ps of setup at SS and -0.1 ps of hold at FF, and its detailed route
+stood at 85 violations after seven of its eight passes (3 h 17 min), with its last pass running,
+when these figures were taken.
 
 The layouts before it were of the RTL of ee4d63b. A clean build of commit 1f2f1da
 (`runs/build_l15.rst`) laid out and signed off the partition (runs L15 and L15s), and its top, run
@@ -104,16 +106,19 @@ Every open item stands in `signoff/pending` with its figure and cause. Open beyo
   earliest arrival the port budget puts at the registers' mean clock arrival; the kit's delay
   cells save 2,400 cells but leave setup on those paths at -32.4 ps after the global route's
   repair, against +22.3 ps with BUFx2 (`runs/top_t16.rst`).
-- `make signoff` from a clean checkout has not yet run to its end. The build of 1f2f1da (runs
-  L15, L15s and T22) went through the partition's sign-off, the top's detailed route and its first ECO
-  round, and stopped in the second round with ODB-0370 (`runs/build_l15.rst`), which commit a47bf7f
-  mends; the top's back end alone took over five hours on earlier runs (route 2.5 h and
-  each ECO round 1.3 to 1.9 h on runs T17 and T21 at eight threads; on T23 at twelve, the route
-  1 h 58 min and the first round 1 h 20 min), so a whole clean run takes
+- `make signoff` from a clean checkout has not yet run to its end. The build of 0ea456c (runs
+  L16, L16s and T24, `runs/build_l16.rst`) laid out the partition in 1 h 10 min and signed it off
+  beside the top's tree stage; the top's detailed route then ran over 3 h 20 min at twelve
+  threads, one pass of it 1 h 15 min on one worker, and had not ended when the last figures were
+  taken. The build of 1f2f1da (runs L15, L15s and T22) stopped in the top's second ECO round with
+  ODB-0370 (`runs/build_l15.rst`), which commit a47bf7f mends. With the top's route at 2 to 3.5 h
+  and each ECO round that routes at 1.3 to 1.9 h (runs T17, T21 and T23), a whole clean run takes
   longer than the eight hours a session gives. The route stage and every ECO round but the one
   that the finish reads hand their router markers on; that round still stops make while markers
   remain. No clean run has gone through the top's ECO rounds, the hand-off and the checks after
-  them. No release has been made.
+  them. The last layout finished at each level: the partition of run L16 (commit 0ea456c, signed
+  off), and the top of run T17es1 (commit 7721531, RTL of 1bdb98f, whose sign-off failed). No
+  release has been made.
 - `runs/signoff.csv`, which each whole sign-off's `record` check compares with, holds the
   partition figures of the RTL of 02fb6ed (written by run L13s; run L15s on the RTL of ee4d63b lies
   within 2% of all 16)
