@@ -93,4 +93,8 @@ reached 50% in 6 minutes and then ran on one thread in one worker for 1 h 15 min
 with 85 violations. The eighth and last pass was running when this record was written. The 92
 violations of the sixth pass gather at x 130 to 150 um, y 160 to 170 um (54 of them: shorts and
 spacing on M2 to M4), where the spine meets the channel between the first two partition columns,
-among nets of the fanout trees rebuilt at placement and the scan enable tree.
+among nets of the fanout trees rebuilt at placement and the scan enable tree. On the global-route
+database a box of 40 by 30 um there (x 120 to 160 um, y 148 to 178 um) holds 3,451 instances, no
+partition pin and the same supply shapes as a box of the same size at x 200 to 240 um (3,297
+instances), so neither the cell count nor the grid sets the spot apart; it is still to be read on
+the routed database.
