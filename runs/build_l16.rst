@@ -90,7 +90,8 @@ T22.
 The detailed route went from 29,598 violations after its first pass to 9,240, 6,866, 974, 275 and
 92 after its sixth (at 02:03 UTC, 1 h 49 min in). Its seventh pass, the first on the guides' tiles,
 reached 50% in 6 minutes and then ran on one thread in one worker for 1 h 15 min, ending at 03:31
-with 85 violations. The eighth and last pass was running when this record was written. The 92
+with 85 violations. The eighth pass again spent over an hour on one worker and left 59 at 04:44;
+the ninth and last was running, again on one worker from 60%, when this record was written. The 92
 violations of the sixth pass gather at x 130 to 150 um, y 160 to 170 um (54 of them: shorts and
 spacing on M2 to M4), where the spine meets the channel between the first two partition columns,
 among nets of the fanout trees rebuilt at placement and the scan enable tree. On the global-route

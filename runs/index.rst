@@ -1037,13 +1037,13 @@ from the global routes. Area is standard cells, taps and macros.
      - ``build_l16.rst``
    * - T24
      - pnt_top on L16's views in the same clean build: placement, tree stage, global route (no
-       overflow); detailed route 85 violations after its seventh pass (3 h 17 min in), eighth
-       pass running when this row was written
+       overflow); detailed route 59 violations after its eighth pass (4 h 30 min in), ninth and
+       last pass running when this row was written
      - 0ea456c
      - +29.3 (grt; cts -23.6; place -43.0 with ideal clocks)
      - 0 (grt)
      - -0.1 (SS, grt), +0.3 (FF, grt)
      - 0 (grt)
-     - 85 after the seventh pass
+     - 59 after the eighth pass
      - 43,802 cells, 77.3% utilization (grt)
      - ``build_l16.rst``

@@ -33,7 +33,7 @@ PASS, setup +12.9 ps at SS, hold +8.1 ps at FF, IR 0.161%). Its sign-off ran the
 has it, pass on the same build (bench 15 of 15, coverage, gatesim 24 of 24, mutants 27 of 30 and
 20 of 20). The top of the same build, run T24, has no finished database: its global route
 ended with no overflow, +29.3 ps of setup at SS and -0.1 ps of hold at FF, and its detailed route
-stood at 85 violations after seven of its eight passes (3 h 17 min), with its last pass running,
+stood at 59 violations after eight of its nine passes (4 h 30 min), with its last pass running,
 when these figures were taken.
 
 The layouts before it were of the RTL of ee4d63b. A clean build of commit 1f2f1da
@@ -108,9 +108,9 @@ Every open item stands in `signoff/pending` with its figure and cause. Open beyo
   repair, against +22.3 ps with BUFx2 (`runs/top_t16.rst`).
 - `make signoff` from a clean checkout has not yet run to its end. The build of 0ea456c (runs
   L16, L16s and T24, `runs/build_l16.rst`) laid out the partition in 1 h 10 min and signed it off
-  beside the top's tree stage; the top's detailed route then ran over 3 h 20 min at twelve
-  threads, one pass of it 1 h 15 min on one worker, and had not ended when the last figures were
-  taken. The build of 1f2f1da (runs L15, L15s and T22) stopped in the top's second ECO round with
+  beside the top's tree stage; the top's detailed route then ran over 4 h 30 min at twelve
+  threads, two of its passes over an hour each on one worker, and had not ended when the last
+  figures were taken. The build of 1f2f1da (runs L15, L15s and T22) stopped in the top's second ECO round with
   ODB-0370 (`runs/build_l15.rst`), which commit a47bf7f mends. With the top's route at 2 to 3.5 h
   and each ECO round that routes at 1.3 to 1.9 h (runs T17, T21 and T23), a whole clean run takes
   longer than the eight hours a session gives. The route stage and every ECO round but the one
