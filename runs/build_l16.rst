@@ -90,8 +90,21 @@ T22.
 The detailed route went from 29,598 violations after its first pass to 9,240, 6,866, 974, 275 and
 92 after its sixth (at 02:03 UTC, 1 h 49 min in). Its seventh pass, the first on the guides' tiles,
 reached 50% in 6 minutes and then ran on one thread in one worker for 1 h 15 min, ending at 03:31
-with 85 violations. The eighth pass again spent over an hour on one worker and left 59 at 04:44;
-the ninth and last was running, again on one worker from 60%, when this record was written. The 92
+with 85 violations. The eighth pass again spent over an hour on one worker and left 59 at 04:44,
+and the ninth and last left 58. The stage took 17,361 s (4 h 49 min, with extraction and timing):
+
+.. code-block:: text
+
+   route        SS setup -11.4 ps (TNS -19.3 ps; det_ inputs into g_port_in[6].head_beat[15],
+                and g_port_in[5].head_beat[30] at -7.9 ps), SS hold -23.4 ps, FF hold -10.1 ps
+                (det_tone[12] into g_port_in[5].skid_beat[12]); 58 router markers (24 shorts,
+                14 spacing, 10 end-of-line keep-out, 7 rechecks, 1 cut short): 26 at x 130 to
+                150 um, y 160 to 170 um, 21 at x 280 to 300 um, y 150 to 180 um (the corners
+                of u_layer1 and u_layer5 by the centre bay), 5 at x 190 um, y 150 um
+
+The markers went on to the first post-route ECO round, which make started at 05:05 UTC. It had no
+result when this record was written, and a round that routes has taken 1 h 20 min or more (run
+T23e), so the top of this build has no finished database, hand-off or sign-off. The 92
 violations of the sixth pass gather at x 130 to 150 um, y 160 to 170 um (54 of them: shorts and
 spacing on M2 to M4), where the spine meets the channel between the first two partition columns,
 among nets of the fanout trees rebuilt at placement and the scan enable tree. On the global-route

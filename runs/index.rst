@@ -1037,13 +1037,13 @@ from the global routes. Area is standard cells, taps and macros.
      - ``build_l16.rst``
    * - T24
      - pnt_top on L16's views in the same clean build: placement, tree stage, global route (no
-       overflow); detailed route 59 violations after its eighth pass (4 h 30 min in), ninth and
-       last pass running when this row was written
+       overflow) and detailed route, 12 threads (route 4 h 49 min, two passes over an hour on
+       one worker); ECO round one started, no result recorded
      - 0ea456c
-     - +29.3 (grt; cts -23.6; place -43.0 with ideal clocks)
+     - -11.4 (route; grt +29.3; cts -23.6; place -43.0 with ideal clocks)
+     - -19.3 (route)
+     - -10.1 (FF, route); -23.4 (SS, route)
      - 0 (grt)
-     - -0.1 (SS, grt), +0.3 (FF, grt)
-     - 0 (grt)
-     - 59 after the eighth pass
-     - 43,802 cells, 77.3% utilization (grt)
+     - 58 router markers
+     - 43,802 cells, 77.3% utilization
      - ``build_l16.rst``

@@ -32,9 +32,11 @@ PASS, setup +12.9 ps at SS, hold +8.1 ps at FF, IR 0.161%). Its sign-off ran the
 0ea456c, which has no `pause_step`; the partition's function checks of commit 15c24a8, which
 has it, pass on the same build (bench 15 of 15, coverage, gatesim 24 of 24, mutants 27 of 30 and
 20 of 20). The top of the same build, run T24, has no finished database: its global route
-ended with no overflow, +29.3 ps of setup at SS and -0.1 ps of hold at FF, and its detailed route
-stood at 59 violations after eight of its nine passes (4 h 30 min), with its last pass running,
-when these figures were taken.
+ended with no overflow, +29.3 ps of setup at SS, and its detailed route took 4 h 49 min and ended
+with 58 router markers (most where the spine meets the first channel and at the corners of
+`u_layer1` and `u_layer5` by the centre bay), -11.4 ps of setup at SS on input ports into the port
+stages, and -10.1 ps of hold at FF. Its first ECO round had started and had no result when these
+figures were taken.
 
 The layouts before it were of the RTL of ee4d63b. A clean build of commit 1f2f1da
 (`runs/build_l15.rst`) laid out and signed off the partition (runs L15 and L15s), and its top, run
@@ -108,9 +110,9 @@ Every open item stands in `signoff/pending` with its figure and cause. Open beyo
   repair, against +22.3 ps with BUFx2 (`runs/top_t16.rst`).
 - `make signoff` from a clean checkout has not yet run to its end. The build of 0ea456c (runs
   L16, L16s and T24, `runs/build_l16.rst`) laid out the partition in 1 h 10 min and signed it off
-  beside the top's tree stage; the top's detailed route then ran over 4 h 30 min at twelve
-  threads, two of its passes over an hour each on one worker, and had not ended when the last
-  figures were taken. The build of 1f2f1da (runs L15, L15s and T22) stopped in the top's second ECO round with
+  beside the top's tree stage; the top's detailed route then took 4 h 49 min at twelve threads,
+  two of its passes over an hour each on one worker, and left 58 markers to the ECO rounds, the
+  first of which had no result when the last figures were taken. The build of 1f2f1da (runs L15, L15s and T22) stopped in the top's second ECO round with
   ODB-0370 (`runs/build_l15.rst`), which commit a47bf7f mends. With the top's route at 2 to 3.5 h
   and each ECO round that routes at 1.3 to 1.9 h (runs T17, T21 and T23), a whole clean run takes
   longer than the eight hours a session gives. The route stage and every ECO round but the one
@@ -148,7 +150,7 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock | 888.8 ps at SS 0.63 V 100 C, OCV 5%, 27 ps setup uncertainty | pnt_layer on the current RTL: sign-off setup +12.9 ps (func, SS), hold +8.1 ps at FF, every mode and corner met (run L16s, SIGNOFF PASS) | run L16s |
-| | | pnt_top on the RTL of ee4d63b: +4.7 ps of setup at SS and +4.8 ps of hold at FF on the flow's extraction after the second ECO round, 2 router markers, not finished or signed off (run T23e2, flow of a47bf7f; -6.0 ps and +4.5 ps after the first round, run T23e); -73.0 ps and -7.7 ps after T22's detailed route, -56.3 ps and +4.3 ps after its first ECO round with 2,389 markers (run T22). On the RTL of e2755d0: -27.3 ps of setup at SS and -10.8 ps of hold at FF after the detailed route, before any ECO (run T18r). On the RTL of 1bdb98f: sign-off -258.8 ps of setup at SS (func, one endpoint over a detoured net), hold -6.1 ps at FF (shift, input skid registers) after the ECO's first round (run T17es1); the second round reads +3.1 ps and +5.6 ps on its own extraction, not yet signed off (run T17e2); flat timing has not run on T17 | runs T23e2, T23e, T22, T18r, T17es1, T17e2 |
+| | | pnt_top on the current RTL: -11.4 ps of setup at SS and -10.1 ps of hold at FF on the flow's extraction after the detailed route, 58 router markers, not finished or signed off (run T24). On the RTL of ee4d63b: +4.7 ps of setup at SS and +4.8 ps of hold at FF on the flow's extraction after the second ECO round, 2 router markers, not finished or signed off (run T23e2, flow of a47bf7f; -6.0 ps and +4.5 ps after the first round, run T23e); -73.0 ps and -7.7 ps after T22's detailed route, -56.3 ps and +4.3 ps after its first ECO round with 2,389 markers (run T22). On the RTL of e2755d0: -27.3 ps of setup at SS and -10.8 ps of hold at FF after the detailed route, before any ECO (run T18r). On the RTL of 1bdb98f: sign-off -258.8 ps of setup at SS (func, one endpoint over a detoured net), hold -6.1 ps at FF (shift, input skid registers) after the ECO's first round (run T17es1); the second round reads +3.1 ps and +5.6 ps on its own extraction, not yet signed off (run T17e2); flat timing has not run on T17 | runs T24, T23e2, T23e, T22, T18r, T17es1, T17e2 |
 | throughput | at least 7.95 tones a cycle | 7.984 (workload run) | bench, run L16s |
 | pooled-loop latency | at most 64 cycles | 49 in the workload; worst symbol 62 in long_short | bench, `runs/loop_latency.rst` |
 | bench | self-checking, 11 runs | 12 entries (11 runs and one chain of 17 further runs) pass on the current RTL (`signoff --only bench` on commit 0ea456c's RTL with the bench and cases of the next commit; the runs took 46 s in all on a loaded machine, over the 40 s that the tool advises); gate simulation of the synthesized and routed partition of ee4d63b 24 of 24 (run L15s) | `runs/bench_mends.rst`, `runs/bench_trust.rst`, run L15s |
@@ -163,7 +165,7 @@ Figures come from the runs that `runs/index.rst` lists, on the commits named the
 | shift stagger | each group at least 0.5 ns after the previous, at every corner | **missed at SS and TT** (open): taken modulo the 5.0 ns shift period, group 3's edges fall among the next period's group 0 edges at SS (T14w: group 3 to 7.912 ns, the top's next edge from 5.401) and 0.02 ns after the top's next edge at TT (T10); four steps of fixed delay cells cannot keep 0.5 ns at FF and fit the period at SS; the gaps between groups pass at every corner on T14g | runs T14w, T10, T14gs; `signoff/pending` |
 | scan chains | 8 a partition, 4 top, within 10% of the group mean | partition: 8 chains of 571 (run L16); top: 4 chains of 1,340 (run T14g); shift simulation passes on run L16's final partition netlist (`scripts/scan_shift.sh`, run by hand) and, at FF delays, on T14g's finished top | run L16's scan report, `scripts/check_layout.tcl`, `scripts/scan_shift.sh` |
 | IR drop | 2.1% top, 0.3% partition at 1.0 times the load; 3% in all at 1.25 times | functional: pnt_layer 0.161% (run L16s), pnt_top 1.635% (VDD) and 1.761% (VSS) of its 2.1% at 204.9 mW (run T17es1); shift power: pnt_layer 0.159%, pnt_top 1.526% (VDD), 2.11% in all at 1.25 times (run T14gs) | runs L15s, T17es1, T14gs, `scripts/ir_shift.sh` |
-| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 226.4 mm on M2 to M6, 0 router violations (run L16s); pnt_top on the RTL of 1bdb98f: 657 mm on M2 to M7 (run T17es1), 6 router markers after the ECO's first round, 8 after its second, at the corners of u_layer1 and u_layer5 that face the centre bay; on the RTL of ee4d63b 2 router markers after the first ECO round, on one net by u_layer5's east edge (run T23e, not finished) | runs L15s, T17es1, T17e2, T23e |
+| routing | top within M1 to M7, partition within M1 to M6 | pnt_layer: 226.4 mm on M2 to M6, 0 router violations (run L16s); pnt_top on the RTL of 1bdb98f: 657 mm on M2 to M7 (run T17es1), 6 router markers after the ECO's first round, 8 after its second, at the corners of u_layer1 and u_layer5 that face the centre bay; on the RTL of ee4d63b 2 router markers after the first ECO round, on one net by u_layer5's east edge (run T23e, not finished); on the current RTL 58 router markers after the detailed route (run T24, not finished) | runs L16s, T17es1, T17e2, T23e, T24 |
 | DRC, LVS, antennas | the kit's rules | pnt_layer: 0 DRC violations, LVS passes (run L16s); pnt_top on the RTL of 1bdb98f: DRC passes (429 windows; 366,392 markers in 16 rules that stock blocks break too, not judged), LVS fails on 2 shorts at the router markers (run T17es1); the kit has no antenna rules | runs L16s, T17es1 |
 
 ## Building and testing
