@@ -102,6 +102,10 @@ and the ninth and last left 58. The stage took 17,361 s (4 h 49 min, with extrac
                 150 um, y 160 to 170 um, 21 at x 280 to 300 um, y 150 to 180 um (the corners
                 of u_layer1 and u_layer5 by the centre bay), 5 at x 190 um, y 150 um
 
+At the channel crossing one net of the scan enable tree, ``scan_en_tree1_23514187``, takes part in 9
+of the 27 markers, with the supplies in 10 (M3 mostly); at the centre bay's corners the markers
+are on M2 and M4 among signal nets and VSS. These are the leads for the next run at the top.
+
 The markers went on to the first post-route ECO round, which make started at 05:05 UTC. It had no
 result when this record was written, and a round that routes has taken 1 h 20 min or more (run
 T23e), so the top of this build has no finished database, hand-off or sign-off. The 92
