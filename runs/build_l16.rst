@@ -106,8 +106,11 @@ At the channel crossing one net of the scan enable tree, ``scan_en_tree1_2351418
 of the 27 markers, with the supplies in 10 (M3 mostly); at the centre bay's corners the markers
 are on M2 and M4 among signal nets and VSS. These are the leads for the next run at the top.
 
-The markers went on to the first post-route ECO round, which make started at 05:05 UTC. It had no
-result when this record was written, and a round that routes has taken 1 h 20 min or more (run
+The markers went on to the first post-route ECO round, which make started at 05:05 UTC. Before its
+repair it read -11.4 ps of setup at SS, -5.4 ps of hold (with the partitions' uncertainty), 14 slew
+pins and 1 slow clock leaf; the repair changed 35 cells (19 hold buffers, 3 repeaters for the flat
+estimate) and gave 320 nets to route again, and its detailed route left 4,625 violations after
+its first pass (05:33). The round had no result when this record was written, and a round that routes has taken 1 h 20 min or more (run
 T23e), so the top of this build has no finished database, hand-off or sign-off. The 92
 violations of the sixth pass gather at x 130 to 150 um, y 160 to 170 um (54 of them: shorts and
 spacing on M2 to M4), where the spine meets the channel between the first two partition columns,
